@@ -1,0 +1,405 @@
+PRAWN-MLA interface
+===================
+
+PRAWN-MLA computes the decode attention of one 16-head group over a
+latent-compressed KV cache. It takes queries, cached tokens and up-projection
+weights on one 256-bit input stream and returns BF16 head outputs on one
+256-bit output stream. Configuration and status use a 32-bit AHB-Lite slave.
+This document specifies what is seen at the ports and registers of the engine
+(``prawn_mla``) and of its hardened head slice (``prawn_slice``), fully enough
+to verify from. The derivations behind the sizes and budgets are in the plan.
+
+Top-level ports
+---------------
+
+Every port is on the south edge. Inputs are sampled and outputs launched on
+the rising edge of their clock.
+
+=================  =====  ======  =====================================================
+port               dir    clock   function
+=================  =====  ======  =====================================================
+clk                in             main clock, 901 ps
+rst_n              in     async   main reset, active low
+hclk               in             AHB clock, 1,250 ps, asynchronous to clk
+hresetn            in     async   AHB reset, active low
+in_valid           in     clk     input beat valid
+in_data[255:0]     in     clk     input beat
+in_kind[1:0]       in     clk     segment kind of the beat (0 Q, 1 T, 2 W)
+in_last            in     clk     last beat of a segment
+in_ready           out    clk     input beat accepted when in_valid and in_ready
+out_valid          out    clk     output beat valid
+out_data[255:0]    out    clk     output beat, 16 BF16
+out_last           out    clk     last output beat of a pass
+out_ready          in     clk     output beat taken when out_valid and out_ready
+ahb_hsel           in     hclk    AHB-Lite slave select
+ahb_haddr[11:0]    in     hclk    byte address
+ahb_htrans[1:0]    in     hclk    transfer type
+ahb_hwrite         in     hclk    write
+ahb_hsize[2:0]     in     hclk    size, only 3'b010 (word) is accepted
+ahb_hburst[2:0]    in     hclk    ignored
+ahb_hprot[3:0]     in     hclk    ignored
+ahb_hwdata[31:0]   in     hclk    write data
+ahb_hready         in     hclk    bus ready
+ahb_hreadyout      out    hclk    slave ready
+ahb_hresp          out    hclk    slave response, 1 is ERROR
+ahb_hrdata[31:0]   out    hclk    read data
+scan_en            in     async   scan enable, 0 in mode func
+scan_in[S-1:0]     in     clk     scan chain inputs, S = SPINE_CHAINS + 4 SLICE_CHAINS
+scan_out[S-1:0]    out    clk     scan chain outputs
+=================  =====  ======  =====================================================
+
+Both streams follow the usual valid/ready rule: a beat is transferred in a
+cycle where valid and ready are both high, valid and the beat stay stable
+until then, and ready may change at any time. The chain counts are fixed in
+``rtl/prawn_pkg.sv``. Chains ``scan_in[SPINE_CHAINS-1:0]`` belong to the
+spine and chain ``SPINE_CHAINS + i*SLICE_CHAINS + j`` is chain j of slice i.
+
+Passes and segments
+-------------------
+
+A pass is one decode step of the 16 heads. The input stream carries three
+segments for each pass, in the order Q, T, W. The segment kind is taken from
+the first beat of a segment and ``in_last`` marks its last beat.
+
+=======  ========  ==========================================================  ===============
+segment  in_kind   content                                                     beats
+=======  ========  ==========================================================  ===============
+Q        0         16 heads x 576 BF16 queries, head-major                      576
+T        1         N tokens of the KV cache, N >= 1                             11 N
+W        2         16 heads x D rows of 512 FP8 E4M3 up-projection weights      16 x 17 x D
+=======  ========  ==========================================================  ===============
+
+D is 16 x OUT_ROWS, with OUT_ROWS as captured at the pass start. The output
+stream returns 16 x D BF16 results for the pass, head-major, 16 to a beat,
+with ``out_last`` on the last beat of the pass.
+
+Segment order
+~~~~~~~~~~~~~
+
+The engine holds the queries of at most two passes. The only overlap allowed
+is the next pass's Q segment, which may be sent once the current pass's Q
+segment is complete, either before or after its T segment. Every other
+segment of pass n+1 waits until W of pass n has been sent. The accepted
+orders are therefore Q0 T0 W0 Q1 ..., Q0 Q1 T0 W0 T1 ..., and Q0 T0 Q1 W0
+T1 ....
+
+The intake tracks the expected kinds. A segment whose first beat has a kind
+that is not expected (a third Q, a T or W out of turn, or kind 3) is
+accepted at full rate and discarded, and ERROR.SEQ is set. This avoids the
+deadlock in which a third Q would wait for a query slot that only the T
+segment behind it can free.
+
+The lengths of Q and W are fixed. If ``in_last`` is missing on the expected
+last beat, or present on another beat, the count governs and ERROR.FORMAT is
+set. A T segment ends at ``in_last``. If its length is not a multiple of 11,
+the incomplete last token is dropped and ERROR.FORMAT is set. A T segment
+shorter than 11 beats (N = 0) sets ERROR.FORMAT and the pass returns its
+16 x D results with unspecified values. A malformed segment never stops the
+stream.
+
+Pass start
+~~~~~~~~~~
+
+The pass starts when the first beat of its T segment is accepted. At that
+beat the engine copies OUT_ROWS, SCALE and the other per-pass registers, and
+the copy serves the whole pass. A register written later applies from the
+next pass start on.
+
+Beat layouts
+~~~~~~~~~~~~
+
+Bits of an element i within a beat are counted from bit 0 of ``in_data``.
+
+Q beat j of head h (j = 0 to 35) carries query elements 16j to 16j+15 of
+head h as BF16, element 16j+i in bits [16i+15:16i]. Elements 0 to 511 are the
+absorbed latent part, 512 to 575 the rotary part. Query block b (0 to 17) is
+elements 32b to 32b+31, that is beats 2b and 2b+1.
+
+A token is 11 beats:
+
+====  ======================================================================
+beat  content
+====  ======================================================================
+0-7   latent FP4 E2M1, elements 64k to 64k+63 in beat k, element 64k+i in
+      bits [4i+3:4i]; block 2k is bits [127:0], block 2k+1 is bits [255:128]
+8     rotary FP8 E4M3 elements 0 to 31, element i in bits [8i+7:8i] (block 16)
+9     rotary FP8 E4M3 elements 32 to 63 (block 17)
+10    E8M0 scales: latent block b in bits [8b+7:8b] (b = 0 to 15), rotary
+      block 16 in [135:128], rotary block 17 in [143:136]; [255:144] ignored
+====  ======================================================================
+
+A W row is 17 beats. Beat 0 holds the 16 E8M0 block scales of the row, block
+b in bits [8b+7:8b], bits [255:128] ignored. Beat 1+b holds the 32 FP8 E4M3
+weights of block b, element i in bits [8i+7:8i]. Rows come in order r = 0 to
+D-1 for head 0, then head 1, and so on. Row r of head h gives output element
+r of head h.
+
+Output beat k of head h holds results 16k to 16k+15 of that head, result
+16k+i in bits [16i+15:16i].
+
+Arithmetic
+----------
+
+Every value is defined below to the bit, so that the reference model and the
+RTL agree exactly.
+
+Element formats
+~~~~~~~~~~~~~~~
+
+* BF16 and FP32 are IEEE formats. Subnormal inputs are read as zero of the
+  same sign.
+* FP4 E2M1 codes 0 to 7 have the magnitudes 0, 0.5, 1, 1.5, 2, 3, 4 and 6,
+  and bit 3 is the sign. The integer ``k4 = 2 x value`` lies in -12 to 12.
+* FP8 E4M3 has bias 7 and no infinity. Exponent 0 is subnormal
+  (m/8 x 2^-6). Code S.1111.111 is NaN. The integer ``k8 = 512 x value`` is
+  exact and lies within +-229,376.
+* An E8M0 scale s stands for 2^(s-127); s = 255 is NaN.
+* INT8 block values lie in -127 to 127.
+
+Invalid results
+~~~~~~~~~~~~~~~
+
+Non-finite values are not carried through the datapath. Each head has an
+invalid flag for the pass, which is cleared at the pass start and set by:
+
+* a query block that holds a BF16 infinity or NaN (its scale becomes 255);
+* a valid token whose key or value data holds a NaN element or a scale of
+  255 (this sets the flag of every head);
+* an FP32 result below that overflows (its magnitude rounds to 2^128 or
+  more), or a SCALE that is not finite.
+
+Every result of a head whose flag is set is the BF16 NaN 0x7FC0. A W row
+that holds a NaN weight or scale, or whose sum overflows, gives 0x7FC0 for
+that row alone. ERROR.NAN is set whenever a NaN result is sent. A BF16
+result that overflows in the final rounding is sent as infinity.
+
+FP32 operations
+~~~~~~~~~~~~~~~
+
+All FP32 arithmetic flushes subnormals to zero and rounds to nearest, ties to
+even:
+
+* ``rne(x)``: the exact real x rounded to 24 significant bits with unbounded
+  exponent. If the rounded magnitude is below 2^-126 the result is zero with
+  the sign of x; at 2^128 or above it overflows.
+* ``add(a, b) = rne(a + b)`` and ``mul(a, b) = rne(a x b)``; an exact zero sum
+  is +0.
+* ``scale2(a, k)`` for an integer k is ``a x 2^k``, flushed to zero below
+  2^-126. ``scale2(a, -inf) = +0``.
+* ``fp32(i, e)`` for an integer i and an integer e is ``rne(i x 2^e)``; zero
+  gives +0.
+
+Query quantizer
+~~~~~~~~~~~~~~~
+
+The spine turns each 32-element BF16 query block into INT8 values and one
+E8M0 scale. The same rule turns each FP32 block of the normalized latents
+into INT8 in the slice. For an element with biased exponent e and
+significand M with its hidden bit (M has 8 bits for BF16, 24 for FP32),
+emax is the largest e in the block (0 if every element is zero).
+
+* The block scale is ``s = max(emax - 6, 0)``, so ``X = s - 127``.
+* Each element is ``q = sign x min(127, rnd(M x 2^(e - F - X)))`` where
+  F = 134 for BF16 and 150 for FP32, and ``rnd`` rounds to the nearest
+  integer, ties to even. Zero elements give 0.
+* A block holding an infinity or NaN gets s = 255 and q = 0, and sets the
+  head's invalid flag.
+
+Scores
+~~~~~~
+
+Key block b of token t (b = 0 to 15 latent FP4, 16 and 17 rotary FP8) has
+scale ks and integers k (k4 or k8); the query block has scale qs and INT8
+values q. The block value is ``v_b = fp32(sum(q x k), qs + ks - 254 - c)``
+with c = 1 for FP4 and c = 9 for FP8. The score is the running sum from +0,
+``s = add(s, v_b)`` for b = 0, 1, ..., 17 in that order.
+
+Online softmax
+~~~~~~~~~~~~~~
+
+Tokens are taken in tiles of 16 slots. A slot past N holds no token. Per head
+the softmax keeps the running maximum m (an integer-valued FP32, start -inf)
+and denominator l (start +0). For each tile:
+
+1. ``s2 = mul(s, SCALE)`` for each valid token; empty slots get s2 = -inf.
+2. ``m_new = max(m, ceil(max over valid tokens of s2))``.
+3. For each valid token ``x = add(s2, -m_new)``, which is at most 0. With
+   ``F = floor(x x 4096)``: if F < -131072 then p = 0. Otherwise
+   ``xi = floor(F / 4096)`` (-32 to 0), ``fr = F - 4096 xi`` (0 to 4095),
+   and ``p = pm x 2^(xi - 15)`` with
+   ``pm = T[fr >> 6] + ((T[(fr >> 6) + 1] - T[fr >> 6]) x (fr & 63)) >> 6``,
+   where ``T[i] = floor(32768 x 2^(i/64) + 0.5)`` for i = 0 to 63 and
+   T[64] = 65536. Empty slots have p = 0.
+4. ``alpha = m - m_new`` (an integer, or -inf on the first tile).
+5. ``l = add(scale2(l, alpha), rne(sum of p over the tile))``, the tile sum
+   formed exactly.
+
+Value accumulation
+~~~~~~~~~~~~~~~~~~
+
+For head h and latent block b of a tile, the alignment exponent is
+``E = max(ks(t, b) + xi(h, t))`` over the valid tokens with p > 0 (E = 0 if
+there is none). Each of the 32 elements of the block gets the exact partial
+``P = sum over those tokens of (pm(h, t) >> (E - ks(t, b) - xi(h, t))) x k4``
+with the shift truncating; |P| is below 2^24. The accumulator is then
+
+* on the pass's first tile: ``acc = fp32(P, E - 143)``;
+* otherwise: ``acc = add(scale2(acc, alpha), fp32(P, E - 143))``.
+
+Because E includes the weight exponent of each token, a token whose p is
+negligible cannot shift out the contribution of a token with p near 1.
+
+Normalization and up-projection
+-------------------------------
+
+After the last tile, ``r = rne(1 / l)`` per head and the normalized latent is
+``o = mul(acc, r)``, quantized by the rule above into 16 INT8 blocks. Each W
+row gives ``y = add(...add(add(+0, v_0), v_1)..., v_15)`` where v_b is formed
+as a score block from the weight block (scale ws, k8) and the normalized
+latent block (scale os, q) with c = 9. The result is y rounded to BF16, nearest
+even, or 0x7FC0 as stated under Invalid results.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only word accesses
+(``ahb_hsize`` = 3'b010) to the addresses below are performed. Any other
+size, an unaligned address or an address not listed ends with the two-cycle
+ERROR response and has no effect. ``ahb_hburst`` and ``ahb_hprot`` are
+ignored; every beat of a burst is decoded as a single transfer.
+
+=======  ===========  ======  ==========  ==================================================
+address  name         access  reset       function
+=======  ===========  ======  ==========  ==================================================
+0x000    ID           RO      0x504D4C41  identification
+0x004    STATUS       RO      0           [0] BUSY, [1] Q_AHEAD, [31:16] NAN of the last pass
+0x008    ERROR        RW1C    0           [0] SEQ, [1] FORMAT, [2] NAN, [3] CFG
+0x00C    OUT_ROWS     RW      8           [3:0] output rows per head / 16, 1 to 8
+0x010    PASS_COUNT   RO      0           passes whose last output beat was sent
+0x014    TOKEN_COUNT  RO      0           N of the last T segment
+0x100    SCALE        RW      0x3F800000  FP32 softmax scale times log2 e, all slices
+0x140+4h SINK[h]      RO      0           reserved for head h (h = 0 to 15), writes ignored
+=======  ===========  ======  ==========  ==================================================
+
+* BUSY is 1 from the first accepted beat of a pass until its last output
+  beat is sent, and while any segment is still being taken in. Q_AHEAD is 1
+  while the next pass's queries are held.
+* STATUS[31:16] holds the invalid flag of each head for the last completed
+  pass.
+* A write of 0 or of 9 to 15 to OUT_ROWS leaves it unchanged and sets
+  ERROR.CFG. Bits above those listed read 0 and ignore writes.
+* SCALE is held in every slice's softmax unit. A write goes to all four, a
+  read returns slice 0's copy.
+* Register accesses are performed in the main domain. A write is performed
+  before its OKAY response; a read returns the value at one clk edge between
+  the address phase and the response. An access and a stream beat that meet
+  on a register in one cycle are ordered with the access first.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and passes a two-flop synchronizer in
+its own domain and another in the other domain. Both resets must be held low
+for at least 16 clk cycles and 8 hclk cycles; this covers both synchronizer
+chains, the port and slice reset stages, the clock-gate latch and two edges
+at every flop.
+
+* rst_n resets the whole engine, the configuration registers included, and
+  both halves of the register bridge. While any stage of its chain is active,
+  up to the slices' own reset registers, ``in_ready`` and ``out_valid`` are 0
+  and register accesses end with ERROR. They open only after every stage has
+  released.
+* hresetn resets the AHB slave and both halves of the bridge. Configuration,
+  status, the streams and any pass in progress are not affected.
+* An access cut by either reset ends with ERROR (unless hresetn itself holds
+  the slave in reset) and is never performed later.
+* A pass cut by rst_n is lost; the stream restarts with a Q segment.
+* An AHB access whose address phase comes in the first hclk cycles after
+  hresetn rises, while the slave's synchronized reset is still active, is
+  held with ``ahb_hreadyout`` low and performed once the reset has released.
+
+During reset ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
+
+Slice boundary
+--------------
+
+``prawn_slice`` serves four heads: slice i (``u_slice_i``) serves heads 4i
+to 4i+3. Every slice port is registered on both sides. The spine drives a
+separate copy of each input to each slice, so a valid that names one slice's
+heads is asserted only at that slice.
+
+=====================  ====  =================================================================
+port                   dir   function
+=====================  ====  =================================================================
+clk                    in    main clock
+rst_n                  in    reset from the spine's reset stage, synchronous
+wake                   in    raised at least two cycles before a beat on bk_, bv_ or ql_
+bk_valid               in    key or weight block
+bk_kind[1:0]           in    0 latent FP4 (bk_data[127:0]), 1 rotary FP8, 2 weight FP8
+bk_data[255:0]         in    block elements
+bk_scale[7:0]          in    block scale
+bk_block[4:0]          in    block index, 0 to 17 (keys) or 0 to 15 (weights)
+bk_second              in    key: second token of the pair
+bk_token_valid         in    key: the token exists (0 for a bubble or a slot past N)
+bk_slot                in    key: query slot of the pass
+bk_head[1:0]           in    weight: local head
+bk_tile_last           in    key: last block of the tile
+bk_pass_last           in    key: the tile is the pass's last
+bv_valid               in    value beat
+bv_pre                 in    look-ahead beat: only bv_next_scale is used
+bv_data[127:0]         in    latent FP4 block bv_block of token bv_token
+bv_scale[7:0]          in    ks(t, b)
+bv_next_scale[7:0]     in    ks(t, b+1), or ks(t, 0) on a look-ahead beat
+bv_block[3:0]          in    block b
+bv_token[3:0]          in    slot t in the tile
+bv_token_valid         in    the slot holds a token
+bv_group               in    head group (always 0 at 128 lanes)
+bv_tile_first          in    the tile is the pass's first
+bv_tile_last           in    the tile is the pass's last
+ql_valid               in    query load
+ql_kind                in    0 query block, 1 pass start
+ql_data[255:0]         in    32 INT8 values
+ql_scale[7:0]          in    block scale
+ql_head[1:0]           in    local head
+ql_block[4:0]          in    block 0 to 17
+ql_slot                in    query slot (also the pass's slot on a pass start)
+cfg_valid              in    window access
+cfg_write              in    write
+cfg_addr[3:0]          in    word in the slice window
+cfg_wdata[31:0]        in    write data
+cfg_rvalid             out   one pulse for each access, two cycles after cfg_valid
+cfg_rdata[31:0]        out   read data, with cfg_rvalid
+ho_valid               out   head output
+ho_data[15:0]          out   BF16 result of one W row
+ho_ready               in    the spine takes ho_data
+st_busy                out   work in flight in the slice
+st_value_ready         out   pulse: p and alpha of the next tile are ready
+st_norm_done           out   pulse: the pass's normalized latents are stored
+st_nan[3:0]            out   invalid flag of each local head for the current pass
+scan_en                in    scan enable
+scan_in[C-1:0]         in    chain inputs, C = SLICE_CHAINS
+scan_out[C-1:0]        out   chain outputs (tied low in the RTL)
+=====================  ====  =================================================================
+
+The slice window words are 0 SCALE and 4 to 7 SINK of local heads 0 to 3;
+other words read 0 and ignore writes.
+
+Order on the channels
+~~~~~~~~~~~~~~~~~~~~~
+
+Every channel may have idle cycles anywhere.
+
+* ql_: the query blocks of a pass's slot arrive before the pass start of
+  that slot, and no block is written to the slot of a pass still scoring.
+  A pass start comes before the first key block of its pass.
+* bk_: for each tile, 8 token pairs; for each pair, blocks 0 to 17; for each
+  block, the first token then the second. Every tile is sent whole, with
+  bk_token_valid low on empty slots. W blocks follow the last tile, once
+  st_norm_done has pulsed, in row order, blocks 0 to 15 of a row.
+* bv_: after st_value_ready has pulsed for a tile, for each head group, 16
+  look-ahead beats (t = 0 to 15), then blocks 0 to 15 with slots 0 to 15 in
+  each. The spine starts a tile's value sweep only after the pulse for that
+  tile.
+* ho_: one result for each W row, in row order. The spine never has more
+  than four rows outstanding, so the slice needs no more than four entries
+  of output buffering.
