@@ -367,7 +367,7 @@ cfg_valid              in    window access
 cfg_write              in    write
 cfg_addr[3:0]          in    word in the slice window
 cfg_wdata[31:0]        in    write data
-cfg_rvalid             out   one pulse for each access, two cycles after cfg_valid
+cfg_rvalid             out   one pulse for each access, three cycles after cfg_valid
 cfg_rdata[31:0]        out   read data, with cfg_rvalid
 ho_valid               out   head output
 ho_data[15:0]          out   BF16 result of one W row
