@@ -10,6 +10,10 @@ package prawn_pkg;
   localparam int SPINE_CHAINS = 24;
   localparam int SCAN_CHAINS = SPINE_CHAINS + 4 * SLICE_CHAINS;
 
+  // reset flops from the spine's slice reset output to the slice logic:
+  // the stage beside the slice, then two inside the slice
+  localparam int SLICE_RESET_DEPTH = 3;
+
   // segment kinds
   localparam logic [1:0] KIND_Q = 2'd0;
   localparam logic [1:0] KIND_T = 2'd1;
