@@ -1,0 +1,22 @@
+module fakeram7_64x256 (
+  input clk,
+  input ce_in,
+  input we_in,
+  input [5:0] addr_in,
+  input [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] mem [64];
+
+  // a write leaves rd_out unchanged
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,28 @@
+module fakeregfile_128x64 (
+  input rclk,
+  input ren_in,
+  input [6:0] raddr_in,
+  output logic [63:0] rdata_out,
+  input wclk,
+  input wen_in,
+  input [6:0] waddr_in,
+  input [63:0] wdata_in,
+  input [63:0] wmask_in
+);
+
+  logic [63:0] mem [128];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // a read of the word written on the same edge returns the old word
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
