@@ -1,0 +1,29 @@
+include = "signoff/prawn_mla.limits.toml"
+design = "designs/prawn_mla.json"
+
+[files]
+synth = "build/prawn_mla/synth/prawn_mla.v"
+def = "build/prawn_mla/final/prawn_mla.def"
+gds = "build/prawn_mla/final/prawn_mla.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prawn_mla.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prawn_mla_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "prawn_slice"
+lef = "build/prawn_slice/views/prawn_slice.lef"
+gds = "build/prawn_slice/final/prawn_slice.gds"
+lib = { slow = "build/prawn_slice/views/prawn_slice_SS.lib", typical = "build/prawn_slice/views/prawn_slice_TT.lib", fast = "build/prawn_slice/views/prawn_slice_FF.lib" }

@@ -1,0 +1,23 @@
+include = "signoff/prawn_slice.limits.toml"
+design = "designs/prawn_slice.json"
+
+[files]
+synth = "build/prawn_slice/synth/prawn_slice.v"
+def = "build/prawn_slice/final/prawn_slice.def"
+gds = "build/prawn_slice/final/prawn_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prawn_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prawn_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
