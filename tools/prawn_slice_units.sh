@@ -3,14 +3,14 @@
 # usage: tools/prawn_slice_units.sh [BENCH...] (default: all), BUILD_DIR sets the scratch folder
 set -euo pipefail
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
+root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/unit}
 mkdir -p "$build"
 cd "$build"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(fp32_add fp32_from_int bf16_round)
+  benches=(fp32_add fp32_from_int bf16_round score_dot score_array)
 fi
 
 run() {
@@ -47,6 +47,25 @@ for bench in "${benches[@]}"; do
       python3 "$root/tb/unit/prawn_fp32_vectors.py" bf16 bf16.hex
       run bf16.log "$root/rtl/common/prawn_bf16_round.sv" "$root/tb/unit/prawn_bf16_round_tb.sv" \
         --top prawn_bf16_round_tb +vectors="$build/bf16.hex" || status=1
+      ;;
+    score_dot)
+      mkdir -p score
+      python3 "$root/tb/unit/prawn_score_vectors.py" score --seed 5
+      run score_dot.log "$root/rtl/prawn_pkg.sv" "$root/rtl/slice/prawn_score_key.sv" "$root/rtl/slice/prawn_score_dot.sv" \
+        "$root/rtl/slice/prawn_score_tree.sv" "$root/tb/unit/prawn_score_dot_tb.sv" \
+        --top prawn_score_dot_tb +vectors="$build/score/dot.hex" || status=1
+      ;;
+    score_array)
+      mkdir -p score
+      python3 "$root/tb/unit/prawn_score_vectors.py" score --seed 7 --tiles 6 --rows 48
+      sources=("$root/rtl/prawn_pkg.sv" "$root"/rtl/slice/prawn_score_*.sv "$root/rtl/common/prawn_fp32_add.sv" \
+        "$root/rtl/common/prawn_fp32_from_int.sv")
+      for lanes in 128 64; do
+        for gaps in 0 25; do
+          run score_array_${lanes}_$gaps.log "${sources[@]}" "$root/tb/unit/prawn_score_array_tb.sv" \
+            --top prawn_score_array_tb -G LANES=$lanes -G GAP_PERCENT=$gaps +vectors="$build/score" +seed=$gaps || status=1
+        done
+      done
       ;;
     *)
       echo "unknown bench $bench"
