@@ -1,0 +1,223 @@
+module prawn_merge #(
+  parameter int LANES = prawn_pkg::LANES
+) (
+  input clk,
+  input rst_n,
+
+  input block_done,
+  input [LANES*25-1:0] partial,
+  input [(LANES/32)*10-1:0] block_exponent,
+  input [(LANES/32)*9-1:0] block_alpha,
+  input block_first,
+  input block_last,
+  input [3:0] block_index,
+  input block_group,
+
+  output [7:0] bank_ren,
+  output [6:0] bank_raddr,
+  input [8*64-1:0] bank_rdata,
+  output [7:0] bank_wen,
+  output [6:0] bank_waddr,
+  output [4*64-1:0] bank_wdata,
+
+  output [3:0] overflow,
+  output drained,
+  output busy
+);
+
+  localparam int HEADS = LANES / 32;
+  localparam int GROUPS = 4 / HEADS;
+  localparam int CHUNKS = LANES / 8;
+  localparam int CHUNK_BITS = $clog2(CHUNKS);
+  localparam int CONVERT_LATENCY = 2;
+  localparam int ADD_LATENCY = 2;
+  localparam int DEPTH = CONVERT_LATENCY + ADD_LATENCY;
+
+  // snapshot of the block's partials, shifted down by one chunk of 8 lanes a cycle
+  logic [LANES*25-1:0] snapshot;
+  logic [9:0] snapshot_exponent [HEADS];
+  logic [8:0] snapshot_alpha [HEADS];
+  logic snapshot_first;
+  logic snapshot_final;
+  logic [3:0] snapshot_block;
+  logic [1:0] snapshot_base_head;
+  logic active;
+  logic [CHUNK_BITS-1:0] chunk;
+  logic last_chunk;
+
+  assign last_chunk = chunk == CHUNK_BITS'(CHUNKS - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      chunk <= '0;
+    end else if (block_done) begin
+      active <= 1'b1;
+      chunk <= '0;
+    end else if (active) begin
+      chunk <= chunk + 1'b1;
+      if (last_chunk) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_done) begin
+      snapshot <= partial;
+      for (int j = 0; j < HEADS; j++) begin
+        snapshot_exponent[j] <= block_exponent[10*j +: 10];
+        snapshot_alpha[j] <= block_alpha[9*j +: 9];
+      end
+      snapshot_first <= block_first;
+      snapshot_final <= block_last && (block_index == 4'd15) && ((GROUPS == 1) || block_group);
+      snapshot_block <= block_index;
+      snapshot_base_head <= (GROUPS > 1) ? {block_group, 1'b0} : 2'd0;
+    end else if (active) begin
+      snapshot <= snapshot >> 200;
+    end
+  end
+
+  // issue: bank read, and fp32(P, E - 143) for 8 lanes
+  logic [1:0] local_head;
+  logic [1:0] quarter;
+  logic [1:0] head;
+  logic [6:0] row;
+  logic signed [9:0] term_exponent;
+
+  assign quarter = chunk[1:0];
+  assign local_head = 2'(chunk >> 2);
+  assign head = snapshot_base_head + local_head;
+  assign row = {head, snapshot_block, quarter[1]};
+
+  always_comb begin
+    term_exponent = '0;
+    for (int j = 0; j < HEADS; j++) begin
+      if (local_head == j[1:0]) begin
+        term_exponent = $signed(snapshot_exponent[j]) - 10'sd143;
+      end
+    end
+  end
+
+  assign bank_ren = (active && !snapshot_first) ? (quarter[0] ? 8'hF0 : 8'h0F) : 8'h00;
+  assign bank_raddr = row;
+
+  logic [31:0] term [8];
+  logic [7:0] term_ovf;
+
+  for (genvar k = 0; k < 8; k++) begin : g_term
+    prawn_fp32_from_int #(.WIDTH(25), .STAGES(CONVERT_LATENCY)) u_term (
+      .clk(clk),
+      .value(snapshot[25*k +: 25]),
+      .exponent(term_exponent),
+      .y(term[k]),
+      .ovf(term_ovf[k])
+    );
+  end
+
+  // tags of the chunks in flight
+  logic [DEPTH:1] tag_valid;
+  logic [DEPTH:1] tag_final;
+  logic [1:0] tag_head [1:DEPTH];
+  logic [1:0] tag_quarter [1:DEPTH];
+  logic [6:0] tag_row [1:DEPTH];
+  logic first_1;
+  logic [8:0] alpha_1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[DEPTH-1:1], active};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_1 <= snapshot_first;
+    tag_final <= {tag_final[DEPTH-1:1], snapshot_final && last_chunk};
+    tag_head[1] <= head;
+    tag_quarter[1] <= quarter;
+    tag_row[1] <= row;
+    for (int i = 2; i <= DEPTH; i++) begin
+      tag_head[i] <= tag_head[i-1];
+      tag_quarter[i] <= tag_quarter[i-1];
+      tag_row[i] <= tag_row[i-1];
+    end
+    alpha_1 <= '0;
+    for (int j = 0; j < HEADS; j++) begin
+      if (local_head == j[1:0]) begin
+        alpha_1 <= snapshot_alpha[j];
+      end
+    end
+  end
+
+  // scale2(acc, alpha) on the read data; +0 on the pass's first tile
+  function automatic logic [31:0] fp32_scale2(input logic [31:0] v, input logic [8:0] k);
+    logic signed [9:0] exponent;
+    exponent = $signed({2'b00, v[30:23]}) + $signed({k[8], k});
+    if (v[30:23] == 8'hFF) begin
+      fp32_scale2 = v;
+    end else if ((v[30:23] == 8'd0) || (exponent < 10'sd1)) begin
+      fp32_scale2 = {v[31], 31'd0};
+    end else begin
+      fp32_scale2 = {v[31], exponent[7:0], v[22:0]};
+    end
+  endfunction
+
+  logic [255:0] read_words;
+  logic [31:0] scaled [8];
+
+  assign read_words = tag_quarter[1][0] ? bank_rdata[511:256] : bank_rdata[255:0];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      scaled[k] <= first_1 ? 32'd0 : fp32_scale2(read_words[32*k +: 32], alpha_1);
+    end
+  end
+
+  // acc = add(scale2(acc, alpha), fp32(P, E - 143))
+  logic [31:0] sum [8];
+  logic [7:0] sum_ovf;
+
+  for (genvar k = 0; k < 8; k++) begin : g_add
+    prawn_fp32_add #(.STAGES(ADD_LATENCY)) u_add (
+      .clk(clk),
+      .a(scaled[k]),
+      .b(term[k]),
+      .y(sum[k]),
+      .ovf(sum_ovf[k])
+    );
+  end
+
+  assign bank_wen = tag_valid[DEPTH] ? (tag_quarter[DEPTH][0] ? 8'hF0 : 8'h0F) : 8'h00;
+  assign bank_waddr = tag_row[DEPTH];
+
+  for (genvar k = 0; k < 8; k++) begin : g_write
+    assign bank_wdata[32*k +: 32] = sum[k];
+  end
+
+  // overflow of a term or a sum sets the head's flag
+  logic [3:0] overflow_flags;
+  logic done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_flags <= '0;
+      done <= 1'b0;
+    end else begin
+      overflow_flags <= '0;
+      if (tag_valid[CONVERT_LATENCY] && (term_ovf != 8'd0)) begin
+        overflow_flags[tag_head[CONVERT_LATENCY]] <= 1'b1;
+      end
+      if (tag_valid[DEPTH] && (sum_ovf != 8'd0)) begin
+        overflow_flags[tag_head[DEPTH]] <= 1'b1;
+      end
+      done <= tag_valid[DEPTH] && tag_final[DEPTH];
+    end
+  end
+
+  assign overflow = overflow_flags;
+  assign drained = done;
+  assign busy = active || (tag_valid != '0) || done;
+
+endmodule

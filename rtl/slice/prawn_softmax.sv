@@ -1,0 +1,607 @@
+module prawn_softmax
+  import prawn_pkg::*;
+(
+  input clk,
+  input gclk,
+  input rst_n,
+
+  input ps_valid,
+
+  input sc_valid,
+  input sc_token_valid,
+  input sc_tile_last,
+  input [127:0] sc_score,
+
+  input win_valid,
+  input win_write,
+  input [3:0] win_addr,
+  input [31:0] win_wdata,
+  output [31:0] win_rdata,
+
+  output p_ready,
+  output [4*23-1:0] p_token,
+  output [4*9-1:0] p_alpha,
+  input p_advance,
+  input p_release,
+
+  output logic [127:0] l_value,
+  output [3:0] flag_set,
+  output value_ready,
+  output busy
+);
+
+  // window registers, on the free-running clock
+  logic [31:0] scale_register;
+  logic [31:0] read_data;
+  logic scale_write;
+
+  assign scale_write = win_valid && win_write && (win_addr == WIN_SCALE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_register <= SCALE_RESET;
+      read_data <= '0;
+    end else begin
+      if (scale_write) begin
+        scale_register <= win_wdata;
+      end
+      if (win_valid && (win_addr == WIN_SCALE)) begin
+        read_data <= scale_register;
+      end else begin
+        read_data <= '0;
+      end
+    end
+  end
+
+  assign win_rdata = read_data;
+
+  // pass start: copy SCALE and set the start values of m and l.
+  // a SCALE write in the same cycle is taken first, as for any register.
+  logic [31:0] pass_scale;
+  logic scale_check;
+  logic scale_bad;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      pass_scale <= SCALE_RESET;
+      scale_check <= 1'b0;
+    end else begin
+      scale_check <= ps_valid;
+      if (ps_valid) begin
+        pass_scale <= scale_write ? win_wdata : scale_register;
+      end
+    end
+  end
+
+  assign scale_bad = scale_check && (pass_scale[30:23] == 8'hFF);
+
+  // score buffers: shift registers of 16 tokens x 4 heads, written in key order
+  // and rotated by the p engine, which always reads entry 0
+  logic [127:0] score_entry [2][16];
+  logic [15:0] score_token_valid [2];
+  logic [1:0] score_full;
+  logic score_write_select;
+  logic score_read_select;
+  logic score_rotate;
+  logic score_release;
+
+  always_ff @(posedge gclk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (sc_valid && (score_write_select == buffer[0])) begin
+        for (int t = 0; t < 15; t++) begin
+          score_entry[buffer][t] <= score_entry[buffer][t+1];
+        end
+        score_entry[buffer][15] <= sc_score;
+        score_token_valid[buffer] <= {sc_token_valid, score_token_valid[buffer][15:1]};
+      end else if (score_rotate && (score_read_select == buffer[0])) begin
+        for (int t = 0; t < 15; t++) begin
+          score_entry[buffer][t] <= score_entry[buffer][t+1];
+        end
+        score_entry[buffer][15] <= score_entry[buffer][0];
+        score_token_valid[buffer] <= {score_token_valid[buffer][0], score_token_valid[buffer][15:1]};
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      score_full <= '0;
+      score_write_select <= 1'b0;
+      score_read_select <= 1'b0;
+    end else begin
+      if (sc_valid && sc_tile_last) begin
+        score_full[score_write_select] <= 1'b1;
+        score_write_select <= !score_write_select;
+      end
+      if (score_release) begin
+        score_full[score_read_select] <= 1'b0;
+        score_read_select <= !score_read_select;
+      end
+    end
+  end
+
+  // p buffers: per token and head {p valid, xi, pm}, shifted in by the p engine
+  // and rotated by the value sweep
+  logic [4*23-1:0] p_entry [2][16];
+  logic [4*9-1:0] alpha_entry [2];
+  logic [1:0] p_full;
+  logic p_write_select;
+  logic p_read_select;
+  logic p_shift;
+  logic [4*23-1:0] p_shift_data;
+  logic p_commit;
+  logic [4*9-1:0] alpha_commit;
+
+  always_ff @(posedge gclk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (p_shift && (p_write_select == buffer[0])) begin
+        for (int t = 0; t < 15; t++) begin
+          p_entry[buffer][t] <= p_entry[buffer][t+1];
+        end
+        p_entry[buffer][15] <= p_shift_data;
+      end else if (p_advance && (p_read_select == buffer[0])) begin
+        for (int t = 0; t < 15; t++) begin
+          p_entry[buffer][t] <= p_entry[buffer][t+1];
+        end
+        p_entry[buffer][15] <= p_entry[buffer][0];
+      end
+      if (p_commit && (p_write_select == buffer[0])) begin
+        alpha_entry[buffer] <= alpha_commit;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      p_full <= '0;
+      p_write_select <= 1'b0;
+      p_read_select <= 1'b0;
+    end else begin
+      if (p_commit) begin
+        p_full[p_write_select] <= 1'b1;
+        p_write_select <= !p_write_select;
+      end
+      if (p_release) begin
+        p_full[p_read_select] <= 1'b0;
+        p_read_select <= !p_read_select;
+      end
+    end
+  end
+
+  assign p_ready = p_full[p_read_select];
+  assign p_token = p_entry[p_read_select][0];
+  assign p_alpha = alpha_entry[p_read_select];
+
+  // p engine: a maximum sweep and an exp2 sweep over the 64 scores of a tile,
+  // then alpha and l for each head
+  typedef enum logic [2:0] {
+    IDLE,
+    MAXIMUM,
+    CEILING,
+    SELECT,
+    EXPONENT,
+    EPILOGUE
+  } state_t;
+
+  state_t state;
+  logic [6:0] count;
+
+  localparam int MUL_LATENCY = 2;
+  localparam int ADD_LATENCY = 2;
+  localparam int EXP_LATENCY = 3;
+  localparam int CONVERT_LATENCY = 2;
+  localparam int PIPE_DEPTH = MUL_LATENCY + ADD_LATENCY + EXP_LATENCY;
+
+  logic issue;
+  logic [1:0] issue_head;
+  logic [31:0] issue_score;
+  logic issue_token_valid;
+
+  assign issue = ((state == MAXIMUM) || (state == EXPONENT)) && (count < 7'd64);
+  assign issue_head = count[1:0];
+  assign score_rotate = issue && (issue_head == 2'd3);
+
+  always_comb begin
+    issue_score = '0;
+    for (int h = 0; h < 4; h++) begin
+      if (issue_head == h[1:0]) begin
+        issue_score = score_entry[score_read_select][0][32*h +: 32];
+      end
+    end
+  end
+
+  assign issue_token_valid = score_token_valid[score_read_select][0];
+
+  // tags of the scores in flight
+  logic [PIPE_DEPTH-1:0] tag_valid;
+  logic [PIPE_DEPTH-1:0] tag_token_valid;
+  logic [1:0] tag_head [PIPE_DEPTH];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[PIPE_DEPTH-2:0], issue};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    tag_token_valid <= {tag_token_valid[PIPE_DEPTH-2:0], issue_token_valid};
+    tag_head[0] <= issue_head;
+    for (int i = 1; i < PIPE_DEPTH; i++) begin
+      tag_head[i] <= tag_head[i-1];
+    end
+  end
+
+  // s2 = mul(s, SCALE)
+  logic [31:0] scaled;
+  logic scaled_ovf;
+
+  prawn_fp32_mul #(.STAGES(MUL_LATENCY)) u_scale_mul (
+    .clk(gclk),
+    .a(issue_score),
+    .b(pass_scale),
+    .y(scaled),
+    .ovf(scaled_ovf)
+  );
+
+  logic scaled_valid;
+  logic scaled_token_valid;
+  logic [1:0] scaled_head;
+
+  assign scaled_valid = tag_valid[MUL_LATENCY-1];
+  assign scaled_token_valid = tag_token_valid[MUL_LATENCY-1];
+  assign scaled_head = tag_head[MUL_LATENCY-1];
+
+  // tile maximum of s2 over valid tokens
+  logic [31:0] tile_max [4];
+  logic [3:0] tile_any;
+
+  function automatic logic fp32_greater(input logic [31:0] a, input logic [31:0] b);
+    logic a_zero;
+    logic b_zero;
+    a_zero = a[30:0] == 31'd0;
+    b_zero = b[30:0] == 31'd0;
+    if (a_zero && b_zero) begin
+      fp32_greater = 1'b0;
+    end else if (a[31] != b[31]) begin
+      fp32_greater = !a[31];
+    end else if (a[31]) begin
+      fp32_greater = a[30:0] < b[30:0];
+    end else begin
+      fp32_greater = a[30:0] > b[30:0];
+    end
+  endfunction
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      tile_any <= '0;
+    end else if ((state == IDLE) && score_full[score_read_select] && !p_full[p_write_select]) begin
+      tile_any <= '0;
+    end else if ((state == MAXIMUM) && scaled_valid && scaled_token_valid) begin
+      if (!tile_any[scaled_head] || fp32_greater(scaled, tile_max[scaled_head])) begin
+        tile_any[scaled_head] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if ((state == MAXIMUM) && scaled_valid && scaled_token_valid) begin
+      if (!tile_any[scaled_head] || fp32_greater(scaled, tile_max[scaled_head])) begin
+        tile_max[scaled_head] <= scaled;
+      end
+    end
+  end
+
+  // ceiling to an integer-valued FP32; values in (-1, 0] give +0
+  function automatic logic [31:0] fp32_ceiling(input logic [31:0] v);
+    logic [7:0] exponent;
+    logic [4:0] fraction_bits;
+    logic [23:0] mask;
+    logic [23:0] significand;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [24:0] raised;
+    /* verilator lint_on UNUSEDSIGNAL */
+    exponent = v[30:23];
+    significand = {1'b1, v[22:0]};
+    fraction_bits = 5'(8'd150 - exponent);
+    mask = ~(24'hFFFFFF << fraction_bits);
+    raised = {1'b0, significand & ~mask} + (25'd1 << fraction_bits);
+    if ((exponent == 8'hFF) || (exponent >= 8'd150)) begin
+      fp32_ceiling = v;
+    end else if (exponent < 8'd127) begin
+      fp32_ceiling = (v[31] || (exponent == 8'd0)) ? 32'd0 : 32'h3F800000;
+    end else if (v[31] || ((significand & mask) == 24'd0)) begin
+      fp32_ceiling = {v[31], exponent, v[22:0] & ~mask[22:0]};
+    end else if (raised[24]) begin
+      fp32_ceiling = {1'b0, exponent + 8'd1, 23'd0};
+    end else begin
+      fp32_ceiling = {1'b0, exponent, raised[22:0]};
+    end
+  endfunction
+
+  logic [31:0] m [4];
+  logic [31:0] l [4];
+  logic [31:0] m_new [4];
+  logic [31:0] ceiling [4];
+
+  always_ff @(posedge gclk) begin
+    if (state == CEILING) begin
+      for (int h = 0; h < 4; h++) begin
+        ceiling[h] <= fp32_ceiling(tile_max[h]);
+      end
+    end
+    if (state == SELECT) begin
+      for (int h = 0; h < 4; h++) begin
+        m_new[h] <= (tile_any[h] && fp32_greater(ceiling[h], m[h])) ? ceiling[h] : m[h];
+      end
+    end
+  end
+
+  // x = add(s2, -m_new), shared with the epilogue
+  logic [31:0] add_a;
+  logic [31:0] add_b;
+  logic [31:0] add_y;
+  logic add_ovf;
+  logic [31:0] epilogue_a;
+  logic [31:0] epilogue_b;
+
+  always_comb begin
+    if (state == EPILOGUE) begin
+      add_a = epilogue_a;
+      add_b = epilogue_b;
+    end else begin
+      add_a = scaled;
+      add_b = {!m_new[scaled_head][31], m_new[scaled_head][30:0]};
+    end
+  end
+
+  prawn_fp32_add #(.STAGES(ADD_LATENCY)) u_add (
+    .clk(gclk),
+    .a(add_a),
+    .b(add_b),
+    .y(add_y),
+    .ovf(add_ovf)
+  );
+
+  logic shifted_valid;
+  logic shifted_token_valid;
+  logic [1:0] shifted_head;
+
+  assign shifted_valid = tag_valid[MUL_LATENCY+ADD_LATENCY-1] && (state == EXPONENT);
+  assign shifted_token_valid = tag_token_valid[MUL_LATENCY+ADD_LATENCY-1];
+  assign shifted_head = tag_head[MUL_LATENCY+ADD_LATENCY-1];
+
+  logic [15:0] pm;
+  logic signed [5:0] xi;
+  logic p_zero;
+
+  prawn_exp2 u_exp2 (
+    .clk(gclk),
+    .x(add_y),
+    .pm(pm),
+    .xi(xi),
+    .zero(p_zero)
+  );
+
+  logic weight_valid;
+  logic weight_token_valid;
+  logic [1:0] weight_head;
+  logic weight_nonzero;
+
+  assign weight_valid = tag_valid[PIPE_DEPTH-1] && (state == EXPONENT);
+  assign weight_token_valid = tag_token_valid[PIPE_DEPTH-1];
+  assign weight_head = tag_head[PIPE_DEPTH-1];
+  assign weight_nonzero = weight_token_valid && !p_zero;
+
+  // collect the four heads of a token, then shift the token in
+  logic [3*23-1:0] token_heads;
+
+  always_ff @(posedge gclk) begin
+    if (weight_valid) begin
+      token_heads[23*weight_head[1:0] +: 23] <= {weight_nonzero, xi, pm};
+    end
+  end
+
+  assign p_shift = weight_valid && (weight_head == 2'd3);
+  assign p_shift_data = {weight_nonzero, xi, pm, token_heads};
+
+  // exact tile sum of p in units of 2^-47
+  logic [51:0] p_sum [4];
+  logic [5:0] sum_shift;
+
+  assign sum_shift = $unsigned(xi) + 6'd32;
+
+  always_ff @(posedge gclk) begin
+    if ((state == IDLE) && score_full[score_read_select] && !p_full[p_write_select]) begin
+      for (int h = 0; h < 4; h++) begin
+        p_sum[h] <= '0;
+      end
+    end else if (weight_valid && weight_nonzero) begin
+      p_sum[weight_head] <= p_sum[weight_head] + ({36'd0, pm} << sum_shift);
+    end
+  end
+
+  // epilogue schedule, one head a cycle through the shared adder:
+  // counts 0-3 alpha = add(m, -m_new), counts 8-11 l = add(scale2(l, alpha), rne(sum))
+  logic [1:0] epilogue_head;
+  logic [31:0] sum_rounded;
+  logic sum_ovf;
+  logic [8:0] alpha [4];
+  logic [31:0] sum_value [4];
+  logic [31:0] l_new [4];
+  logic [31:0] l_scaled;
+
+  assign epilogue_head = count[1:0];
+
+  prawn_fp32_from_int #(.WIDTH(53), .STAGES(CONVERT_LATENCY)) u_sum_convert (
+    .clk(gclk),
+    .value({1'b0, p_sum[epilogue_head]}),
+    .exponent(-10'sd47),
+    .y(sum_rounded),
+    .ovf(sum_ovf)
+  );
+
+  // alpha as an integer from the exact difference, held at -256 below the
+  // point where any finite l or acc flushes to zero
+  function automatic logic [8:0] alpha_integer(input logic [31:0] v);
+    logic [23:0] significand;
+    logic [23:0] whole;
+    significand = {1'b1, v[22:0]};
+    whole = significand >> 5'(8'd150 - v[30:23]);
+    if (v[30:23] < 8'd127) begin
+      alpha_integer = 9'd0;
+    end else if ((v[30:23] > 8'd135) || (whole > 24'd256) || !v[31]) begin
+      alpha_integer = 9'h100;
+    end else begin
+      alpha_integer = 9'(24'd0 - whole);
+    end
+  endfunction
+
+  function automatic logic [31:0] fp32_scale2(input logic [31:0] v, input logic [8:0] k);
+    logic signed [9:0] exponent;
+    exponent = $signed({2'b00, v[30:23]}) + $signed({k[8], k});
+    if ((v[30:23] == 8'hFF) || (v[30:23] == 8'd0)) begin
+      fp32_scale2 = (v[30:23] == 8'd0) ? {v[31], 31'd0} : v;
+    end else if (exponent < 10'sd1) begin
+      fp32_scale2 = {v[31], 31'd0};
+    end else begin
+      fp32_scale2 = {v[31], exponent[7:0], v[22:0]};
+    end
+  endfunction
+
+  assign l_scaled = fp32_scale2(l[epilogue_head], alpha[epilogue_head]);
+
+  always_comb begin
+    if (count < 7'd4) begin
+      epilogue_a = m[epilogue_head];
+      epilogue_b = {!m_new[epilogue_head][31], m_new[epilogue_head][30:0]};
+    end else begin
+      epilogue_a = l_scaled;
+      epilogue_b = sum_value[epilogue_head];
+    end
+  end
+
+  logic [1:0] result_head;
+  logic epilogue_alpha_result;
+  logic epilogue_l_result;
+
+  assign result_head = 2'(count - 7'd2);
+  assign epilogue_alpha_result = (state == EPILOGUE) && (count >= 7'd2) && (count < 7'd6);
+  assign epilogue_l_result = (state == EPILOGUE) && (count >= 7'd10) && (count < 7'd14);
+
+  always_ff @(posedge gclk) begin
+    if (epilogue_alpha_result) begin
+      alpha[result_head] <= alpha_integer(add_y);
+      sum_value[result_head] <= sum_rounded;
+    end
+    if (epilogue_l_result) begin
+      l_new[result_head] <= add_y;
+    end
+  end
+
+  // commit of the tile
+  assign p_commit = (state == EPILOGUE) && (count == 7'd14);
+  assign score_release = p_commit;
+
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      alpha_commit[9*h +: 9] = alpha[h];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n || ps_valid) begin
+      for (int h = 0; h < 4; h++) begin
+        m[h] <= 32'hFF800000;
+        l[h] <= 32'd0;
+      end
+    end else if (p_commit) begin
+      for (int h = 0; h < 4; h++) begin
+        m[h] <= m_new[h];
+        l[h] <= l_new[h];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      l_value[32*h +: 32] = l[h];
+    end
+  end
+
+  // state sequence
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      count <= '0;
+    end else begin
+      count <= count + 7'd1;
+      case (state)
+        IDLE: begin
+          count <= '0;
+          if (score_full[score_read_select] && !p_full[p_write_select]) begin
+            state <= MAXIMUM;
+          end
+        end
+        MAXIMUM: begin
+          if (count == 7'(64 + MUL_LATENCY)) begin
+            state <= CEILING;
+          end
+        end
+        CEILING: begin
+          state <= SELECT;
+        end
+        SELECT: begin
+          count <= '0;
+          state <= EXPONENT;
+        end
+        EXPONENT: begin
+          if (count == 7'(64 + PIPE_DEPTH)) begin
+            count <= '0;
+            state <= EPILOGUE;
+          end
+        end
+        EPILOGUE: begin
+          if (p_commit) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // overflow flags of valid tokens and of l
+  logic [3:0] flags;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      flags <= '0;
+    end else begin
+      flags <= '0;
+      if (scale_bad) begin
+        flags <= 4'hF;
+      end
+      if ((state == MAXIMUM) && scaled_valid && scaled_token_valid && scaled_ovf) begin
+        flags[scaled_head] <= 1'b1;
+      end
+      if ((state == EXPONENT) && shifted_valid && shifted_token_valid && add_ovf) begin
+        flags[shifted_head] <= 1'b1;
+      end
+      if (epilogue_alpha_result && sum_ovf) begin
+        flags[result_head] <= 1'b1;
+      end
+      if (epilogue_l_result && add_ovf) begin
+        flags[result_head] <= 1'b1;
+      end
+    end
+  end
+
+  assign flag_set = flags;
+  assign value_ready = p_commit;
+  assign busy = (state != IDLE) || (score_full != 2'd0) || (p_full != 2'd0);
+
+endmodule
