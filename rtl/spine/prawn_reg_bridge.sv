@@ -20,6 +20,8 @@ module prawn_reg_bridge (
   input [31:0] acc_rdata
 );
 
+  logic ack_toggle;
+
   // AHB half
   logic req_toggle;
   logic ack_seen;
@@ -61,7 +63,6 @@ module prawn_reg_bridge (
   // main half
   logic req_sync;
   logic req_seen;
-  logic ack_toggle;
   logic busy;
   logic acc_valid_q;
   logic [9:0] acc_addr_q;
