@@ -411,9 +411,13 @@ def compute_pass(queries, tokens, weights, scale, out_rows, trace=False):
         scales_h = []
         values_h = []
         for b in range(LATENT_BLOCKS):
-            s, q, bad = nm.quant_fp32(o[32 * b : 32 * b + 32])
+            s, q, bad_block = nm.quant_fp32(o[32 * b : 32 * b + 32])
+            bad = bad or bad_block
             scales_h.append(s)
             values_h.append(q)
+        if bad:
+            invalid[h] = True
+            continue
         result.reciprocal[h] = r
         result.normalized[h] = o
         result.latent_scales[h] = scales_h

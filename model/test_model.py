@@ -1,6 +1,8 @@
 import random
 import struct
+import time
 from fractions import Fraction
+from pathlib import Path
 
 import numpy as np
 import pytest
@@ -10,6 +12,7 @@ from model import prawn_model as pm
 from model import prawn_numerics as nm
 from model import stimulus as st
 
+CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
 SCALE_ONE = 0x3F800000
 SCALE_WORKLOAD = nm.rne(Fraction(14426950408889634, 10 ** 16) / 24)[0]
 
@@ -386,16 +389,16 @@ def test_float_check_detects_a_wrong_softmax_base(monkeypatch):
     expect_failure(check_against_float, 140, 40)
 
 
-def test_extreme_scores_and_rising_maximum():
+def check_extreme_scores():
     queries, tokens, weights = st.extreme_pass()
     result = pm.compute_pass(queries, tokens, weights, SCALE_ONE, 1, trace=True)
+    clean = [h for h in range(pm.HEADS) if not result.invalid[h]]
+    assert result.invalid[st.EXTREME_INF_HEAD] and len(clean) == pm.HEADS - 1
     alphas = [tile.alpha[0] for tile in result.tiles]
     assert alphas[0] is None and all(a < 0 for a in alphas[1:])
     assert [tile.m[0] for tile in result.tiles][-1] == 2 ** 100
     s2 = [nm.fp32_value(s) for s in result.scaled_scores[0]]
     assert -181000 < min(s2) and sorted(s2)[-2] < -160000
-    clean = [h for h in range(pm.HEADS) if not result.invalid[h]]
-    assert result.invalid[st.EXTREME_INF_HEAD] and len(clean) == pm.HEADS - 1
     # the only token left is the one scored at 2^100, so o is its latent
     latent = pm.K4_TABLE[tokens.latent[st.EXTREME_TOP_TOKEN]] / 2.0
     values = ref.bf16_results(result.results)
@@ -407,7 +410,17 @@ def test_extreme_scores_and_rising_maximum():
                 assert values[h, row] == latent[row] * 2.0 ** (tokens.scales[st.EXTREME_TOP_TOKEN, 0] - 127)
 
 
-def test_accumulator_overflow_sets_only_flat_heads():
+def test_extreme_scores_and_rising_maximum():
+    check_extreme_scores()
+
+
+def test_extreme_check_detects_a_16_bit_maximum(monkeypatch):
+    original = nm.fp32_ceil
+    monkeypatch.setattr(nm, "fp32_ceil", lambda a: max(-32768, original(a)))
+    expect_failure(check_extreme_scores)
+
+
+def check_overflow_heads():
     queries, tokens, weights = st.overflow_pass()
     result = pm.compute_pass(queries, tokens, weights, SCALE_ONE, 1)
     assert [h for h in range(pm.HEADS) if result.invalid[h]] == list(st.OVERFLOW_HEADS)
@@ -415,7 +428,21 @@ def test_accumulator_overflow_sets_only_flat_heads():
     assert not np.any(np.delete(result.results, list(st.OVERFLOW_HEADS), axis=0) == nm.BF16_NAN)
 
 
-def test_invalid_sources():
+def test_accumulator_overflow_sets_only_flat_heads():
+    check_overflow_heads()
+
+
+def test_overflow_check_detects_saturation(monkeypatch):
+    original = nm.rne_dyadic
+
+    def saturating(sign, magnitude, exponent):
+        bits, bad = original(sign, magnitude, exponent)
+        return ((sign << 31) | 0x7F7FFFFF, False) if bad else (bits, bad)
+    monkeypatch.setattr(nm, "rne_dyadic", saturating)
+    expect_failure(check_overflow_heads)
+
+
+def check_invalid_sources():
     queries, tokens, weights = st.random_pass(9, 20)
     clean = pm.compute_pass(queries, tokens, weights, SCALE_WORKLOAD, 1).results
     bad = queries.copy()
@@ -440,10 +467,44 @@ def test_invalid_sources():
     assert np.array_equal(result.results, expected)
 
 
-def test_zero_scale_gives_the_mean_latent():
+def test_invalid_sources():
+    check_invalid_sources()
+
+
+def test_invalid_check_detects_an_ignored_key_scale(monkeypatch):
+    original = pm.token_integers
+
+    def rotary_only(tokens):
+        keys, _ = original(tokens)
+        return keys, pm.FP8_NAN[tokens.rotary].any(axis=1)
+    monkeypatch.setattr(pm, "token_integers", rotary_only)
+    expect_failure(check_invalid_sources)
+
+
+def check_subnormal_scale():
     queries, tokens, weights = st.random_pass(12, 5)
-    result = pm.compute_pass(queries, tokens, weights, 0x00000001, 1, trace=True)
+    result = pm.compute_pass(queries, tokens, weights, 0x007FFFFF, 1, trace=True)
     assert all(w == (32768, 0) for w in result.tiles[0].weights[0][:5])
+
+
+def test_subnormal_scale_reads_as_zero():
+    check_subnormal_scale()
+
+
+def test_subnormal_check_detects_no_flush(monkeypatch):
+    def keep_subnormals(bits):
+        exponent = (bits >> 23) & 0xFF
+        if exponent == 0:
+            return bits >> 31, -22, bits & 0x7FFFFF
+        return bits >> 31, exponent, 0x800000 | (bits & 0x7FFFFF)
+
+    def dyadic(bits):
+        sign, exponent, significand = keep_subnormals(bits)
+        if exponent == -22:
+            return (-significand if sign else significand), -149
+        return (-significand if sign else significand), exponent - nm.F_FP32
+    monkeypatch.setattr(nm, "fp32_dyadic", dyadic)
+    expect_failure(check_subnormal_scale)
 
 
 # stream level
@@ -467,7 +528,7 @@ def expected_beats(results):
     return [(b, i == len(beats) - 1) for i, b in enumerate(beats)]
 
 
-def test_layouts_round_trip():
+def check_layouts():
     queries, tokens, weights = st.random_pass(1, 5, 2)
     assert np.array_equal(pm.decode_queries(pm.encode_queries(queries)), queries)
     back = pm.decode_tokens(pm.encode_tokens(tokens))
@@ -480,6 +541,16 @@ def test_layouts_round_trip():
     assert pm.encode_tokens(tokens)[1] & 0xF == tokens.latent[0, 64]
     assert (pm.encode_tokens(tokens)[0] >> 128) & 0xF == tokens.latent[0, 32]
     assert pm.encode_queries(queries)[37] & 0xFFFF == queries[1, 16]
+
+
+def test_layouts_round_trip():
+    check_layouts()
+
+
+def test_layout_check_detects_swapped_nibbles(monkeypatch):
+    original = pm.nibbles
+    monkeypatch.setattr(pm, "nibbles", lambda array: original((array >> 4) | ((array & 15) << 4)))
+    expect_failure(check_layouts)
 
 
 def check_single_pass(engine, data, out_rows):
@@ -514,8 +585,7 @@ def test_single_pass_check_detects_a_lost_beat():
     expect_failure(check_single_pass, engine, data, 1)
 
 
-def test_registers():
-    engine = pm.Engine()
+def check_registers(engine):
     assert engine.read(pm.ADDR_ID) == 0x504D4C41
     assert engine.read(pm.ADDR_OUT_ROWS) == 8 and engine.read(pm.ADDR_SCALE) == 0x3F800000
     assert engine.read(pm.ADDR_STATUS) == 0 and engine.read(pm.ADDR_ERROR) == 0
@@ -533,7 +603,23 @@ def test_registers():
     assert engine.read(pm.ADDR_SINK + 64) is None
 
 
-def test_overlap_orders_give_the_same_results():
+def test_registers():
+    check_registers(pm.Engine())
+
+
+class LooseOutRows(pm.Engine):
+    def write(self, address, data):
+        if address == pm.ADDR_OUT_ROWS:
+            self.out_rows = data & 0xF
+            return True
+        return super().write(address, data)
+
+
+def test_register_check_detects_an_unchecked_out_rows():
+    expect_failure(check_registers, LooseOutRows())
+
+
+def check_overlap(engine_class):
     passes = [st.random_pass(20 + n, 5 + n) for n in range(3)]
     streams = [pass_stream(*data) for data in passes]
     (q0, t0, w0), (q1, t1, w1), (q2, t2, w2) = streams
@@ -542,7 +628,7 @@ def test_overlap_orders_give_the_same_results():
               q0 + t0 + q1 + w0 + q2 + t1 + w1 + t2 + w2]
     outputs = []
     for order in orders:
-        engine = pm.Engine()
+        engine = engine_class()
         engine.write(pm.ADDR_OUT_ROWS, 1)
         push_all(engine, order)
         assert engine.read(pm.ADDR_ERROR) == 0 and engine.read(pm.ADDR_PASS_COUNT) == 3
@@ -551,7 +637,22 @@ def test_overlap_orders_give_the_same_results():
     assert all(out == expected for out in outputs)
 
 
-def test_sequence_errors_discard_and_flag():
+def test_overlap_orders_give_the_same_results():
+    check_overlap(pm.Engine)
+
+
+class NoQueryAfterT(pm.Engine):
+    def _role(self, kind):
+        if kind == pm.KIND_Q and self.current == "W":
+            return None
+        return super()._role(kind)
+
+
+def test_overlap_check_detects_a_refused_early_query():
+    expect_failure(check_overlap, NoQueryAfterT)
+
+
+def check_sequence_errors(engine_class):
     passes = [st.random_pass(40 + n, 2 + n) for n in range(2)]
     (q0, t0, w0), (q1, t1, w1) = [pass_stream(*data) for data in passes]
     q_extra = pass_stream(*st.random_pass(50, 1))[0]
@@ -569,7 +670,7 @@ def test_sequence_errors_discard_and_flag():
         (q0 + t0 + [(k, i == 50, b) for i, (k, _, b) in enumerate(w0)] + q1 + t1 + w1, pm.ERROR_FORMAT),
     ]
     for stream, error in cases:
-        engine = pm.Engine()
+        engine = engine_class()
         engine.write(pm.ADDR_OUT_ROWS, 1)
         push_all(engine, stream)
         assert engine.read(pm.ADDR_ERROR) == error
@@ -577,27 +678,60 @@ def test_sequence_errors_discard_and_flag():
         assert engine.read(pm.ADDR_STATUS) == 0
 
 
-def test_token_segment_length_rules():
+def test_sequence_errors_discard_and_flag():
+    check_sequence_errors(pm.Engine)
+
+
+class SilentDiscard(pm.Engine):
+    def push(self, kind, last, data):
+        error = self.error
+        starting = self.segment is None and self._role(kind) is None
+        super().push(kind, last, data)
+        if starting:
+            self.error = error | (self.error & ~pm.ERROR_SEQ)
+
+
+def test_sequence_check_detects_a_silent_discard():
+    expect_failure(check_sequence_errors, SilentDiscard)
+
+
+def check_token_lengths(engine_class):
     data = st.random_pass(60, 4)
     q, t, w = pass_stream(*data)
-    engine = pm.Engine()
+    engine = engine_class()
     engine.write(pm.ADDR_OUT_ROWS, 1)
     extra = [(pm.KIND_T, False, 0xABC)] * 5
     push_all(engine, q + t[:-1] + [(pm.KIND_T, False, t[-1][2])] + extra[:-1] + [(pm.KIND_T, True, 0xABC)] + w)
     assert engine.read(pm.ADDR_ERROR) == pm.ERROR_FORMAT and engine.read(pm.ADDR_TOKEN_COUNT) == 4
     assert engine.outputs == expected_beats(pm.compute_pass(*data, SCALE_ONE, 1).results)
 
-    engine = pm.Engine()
+    engine = engine_class()
     engine.write(pm.ADDR_OUT_ROWS, 1)
     push_all(engine, q + [(pm.KIND_T, i == 9, 0) for i in range(10)] + w)
     assert engine.read(pm.ADDR_ERROR) == pm.ERROR_FORMAT and engine.read(pm.ADDR_TOKEN_COUNT) == 0
     assert len(engine.outputs) == 16 and engine.passes[0].unspecified
 
 
-def test_pass_start_capture():
+def test_token_segment_length_rules():
+    check_token_lengths(pm.Engine)
+
+
+class NoTokenFormat(pm.Engine):
+    def _finish(self, segment):
+        error = self.error
+        super()._finish(segment)
+        if segment.role == "T":
+            self.error = error
+
+
+def test_token_length_check_detects_a_missing_format_error():
+    expect_failure(check_token_lengths, NoTokenFormat)
+
+
+def check_capture(engine_class):
     passes = [st.random_pass(70 + n, 3) for n in range(2)]
     (q0, t0, w0) = pass_stream(*passes[0])
-    engine = pm.Engine()
+    engine = engine_class()
     engine.write(pm.ADDR_OUT_ROWS, 1)
     engine.write(pm.ADDR_SCALE, SCALE_WORKLOAD)
     push_all(engine, q0 + t0[:1])
@@ -614,9 +748,24 @@ def test_pass_start_capture():
     assert engine.read(pm.ADDR_OUT_ROWS) == 2 and engine.read(pm.ADDR_ERROR) == 0
 
 
-def test_status_flags_during_passes():
+def test_pass_start_capture():
+    check_capture(pm.Engine)
+
+
+class LateScale(pm.Engine):
+    def _finish(self, segment):
+        if segment.role == "W":
+            self.captured = (self.captured[0], self.scale)
+        super()._finish(segment)
+
+
+def test_capture_check_detects_a_late_scale():
+    expect_failure(check_capture, LateScale)
+
+
+def check_status(engine_class):
     (q0, t0, w0), (q1, t1, w1) = [pass_stream(*st.random_pass(80 + n, 2)) for n in range(2)]
-    engine = pm.Engine()
+    engine = engine_class()
     engine.write(pm.ADDR_OUT_ROWS, 1)
     push_all(engine, q0[:10])
     assert engine.read(pm.ADDR_STATUS) == 1
@@ -628,19 +777,93 @@ def test_status_flags_during_passes():
     assert engine.read(pm.ADDR_STATUS) == 0 and engine.read(pm.ADDR_PASS_COUNT) == 2
 
 
-def test_nan_status_and_error():
+def test_status_flags_during_passes():
+    check_status(pm.Engine)
+
+
+class NoQueryAhead(pm.Engine):
+    def status(self):
+        return super().status() & ~2
+
+
+def test_status_check_detects_a_missing_q_ahead():
+    expect_failure(check_status, NoQueryAhead)
+
+
+def check_nan_status(engine_class):
     queries, tokens, weights = st.random_pass(90, 3)
     queries = queries.copy()
     queries[6, 0] = 0x7FC0
-    engine = pm.Engine()
+    engine = engine_class()
     engine.write(pm.ADDR_OUT_ROWS, 1)
     push_all(engine, sum(pass_stream(queries, tokens, weights), []))
     assert engine.read(pm.ADDR_STATUS) == 1 << 22 and engine.read(pm.ADDR_ERROR) == pm.ERROR_NAN
 
 
-def test_workload_pass_is_fast():
-    import time
+def test_nan_status_and_error():
+    check_nan_status(pm.Engine)
+
+
+class NoNanError(pm.Engine):
+    def _send(self, result):
+        error = self.error
+        super()._send(result)
+        self.error = error
+
+
+def test_nan_check_detects_a_missing_error_bit():
+    expect_failure(check_nan_status, NoNanError)
+
+
+def check_fast(limit):
     queries, tokens, weights = st.random_pass(1, 1040)
     start = time.monotonic()
     pm.compute_pass(queries, tokens, weights, SCALE_WORKLOAD, 1)
-    assert time.monotonic() - start < 30
+    assert time.monotonic() - start < limit
+
+
+def test_workload_pass_is_fast():
+    check_fast(30)
+
+
+def test_fast_check_detects_a_slow_pass():
+    expect_failure(check_fast, 0)
+
+
+# committed cases
+
+
+def check_cases_match(folder):
+    generated = {}
+    for case_folder in sorted(Path(folder).iterdir()):
+        if case_folder.is_dir():
+            for path in sorted(case_folder.iterdir()):
+                generated[(case_folder.name, path.name)] = path.read_bytes()
+    assert generated
+    for (case, name), content in generated.items():
+        assert (CASES / case / name).read_bytes() == content, (case, name)
+
+
+def test_committed_cases_are_current(tmp_path):
+    gen_cases = _load_generator()
+    gen_cases.main(tmp_path)
+    check_cases_match(tmp_path)
+
+
+def test_case_check_detects_a_changed_beat(tmp_path):
+    target = tmp_path / "small"
+    target.mkdir()
+    for path in (CASES / "small").iterdir():
+        (target / path.name).write_bytes(path.read_bytes())
+    lines = (target / "out.hex").read_text().split("\n")
+    lines[3] = lines[3][:-1] + ("0" if lines[3][-1] != "0" else "1")
+    (target / "out.hex").write_text("\n".join(lines))
+    expect_failure(check_cases_match, tmp_path)
+
+
+def _load_generator():
+    import importlib.util
+    spec = importlib.util.spec_from_file_location("gen_cases", CASES / "gen_cases.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module

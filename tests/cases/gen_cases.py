@@ -92,13 +92,13 @@ def check_against_float(case, engine, pass_data):
         assert np.all(np.abs(values - y) <= TOLERANCE * magnitude), (case.name, index)
 
 
-def save(case):
+def save(case, out):
     engine, inputs, writes, reads = run(case)
     check_against_float(case, engine, case.clean)
     if case.nan_masks is not None:
         assert [p.nan_mask for p in engine.passes] == case.nan_masks, case.name
-    folder = HERE / case.name
-    folder.mkdir(exist_ok=True)
+    folder = out / case.name
+    folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "in.hex", "w") as handle:
         for kind, last, data in inputs:
             handle.write("%065x\n" % ((int(last) << 258) | (kind << 256) | data))
@@ -288,11 +288,15 @@ def sequence():
     return case
 
 
-def main():
+CASES = (workload, small, passes, overlap, special, sequence)
+
+
+def main(out=HERE):
+    """Write every case below out; python3 gen_cases.py [DIR] writes elsewhere for comparison."""
     total = 0
-    for build in (workload, small, passes, overlap, special, sequence):
+    for build in CASES:
         case = build()
-        engine, inputs = save(case)
+        engine, inputs = save(case, Path(out))
         total += len(inputs)
         print("%-9s input beats %6d  output beats %4d  passes %d  ERROR %X  NaN heads %s" % (
             case.name, len(inputs), len(engine.outputs), len(engine.passes), engine.error,
@@ -301,4 +305,4 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    main(sys.argv[1] if len(sys.argv) > 1 else HERE)
