@@ -95,8 +95,38 @@ module prawn_score_accumulate #(
     /* verilator lint_on UNUSEDSIGNAL */
   end
 
-  // key adds come first; a row add waits a cycle after the last one
-  assign row_take = queue_valid && !key_valid && !row_issued;
+  // a row add leaves the queue through a register, every second cycle at most
+  logic staged_valid;
+  logic [31:0] staged_value;
+  logic staged_invalid;
+  logic staged_first;
+  logic staged_last;
+  logic [1:0] staged_head;
+
+  assign row_take = queue_valid && !row_issued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_issued <= 1'b0;
+      staged_valid <= 1'b0;
+    end else begin
+      row_issued <= row_take;
+      staged_valid <= row_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_take) begin
+      staged_value <= queue_value;
+      staged_invalid <= queue_invalid;
+      staged_first <= queue_first;
+      staged_last <= queue_last;
+      staged_head <= queue_head;
+    end
+  end
+
+  // keys are never scored while rows are summed
+  phases_apart: assert property (@(posedge clk) disable iff (!rst_n) !(key_valid && staged_valid));
 
   logic issue_valid;
   logic issue_row;
@@ -107,13 +137,13 @@ module prawn_score_accumulate #(
   logic issue_value_invalid;
 
   always_comb begin
-    issue_valid = key_valid || row_take;
+    issue_valid = key_valid || staged_valid;
     issue_row = !key_valid;
     issue_slot = key_valid ? key_slot : '0;
-    issue_first = key_valid ? key_first : queue_first;
-    issue_last = key_valid ? key_last : queue_last;
-    issue_value = key_valid ? key_value : queue_value;
-    issue_value_invalid = key_valid ? key_invalid : queue_invalid;
+    issue_first = key_valid ? key_first : staged_first;
+    issue_last = key_valid ? key_last : staged_last;
+    issue_value = key_valid ? key_value : staged_value;
+    issue_value_invalid = key_valid ? key_invalid : staged_invalid;
   end
 
   // running sums, with the result of two cycles ago taken from the adder
@@ -149,10 +179,8 @@ module prawn_score_accumulate #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pipe_valid <= '0;
-      row_issued <= 1'b0;
     end else begin
       pipe_valid <= {pipe_valid[0], issue_valid};
-      row_issued <= row_take;
     end
   end
 
@@ -162,7 +190,7 @@ module prawn_score_accumulate #(
     pipe_slot[1] <= pipe_slot[0];
     pipe_last <= {pipe_last[0], issue_last};
     pipe_invalid <= {pipe_invalid[0], running_invalid || issue_value_invalid};
-    pipe_head[0] <= queue_head;
+    pipe_head[0] <= staged_head;
     pipe_head[1] <= pipe_head[0];
   end
 
@@ -191,6 +219,6 @@ module prawn_score_accumulate #(
     assign sums_invalid[s] = accumulator_invalid[s];
   end
 
-  assign busy = (pipe_valid != '0) || queue_valid;
+  assign busy = (pipe_valid != '0) || queue_valid || staged_valid;
 
 endmodule

@@ -4,22 +4,50 @@ module prawn_score_tree (
   output logic signed [30:0] sum
 );
 
-  // 32 to 4, then 4 to 1
-  logic signed [28:0] partial [4];
+  // carry-save rows left after each level of full adders
+  localparam int ROWS [9] = '{32, 22, 15, 10, 7, 5, 4, 3, 2};
 
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < 4; group++) begin
-      logic signed [28:0] total;
-      total = '0;
-      for (int i = 0; i < 8; i++) begin
-        total = total + 29'($signed(products[26*(8*group+i) +: 26]));
+  for (genvar level = 0; level < 8; level++) begin : g_level
+    localparam int ADDERS = ROWS[level] / 3;
+
+    logic [30:0] in [ROWS[level]];
+    logic [30:0] out [ROWS[level+1]];
+
+    if (level == 0) begin : g_first
+      for (genvar i = 0; i < 32; i++) begin : g_extend
+        assign in[i] = 31'($signed(products[26*i +: 26]));
       end
-      partial[group] <= total;
+    end else begin : g_next
+      assign in = g_level[level-1].out;
+    end
+
+    for (genvar g = 0; g < ADDERS; g++) begin : g_adder
+      logic [30:0] x;
+      logic [30:0] y;
+      logic [30:0] z;
+      assign x = in[3*g];
+      assign y = in[3*g+1];
+      assign z = in[3*g+2];
+      assign out[2*g] = x ^ y ^ z;
+      assign out[2*g+1] = {(x[29:0] & y[29:0]) | (x[29:0] & z[29:0]) | (y[29:0] & z[29:0]), 1'b0};
+    end
+
+    for (genvar r = 3 * ADDERS; r < ROWS[level]; r++) begin : g_pass
+      assign out[r - ADDERS] = in[r];
     end
   end
 
+  // the sum fits 31 bits, so carries past the top bit are dropped
+  logic [30:0] sum_row;
+  logic [30:0] carry_row;
+
   always_ff @(posedge clk) begin
-    sum <= 31'(partial[0]) + 31'(partial[1]) + 31'(partial[2]) + 31'(partial[3]);
+    sum_row <= g_level[7].out[0];
+    carry_row <= g_level[7].out[1];
+  end
+
+  always_ff @(posedge clk) begin
+    sum <= $signed(sum_row + carry_row);
   end
 
 endmodule
