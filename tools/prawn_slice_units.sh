@@ -10,7 +10,7 @@ cd "$build"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(fp32_add fp32_from_int bf16_round score_dot score_array)
+  benches=(fp32_add fp32_from_int bf16_round score_dot score_array query_store)
 fi
 
 run() {
@@ -65,6 +65,13 @@ for bench in "${benches[@]}"; do
           run score_array_${lanes}_$gaps.log "${sources[@]}" "$root/tb/unit/prawn_score_array_tb.sv" \
             --top prawn_score_array_tb -G LANES=$lanes -G GAP_PERCENT=$gaps +vectors="$build/score" +seed=$gaps || status=1
         done
+      done
+      ;;
+    query_store)
+      for gaps in 20 50; do
+        run query_store_$gaps.log "$root/rtl/slice/prawn_query_store.sv" "$root/rtl/common/prawn_sram_64x256.sv" \
+          "$root/rtl/macros/fakeram7_64x256.sv" "$root/tb/unit/prawn_query_store_tb.sv" \
+          --top prawn_query_store_tb -G GAP_PERCENT=$gaps +seed=$gaps || status=1
       done
       ;;
     *)
