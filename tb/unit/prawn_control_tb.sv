@@ -51,9 +51,15 @@ module prawn_control_tb;
   logic [15:0] st_pass_nan = 16'd0;
   logic st_pass_done = 1'b0;
   logic [31:0] st_token_count = 32'd0;
-  logic st_seq_err = 1'b0;
+  logic seq_err_bench = 1'b0;
+  logic seq_err_on_clear = 1'b0;
+  logic st_seq_err;
   logic st_format_err = 1'b0;
   logic st_nan_err = 1'b0;
+
+  // The unit bench probes the register strobe so that an event can meet a
+  // clear of ERROR in exactly the same cycle.
+  assign st_seq_err = seq_err_bench | seq_err_on_clear & u_dut.acc_valid & u_dut.acc_write & u_dut.acc_addr == ADDR_ERROR[11:2];
 
   // the interconnect holds hready high while the bus is in reset
   assign ahb_hready = !hresetn | ahb_hreadyout;
@@ -344,6 +350,9 @@ module prawn_control_tb;
       fail($sformatf("%s %03h size %0d gave response %0d, expected %0d",
                      write ? "write" : "read", addr, size, result[id], expect_result));
     end
+    if (result[id] == ERROR && done_time[id] - address_time[id] != 4 * HCLK_HALF) begin
+      fail($sformatf("refused transfer %0d took %0d ps, not two cycles", id, done_time[id] - address_time[id]));
+    end
   endtask
 
   task automatic write_ok(input logic [11:0] addr, input logic [31:0] wdata);
@@ -546,9 +555,9 @@ module prawn_control_tb;
 
     // ERROR bits set by pulses, cleared by writing ones
     mid_clk();
-    st_seq_err = 1'b1;
+    seq_err_bench = 1'b1;
     mid_clk();
-    st_seq_err = 1'b0;
+    seq_err_bench = 1'b0;
     st_format_err = 1'b1;
     mid_clk();
     st_format_err = 1'b0;
@@ -565,10 +574,16 @@ module prawn_control_tb;
 
     // an event in the cycle of a clear leaves the bit set
     mid_clk();
-    st_seq_err = 1'b1;
+    seq_err_bench = 1'b1;
     write_ok(ADDR_ERROR, 32'd1);
     mid_clk();
-    st_seq_err = 1'b0;
+    seq_err_bench = 1'b0;
+    read_check(ADDR_ERROR, 32'd1);
+    mid_clk();
+    seq_err_on_clear = 1'b1;
+    write_ok(ADDR_ERROR, 32'd1);
+    mid_clk();
+    seq_err_on_clear = 1'b0;
     read_check(ADDR_ERROR, 32'd1);
     write_ok(ADDR_ERROR, 32'd1);
     read_check(ADDR_ERROR, 32'd0);
@@ -585,8 +600,15 @@ module prawn_control_tb;
     // SCALE to every slice, read from slice 0
     begin
       logic [31:0] value;
+      int prior_scale;
       value = new_tag();
+      prior_scale = window_count;
       write_ok(ADDR_SCALE, value);
+      read_check(ADDR_SCALE, value);
+      checks++;
+      if (window_count != prior_scale + 2 || window_mask[prior_scale] != 4'b1111 || window_mask[prior_scale + 1] != 4'b0001) begin
+        fail("SCALE write not sent to every slice, or SCALE read not to slice 0 alone");
+      end
       for (int i = 0; i < 4; i++) begin
         if (slice_scale[i] !== value) begin
           fail($sformatf("slice %0d SCALE %08h after a write of %08h", i, slice_scale[i], value));
@@ -706,6 +728,9 @@ module prawn_control_tb;
       end
       if (which == 1 && i > id && result[i] != ERROR) begin
         fail($sformatf("transfer %0d during rst_n gave %0d, not ERROR", i, result[i]));
+      end
+      if (which == 1 && i > id && done_time[i] - address_time[i] != 4 * HCLK_HALF) begin
+        fail($sformatf("transfer %0d during rst_n was not refused at once", i));
       end
     end
     read_check(ADDR_ID, ID_VALUE);
