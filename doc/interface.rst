@@ -85,7 +85,9 @@ T1 ....
 
 The intake tracks the expected kinds. A segment whose first beat has a kind
 that is not expected (a third Q, a T or W out of turn, or kind 3) is
-accepted at full rate and discarded, and ERROR.SEQ is set. This avoids the
+accepted at full rate and discarded up to and including its ``in_last``
+beat, and ERROR.SEQ is set. Only the first beat's ``in_kind`` is read; later
+beats of a segment may carry any kind. This avoids the
 deadlock in which a third Q would wait for a query slot that only the T
 segment behind it can free.
 
@@ -227,10 +229,11 @@ and denominator l (start +0). For each tile:
    ``F = floor(x x 4096)``: if F < -131072 then p = 0. Otherwise
    ``xi = floor(F / 4096)`` (-32 to 0), ``fr = F - 4096 xi`` (0 to 4095),
    and ``p = pm x 2^(xi - 15)`` with
-   ``pm = T[fr >> 6] + ((T[(fr >> 6) + 1] - T[fr >> 6]) x (fr & 63)) >> 6``,
+   ``pm = T[i] + (((T[i + 1] - T[i]) x (fr & 63)) >> 6)`` with ``i = fr >> 6``,
    where ``T[i] = floor(32768 x 2^(i/64) + 0.5)`` for i = 0 to 63 and
    T[64] = 65536. Empty slots have p = 0.
-4. ``alpha = m - m_new`` (an integer, or -inf on the first tile).
+4. ``alpha = m - m_new``, formed as an exact integer (or -inf on the first
+   tile). Any alpha below -2^24 acts as -inf.
 5. ``l = add(scale2(l, alpha), rne(sum of p over the tile))``, the tile sum
    formed exactly.
 
@@ -284,8 +287,12 @@ address  name         access  reset       function
 * BUSY is 1 from the first accepted beat of a pass until its last output
   beat is sent, and while any segment is still being taken in. Q_AHEAD is 1
   while the next pass's queries are held.
-* STATUS[31:16] holds the invalid flag of each head for the last completed
-  pass.
+* STATUS[16+h] holds the invalid flag of head h for the last completed
+  pass, updated with the pass's last output beat. TOKEN_COUNT is updated when
+  an accepted T segment ends.
+* Writes to read-only registers end with OKAY and have no effect.
+* An overflow inside a W row gives 0x7FC0 for that row and does not set the
+  head's invalid flag.
 * A write of 0 or of 9 to 15 to OUT_ROWS leaves it unchanged and sets
   ERROR.CFG. Bits above those listed read 0 and ignore writes.
 * SCALE is held in every slice's softmax unit. A write goes to all four, a
