@@ -1,0 +1,53 @@
+export DESIGN_NAME = prawn_mla
+export DESIGN_NICKNAME = prawn_mla
+export PLATFORM = asap7
+export SDC_FILE = $(PRAWN_ROOT)/constraints/prawn_mla.sdc
+TOP_FLOW = $(PRAWN_ROOT)/flow/prawn_mla
+
+# libraries and macros: the tile-buffer SRAMs and the hardened slice
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLICE_LEF ?= $(PRAWN_ROOT)/build/prawn_slice/views/prawn_slice.lef
+export SLICE_LIB_SS ?= $(PRAWN_ROOT)/build/prawn_slice/views/prawn_slice_SS.lib
+export SLICE_LIB_FF ?= $(PRAWN_ROOT)/build/prawn_slice/views/prawn_slice_FF.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(SLICE_LIB_SS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(SLICE_LIB_FF)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+# The die follows from the slice outline, the spine width and the channel
+# between the north and south slices. The channel is narrower than the two row
+# halos, so it holds no rows.
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_LEF) 2>/dev/null)
+export SLICE_WIDTH := $(word 1,$(SLICE_SIZE))
+export SLICE_HEIGHT := $(word 2,$(SLICE_SIZE))
+export SPINE_WIDTH ?= 90.072
+export SLICE_CHANNEL ?= 2.16
+DIE_WIDTH := $(shell awk 'BEGIN { print 2 * $(SLICE_WIDTH) + $(SPINE_WIDTH) }')
+DIE_HEIGHT := $(shell awk 'BEGIN { print 2 * $(SLICE_HEIGHT) + $(SLICE_CHANNEL) }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+
+# power grid, with a slot for the south-edge pins
+export PIN_BAND_DEPTH = 4.32
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_open.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.55
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export SKIP_REPORT_METRICS = 1
+
+# routing layers: M8 and M9 carry supplies alone
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,58 @@
+TOP_BUILD ?= $(BUILD)/prawn_mla
+TOP_CONFIG := $(ROOT)/flow/prawn_mla/config.mk
+TOP_SDC := $(ROOT)/constraints/prawn_mla.sdc
+TOP_WORK := $(TOP_BUILD)/pnr
+TOP_RESULTS := $(call pnr_results,$(TOP_WORK),prawn_mla)
+
+# slice views from the slice level's build
+SLICE_VIEWS ?= $(BUILD)/prawn_slice/views
+SLICE_LEF ?= $(SLICE_VIEWS)/prawn_slice.lef
+SLICE_LIB_SS ?= $(SLICE_VIEWS)/prawn_slice_SS.lib
+export SLICE_LEF SLICE_LIB_SS
+TOP_MACRO_LIBS := $(ASAP7_LIB)/fakeram7_64x256.lib $(SLICE_LIB_SS)
+
+# the integrator's file list once it names the spine, else the source folders;
+# the slice is a macro here and its RTL is never read
+TOP_LISTED := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(ROOT)/designs/prawn_mla.json"))["files"] if not f.startswith(("rtl/macros/", "rtl/slice/"))))')
+ifneq ($(filter rtl/spine/%,$(TOP_LISTED)),)
+TOP_FILES := $(TOP_LISTED)
+else
+TOP_FILES := rtl/prawn_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/spine/*.sv) rtl/prawn_mla.sv
+endif
+
+.PHONY: prawn_mla-synth prawn_mla-floorplan prawn_mla-place prawn_mla-image prawn_mla-sources
+
+prawn_mla-synth: $(TOP_BUILD)/synth/prawn_mla.v
+
+$(TOP_BUILD)/synth/prawn_mla.v: $(addprefix $(ROOT)/,$(TOP_FILES)) $(TOP_SDC) $(SLICE_LIB_SS) $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(dir $@)
+	cd $(ROOT) && $(call synth_run,prawn_mla,$(TOP_FILES),$(TOP_SDC),$(dir $@),$(TOP_MACRO_LIBS),)
+	@grep -h "FLOW-040" $(dir $@)synth.log
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/prawn_mla.v $(TOP_SDC)
+	mkdir -p $(dir $@)
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $< $@
+
+# floorplan, macros, grid and placement on the stock flow
+prawn_mla-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+	mkdir -p $(TOP_BUILD)/floorplan
+	/usr/bin/time -v -o $(TOP_BUILD)/floorplan/time.txt $(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,floorplan)
+	cd $(TOP_RESULTS) && DEF_OUT=$(TOP_BUILD)/floorplan/prawn_mla.def DB_IN=2_floorplan.odb \
+		$(call pnr_script,$(ROOT)/flow/common/write_def.tcl)
+
+prawn_mla-place: prawn_mla-floorplan
+	mkdir -p $(TOP_BUILD)/place
+	/usr/bin/time -v -o $(TOP_BUILD)/place/time.txt $(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,place)
+	cd $(TOP_RESULTS) && DEF_OUT=$(TOP_BUILD)/place/prawn_mla.def DB_IN=3_place.odb \
+		$(call pnr_script,$(ROOT)/flow/common/write_def.tcl)
+
+# placement picture, from the placed DEF
+prawn_mla-image: prawn_mla-place
+	mkdir -p $(ROOT)/doc/images
+	DEF_IN=$(TOP_BUILD)/place/prawn_mla.def IMAGE_OUT=$(ROOT)/doc/images/prawn_mla_place.png \
+		$(call view_image,$(ROOT)/flow/prawn_mla/image.tcl)
+
+# supply sources under the bumps, from the floorplan's M9 straps
+prawn_mla-sources: prawn_mla-floorplan
+	python3 $(ROOT)/flow/prawn_mla/bumps.py $(TOP_BUILD)/floorplan/prawn_mla.def > $(ROOT)/flow/prawn_mla/power_sources.toml
