@@ -46,8 +46,32 @@ module prawn_score_tree (
     carry_row <= g_level[7].out[1];
   end
 
+  // written as a prefix adder, since synthesis left the plain sum as a ripple chain
   always_ff @(posedge clk) begin
-    sum <= $signed(sum_row + carry_row);
+    sum <= $signed(prefix_add(sum_row, carry_row));
   end
+
+  function automatic logic [30:0] prefix_add(input logic [30:0] a, input logic [30:0] b);
+    logic [30:0] generate_bits;
+    logic [30:0] propagate_bits;
+    logic [30:0] generate_next;
+    logic [30:0] propagate_next;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    for (int distance = 1; distance < 31; distance = 2 * distance) begin
+      for (int i = 0; i < 31; i++) begin
+        if (i >= distance) begin
+          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[i - distance];
+        end else begin
+          generate_next[i] = generate_bits[i];
+          propagate_next[i] = propagate_bits[i];
+        end
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return (a ^ b) ^ {generate_bits[29:0], 1'b0};
+  endfunction
 
 endmodule
