@@ -1,0 +1,47 @@
+# tool commands of the flow; every other make file names only these variables
+
+SYNTH_TOOL := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+VIEW_EXE := openroad
+
+TOOLS_DIR := $(ROOT)/tools
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+# slow corner libraries, LVT first so that it sets flops and clock gates
+SS_LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+	SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+SS_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_,$(subst %,$(vt),$(SS_LIB_GROUPS))))
+
+# DFFHQx4 has no scan twin. Scan flops are swapped in after the floorplan, and
+# sequential cells other than LVT are barred so that flops stay LVT.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_* DFFL* DFFASRHQN* \
+	*DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL DHL* DLL*
+SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_L
+SYNTH_THREADS ?= 4
+
+# $(call synth_run,top,files,sdc,out_dir,macro_libs,keep_modules)
+synth_run = env SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_OUT_DIR='$(4)' SYNTH_LIBS='$(SS_LIBS) $(5)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_KEEP_MODULES='$(6)' \
+	TMPDIR=/tmp /usr/bin/time -v -o $(4)/time.txt \
+	$(SYNTH_TOOL) --run-record $(4)/run.json $(TOOLS_DIR)/synth.tcl > $(4)/synth.log 2>&1
+
+# the stock flow on the place and route tool, from a finished netlist
+# $(call pnr_make,config,work_dir,design,targets)
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL DFFHQx4_ASAP7_75t_* \
+	DFFL* DFFASRHQN* DHL* DLL* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
+PNR_THREADS ?= 4
+pnr_results = $(1)/results/asap7/$(2)/base
+pnr_make = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) FLOW_HOME=$(FLOW_HOME) \
+	OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(call pnr_results,$(2),$(3))/1_2_yosys.v \
+	DONT_USE_CELLS='$(PNR_DONT_USE)' NUM_CORES=$(PNR_THREADS) PRAWN_ROOT=$(ROOT) \
+	-o $(call pnr_results,$(2),$(3))/1_2_yosys.v -o $(call pnr_results,$(2),$(3))/1_2_yosys.sdc $(4)
+
+# one script in the place and route tool
+pnr_script = $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit $(1)
+
+# pictures come from the viewer, which reads DEF but not the place and route tool's database
+view_image = env QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -no_init -exit $(1)
