@@ -1,0 +1,16 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= $(ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include $(ROOT)/tools/tools.mk
+include $(ROOT)/flow/prawn_slice/level.mk
+-include $(ROOT)/flow/prawn_mla/level.mk
+
+# make STAGE runs every level, make STAGE LEVEL=NAME one of them
+LEVELS := prawn_slice $(if $(wildcard $(ROOT)/flow/prawn_mla/level.mk),prawn_mla)
+LEVEL ?= $(LEVELS)
+STAGES := synth floorplan place
+
+.PHONY: $(STAGES)
+$(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVEL))))

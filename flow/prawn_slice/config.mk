@@ -1,0 +1,46 @@
+export DESIGN_NAME = prawn_slice
+export DESIGN_NICKNAME = prawn_slice
+export PLATFORM = asap7
+
+# libraries and macros
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+MACRO_LEF_DIR = $(PLATFORM_DIR)/lef
+export ADDITIONAL_LEFS = $(MACRO_LEF_DIR)/fakeram7_64x256.lef $(MACRO_LEF_DIR)/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram7_64x256.lib $(MACRO_LIB_DIR)/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# constraints: the flow times scan paths in the functional mode
+export SCAN_EN_FREE = 1
+export SLICE_SDC = $(PRAWN_ROOT)/constraints/prawn_slice.sdc
+
+# floorplan, sized in the budgets document from the first full synthesis
+export SLICE_CORE_WIDTH ?= 172.044
+export SLICE_CORE_HEIGHT ?= 258.12
+export SLICE_MARGIN = 1.08
+export DIE_AREA = 0 0 $(shell echo "$(SLICE_CORE_WIDTH) + 2 * $(SLICE_MARGIN)" | bc) $(shell echo "$(SLICE_CORE_HEIGHT) + 2 * $(SLICE_MARGIN)" | bc)
+export CORE_AREA = $(SLICE_MARGIN) $(SLICE_MARGIN) $(shell echo "$(SLICE_CORE_WIDTH) + $(SLICE_MARGIN)" | bc) $(shell echo "$(SLICE_CORE_HEIGHT) + $(SLICE_MARGIN)" | bc)
+export FOOTPRINT_TCL = $(PRAWN_ROOT)/flow/prawn_slice/pins.tcl
+export PRE_FLOORPLAN_TCL = $(PRAWN_ROOT)/flow/common/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(PRAWN_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PRAWN_ROOT)/flow/prawn_slice/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PRAWN_ROOT)/flow/prawn_slice/pdn.tcl
+
+# routing layers: the slice owns M1 to M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(PRAWN_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 48
+export SCAN_CHAIN_LIMIT = 450
+export SKIP_REPORT_METRICS = 1

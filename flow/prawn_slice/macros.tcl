@@ -1,0 +1,117 @@
+# Positions are for R0 (pins east, inner end north); the top mirrors the whole slice.
+# No macro is turned by 90 degrees, since the M4 pins would then cross the layer's direction.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+proc macros_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend found [$inst getName] }
+  }
+  return [lsort -dictionary $found]
+}
+
+set query_store [macros_of $block fakeram7_64x256]
+set banks [macros_of $block fakeregfile_128x64]
+if {[llength $query_store] != 4 || [llength $banks] != 8} {
+  utl::error FLW 201 "expected 4 query store SRAMs and 8 bank register files, found [llength $query_store] and [llength $banks]"
+}
+set sram_width 33.25
+set sram_height 46.8
+set bank_width 8.36
+set bank_height 33.6
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+
+# query store on the west edge, pins facing the score array
+set channel 10.0
+if {$cell_area >= 7600.0} {
+  set gap [expr {($core_top - $core_bottom - 4 * $sram_height) / 3.0}]
+  set index 0
+  foreach name $query_store {
+    place_macro -macro_name $name -orientation MY \
+      -location [list $core_left [expr {$core_bottom + $index * ($sram_height + $gap)}]]
+    incr index
+  }
+  set row_left [expr {$core_left + $sram_width + $channel}]
+} else {
+  # two columns of two at the outer corner, for a core too short for four in a column
+  set index 0
+  foreach name $query_store {
+    set column [expr {$index / 2}]
+    set row [expr {$index % 2}]
+    place_macro -macro_name $name -orientation MY \
+      -location [list [expr {$core_left + $column * ($sram_width + $channel)}] \
+                   [expr {$core_bottom + $row * ($sram_height + $channel)}]]
+    incr index
+  }
+  set row_left $core_left
+}
+
+# accumulator banks in a row on the north edge, in pairs whose pins face a shared channel
+set row_right [expr {$core_right - $channel}]
+set pair_gap 2.0
+set pair_channel [expr {($row_right - $row_left - 3 * $pair_gap) / 4.0 - 2 * $bank_width}]
+if {$pair_channel < 6.0} {
+  utl::error FLW 202 "the bank row leaves [format %.1f $pair_channel] um between facing banks"
+}
+set bank_bottom [expr {$core_top - $bank_height}]
+set index 0
+foreach name $banks {
+  set pair [expr {$index / 2}]
+  set pair_left [expr {$row_left + $pair * (2 * $bank_width + $pair_channel + $pair_gap)}]
+  if {$index % 2 == 0} {
+    place_macro -macro_name $name -orientation MY -location [list $pair_left $bank_bottom]
+  } else {
+    place_macro -macro_name $name -orientation R0 \
+      -location [list [expr {$pair_left + $bank_width + $pair_channel}] $bank_bottom]
+  }
+  incr index
+}
+
+foreach name [concat $query_store $banks] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# softmax unit under the bank row, at 60% density so that the late change finds room
+set softmax_pattern "u_attend?u_softmax?*"
+set softmax_area 0.0
+set softmax {}
+foreach inst [$block getInsts] {
+  if {[string match $softmax_pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    lappend softmax $inst
+    set master [$inst getMaster]
+    set softmax_area [expr {$softmax_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+if {![llength $softmax]} {
+  utl::error FLW 203 "no instance matches $softmax_pattern"
+}
+set softmax_density 0.6
+set region_width [expr {$row_right - $row_left}]
+set region_height [expr {$softmax_area / ($softmax_density * $region_width) + 2.0}]
+set region_top [expr {$bank_bottom - 4.0}]
+set region_bottom [expr {$region_top - $region_height}]
+set region [odb::dbRegion_create $block softmax]
+odb::dbBox_create $region [expr {round($row_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+  [expr {round($row_right * $dbu)}] [expr {round($region_top * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region softmax]
+foreach inst $softmax {
+  $group addInst $inst
+}
+create_blockage -region [list $row_left $region_bottom $row_right $region_top] \
+  -max_density [expr {round($softmax_density * 100)}]
+utl::info FLW 204 "softmax: [llength $softmax] cells, [format %.0f $softmax_area] um2, region [format %.1f $region_width] x [format %.1f $region_height] um"

@@ -1,0 +1,25 @@
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid: M1 and M2 rails, M5 and M6 straps, block pins on M6
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# query store SRAMs: their M4 supply bars meet the core's M5 straps
+define_pdn_grid -name query_store -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {1 1 1 1}
+add_pdn_connect -grid query_store -layers {M4 M5}
+
+# The banks draw about 10.7 W/mm2 by the IR rule, so they get M5 straps at a quarter of the core pitch.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1 1 1 1}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
