@@ -37,22 +37,24 @@ module prawn_tb;
   logic hclk = 1'b0;
   longint cycle = 0;
 
+  longint clk_edges = 0;
+  longint hclk_edges = 0;
+
+  // edges are placed from time zero, so the mean period is exact at 1 ps resolution
   initial begin
-    longint edge_count = 0;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 0.901;
     forever begin
-      edge_count++;
-      #(edge_count * clk_period * 0.5ns - $realtime);
+      clk_edges++;
+      #(clk_edges * clk_period * 0.5ns - $realtime);
       clk = ~clk;
     end
   end
 
   initial begin
-    longint edge_count = 0;
     forever begin
-      edge_count++;
-      #(0.17ns + edge_count * hclk_period * 0.5ns - $realtime);
+      hclk_edges++;
+      #(0.17ns + hclk_edges * hclk_period * 0.5ns - $realtime);
       hclk = ~hclk;
     end
   end
