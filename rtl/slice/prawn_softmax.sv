@@ -75,47 +75,103 @@ module prawn_softmax
 
   assign scale_bad = scale_check && (pass_scale[30:23] == 8'hFF);
 
-  // score buffers: shift registers of 16 tokens x 4 heads, written in key order
-  // and rotated by the p engine, which always reads entry 0
-  logic [127:0] score_entry [2][16];
-  logic [15:0] score_token_valid [2];
-  logic [1:0] score_full;
-  logic score_write_select;
-  logic score_read_select;
-  logic score_rotate;
-  logic score_release;
+  // score queue: two tiles of 16 tokens x 4 heads in key order. the p engine
+  // pops a token every four cycles, faster than the score array can push
+  localparam int QUEUE = 32;
+
+  logic [127:0] queue_score [QUEUE];
+  logic queue_token_valid [QUEUE];
+  logic [5:0] queue_count;
+  logic queue_pop;
+  logic [1:0] tiles_queued;
+  logic tile_taken;
 
   always_ff @(posedge gclk) begin
-    for (int buffer = 0; buffer < 2; buffer++) begin
-      if (sc_valid && (score_write_select == buffer[0])) begin
-        for (int t = 0; t < 15; t++) begin
-          score_entry[buffer][t] <= score_entry[buffer][t+1];
+    for (int i = 0; i < QUEUE; i++) begin
+      if (queue_pop) begin
+        if (sc_valid && (6'(i + 1) == queue_count)) begin
+          queue_score[i] <= sc_score;
+          queue_token_valid[i] <= sc_token_valid;
+        end else if (i < QUEUE - 1) begin
+          queue_score[i] <= queue_score[i+1];
+          queue_token_valid[i] <= queue_token_valid[i+1];
         end
-        score_entry[buffer][15] <= sc_score;
-        score_token_valid[buffer] <= {sc_token_valid, score_token_valid[buffer][15:1]};
-      end else if (score_rotate && (score_read_select == buffer[0])) begin
-        for (int t = 0; t < 15; t++) begin
-          score_entry[buffer][t] <= score_entry[buffer][t+1];
-        end
-        score_entry[buffer][15] <= score_entry[buffer][0];
-        score_token_valid[buffer] <= {score_token_valid[buffer][0], score_token_valid[buffer][15:1]};
+      end else if (sc_valid && (6'(i) == queue_count)) begin
+        queue_score[i] <= sc_score;
+        queue_token_valid[i] <= sc_token_valid;
       end
     end
   end
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      score_full <= '0;
-      score_write_select <= 1'b0;
-      score_read_select <= 1'b0;
+      queue_count <= '0;
+      tiles_queued <= '0;
     end else begin
-      if (sc_valid && sc_tile_last) begin
-        score_full[score_write_select] <= 1'b1;
-        score_write_select <= !score_write_select;
+      queue_count <= queue_count + {5'd0, sc_valid} - {5'd0, queue_pop};
+      tiles_queued <= tiles_queued + {1'b0, sc_valid && sc_tile_last} - {1'b0, tile_taken};
+    end
+  end
+
+  // the tile buffer upstream holds four tiles, two of them in the p buffers
+  always_ff @(posedge gclk) begin
+    if (rst_n && sc_valid) begin
+      assert ((queue_count != 6'(QUEUE)) || queue_pop);
+    end
+  end
+
+  // largest and smallest score of each head over the tile's valid tokens, kept
+  // for two tiles. mul is monotonic, so the tile maximum of s2 is the product
+  // of SCALE with one of them
+  logic [31:0] score_max [2][4];
+  logic [31:0] score_min [2][4];
+  logic [3:0] score_any [2];
+  logic stats_write_select;
+  logic stats_read_select;
+  logic tile_open;
+
+  function automatic logic fp32_greater(input logic [31:0] a, input logic [31:0] b);
+    logic a_zero;
+    logic b_zero;
+    a_zero = a[30:0] == 31'd0;
+    b_zero = b[30:0] == 31'd0;
+    if (a_zero && b_zero) begin
+      fp32_greater = 1'b0;
+    end else if (a[31] != b[31]) begin
+      fp32_greater = !a[31];
+    end else if (a[31]) begin
+      fp32_greater = a[30:0] < b[30:0];
+    end else begin
+      fp32_greater = a[30:0] > b[30:0];
+    end
+  endfunction
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      stats_write_select <= 1'b0;
+      tile_open <= 1'b0;
+    end else if (sc_valid) begin
+      tile_open <= !sc_tile_last;
+      if (sc_tile_last) begin
+        stats_write_select <= !stats_write_select;
       end
-      if (score_release) begin
-        score_full[score_read_select] <= 1'b0;
-        score_read_select <= !score_read_select;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (sc_valid) begin
+      for (int h = 0; h < 4; h++) begin
+        logic [31:0] score;
+        logic any;
+        score = sc_score[32*h +: 32];
+        any = tile_open && score_any[stats_write_select][h];
+        if (sc_token_valid && (!any || fp32_greater(score, score_max[stats_write_select][h]))) begin
+          score_max[stats_write_select][h] <= score;
+        end
+        if (sc_token_valid && (!any || fp32_greater(score_min[stats_write_select][h], score))) begin
+          score_min[stats_write_select][h] <= score;
+        end
+        score_any[stats_write_select][h] <= any || sc_token_valid;
       end
     end
   end
@@ -172,8 +228,8 @@ module prawn_softmax
   assign p_token = p_entry[p_read_select][0];
   assign p_alpha = alpha_entry[p_read_select];
 
-  // p engine: a maximum sweep and an exp2 sweep over the 64 scores of a tile,
-  // then alpha and l for each head
+  // p engine: the tile maximum of s2 for each head, then one sweep of mul, add
+  // and exp2 over the 64 scores of the tile, then alpha and l for each head
   typedef enum logic [2:0] {
     IDLE,
     MAXIMUM,
@@ -192,25 +248,30 @@ module prawn_softmax
   localparam int CONVERT_LATENCY = 2;
   localparam int PIPE_DEPTH = MUL_LATENCY + ADD_LATENCY + EXP_LATENCY;
 
+  logic start;
+
+  assign start = (state == IDLE) && (tiles_queued != 2'd0) && !p_full[p_write_select];
+  assign tile_taken = start;
+
   logic issue;
   logic [1:0] issue_head;
   logic [31:0] issue_score;
   logic issue_token_valid;
 
-  assign issue = ((state == MAXIMUM) || (state == EXPONENT)) && (count < 7'd64);
+  assign issue = (state == EXPONENT) && (count < 7'd64);
   assign issue_head = count[1:0];
-  assign score_rotate = issue && (issue_head == 2'd3);
+  assign queue_pop = issue && (issue_head == 2'd3);
 
   always_comb begin
     issue_score = '0;
     for (int h = 0; h < 4; h++) begin
       if (issue_head == h[1:0]) begin
-        issue_score = score_entry[score_read_select][0][32*h +: 32];
+        issue_score = queue_score[0][32*h +: 32];
       end
     end
   end
 
-  assign issue_token_valid = score_token_valid[score_read_select][0];
+  assign issue_token_valid = queue_token_valid[0];
 
   // tags of the scores in flight
   logic [PIPE_DEPTH-1:0] tag_valid;
@@ -233,13 +294,19 @@ module prawn_softmax
     end
   end
 
-  // s2 = mul(s, SCALE)
+  // s2 = mul(s, SCALE); the tile maximum takes the largest score, or the
+  // smallest when SCALE is negative
+  logic [31:0] mul_a;
+  logic [31:0] extreme;
   logic [31:0] scaled;
   logic scaled_ovf;
 
+  assign extreme = pass_scale[31] ? score_min[stats_read_select][count[1:0]] : score_max[stats_read_select][count[1:0]];
+  assign mul_a = (state == MAXIMUM) ? extreme : issue_score;
+
   prawn_fp32_mul #(.STAGES(MUL_LATENCY)) u_scale_mul (
     .clk(gclk),
-    .a(issue_score),
+    .a(mul_a),
     .b(pass_scale),
     .y(scaled),
     .ovf(scaled_ovf)
@@ -253,43 +320,26 @@ module prawn_softmax
   assign scaled_token_valid = tag_token_valid[MUL_LATENCY-1];
   assign scaled_head = tag_head[MUL_LATENCY-1];
 
-  // tile maximum of s2 over valid tokens
   logic [31:0] tile_max [4];
   logic [3:0] tile_any;
+  logic [1:0] maximum_head;
 
-  function automatic logic fp32_greater(input logic [31:0] a, input logic [31:0] b);
-    logic a_zero;
-    logic b_zero;
-    a_zero = a[30:0] == 31'd0;
-    b_zero = b[30:0] == 31'd0;
-    if (a_zero && b_zero) begin
-      fp32_greater = 1'b0;
-    end else if (a[31] != b[31]) begin
-      fp32_greater = !a[31];
-    end else if (a[31]) begin
-      fp32_greater = a[30:0] < b[30:0];
-    end else begin
-      fp32_greater = a[30:0] > b[30:0];
-    end
-  endfunction
+  assign maximum_head = 2'(count - 7'd2);
 
   always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      tile_any <= '0;
-    end else if ((state == IDLE) && score_full[score_read_select] && !p_full[p_write_select]) begin
-      tile_any <= '0;
-    end else if ((state == MAXIMUM) && scaled_valid && scaled_token_valid) begin
-      if (!tile_any[scaled_head] || fp32_greater(scaled, tile_max[scaled_head])) begin
-        tile_any[scaled_head] <= 1'b1;
-      end
+    if ((state == MAXIMUM) && (count >= 7'd2)) begin
+      tile_max[maximum_head] <= scaled;
+    end
+    if (start) begin
+      tile_any <= score_any[stats_read_select];
     end
   end
 
   always_ff @(posedge gclk) begin
-    if ((state == MAXIMUM) && scaled_valid && scaled_token_valid) begin
-      if (!tile_any[scaled_head] || fp32_greater(scaled, tile_max[scaled_head])) begin
-        tile_max[scaled_head] <= scaled;
-      end
+    if (!rst_n) begin
+      stats_read_select <= 1'b0;
+    end else if ((state == MAXIMUM) && (count == 7'd5)) begin
+      stats_read_select <= !stats_read_select;
     end
   end
 
@@ -368,7 +418,7 @@ module prawn_softmax
   logic shifted_token_valid;
   logic [1:0] shifted_head;
 
-  assign shifted_valid = tag_valid[MUL_LATENCY+ADD_LATENCY-1] && (state == EXPONENT);
+  assign shifted_valid = tag_valid[MUL_LATENCY+ADD_LATENCY-1];
   assign shifted_token_valid = tag_token_valid[MUL_LATENCY+ADD_LATENCY-1];
   assign shifted_head = tag_head[MUL_LATENCY+ADD_LATENCY-1];
 
@@ -389,7 +439,7 @@ module prawn_softmax
   logic [1:0] weight_head;
   logic weight_nonzero;
 
-  assign weight_valid = tag_valid[PIPE_DEPTH-1] && (state == EXPONENT);
+  assign weight_valid = tag_valid[PIPE_DEPTH-1];
   assign weight_token_valid = tag_token_valid[PIPE_DEPTH-1];
   assign weight_head = tag_head[PIPE_DEPTH-1];
   assign weight_nonzero = weight_token_valid && !p_zero;
@@ -413,7 +463,7 @@ module prawn_softmax
   assign sum_shift = $unsigned(xi) + 6'd32;
 
   always_ff @(posedge gclk) begin
-    if ((state == IDLE) && score_full[score_read_select] && !p_full[p_write_select]) begin
+    if (start) begin
       for (int h = 0; h < 4; h++) begin
         p_sum[h] <= '0;
       end
@@ -502,7 +552,6 @@ module prawn_softmax
 
   // commit of the tile
   assign p_commit = (state == EPILOGUE) && (count == 7'd14);
-  assign score_release = p_commit;
 
   always_comb begin
     for (int h = 0; h < 4; h++) begin
@@ -540,12 +589,12 @@ module prawn_softmax
       case (state)
         IDLE: begin
           count <= '0;
-          if (score_full[score_read_select] && !p_full[p_write_select]) begin
+          if (start) begin
             state <= MAXIMUM;
           end
         end
         MAXIMUM: begin
-          if (count == 7'(64 + MUL_LATENCY)) begin
+          if (count == 7'd5) begin
             state <= CEILING;
           end
         end
@@ -585,10 +634,10 @@ module prawn_softmax
       if (scale_bad) begin
         flags <= 4'hF;
       end
-      if ((state == MAXIMUM) && scaled_valid && scaled_token_valid && scaled_ovf) begin
+      if (scaled_valid && scaled_token_valid && scaled_ovf) begin
         flags[scaled_head] <= 1'b1;
       end
-      if ((state == EXPONENT) && shifted_valid && shifted_token_valid && add_ovf) begin
+      if (shifted_valid && shifted_token_valid && add_ovf) begin
         flags[shifted_head] <= 1'b1;
       end
       if (epilogue_alpha_result && sum_ovf) begin
@@ -602,6 +651,6 @@ module prawn_softmax
 
   assign flag_set = flags;
   assign value_ready = p_commit;
-  assign busy = (state != IDLE) || (score_full != 2'd0) || (p_full != 2'd0);
+  assign busy = (state != IDLE) || (queue_count != 6'd0) || (p_full != 2'd0);
 
 endmodule
