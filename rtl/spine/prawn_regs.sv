@@ -143,7 +143,7 @@ module prawn_regs
   logic [3:0] pending_q;
   logic [1:0] slice_q;
   logic win_write_q;
-  logic [3:0] win_addr_q;
+  logic [2:0] win_addr_q;
   logic [31:0] win_wdata_q;
   logic [31:0] rdata_q;
   logic [3:0] pending_next;
@@ -179,7 +179,7 @@ module prawn_regs
     if (acc_valid && hit_window) begin
       slice_q <= window_slice;
       win_write_q <= acc_write;
-      win_addr_q <= hit_sink ? WIN_SINK | {2'd0, acc_addr[1:0]} : WIN_SCALE;
+      win_addr_q <= hit_sink ? WIN_SINK[2:0] | {1'b0, acc_addr[1:0]} : WIN_SCALE[2:0];
       win_wdata_q <= acc_wdata;
     end
     if (acc_valid && !hit_window) begin
@@ -194,7 +194,7 @@ module prawn_regs
   assign acc_rdata = rdata_q;
   assign win_valid = win_valid_q;
   assign win_write = win_write_q;
-  assign win_addr = win_addr_q;
+  assign win_addr = {1'b0, win_addr_q};
   assign win_wdata = win_wdata_q;
 
 endmodule
