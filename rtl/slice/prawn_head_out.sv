@@ -68,7 +68,11 @@ module prawn_head_out (
     ho_data <= entries[read_pointer + 2'(taken)];
   end
 
-  output_overflow: assert property (@(posedge clk) disable iff (!rst_n) row_valid |-> (count != 3'd4) || taken);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      output_overflow: assert (!row_valid || count != 3'd4 || taken);
+    end
+  end
 
   assign busy = (count != '0) || ho_valid || shown;
 

@@ -82,7 +82,11 @@ module prawn_query_store (
   // query blocks come at most every second cycle, so the pending block always
   // drains before the next arrives. Weight reads can run for 16 cycles on one
   // head, but the input stream never carries a head's query blocks then.
-  query_block_kept: assert property (@(posedge clk) disable iff (!rst_n) ql_valid |-> !pending_valid || pending_done);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      query_block_kept: assert (!ql_valid || !pending_valid || pending_done);
+    end
+  end
 
   logic [5:0] pending_word;
 

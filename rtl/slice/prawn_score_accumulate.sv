@@ -79,7 +79,11 @@ module prawn_score_accumulate #(
     assign queue_valid = queue_count != '0;
     assign {queue_head, queue_last, queue_first, queue_invalid, queue_value} = entries[read_pointer];
 
-    row_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) row_push |-> (queue_count != COUNT_BITS'(ROW_DEPTH)) || row_take);
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        row_queue_overflow: assert (!row_push || queue_count != COUNT_BITS'(ROW_DEPTH) || row_take);
+      end
+    end
   end else begin : g_no_rows
     assign queue_valid = 1'b0;
     assign queue_value = '0;
@@ -126,7 +130,11 @@ module prawn_score_accumulate #(
   end
 
   // keys are never scored while rows are summed
-  phases_apart: assert property (@(posedge clk) disable iff (!rst_n) !(key_valid && staged_valid));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      phases_apart: assert (!(key_valid && staged_valid));
+    end
+  end
 
   logic issue_valid;
   logic issue_row;
@@ -202,7 +210,11 @@ module prawn_score_accumulate #(
   end
 
   // the same sum must not be issued again before its result is back
-  add_spacing: assert property (@(posedge clk) disable iff (!rst_n) issue_valid && pipe_valid[0] |-> pipe_slot[0] != issue_slot);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      add_spacing: assert (!(issue_valid && pipe_valid[0]) || pipe_slot[0] != issue_slot);
+    end
+  end
 
   // results
   assign done_valid = pipe_valid[1] && !pipe_row[1] && pipe_last[1];

@@ -119,7 +119,11 @@ module prawn_score_array #(
       end
     end
 
-    key_beat_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(bk_valid && hold_valid));
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        key_beat_spacing: assert (!(bk_valid && hold_valid));
+      end
+    end
   end else begin : g_no_hold
     assign hold_valid = 1'b0;
     assign hold_tag = '0;
@@ -397,7 +401,11 @@ module prawn_score_array #(
     end
   end
 
-  rows_in_turn: assert property (@(posedge clk) disable iff (!rst_n) !(lane_row_done[0] && lane_row_done[1]));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      rows_in_turn: assert (!(lane_row_done[0] && lane_row_done[1]));
+    end
+  end
 
   assign busy = hold_valid || read_valid || product_valid || (value_valid_pipe != '0) || (lane_busy != '0) || sc_valid || row_valid;
 
