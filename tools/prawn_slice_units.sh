@@ -10,7 +10,7 @@ cd "$build"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(fp32_add fp32_from_int bf16_round score_dot score_array query_store)
+  benches=(fp32_add fp32_from_int bf16_round score_dot score_array query_store slice)
 fi
 
 run() {
@@ -73,6 +73,10 @@ for bench in "${benches[@]}"; do
           "$root/rtl/macros/fakeram7_64x256.sv" "$root/tb/unit/prawn_query_store_tb.sv" \
           --top prawn_query_store_tb -G GAP_PERCENT=$gaps +seed=$gaps || status=1
       done
+      ;;
+    slice)
+      run slice.log "$root/rtl/prawn_pkg.sv" "$root"/rtl/slice/*.sv "$root"/rtl/common/*.sv "$root"/rtl/macros/*.sv \
+        "$root/tb/models/ICGx1_ASAP7_75t_L.sv" "$root/tb/unit/prawn_slice_tb.sv" --top prawn_slice_tb || status=1
       ;;
     *)
       echo "unknown bench $bench"
