@@ -1,0 +1,160 @@
+Tile-buffer schedule
+====================
+
+The tile buffer holds four 16-token tiles in eleven single-port 64x256 SRAMs
+(TB0 to TB10). A token occupies one address, its slot t (0 to 63), in every
+SRAM. Slot t belongs to tile t / 16, and the tiles are used as a ring in the
+order the intake fills them. Three streams share the SRAMs: the intake writes
+tokens, the key stream reads them for the score array, and the value stream
+reads them again once the slices have the tile's softmax weights. This
+document gives the cycle schedule at LANES = 128 and shows that the score
+array never waits in steady state while the intake takes one token every
+18 cycles, that is one 16-token tile every 288 cycles.
+
+Layout
+------
+
+The latent beats are skewed by slot, so that a value sweep over the 16 slots
+of one block visits every latent SRAM twice instead of one SRAM sixteen times.
+
+=======  =============================================  ==================
+beat k   content                                        SRAM
+=======  =============================================  ==================
+0 to 7   latent blocks 2k (bits 127:0) and 2k+1         TB((k + t) mod 8)
+8        rotary block 16                                TB8
+9        rotary block 17                                TB9
+10       18 block scales                                TB10
+=======  =============================================  ==================
+
+Ports and priority
+------------------
+
+Each SRAM serves one access a cycle. Key reads come first, value reads
+second, and intake writes last. A write that cannot go waits in the intake's
+write register, a one-beat skid, and the intake stops taking beats from its
+queue until the write has gone. A write is also held in any cycle where the
+value stream wants the same SRAM, even when that value read is itself
+blocked by a key read. Every SRAM has ce low in a cycle without an access,
+and reads of empty slots are skipped (their data and scales are sent as
+zero, with the token-valid flag low).
+
+A tile becomes readable when the write of its last beat has gone, either its
+sixteenth token or the end of the T segment. The tile is free again once the
+value stream has issued its last read.
+
+Key stream
+----------
+
+For each tile the key stream sends 8 token pairs (t0 = 2p, t1 = 2p + 1 in the
+tile). For each pair it sends blocks 0 to 17, t0 then t1, one block a cycle,
+so a pair takes 36 cycles and a tile 288. A latent beat carries two blocks
+and is read once. TB10 is read once a token, at block 0, for all 18 scales.
+
+===========  =====  =====  ===========================  ===========
+pair cycle   block  token  SRAM read                    TB10
+===========  =====  =====  ===========================  ===========
+0            0      t0     TB(t0 mod 8)                 t0
+1            0      t1     TB(t1 mod 8)                 t1
+2            1      t0     none, second half of cycle 0
+3            1      t1     none, second half of cycle 1
+4k           2k     t0     TB((k + t0) mod 8)
+4k + 1       2k     t1     TB((k + t1) mod 8)
+4k + 2       2k+1   t0     none
+4k + 3       2k+1   t1     none
+32           16     t0     TB8
+33           16     t1     TB8
+34           17     t0     TB9
+35           17     t1     TB9
+===========  =====  =====  ===========================  ===========
+
+The rows for k = 1 to 7 follow the pattern of k = 0. The key stream has the
+highest priority and reads only closed tiles, so it never stalls inside a
+tile. It starts the next tile in the cycle after the last block of the
+current one whenever that tile is closed. The first tile of a pass also
+waits until the pass start has left the quantizer, so that ``ql_`` carries
+the pass start ahead of the pass's first key block at every slice.
+
+Every tile is sent whole. Slots past N, including the partner of an odd last
+token, go out with ``bk_token_valid`` low. A T segment with fewer than
+11 beats gives one tile with every slot empty.
+
+Broadcast pipeline
+~~~~~~~~~~~~~~~~~~
+
+The SRAM takes the address at edge 0. The spine's read register takes the
+data at edge 1, the centre split (one copy for the south pair of slices and
+one for the north pair) at edge 2, the stage beside each slice at edge 3 and
+the slice's input register at edge 4. The read register keeps one beat for
+each token of the pair. The second block of a latent beat leaves it two
+cycles after the first and then passes the same three stages, so no block
+crosses more than four registers on its way from the SRAM to a slice.
+
+Value stream
+------------
+
+A value sweep starts after every slice has pulsed ``st_value_ready`` for the
+tile. It sends 16 look-ahead beats (slots 0 to 15), each reading TB10 at the
+slot, and then 16 blocks of 16 slots. Block b of slot t reads
+TB((b / 2 + t) mod 8). The look-ahead beats fill a register array with the
+tile's 256 latent scales (2,048 flops), from which ``bv_scale`` = ks(t, b) and
+``bv_next_scale`` = ks(t, b + 1) are taken during the sweep, so TB10 is read
+only in the look-ahead beats. The array shifts by one block after each block
+of the sweep. On block 15, ``bv_next_scale`` is 0.
+
+Without conflicts a sweep takes 272 cycles. It loses a cycle whenever its
+SRAM is being read by the key stream. The key stream's latent target moves
+by one SRAM every four cycles and the value stream's by one every cycle, so
+the two meet about once in eight latent key reads, about 16 cycles a tile.
+
+SRAM duty
+---------
+
+Accesses per SRAM in one 288-cycle tile, with all 16 slots full:
+
+=========  ======  =========  ===========  =====  ==========
+SRAM       writes  key reads  value reads  total  duty
+=========  ======  =========  ===========  =====  ==========
+TB0 - TB7  16      16         32           64     22 %
+TB8, TB9   16      16         0            32     11 %
+TB10       16      16         16           48     17 %
+=========  ======  =========  ===========  =====  ==========
+
+The skew spreads the latent writes, key reads and value reads evenly over
+TB0 to TB7.
+
+Steady state
+------------
+
+Let key tile j start at cycle 288 j. Tile j + 4 reuses the addresses of tile
+j, and must be closed by cycle 288 (j + 4). The intake takes at most one beat
+a cycle, so a tile needs at least 176 cycles of writes, and its first write
+must go by cycle 288 j + 976. Tile j is freed when its value sweep ends, at
+288 j + 288 + L + V, where L is the slices' latency from the last key block
+to ``st_value_ready`` and V the sweep length. The score array therefore never
+waits when L + V is at most 688 cycles and the value stream keeps pace, that
+is V at most 288. With V = 278 (measured below) the slices may take up to
+410 cycles from a tile's last key block to ``st_value_ready``.
+
+The intake then sustains one token per 18 cycles: it runs ahead at up to
+one token per 11 cycles until all four tiles are in use, and afterwards takes
+each tile as the value stream frees one, once every 288 cycles.
+
+Measured
+--------
+
+The spine bench (``prawn_spine_tb``, test ``throughput``, seeds 1 and 2) runs
+the top with slice models that pulse ``st_value_ready`` 40 cycles after a
+tile's last key block. One pass of 1,040 tokens is sent with the source
+always valid and ``out_ready`` high.
+
+===============================================  =======
+figure                                           value
+===============================================  =======
+cycles per token, token 256 to token 1,024       18.000
+idle key cycles between tiles 2 to 62            0
+longest value sweep, cycles                      278
+===============================================  =======
+
+The bench also checks that no key tile has an idle cycle inside it. These
+figures rest on the SRAM's behavioural model and the slice models, not on
+the slice RTL, whose ``st_value_ready`` latency is not yet known.
