@@ -407,6 +407,10 @@ Every channel may have idle cycles anywhere.
   look-ahead beats (t = 0 to 15), then blocks 0 to 15 with slots 0 to 15 in
   each. The spine starts a tile's value sweep only after the pulse for that
   tile.
-* ho_: one result for each W row, in row order. The spine never has more
+* ho_: one result for each W row, in row order. A result is taken in a
+  cycle where ho_valid and ho_ready are both high at the slice's pins.
+  Because ho_ready reaches the slice through its input register, the slice
+  offers a result for one cycle at a time and offers it again every other
+  cycle until it is taken; ho_valid is not held. The spine never has more
   than four rows outstanding, so the slice needs no more than four entries
   of output buffering.
