@@ -1320,6 +1320,15 @@ module prawn_tb;
           name = "passes";
         test_stream(name);
       end
+      "backpressure": begin
+        if (!$value$plusargs("case=%s", name))
+          name = "passes";
+        if (!$test$plusargs("gaps="))
+          gap_percent = 30;
+        if (!$test$plusargs("stall="))
+          stall_percent = 40;
+        test_stream(name);
+      end
       "registers": test_registers();
       "reset_stream": test_reset_stream();
       "reset_ahb": test_reset_ahb();
