@@ -13,6 +13,7 @@ module prawn_attend_tb;
   logic sc_valid = 1'b0;
   logic sc_token_valid = 1'b0;
   logic sc_tile_last = 1'b0;
+  logic [3:0] sc_invalid = '0;
   logic [127:0] sc_score = '0;
   logic bv_valid = 1'b0;
   logic bv_pre = 1'b0;
@@ -54,7 +55,7 @@ module prawn_attend_tb;
     .sc_tile_last(sc_tile_last),
     .sc_pass_last(1'b0),
     .sc_score(sc_score),
-    .sc_invalid(4'd0),
+    .sc_invalid(sc_invalid),
     .bv_valid(bv_valid),
     .bv_pre(bv_pre),
     .bv_data(bv_data),
@@ -89,6 +90,7 @@ module prawn_attend_tb;
   typedef struct {
     logic token_valid;
     logic tile_last;
+    logic [3:0] invalid;
     logic [127:0] score;
   } score_event_t;
 
@@ -121,6 +123,7 @@ module prawn_attend_tb;
   logic [22:0] weight [64][4][16];
   logic [8:0] alpha [64][4];
   logic [31:0] l_expected [64][4];
+  logic care [64][4];
   int tiles;
 
   int checked = 0;
@@ -153,6 +156,7 @@ module prawn_attend_tb;
     int last;
     int flagged;
     int invalid;
+    int cared;
     score_events.delete();
     beats.delete();
     latents.delete();
@@ -168,14 +172,15 @@ module prawn_attend_tb;
           void'($sscanf(line, "P %h %h", pass_scale, pass_flags));
         end
         "C": begin
-          void'($sscanf(line, "C %d %d %h", valid, last, event_item.score));
+          void'($sscanf(line, "C %d %d %h %h", valid, last, event_item.invalid, event_item.score));
           event_item.token_valid = valid[0];
           event_item.tile_last = last[0];
           score_events.push_back(event_item);
         end
         "A": begin
-          void'($sscanf(line, "A %d %h %h", head, alpha_value, word));
+          void'($sscanf(line, "A %d %h %h %d", head, alpha_value, word, cared));
           alpha[tiles][head] = alpha_value;
+          care[tiles][head] = cared[0];
           l_expected[tiles][head] = word;
           token = 0;
         end
@@ -214,28 +219,54 @@ module prawn_attend_tb;
   endfunction
 
   // drivers
+  // the score array takes 18 x 4 / HPC cycles a token, in pairs of tokens
+  // whose scores come out together
   task automatic drive_scores();
-    int tile_of_event;
-    tile_of_event = 0;
+    int pair_start;
+    int cycle;
+    cycle = 0;
+    pair_start = 0;
     foreach (score_events[i]) begin
       if ((i % 16) == 0) begin
         // the tile buffer holds four tiles, so scores run at most three tiles ahead
         while (tiles_scored - tiles_swept >= 3) begin
           @(posedge clk);
+          cycle++;
         end
       end
-      repeat ($urandom_range(0, 3)) @(posedge clk);
+      if ((i % 2) == 0) begin
+        while (cycle - pair_start < 36 * GROUPS) begin
+          @(posedge clk);
+          cycle++;
+        end
+        repeat ($urandom_range(0, 8)) begin
+          @(posedge clk);
+          cycle++;
+        end
+        pair_start = cycle;
+      end else begin
+        repeat ($urandom_range(0, 2)) begin
+          @(posedge clk);
+          cycle++;
+        end
+      end
       sc_valid <= 1'b1;
       sc_token_valid <= score_events[i].token_valid;
       sc_tile_last <= score_events[i].tile_last;
       sc_score <= score_events[i].score;
+      sc_invalid <= score_events[i].invalid;
       @(posedge clk);
+      cycle++;
       sc_valid <= 1'b0;
       if (score_events[i].tile_last) begin
         tiles_scored++;
       end
     end
   endtask
+
+  // +value_gaps=N puts a gap before one value beat in N; a small N makes the
+  // sweeps lag the scores, so the p buffers fill and the score queue backs up
+  int value_gaps = 8;
 
   task automatic drive_values();
     int index;
@@ -246,7 +277,7 @@ module prawn_attend_tb;
       end
       for (int group = 0; group < GROUPS; group++) begin
         for (int beat = 0; beat < 272; beat++) begin
-          if ($urandom_range(0, 7) == 0) begin
+          if ($urandom_range(0, value_gaps - 1) == 0) begin
             repeat ($urandom_range(1, 3)) @(posedge clk);
           end
           bv_valid <= 1'b1;
@@ -276,6 +307,9 @@ module prawn_attend_tb;
   always @(posedge clk) begin
     if (rst_n && bv_valid && bv_pre && (bv_group == 1'b0)) begin
       for (int h = 0; h < 4; h++) begin
+        if (!care[check_tile][h]) begin
+          continue;
+        end
         checked++;
         // xi and pm of a slot with p = 0 are left as they come from the exp2 step
         if ((u_dut.p_token[23*h + 22] !== weight[check_tile][h][bv_token][22]) ||
@@ -303,6 +337,9 @@ module prawn_attend_tb;
     if (rst_n && value_ready) begin
       #1;
       for (int h = 0; h < 4; h++) begin
+        if (!care[l_tile][h]) begin
+          continue;
+        end
         checked++;
         if (u_dut.l_value[32*h +: 32] !== l_expected[l_tile][h]) begin
           fail($sformatf("tile %0d head %0d: l %08h, model %08h", l_tile, h, u_dut.l_value[32*h +: 32], l_expected[l_tile][h]));
@@ -358,6 +395,7 @@ module prawn_attend_tb;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors= given");
     end
+    void'($value$plusargs("value_gaps=%d", value_gaps));
     file = $fopen(path, "r");
     if (file == 0) begin
       $fatal(1, "cannot open %s", path);
