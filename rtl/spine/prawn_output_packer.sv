@@ -17,8 +17,8 @@ module prawn_output_packer (
   input out_ready,
 
   output row_consume,
-  output pass_done,
-  output nan_sent,
+  output logic pass_done,
+  output logic nan_sent,
   output gate_en
 );
 
@@ -167,8 +167,17 @@ module prawn_output_packer (
   end
 
   assign row_consume = pop;
-  assign pass_done = taken && out_last;
-  assign nan_sent = taken && out_nan;
+
+  // status pulses a cycle late, to keep out_ready off the register bank's paths
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_done <= 1'b0;
+      nan_sent <= 1'b0;
+    end else begin
+      pass_done <= taken && out_last;
+      nan_sent <= taken && out_nan;
+    end
+  end
 
   logic pending;
 
