@@ -76,7 +76,9 @@ module prawn_finalize (
   assign bank_ren = issue ? (8'd1 << word[2:0]) : 8'd0;
   assign bank_raddr = {block, word[3]};
 
+  // the word and r are registered in front of the multipliers
   logic issue_1;
+  logic issue_2;
   logic [2:0] bank_1;
   logic [63:0] read_word;
   logic [31:0] head_reciprocal;
@@ -84,17 +86,18 @@ module prawn_finalize (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_1 <= 1'b0;
+      issue_2 <= 1'b0;
     end else begin
       issue_1 <= issue;
+      issue_2 <= issue_1;
     end
   end
 
   always_ff @(posedge clk) begin
     bank_1 <= word[2:0];
+    read_word <= bank_rdata[64*bank_1 +: 64];
+    head_reciprocal <= reciprocal[block[5:4]];
   end
-
-  assign read_word = bank_rdata[64*bank_1 +: 64];
-  assign head_reciprocal = reciprocal[block[5:4]];
 
   logic [31:0] product_low;
   logic [31:0] product_high;
@@ -123,7 +126,7 @@ module prawn_finalize (
     if (!rst_n) begin
       product_valid <= '0;
     end else begin
-      product_valid <= {product_valid[1], issue_1};
+      product_valid <= {product_valid[1], issue_2};
     end
   end
 

@@ -33,9 +33,10 @@ module prawn_merge #(
   localparam int ADD_LATENCY = 2;
   localparam int DEPTH = CONVERT_LATENCY + ADD_LATENCY;
 
-  // snapshot of the block's partials, shifted down by one chunk of 8 lanes a cycle
+  // snapshot of the block's partials, shifted down by one chunk of 8 lanes a
+  // cycle, with E - 143 of each head
   logic [LANES*25-1:0] snapshot;
-  logic [9:0] snapshot_exponent [HEADS];
+  logic signed [9:0] snapshot_exponent [HEADS];
   logic [8:0] snapshot_alpha [HEADS];
   logic snapshot_first;
   logic snapshot_final;
@@ -66,7 +67,7 @@ module prawn_merge #(
     if (block_done) begin
       snapshot <= partial;
       for (int j = 0; j < HEADS; j++) begin
-        snapshot_exponent[j] <= block_exponent[10*j +: 10];
+        snapshot_exponent[j] <= $signed(block_exponent[10*j +: 10]) - 10'sd143;
         snapshot_alpha[j] <= block_alpha[9*j +: 9];
       end
       snapshot_first <= block_first;
@@ -94,7 +95,7 @@ module prawn_merge #(
     term_exponent = '0;
     for (int j = 0; j < HEADS; j++) begin
       if (local_head == j[1:0]) begin
-        term_exponent = $signed(snapshot_exponent[j]) - 10'sd143;
+        term_exponent = snapshot_exponent[j];
       end
     end
   end

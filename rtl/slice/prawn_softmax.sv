@@ -242,11 +242,12 @@ module prawn_softmax
   state_t state;
   logic [6:0] count;
 
-  localparam int MUL_LATENCY = 2;
+  localparam int MUL_STAGES = 2;
+  localparam int MUL_LATENCY = MUL_STAGES + 1;
   localparam int ADD_LATENCY = 2;
   localparam int EXP_LATENCY = 3;
   localparam int CONVERT_LATENCY = 2;
-  localparam int PIPE_DEPTH = MUL_LATENCY + ADD_LATENCY + EXP_LATENCY;
+  localparam int PIPE_DEPTH = MUL_LATENCY + 1 + ADD_LATENCY + EXP_LATENCY;
 
   logic start;
 
@@ -297,6 +298,7 @@ module prawn_softmax
   // s2 = mul(s, SCALE); the tile maximum takes the largest score, or the
   // smallest when SCALE is negative
   logic [31:0] mul_a;
+  logic [31:0] mul_operand;
   logic [31:0] extreme;
   logic [31:0] scaled;
   logic scaled_ovf;
@@ -304,9 +306,15 @@ module prawn_softmax
   assign extreme = pass_scale[31] ? score_min[stats_read_select][count[1:0]] : score_max[stats_read_select][count[1:0]];
   assign mul_a = (state == MAXIMUM) ? extreme : issue_score;
 
-  prawn_fp32_mul #(.STAGES(MUL_LATENCY)) u_scale_mul (
+  // the operand is registered, since the first stage of the multiplier has no
+  // room for the select in front of it
+  always_ff @(posedge gclk) begin
+    mul_operand <= mul_a;
+  end
+
+  prawn_fp32_mul #(.STAGES(MUL_STAGES)) u_scale_mul (
     .clk(gclk),
-    .a(mul_a),
+    .a(mul_operand),
     .b(pass_scale),
     .y(scaled),
     .ovf(scaled_ovf)
@@ -324,10 +332,10 @@ module prawn_softmax
   logic [3:0] tile_any;
   logic [1:0] maximum_head;
 
-  assign maximum_head = 2'(count - 7'd2);
+  assign maximum_head = 2'(count - 7'd3);
 
   always_ff @(posedge gclk) begin
-    if ((state == MAXIMUM) && (count >= 7'd2)) begin
+    if ((state == MAXIMUM) && (count >= 7'd3)) begin
       tile_max[maximum_head] <= scaled;
     end
     if (start) begin
@@ -338,7 +346,7 @@ module prawn_softmax
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       stats_read_select <= 1'b0;
-    end else if ((state == MAXIMUM) && (count == 7'd5)) begin
+    end else if ((state == MAXIMUM) && (count == 7'd6)) begin
       stats_read_select <= !stats_read_select;
     end
   end
@@ -388,9 +396,12 @@ module prawn_softmax
     end
   end
 
-  // x = add(s2, -m_new), shared with the epilogue
+  // x = add(s2, -m_new), shared with the epilogue; the operands are
+  // registered because the adder's alignment fills its first stage
   logic [31:0] add_a;
   logic [31:0] add_b;
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
   logic [31:0] add_y;
   logic add_ovf;
   logic [31:0] epilogue_a;
@@ -406,10 +417,15 @@ module prawn_softmax
     end
   end
 
+  always_ff @(posedge gclk) begin
+    operand_a <= add_a;
+    operand_b <= add_b;
+  end
+
   prawn_fp32_add #(.STAGES(ADD_LATENCY)) u_add (
     .clk(gclk),
-    .a(add_a),
-    .b(add_b),
+    .a(operand_a),
+    .b(operand_b),
     .y(add_y),
     .ovf(add_ovf)
   );
@@ -418,9 +434,9 @@ module prawn_softmax
   logic shifted_token_valid;
   logic [1:0] shifted_head;
 
-  assign shifted_valid = tag_valid[MUL_LATENCY+ADD_LATENCY-1];
-  assign shifted_token_valid = tag_token_valid[MUL_LATENCY+ADD_LATENCY-1];
-  assign shifted_head = tag_head[MUL_LATENCY+ADD_LATENCY-1];
+  assign shifted_valid = tag_valid[MUL_LATENCY+ADD_LATENCY];
+  assign shifted_token_valid = tag_token_valid[MUL_LATENCY+ADD_LATENCY];
+  assign shifted_head = tag_head[MUL_LATENCY+ADD_LATENCY];
 
   logic [15:0] pm;
   logic signed [5:0] xi;
@@ -456,24 +472,38 @@ module prawn_softmax
   assign p_shift = weight_valid && (weight_head == 2'd3);
   assign p_shift_data = {weight_nonzero, xi, pm, token_heads};
 
-  // exact tile sum of p in units of 2^-47
+  // exact tile sum of p in units of 2^-47, shifted in one cycle and added in the next
   logic [51:0] p_sum [4];
   logic [5:0] sum_shift;
+  logic [47:0] sum_term;
+  logic sum_valid;
+  logic [1:0] sum_head;
 
   assign sum_shift = $unsigned(xi) + 6'd32;
 
   always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= weight_valid && weight_nonzero;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    sum_term <= {32'd0, pm} << sum_shift;
+    sum_head <= weight_head;
     if (start) begin
       for (int h = 0; h < 4; h++) begin
         p_sum[h] <= '0;
       end
-    end else if (weight_valid && weight_nonzero) begin
-      p_sum[weight_head] <= p_sum[weight_head] + ({36'd0, pm} << sum_shift);
+    end else if (sum_valid) begin
+      p_sum[sum_head] <= p_sum[sum_head] + {4'd0, sum_term};
     end
   end
 
-  // epilogue schedule, one head a cycle through the shared adder:
-  // counts 0-3 alpha = add(m, -m_new), counts 8-11 l = add(scale2(l, alpha), rne(sum))
+  // epilogue schedule, one head a cycle through the shared adder, with results
+  // three cycles later: counts 0-3 alpha = add(m, -m_new) and rne(sum),
+  // counts 8-11 l = add(scale2(l, alpha), rne(sum))
   logic [1:0] epilogue_head;
   logic [31:0] sum_rounded;
   logic sum_ovf;
@@ -484,9 +514,15 @@ module prawn_softmax
 
   assign epilogue_head = count[1:0];
 
+  logic [51:0] sum_selected;
+
+  always_ff @(posedge gclk) begin
+    sum_selected <= p_sum[epilogue_head];
+  end
+
   prawn_fp32_from_int #(.WIDTH(53), .STAGES(CONVERT_LATENCY)) u_sum_convert (
     .clk(gclk),
-    .value({1'b0, p_sum[epilogue_head]}),
+    .value({1'b0, sum_selected}),
     .exponent(-10'sd47),
     .y(sum_rounded),
     .ovf(sum_ovf)
@@ -536,9 +572,9 @@ module prawn_softmax
   logic epilogue_alpha_result;
   logic epilogue_l_result;
 
-  assign result_head = 2'(count - 7'd2);
-  assign epilogue_alpha_result = (state == EPILOGUE) && (count >= 7'd2) && (count < 7'd6);
-  assign epilogue_l_result = (state == EPILOGUE) && (count >= 7'd10) && (count < 7'd14);
+  assign result_head = 2'(count - 7'd3);
+  assign epilogue_alpha_result = (state == EPILOGUE) && (count >= 7'd3) && (count < 7'd7);
+  assign epilogue_l_result = (state == EPILOGUE) && (count >= 7'd11) && (count < 7'd15);
 
   always_ff @(posedge gclk) begin
     if (epilogue_alpha_result) begin
@@ -551,7 +587,7 @@ module prawn_softmax
   end
 
   // commit of the tile
-  assign p_commit = (state == EPILOGUE) && (count == 7'd14);
+  assign p_commit = (state == EPILOGUE) && (count == 7'd15);
 
   always_comb begin
     for (int h = 0; h < 4; h++) begin
@@ -594,7 +630,7 @@ module prawn_softmax
           end
         end
         MAXIMUM: begin
-          if (count == 7'd5) begin
+          if (count == 7'd6) begin
             state <= CEILING;
           end
         end

@@ -1,7 +1,5 @@
 module prawn_fp32_quant_tb;
 
-  localparam int LATENCY = 2;
-
   logic clk = 1'b0;
   logic [1023:0] block = '0;
   logic [7:0] scale;
@@ -18,26 +16,10 @@ module prawn_fp32_quant_tb;
 
   always #5 clk = ~clk;
 
-  logic [1023:0] sent [$];
-  logic [264:0] want [$];
   int checked = 0;
   int failed = 0;
 
-  task automatic check();
-    logic [1023:0] vb;
-    logic [264:0] expected;
-    vb = sent.pop_front();
-    expected = want.pop_front();
-    checked++;
-    if ({invalid, scale, values} !== expected) begin
-      failed++;
-      if (failed <= 10) begin
-        $error("block %0256h gave %0b %02h %064h, model %0b %02h %064h", vb, invalid, scale, values,
-               expected[264], expected[263:256], expected[255:0]);
-      end
-    end
-  endtask
-
+  // each block is held for three cycles and checked in the third
   initial begin
     string path;
     int file;
@@ -55,20 +37,19 @@ module prawn_fp32_quant_tb;
     while ($fscanf(file, "%h %h %h %h", vb, vs, vq, vi) == 4) begin
       @(negedge clk);
       block = vb;
-      sent.push_back(vb);
-      want.push_back({vi[0], vs, vq});
+      @(posedge clk);
       @(posedge clk);
       #1;
-      if (sent.size() == LATENCY) begin
-        check();
+      checked++;
+      if ({invalid, scale, values} !== {vi[0], vs, vq}) begin
+        failed++;
+        if (failed <= 10) begin
+          $error("block %0256h gave %0b %02h %064h, model %0b %02h %064h", vb, invalid, scale, values, vi[0], vs, vq);
+        end
       end
+      @(posedge clk);
     end
     $fclose(file);
-    while (sent.size() != 0) begin
-      @(posedge clk);
-      #1;
-      check();
-    end
     if (checked == 0) begin
       $fatal(1, "no vectors read from %s", path);
     end
