@@ -286,7 +286,7 @@ address  name         access  reset       function
 
 * BUSY is 1 from the first accepted beat of a pass until its last output
   beat is sent, and while any segment is still being taken in. Q_AHEAD is 1
-  while the next pass's queries are held.
+  while the queries of two passes are held.
 * STATUS[16+h] holds the invalid flag of head h for the last completed
   pass, updated with the pass's last output beat. TOKEN_COUNT is updated when
   an accepted T segment ends.
@@ -315,9 +315,13 @@ at every flop.
   both halves of the register bridge. While any stage of its chain is active,
   up to the slices' own reset registers, ``in_ready`` and ``out_valid`` are 0
   and register accesses end with ERROR. They open only after every stage has
-  released.
+  released. The AHB side learns this through a synchronizer, so an access
+  whose address phase comes 3 or more hclk cycles after ``in_ready`` may
+  first be high is performed, and an earlier one may still end with ERROR.
 * hresetn resets the AHB slave and both halves of the bridge. Configuration,
-  status, the streams and any pass in progress are not affected.
+  status, the streams and any pass in progress are not affected. An access
+  whose address phase comes 3 or more hclk cycles after hresetn rises is
+  performed as usual.
 * An access cut by either reset ends with ERROR (unless hresetn itself holds
   the slave in reset) and is never performed later.
 * A pass cut by rst_n is lost; the stream restarts with a Q segment.
@@ -403,6 +407,9 @@ Every channel may have idle cycles anywhere.
   block, the first token then the second. Every tile is sent whole, with
   bk_token_valid low on empty slots. W blocks follow the last tile, once
   st_norm_done has pulsed, in row order, blocks 0 to 15 of a row.
+* Empty slots are not read from the tile buffer. Their bk_ and bv_ beats
+  carry zero data and scales with the token-valid bit low, and
+  bv_next_scale is 0 on block 15.
 * bv_: after st_value_ready has pulsed for a tile, for each head group, 16
   look-ahead beats (t = 0 to 15), then blocks 0 to 15 with slots 0 to 15 in
   each. The spine starts a tile's value sweep only after the pulse for that
