@@ -6,35 +6,57 @@ module prawn_fp32_quant (
   output invalid
 );
 
-  // the block is held for three cycles and the result is read in the third,
-  // so the elements are not registered twice
+  // the block is held for four cycles and the result is read in the fourth,
+  // so the elements are not registered again
 
-  // stage 1: largest exponent and specials; zeros and subnormals have exponent 0
-  logic [7:0] largest;
+  // stages 1 and 2: largest exponent by a tree, and specials; zeros and
+  // subnormals have exponent 0
+  logic [7:0] quarter_max [8];
+  logic [7:0] quarter_max_1 [8];
   logic special;
+  logic special_0;
 
   always_comb begin
-    largest = '0;
     special = 1'b0;
+    for (int q = 0; q < 8; q++) begin
+      logic [7:0] low;
+      logic [7:0] high;
+      low = (block[128*q+23 +: 8] > block[128*q+55 +: 8]) ? block[128*q+23 +: 8] : block[128*q+55 +: 8];
+      high = (block[128*q+87 +: 8] > block[128*q+119 +: 8]) ? block[128*q+87 +: 8] : block[128*q+119 +: 8];
+      quarter_max[q] = (low > high) ? low : high;
+    end
     for (int i = 0; i < 32; i++) begin
-      if (block[32*i+23 +: 8] > largest) begin
-        largest = block[32*i+23 +: 8];
-      end
       if (block[32*i+23 +: 8] == 8'hFF) begin
         special = 1'b1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    quarter_max_1 <= quarter_max;
+    special_0 <= special;
+  end
+
+  logic [7:0] largest;
   logic [7:0] largest_1;
   logic special_1;
 
-  always_ff @(posedge clk) begin
-    largest_1 <= largest;
-    special_1 <= special;
+  always_comb begin
+    logic [7:0] level [4];
+    for (int q = 0; q < 4; q++) begin
+      level[q] = (quarter_max_1[2*q] > quarter_max_1[2*q+1]) ? quarter_max_1[2*q] : quarter_max_1[2*q+1];
+    end
+    level[0] = (level[0] > level[1]) ? level[0] : level[1];
+    level[2] = (level[2] > level[3]) ? level[2] : level[3];
+    largest = (level[0] > level[2]) ? level[0] : level[2];
   end
 
-  // stage 2: s = max(emax - 6, 0) and the shift 23 + s - e of each element,
+  always_ff @(posedge clk) begin
+    largest_1 <= largest;
+    special_1 <= special_0;
+  end
+
+  // stage 3: s = max(emax - 6, 0) and the shift 23 + s - e of each element,
   // less 17; codes past 8 give 0
   logic [7:0] block_scale;
 

@@ -235,6 +235,17 @@ module prawn_attend #(
 
   assign head_nan = head_flags;
   assign norm_invalid = normalized_flags;
-  assign busy = softmax_busy || value_busy || merge_busy || final_busy;
+  // busy is registered, so it falls one cycle after the last work
+  logic busy_register;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      busy_register <= 1'b0;
+    end else begin
+      busy_register <= softmax_busy || value_busy || merge_busy || final_busy;
+    end
+  end
+
+  assign busy = busy_register;
 
 endmodule

@@ -139,10 +139,12 @@ module prawn_finalize (
     end
   end
 
-  // block quantizer and the output register towards the query store
+  // block quantizer and the output register towards the query store; the
+  // buffer holds the block for the quantizer's four cycles, because the next
+  // block's first product arrives five cycles after the launch
   logic launch;
-  logic [2:1] launch_valid;
-  logic [5:0] launch_block [2:1];
+  logic [3:1] launch_valid;
+  logic [5:0] launch_block [3:1];
   logic [7:0] quant_scale;
   logic [255:0] quant_values;
   logic quant_invalid;
@@ -153,7 +155,7 @@ module prawn_finalize (
   logic out_invalid;
   logic out_last;
 
-  assign launch = (state == LAUNCH) && !out_valid && (launch_valid == 2'd0);
+  assign launch = (state == LAUNCH) && !out_valid && (launch_valid == 3'd0);
 
   prawn_fp32_quant u_quant (
     .clk(clk),
@@ -168,8 +170,8 @@ module prawn_finalize (
       launch_valid <= '0;
       out_valid <= 1'b0;
     end else begin
-      launch_valid <= {launch_valid[1], launch};
-      if (launch_valid[2]) begin
+      launch_valid <= {launch_valid[2:1], launch};
+      if (launch_valid[3]) begin
         out_valid <= 1'b1;
       end else if (nl_ready) begin
         out_valid <= 1'b0;
@@ -180,12 +182,13 @@ module prawn_finalize (
   always_ff @(posedge clk) begin
     launch_block[1] <= block;
     launch_block[2] <= launch_block[1];
-    if (launch_valid[2]) begin
-      out_block <= launch_block[2];
+    launch_block[3] <= launch_block[2];
+    if (launch_valid[3]) begin
+      out_block <= launch_block[3];
       out_data <= quant_values;
       out_scale <= quant_scale;
       out_invalid <= quant_invalid;
-      out_last <= launch_block[2] == 6'd63;
+      out_last <= launch_block[3] == 6'd63;
     end
   end
 
@@ -270,8 +273,8 @@ module prawn_finalize (
       if (product_valid[2] && (ovf_low || ovf_high)) begin
         overflow_flags[block[5:4]] <= 1'b1;
       end
-      if (launch_valid[2] && quant_invalid) begin
-        overflow_flags[launch_block[2][5:4]] <= 1'b1;
+      if (launch_valid[3] && quant_invalid) begin
+        overflow_flags[launch_block[3][5:4]] <= 1'b1;
       end
     end
   end

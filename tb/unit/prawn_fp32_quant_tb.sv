@@ -19,7 +19,7 @@ module prawn_fp32_quant_tb;
   int checked = 0;
   int failed = 0;
 
-  // each block is held for three cycles and checked in the third
+  // each block is held for four cycles and checked in the fourth
   initial begin
     string path;
     int file;
@@ -37,8 +37,7 @@ module prawn_fp32_quant_tb;
     while ($fscanf(file, "%h %h %h %h", vb, vs, vq, vi) == 4) begin
       @(negedge clk);
       block = vb;
-      @(posedge clk);
-      @(posedge clk);
+      repeat (3) @(posedge clk);
       #1;
       checked++;
       if ({invalid, scale, values} !== {vi[0], vs, vq}) begin
