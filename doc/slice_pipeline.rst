@@ -1,0 +1,179 @@
+Slice attention back end
+========================
+
+The back end of a slice (``prawn_attend``) turns the scores of its four
+heads into normalized latents. It keeps the online softmax of each head,
+accumulates the scaled value products of every tile, merges them into the
+FP32 accumulators in AB0-AB7, and after the pass's last tile writes the
+normalized latents, quantized to block INT8, to the query store. The
+arithmetic is the one that the interface specification defines in its
+sections Online softmax, Value accumulation, Normalization and up-projection,
+and Invalid results. This page gives the structure, the latency of each step
+and the cycle budget of a tile.
+
+Units
+-----
+
+=============  ======================  =======  ==============================================
+instance       module                  clock    function
+=============  ======================  =======  ==============================================
+u_softmax      prawn_softmax           both     window words, SCALE copy, m and l, score queue,
+                                                p engine, p and alpha buffers
+u_value        prawn_value_array       gclk     alignment exponents, LANES lanes of
+                                                prawn_value_lane
+u_merge        prawn_merge             gclk     snapshot of the partials, 8 FP32 a cycle into
+                                                the banks
+u_banks        prawn_acc_banks         gclk     AB0-AB7 (u_ab_0 to u_ab_7)
+u_finalize     prawn_finalize          gclk     reciprocal (prawn_recip), normalization, block
+                                                quantizer (prawn_fp32_quant), nl\_ output
+=============  ======================  =======  ==============================================
+
+Only the window registers of u_softmax (SCALE and the read data) are on the
+free-running clock. The pass's start values of m and l (minus infinity and
++0) are set in u_softmax at the pass start, and the merge decides the first
+tile from ``bv_tile_first`` alone, so a later change of the start values
+stays inside u_softmax.
+
+Softmax
+-------
+
+Scores enter a queue of 32 tokens (two tiles) in key order. On arrival the
+largest and the smallest score of each head over the tile's valid tokens are
+kept. Because rounding is monotonic, the tile maximum of s2 is
+``mul(largest, SCALE)``, or ``mul(smallest, SCALE)`` for a negative SCALE,
+so the scores are read only once.
+
+When a tile is complete and a p buffer is free, the p engine forms the four
+tile maxima through the shared multiplier, takes the ceiling and m_new, and
+then sweeps the 64 scores of the tile, one head a cycle: ``mul``, ``add(s2,
+-m_new)`` and the exp2 step. Each finished token (four heads of
+``{p > 0, xi, pm}``) is shifted into the p buffer, and the exact tile sum of
+p is kept per head in units of 2^-47. The epilogue then passes, per head,
+``add(m, -m_new)`` for alpha and ``add(scale2(l, alpha), rne(sum))`` for l
+through the same adder. alpha is kept as an integer held at -256, below
+which any finite l or acc flushes to zero. ``value_ready`` pulses when the
+tile's p and alpha are in the buffer.
+
+The engine pops a token every four cycles and the score array pushes one
+every 18 cycles at 128 lanes (36 at 64). The queue can still fill while
+both p buffers wait for value sweeps, but the spine's tile buffer holds four
+tiles, so a fifth tile's scores start only after the oldest sweep has ended,
+and the engine then drains the queue faster than it fills. An assertion in
+u_softmax fails on a push into a full queue.
+
+The p buffers are rotated by one token on every value beat, so the value
+array always reads entry 0. This relies on the order of the bv\_ channel
+(16 look-ahead beats, then slots 0 to 15 of each block), and an assertion
+in prawn_attend fails on a value beat without a ready tile.
+
+Value array and merge
+---------------------
+
+Lane 32j + e serves element e of local head j (head ``bv_group`` x HPC + j).
+For each head the array forms the aligned weight ``pm >> (E - ks - xi)`` of
+the beat, and 3 x that weight, once; each lane selects its multiple from the
+FP4 code and adds it, negated by the carry in, into its 25-bit partial in a
+one-cycle loop. A slot with ``bv_token_valid`` low or p = 0 gets the weight
+0, and it is left out of E. E(h, b + 1) is formed from ``bv_next_scale``
+during block b, so a block starts without a gap.
+
+The partials are final in the cycle after the block's last add. The merge
+then copies them into its snapshot, with E - 143 and alpha of each head, and
+takes 8 lanes a cycle: ``fp32(P, E - 143)``, the bank read, ``scale2(acc,
+alpha)`` (+0 on the pass's first tile, without a read) and the add.
+
+Element e of head h and block b is word e / 2 (even element in bits [31:0])
+of bank (e / 2) mod 8, at row 32h + 2b + e / 16. A merge cycle reads four
+words of one row from banks 0-3 or 4-7 and writes four words four cycles
+later. A write is never to the row being read, because each row is merged
+once a tile and the next chunk of the same banks belongs to another row.
+
+Normalization
+-------------
+
+After the merge of the pass's last block, the finalize forms ``r = rne(1 /
+l)`` for each head by restoring division, one quotient bit a cycle. It then
+reads each 32-element block one word a cycle, multiplies both elements by r,
+shifts them into a block buffer and quantizes the block (the buffer holds
+it for the quantizer's four cycles). The block is sent on nl\_ and held
+until ``nl_ready``. ``norm_done`` pulses after the last block is taken, and
+``norm_invalid`` then takes the head flags of the pass.
+
+Head flags
+----------
+
+The flags of the pass are cleared at the pass start and set by:
+
+* ``sc_invalid`` of a score event;
+* a SCALE that is not finite, and an overflow of s2, x or l of a valid token;
+* an overflow of ``fp32(P, E - 143)`` or of the merged acc;
+* the reciprocal of a zero or non-finite l, an overflow of o, and a block
+  that quantizes as invalid.
+
+``head_nan`` shows the flags while the pass runs.
+
+Latency
+-------
+
+Cycles of gclk, measured in the back-end bench (seed 7, five passes) at 128
+lanes with the p
+buffer free and ``nl_ready`` high.
+
+==============================================================  =========
+step                                                            cycles
+==============================================================  =========
+last score of a tile to ``value_ready``                         100
+  tile maxima (4 multiplications)                               7
+  ceiling and m_new                                             2
+  sweep of 64 scores (mul, operand register, add, exp2)         74
+  alpha and l                                                   16
+value beat to the partial (shift, weight, term, add)            4
+last beat of a block to the merge snapshot                      4
+snapshot to the last write of the block                         20
+last beat of the pass to the end of the merge                   25
+reciprocals of four heads                                       105
+one normalized block (16 reads, multiply, quantize, send)       22
+end of the merge to ``norm_done``                               about 1,500
+==============================================================  =========
+
+Tile budget
+-----------
+
+At 128 lanes the score array takes 16 x 18 = 288 cycles a tile, which sets
+the period. The other units fit inside it:
+
+====================  ==================  ================================
+unit                  cycles of a tile    note
+====================  ==================  ================================
+score queue           288                 one push per token
+p engine              100                 34% of the tile
+value sweep           272                 16 look-ahead and 256 value beats
+merge                 256                 16 cycles a block at 8 FP32 a cycle
+banks                 256                 4 reads and 4 writes a cycle
+====================  ==================  ================================
+
+At 64 lanes the tile takes 576 cycles, the sweep 544 (two head groups) and
+the merge 128 of each group's 272. The finalize adds about 1,500 cycles to a
+pass, against 16 x 17 x D beats of W.
+
+Trial synthesis
+---------------
+
+Scratch synthesis at the SS corner with RVT and LVT cells and a 901 ps clock
+(estimate of the layout by synthesis, no placement):
+
+=========================  =======  =========  ==========  ========================
+block                      cells    registers  area (um2)  901 ps
+=========================  =======  =========  ==========  ========================
+prawn_value_array (128)    40,388   6,724      4,895.5     met by 4 ps
+prawn_softmax              30,169   9,649      4,726.0     met by 3 ps
+prawn_merge (128)          31,619   5,128      3,462.9     met by 0 ps
+prawn_finalize             14,111   2,145      1,665.6     met by 5 ps
+prawn_attend (128)         99,783   23,654     16,116.2    missed by 192 ps
+=========================  =======  =========  ==========  ========================
+
+Each unit alone meets the clock by the estimate. Synthesized as one block,
+the worst paths are inside the shared FP32 adders of the merge, whose two
+stages each use the whole cycle, so the adder needs a third stage before
+the back end closes. The back end alone is larger than the cell estimate of a
+whole slice.
