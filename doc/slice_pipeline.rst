@@ -116,8 +116,7 @@ Latency
 -------
 
 Cycles of gclk, measured in the back-end bench (seed 7, five passes) at 128
-lanes with the p
-buffer free and ``nl_ready`` high.
+lanes, with a p buffer free and ``nl_ready`` high three cycles in four.
 
 ==============================================================  =========
 step                                                            cycles
