@@ -252,6 +252,18 @@ module prawn_tb;
         segment_start = i + 1;
       end
     end
+    well_formed = 1'b1;
+    segment_start = 0;
+    for (int i = 0; i < in_count; i++)
+      if (in_mem[i][258]) begin
+        if (in_mem[segment_start][257:256] == KIND_Q && i + 1 - segment_start != 576)
+          well_formed = 1'b0;
+        if (in_mem[segment_start][257:256] == KIND_T && (i + 1 - segment_start) % 11 != 0)
+          well_formed = 1'b0;
+        if (in_mem[segment_start][257:256] == 2'd3)
+          well_formed = 1'b0;
+        segment_start = i + 1;
+      end
     first_out_last = -1;
     pass_total = 0;
     for (int i = 0; i < out_count; i++)
@@ -303,6 +315,73 @@ module prawn_tb;
   real first_accept_ns = 0.0;
   real last_output_ns = 0.0;
 
+  // expected status, from the beats sent and taken
+  bit well_formed = 1'b0;
+  int track_q_started = 0;
+  int track_q_done = 0;
+  int track_t_started = 0;
+  int track_t_done = 0;
+  int track_tokens = 0;
+  int track_passes_out = 0;
+  bit track_inside = 1'b0;
+  logic [1:0] track_kind = '0;
+  int track_length = 0;
+  int expected_status [4] = '{-1, -1, 0, 0};
+  longint status_changed [4] = '{0, 0, 0, 0};
+
+  task automatic track_reset();
+    track_q_started = 0;
+    track_q_done = 0;
+    track_t_started = 0;
+    track_t_done = 0;
+    track_tokens = 0;
+    track_passes_out = 0;
+    track_inside = 1'b0;
+    track_length = 0;
+  endtask
+
+  function automatic void track_beat(logic [259:0] beat);
+    if (!track_inside) begin
+      track_kind = beat[257:256];
+      track_length = 0;
+      if (track_kind == KIND_Q)
+        track_q_started++;
+      if (track_kind == KIND_T)
+        track_t_started++;
+    end
+    track_length++;
+    track_inside = !beat[258];
+    if (beat[258]) begin
+      if (track_kind == KIND_Q)
+        track_q_done++;
+      if (track_kind == KIND_T) begin
+        track_t_done++;
+        track_tokens = track_length / 11;
+      end
+    end
+  endfunction
+
+  // BUSY, Q_AHEAD, TOKEN_COUNT and PASS_COUNT, or -1 where the interface leaves the value open
+  always @(negedge clk) begin : status_model
+    int value [4];
+    value[0] = track_q_started > track_passes_out ? 1 : track_inside ? 1 : 0;
+    value[1] = -1;
+    if (track_t_started >= 1 && track_passes_out < track_t_started && track_q_started == track_q_done)
+      value[1] = track_q_done > track_t_started ? 1 : 0;
+    value[2] = track_inside && track_kind == KIND_T ? -1 : track_tokens;
+    value[3] = track_passes_out;
+    if (!well_formed) begin
+      value[0] = -1;
+      value[1] = -1;
+      value[2] = -1;
+    end
+    for (int i = 0; i < 4; i++)
+      if (value[i] != expected_status[i]) begin
+        expected_status[i] = value[i];
+        status_changed[i] = cycle;
+      end
+  end
+
   function automatic bit writes_allow(int index);
     if (reg_next >= reg_count)
       return 1'b1;
@@ -317,6 +396,7 @@ module prawn_tb;
     cycle++;
     held = in_valid && !in_ready;
     if (source_on && in_valid && in_ready === 1'b1) begin
+      track_beat(in_mem[in_index]);
       if (in_index == 0)
         first_accept_ns = now_ns();
       if (in_index == token256_index) begin
@@ -376,6 +456,8 @@ module prawn_tb;
                        out_last, out_data));
       end
       out_index++;
+      if (out_last === 1'b1)
+        track_passes_out++;
       progress++;
       last_output_ns = now_ns();
     end
@@ -706,6 +788,7 @@ module prawn_tb;
 
   task automatic stream_start();
     @(negedge clk);
+    track_reset();
     in_index = 0;
     out_index = 0;
     reg_next = 0;
@@ -755,6 +838,7 @@ module prawn_tb;
     sched_on = 1'b0;
     wait_clk(CLOSE_EDGES);
     @(negedge clk);
+    track_reset();
     in_index = 0;
     out_index = 0;
     reg_next = 0;
@@ -817,6 +901,74 @@ module prawn_tb;
       fail($sformatf("%s: read in the first hclk cycle after hresetn gave %h, expected %h", what, data, expected));
   endtask
 
+  // STATUS, TOKEN_COUNT and PASS_COUNT are compared where the expected value held
+  // from 16 clk cycles before the address phase until the response
+  bit polling = 1'b0;
+  int status_checks = 0;
+
+  task automatic poll_status(int gap);
+    int status;
+    int epoch;
+    int pick;
+    longint issued;
+    int expected [4];
+    logic [31:0] data;
+    logic [11:0] address;
+    pick = 0;
+    while (polling) begin
+      wait_hclk(1 + $urandom_range(gap));
+      if (!polling || hresetn !== 1'b1 || !ports_open || !sched_on)
+        continue;
+      if (reg_next < reg_count && in_index >= int'(reg_mem[3 * reg_next]))
+        continue;
+      pick = (pick + 1) % 3;
+      address = pick == 0 ? ADDR_STATUS : pick == 1 ? ADDR_TOKEN_COUNT : ADDR_PASS_COUNT;
+      issued = cycle;
+      epoch = reset_epoch;
+      expected = expected_status;
+      ahb_access(1'b0, address, SIZE_WORD, '0, 1'b0, status, data);
+      if (status == RESP_CUT || epoch != reset_epoch)
+        continue;
+      if (status != RESP_OKAY) begin
+        fail($sformatf("poll of 0x%03h ended with ERROR", address));
+        continue;
+      end
+      for (int i = 0; i < 4; i++)
+        if (status_changed[i] + 16 > issued || expected_status[i] != expected[i])
+          expected[i] = -1;
+      if (pick == 0) begin
+        if (expected[0] >= 0 && data[0] !== expected[0][0])
+          fail($sformatf("STATUS %h during traffic, BUSY expected %0d (passes started %0d, passes out %0d)",
+                         data, expected[0], track_q_started, track_passes_out));
+        if (expected[1] >= 0 && data[1] !== expected[1][0])
+          fail($sformatf("STATUS %h during traffic, Q_AHEAD expected %0d (Q segments %0d, T segments %0d)",
+                         data, expected[1], track_q_done, track_t_started));
+        if (data[15:2] !== '0)
+          fail($sformatf("STATUS %h, bits 15:2 must read 0", data));
+        status_checks += (expected[0] >= 0) + (expected[1] >= 0);
+      end else if (pick == 1) begin
+        if (expected[2] >= 0 && data !== expected[2])
+          fail($sformatf("TOKEN_COUNT %0d during traffic, expected %0d", data, expected[2]));
+        status_checks += expected[2] >= 0;
+      end else begin
+        if (expected[3] >= 0 && data !== expected[3])
+          fail($sformatf("PASS_COUNT %0d during traffic, expected %0d", data, expected[3]));
+        status_checks += expected[3] >= 0;
+      end
+    end
+  endtask
+
+  task automatic wait_done_polled(int gap);
+    polling = 1'b1;
+    fork
+      poll_status(gap);
+      begin
+        wait_done();
+        polling = 1'b0;
+      end
+    join
+  endtask
+
   // tests
 
   task automatic power_up();
@@ -846,7 +998,7 @@ module prawn_tb;
     gap_percent = 0;
     stall_percent = 0;
     stream_start();
-    wait_done();
+    wait_done_polled(200);
     if (token1024_cycle <= token256_cycle)
       fail("token 256 and 1024 acceptance not seen");
     $display("FIGURE token_cycles %0.2f", real'(token1024_cycle - token256_cycle) / 768.0);
@@ -869,7 +1021,11 @@ module prawn_tb;
   endtask
 
   task automatic test_stream(string name);
-    run_case(name);
+    load_case(name);
+    stream_start();
+    wait_done_polled(8);
+    $display("%0d register values compared during traffic", status_checks);
+    check_expect();
     reg_check(ADDR_PASS_COUNT, pass_total, $sformatf("case %s: PASS_COUNT", name));
   endtask
 
@@ -1118,7 +1274,7 @@ module prawn_tb;
     stall_percent = 0;
     first_access_after_rst("rst_n during output");
 
-    wait_done();
+    wait_done_polled(8);
     check_expect();
     reg_check(ADDR_PASS_COUNT, pass_total, "case small: PASS_COUNT after the resets");
   endtask
@@ -1290,7 +1446,7 @@ module prawn_tb;
         reset_main(min_reset, kind == 2, 1'b1);
         first_access_after_rst("minimum rst_n");
       end
-      wait_done();
+      wait_done_polled(8);
       check_expect();
       reg_check(ADDR_PASS_COUNT, pass_total, "case small: PASS_COUNT after a minimum reset");
     end
