@@ -132,6 +132,13 @@ module prawn_attend_tb;
   int tiles_scored = 0;
   int tiles_swept = 0;
 
+  // inputs change one time unit after the rising edge and the monitors sample
+  // on the falling edge, so the bench has no races in either simulator
+  task automatic step();
+    @(posedge clk);
+    #1;
+  endtask
+
   task automatic fail(string message);
     failed++;
     if (failed <= 30) begin
@@ -230,23 +237,23 @@ module prawn_attend_tb;
       if ((i % 16) == 0) begin
         // the tile buffer holds four tiles, so scores run at most three tiles ahead
         while (tiles_scored - tiles_swept >= 3) begin
-          @(posedge clk);
+          step();
           cycle++;
         end
       end
       if ((i % 2) == 0) begin
         while (cycle - pair_start < 36 * GROUPS) begin
-          @(posedge clk);
+          step();
           cycle++;
         end
         repeat ($urandom_range(0, 8)) begin
-          @(posedge clk);
+          step();
           cycle++;
         end
         pair_start = cycle;
       end else begin
         repeat ($urandom_range(0, 2)) begin
-          @(posedge clk);
+          step();
           cycle++;
         end
       end
@@ -255,7 +262,7 @@ module prawn_attend_tb;
       sc_tile_last <= score_events[i].tile_last;
       sc_score <= score_events[i].score;
       sc_invalid <= score_events[i].invalid;
-      @(posedge clk);
+      step();
       cycle++;
       sc_valid <= 1'b0;
       if (score_events[i].tile_last) begin
@@ -273,12 +280,12 @@ module prawn_attend_tb;
     index = 0;
     for (int tile = 0; tile < tiles; tile++) begin
       while (seen_value_ready <= tile) begin
-        @(posedge clk);
+        step();
       end
       for (int group = 0; group < GROUPS; group++) begin
         for (int beat = 0; beat < 272; beat++) begin
           if ($urandom_range(0, value_gaps - 1) == 0) begin
-            repeat ($urandom_range(1, 3)) @(posedge clk);
+            repeat ($urandom_range(1, 3)) step();
           end
           bv_valid <= 1'b1;
           bv_pre <= beats[index + beat].pre;
@@ -291,7 +298,7 @@ module prawn_attend_tb;
           bv_next_scale <= beats[index + beat].next_scale;
           bv_data <= beats[index + beat].data;
           bv_group <= group[0];
-          @(posedge clk);
+          step();
           bv_valid <= 1'b0;
         end
       end
@@ -304,7 +311,9 @@ module prawn_attend_tb;
   int check_tile = 0;
   int l_tile = 0;
 
-  always @(posedge clk) begin
+  logic l_due = 1'b0;
+
+  always @(negedge clk) begin
     if (rst_n && bv_valid && bv_pre && (bv_group == 1'b0)) begin
       for (int h = 0; h < 4; h++) begin
         if (!care[check_tile][h]) begin
@@ -328,14 +337,9 @@ module prawn_attend_tb;
         check_tile++;
       end
     end
-    if (rst_n && value_ready) begin
-      seen_value_ready++;
-    end
-  end
 
-  always @(posedge clk) begin
-    if (rst_n && value_ready) begin
-      #1;
+    // l is written at the edge that ends the value_ready cycle
+    if (l_due) begin
       for (int h = 0; h < 4; h++) begin
         if (!care[l_tile][h]) begin
           continue;
@@ -347,14 +351,18 @@ module prawn_attend_tb;
       end
       l_tile++;
     end
+    l_due = rst_n && value_ready;
+    if (l_due) begin
+      seen_value_ready++;
+    end
   end
 
   task automatic collect_latents();
     int received;
     received = 0;
     while (received < 64) begin
-      nl_ready <= ($urandom_range(0, 3) != 0);
-      @(posedge clk);
+      nl_ready = ($urandom_range(0, 3) != 0);
+      @(negedge clk);
       if (nl_valid && nl_ready) begin
         latent_t want;
         want = latents[received];
@@ -366,20 +374,20 @@ module prawn_attend_tb;
         end
         received++;
       end
+      step();
     end
-    nl_ready <= 1'b0;
+    nl_ready = 1'b0;
   endtask
 
   task automatic window_access(input logic write, input logic [3:0] address, input logic [31:0] data, input logic [31:0] expected);
-    @(posedge clk);
+    step();
     win_valid <= 1'b1;
     win_write <= write;
     win_addr <= address;
     win_wdata <= data;
-    @(posedge clk);
+    step();
     win_valid <= 1'b0;
     win_write <= 1'b0;
-    #1;
     if (!write) begin
       checked++;
       if (win_rdata !== expected) begin
@@ -401,7 +409,7 @@ module prawn_attend_tb;
       $fatal(1, "cannot open %s", path);
     end
 
-    repeat (4) @(posedge clk);
+    repeat (4) step();
     rst_n <= 1'b1;
     window_access(1'b0, 4'd0, 32'd0, 32'h3F800000);
     window_access(1'b0, 4'd4, 32'd0, 32'd0);
@@ -412,9 +420,9 @@ module prawn_attend_tb;
     while (read_pass(file)) begin
       window_access(1'b1, 4'd0, pass_scale, 32'd0);
       window_access(1'b0, 4'd0, 32'd0, pass_scale);
-      @(posedge clk);
+      step();
       ps_valid <= 1'b1;
-      @(posedge clk);
+      step();
       ps_valid <= 1'b0;
       seen_value_ready = 0;
       tiles_scored = 0;
@@ -427,14 +435,14 @@ module prawn_attend_tb;
         collect_latents();
       join
       while (!norm_done) begin
-        @(posedge clk);
+        step();
       end
-      #1;
+      step();
       checked++;
       if (norm_invalid !== pass_flags || head_nan !== pass_flags) begin
         fail($sformatf("pass %0d: norm_invalid %h head_nan %h, model %h", passes, norm_invalid, head_nan, pass_flags));
       end
-      repeat (4) @(posedge clk);
+      repeat (4) step();
       checked++;
       if (busy) begin
         fail("busy after the pass");
