@@ -179,7 +179,8 @@ def random_tile(rng, level, mask_rate):
         scores.append(row)
     scales = [[rng.randrange(112, 140) for _ in range(16)] for _ in range(16)]
     codes = [[[rng.randrange(16) for _ in range(32)] for _ in range(16)] for _ in range(16)]
-    return {"valid": valid, "scores": scores, "scales": scales, "codes": codes}
+    return {"valid": valid, "scores": scores, "scales": scales, "codes": codes, "invalid": [0] * 16,
+            "value_valid": list(valid)}
 
 
 def negligible_tile(rng):
@@ -201,26 +202,33 @@ def model_pass(one_pass):
     flags = [False] * 4
     if numerics.fp32_is_special(scale):
         flags = [True] * 4
+    # the softmax of a head whose flag is set is not compared
+    care = [not f for f in flags]
     m = [None] * 4
     l = [0] * 4
     acc = [[0] * 512 for _ in range(4)]
     tile_results = []
     for tile_index, tile in enumerate(one_pass.tiles):
         weights = [[None] * 16 for _ in range(4)]
-        alphas = []
+        alphas = [None] * 4
         for h in range(4):
+            for t in range(16):
+                if tile["invalid"][t] >> h & 1:
+                    flags[h] = True
+            if not care[h]:
+                continue
             s2 = [None] * 16
             for t in range(16):
                 if tile["valid"][t]:
                     s2[t], bad = numerics.fp32_mul(tile["scores"][t][h], scale)
                     flags[h] |= bad
-            finite = [numerics.fp32_value(v) for v in s2 if v is not None and not numerics.fp32_is_special(v)]
-            if len(finite) != sum(tile["valid"]):
-                raise ValueError("non-finite s2 in a pass expected to stay valid")
-            tile_max = max(finite)
+            if any(v is not None and numerics.fp32_is_special(v) for v in s2):
+                care[h] = False
+                continue
+            tile_max = max(numerics.fp32_value(v) for v in s2 if v is not None)
             ceiling = -((-tile_max.numerator) // tile_max.denominator)
             m_new = ceiling if m[h] is None else max(m[h], ceiling)
-            m_bits = numerics.fp32_exact_integer(m_new) if m_new != 0 else 0
+            m_bits = numerics.fp32_exact_integer(m_new)
             total = Fraction(0)
             for t in range(16):
                 if s2[t] is None:
@@ -236,11 +244,12 @@ def model_pass(one_pass):
             l[h], bad = numerics.fp32_add(scaled, rounded)
             flags[h] |= bad
             m[h] = m_new
-            alphas.append(alpha)
+            alphas[h] = alpha
             for b in range(16):
                 ks = [tile["scales"][t][b] for t in range(16)]
                 elements = [[numerics.k4(c) for c in tile["codes"][t][b]] for t in range(16)]
-                e, partial = numerics.value_partial(weights[h], ks, elements)
+                present = [w if tile["value_valid"][t] else None for t, w in enumerate(weights[h])]
+                e, partial = numerics.value_partial(present, ks, elements)
                 for i in range(32):
                     term, bad = numerics.acc_term(partial[i], e)
                     flags[h] |= bad
@@ -251,7 +260,7 @@ def model_pass(one_pass):
                         old, _ = numerics.fp32_scale2(acc[h][index], alpha)
                         acc[h][index], bad = numerics.fp32_add(old, term)
                         flags[h] |= bad
-        tile_results.append((weights, alphas, list(l)))
+        tile_results.append((weights, alphas, list(l), list(care)))
     outputs = []
     for h in range(4):
         r, bad = numerics.fp32_reciprocal(l[h])
@@ -268,10 +277,35 @@ def model_pass(one_pass):
     return tile_results, outputs, flags
 
 
+def overflow_tile(rng):
+    # large value scales overflow acc for every head with weight on the token;
+    # head 3 overflows s2 and head 2 gets an invalid score
+    tile = random_tile(rng, 0, 0.0)
+    for t in range(16):
+        for b in range(16):
+            tile["scales"][t][b] = 254
+            tile["codes"][t][b] = [7] * 32
+    tile["scores"][5][3] = 0x7F000000
+    tile["invalid"][9] = 0b0100
+    return tile
+
+
 def attend_passes(rng, tiles_per_pass):
-    passes = []
     log2e = Fraction(1442695, 1000000)
-    for index, count in enumerate(tiles_per_pass):
+    passes = []
+    # a pass that starts with the negligible-p tile
+    tiles = [negligible_tile(rng)] + [random_tile(rng, 10 + 9 * t, 0.2) for t in range(2)]
+    # slots that the value stream marks empty add nothing, whatever their p
+    for t in (3, 8, 14):
+        tiles[2]["valid"][t] = True
+        tiles[2]["value_valid"][t] = False
+    passes.append(Pass(fp32_of(log2e), tiles))
+    # overflow, then a clean pass with a negative SCALE over the stale banks
+    passes.append(Pass(fp32_of(log2e * 2), [random_tile(rng, 0, 0.3), overflow_tile(rng)]))
+    passes.append(Pass(fp32_of(-log2e), [random_tile(rng, -20 - 9 * t, 0.3) for t in range(3)]))
+    # a SCALE that is not finite flags every head
+    passes.append(Pass(0x7F800000, [random_tile(rng, 0, 0.2)]))
+    for count in tiles_per_pass:
         scale = fp32_of(log2e * Fraction(rng.choice([1, 3, 7, 16]), 8))
         tiles = []
         level = rng.uniform(-50, 50)
@@ -279,8 +313,6 @@ def attend_passes(rng, tiles_per_pass):
             # maxima rise on most tiles, so alpha is negative, and fall on some
             level += rng.choice([0, 3, 9, 40, -20])
             tiles.append(random_tile(rng, level, rng.choice([0.0, 0.2, 0.6])))
-        if index == 0:
-            tiles.insert(0, negligible_tile(rng))
         passes.append(Pass(scale, tiles))
     return passes
 
@@ -291,13 +323,13 @@ def attend_lines(passes):
         tile_results, outputs, flags = model_pass(one_pass)
         lines.append("P %08x %x" % (one_pass.scale, sum(1 << h for h in range(4) if flags[h])))
         for tile_index, tile in enumerate(one_pass.tiles):
-            weights, alphas, ls = tile_results[tile_index]
+            weights, alphas, ls, care = tile_results[tile_index]
             for t in range(16):
                 score = "".join("%08x" % tile["scores"][t][h] for h in reversed(range(4)))
-                lines.append("C %d %d %s" % (int(tile["valid"][t]), int(t == 15), score))
+                lines.append("C %d %d %x %s" % (int(tile["valid"][t]), int(t == 15), tile["invalid"][t], score))
             for h in range(4):
                 alpha = -256 if alphas[h] is None else max(-256, alphas[h])
-                lines.append("A %d %03x %08x" % (h, alpha & 0x1FF, ls[h]))
+                lines.append("A %d %03x %08x %d" % (h, alpha & 0x1FF, ls[h], int(care[h])))
                 for t in range(16):
                     w = weights[h][t]
                     if w is None:
@@ -309,13 +341,13 @@ def attend_lines(passes):
             last = int(tile_index == len(one_pass.tiles) - 1)
             for t in range(16):
                 lines.append("V 1 %d %d %d 0 %x %02x %02x %s" % (
-                    int(tile["valid"][t]), first, last, t, 0, tile["scales"][t][0], "0" * 32))
+                    int(tile["value_valid"][t]), first, last, t, 0, tile["scales"][t][0], "0" * 32))
             for b in range(16):
                 for t in range(16):
                     nxt = tile["scales"][t][b + 1] if b < 15 else 0
                     data = "".join("%x" % c for c in reversed(tile["codes"][t][b]))
                     lines.append("V 0 %d %d %d %x %x %02x %02x %s" % (
-                        int(tile["valid"][t]), first, last, b, t, tile["scales"][t][b], nxt, data))
+                        int(tile["value_valid"][t]), first, last, b, t, tile["scales"][t][b], nxt, data))
         for h, b, block_scale, values, invalid in outputs:
             q = "".join("%02x" % (v & 0xFF) for v in reversed(values))
             lines.append("N %d %x %02x %d %d %s" % (h, b, block_scale, int(invalid), int(flags[h]), q))
