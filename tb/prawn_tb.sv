@@ -895,6 +895,8 @@ module prawn_tb;
     ahb_lock = 1'b0;
     if (status != RESP_OKAY)
       fail($sformatf("%s: access in the first hclk cycle after hresetn ended with %s", what, resp_name(status)));
+    else if (ahb_data_edges < 2)
+      fail($sformatf("%s: access in the first hclk cycle after hresetn was not held with hreadyout low", what));
     else if (write)
       shadow_write(address, wdata);
     else if (data !== expected)
