@@ -275,6 +275,12 @@ module prawn_attend_tb;
   // sweeps lag the scores, so the p buffers fill and the score queue backs up
   int value_gaps = 8;
 
+  // +cut_pass=K +cut_cycle=C resets the back end C cycles into pass K for
+  // reset_length cycles (the slice's reset stages hold rst_n for two)
+  int cut_pass = -1;
+  int cut_cycle = 1000;
+  int reset_length = 2;
+
   task automatic drive_values();
     int index;
     index = 0;
@@ -404,6 +410,8 @@ module prawn_attend_tb;
       $fatal(1, "no +vectors= given");
     end
     void'($value$plusargs("value_gaps=%d", value_gaps));
+    void'($value$plusargs("cut_pass=%d", cut_pass));
+    void'($value$plusargs("cut_cycle=%d", cut_cycle));
     file = $fopen(path, "r");
     if (file == 0) begin
       $fatal(1, "cannot open %s", path);
@@ -429,6 +437,36 @@ module prawn_attend_tb;
       tiles_swept = 0;
       check_tile = 0;
       l_tile = 0;
+      if (passes == cut_pass) begin
+        // reset in the middle of the pass; the pass is lost and the next one
+        // must match the model from the reset state
+        fork
+          begin
+            fork
+              drive_scores();
+              drive_values();
+              collect_latents();
+            join
+          end
+          begin
+            repeat (cut_cycle) step();
+          end
+        join_any
+        disable fork;
+        sc_valid <= 1'b0;
+        bv_valid <= 1'b0;
+        nl_ready = 1'b0;
+        rst_n <= 1'b0;
+        repeat (reset_length) step();
+        rst_n <= 1'b1;
+        checked++;
+        if (busy !== 1'b0 || nl_valid !== 1'b0 || value_ready !== 1'b0 || norm_done !== 1'b0 || head_nan !== 4'd0 || norm_invalid !== 4'd0) begin
+          fail($sformatf("after the reset: busy %b nl_valid %b value_ready %b norm_done %b head_nan %b norm_invalid %b",
+                         busy, nl_valid, value_ready, norm_done, head_nan, norm_invalid));
+        end
+        passes++;
+        continue;
+      end
       fork
         drive_scores();
         drive_values();
