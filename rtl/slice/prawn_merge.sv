@@ -27,14 +27,19 @@ module prawn_merge #(
 
   localparam int HEADS = LANES / 32;
   localparam int GROUPS = 4 / HEADS;
-  localparam int CHUNKS = LANES / 8;
+  // one block of LANES partials is merged in the 16 beats of the next block
+  localparam int WIDTH = LANES / 16;
+  localparam int WORDS = WIDTH / 2;
+  localparam int CHUNKS = LANES / WIDTH;
   localparam int CHUNK_BITS = $clog2(CHUNKS);
+  localparam int PARTS = 32 / WIDTH;
+  localparam int PART_BITS = $clog2(PARTS);
   localparam int CONVERT_LATENCY = 2;
   localparam int ADD_LATENCY = 2;
   localparam int DEPTH = CONVERT_LATENCY + ADD_LATENCY;
 
-  // snapshot of the block's partials, shifted down by one chunk of 8 lanes a
-  // cycle, with E - 143 of each head
+  // snapshot of the block's partials, shifted down by one chunk of WIDTH lanes
+  // a cycle, with E - 143 of each head
   logic [LANES*25-1:0] snapshot;
   logic signed [9:0] snapshot_exponent [HEADS];
   logic [8:0] snapshot_alpha [HEADS];
@@ -75,21 +80,27 @@ module prawn_merge #(
       snapshot_block <= block_index;
       snapshot_base_head <= (GROUPS > 1) ? {block_group, 1'b0} : 2'd0;
     end else if (active) begin
-      snapshot <= snapshot >> 200;
+      snapshot <= snapshot >> (25 * WIDTH);
     end
   end
 
-  // issue: bank read, and fp32(P, E - 143) for 8 lanes
+  // issue: bank read, and fp32(P, E - 143) for WIDTH lanes. element e of a
+  // head and block is word e / 2 of bank (e / 2) mod 8, in the block's second
+  // row from e = 16 on
   logic [1:0] local_head;
-  logic [1:0] quarter;
+  logic [PART_BITS-1:0] part;
+  logic [3:0] first_word;
   logic [1:0] head;
   logic [6:0] row;
+  logic [7:0] bank_mask;
   logic signed [9:0] term_exponent;
 
-  assign quarter = chunk[1:0];
-  assign local_head = 2'(chunk >> 2);
+  assign part = chunk[PART_BITS-1:0];
+  assign local_head = 2'(chunk >> PART_BITS);
   assign head = snapshot_base_head + local_head;
-  assign row = {head, snapshot_block, quarter[1]};
+  assign first_word = 4'(WORDS * int'(part));
+  assign row = {head, snapshot_block, first_word[3]};
+  assign bank_mask = 8'((1 << WORDS) - 1) << first_word[2:0];
 
   always_comb begin
     term_exponent = '0;
@@ -100,13 +111,13 @@ module prawn_merge #(
     end
   end
 
-  assign bank_ren = (active && !snapshot_first) ? (quarter[0] ? 8'hF0 : 8'h0F) : 8'h00;
+  assign bank_ren = (active && !snapshot_first) ? bank_mask : 8'h00;
   assign bank_raddr = row;
 
-  logic [31:0] term [8];
-  logic [7:0] term_ovf;
+  logic [31:0] term [WIDTH];
+  logic [WIDTH-1:0] term_ovf;
 
-  for (genvar k = 0; k < 8; k++) begin : g_term
+  for (genvar k = 0; k < WIDTH; k++) begin : g_term
     prawn_fp32_from_int #(.WIDTH(25), .STAGES(CONVERT_LATENCY)) u_term (
       .clk(clk),
       .value(snapshot[25*k +: 25]),
@@ -120,7 +131,7 @@ module prawn_merge #(
   logic [DEPTH:1] tag_valid;
   logic [DEPTH:1] tag_final;
   logic [1:0] tag_head [1:DEPTH];
-  logic [1:0] tag_quarter [1:DEPTH];
+  logic [3:0] tag_word [1:DEPTH];
   logic [6:0] tag_row [1:DEPTH];
   logic first_1;
   logic [8:0] alpha_1;
@@ -137,11 +148,11 @@ module prawn_merge #(
     first_1 <= snapshot_first;
     tag_final <= {tag_final[DEPTH-1:1], snapshot_final && last_chunk};
     tag_head[1] <= head;
-    tag_quarter[1] <= quarter;
+    tag_word[1] <= first_word;
     tag_row[1] <= row;
     for (int i = 2; i <= DEPTH; i++) begin
       tag_head[i] <= tag_head[i-1];
-      tag_quarter[i] <= tag_quarter[i-1];
+      tag_word[i] <= tag_word[i-1];
       tag_row[i] <= tag_row[i-1];
     end
     alpha_1 <= '0;
@@ -165,22 +176,22 @@ module prawn_merge #(
     end
   endfunction
 
-  logic [255:0] read_words;
-  logic [31:0] scaled [8];
+  logic [64*WORDS-1:0] read_words;
+  logic [31:0] scaled [WIDTH];
 
-  assign read_words = tag_quarter[1][0] ? bank_rdata[511:256] : bank_rdata[255:0];
+  assign read_words = bank_rdata[64*tag_word[1][2:0] +: 64*WORDS];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < WIDTH; k++) begin
       scaled[k] <= first_1 ? 32'd0 : fp32_scale2(read_words[32*k +: 32], alpha_1);
     end
   end
 
   // acc = add(scale2(acc, alpha), fp32(P, E - 143))
-  logic [31:0] sum [8];
-  logic [7:0] sum_ovf;
+  logic [31:0] sum [WIDTH];
+  logic [WIDTH-1:0] sum_ovf;
 
-  for (genvar k = 0; k < 8; k++) begin : g_add
+  for (genvar k = 0; k < WIDTH; k++) begin : g_add
     prawn_fp32_add #(.STAGES(ADD_LATENCY)) u_add (
       .clk(clk),
       .a(scaled[k]),
@@ -190,12 +201,16 @@ module prawn_merge #(
     );
   end
 
-  assign bank_wen = tag_valid[DEPTH] ? (tag_quarter[DEPTH][0] ? 8'hF0 : 8'h0F) : 8'h00;
-  assign bank_waddr = tag_row[DEPTH];
+  // bank k takes write word k mod 4
+  logic [64*WORDS-1:0] write_words;
 
-  for (genvar k = 0; k < 8; k++) begin : g_write
-    assign bank_wdata[32*k +: 32] = sum[k];
+  for (genvar k = 0; k < WIDTH; k++) begin : g_write
+    assign write_words[32*k +: 32] = sum[k];
   end
+
+  assign bank_wen = tag_valid[DEPTH] ? (8'((1 << WORDS) - 1) << tag_word[DEPTH][2:0]) : 8'h00;
+  assign bank_waddr = tag_row[DEPTH];
+  assign bank_wdata = 256'(write_words) << (64 * tag_word[DEPTH][1:0]);
 
   // overflow of a term or a sum sets the head's flag
   logic [3:0] overflow_flags;
@@ -207,10 +222,10 @@ module prawn_merge #(
       done <= 1'b0;
     end else begin
       overflow_flags <= '0;
-      if (tag_valid[CONVERT_LATENCY] && (term_ovf != 8'd0)) begin
+      if (tag_valid[CONVERT_LATENCY] && (term_ovf != '0)) begin
         overflow_flags[tag_head[CONVERT_LATENCY]] <= 1'b1;
       end
-      if (tag_valid[DEPTH] && (sum_ovf != 8'd0)) begin
+      if (tag_valid[DEPTH] && (sum_ovf != '0)) begin
         overflow_flags[tag_head[DEPTH]] <= 1'b1;
       end
       done <= tag_valid[DEPTH] && tag_final[DEPTH];
