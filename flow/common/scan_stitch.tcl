@@ -48,7 +48,9 @@ if {$per_chain > $chain_limit} {
 set flops [lsort -integer -index 2 $flops]
 set chain_lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set band [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set band [lrange $flops $first $last]
   set half [expr {[llength $band] / 2}]
   set lower [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set upper [lsort -decreasing -integer -index 1 [lrange $band $half end]]

@@ -19,8 +19,8 @@ export SCAN_EN_FREE = 1
 export SLICE_SDC = $(PRAWN_ROOT)/constraints/prawn_slice.sdc
 
 # floorplan, sized in the budgets document from the first full synthesis
-export SLICE_CORE_WIDTH ?= 172.044
-export SLICE_CORE_HEIGHT ?= 258.12
+export SLICE_CORE_WIDTH ?= 192.294
+export SLICE_CORE_HEIGHT ?= 288.36
 export SLICE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(shell echo "$(SLICE_CORE_WIDTH) + 2 * $(SLICE_MARGIN)" | bc) $(shell echo "$(SLICE_CORE_HEIGHT) + 2 * $(SLICE_MARGIN)" | bc)
 export CORE_AREA = $(SLICE_MARGIN) $(SLICE_MARGIN) $(shell echo "$(SLICE_CORE_WIDTH) + $(SLICE_MARGIN)" | bc) $(shell echo "$(SLICE_CORE_HEIGHT) + $(SLICE_MARGIN)" | bc)

@@ -14,7 +14,7 @@ else
 SLICE_FILES := rtl/prawn_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
 endif
 
-.PHONY: prawn_slice-synth prawn_slice-floorplan prawn_slice-place prawn_slice-check
+.PHONY: prawn_slice-synth prawn_slice-floorplan prawn_slice-place prawn_slice-check prawn_slice-report prawn_slice-image
 
 prawn_slice-synth: $(SLICE_BUILD)/synth/prawn_slice.v
 
@@ -44,3 +44,14 @@ prawn_slice-place: prawn_slice-floorplan
 prawn_slice-check: prawn_slice-place
 	python3 $(ROOT)/scripts/check_floorplan.py --level prawn_slice --def $(SLICE_BUILD)/place/prawn_slice.def \
 		--config $(SLICE_CONFIG)
+
+prawn_slice-report:
+	mkdir -p $(SLICE_BUILD)/place/reports
+	cd $(SLICE_RESULTS) && DB_IN=3_place.odb REPORT_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' REPORT_SDC=$(SLICE_SDC) \
+		REPORT_DIR=$(SLICE_BUILD)/place/reports $(call pnr_script,$(ROOT)/flow/common/report_place.tcl) \
+		> $(SLICE_BUILD)/place/reports/summary.txt 2>&1
+
+prawn_slice-image:
+	IMAGE_LEFS='$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeregfile_128x64.lef' \
+		IMAGE_DEF=$(SLICE_BUILD)/place/prawn_slice.def IMAGE_OUT=$(SLICE_BUILD)/place/prawn_slice.png IMAGE_WIDTH=600 \
+		$(call view_image,$(ROOT)/flow/common/save_image.tcl)

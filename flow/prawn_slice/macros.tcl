@@ -85,7 +85,10 @@ foreach name [concat $query_store $banks] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# softmax unit under the bank row, at 60% density so that the late change finds room
+# The softmax unit has a fence under the bank row, sized for 60% density so
+# that the late change finds room. A partial blockage over it would do the same
+# for global placement, but the detailed placer takes it as a hard one and
+# then fails on every fenced cell (DPL-0036).
 set softmax_pattern "u_attend?u_softmax?*"
 set softmax_area 0.0
 set softmax {}
@@ -107,11 +110,9 @@ set region_bottom [expr {$region_top - $region_height}]
 set region [odb::dbRegion_create $block softmax]
 odb::dbBox_create $region [expr {round($row_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
   [expr {round($row_right * $dbu)}] [expr {round($region_top * $dbu)}]
-$region setRegionType INCLUSIVE
+$region setRegionType EXCLUSIVE
 set group [odb::dbGroup_create $region softmax]
 foreach inst $softmax {
   $group addInst $inst
 }
-create_blockage -region [list $row_left $region_bottom $row_right $region_top] \
-  -max_density [expr {round($softmax_density * 100)}]
 utl::info FLW 204 "softmax: [llength $softmax] cells, [format %.0f $softmax_area] um2, region [format %.1f $region_width] x [format %.1f $region_height] um"
