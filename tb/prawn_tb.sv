@@ -8,10 +8,10 @@ module prawn_tb;
   localparam int EXPECT_DEPTH = 1 << 10;
   localparam int SEQ_DEPTH = 16;
 
-  // rst_n may still show open ports at the first three clk edges after it falls:
-  // two synchronizer flops and the registered port
+  // The ports may still be open at the first three clk edges after rst_n falls,
+  // for the two synchronizer flops and the registered port.
   localparam int CLOSE_EDGES = 3;
-  // after rst_n rises, the synchronizer and the slice reset stages hold the ports closed
+  // the synchronizer and the slice reset stages hold the ports closed after rst_n rises
   localparam int REOPEN_EDGES = 2 + SLICE_RESET_DEPTH;
   localparam int REOPEN_LIMIT = 512;
   localparam int HCLOSE_EDGES = 3;
@@ -593,8 +593,9 @@ module prawn_tb;
     ahb_hburst = '0;
   endtask
 
-  // runs seq_* as a pipelined sequence; with immediate set the first address is driven
-  // at once, so that it is sampled at the next hclk edge
+  // pipelined transfers from seq_*
+  // With immediate set the first address is driven at once, so that the next hclk
+  // edge samples it.
   task automatic ahb_run(bit immediate);
     int on_bus;
     int data;
@@ -824,7 +825,8 @@ module prawn_tb;
       @(posedge clk);
   endtask
 
-  // rst_n, with hresetn too if both is set; the case restarts from its first beat
+  // rst_n, and hresetn with it if both is set
+  // The case restarts from its first beat, which is presented while the ports are closed.
   task automatic reset_main(real length, bit both, bit restart);
     real start;
     random_delay(clk_period);
@@ -903,8 +905,9 @@ module prawn_tb;
       fail($sformatf("%s: read in the first hclk cycle after hresetn gave %h, expected %h", what, data, expected));
   endtask
 
-  // STATUS, TOKEN_COUNT and PASS_COUNT are compared where the expected value held
-  // from 16 clk cycles before the address phase until the response
+  // register polls during traffic
+  // A field is compared only where its expected value held from 16 clk cycles before
+  // the address phase until the response, because the interface gives no update latency.
   bit polling = 1'b0;
   int status_checks = 0;
 
