@@ -71,8 +71,20 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=small"
-    ]
+      "+test=workload",
+      "+test=stream +case=passes",
+      "+test=stream +case=overlap",
+      "+test=backpressure +case=passes +seed=3",
+      "+test=backpressure +case=overlap +seed=5",
+      "+test=stream +case=special",
+      "+test=stream +case=sequence",
+      "+test=registers",
+      "+test=reset_stream +seed=1",
+      "+test=reset_ahb +seed=1",
+      "+test=reset_sweep",
+      "+test=reset_min +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/prawn_model.py",
