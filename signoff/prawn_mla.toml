@@ -27,3 +27,9 @@ name = "prawn_slice"
 lef = "build/prawn_slice/views/prawn_slice.lef"
 gds = "build/prawn_slice/final/prawn_slice.gds"
 lib = { slow = "build/prawn_slice/views/prawn_slice_SS.lib", typical = "build/prawn_slice/views/prawn_slice_TT.lib", fast = "build/prawn_slice/views/prawn_slice_FF.lib" }
+
+# full-load window of the sustained workload
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
