@@ -4,8 +4,6 @@ module prawn_score_array #(
   input clk,
   input rst_n,
 
-  input ps_valid,
-
   input bk_valid,
   input [1:0] bk_kind,
   input [255:0] bk_data,
@@ -270,6 +268,9 @@ module prawn_score_array #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // weight rows alternate between lanes 0 and 1
+  // The next pass start can reach the slice while the last rows are still in
+  // the lanes, so the lane is not set back on a pass start. A pass has an even
+  // number of rows, so each pass begins on lane 0.
   logic row_lane;
   logic key_add;
   logic row_add;
@@ -279,8 +280,6 @@ module prawn_score_array #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_lane <= 1'b0;
-    end else if (ps_valid) begin
       row_lane <= 1'b0;
     end else if (row_add && value_tag.block == 5'd15) begin
       row_lane <= !row_lane;

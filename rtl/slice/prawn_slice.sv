@@ -279,7 +279,6 @@ module prawn_slice #(
   ) u_score (
     .clk(gclk),
     .rst_n(rst_int_n),
-    .ps_valid(ps_valid),
     .bk_valid(r_bk_valid),
     .bk_kind(r_bk_kind),
     .bk_data(r_bk_data),

@@ -10,7 +10,6 @@ module prawn_score_array_tb;
 
   always #5 clk = ~clk;
 
-  logic ps_valid;
   logic bk_valid;
   logic [1:0] bk_kind;
   logic [255:0] bk_data;
@@ -172,15 +171,11 @@ module prawn_score_array_tb;
       $fatal(1, "cannot open the vectors in %s", folder);
     end
 
-    ps_valid = 1'b0;
     bk_valid = 1'b0;
     repeat (4) @(posedge clk);
     #1;
     rst_n = 1'b1;
-    @(negedge clk);
-    ps_valid = 1'b1;
-    @(negedge clk);
-    ps_valid = 1'b0;
+    repeat (2) @(negedge clk);
 
     // key beats keep their spacing, weight rows leave one cycle for the scale beat
     weight_phase = 1'b0;
