@@ -8,7 +8,7 @@ module prawn_pass_status (
   output norm_ready,
 
   input pass_done,
-  output logic [15:0] pass_nan
+  output [15:0] pass_nan
 );
 
   // norm_done pulses not yet answered by a W segment
@@ -61,7 +61,6 @@ module prawn_pass_status (
       queue_write <= 1'b0;
       queue_read <= 1'b0;
       queue_count <= '0;
-      pass_nan <= '0;
     end else begin
       norm_done_late <= norm_done;
       got <= push ? 4'b0000 : got_next;
@@ -70,11 +69,14 @@ module prawn_pass_status (
       end
       if (queue_pop) begin
         queue_read <= !queue_read;
-        pass_nan <= queue_flags[queue_read];
       end
       queue_count <= queue_count + {1'b0, push} - {1'b0, queue_pop};
     end
   end
+
+  // The register bank takes the flags in the cycle of pass_done, so they are
+  // offered from the head of the queue rather than from a flop behind it.
+  assign pass_nan = queue_count != 2'd0 ? queue_flags[queue_read] : 16'd0;
 
   always_ff @(posedge clk) begin
     flags <= flags_next;

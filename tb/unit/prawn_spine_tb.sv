@@ -191,7 +191,7 @@ module prawn_spine_tb;
     end
   end
 
-  // STATUS.NAN of each pass
+  // STATUS.NAN of each pass, as the register bank holds it
   int status_pass = 0;
 
   always @(posedge clk) begin
@@ -207,9 +207,9 @@ module prawn_spine_tb;
           for (int s = 0; s < 4; s++) begin
             flags[4*s +: 4] = nan_flags(pass, s);
           end
-          if (u_dut.st_pass_nan != flags) begin
+          if (u_dut.u_control.u_regs.pass_nan_q != flags) begin
             errors++;
-            $display("FAIL pass %0d NAN flags %04x, expected %04x", pass, u_dut.st_pass_nan, flags);
+            $display("FAIL pass %0d STATUS.NAN %04x, expected %04x", pass, u_dut.u_control.u_regs.pass_nan_q, flags);
           end
         end
       join_none
