@@ -1,0 +1,112 @@
+Slice budgets and outline
+=========================
+
+One hardened ``prawn_slice`` is placed four times around the spine: SW in R0,
+SE in MY, NW in MX and NE in R180. Its pins lie on one long edge (east in R0),
+which faces the spine in every placement, and its inner end (north in R0)
+faces the centre of the engine. The port budgets below therefore hold the same
+in all four orientations, and a slice at either end of the spine sees the same
+boundary. The SDC files are ``constraints/prawn_slice.sdc`` (mode func) and
+``constraints/prawn_slice_shift.sdc`` (mode shift).
+
+Boundary paths
+--------------
+
+Every slice port is registered on both sides, as the slice boundary section
+of the PRAWN-MLA interface requires. An input path starts at the spine's last
+broadcast stage, which the top places beside the slice's pins, and ends at the
+slice's input register behind them. An output path runs the other way, from a
+slice output register to the spine's capture register. Each path therefore
+holds one clock-to-output, one route between the two levels and one setup
+time, and no logic.
+
+The longest route between the levels crosses the channel (at most 12 um) and,
+where the spine's stage for a slice lies on the far side of the spine, the
+spine's width (about 90 um). The outside share of a path is taken for that
+102 um route at the slow corner with the 5% derates:
+
+==========================================  ========  ==========
+part of the outside share                   input     output
+==========================================  ========  ==========
+spine register clock-to-output (SDFHx1)     75 ps
+slice register clock-to-output                        inside
+route of 102 um on M4 or M5, one BUFx4      50 ps     50 ps
+spine register setup                                  32 ps
+port register skew against the mean        30 ps     30 ps
+total needed                                155 ps    112 ps
+budget given by the SDC                     450 ps    450 ps
+==========================================  ========  ==========
+
+The inside share is what remains of the period after the budget and the 30 ps
+setup uncertainty, 901 - 450 - 30 = 421 ps. An input needs its port buffer, up
+to about 60 um of wire to the input register and that register's setup (about
+70 ps). An output needs its register's clock-to-output, the wire to the pin
+and the output buffer (about 120 ps). The budget splits the period at half, so
+the outside and the inside keep about 300 ps of margin each, which also covers
+a spine stage that the top places further away than assumed.
+
+Port budgets
+------------
+
+All delays count from the mean clock arrival at the slice registers
+(``at_mean_arrival clk``). Every input is driven by BUFx2_ASAP7_75t_L and every
+output loads 4 fF.
+
+==============================================  ====  =========  =========  ==========  ==========
+ports                                           dir   func max   func min   shift max   shift min
+==============================================  ====  =========  =========  ==========  ==========
+bk_*, bv_*, ql_*                                in    450 ps     0 ps       5,000 ps    0 ps
+rst_n, wake                                     in    450 ps     0 ps       5,000 ps    0 ps
+cfg_valid, cfg_write, cfg_addr, cfg_wdata       in    450 ps     0 ps       5,000 ps    0 ps
+ho_ready                                        in    450 ps     0 ps       5,000 ps    0 ps
+scan_en, scan_in                                in    450 ps     0 ps       5,000 ps    0 ps
+cfg_rvalid, cfg_rdata                           out   450 ps     -20 ps     5,000 ps    -20 ps
+ho_valid, ho_data, st_*                         out   450 ps     -20 ps     5,000 ps    -20 ps
+scan_out                                        out   450 ps     -20 ps     5,000 ps    -20 ps
+==============================================  ====  =========  =========  ==========  ==========
+
+The minimum input delay of 0 ps gives the slice no credit for the spine's
+clock-to-output, so its own input paths must cover hold and the 8 ps hold
+uncertainty. The minimum output delay of -20 ps holds each slice output
+steady for 28 ps after the mean edge, which covers the spine register's hold
+time and up to 20 ps of skew between the levels. In mode shift the clock runs
+at 10 ns and the same half-period split applies, which leaves the top's 2.5 ns
+tester budget and the route across the engine inside the outside share.
+
+In mode func ``scan_en`` is held at 0 by case analysis and in mode shift at 1.
+The flow reads the func SDC with ``SCAN_EN_FREE=1``, which leaves ``scan_en``
+free, so that the flow repairs hold on the scan paths at 901 ps as well. The
+SRAM and register file views are typical only, so their cell delays are
+derated by 10% early and late in both modes.
+
+Outline
+-------
+
+The outline is a 2:3 rectangle with the pin edge as its long side, sized for
+62% starting utilization (standard cells, taps and macros over the core) from
+the first full synthesis of the slice at 128 lanes (the run record of the
+first slice synthesis):
+
+==============================================  ===============
+item                                            area
+==============================================  ===============
+standard cells from synthesis                   23,149 um2
+scan flops in place of plain flops (35,761)     +2,607 um2
+taps                                            about 190 um2
+QS0-QS3, 4 fakeram7_64x256 (33.25 x 46.8 um)    6,224 um2
+AB0-AB7, 8 fakeregfile_128x64 (8.36 x 33.6 um)  2,248 um2
+total                                           34,420 um2
+core at 62%                                     55,500 um2
+==============================================  ===============
+
+The core is 192.294 x 288.36 um (3,561 sites by 1,068 rows) and the die adds
+1.08 um on every side, 194.454 x 290.52 um. The floorplan of that run reads
+62.5% once the tie cells of the floorplan step are counted.
+
+The four QS SRAMs need 187.2 um of height and stand in one column on the west
+edge, because the cell area is well above the 7,600 um2 at which the column
+fits the 2:3 outline. The eight banks stand in a row on the north edge as four
+pairs whose pin edges face a shared channel of 16.5 um, since a
+fakeregfile_128x64 has all 212 pins on one side and is never turned. The
+softmax unit has an exclusive fence under the bank row, sized so that its
+cells fill it to 60%.

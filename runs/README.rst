@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of the slice flow at full size. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with the 5% derates and 30 ps setup uncertainty, by
+placement estimates where the stage is synthesis or placement. Hold is the
+worst hold slack before any hold repair. Overflow is the share of the die that
+a trial global route of the placed copy fills beyond 100%. Area is the
+standard cell area without macros.
+
+============================  ===========  ===========  ============  ==========  ============  =====  ===========
+run                           stage        WNS          TNS           hold        overflow      DRC    area
+============================  ===========  ===========  ============  ==========  ============  =====  ===========
+slice_synth_first             synthesis    -194 ps (a)  --            --          --            --     23,149 um2
+slice_place_first             placement    -249.9 ps    -228,419 ps   -10.0 ps    20% of die    --     27,678 um2
+============================  ===========  ===========  ============  ==========  ============  =====  ===========
+
+(a) synthesis's own estimate of the layout (FLOW-040).
+
+The records below say what each run decided:
+
+* slice_synth_first.rst: the first full-size cell count and the sizing of
+  the outline.
+* slice_place_first.rst: the first full-size placement, its worst paths by
+  unit, its congestion and its scan chains.
