@@ -27,27 +27,66 @@ module prawn_fp32_mul #(
   assign a_mant = {1'b1, a[22:0]};
   assign b_mant = {1'b1, b[22:0]};
 
-  // stage 1: two half products, so the carry-propagate add lands in stage 2
-  logic [35:0] low_product;
-  logic [35:0] high_product;
+  // stage 1: partial products. with two stages they are two 24 x 12 halves;
+  // with three or more, four 24 x 6 quarters whose sum fills stage 2, so that
+  // rounding has a stage of its own
   logic signed [9:0] exponent_sum;
   logic sign_1;
   logic zero_1;
   logic infinite_1;
   logic nan_1;
+  logic [47:0] product;
 
-  always_ff @(posedge clk) begin
-    low_product <= a_mant * b_mant[11:0];
-    high_product <= a_mant * b_mant[23:12];
-    exponent_sum <= $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd127;
-    sign_1 <= a[31] ^ b[31];
-    zero_1 <= a_zero || b_zero;
-    infinite_1 <= a_special || b_special;
-    nan_1 <= a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
+  if (STAGES >= 3) begin : g_three
+    logic [29:0] quarter_product [4];
+    logic signed [9:0] exponent_early;
+    logic sign_early;
+    logic zero_early;
+    logic infinite_early;
+    logic nan_early;
+
+    always_ff @(posedge clk) begin
+      for (int q = 0; q < 4; q++) begin
+        quarter_product[q] <= a_mant * b_mant[6*q +: 6];
+      end
+      exponent_early <= $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd127;
+      sign_early <= a[31] ^ b[31];
+      zero_early <= a_zero || b_zero;
+      infinite_early <= a_special || b_special;
+      nan_early <= a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
+    end
+
+    logic [47:0] product_2;
+
+    always_ff @(posedge clk) begin
+      product_2 <= {18'd0, quarter_product[0]} + {12'd0, quarter_product[1], 6'd0} +
+                   {6'd0, quarter_product[2], 12'd0} + {quarter_product[3], 18'd0};
+      exponent_sum <= exponent_early;
+      sign_1 <= sign_early;
+      zero_1 <= zero_early;
+      infinite_1 <= infinite_early;
+      nan_1 <= nan_early;
+    end
+
+    assign product = product_2;
+  end else begin : g_two
+    logic [35:0] low_product;
+    logic [35:0] high_product;
+
+    always_ff @(posedge clk) begin
+      low_product <= a_mant * b_mant[11:0];
+      high_product <= a_mant * b_mant[23:12];
+      exponent_sum <= $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd127;
+      sign_1 <= a[31] ^ b[31];
+      zero_1 <= a_zero || b_zero;
+      infinite_1 <= a_special || b_special;
+      nan_1 <= a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
+    end
+
+    assign product = {12'd0, low_product} + {high_product, 12'd0};
   end
 
-  // stage 2: sum, normalize, round to nearest even
-  logic [47:0] product;
+  // last stage: normalize, round to nearest even
   logic [23:0] mant_pre;
   logic guard;
   logic sticky;
@@ -60,8 +99,6 @@ module prawn_fp32_mul #(
   logic signed [9:0] exponent_final;
   logic [31:0] result;
   logic result_ovf;
-
-  assign product = {12'd0, low_product} + {high_product, 12'd0};
 
   always_comb begin
     if (product[47]) begin
@@ -97,16 +134,18 @@ module prawn_fp32_mul #(
   end
 
   // output register and any extra stages for retiming
-  logic [32:0] pipe [STAGES-1];
+  localparam int OUTPUT_STAGES = (STAGES >= 3) ? STAGES - 2 : STAGES - 1;
+
+  logic [32:0] pipe [OUTPUT_STAGES];
 
   always_ff @(posedge clk) begin
     pipe[0] <= {result_ovf, result};
-    for (int i = 1; i < STAGES - 1; i++) begin
+    for (int i = 1; i < OUTPUT_STAGES; i++) begin
       pipe[i] <= pipe[i-1];
     end
   end
 
-  assign y = pipe[STAGES-2][31:0];
-  assign ovf = pipe[STAGES-2][32];
+  assign y = pipe[OUTPUT_STAGES-1][31:0];
+  assign ovf = pipe[OUTPUT_STAGES-1][32];
 
 endmodule

@@ -104,7 +104,7 @@ module prawn_finalize (
   logic ovf_low;
   logic ovf_high;
 
-  prawn_fp32_mul #(.STAGES(2)) u_mul_low (
+  prawn_fp32_mul #(.STAGES(3)) u_mul_low (
     .clk(clk),
     .a(read_word[31:0]),
     .b(head_reciprocal),
@@ -112,7 +112,7 @@ module prawn_finalize (
     .ovf(ovf_low)
   );
 
-  prawn_fp32_mul #(.STAGES(2)) u_mul_high (
+  prawn_fp32_mul #(.STAGES(3)) u_mul_high (
     .clk(clk),
     .a(read_word[63:32]),
     .b(head_reciprocal),
@@ -120,13 +120,13 @@ module prawn_finalize (
     .ovf(ovf_high)
   );
 
-  logic [2:1] product_valid;
+  logic [3:1] product_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= '0;
     end else begin
-      product_valid <= {product_valid[1], issue_2};
+      product_valid <= {product_valid[2:1], issue_2};
     end
   end
 
@@ -134,14 +134,14 @@ module prawn_finalize (
   logic [1023:0] buffer;
 
   always_ff @(posedge clk) begin
-    if (product_valid[2]) begin
+    if (product_valid[3]) begin
       buffer <= {product_high, product_low, buffer[1023:64]};
     end
   end
 
   // block quantizer and the output register towards the query store; the
   // buffer holds the block for the quantizer's four cycles, because the next
-  // block's first product arrives five cycles after the launch
+  // block's first product arrives six cycles after the launch
   logic launch;
   logic [3:1] launch_valid;
   logic [5:0] launch_block [3:1];
@@ -211,7 +211,7 @@ module prawn_finalize (
       finished <= 1'b0;
     end else begin
       finished <= 1'b0;
-      if (product_valid[2]) begin
+      if (product_valid[3]) begin
         collected <= collected + 5'd1;
       end
       case (state)
@@ -270,7 +270,7 @@ module prawn_finalize (
       if ((state == RECIPROCAL) && recip_done && recip_ovf) begin
         overflow_flags[recip_head] <= 1'b1;
       end
-      if (product_valid[2] && (ovf_low || ovf_high)) begin
+      if (product_valid[3] && (ovf_low || ovf_high)) begin
         overflow_flags[block[5:4]] <= 1'b1;
       end
       if (launch_valid[3] && quant_invalid) begin

@@ -234,6 +234,7 @@ module prawn_softmax
     IDLE,
     MAXIMUM,
     CEILING,
+    RAISE,
     SELECT,
     EXPONENT,
     EPILOGUE
@@ -242,7 +243,7 @@ module prawn_softmax
   state_t state;
   logic [6:0] count;
 
-  localparam int MUL_STAGES = 2;
+  localparam int MUL_STAGES = 3;
   localparam int MUL_LATENCY = MUL_STAGES + 1;
   localparam int ADD_LATENCY = 2;
   localparam int EXP_LATENCY = 3;
@@ -332,10 +333,10 @@ module prawn_softmax
   logic [3:0] tile_any;
   logic [1:0] maximum_head;
 
-  assign maximum_head = 2'(count - 7'd3);
+  assign maximum_head = 2'(count - 7'(MUL_LATENCY));
 
   always_ff @(posedge gclk) begin
-    if ((state == MAXIMUM) && (count >= 7'd3)) begin
+    if ((state == MAXIMUM) && (count >= 7'(MUL_LATENCY))) begin
       tile_max[maximum_head] <= scaled;
     end
     if (start) begin
@@ -346,47 +347,56 @@ module prawn_softmax
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       stats_read_select <= 1'b0;
-    end else if ((state == MAXIMUM) && (count == 7'd6)) begin
+    end else if ((state == MAXIMUM) && (count == 7'(MUL_LATENCY + 3))) begin
       stats_read_select <= !stats_read_select;
     end
   end
 
-  // ceiling to an integer-valued FP32; values in (-1, 0] give +0
-  function automatic logic [31:0] fp32_ceiling(input logic [31:0] v);
-    logic [7:0] exponent;
-    logic [4:0] fraction_bits;
-    logic [23:0] mask;
-    logic [23:0] significand;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [24:0] raised;
-    /* verilator lint_on UNUSEDSIGNAL */
-    exponent = v[30:23];
-    significand = {1'b1, v[22:0]};
-    fraction_bits = 5'(8'd150 - exponent);
-    mask = ~(24'hFFFFFF << fraction_bits);
-    raised = {1'b0, significand & ~mask} + (25'd1 << fraction_bits);
-    if ((exponent == 8'hFF) || (exponent >= 8'd150)) begin
-      fp32_ceiling = v;
-    end else if (exponent < 8'd127) begin
-      fp32_ceiling = (v[31] || (exponent == 8'd0)) ? 32'd0 : 32'h3F800000;
-    end else if (v[31] || ((significand & mask) == 24'd0)) begin
-      fp32_ceiling = {v[31], exponent, v[22:0] & ~mask[22:0]};
-    end else if (raised[24]) begin
-      fp32_ceiling = {1'b0, exponent + 8'd1, 23'd0};
-    end else begin
-      fp32_ceiling = {1'b0, exponent, raised[22:0]};
-    end
-  endfunction
-
+  // ceiling to an integer-valued FP32 in two steps; values in (-1, 0] give +0.
+  // the first step clears the fraction bits and notes a positive value that
+  // had some, the second adds one at the integer position
   logic [31:0] m [4];
   logic [31:0] l [4];
   logic [31:0] m_new [4];
+  logic [31:0] truncated [4];
+  logic [4:0] fraction_bits [4];
+  logic [3:0] raise;
   logic [31:0] ceiling [4];
 
   always_ff @(posedge gclk) begin
     if (state == CEILING) begin
       for (int h = 0; h < 4; h++) begin
-        ceiling[h] <= fp32_ceiling(tile_max[h]);
+        logic [7:0] exponent;
+        logic [4:0] bits;
+        logic [22:0] mask;
+        exponent = tile_max[h][30:23];
+        bits = 5'(8'd150 - exponent);
+        mask = ~(23'h7FFFFF << bits);
+        fraction_bits[h] <= bits;
+        raise[h] <= 1'b0;
+        if ((exponent == 8'hFF) || (exponent >= 8'd150)) begin
+          truncated[h] <= tile_max[h];
+        end else if (exponent < 8'd127) begin
+          truncated[h] <= (tile_max[h][31] || (exponent == 8'd0)) ? 32'd0 : 32'h3F800000;
+        end else begin
+          truncated[h] <= {tile_max[h][31:23], tile_max[h][22:0] & ~mask};
+          raise[h] <= !tile_max[h][31] && ((tile_max[h][22:0] & mask) != 23'd0);
+        end
+      end
+    end
+    if (state == RAISE) begin
+      for (int h = 0; h < 4; h++) begin
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [24:0] raised;
+        /* verilator lint_on UNUSEDSIGNAL */
+        raised = {2'b01, truncated[h][22:0]} + (25'd1 << fraction_bits[h]);
+        if (!raise[h]) begin
+          ceiling[h] <= truncated[h];
+        end else if (raised[24]) begin
+          ceiling[h] <= {1'b0, truncated[h][30:23] + 8'd1, 23'd0};
+        end else begin
+          ceiling[h] <= {1'b0, truncated[h][30:23], raised[22:0]};
+        end
       end
     end
     if (state == SELECT) begin
@@ -630,11 +640,14 @@ module prawn_softmax
           end
         end
         MAXIMUM: begin
-          if (count == 7'd6) begin
+          if (count == 7'(MUL_LATENCY + 3)) begin
             state <= CEILING;
           end
         end
         CEILING: begin
+          state <= RAISE;
+        end
+        RAISE: begin
           state <= SELECT;
         end
         SELECT: begin
