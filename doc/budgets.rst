@@ -25,17 +25,16 @@ where the spine's stage for a slice lies on the far side of the spine, the
 spine's width (about 90 um). The outside share of a path is taken for that
 102 um route at the slow corner with the 5% derates:
 
-==========================================  ========  ==========
-part of the outside share                   input     output
-==========================================  ========  ==========
-spine register clock-to-output (SDFHx1)     75 ps
-slice register clock-to-output                        inside
-route of 102 um on M4 or M5, one BUFx4      50 ps     50 ps
-spine register setup                                  32 ps
-port register skew against the mean        30 ps     30 ps
-total needed                                155 ps    112 ps
-budget given by the SDC                     450 ps    450 ps
-==========================================  ========  ==========
+==========================================  =========  ==========
+part of the outside share                   input      output
+==========================================  =========  ==========
+spine register clock-to-output (SDFHx1)     75 ps      (inside)
+route of 102 um on M4 or M5, one BUFx4      50 ps      50 ps
+spine register setup                        (inside)   32 ps
+port register skew against the mean         30 ps      30 ps
+total needed                                155 ps     112 ps
+budget given by the SDC                     450 ps     450 ps
+==========================================  =========  ==========
 
 The inside share is what remains of the period after the budget and the 30 ps
 setup uncertainty, 901 - 450 - 30 = 421 ps. An input needs its port buffer, up

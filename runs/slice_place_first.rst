@@ -58,7 +58,7 @@ u_score                -203.4    25      g_lane[2].u_lane.u_dot.products -> u_tr
 u_score                -138.0            g_sum[0].u_accumulate.u_add.s_aligned -> u_add.pipe[0]     873 ps   42 ps   35
 u_attend.u_value       -124.2    136
 u_query_store          -5.7      1
-=====================================  ==========================================================  =======  ======  =====
+=====================  ========  ======  =========================================================  =======  ======  =====
 
 The bank reads start 240 ps after the clock (the register file's typical
 clock-to-output with the 10% derate), so a multiplier or a scale behind a bank
