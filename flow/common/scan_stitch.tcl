@@ -41,8 +41,9 @@ foreach inst [$block getInsts] {
 }
 set flop_count [llength $flops]
 set per_chain [expr {int(ceil($flop_count / double($chain_count)))}]
+# the floorplan check fails such chains; the flow goes on so that the rest is judged
 if {$per_chain > $chain_limit} {
-  utl::error FLW 402 "$flop_count flops need $per_chain a chain, over the limit of $chain_limit"
+  utl::warn FLW 402 "$flop_count flops need $per_chain a chain, over the limit of $chain_limit"
 }
 
 set flops [lsort -integer -index 2 $flops]

@@ -14,7 +14,7 @@ else
 SLICE_FILES := rtl/prawn_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
 endif
 
-.PHONY: prawn_slice-synth prawn_slice-floorplan prawn_slice-place prawn_slice-check prawn_slice-report prawn_slice-image
+.PHONY: prawn_slice-synth prawn_slice-floorplan prawn_slice-place prawn_slice-check prawn_slice-report prawn_slice-image prawn_slice-views
 
 prawn_slice-synth: $(SLICE_BUILD)/synth/prawn_slice.v
 
@@ -55,3 +55,17 @@ prawn_slice-image:
 	IMAGE_LEFS='$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeregfile_128x64.lef' \
 		IMAGE_DEF=$(SLICE_BUILD)/place/prawn_slice.def IMAGE_OUT=$(SLICE_BUILD)/place/prawn_slice.png IMAGE_WIDTH=600 \
 		$(call view_image,$(ROOT)/flow/common/save_image.tcl)
+
+# The views take an SDC without set_driving_cell, since the timing model would
+# count the clock port's driver into every arc, and one corner per session.
+prawn_slice-views:
+	mkdir -p $(SLICE_BUILD)/views
+	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_BUILD)/views/prawn_slice_views.sdc
+	cd $(SLICE_RESULTS) && DB_IN=3_place.odb VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
+		VIEW_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_slow \
+		VIEW_LIB_OUT=$(SLICE_BUILD)/views/prawn_slice_slow.lib VIEW_LEF_OUT=$(SLICE_BUILD)/views/prawn_slice.lef \
+		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(SLICE_BUILD)/views/slow.log 2>&1
+	cd $(SLICE_RESULTS) && DB_IN=3_place.odb VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
+		VIEW_LIBS='$(FF_LIBS) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_fast \
+		VIEW_LIB_OUT=$(SLICE_BUILD)/views/prawn_slice_fast.lib \
+		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(SLICE_BUILD)/views/fast.log 2>&1

@@ -1,0 +1,12 @@
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(DB_IN)
+read_sdc $::env(VIEW_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB_OUT)
+if {[info exists ::env(VIEW_LEF_OUT)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF_OUT)
+}
