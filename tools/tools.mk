@@ -14,6 +14,7 @@ ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SS_LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
 	SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
 SS_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_,$(subst %,$(vt),$(SS_LIB_GROUPS))))
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 
 # DFFHQx4 has no scan twin. Scan flops are swapped in after the floorplan, and
 # sequential cells other than LVT are barred so that flops stay LVT.
