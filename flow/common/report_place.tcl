@@ -18,6 +18,9 @@ report_checks -path_delay min -fields {slew cap fanout} -digits 1 > $out/hold_pa
 report_failing_paths -format tsv -max_count 400 -file $out/failing_paths.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 
-# congestion of a trial global route of a copy
+# congestion of a trial global route of a copy, with the flow's layers
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set routable [check_routability -report_file $out/congestion.rpt]
 puts "routable $routable"

@@ -5,6 +5,7 @@ SLICE_WORK := $(SLICE_BUILD)/pnr
 SLICE_RESULTS := $(call pnr_results,$(SLICE_WORK),prawn_slice)
 SLICE_MACRO_LIBS := $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 SLICE_KEEP_MODULES ?=
+slice_setting = $(shell sed -n 's/^export $(1) *?\?= *//p' $(SLICE_CONFIG))
 
 # the integrator's file list once it names the slice's own RTL, else the source folders
 SLICE_LISTED := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(ROOT)/designs/prawn_slice.json"))["files"] if not f.startswith("rtl/macros/")))')
@@ -48,7 +49,9 @@ prawn_slice-check: prawn_slice-place
 prawn_slice-report:
 	mkdir -p $(SLICE_BUILD)/place/reports
 	cd $(SLICE_RESULTS) && DB_IN=3_place.odb REPORT_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' REPORT_SDC=$(SLICE_SDC) \
-		REPORT_DIR=$(SLICE_BUILD)/place/reports $(call pnr_script,$(ROOT)/flow/common/report_place.tcl) \
+		REPORT_DIR=$(SLICE_BUILD)/place/reports MIN_ROUTING_LAYER=$(call slice_setting,MIN_ROUTING_LAYER) \
+		MAX_ROUTING_LAYER=$(call slice_setting,MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(call slice_setting,MIN_CLK_ROUTING_LAYER) \
+		$(call pnr_script,$(ROOT)/flow/common/report_place.tcl) \
 		> $(SLICE_BUILD)/place/reports/summary.txt 2>&1
 
 prawn_slice-image:
