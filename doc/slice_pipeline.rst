@@ -11,6 +11,37 @@ sections Online softmax, Value accumulation, Normalization and up-projection,
 and Invalid results. This page gives the structure, the latency of each step
 and the cycle budget of a tile.
 
+Ports
+-----
+
+=====================  ====  =====================================================
+port                   dir   function
+=====================  ====  =====================================================
+clk, gclk              in    free-running clock, gated clock of the slice
+rst_n                  in    slice reset, synchronous
+ps_valid, ps_slot      in    pass start: SCALE copy, m = -inf, l = +0, flags clear
+sc_valid               in    score event, one per slot in key order
+sc_token_valid         in    the slot holds a token
+sc_tile_last           in    last slot of the tile
+sc_pass_last           in    slot of the pass's last tile (not used)
+sc_score[127:0]        in    FP32 score of local head h in [32h+31:32h]
+sc_invalid[3:0]        in    sets the flags of the heads
+bv\_ (11 signals)       in    value beats, registered by the slice ingress
+win_valid, win_write   in    window access: word 0 SCALE, words 4-7 SINK
+win_addr, win_wdata    in    word and write data of the access
+win_rdata[31:0]        out   read data, one cycle after win_valid
+nl_valid               out   normalized block towards the query store
+nl_ready               in    the query store takes the block
+nl_head, nl_block      out   local head and block of the beat
+nl_data[255:0]         out   32 INT8, element i in [8i+7:8i]
+nl_scale, nl_invalid   out   block scale, block held an infinity or NaN
+norm_invalid[3:0]      out   flags as of the last normalization
+value_ready            out   pulse: p and alpha of the next tile are ready
+norm_done              out   pulse: the last block has been taken
+head_nan[3:0]          out   flags of the current pass
+busy                   out   work in flight, one cycle late
+=====================  ====  =====================================================
+
 Units
 -----
 
@@ -21,8 +52,8 @@ u_softmax      prawn_softmax           both     window words, SCALE copy, m and 
                                                 p engine, p and alpha buffers
 u_value        prawn_value_array       gclk     alignment exponents, LANES lanes of
                                                 prawn_value_lane
-u_merge        prawn_merge             gclk     snapshot of the partials, 8 FP32 a cycle into
-                                                the banks
+u_merge        prawn_merge             gclk     snapshot of the partials, LANES / 16 FP32 a
+                                                cycle into the banks
 u_banks        prawn_acc_banks         gclk     AB0-AB7 (u_ab_0 to u_ab_7)
 u_finalize     prawn_finalize          gclk     reciprocal (prawn_recip), normalization, block
                                                 quantizer (prawn_fp32_quant), nl\_ output
@@ -79,14 +110,17 @@ during block b, so a block starts without a gap.
 
 The partials are final in the cycle after the block's last add. The merge
 then copies them into its snapshot, with E - 143 and alpha of each head, and
-takes 8 lanes a cycle: ``fp32(P, E - 143)``, the bank read, ``scale2(acc,
-alpha)`` (+0 on the pass's first tile, without a read) and the add.
+takes LANES / 16 lanes a cycle (8 at 128 lanes, 4 at 64), so a block is
+merged during the 16 beats of the next: ``fp32(P, E - 143)``, the bank read,
+``scale2(acc, alpha)`` (+0 on the pass's first tile, without a read) and the
+add.
 
 Element e of head h and block b is word e / 2 (even element in bits [31:0])
-of bank (e / 2) mod 8, at row 32h + 2b + e / 16. A merge cycle reads four
-words of one row from banks 0-3 or 4-7 and writes four words four cycles
-later. A write is never to the row being read, because each row is merged
-once a tile and the next chunk of the same banks belongs to another row.
+of bank (e / 2) mod 8, at row 32h + 2b + e / 16. At 128 lanes a merge cycle
+reads four words of one row from banks 0-3 or 4-7 and writes four words
+four cycles later. A write is never to the row being read, because each row
+is merged once a tile and the next chunk of the same banks belongs to
+another row.
 
 Normalization
 -------------
@@ -121,18 +155,18 @@ lanes, with a p buffer free and ``nl_ready`` high three cycles in four.
 ==============================================================  =========
 step                                                            cycles
 ==============================================================  =========
-last score of a tile to ``value_ready``                         100
-  tile maxima (4 multiplications)                               7
-  ceiling and m_new                                             2
-  sweep of 64 scores (mul, operand register, add, exp2)         74
+last score of a tile to ``value_ready``                         103
+  tile maxima (4 multiplications)                               8
+  ceiling and m_new                                             3
+  sweep of 64 scores (mul, operand register, add, exp2)         75
   alpha and l                                                   16
 value beat to the partial (shift, weight, term, add)            4
 last beat of a block to the merge snapshot                      4
 snapshot to the last write of the block                         20
 last beat of the pass to the end of the merge                   25
 reciprocals of four heads                                       105
-one normalized block (16 reads, multiply, quantize, send)       22
-end of the merge to ``norm_done``                               about 1,500
+one normalized block (16 reads, multiply, quantize, send)       23
+end of the merge to ``norm_done``                               1,481 to 1,581
 ==============================================================  =========
 
 Tile budget
@@ -145,34 +179,40 @@ the period. The other units fit inside it:
 unit                  cycles of a tile    note
 ====================  ==================  ================================
 score queue           288                 one push per token
-p engine              100                 34% of the tile
+p engine              103                 36% of the tile
 value sweep           272                 16 look-ahead and 256 value beats
 merge                 256                 16 cycles a block at 8 FP32 a cycle
 banks                 256                 4 reads and 4 writes a cycle
 ====================  ==================  ================================
 
 At 64 lanes the tile takes 576 cycles, the sweep 544 (two head groups) and
-the merge 128 of each group's 272. The finalize adds about 1,500 cycles to a
-pass, against 16 x 17 x D beats of W.
+the merge 256 of each group's 272, at four FP32 and two bank words a cycle.
+The finalize adds about 1,500 cycles to a pass, against 16 x 17 x D beats of
+W.
 
 Trial synthesis
 ---------------
 
-Scratch synthesis at the SS corner with RVT and LVT cells and a 901 ps clock
-(estimate of the layout by synthesis, no placement):
+Scratch synthesis at the SS corner with RVT and LVT cells and a 901 ps clock,
+ports at 80 to 100 ps, by the synthesis estimate of the layout (no
+placement). Figures are from the last RTL of each unit.
 
 =========================  =======  =========  ==========  ========================
 block                      cells    registers  area (um2)  901 ps
 =========================  =======  =========  ==========  ========================
 prawn_value_array (128)    40,388   6,724      4,895.5     met by 4 ps
-prawn_softmax              30,169   9,649      4,726.0     met by 3 ps
+prawn_value_array (64)     20,204   3,514      2,492.4     met by 1 ps
+prawn_softmax              30,670   9,915      4,819.9     met by 3 ps
 prawn_merge (128)          31,619   5,128      3,462.9     met by 0 ps
-prawn_finalize             14,111   2,145      1,665.6     met by 5 ps
-prawn_attend (128)         99,783   23,654     16,116.2    missed by 192 ps
+prawn_merge (64)           16,374   2,607      1,773.7     met by 1 ps
+prawn_finalize             14,484   2,366      1,743.4     met by 2 ps
+prawn_attend (128)         101,974  24,141     16,321.1    missed by 237 ps
 =========================  =======  =========  ==========  ========================
 
-Each unit alone meets the clock by the estimate. Synthesized as one block,
-the worst paths are inside the shared FP32 adders of the merge, whose two
-stages each use the whole cycle, so the adder needs a third stage before
-the back end closes. The back end alone is larger than the cell estimate of a
-whole slice.
+Each unit alone meets the clock. Synthesized as one block, the back end
+misses it, and once one path misses, synthesis relaxes all of them, so the
+worst paths are spread over the value lanes, the multipliers and the shared
+FP32 adders. With the reset input taken out of timing the miss is 133 ps,
+led by the first stage of the shared adder and the value lane's loop. The
+shared adder alone reaches about 740 ps and the three-stage multiplier 650
+ps. The back end alone is larger than the cell estimate of a whole slice.
