@@ -48,19 +48,21 @@ Key stream
 For each tile the key stream sends 8 token pairs (t0 = 2p, t1 = 2p + 1 in the
 tile). For each pair it sends blocks 0 to 17, t0 then t1, one block a cycle,
 so a pair takes 36 cycles and a tile 288. A latent beat carries two blocks
-and is read once. TB10 is read once a token, at block 0, for all 18 scales.
+and is read once for each of them, so that every block leaves its own SRAM
+read. TB10 is read once a token, at block 0, for all 18 scales, which the
+read register holds for the token's 18 blocks.
 
 ===========  =====  =====  ===========================  ===========
 pair cycle   block  token  SRAM read                    TB10
 ===========  =====  =====  ===========================  ===========
 0            0      t0     TB(t0 mod 8)                 t0
 1            0      t1     TB(t1 mod 8)                 t1
-2            1      t0     none, second half of cycle 0
-3            1      t1     none, second half of cycle 1
+2            1      t0     TB(t0 mod 8)
+3            1      t1     TB(t1 mod 8)
 4k           2k     t0     TB((k + t0) mod 8)
 4k + 1       2k     t1     TB((k + t1) mod 8)
-4k + 2       2k+1   t0     none
-4k + 3       2k+1   t1     none
+4k + 2       2k+1   t0     TB((k + t0) mod 8)
+4k + 3       2k+1   t1     TB((k + t1) mod 8)
 32           16     t0     TB8
 33           16     t1     TB8
 34           17     t0     TB9
@@ -84,10 +86,11 @@ Broadcast pipeline
 The SRAM takes the address at edge 0. The spine's read register takes the
 data at edge 1, the centre split (one copy for the south pair of slices and
 one for the north pair) at edge 2, the stage beside each slice at edge 3 and
-the slice's input register at edge 4. The read register keeps one beat for
-each token of the pair. The second block of a latent beat leaves it two
-cycles after the first and then passes the same three stages, so no block
-crosses more than four registers on its way from the SRAM to a slice.
+the slice's input register at edge 4. Every key and value block takes this
+path from its own SRAM read, so each block reaches every slice exactly four
+edges after the read, one cycle inside the limit of five. The block scales
+are the exception, since they are read once a token (key stream) or once a
+tile (value stream) and held.
 
 Value stream
 ------------
@@ -102,9 +105,15 @@ only in the look-ahead beats. The array shifts by one block after each block
 of the sweep. On block 15, ``bv_next_scale`` is 0.
 
 Without conflicts a sweep takes 272 cycles. It loses a cycle whenever its
-SRAM is being read by the key stream. The key stream's latent target moves
-by one SRAM every four cycles and the value stream's by one every cycle, so
-the two meet about once in eight latent key reads, about 16 cycles a tile.
+SRAM is being read by the key stream. The key stream reads a latent SRAM in
+32 of every 36 cycles, alternating between the SRAMs of the pair's two
+tokens, while the value stream's target moves by one SRAM every cycle, so
+the two meet in about one cycle in eight. How often they meet depends on
+the phase of the sweep against the key stream, and a single sweep can take
+more than 288 cycles. A sweep that ends late starts the next one late,
+which moves it to a phase with fewer conflicts, so the value stream keeps
+pace with the key stream and trails ``st_value_ready`` by a bounded number
+of cycles (measured below).
 
 SRAM duty
 ---------
@@ -114,7 +123,7 @@ Accesses per SRAM in one 288-cycle tile, with all 16 slots full:
 =========  ======  =========  ===========  =====  ==========
 SRAM       writes  key reads  value reads  total  duty
 =========  ======  =========  ===========  =====  ==========
-TB0 - TB7  16      16         32           64     22 %
+TB0 - TB7  16      32         32           80     28 %
 TB8, TB9   16      16         0            32     11 %
 TB10       16      16         16           48     17 %
 =========  ======  =========  ===========  =====  ==========
@@ -129,11 +138,12 @@ Let key tile j start at cycle 288 j. Tile j + 4 reuses the addresses of tile
 j, and must be closed by cycle 288 (j + 4). The intake takes at most one beat
 a cycle, so a tile needs at least 176 cycles of writes, and its first write
 must go by cycle 288 j + 976. Tile j is freed when its value sweep ends, at
-288 j + 288 + L + V, where L is the slices' latency from the last key block
-to ``st_value_ready`` and V the sweep length. The score array therefore never
-waits when L + V is at most 688 cycles and the value stream keeps pace, that
-is V at most 288. With V = 278 (measured below) the slices may take up to
-410 cycles from a tile's last key block to ``st_value_ready``.
+288 j + 288 + L + W + V, where L is the slices' latency from the last key
+block to ``st_value_ready``, W the time from that pulse to the sweep's first
+beat at the slices and V the sweep length. The score array therefore never
+waits when L + W + V is at most 688 cycles and the value stream keeps pace.
+With V at most 297 and W at most 44 (measured below) the slices may take up
+to 347 cycles from a tile's last key block to ``st_value_ready``.
 
 The intake then sustains one token per 18 cycles: it runs ahead at up to
 one token per 11 cycles until all four tiles are in use, and afterwards takes
@@ -152,9 +162,12 @@ figure                                           value
 ===============================================  =======
 cycles per token, token 256 to token 1,024       18.000
 idle key cycles between tiles 2 to 62            0
-longest value sweep, cycles                      278
+longest value sweep, cycles                      297
+``st_value_ready`` to the sweep's first beat     7 to 44
 ===============================================  =======
 
-The bench also checks that no key tile has an idle cycle inside it. These
+The bench also checks that no key tile has an idle cycle inside it, and
+that every key and value block at a slice's input register left its SRAM
+read exactly four edges earlier with the data of that read. These
 figures rest on the SRAM's behavioural model and the slice models, not on
 the slice RTL, whose ``st_value_ready`` latency is not yet known.

@@ -254,14 +254,12 @@ module prawn_read_scheduler
   assign tile_free = tiles_used != 3'd4;
 
   // key read register
-  // Each latent beat is read once. Its second block leaves the read register
-  // two cycles after the first, so the register of each token of the pair
-  // holds for four cycles.
+  // A latent beat is read again for its second block, so every key block
+  // reaches the slices four edges after its own SRAM read.
   logic k0_valid;
   logic [4:0] k0_block;
   logic k0_second;
   logic k0_token_valid;
-  logic k0_load;
   logic k0_scales;
   logic [9:0] k0_source;
   logic k0_slot;
@@ -289,7 +287,6 @@ module prawn_read_scheduler
       k0_block <= k_block;
       k0_second <= k_cycle[0];
       k0_token_valid <= k_token_valid;
-      k0_load <= k_block[4] || !k_block[0];
       k0_scales <= k_block == 5'd0;
       k0_source <= key_select[9:0];
       k0_slot <= k_slot;
@@ -307,7 +304,7 @@ module prawn_read_scheduler
     end
   end
 
-  logic [255:0] read_beat [2];
+  logic [255:0] read_beat;
   logic [143:0] read_scales [2];
   logic k1_valid;
   logic [4:0] k1_block;
@@ -318,8 +315,8 @@ module prawn_read_scheduler
   logic k1_pass_last;
 
   always_ff @(posedge gclk) begin
-    if (k0_valid && k0_load) begin
-      read_beat[k0_second] <= k0_token_valid ? key_rdata : '0;
+    if (k0_valid) begin
+      read_beat <= k0_token_valid ? key_rdata : '0;
     end
     if (k0_valid && k0_scales) begin
       read_scales[k0_second] <= k0_token_valid ? rdata[256*10 +: 144] : '0;
@@ -348,7 +345,7 @@ module prawn_read_scheduler
   // key block, registered by the centre split
   logic [255:0] k1_beat;
 
-  assign k1_beat = read_beat[k1_second];
+  assign k1_beat = read_beat;
   assign kb_valid = k1_valid;
   assign kb_kind = k1_block[4] ? BK_ROTARY : BK_LATENT;
   assign kb_data = k1_block[4] ? k1_beat : {128'b0, (k1_block[0] ? k1_beat[255:128] : k1_beat[127:0])};
@@ -464,7 +461,7 @@ module prawn_read_scheduler
         select[8] = 1'b1;
       end else if (block == 5'd17) begin
         select[9] = 1'b1;
-      end else if (!block[0]) begin
+      end else begin
         select[{1'b0, latent}] = 1'b1;
       end
       if (block == 5'd0) begin

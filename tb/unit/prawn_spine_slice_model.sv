@@ -145,6 +145,7 @@ module prawn_slice
 
   // key blocks: whole tiles, pairs of tokens block-interleaved, no gap inside a tile
   int value_ready_due [$];
+  int value_ready_cycle [$];
   int norm_due [$];
   int weight_count = 0;
   int weight_pass = 0;
@@ -243,7 +244,15 @@ module prawn_slice
       scale = pre ? 8'd0 : scales[8*block +: 8];
       next_scale = pre ? scales[7:0] : ((block == 15) ? 8'd0 : scales[8*(block+1) +: 8]);
       if (value_beat == 0) begin
+        int wait_cycles;
         value_start = cycle;
+        if (value_ready_cycle.size() == 0) begin
+          fail("value sweep before st_value_ready");
+        end else begin
+          wait_cycles = int'(cycle) - value_ready_cycle.pop_front();
+          value_wait_min = wait_cycles < value_wait_min ? wait_cycles : value_wait_min;
+          value_wait_max = wait_cycles > value_wait_max ? wait_cycles : value_wait_max;
+        end
       end
       if (bv_pre != pre || (!pre && bv_block != 4'(block)) || bv_token != 4'(slot) || bv_token_valid != valid || bv_group != 1'b0) begin
         fail($sformatf("value tags pre %0d block %0d token %0d valid %0d, expected %0d %0d %0d %0d", bv_pre, bv_block, bv_token, bv_token_valid, pre, block, slot, valid));
@@ -286,6 +295,7 @@ module prawn_slice
     end
     if (value_ready_due.size() != 0 && value_ready_due[0] <= int'(cycle)) begin
       void'(value_ready_due.pop_front());
+      value_ready_cycle.push_back(int'(cycle) + 1);
       st_value_ready <= 1'b1;
     end
     if (norm_due.size() != 0 && norm_due[0] <= int'(cycle)) begin

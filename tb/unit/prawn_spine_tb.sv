@@ -148,6 +148,68 @@ module prawn_spine_tb;
     end
   end
 
+  // broadcast latency: every key and value block that the slice's input
+  // register takes must come from an SRAM read four edges earlier
+  localparam int BROADCAST_EDGES = 4;
+  logic [10:0] key_read [BROADCAST_EDGES + 1];
+  logic [10:0] value_read [BROADCAST_EDGES + 1];
+  logic [11*256-1:0] read_data [BROADCAST_EDGES + 1];
+  int key_blocks_checked = 0;
+  int value_blocks_checked = 0;
+
+  always @(posedge clk) begin
+    for (int e = BROADCAST_EDGES; e > 0; e--) begin
+      key_read[e] <= key_read[e - 1];
+      value_read[e] <= value_read[e - 1];
+      read_data[e] <= read_data[e - 1];
+    end
+    key_read[0] <= u_dut.key_select;
+    value_read[0] <= u_dut.value_issue ? u_dut.value_select : 11'd0;
+    read_data[0] <= u_dut.tb_rdata;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_latency
+    always @(posedge clk) begin
+      logic [255:0] beat;
+      int sram;
+      if (rst_n && u_dut.g_slice[i].bk_valid && u_dut.g_slice[i].bk_token_valid && u_dut.g_slice[i].bk_kind != BK_WEIGHT) begin
+        // read_data[e] holds the data of the read in key_read[e + 1]
+        sram = -1;
+        for (int k = 0; k < 10; k++) begin
+          if (key_read[BROADCAST_EDGES - 1][k] && (u_dut.g_slice[i].bk_block >= 5'd16 ? k == 8 + int'(u_dut.g_slice[i].bk_block) - 16 : k < 8)) begin
+            sram = k;
+          end
+        end
+        if (sram < 0) begin
+          errors++;
+          $display("FAIL slice %0d key block %0d at %0t: no SRAM read %0d edges earlier", i, u_dut.g_slice[i].bk_block, $time, BROADCAST_EDGES);
+        end else begin
+          beat = read_data[BROADCAST_EDGES - 2][256*sram +: 256];
+          if (u_dut.g_slice[i].bk_kind == BK_LATENT) begin
+            beat = {128'd0, u_dut.g_slice[i].bk_block[0] ? beat[255:128] : beat[127:0]};
+          end
+          if (u_dut.g_slice[i].bk_data != beat) begin
+            errors++;
+            $display("FAIL slice %0d key block %0d at %0t: data differs from the read %0d edges earlier", i, u_dut.g_slice[i].bk_block, $time, BROADCAST_EDGES);
+          end
+          key_blocks_checked++;
+        end
+      end
+      if (rst_n && u_dut.g_slice[i].bv_valid && !u_dut.g_slice[i].bv_pre && u_dut.g_slice[i].bv_token_valid) begin
+        sram = (int'(u_dut.g_slice[i].bv_block) / 2 + int'(u_dut.g_slice[i].bv_token)) % 8;
+        beat = read_data[BROADCAST_EDGES - 2][256*sram +: 256];
+        if (!value_read[BROADCAST_EDGES - 1][sram]) begin
+          errors++;
+          $display("FAIL slice %0d value block %0d at %0t: no SRAM read %0d edges earlier", i, u_dut.g_slice[i].bv_block, $time, BROADCAST_EDGES);
+        end else if (u_dut.g_slice[i].bv_data != (u_dut.g_slice[i].bv_block[0] ? beat[255:128] : beat[127:0])) begin
+          errors++;
+          $display("FAIL slice %0d value block %0d at %0t: data differs from the read %0d edges earlier", i, u_dut.g_slice[i].bv_block, $time, BROADCAST_EDGES);
+        end
+        value_blocks_checked++;
+      end
+    end
+  end
+
   // output beats against the model's results
   int out_pass = 0;
   int out_beat = 0;
@@ -225,6 +287,8 @@ module prawn_spine_tb;
     void'($urandom(seed));
     key_tile_gaps = 0;
     value_sweep_max = 0;
+    value_wait_min = 1 << 30;
+    value_wait_max = 0;
     errors = 0;
 
     repeat (20) @(negedge clk);
@@ -331,6 +395,7 @@ module prawn_spine_tb;
       $display("FIGURE token_cycles %0.3f", token_cycles);
       $display("FIGURE key_tile_gaps %0d", key_tile_gaps);
       $display("FIGURE value_sweep_cycles %0d", value_sweep_max);
+      $display("FIGURE value_wait_cycles %0d to %0d", value_wait_min, value_wait_max);
       if (token_cycles > 18.0) begin
         errors++;
         $display("FAIL intake slower than one token per 18 cycles");
@@ -340,6 +405,11 @@ module prawn_spine_tb;
         $display("FAIL the score array waited %0d cycles between tiles", key_tile_gaps);
       end
     end
+    if (key_blocks_checked == 0 || value_blocks_checked == 0) begin
+      errors++;
+      $display("FAIL no broadcast latency checked");
+    end
+    $display("broadcast latency: %0d key and %0d value blocks checked", key_blocks_checked, value_blocks_checked);
     $display("spine %s: %0d passes, %0d output beats checked", test, out_pass, out_pass);
     $display("%0d passed, %0d failed", (errors == 0) ? 1 : 0, (errors == 0) ? 0 : 1);
     if (errors != 0) begin

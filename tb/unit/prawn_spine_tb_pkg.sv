@@ -7,6 +7,8 @@ package prawn_spine_tb_pkg;
   int pass_rows [MAX_PASSES];
   int key_tile_gaps;
   int value_sweep_max;
+  int value_wait_min;
+  int value_wait_max;
   int errors;
 
   function automatic logic [255:0] mix(input int a, input int b, input int c);
