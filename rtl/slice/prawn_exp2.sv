@@ -327,22 +327,31 @@ module prawn_exp2 (
     step_2 <= table_step;
   end
 
-  // stage 3: linear interpolation
-  logic [15:0] interpolation;
-  logic [15:0] pm_3;
+  // stages 3 and 4: linear interpolation, product then sum
+  logic [9:0] product_3;
+  logic [15:0] low_3;
   logic signed [5:0] xi_3;
   logic zero_3;
 
-  assign interpolation = ({6'd0, step_2} * {10'd0, fine_2}) >> 6;
-
   always_ff @(posedge clk) begin
-    pm_3 <= low_2 + interpolation;
+    product_3 <= 10'(({6'd0, step_2} * {10'd0, fine_2}) >> 6);
+    low_3 <= low_2;
     xi_3 <= xi_2;
     zero_3 <= zero_2;
   end
 
-  assign pm = pm_3;
-  assign xi = xi_3;
-  assign zero = zero_3;
+  logic [15:0] pm_4;
+  logic signed [5:0] xi_4;
+  logic zero_4;
+
+  always_ff @(posedge clk) begin
+    pm_4 <= low_3 + {6'd0, product_3};
+    xi_4 <= xi_3;
+    zero_4 <= zero_3;
+  end
+
+  assign pm = pm_4;
+  assign xi = xi_4;
+  assign zero = zero_4;
 
 endmodule

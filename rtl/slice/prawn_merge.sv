@@ -34,7 +34,7 @@ module prawn_merge #(
   localparam int CHUNK_BITS = $clog2(CHUNKS);
   localparam int PARTS = 32 / WIDTH;
   localparam int PART_BITS = $clog2(PARTS);
-  localparam int CONVERT_LATENCY = 2;
+  localparam int CONVERT_LATENCY = 3;
   localparam int ADD_LATENCY = 2;
   localparam int DEPTH = CONVERT_LATENCY + ADD_LATENCY;
 
@@ -134,7 +134,9 @@ module prawn_merge #(
   logic [3:0] tag_word [1:DEPTH];
   logic [6:0] tag_row [1:DEPTH];
   logic first_1;
+  logic first_2;
   logic [8:0] alpha_1;
+  logic [8:0] alpha_2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,14 +178,17 @@ module prawn_merge #(
     end
   endfunction
 
+  // the read data is registered first, because the banks' output comes late
+  // in the cycle
   logic [64*WORDS-1:0] read_words;
   logic [31:0] scaled [WIDTH];
 
-  assign read_words = bank_rdata[64*tag_word[1][2:0] +: 64*WORDS];
-
   always_ff @(posedge clk) begin
+    read_words <= bank_rdata[64*tag_word[1][2:0] +: 64*WORDS];
+    first_2 <= first_1;
+    alpha_2 <= alpha_1;
     for (int k = 0; k < WIDTH; k++) begin
-      scaled[k] <= first_1 ? 32'd0 : fp32_scale2(read_words[32*k +: 32], alpha_1);
+      scaled[k] <= first_2 ? 32'd0 : fp32_scale2(read_words[32*k +: 32], alpha_2);
     end
   end
 

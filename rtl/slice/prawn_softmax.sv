@@ -246,7 +246,7 @@ module prawn_softmax
   localparam int MUL_STAGES = 3;
   localparam int MUL_LATENCY = MUL_STAGES + 1;
   localparam int ADD_LATENCY = 2;
-  localparam int EXP_LATENCY = 3;
+  localparam int EXP_LATENCY = 4;
   localparam int CONVERT_LATENCY = 2;
   localparam int PIPE_DEPTH = MUL_LATENCY + 1 + ADD_LATENCY + EXP_LATENCY;
 
