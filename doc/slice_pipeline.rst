@@ -155,18 +155,18 @@ lanes, with a p buffer free and ``nl_ready`` high three cycles in four.
 ==============================================================  =========
 step                                                            cycles
 ==============================================================  =========
-last score of a tile to ``value_ready``                         103
+last score of a tile to ``value_ready``                         104
   tile maxima (4 multiplications)                               8
   ceiling and m_new                                             3
-  sweep of 64 scores (mul, operand register, add, exp2)         75
+  sweep of 64 scores (mul, operand register, add, exp2)         76
   alpha and l                                                   16
 value beat to the partial (shift, weight, term, add)            4
 last beat of a block to the merge snapshot                      4
-snapshot to the last write of the block                         20
-last beat of the pass to the end of the merge                   25
+snapshot to the last write of the block                         21
+last beat of the pass to the end of the merge                   26
 reciprocals of four heads                                       105
 one normalized block (16 reads, multiply, quantize, send)       23
-end of the merge to ``norm_done``                               1,481 to 1,581
+end of the merge to ``norm_done``                               1,556 to 1,582
 ==============================================================  =========
 
 Tile budget
@@ -179,7 +179,7 @@ the period. The other units fit inside it:
 unit                  cycles of a tile    note
 ====================  ==================  ================================
 score queue           288                 one push per token
-p engine              103                 36% of the tile
+p engine              104                 36% of the tile
 value sweep           272                 16 look-ahead and 256 value beats
 merge                 256                 16 cycles a block at 8 FP32 a cycle
 banks                 256                 4 reads and 4 writes a cycle
@@ -202,17 +202,17 @@ block                      cells    registers  area (um2)  901 ps
 =========================  =======  =========  ==========  ========================
 prawn_value_array (128)    40,388   6,724      4,895.5     met by 4 ps
 prawn_value_array (64)     20,204   3,514      2,492.4     met by 1 ps
-prawn_softmax              30,670   9,915      4,819.9     met by 3 ps
-prawn_merge (128)          31,619   5,128      3,462.9     met by 0 ps
-prawn_merge (64)           16,374   2,607      1,773.7     met by 1 ps
+prawn_softmax              30,456   9,951      4,820.7     met by 1 ps
+prawn_merge (128)          33,330   5,668      3,686.5     met by 4 ps
+prawn_merge (64)           16,744   2,888      1,857.2     met by 1 ps
 prawn_finalize             14,484   2,366      1,743.4     met by 2 ps
-prawn_attend (128)         101,974  24,141     16,321.1    missed by 237 ps
+prawn_attend (128)         103,998  24,717     16,604.3    missed by 154 ps
 =========================  =======  =========  ==========  ========================
 
 Each unit alone meets the clock. Synthesized as one block, the back end
 misses it, and once one path misses, synthesis relaxes all of them, so the
 worst paths are spread over the value lanes, the multipliers and the shared
-FP32 adders. With the reset input taken out of timing the miss is 133 ps,
-led by the first stage of the shared adder and the value lane's loop. The
-shared adder alone reaches about 740 ps and the three-stage multiplier 650
-ps. The back end alone is larger than the cell estimate of a whole slice.
+FP32 adders. The worst path is inside the second stage of a shared adder of
+the merge. The shared adder alone reaches about 740 ps and the three-stage
+multiplier 650 ps, so the adder needs a third stage for margin. The back
+end alone is larger than the cell estimate of a whole slice.
