@@ -426,12 +426,27 @@ module prawn_attend_tb;
 
     passes = 0;
     while (read_pass(file)) begin
-      window_access(1'b1, 4'd0, pass_scale, 32'd0);
-      window_access(1'b0, 4'd0, 32'd0, pass_scale);
-      step();
-      ps_valid <= 1'b1;
-      step();
-      ps_valid <= 1'b0;
+      if (passes == 2) begin
+        // a SCALE write in the cycle of the pass start is taken first
+        window_access(1'b1, 4'd0, 32'h7FC00000, 32'd0);
+        step();
+        win_valid <= 1'b1;
+        win_write <= 1'b1;
+        win_addr <= 4'd0;
+        win_wdata <= pass_scale;
+        ps_valid <= 1'b1;
+        step();
+        win_valid <= 1'b0;
+        win_write <= 1'b0;
+        ps_valid <= 1'b0;
+      end else begin
+        window_access(1'b1, 4'd0, pass_scale, 32'd0);
+        window_access(1'b0, 4'd0, 32'd0, pass_scale);
+        step();
+        ps_valid <= 1'b1;
+        step();
+        ps_valid <= 1'b0;
+      end
       seen_value_ready = 0;
       tiles_scored = 0;
       tiles_swept = 0;
