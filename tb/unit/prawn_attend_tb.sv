@@ -419,6 +419,12 @@ module prawn_attend_tb;
 
     repeat (4) step();
     rst_n <= 1'b1;
+    checked++;
+    if (busy !== 1'b0 || nl_valid !== 1'b0 || value_ready !== 1'b0 || norm_done !== 1'b0 || head_nan !== 4'd0 ||
+        norm_invalid !== 4'd0 || win_rdata !== 32'd0) begin
+      fail($sformatf("after the first reset: busy %b nl_valid %b value_ready %b norm_done %b head_nan %b norm_invalid %b win_rdata %h",
+                     busy, nl_valid, value_ready, norm_done, head_nan, norm_invalid, win_rdata));
+    end
     window_access(1'b0, 4'd0, 32'd0, 32'h3F800000);
     window_access(1'b0, 4'd4, 32'd0, 32'd0);
     window_access(1'b1, 4'd5, 32'h12345678, 32'd0);
