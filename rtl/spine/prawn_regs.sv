@@ -74,6 +74,7 @@ module prawn_regs
   logic [3:0] out_rows_q;
   logic [3:0] error_q;
   logic [31:0] pass_count_q;
+  logic [31:0] pass_count_next_q;
   logic [15:0] pass_nan_q;
   logic write_local;
   logic rows_legal;
@@ -95,14 +96,17 @@ module prawn_regs
       out_rows_q <= 4'd8;
       error_q <= 4'd0;
       pass_count_q <= 32'd0;
+      pass_count_next_q <= 32'd1;
       pass_nan_q <= 16'd0;
     end else begin
       if (write_local && hit_out_rows && rows_legal) begin
         out_rows_q <= acc_wdata[3:0];
       end
       error_q <= (error_q & ~error_clear) | error_set;
+      // the increment is kept ready, so that st_pass_done only selects it
       if (st_pass_done) begin
-        pass_count_q <= pass_count_q + 32'd1;
+        pass_count_q <= pass_count_next_q;
+        pass_count_next_q <= pass_count_next_q + 32'd1;
         pass_nan_q <= st_pass_nan;
       end
     end
