@@ -93,14 +93,21 @@ module prawn_quantizer (
   logic [7:0] b_block_max;
   logic [255:0] first_data;
   logic [7:0] first_max;
+  logic [7:0] first_base;
+  logic [7:0] b_block_base;
 
   assign b_beat_max = max4(b_group_max[0], b_group_max[1], b_group_max[2], b_group_max[3]);
   assign b_block_max = (first_max > b_beat_max) ? first_max : b_beat_max;
+
+  // max(emax, 6) is formed beside emax, from the first half's own max(e, 6),
+  // to keep the compare with 6 off the shift path
+  assign b_block_base = (first_base > b_beat_max) ? first_base : b_beat_max;
 
   always_ff @(posedge gclk) begin
     if (b_valid && !b_start && !b_half) begin
       first_data <= b_data;
       first_max <= b_beat_max;
+      first_base <= (b_beat_max > 8'd6) ? b_beat_max : 8'd6;
     end
   end
 
@@ -108,6 +115,7 @@ module prawn_quantizer (
   logic c_start;
   logic [511:0] c_data;
   logic [7:0] c_emax;
+  logic [7:0] c_base;
   logic [3:0] c_head;
   logic [4:0] c_block;
   logic c_slot;
@@ -125,6 +133,7 @@ module prawn_quantizer (
       c_start <= b_start;
       c_data <= {b_data, first_data};
       c_emax <= b_block_max;
+      c_base <= b_block_base;
       c_head <= b_head;
       c_block <= b_block;
       c_slot <= b_slot;
@@ -136,15 +145,13 @@ module prawn_quantizer (
   // clears the element, so it is clamped to 9.
   logic [7:0] c_scale;
   logic c_special;
-  logic [7:0] c_base;
   logic [3:0] c_shift [32];
   logic [7:0] c_significand [32];
   logic c_zero [32];
   logic c_sign [32];
 
   assign c_special = c_emax == 8'hFF;
-  assign c_scale = c_special ? 8'hFF : ((c_emax > 8'd6) ? c_emax - 8'd6 : 8'd0);
-  assign c_base = (c_emax > 8'd6) ? c_emax : 8'd6;
+  assign c_scale = c_special ? 8'hFF : c_base - 8'd6;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -192,26 +199,70 @@ module prawn_quantizer (
     end
   end
 
-  // round to nearest even, saturate, apply the sign
-  logic [255:0] d_values;
+  // shift and round
+  // The shift is at least 1, so the truncated magnitude is at most 127 and
+  // only 127 rounded up saturates.
+  logic [6:0] d_truncated [32];
+  logic d_round_up [32];
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      logic [15:0] shifted;
-      logic round_up;
-      logic [7:0] magnitude;
-      shifted = {d_significand[i], 8'b0} >> d_shift[i];
-      round_up = shifted[7] && ((shifted[6:0] != 7'd0) || shifted[8]);
-      magnitude = shifted[15:8] + {7'b0, round_up};
-      if (magnitude[7]) begin
-        magnitude = 8'd127;
+      logic [14:0] shifted;
+      shifted = 15'({d_significand[i], 8'b0} >> d_shift[i]);
+      d_truncated[i] = shifted[14:8];
+      d_round_up[i] = shifted[7] && ((shifted[6:0] != 7'd0) || shifted[8]);
+    end
+  end
+
+  logic e_valid;
+  logic e_start;
+  logic [7:0] e_scale;
+  logic [3:0] e_head;
+  logic [4:0] e_block;
+  logic e_slot;
+  logic [6:0] e_truncated [32];
+  logic e_round_up [32];
+  logic e_zero [32];
+  logic e_sign [32];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      e_valid <= 1'b0;
+    end else begin
+      e_valid <= d_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (d_valid) begin
+      e_start <= d_start;
+      e_scale <= d_scale;
+      e_head <= d_head;
+      e_block <= d_block;
+      e_slot <= d_slot;
+      e_truncated <= d_truncated;
+      e_round_up <= d_round_up;
+      for (int i = 0; i < 32; i++) begin
+        e_zero[i] <= d_zero[i] || d_start;
       end
-      if (d_zero[i] || d_start) begin
-        d_values[8*i +: 8] = 8'd0;
-      end else if (d_sign[i]) begin
-        d_values[8*i +: 8] = 8'd0 - magnitude;
+      e_sign <= d_sign;
+    end
+  end
+
+  // saturate and apply the sign
+  // The sign and the rounding share one incrementer, since -(m + r) = ~m + (1 - r).
+  logic [255:0] e_values;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      logic [7:0] signed_value;
+      signed_value = ({1'b0, e_truncated[i]} ^ {8{e_sign[i]}}) + {7'b0, e_round_up[i] ^ e_sign[i]};
+      if (e_zero[i]) begin
+        e_values[8*i +: 8] = 8'd0;
+      end else if (e_round_up[i] && e_truncated[i] == 7'd127) begin
+        e_values[8*i +: 8] = e_sign[i] ? 8'h81 : 8'h7F;
       end else begin
-        d_values[8*i +: 8] = magnitude;
+        e_values[8*i +: 8] = signed_value;
       end
     end
   end
@@ -220,18 +271,18 @@ module prawn_quantizer (
     if (!rst_n) begin
       ql_valid <= 1'b0;
     end else begin
-      ql_valid <= d_valid;
+      ql_valid <= e_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (d_valid) begin
-      ql_kind <= d_start;
-      ql_data <= d_values;
-      ql_scale <= d_scale;
-      ql_head <= d_head;
-      ql_block <= d_block;
-      ql_slot <= d_slot;
+    if (e_valid) begin
+      ql_kind <= e_start;
+      ql_data <= e_values;
+      ql_scale <= e_scale;
+      ql_head <= e_head;
+      ql_block <= e_block;
+      ql_slot <= e_slot;
     end
   end
 
@@ -242,11 +293,12 @@ module prawn_quantizer (
                    || (b_valid && (b_head[3:2] == i[1:0]))
                    || (c_valid && (c_head[3:2] == i[1:0]))
                    || (d_valid && (d_head[3:2] == i[1:0]))
+                   || (e_valid && (e_head[3:2] == i[1:0]))
                    || (ql_valid && (ql_head[3:2] == i[1:0]));
     end
   end
 
-  assign active = a_valid || b_valid || c_valid || d_valid || ql_valid;
+  assign active = a_valid || b_valid || c_valid || d_valid || e_valid || ql_valid;
 
   function automatic logic [7:0] max4(input logic [7:0] w, input logic [7:0] x, input logic [7:0] y, input logic [7:0] z);
     logic [7:0] wx;
