@@ -63,7 +63,7 @@ module prawn_fp32_add #(
     end
   end
 
-  // stage boundary
+  // first stage boundary, from STAGES = 2 on
   logic s_special;
   logic [31:0] s_special_result;
   logic s_sign;
@@ -95,40 +95,57 @@ module prawn_fp32_add #(
   end
 
   // add or subtract, never negative
-  logic [27:0] total;
+  logic [27:0] sum;
+  logic [4:0] sum_leading;
 
-  assign total = s_subtract ? {1'b0, s_larger, 3'b0} - {1'b0, s_aligned} : {1'b0, s_larger, 3'b0} + {1'b0, s_aligned};
+  assign sum = s_subtract ? {1'b0, s_larger, 3'b0} - {1'b0, s_aligned} : {1'b0, s_larger, 3'b0} + {1'b0, s_aligned};
+
+  // leading zeros below bit 27, needed only after a near cancellation
+  always_comb begin
+    sum_leading = 5'd27;
+    for (int i = 0; i < 27; i++) begin
+      if (sum[i]) begin
+        sum_leading = 5'(26 - i);
+      end
+    end
+  end
+
+  // second stage boundary, from STAGES = 3 on
+  logic t_special;
+  logic [31:0] t_special_result;
+  logic t_sign;
+  logic [7:0] t_exponent;
+  logic [27:0] total;
+  logic [4:0] leading;
+
+  if (STAGES >= 3) begin : g_late
+    always_ff @(posedge clk) begin
+      t_special <= s_special;
+      t_special_result <= s_special_result;
+      t_sign <= s_sign;
+      t_exponent <= s_exponent;
+      total <= sum;
+      leading <= sum_leading;
+    end
+  end else begin : g_no_late
+    always_comb begin
+      t_special = s_special;
+      t_special_result = s_special_result;
+      t_sign = s_sign;
+      t_exponent = s_exponent;
+      total = sum;
+      leading = sum_leading;
+    end
+  end
 
   // near cancellation is exact, so only the 0 and 1 position cases round
-  logic [4:0] leading;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [26:0] normalized_full;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0] normalized;
 
-  always_comb begin
-    logic [31:0] window;
-    window = {total[26:0], 5'b00000};
-    leading = '0;
-    if (window[31:16] == '0) begin
-      leading[4] = 1'b1;
-      window = window << 16;
-    end
-    if (window[31:24] == '0) begin
-      leading[3] = 1'b1;
-      window = window << 8;
-    end
-    if (window[31:28] == '0) begin
-      leading[2] = 1'b1;
-      window = window << 4;
-    end
-    if (window[31:30] == '0) begin
-      leading[1] = 1'b1;
-      window = window << 2;
-    end
-    if (!window[31]) begin
-      leading[0] = 1'b1;
-      window = window << 1;
-    end
-    normalized = window[31:8];
-  end
+  assign normalized_full = total[26:0] << leading;
+  assign normalized = normalized_full[26:3];
 
   logic [23:0] kept;
   logic guard;
@@ -140,22 +157,22 @@ module prawn_fp32_add #(
       kept = total[27:4];
       guard = total[3];
       sticky = total[2:0] != '0;
-      exponent = $signed({2'b0, s_exponent}) + 10'sd1;
+      exponent = $signed({2'b0, t_exponent}) + 10'sd1;
     end else if (total[26]) begin
       kept = total[26:3];
       guard = total[2];
       sticky = total[1:0] != '0;
-      exponent = $signed({2'b0, s_exponent});
+      exponent = $signed({2'b0, t_exponent});
     end else if (total[25]) begin
       kept = total[25:2];
       guard = total[1];
       sticky = total[0];
-      exponent = $signed({2'b0, s_exponent}) - 10'sd1;
+      exponent = $signed({2'b0, t_exponent}) - 10'sd1;
     end else begin
       kept = normalized;
       guard = 1'b0;
       sticky = 1'b0;
-      exponent = $signed({2'b0, s_exponent}) - $signed({5'b0, leading});
+      exponent = $signed({2'b0, t_exponent}) - $signed({5'b0, leading});
     end
   end
 
@@ -170,23 +187,23 @@ module prawn_fp32_add #(
 
   always_comb begin
     overflow = 1'b0;
-    if (s_special) begin
-      result = s_special_result;
+    if (t_special) begin
+      result = t_special_result;
       overflow = 1'b1;
     end else if (total == '0) begin
       result = '0;
     end else if (final_exponent < 10'sd1) begin
-      result = {s_sign, 31'b0};
+      result = {t_sign, 31'b0};
     end else if (final_exponent > 10'sd254) begin
-      result = {s_sign, 8'hFF, 23'b0};
+      result = {t_sign, 8'hFF, 23'b0};
       overflow = 1'b1;
     end else begin
-      result = {s_sign, final_exponent[7:0], rounded[24] ? rounded[23:1] : rounded[22:0]};
+      result = {t_sign, final_exponent[7:0], rounded[24] ? rounded[23:1] : rounded[22:0]};
     end
   end
 
   // output register, then any extra latency
-  localparam int OUTPUT_STAGES = (STAGES < 2) ? 1 : STAGES - 1;
+  localparam int OUTPUT_STAGES = (STAGES < 3) ? 1 : STAGES - 2;
 
   logic [32:0] pipe [OUTPUT_STAGES];
 
