@@ -245,9 +245,10 @@ module prawn_softmax
 
   localparam int MUL_STAGES = 3;
   localparam int MUL_LATENCY = MUL_STAGES + 1;
-  localparam int ADD_LATENCY = 2;
+  localparam int ADD_LATENCY = 3;
   localparam int EXP_LATENCY = 4;
-  localparam int CONVERT_LATENCY = 2;
+  localparam int CONVERT_LATENCY = ADD_LATENCY;
+  localparam int RESULT = ADD_LATENCY + 1;
   localparam int PIPE_DEPTH = MUL_LATENCY + 1 + ADD_LATENCY + EXP_LATENCY;
 
   logic start;
@@ -512,7 +513,7 @@ module prawn_softmax
   end
 
   // epilogue schedule, one head a cycle through the shared adder, with results
-  // three cycles later: counts 0-3 alpha = add(m, -m_new) and rne(sum),
+  // RESULT cycles later: counts 0-3 alpha = add(m, -m_new) and rne(sum),
   // counts 8-11 l = add(scale2(l, alpha), rne(sum))
   logic [1:0] epilogue_head;
   logic [31:0] sum_rounded;
@@ -582,9 +583,9 @@ module prawn_softmax
   logic epilogue_alpha_result;
   logic epilogue_l_result;
 
-  assign result_head = 2'(count - 7'd3);
-  assign epilogue_alpha_result = (state == EPILOGUE) && (count >= 7'd3) && (count < 7'd7);
-  assign epilogue_l_result = (state == EPILOGUE) && (count >= 7'd11) && (count < 7'd15);
+  assign result_head = 2'(count - 7'(RESULT));
+  assign epilogue_alpha_result = (state == EPILOGUE) && (count >= 7'(RESULT)) && (count < 7'(RESULT + 4));
+  assign epilogue_l_result = (state == EPILOGUE) && (count >= 7'(RESULT + 8)) && (count < 7'(RESULT + 12));
 
   always_ff @(posedge gclk) begin
     if (epilogue_alpha_result) begin
@@ -597,7 +598,7 @@ module prawn_softmax
   end
 
   // commit of the tile
-  assign p_commit = (state == EPILOGUE) && (count == 7'd15);
+  assign p_commit = (state == EPILOGUE) && (count == 7'(RESULT + 12));
 
   always_comb begin
     for (int h = 0; h < 4; h++) begin
