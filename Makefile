@@ -14,3 +14,7 @@ STAGES := synth floorplan place
 
 .PHONY: $(STAGES)
 $(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVEL))))
+
+# the abstract and timing models that the top reads
+.PHONY: views
+views: prawn_slice-views

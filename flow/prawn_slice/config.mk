@@ -31,6 +31,7 @@ export MACRO_PLACEMENT_TCL = $(PRAWN_ROOT)/flow/prawn_slice/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+export SOFTMAX_FENCE_GAP ?= 12
 export PDN_TCL = $(PRAWN_ROOT)/flow/prawn_slice/pdn.tcl
 
 # routing layers: the slice owns M1 to M6

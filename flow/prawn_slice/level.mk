@@ -5,6 +5,7 @@ SLICE_WORK := $(SLICE_BUILD)/pnr
 SLICE_RESULTS := $(call pnr_results,$(SLICE_WORK),prawn_slice)
 SLICE_MACRO_LIBS := $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 SLICE_KEEP_MODULES ?=
+SLICE_IMAGE_WIDTH ?= 320
 slice_setting = $(shell sed -n 's/^export $(1) *?\?= *//p' $(SLICE_CONFIG))
 
 # the integrator's file list once it names the slice's own RTL, else the source folders
@@ -43,10 +44,9 @@ prawn_slice-place: prawn_slice-floorplan
 		$(call pnr_script,$(ROOT)/flow/common/write_def.tcl)
 
 prawn_slice-check: prawn_slice-place
-	python3 $(ROOT)/scripts/check_floorplan.py --level prawn_slice --def $(SLICE_BUILD)/place/prawn_slice.def \
-		--config $(SLICE_CONFIG)
+	python3 $(ROOT)/scripts/check_floorplan.py prawn_slice --build $(BUILD)
 
-prawn_slice-report:
+prawn_slice-report: prawn_slice-place
 	mkdir -p $(SLICE_BUILD)/place/reports
 	cd $(SLICE_RESULTS) && DB_IN=3_place.odb REPORT_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' REPORT_SDC=$(SLICE_SDC) \
 		REPORT_DIR=$(SLICE_BUILD)/place/reports MIN_ROUTING_LAYER=$(call slice_setting,MIN_ROUTING_LAYER) \
@@ -54,14 +54,14 @@ prawn_slice-report:
 		$(call pnr_script,$(ROOT)/flow/common/report_place.tcl) \
 		> $(SLICE_BUILD)/place/reports/summary.txt 2>&1
 
-prawn_slice-image:
+prawn_slice-image: prawn_slice-place
 	IMAGE_LEFS='$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeregfile_128x64.lef' \
-		IMAGE_DEF=$(SLICE_BUILD)/place/prawn_slice.def IMAGE_OUT=$(SLICE_BUILD)/place/prawn_slice.png IMAGE_WIDTH=600 \
+		IMAGE_DEF=$(SLICE_BUILD)/place/prawn_slice.def IMAGE_OUT=$(SLICE_BUILD)/place/prawn_slice.png IMAGE_WIDTH=$(SLICE_IMAGE_WIDTH) \
 		$(call view_image,$(ROOT)/flow/common/save_image.tcl)
 
 # The views take an SDC without set_driving_cell, since the timing model would
 # count the clock port's driver into every arc, and one corner per session.
-prawn_slice-views:
+prawn_slice-views: prawn_slice-place
 	mkdir -p $(SLICE_BUILD)/views
 	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_BUILD)/views/prawn_slice_views.sdc
 	cd $(SLICE_RESULTS) && DB_IN=3_place.odb VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \

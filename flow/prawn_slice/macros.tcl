@@ -88,7 +88,8 @@ foreach name [concat $query_store $banks] {
 # The softmax unit has a fence under the bank row, sized for 60% density so
 # that the late change finds room. A partial blockage over it would do the same
 # for global placement, but the detailed placer takes it as a hard one and
-# then fails on every fenced cell (DPL-0036).
+# then fails on every fenced cell (DPL-0036). The gap above the fence keeps
+# the logic that reads and writes the banks beside their pins.
 set softmax_pattern "u_attend?u_softmax?*"
 set softmax_area 0.0
 set softmax {}
@@ -105,7 +106,7 @@ if {![llength $softmax]} {
 set softmax_density 0.6
 set region_width [expr {$row_right - $row_left}]
 set region_height [expr {$softmax_area / ($softmax_density * $region_width) + 2.0}]
-set region_top [expr {$bank_bottom - 4.0}]
+set region_top [expr {$bank_bottom - $::env(SOFTMAX_FENCE_GAP)}]
 set region_bottom [expr {$region_top - $region_height}]
 set region [odb::dbRegion_create $block softmax]
 odb::dbBox_create $region [expr {round($row_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
