@@ -175,12 +175,30 @@ module prawn_value_array #(
     end
   end
 
+  // stage 3: the lanes' adds, with flags shared by all lanes
+  logic valid_3;
+  logic first_3;
+  logic last_3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_3 <= 1'b0;
+    end else begin
+      valid_3 <= valid_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_3 <= first_2;
+    last_3 <= last_2;
+  end
+
   // lanes, head-major: lane 32j + e takes element e for local head j
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     prawn_value_lane u_lane (
       .clk(clk),
-      .term_valid(valid_2),
-      .term_first(first_2),
+      .add_valid(valid_3),
+      .add_first(first_3),
       .weight(weight_2[lane / 32]),
       .weight_triple(triple_2[lane / 32]),
       .code(data_2[4*(lane % 32) +: 4]),
@@ -189,22 +207,14 @@ module prawn_value_array #(
   end
 
   // the partials are final in the cycle after the block's last add
-  logic valid_3;
-  logic last_3;
   logic done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_3 <= 1'b0;
       done <= 1'b0;
     end else begin
-      valid_3 <= valid_2;
       done <= valid_3 && last_3;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    last_3 <= last_2;
   end
 
   assign block_done = done;

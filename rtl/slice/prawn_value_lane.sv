@@ -1,7 +1,7 @@
 module prawn_value_lane (
   input clk,
-  input term_valid,
-  input term_first,
+  input add_valid,
+  input add_first,
   input [15:0] weight,
   input [17:0] weight_triple,
   input [3:0] code,
@@ -24,25 +24,25 @@ module prawn_value_lane (
     endcase
   end
 
-  // the negation is finished by the carry into the partial's adder
-  logic [24:0] term_inverted;
-  logic term_carry;
-  logic add_valid;
-  logic add_first;
+  // the sign is applied in the add stage: the term is inverted there and the
+  // negation is finished by the carry into the partial's adder
+  logic [19:0] term_magnitude;
+  logic term_negative;
 
   always_ff @(posedge clk) begin
-    term_inverted <= {5'd0, magnitude} ^ {25{code[3]}};
-    term_carry <= code[3];
-    add_valid <= term_valid;
-    add_first <= term_first;
+    term_magnitude <= magnitude;
+    term_negative <= code[3];
   end
 
   // one-cycle partial loop
+  logic [24:0] term_inverted;
   logic [24:0] sum;
+
+  assign term_inverted = {5'd0, term_magnitude} ^ {25{term_negative}};
 
   always_ff @(posedge clk) begin
     if (add_valid) begin
-      sum <= (add_first ? 25'd0 : sum) + term_inverted + {24'd0, term_carry};
+      sum <= (add_first ? 25'd0 : sum) + term_inverted + {24'd0, term_negative};
     end
   end
 
