@@ -13,6 +13,9 @@ run                           stage        WNS          TNS           hold      
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 slice_synth_first             synthesis    -194 ps (a)  --            --          --            --     23,149 um2
 slice_place_first             placement    -249.9 ps    -228,419 ps   -10.0 ps    20% of die    --     27,678 um2
+slice_synth_second            synthesis    -75 ps (a)   --            --          --            --     23,667 um2
+slice_fence_gap, 4 um         placement    -234.7 ps    -54,187 ps    -11.1 ps    23% of die    --     28,335 um2
+slice_fence_gap, 12 um        placement    -171.1 ps    -49,711 ps    -9.8 ps     18% of die    --     28,368 um2
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout (FLOW-040).
@@ -23,3 +26,6 @@ The records below say what each run decided:
   the outline.
 * slice_place_first.rst: the first full-size placement, its worst paths by
   unit, its congestion and its scan chains.
+* slice_fence_gap.rst: the gap between the bank row and the softmax fence,
+  on the second netlist (154,283 cells, 35,481 flops at 128 lanes).
+* check_floorplan_bad_input.rst: the floorplan check failing on bad inputs.
