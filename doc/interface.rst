@@ -329,7 +329,9 @@ at every flop.
   hresetn rises, while the slave's synchronized reset is still active, is
   held with ``ahb_hreadyout`` low and performed once the reset has released.
 
-During reset ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
+During reset ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0. As on any
+AHB-Lite interconnect, ``ahb_hready`` must be 1 and ``ahb_htrans`` IDLE while
+hresetn is low, because the held address phase is sampled without reset.
 
 Slice boundary
 --------------

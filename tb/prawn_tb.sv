@@ -88,7 +88,8 @@ module prawn_tb;
   // a second slave on the bus, used to hold hready low
   logic foreign_active = 1'b0;
   logic foreign_ready = 1'b1;
-  assign ahb_hready = foreign_active ? foreign_ready : ahb_hreadyout;
+  // the interconnect's default slave holds hready high while hresetn is low
+  assign ahb_hready = (hresetn !== 1'b1) ? 1'b1 : foreign_active ? foreign_ready : ahb_hreadyout;
 
   prawn_mla dut (
     .clk(clk),
@@ -297,6 +298,12 @@ module prawn_tb;
   bit sink_on = 1'b0;
   bit sched_on = 1'b0;
   bit ports_open = 1'b0;
+  bit [2:0] open_history = '0;
+  wire regs_open = ports_open && (&open_history);
+
+  // the AHB side learns of the open ports three hclk cycles later
+  always @(posedge hclk)
+    open_history <= {open_history[1:0], ports_open};
   int reset_epoch = 0;
   int in_index = 0;
   int out_index = 0;
@@ -722,7 +729,7 @@ module prawn_tb;
   initial begin : scheduler
     forever begin
       @(posedge hclk);
-      if (sched_on && ports_open && hresetn === 1'b1 && !ahb_lock && reg_next < reg_count &&
+      if (sched_on && regs_open && hresetn === 1'b1 && !ahb_lock && reg_next < reg_count &&
           in_index >= int'(reg_mem[3 * reg_next])) begin
         int epoch;
         int slot;
@@ -821,8 +828,8 @@ module prawn_tb;
   endtask
 
   task automatic wait_open();
-    while (!ports_open)
-      @(posedge clk);
+    while (!regs_open)
+      @(posedge hclk);
   endtask
 
   // rst_n, and hresetn with it if both is set
@@ -922,7 +929,7 @@ module prawn_tb;
     pick = 0;
     while (polling) begin
       wait_hclk(1 + $urandom_range(gap));
-      if (!polling || hresetn !== 1'b1 || !ports_open || !sched_on)
+      if (!polling || hresetn !== 1'b1 || !regs_open || !sched_on)
         continue;
       if (reg_next < reg_count && in_index >= int'(reg_mem[3 * reg_next]))
         continue;
