@@ -31,7 +31,7 @@ mkdir -p "$work"
 python3 - "${DESIGN_JSON:-designs/prawn_mla.json}" "$work/files.f" <<'EOF'
 import glob, json, sys
 design = json.load(open(sys.argv[1]))
-files = design["files"] + sorted(glob.glob("tb/models/*.sv")) + design["bench"]["files"]
+files = design["files"] + sorted(glob.glob("rtl/macros/*.sv")) + sorted(glob.glob("tb/models/*.sv")) + design["bench"]["files"]
 open(sys.argv[2], "w").write("".join(name + "\n" for name in files))
 EOF
 

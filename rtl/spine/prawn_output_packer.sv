@@ -161,8 +161,16 @@ module prawn_output_packer (
     end
     if (transfer) begin
       out_data <= pack_data;
-      out_last <= pack_last;
       out_nan <= pack_nan;
+    end
+  end
+
+  // out_last is a control output, so it is known from reset on
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+    end else if (transfer) begin
+      out_last <= pack_last;
     end
   end
 
