@@ -22,12 +22,10 @@ module prawn_finalize (
   output busy
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     RECIPROCAL,
-    READ,
-    COLLECT,
-    LAUNCH,
+    STREAM,
     DRAIN
   } state_t;
 
@@ -66,100 +64,112 @@ module prawn_finalize (
     end
   end
 
-  // o = mul(acc, r), one word of two elements a cycle
-  logic [5:0] block;
-  logic [3:0] word;
-  logic [4:0] collected;
+  // o = mul(acc, r), one element a cycle: each word is read once, with its even
+  // element, and the odd one follows. block 64 is a flush of fill elements
+  // that pushes block 63 out of the quantizer
+  logic [6:0] block;
+  logic [4:0] element;
   logic issue;
+  logic issue_fill;
+  logic hold_last;
+  logic out_valid;
 
-  assign issue = state == READ;
-  assign bank_ren = issue ? (8'd1 << word[2:0]) : 8'd0;
-  assign bank_raddr = {block, word[3]};
+  // the element that completes the quantizer's held block waits until the
+  // output register is free, because that push delivers the held block
+  assign hold_last = (element == 5'd31) && out_valid;
+  assign issue = (state == STREAM) && !hold_last;
+  assign issue_fill = block[6];
+  assign bank_ren = (issue && !issue_fill && !element[0]) ? (8'd1 << element[3:1]) : 8'd0;
+  assign bank_raddr = {block[5:0], element[4]};
 
-  // the word and r are registered in front of the multipliers
-  logic issue_1;
-  logic issue_2;
-  logic [2:0] bank_1;
+  // element tags: read, operand, then the multiplier's three stages
+  localparam int DEPTH = 5;
+
+  logic [DEPTH:1] tag_valid;
+  logic [DEPTH:1] tag_fill;
+  logic [2:1] tag_odd;
+  logic [1:0] tag_head [1:DEPTH];
+  logic [2:0] read_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[DEPTH-1:1], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_fill <= {tag_fill[DEPTH-1:1], issue_fill};
+    tag_odd <= {tag_odd[1], element[0]};
+    tag_head[1] <= block[5:4];
+    for (int i = 2; i <= DEPTH; i++) begin
+      tag_head[i] <= tag_head[i-1];
+    end
+    read_bank <= element[3:1];
+  end
+
+  // the read word and the operand are registered in front of the multiplier
   logic [63:0] read_word;
+  logic [31:0] operand;
   logic [31:0] head_reciprocal;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_1 <= 1'b0;
-      issue_2 <= 1'b0;
-    end else begin
-      issue_1 <= issue;
-      issue_2 <= issue_1;
+    if (tag_valid[1] && !tag_fill[1] && !tag_odd[1]) begin
+      read_word <= bank_rdata[64*read_bank +: 64];
+    end
+    if (tag_valid[2]) begin
+      operand <= tag_fill[2] ? 32'd0 : tag_odd[2] ? read_word[63:32] : read_word[31:0];
+      head_reciprocal <= reciprocal[tag_head[2]];
     end
   end
 
-  always_ff @(posedge clk) begin
-    bank_1 <= word[2:0];
-    read_word <= bank_rdata[64*bank_1 +: 64];
-    head_reciprocal <= reciprocal[block[5:4]];
-  end
+  logic [31:0] product;
+  logic product_ovf;
 
-  logic [31:0] product_low;
-  logic [31:0] product_high;
-  logic ovf_low;
-  logic ovf_high;
-
-  prawn_fp32_mul #(.STAGES(3)) u_mul_low (
+  prawn_fp32_mul #(.STAGES(3)) u_mul (
     .clk(clk),
-    .a(read_word[31:0]),
+    .a(operand),
     .b(head_reciprocal),
-    .y(product_low),
-    .ovf(ovf_low)
+    .y(product),
+    .ovf(product_ovf)
   );
 
-  prawn_fp32_mul #(.STAGES(3)) u_mul_high (
-    .clk(clk),
-    .a(read_word[63:32]),
-    .b(head_reciprocal),
-    .y(product_high),
-    .ovf(ovf_high)
-  );
-
-  logic [3:1] product_valid;
+  logic product_valid;
+  logic product_fill;
+  logic [1:0] product_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      product_valid <= '0;
+      product_valid <= 1'b0;
     end else begin
-      product_valid <= {product_valid[2:1], issue_2};
+      product_valid <= tag_valid[DEPTH];
     end
   end
-
-  // block buffer, element 2w and 2w+1 of word w end in bits [64w +: 64]
-  logic [1023:0] buffer;
 
   always_ff @(posedge clk) begin
-    if (product_valid[3]) begin
-      buffer <= {product_high, product_low, buffer[1023:64]};
-    end
+    product_fill <= tag_fill[DEPTH];
+    product_head <= tag_head[DEPTH];
   end
 
-  // block quantizer and the output register towards the query store; the
-  // buffer holds the block for the quantizer's four cycles, because the next
-  // block's first product arrives six cycles after the launch
-  logic launch;
-  logic [3:1] launch_valid;
-  logic [5:0] launch_block [3:1];
+  // block quantizer and the output register towards the query store
+  logic quant_done;
   logic [7:0] quant_scale;
   logic [255:0] quant_values;
   logic quant_invalid;
-  logic out_valid;
   logic [5:0] out_block;
+  logic [5:0] next_out_block;
   logic [255:0] out_data;
   logic [7:0] out_scale;
   logic out_invalid;
-  logic out_last;
-
-  assign launch = (state == LAUNCH) && !out_valid && (launch_valid == 3'd0);
 
   prawn_fp32_quant u_quant (
     .clk(clk),
-    .block(buffer),
+    .rst_n(rst_n),
+    .push(product_valid),
+    .fill(product_fill),
+    .element(product),
+    .done(quant_done),
     .scale(quant_scale),
     .values(quant_values),
     .invalid(quant_invalid)
@@ -167,28 +177,20 @@ module prawn_finalize (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      launch_valid <= '0;
       out_valid <= 1'b0;
-    end else begin
-      launch_valid <= {launch_valid[2:1], launch};
-      if (launch_valid[3]) begin
-        out_valid <= 1'b1;
-      end else if (nl_ready) begin
-        out_valid <= 1'b0;
-      end
+    end else if (quant_done) begin
+      out_valid <= 1'b1;
+    end else if (nl_ready) begin
+      out_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    launch_block[1] <= block;
-    launch_block[2] <= launch_block[1];
-    launch_block[3] <= launch_block[2];
-    if (launch_valid[3]) begin
-      out_block <= launch_block[3];
+    if (quant_done) begin
+      out_block <= next_out_block;
       out_data <= quant_values;
       out_scale <= quant_scale;
       out_invalid <= quant_invalid;
-      out_last <= launch_block[3] == 6'd63;
     end
   end
 
@@ -206,48 +208,41 @@ module prawn_finalize (
     if (!rst_n) begin
       state <= IDLE;
       block <= '0;
-      word <= '0;
-      collected <= '0;
+      element <= '0;
+      next_out_block <= '0;
       finished <= 1'b0;
     end else begin
       finished <= 1'b0;
-      if (product_valid[3]) begin
-        collected <= collected + 5'd1;
+      if (quant_done) begin
+        next_out_block <= next_out_block + 6'd1;
+      end
+      if (issue) begin
+        element <= element + 5'd1;
+        if (element == 5'd31) begin
+          block <= block + 7'd1;
+        end
       end
       case (state)
         IDLE: begin
           block <= '0;
-          word <= '0;
-          collected <= '0;
+          element <= '0;
+          next_out_block <= '0;
           if (start) begin
             state <= RECIPROCAL;
           end
         end
         RECIPROCAL: begin
           if (recip_done && (recip_head == 2'd3)) begin
-            state <= READ;
+            state <= STREAM;
           end
         end
-        READ: begin
-          word <= word + 4'd1;
-          if (word == 4'd15) begin
-            state <= COLLECT;
-          end
-        end
-        COLLECT: begin
-          if (collected == 5'd16) begin
-            state <= LAUNCH;
-          end
-        end
-        LAUNCH: begin
-          if (launch) begin
-            collected <= '0;
-            block <= block + 6'd1;
-            state <= (block == 6'd63) ? DRAIN : READ;
+        STREAM: begin
+          if (issue && issue_fill && (element == 5'd31)) begin
+            state <= DRAIN;
           end
         end
         DRAIN: begin
-          if (out_valid && nl_ready && out_last) begin
+          if (out_valid && nl_ready && (out_block == 6'd63) && (tag_valid == '0) && !product_valid) begin
             finished <= 1'b1;
             state <= IDLE;
           end
@@ -270,11 +265,11 @@ module prawn_finalize (
       if ((state == RECIPROCAL) && recip_done && recip_ovf) begin
         overflow_flags[recip_head] <= 1'b1;
       end
-      if (product_valid[3] && (ovf_low || ovf_high)) begin
-        overflow_flags[block[5:4]] <= 1'b1;
+      if (product_valid && !product_fill && product_ovf) begin
+        overflow_flags[product_head] <= 1'b1;
       end
-      if (launch_valid[3] && quant_invalid) begin
-        overflow_flags[launch_block[3][5:4]] <= 1'b1;
+      if (quant_done && quant_invalid) begin
+        overflow_flags[next_out_block[5:4]] <= 1'b1;
       end
     end
   end
