@@ -24,7 +24,7 @@ export GDS_ALLOW_EMPTY = fake.*
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_LEF) 2>/dev/null)
 export SLICE_WIDTH := $(word 1,$(SLICE_SIZE))
 export SLICE_HEIGHT := $(word 2,$(SLICE_SIZE))
-export SPINE_WIDTH ?= 90.072
+export SPINE_WIDTH ?= 120.096
 export SLICE_CHANNEL ?= 2.16
 DIE_WIDTH := $(shell awk 'BEGIN { print 2 * $(SLICE_WIDTH) + $(SPINE_WIDTH) }')
 DIE_HEIGHT := $(shell awk 'BEGIN { print 2 * $(SLICE_HEIGHT) + $(SLICE_CHANNEL) }')
@@ -35,6 +35,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export SRAM_PITCH ?= 64.8
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 
 # power grid, with a slot for the south-edge pins
@@ -43,7 +44,7 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_open.tcl
 
 # placement
-export PLACE_DENSITY ?= 0.55
+export PLACE_DENSITY ?= 0.40
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export SKIP_REPORT_METRICS = 1
 

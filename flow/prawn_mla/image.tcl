@@ -7,7 +7,10 @@ read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $::env(SLICE_LEF)
 read_def $::env(DEF_IN)
 
-# cells and macros, without the supply grid
-save_image -resolution 0.5 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(IMAGE_OUT)
+# outlines of macros and cells, without layers, so that the picture stays small
+set options {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] ni {ROUTING CUT}} continue
+  lappend options -display_option [list Layers/[$layer getName] false]
+}
+save_image -resolution 0.25 {*}$options $::env(IMAGE_OUT)

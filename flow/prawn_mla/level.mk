@@ -20,7 +20,7 @@ else
 TOP_FILES := rtl/prawn_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/spine/*.sv) rtl/prawn_mla.sv
 endif
 
-.PHONY: prawn_mla-synth prawn_mla-floorplan prawn_mla-place prawn_mla-image prawn_mla-sources
+.PHONY: prawn_mla-synth prawn_mla-floorplan prawn_mla-place prawn_mla-image prawn_mla-report prawn_mla-sources
 
 prawn_mla-synth: $(TOP_BUILD)/synth/prawn_mla.v
 
@@ -34,8 +34,15 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/prawn_mla.v $(TOP_SDC)
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $< $@
 
+# The stock flow does not see its hooks or the slice abstract change, so a
+# change to either clears the layout steps.
+TOP_HOOKS := $(wildcard $(ROOT)/flow/prawn_mla/*.tcl) $(TOP_CONFIG) $(SLICE_LEF) $(SLICE_LIB_SS)
+$(TOP_RESULTS)/hooks.stamp: $(TOP_HOOKS) $(TOP_RESULTS)/1_2_yosys.v
+	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	touch $@
+
 # floorplan, macros, grid and placement on the stock flow
-prawn_mla-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+prawn_mla-floorplan: $(TOP_RESULTS)/hooks.stamp
 	mkdir -p $(TOP_BUILD)/floorplan
 	/usr/bin/time -v -o $(TOP_BUILD)/floorplan/time.txt $(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,floorplan)
 	cd $(TOP_RESULTS) && DEF_OUT=$(TOP_BUILD)/floorplan/prawn_mla.def DB_IN=2_floorplan.odb \
@@ -47,11 +54,21 @@ prawn_mla-place: prawn_mla-floorplan
 	cd $(TOP_RESULTS) && DEF_OUT=$(TOP_BUILD)/place/prawn_mla.def DB_IN=3_place.odb \
 		$(call pnr_script,$(ROOT)/flow/common/write_def.tcl)
 
-# placement picture, from the placed DEF
+# placement picture, from the placed DEF; single cells need 0.25 um a pixel,
+# and the picture is then halved and cut to 16 colours
 prawn_mla-image: prawn_mla-place
 	mkdir -p $(ROOT)/doc/images
-	DEF_IN=$(TOP_BUILD)/place/prawn_mla.def IMAGE_OUT=$(ROOT)/doc/images/prawn_mla_place.png \
+	DEF_IN=$(TOP_BUILD)/place/prawn_mla.def IMAGE_OUT=$(TOP_BUILD)/place/prawn_mla_full.png \
 		$(call view_image,$(ROOT)/flow/prawn_mla/image.tcl)
+	magick $(TOP_BUILD)/place/prawn_mla_full.png -resize 50% -colors 16 $(ROOT)/doc/images/prawn_mla_place.png
+
+# timing on placement wires and congestion from a global route
+prawn_mla-report: prawn_mla-place
+	mkdir -p $(TOP_BUILD)/place/reports
+	cd $(TOP_RESULTS) && DB_IN=3_place.odb SDC_IN=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD)/place/reports \
+		/usr/bin/time -v -o $(TOP_BUILD)/place/reports/time.txt \
+		$(call pnr_script,$(ROOT)/flow/prawn_mla/report_place.tcl) > $(TOP_BUILD)/place/report.log 2>&1
+	cat $(TOP_BUILD)/place/reports/summary.txt
 
 # supply sources under the bumps, from the floorplan's M9 straps
 prawn_mla-sources: prawn_mla-floorplan

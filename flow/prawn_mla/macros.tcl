@@ -43,7 +43,8 @@ foreach name $slices {x y orientation} [list 0 0 R0 $east_x 0 MY 0 $north_y MX $
 # tile buffer
 # Two columns at the spine's centre, back to back, so that the pins of the west
 # column face the west slices and those of the east column the east slices.
-# Origins sit on a 2.16 um grid, which holds rows and M4 tracks alike.
+# Origins sit on a 2.16 um grid, which holds rows and M4 tracks alike. The
+# gaps between SRAMs hold rows, so that wires can cross the spine below M5.
 set srams [instances_of $block fakeram7_64x256]
 if {[llength $srams] != 11} { error "expected eleven tile-buffer SRAMs, found [llength $srams]" }
 set sram_master [[$block findInst [lindex $srams 0]] getMaster]
@@ -51,7 +52,7 @@ set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set grid 2.16
 set column_gap 1.08
-set pitch [expr {ceil(($sram_height + 0.5) / $grid) * $grid}]
+set pitch [expr {max($::env(SRAM_PITCH), ceil(($sram_height + 0.5) / $grid) * $grid)}]
 set centre_x [expr {$slice_width + $::env(SPINE_WIDTH) / 2.0}]
 set west_x [expr {round(($centre_x - $column_gap / 2 - $sram_width) / 0.054) * 0.054}]
 set east_x [expr {$west_x + $sram_width + $column_gap}]

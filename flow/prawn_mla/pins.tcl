@@ -33,19 +33,45 @@ foreach bterm [$block getBTerms] {
   lappend members($group) $name
 }
 
-# each group gets a share of the edge by its pin count
+# tracks at the south edge, every second one of M5 and of M7
+proc edge_slots {left right} {
+  set slots {}
+  foreach {layer offset pitch} {M5 0.012 0.048 M7 0.016 0.064} {
+    set step [expr {2 * $pitch}]
+    set x [expr {$offset + ceil(($left - $offset) / $step) * $step}]
+    while {$x < $right} {
+      lappend slots [list $x $layer]
+      set x [expr {$x + $step}]
+    }
+  }
+  return [lsort -real -index 0 $slots]
+}
+
+# each group gets a share of the edge by its pin count, and its pins spread
+# evenly over the slots of its share in bus order
 set total 0
 foreach group $groups { incr total [llength $members($group)] }
 set span [expr {$spine_right - $spine_left}]
-set x $spine_left
+set left $spine_left
 foreach group $groups {
-  set width [expr {$span * [llength $members($group)] / double($total)}]
-  set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $x [expr {$x + $width}]] \
-    -pin_names [lsort -dictionary $members($group)]
-  puts [format "pins: %-10s %4d pins from x %.2f to %.2f um" $group [llength $members($group)] $x [expr {$x + $width}]]
-  set x [expr {$x + $width}]
+  set names [lsort -dictionary $members($group)]
+  set right [expr {$left + $span * [llength $names] / double($total)}]
+  set slots [edge_slots $left $right]
+  if {[llength $names] > [llength $slots]} {
+    error "pins: $group needs [llength $names] slots between $left and $right um, and has [llength $slots]"
+  }
+  set index 0
+  foreach name $names {
+    lassign [lindex $slots [expr {$index * [llength $slots] / [llength $names]}]] x layer
+    set width [expr {$layer eq "M5" ? 0.024 : 0.032}]
+    place_pin -pin_name $name -layer $layer -location [list $x 0.096] -pin_size [list $width 0.192]
+    incr index
+  }
+  puts [format "pins: %-10s %4d pins in %4d slots from x %.2f to %.2f um" $group [llength $names] [llength $slots] $left $right]
+  set left $right
 }
 
-# M5 and M7 only, two tracks apart
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks \
-  -corner_avoidance 0
+# the place stage runs the pin placer again, which leaves fixed pins alone
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] { $pin setPlacementStatus FIRM }
+}
