@@ -35,3 +35,11 @@ cells further and lost timing without easing routing.
 No setting routes this netlist: about a fifth of the die stays over capacity
 on M2 to M6 at 66% utilization after placement. That needs fewer cells at
 the same outline rule, which is the choice of LANES and the unit sizes.
+
+Picture
+-------
+
+``doc/images/prawn_slice_place.png`` is written by ``make prawn_slice-image``
+from the placed DEF of the run with the 12 um gap on the netlist of
+157,053 cells: the QS column on the west edge, the bank pairs on the north
+edge, the softmax fence below them and the cell density elsewhere.
