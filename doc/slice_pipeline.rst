@@ -118,7 +118,7 @@ add.
 Element e of head h and block b is word e / 2 (even element in bits [31:0])
 of bank (e / 2) mod 8, at row 32h + 2b + e / 16. At 128 lanes a merge cycle
 reads four words of one row from banks 0-3 or 4-7 and writes four words
-four cycles later. A write is never to the row being read, because each row
+six cycles later. A write is never to the row being read, because each row
 is merged once a tile and the next chunk of the same banks belongs to
 another row.
 
@@ -127,11 +127,21 @@ Normalization
 
 After the merge of the pass's last block, the finalize forms ``r = rne(1 /
 l)`` for each head by restoring division, one quotient bit a cycle. It then
-reads each 32-element block one word a cycle, multiplies both elements by r,
-shifts them into a block buffer and quantizes the block (the buffer holds
-it for the quantizer's four cycles). The block is sent on nl\_ and held
-until ``nl_ready``. ``norm_done`` pulses after the last block is taken, and
-``norm_invalid`` then takes the head flags of the pass.
+streams the pass's 2,048 elements through one multiplier, one element a
+cycle in block order. Each bank word is read once, with its even element,
+and its odd element follows in the next cycle. The products go to the block
+quantizer (prawn_fp32_quant), which holds one block of 32 elements and
+quantizes it one element a cycle while the next block is pushed in, so a
+block comes out with the last push of the next one. A 65th block of fill
+elements, which gives no output, pushes the last block out. The block is
+sent on nl\_ and held until ``nl_ready``. The push that delivers a block
+waits while the previous block is still unsent. ``norm_done`` pulses after
+the last block is taken, and ``norm_invalid`` then takes the head flags of
+the pass.
+
+The normalization takes 65 x 32 = 2,080 cycles of streaming after the
+reciprocals, and 2,092 to 2,196 cycles from the end of the merge to
+``norm_done`` in the back-end bench.
 
 Head flags
 ----------
@@ -149,70 +159,78 @@ The flags of the pass are cleared at the pass start and set by:
 Latency
 -------
 
-Cycles of gclk, measured in the back-end bench (seed 7, five passes) at 128
-lanes, with a p buffer free and ``nl_ready`` high three cycles in four.
+Cycles of gclk, measured in the back-end bench (seed 7, six passes) at 64
+and 128 lanes, with a p buffer free and ``nl_ready`` high three cycles in
+four. The indented steps are counted from the RTL schedule.
 
-==============================================================  =========
+==============================================================  =============
 step                                                            cycles
-==============================================================  =========
-last score of a tile to ``value_ready``                         104
+==============================================================  =============
+last score of a tile to ``value_ready``                         106
   tile maxima (4 multiplications)                               8
   ceiling and m_new                                             3
-  sweep of 64 scores (mul, operand register, add, exp2)         76
-  alpha and l                                                   16
-value beat to the partial (shift, weight, term, add)            4
+  sweep of 64 scores (mul, operand register, add, exp2)         77
+  alpha and l                                                   17
 last beat of a block to the merge snapshot                      4
-snapshot to the last write of the block                         21
-last beat of the pass to the end of the merge                   26
+last beat of the pass to the end of the merge                   27
 reciprocals of four heads                                       105
-one normalized block (16 reads, multiply, quantize, send)       23
-end of the merge to ``norm_done``                               1,556 to 1,582
-==============================================================  =========
+one normalized block, streaming                                 32
+end of the merge to ``norm_done``                               2,092 to 2,196
+==============================================================  =============
 
 Tile budget
 -----------
 
-At 128 lanes the score array takes 16 x 18 = 288 cycles a tile, which sets
+At 64 lanes the score array takes 16 x 36 = 576 cycles a tile, which sets
 the period. The other units fit inside it:
 
-====================  ==================  ================================
+====================  ==================  =====================================
 unit                  cycles of a tile    note
-====================  ==================  ================================
-score queue           288                 one push per token
-p engine              104                 36% of the tile
-value sweep           272                 16 look-ahead and 256 value beats
-merge                 256                 16 cycles a block at 8 FP32 a cycle
-banks                 256                 4 reads and 4 writes a cycle
-====================  ==================  ================================
+====================  ==================  =====================================
+score queue           576                 one push per token
+p engine              106                 18% of the tile
+value sweep           544                 two head groups of 16 + 256 beats
+merge                 512                 16 cycles a block at 4 FP32 a cycle
+banks                 512                 2 reads and 2 writes a cycle
+====================  ==================  =====================================
 
-At 64 lanes the tile takes 576 cycles, the sweep 544 (two head groups) and
-the merge 256 of each group's 272, at four FP32 and two bank words a cycle.
-The finalize adds about 1,500 cycles to a pass, against 16 x 17 x D beats of
-W.
+The value sweep of a tile ends 106 + 544 = 650 cycles after its last score
+when the sweeps run without gaps. The previous sweep ends 74 cycles after
+this tile's last score, before its ``value_ready``, so sweeps never overlap.
+The tile buffer slot of a tile is written again when the scoring of the
+third tile after it starts, two tile periods (1,152 cycles) after its last
+score, which leaves a margin of 502 cycles. At 128 lanes the same sum is 106
++ 272 = 378 cycles against 576, a margin of 198 cycles. The margin is
+derived from the latencies above, not measured at the top level.
+
+The finalize adds about 2,200 cycles to a pass, against 16 x 17 x D beats
+of W.
 
 Trial synthesis
 ---------------
 
-Scratch synthesis at the SS corner with RVT and LVT cells and a 901 ps clock,
-ports at 80 to 100 ps, by the synthesis estimate of the layout (no
-placement). Figures are from the last RTL of each unit.
+prawn_attend was synthesized alone in a scratch folder with the project's
+synthesis script, at the SS corner with the LVT, RVT and SLVT cells, a
+901 ps clock on clk and gclk with 30 ps of uncertainty and the slice's
+derates, and ports at 100 ps. Figures are the synthesis estimate of the
+layout (no placement).
 
-=========================  =======  =========  ==========  ========================
-block                      cells    registers  area (um2)  901 ps
-=========================  =======  =========  ==========  ========================
-prawn_value_array (128)    40,388   6,724      4,895.5     met by 4 ps
-prawn_value_array (64)     20,204   3,514      2,492.4     met by 1 ps
-prawn_softmax              30,456   9,951      4,820.7     met by 1 ps
-prawn_merge (128)          33,330   5,668      3,686.5     met by 4 ps
-prawn_merge (64)           16,744   2,888      1,857.2     met by 1 ps
-prawn_finalize             14,484   2,366      1,743.4     met by 2 ps
-prawn_attend (128)         103,998  24,717     16,604.3    missed by 154 ps
-=========================  =======  =========  ==========  ========================
+=========================  =======  =========  ==========  ================
+build                      cells    registers  area (um2)  901 ps
+=========================  =======  =========  ==========  ================
+prawn_attend (64), before  75,384   19,160     13,841.0    missed by 41 ps
+prawn_attend (64)          67,151   19,004     12,940.1    met by 2 ps
+prawn_attend (128)         95,196   25,287     17,394.0    met by 14 ps
+=========================  =======  =========  ==========  ================
 
-Each unit alone meets the clock. Synthesized as one block, the back end
-misses it, and once one path misses, synthesis relaxes all of them, so the
-worst paths are spread over the value lanes, the multipliers and the shared
-FP32 adders. The worst path is inside the second stage of a shared adder of
-the merge. The shared adder alone reaches about 740 ps and the three-stage
-multiplier 650 ps, so the adder needs a third stage for margin. The back
-end alone is larger than the cell estimate of a whole slice.
+The first row is the RTL before the three-stage adder and the serial
+finalize. The worst path now lies in the one-cycle partial loop of a value
+lane. Synthesis sizes cells until a path just meets the clock, so the slack
+does not show the margin. Behind input registers the three-stage adder alone
+meets 450 ps, against about 585 ps for the two-stage form.
+
+At 64 lanes the registers are 10,084 in u_softmax, 3,419 in u_value, 3,266
+in u_merge and 2,232 in u_finalize. The score queue (4,096) and the two p
+buffers (2,944) hold the four tiles that the tile buffer can have in flight
+in the back end, so they set most of the softmax. The back end is still
+above its aim of 55,000 cells and 14,000 registers at 64 lanes.
