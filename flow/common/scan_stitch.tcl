@@ -3,7 +3,11 @@
 # along the upper half of its band and back east along the lower half, so that
 # both ends lie near the pin edge.
 set block [ord::get_db_block]
-set chain_count $::env(SCAN_CHAINS)
+set chain_count 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} { incr chain_count }
+}
+if {$chain_count == 0} { utl::error FLW 405 "the design has no scan_in ports" }
 set chain_limit $::env(SCAN_CHAIN_LIMIT)
 
 proc centre {inst} {

@@ -42,6 +42,5 @@ export MIN_CLK_ROUTING_LAYER = M4
 # placement
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(PRAWN_ROOT)/flow/common/scan_stitch.tcl
-export SCAN_CHAINS = 48
 export SCAN_CHAIN_LIMIT = 450
 export SKIP_REPORT_METRICS = 1
