@@ -57,10 +57,15 @@ set_output_delay {*}$hclk_arrival -max 625 $ahb_outputs
 set_output_delay {*}$hclk_arrival -min 0 $ahb_outputs
 
 # scan ports
-# The chains do not shift in this mode. Their ports are timed against clk at
-# zero delay so that no input or output is left without a check.
+# The chains shift only in mode shift, which times these pins. Here scan_in
+# reaches only the scan inputs of flops held in capture, and scan_out shows the
+# last flop of each chain, which nothing outside samples. The zero delays give
+# every pin a clock, and the false paths take them out of this mode.
 set_input_delay {*}$clk_arrival 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_arrival 0 [get_ports {scan_out[*]}]
+set_false_path -from [get_ports {scan_in[*]}]
+# the outputs of the chains, as above
+set_false_path -to [get_ports {scan_out[*]}]
 
 # asynchronous resets
 # Each raw reset enters two-flop synchronizers in both domains. The pins get a

@@ -44,16 +44,20 @@ set_output_delay {*}$clk_arrival -max 2500 $scan_outputs
 set_output_delay {*}$clk_arrival -min 0 $scan_outputs
 
 # functional ports
-# The streams and the bus are idle while the chains shift. They are timed
-# against their own clocks at zero delay so that no port is left without a check.
-set clk_inputs [get_ports {in_valid in_data[*] in_kind[*] in_last out_ready}]
-set clk_outputs [get_ports {in_ready out_valid out_data[*] out_last}]
+# The streams and the bus carry nothing while the chains shift, and mode func
+# times them, so they are not timed here. The zero delays give every pin a
+# clock, and the false paths take them out of this mode.
+set stream_inputs [get_ports {in_valid in_data[*] in_kind[*] in_last out_ready}]
+set stream_outputs [get_ports {in_ready out_valid out_data[*] out_last}]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-set_input_delay {*}$clk_arrival 0 $clk_inputs
-set_output_delay {*}$clk_arrival 0 $clk_outputs
+set_input_delay {*}$clk_arrival 0 $stream_inputs
+set_output_delay {*}$clk_arrival 0 $stream_outputs
 set_input_delay {*}$hclk_arrival 0 $ahb_inputs
 set_output_delay {*}$hclk_arrival 0 $ahb_outputs
+set_false_path -from [concat $stream_inputs $ahb_inputs]
+# the outputs of the streams and the bus, as above
+set_false_path -to [concat $stream_outputs $ahb_outputs]
 
 # asynchronous resets
 # Each raw reset enters two-flop synchronizers in both domains. The pins get a
