@@ -16,6 +16,8 @@ slice_place_first             placement    -249.9 ps    -228,419 ps   -10.0 ps  
 slice_synth_second            synthesis    -75 ps (a)   --            --          --            --     23,667 um2
 slice_fence_gap, 4 um         placement    -234.7 ps    -54,187 ps    -11.1 ps    23% of die    --     28,335 um2
 slice_fence_gap, 12 um        placement    -171.1 ps    -49,711 ps    -9.8 ps     18% of die    --     28,368 um2
+slice_place_third             placement    -170.0 ps    -38,403 ps    -9.8 ps     19% of die    --     28,588 um2
+slice_synth_64                synthesis    -24 ps (a)   --            --          --            --     16,284 um2
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout (FLOW-040).
@@ -29,3 +31,6 @@ The records below say what each run decided:
 * slice_fence_gap.rst: the gap between the bank row and the softmax fence,
   on the second netlist (154,283 cells, 35,481 flops at 128 lanes).
 * check_floorplan_bad_input.rst: the floorplan check failing on bad inputs.
+* slice_synth_64.rst: the slice at 64 lanes, for the choice of LANES.
+* slice_early.rst: the early sign-off run on the third placement, which is
+  the run of the 12 um gap on the netlist of 157,053 cells.
