@@ -30,6 +30,7 @@ module prawn_broadcast
   input [3:0] vb_block,
   input [3:0] vb_token,
   input vb_token_valid,
+  input vb_group,
   input vb_tile_first,
   input vb_tile_last,
 
@@ -61,6 +62,7 @@ module prawn_broadcast
   output logic [2*4-1:0] bv_block,
   output logic [2*4-1:0] bv_token,
   output logic [1:0] bv_token_valid,
+  output logic [1:0] bv_group,
   output logic [1:0] bv_tile_first,
   output logic [1:0] bv_tile_last,
 
@@ -134,6 +136,7 @@ module prawn_broadcast
         bv_block[4*h +: 4] <= vb_block;
         bv_token[4*h +: 4] <= vb_token;
         bv_token_valid[h] <= vb_token_valid;
+        bv_group[h] <= vb_group;
         bv_tile_first[h] <= vb_tile_first;
         bv_tile_last[h] <= vb_tile_last;
       end

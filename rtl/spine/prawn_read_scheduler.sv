@@ -42,6 +42,7 @@ module prawn_read_scheduler
   output logic [3:0] vb_block,
   output logic [3:0] vb_token,
   output logic vb_token_valid,
+  output logic vb_group,
   output logic vb_tile_first,
   output logic vb_tile_last,
 
@@ -75,52 +76,67 @@ module prawn_read_scheduler
     end
   end
 
-  // key stream state: 8 pairs of 36 cycles a tile
+  // key stream state: 8 pairs of 36 blocks a tile
+  // A block is issued every HEAD_GROUPS cycles, because the score array
+  // scores each block once for every head group.
+  localparam logic PHASE_LAST = 1'(HEAD_GROUPS - 1);
+
   logic k_active;
   logic [1:0] k_tile;
   logic [2:0] k_pair;
-  logic [5:0] k_cycle;
+  logic [5:0] k_step;
+  logic k_phase;
   logic [4:0] k_count;
   logic k_last;
   logic k_slot;
   logic [2:0] closed_pending;
   logic [1:0] starts_pending;
 
+  logic k_issue;
+  logic k_advance;
+  logic k_block_last;
   logic k_tile_end;
   logic [1:0] k_start_tile;
   logic k_start;
 
-  assign k_tile_end = k_active && (k_pair == 3'd7) && (k_cycle == 6'd35);
+  assign k_issue = k_active && (k_phase == 1'b0);
+  assign k_advance = k_phase == PHASE_LAST;
+  assign k_block_last = (k_pair == 3'd7) && (k_step == 6'd35);
+  assign k_tile_end = k_active && k_block_last && k_advance;
   assign k_start_tile = k_active ? k_tile + 2'd1 : k_tile;
   assign k_start = (!k_active || k_tile_end) && (closed_pending != 3'd0) && (!desc_first[k_start_tile] || (starts_pending != 2'd0));
 
   logic k_active_next;
   logic [1:0] k_tile_next;
   logic [2:0] k_pair_next;
-  logic [5:0] k_cycle_next;
+  logic [5:0] k_step_next;
+  logic k_phase_next;
   logic [4:0] k_count_next;
 
   always_comb begin
     k_active_next = k_active;
     k_tile_next = k_tile;
     k_pair_next = k_pair;
-    k_cycle_next = k_cycle;
+    k_step_next = k_step;
+    k_phase_next = k_phase;
     k_count_next = k_count;
     if (k_start) begin
       k_active_next = 1'b1;
       k_tile_next = k_start_tile;
       k_pair_next = '0;
-      k_cycle_next = '0;
+      k_step_next = '0;
+      k_phase_next = 1'b0;
       k_count_next = desc_count[k_start_tile];
     end else if (k_tile_end) begin
       k_active_next = 1'b0;
       k_tile_next = k_tile + 2'd1;
     end else if (k_active) begin
-      if (k_cycle == 6'd35) begin
-        k_cycle_next = '0;
+      k_phase_next = !k_advance;
+      if (k_advance && (k_step == 6'd35)) begin
+        k_step_next = '0;
         k_pair_next = k_pair + 3'd1;
       end else begin
-        k_cycle_next = k_cycle + 6'd1;
+        k_step_next = k_step + {5'b0, k_advance};
       end
     end
   end
@@ -130,7 +146,8 @@ module prawn_read_scheduler
       k_active <= 1'b0;
       k_tile <= '0;
       k_pair <= '0;
-      k_cycle <= '0;
+      k_step <= '0;
+      k_phase <= 1'b0;
       k_count <= '0;
       key_select <= '0;
       closed_pending <= '0;
@@ -139,9 +156,10 @@ module prawn_read_scheduler
       k_active <= k_active_next;
       k_tile <= k_tile_next;
       k_pair <= k_pair_next;
-      k_cycle <= k_cycle_next;
+      k_step <= k_step_next;
+      k_phase <= k_phase_next;
       k_count <= k_count_next;
-      key_select <= key_decode(k_active_next, k_pair_next, k_cycle_next, k_count_next);
+      key_select <= key_decode(k_active_next && (k_phase_next == 1'b0), k_pair_next, k_step_next, k_count_next);
       closed_pending <= closed_pending + {2'b0, close_valid} - {2'b0, k_start};
       starts_pending <= starts_pending + {1'b0, start_sent} - {1'b0, k_start && desc_first[k_start_tile]};
     end
@@ -154,11 +172,15 @@ module prawn_read_scheduler
     end
   end
 
-  assign key_addr = {k_tile, k_pair, k_cycle[0]};
+  assign key_addr = {k_tile, k_pair, k_step[0]};
 
-  // value stream state: 16 look-ahead beats, then 16 blocks of 16 slots
+  // value stream state: for each head group, 16 look-ahead beats, then
+  // 16 blocks of 16 slots
+  localparam logic GROUP_LAST = 1'(HEAD_GROUPS - 1);
+
   logic v_active;
   logic v_pre;
+  logic v_group;
   logic [1:0] v_tile;
   logic [3:0] v_block;
   logic [3:0] v_token;
@@ -168,19 +190,22 @@ module prawn_read_scheduler
   logic [2:0] ready_pending [4];
   logic [2:0] tiles_used;
 
+  logic v_sweep_end;
   logic v_end;
   logic v_all_ready;
   logic [1:0] v_start_tile;
   logic v_start;
 
   assign value_issue = v_active && ((value_select & key_select) == 11'd0);
-  assign v_end = value_issue && !v_pre && (v_block == 4'd15) && (v_token == 4'd15);
+  assign v_sweep_end = value_issue && !v_pre && (v_block == 4'd15) && (v_token == 4'd15);
+  assign v_end = v_sweep_end && (v_group == GROUP_LAST);
   assign v_all_ready = (ready_pending[0] != 3'd0) && (ready_pending[1] != 3'd0) && (ready_pending[2] != 3'd0) && (ready_pending[3] != 3'd0);
   assign v_start_tile = v_active ? v_tile + 2'd1 : v_tile;
   assign v_start = (!v_active || v_end) && v_all_ready;
 
   logic v_active_next;
   logic v_pre_next;
+  logic v_group_next;
   logic [1:0] v_tile_next;
   logic [3:0] v_block_next;
   logic [3:0] v_token_next;
@@ -189,6 +214,7 @@ module prawn_read_scheduler
   always_comb begin
     v_active_next = v_active;
     v_pre_next = v_pre;
+    v_group_next = v_group;
     v_tile_next = v_tile;
     v_block_next = v_block;
     v_token_next = v_token;
@@ -196,6 +222,7 @@ module prawn_read_scheduler
     if (v_start) begin
       v_active_next = 1'b1;
       v_pre_next = 1'b1;
+      v_group_next = 1'b0;
       v_tile_next = v_start_tile;
       v_block_next = '0;
       v_token_next = '0;
@@ -210,6 +237,8 @@ module prawn_read_scheduler
           v_pre_next = 1'b0;
         end else begin
           v_block_next = v_block + 4'd1;
+          v_pre_next = v_block == 4'd15;
+          v_group_next = v_group || (v_block == 4'd15);
         end
       end
     end
@@ -219,6 +248,7 @@ module prawn_read_scheduler
     if (!rst_n) begin
       v_active <= 1'b0;
       v_pre <= 1'b0;
+      v_group <= 1'b0;
       v_tile <= '0;
       v_block <= '0;
       v_token <= '0;
@@ -231,6 +261,7 @@ module prawn_read_scheduler
     end else begin
       v_active <= v_active_next;
       v_pre <= v_pre_next;
+      v_group <= v_group_next;
       v_tile <= v_tile_next;
       v_block <= v_block_next;
       v_token <= v_token_next;
@@ -270,27 +301,27 @@ module prawn_read_scheduler
   logic [3:0] k_token;
   logic k_token_valid;
 
-  assign k_block = k_cycle[5:1];
-  assign k_token = {k_pair, k_cycle[0]};
+  assign k_block = k_step[5:1];
+  assign k_token = {k_pair, k_step[0]};
   assign k_token_valid = {1'b0, k_token} < k_count;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       k0_valid <= 1'b0;
     end else begin
-      k0_valid <= k_active;
+      k0_valid <= k_issue;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (k_active) begin
+    if (k_issue) begin
       k0_block <= k_block;
-      k0_second <= k_cycle[0];
+      k0_second <= k_step[0];
       k0_token_valid <= k_token_valid;
       k0_scales <= k_block == 5'd0;
       k0_source <= key_select[9:0];
       k0_slot <= k_slot;
-      k0_tile_last <= k_tile_end;
+      k0_tile_last <= k_block_last;
       k0_pass_last <= k_last;
     end
   end
@@ -357,13 +388,16 @@ module prawn_read_scheduler
   assign kb_tile_last = k1_tile_last;
   assign kb_pass_last = k1_pass_last;
 
-  // latent scales of the tile, filled by the look-ahead sweep
+  // latent scales of the tile, filled by each look-ahead sweep
+  // A sweep shifts the array empty, so TB10 is read again for the next head
+  // group rather than holding a second copy of the scales.
   // Columns shift down by one after each block, so that column 0 holds
   // ks(t, b) and column 1 holds ks(t, b + 1).
   logic [127:0] scale_row [16];
   logic scale_shift;
   logic v0_valid;
   logic v0_pre;
+  logic v0_group;
   logic [3:0] v0_block;
   logic [3:0] v0_token;
   logic v0_token_valid;
@@ -399,6 +433,7 @@ module prawn_read_scheduler
   always_ff @(posedge gclk) begin
     if (value_issue) begin
       v0_pre <= v_pre;
+      v0_group <= v_group;
       v0_block <= v_block;
       v0_token <= v_token;
       v0_token_valid <= {1'b0, v_token} < v_count;
@@ -436,6 +471,7 @@ module prawn_read_scheduler
       vb_block <= v0_block;
       vb_token <= v0_token;
       vb_token_valid <= v0_token_valid;
+      vb_group <= v0_group;
       vb_tile_first <= v0_first;
       vb_tile_last <= v0_last;
     end
@@ -447,13 +483,13 @@ module prawn_read_scheduler
   assign scale_gate_en = !rst_n || scale_shift || scale_fill;
 
   // SRAMs that one beat of each stream reads
-  function automatic logic [10:0] key_decode(input logic active, input logic [2:0] pair, input logic [5:0] cycle, input logic [4:0] count);
+  function automatic logic [10:0] key_decode(input logic active, input logic [2:0] pair, input logic [5:0] step, input logic [4:0] count);
     logic [4:0] block;
     logic [3:0] token;
     logic [2:0] latent;
     logic [10:0] select;
-    block = cycle[5:1];
-    token = {pair, cycle[0]};
+    block = step[5:1];
+    token = {pair, step[0]};
     latent = block[3:1] + token[2:0];
     select = '0;
     if (active && ({1'b0, token} < count)) begin
