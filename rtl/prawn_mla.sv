@@ -507,58 +507,60 @@ module prawn_mla
 
   assign scan_out[SPINE_CHAINS-1:0] = '0;
 
-  for (genvar i = 0; i < 4; i++) begin : g_slice
+  // slice-facing signals, slice i in element i
+  logic [3:0] slice_slice_rst_n;
+  logic [3:0] slice_wake;
+  logic [3:0] slice_bk_valid;
+  logic [7:0] slice_bk_kind;
+  logic [1023:0] slice_bk_data;
+  logic [31:0] slice_bk_scale;
+  logic [19:0] slice_bk_block;
+  logic [3:0] slice_bk_second;
+  logic [3:0] slice_bk_token_valid;
+  logic [3:0] slice_bk_slot;
+  logic [7:0] slice_bk_head;
+  logic [3:0] slice_bk_tile_last;
+  logic [3:0] slice_bk_pass_last;
+  logic [3:0] slice_bv_valid;
+  logic [3:0] slice_bv_pre;
+  logic [511:0] slice_bv_data;
+  logic [31:0] slice_bv_scale;
+  logic [31:0] slice_bv_next_scale;
+  logic [15:0] slice_bv_block;
+  logic [15:0] slice_bv_token;
+  logic [3:0] slice_bv_token_valid;
+  logic [3:0] slice_bv_group;
+  logic [3:0] slice_bv_tile_first;
+  logic [3:0] slice_bv_tile_last;
+  logic [3:0] slice_ql_valid;
+  logic [3:0] slice_ql_kind;
+  logic [1023:0] slice_ql_data;
+  logic [31:0] slice_ql_scale;
+  logic [7:0] slice_ql_head;
+  logic [19:0] slice_ql_block;
+  logic [3:0] slice_ql_slot;
+  logic [3:0] slice_cfg_valid;
+  logic [3:0] slice_cfg_write;
+  logic [15:0] slice_cfg_addr;
+  logic [127:0] slice_cfg_wdata;
+  logic [3:0] slice_cfg_rvalid;
+  logic [127:0] slice_cfg_rdata;
+  logic [3:0] slice_ho_valid;
+  logic [63:0] slice_ho_data;
+  logic [3:0] slice_ho_ready;
+  // slice busy is left out of STATUS.BUSY, which ends with the pass's last output beat
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] slice_st_busy_slice;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0] slice_st_value_ready;
+  logic [3:0] slice_st_norm_done;
+  logic [15:0] slice_st_nan;
+
+  for (genvar i = 0; i < 4; i++) begin : g_side
     localparam int HALF = i / 2;
 
     logic side_active;
     logic wake_request;
-    logic slice_rst_n;
-    logic wake;
-    logic bk_valid;
-    logic [1:0] bk_kind;
-    logic [255:0] bk_data;
-    logic [7:0] bk_scale;
-    logic [4:0] bk_block;
-    logic bk_second;
-    logic bk_token_valid;
-    logic bk_slot;
-    logic [1:0] bk_head;
-    logic bk_tile_last;
-    logic bk_pass_last;
-    logic bv_valid;
-    logic bv_pre;
-    logic [127:0] bv_data;
-    logic [7:0] bv_scale;
-    logic [7:0] bv_next_scale;
-    logic [3:0] bv_block;
-    logic [3:0] bv_token;
-    logic bv_token_valid;
-    logic bv_group;
-    logic bv_tile_first;
-    logic bv_tile_last;
-    logic ql_valid;
-    logic ql_kind;
-    logic [255:0] ql_data;
-    logic [7:0] ql_scale;
-    logic [1:0] ql_head;
-    logic [4:0] ql_block;
-    logic ql_slot;
-    logic cfg_valid;
-    logic cfg_write;
-    logic [3:0] cfg_addr;
-    logic [31:0] cfg_wdata;
-    logic cfg_rvalid;
-    logic [31:0] cfg_rdata;
-    logic ho_valid;
-    logic [15:0] ho_data;
-    logic ho_ready;
-    // slice busy is left out of STATUS.BUSY, which ends with the pass's last output beat
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic st_busy_slice;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic st_value_ready;
-    logic st_norm_done;
-    logic [3:0] st_nan;
 
     // wake covers every phase that sends this slice a beat
     assign wake_request = t_phase || scheduler_busy || q_phase_slice[i] || quant_busy_slice[i] || w_phase_slice[i]
@@ -617,102 +619,256 @@ module prawn_mla
       .value_ready_spine(value_ready[i]),
       .norm_done_spine(norm_done[i]),
       .nan_spine(slice_nan[4*i +: 4]),
-      .slice_rst_n(slice_rst_n),
-      .wake(wake),
-      .bk_valid(bk_valid),
-      .bk_kind(bk_kind),
-      .bk_data(bk_data),
-      .bk_scale(bk_scale),
-      .bk_block(bk_block),
-      .bk_second(bk_second),
-      .bk_token_valid(bk_token_valid),
-      .bk_slot(bk_slot),
-      .bk_head(bk_head),
-      .bk_tile_last(bk_tile_last),
-      .bk_pass_last(bk_pass_last),
-      .bv_valid(bv_valid),
-      .bv_pre(bv_pre),
-      .bv_data(bv_data),
-      .bv_scale(bv_scale),
-      .bv_next_scale(bv_next_scale),
-      .bv_block(bv_block),
-      .bv_token(bv_token),
-      .bv_token_valid(bv_token_valid),
-      .bv_group(bv_group),
-      .bv_tile_first(bv_tile_first),
-      .bv_tile_last(bv_tile_last),
-      .ql_valid(ql_valid),
-      .ql_kind(ql_kind),
-      .ql_data(ql_data),
-      .ql_scale(ql_scale),
-      .ql_head(ql_head),
-      .ql_block(ql_block),
-      .ql_slot(ql_slot),
-      .cfg_valid(cfg_valid),
-      .cfg_write(cfg_write),
-      .cfg_addr(cfg_addr),
-      .cfg_wdata(cfg_wdata),
-      .cfg_rvalid(cfg_rvalid),
-      .cfg_rdata(cfg_rdata),
-      .ho_valid(ho_valid),
-      .ho_data(ho_data),
-      .ho_ready(ho_ready),
-      .st_value_ready(st_value_ready),
-      .st_norm_done(st_norm_done),
-      .st_nan(st_nan),
+      .slice_rst_n(slice_slice_rst_n[i]),
+      .wake(slice_wake[i]),
+      .bk_valid(slice_bk_valid[i]),
+      .bk_kind(slice_bk_kind[2*i +: 2]),
+      .bk_data(slice_bk_data[256*i +: 256]),
+      .bk_scale(slice_bk_scale[8*i +: 8]),
+      .bk_block(slice_bk_block[5*i +: 5]),
+      .bk_second(slice_bk_second[i]),
+      .bk_token_valid(slice_bk_token_valid[i]),
+      .bk_slot(slice_bk_slot[i]),
+      .bk_head(slice_bk_head[2*i +: 2]),
+      .bk_tile_last(slice_bk_tile_last[i]),
+      .bk_pass_last(slice_bk_pass_last[i]),
+      .bv_valid(slice_bv_valid[i]),
+      .bv_pre(slice_bv_pre[i]),
+      .bv_data(slice_bv_data[128*i +: 128]),
+      .bv_scale(slice_bv_scale[8*i +: 8]),
+      .bv_next_scale(slice_bv_next_scale[8*i +: 8]),
+      .bv_block(slice_bv_block[4*i +: 4]),
+      .bv_token(slice_bv_token[4*i +: 4]),
+      .bv_token_valid(slice_bv_token_valid[i]),
+      .bv_group(slice_bv_group[i]),
+      .bv_tile_first(slice_bv_tile_first[i]),
+      .bv_tile_last(slice_bv_tile_last[i]),
+      .ql_valid(slice_ql_valid[i]),
+      .ql_kind(slice_ql_kind[i]),
+      .ql_data(slice_ql_data[256*i +: 256]),
+      .ql_scale(slice_ql_scale[8*i +: 8]),
+      .ql_head(slice_ql_head[2*i +: 2]),
+      .ql_block(slice_ql_block[5*i +: 5]),
+      .ql_slot(slice_ql_slot[i]),
+      .cfg_valid(slice_cfg_valid[i]),
+      .cfg_write(slice_cfg_write[i]),
+      .cfg_addr(slice_cfg_addr[4*i +: 4]),
+      .cfg_wdata(slice_cfg_wdata[32*i +: 32]),
+      .cfg_rvalid(slice_cfg_rvalid[i]),
+      .cfg_rdata(slice_cfg_rdata[32*i +: 32]),
+      .ho_valid(slice_ho_valid[i]),
+      .ho_data(slice_ho_data[16*i +: 16]),
+      .ho_ready(slice_ho_ready[i]),
+      .st_value_ready(slice_st_value_ready[i]),
+      .st_norm_done(slice_st_norm_done[i]),
+      .st_nan(slice_st_nan[4*i +: 4]),
       .active(side_active)
     );
 
-    prawn_slice u_slice (
-      .clk(clk),
-      .rst_n(slice_rst_n),
-      .wake(wake),
-      .bk_valid(bk_valid),
-      .bk_kind(bk_kind),
-      .bk_data(bk_data),
-      .bk_scale(bk_scale),
-      .bk_block(bk_block),
-      .bk_second(bk_second),
-      .bk_token_valid(bk_token_valid),
-      .bk_slot(bk_slot),
-      .bk_head(bk_head),
-      .bk_tile_last(bk_tile_last),
-      .bk_pass_last(bk_pass_last),
-      .bv_valid(bv_valid),
-      .bv_pre(bv_pre),
-      .bv_data(bv_data),
-      .bv_scale(bv_scale),
-      .bv_next_scale(bv_next_scale),
-      .bv_block(bv_block),
-      .bv_token(bv_token),
-      .bv_token_valid(bv_token_valid),
-      .bv_group(bv_group),
-      .bv_tile_first(bv_tile_first),
-      .bv_tile_last(bv_tile_last),
-      .ql_valid(ql_valid),
-      .ql_kind(ql_kind),
-      .ql_data(ql_data),
-      .ql_scale(ql_scale),
-      .ql_head(ql_head),
-      .ql_block(ql_block),
-      .ql_slot(ql_slot),
-      .cfg_valid(cfg_valid),
-      .cfg_write(cfg_write),
-      .cfg_addr(cfg_addr),
-      .cfg_wdata(cfg_wdata),
-      .cfg_rvalid(cfg_rvalid),
-      .cfg_rdata(cfg_rdata),
-      .ho_valid(ho_valid),
-      .ho_data(ho_data),
-      .ho_ready(ho_ready),
-      .st_busy(st_busy_slice),
-      .st_value_ready(st_value_ready),
-      .st_norm_done(st_norm_done),
-      .st_nan(st_nan),
-      .scan_en(scan_en),
-      .scan_in(scan_in[SLICE_SCAN_BASE + i*SLICE_CHAINS +: SLICE_CHAINS]),
-      .scan_out(scan_out[SLICE_SCAN_BASE + i*SLICE_CHAINS +: SLICE_CHAINS])
-    );
   end
+
+  prawn_slice u_slice_0 (
+    .clk(clk),
+    .rst_n(slice_slice_rst_n[0]),
+    .wake(slice_wake[0]),
+    .bk_valid(slice_bk_valid[0]),
+    .bk_kind(slice_bk_kind[1:0]),
+    .bk_data(slice_bk_data[255:0]),
+    .bk_scale(slice_bk_scale[7:0]),
+    .bk_block(slice_bk_block[4:0]),
+    .bk_second(slice_bk_second[0]),
+    .bk_token_valid(slice_bk_token_valid[0]),
+    .bk_slot(slice_bk_slot[0]),
+    .bk_head(slice_bk_head[1:0]),
+    .bk_tile_last(slice_bk_tile_last[0]),
+    .bk_pass_last(slice_bk_pass_last[0]),
+    .bv_valid(slice_bv_valid[0]),
+    .bv_pre(slice_bv_pre[0]),
+    .bv_data(slice_bv_data[127:0]),
+    .bv_scale(slice_bv_scale[7:0]),
+    .bv_next_scale(slice_bv_next_scale[7:0]),
+    .bv_block(slice_bv_block[3:0]),
+    .bv_token(slice_bv_token[3:0]),
+    .bv_token_valid(slice_bv_token_valid[0]),
+    .bv_group(slice_bv_group[0]),
+    .bv_tile_first(slice_bv_tile_first[0]),
+    .bv_tile_last(slice_bv_tile_last[0]),
+    .ql_valid(slice_ql_valid[0]),
+    .ql_kind(slice_ql_kind[0]),
+    .ql_data(slice_ql_data[255:0]),
+    .ql_scale(slice_ql_scale[7:0]),
+    .ql_head(slice_ql_head[1:0]),
+    .ql_block(slice_ql_block[4:0]),
+    .ql_slot(slice_ql_slot[0]),
+    .cfg_valid(slice_cfg_valid[0]),
+    .cfg_write(slice_cfg_write[0]),
+    .cfg_addr(slice_cfg_addr[3:0]),
+    .cfg_wdata(slice_cfg_wdata[31:0]),
+    .cfg_rvalid(slice_cfg_rvalid[0]),
+    .cfg_rdata(slice_cfg_rdata[31:0]),
+    .ho_valid(slice_ho_valid[0]),
+    .ho_data(slice_ho_data[15:0]),
+    .ho_ready(slice_ho_ready[0]),
+    .st_busy(slice_st_busy_slice[0]),
+    .st_value_ready(slice_st_value_ready[0]),
+    .st_norm_done(slice_st_norm_done[0]),
+    .st_nan(slice_st_nan[3:0]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[SLICE_SCAN_BASE + 0*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(scan_out[SLICE_SCAN_BASE + 0*SLICE_CHAINS +: SLICE_CHAINS])
+  );
+
+  prawn_slice u_slice_1 (
+    .clk(clk),
+    .rst_n(slice_slice_rst_n[1]),
+    .wake(slice_wake[1]),
+    .bk_valid(slice_bk_valid[1]),
+    .bk_kind(slice_bk_kind[3:2]),
+    .bk_data(slice_bk_data[511:256]),
+    .bk_scale(slice_bk_scale[15:8]),
+    .bk_block(slice_bk_block[9:5]),
+    .bk_second(slice_bk_second[1]),
+    .bk_token_valid(slice_bk_token_valid[1]),
+    .bk_slot(slice_bk_slot[1]),
+    .bk_head(slice_bk_head[3:2]),
+    .bk_tile_last(slice_bk_tile_last[1]),
+    .bk_pass_last(slice_bk_pass_last[1]),
+    .bv_valid(slice_bv_valid[1]),
+    .bv_pre(slice_bv_pre[1]),
+    .bv_data(slice_bv_data[255:128]),
+    .bv_scale(slice_bv_scale[15:8]),
+    .bv_next_scale(slice_bv_next_scale[15:8]),
+    .bv_block(slice_bv_block[7:4]),
+    .bv_token(slice_bv_token[7:4]),
+    .bv_token_valid(slice_bv_token_valid[1]),
+    .bv_group(slice_bv_group[1]),
+    .bv_tile_first(slice_bv_tile_first[1]),
+    .bv_tile_last(slice_bv_tile_last[1]),
+    .ql_valid(slice_ql_valid[1]),
+    .ql_kind(slice_ql_kind[1]),
+    .ql_data(slice_ql_data[511:256]),
+    .ql_scale(slice_ql_scale[15:8]),
+    .ql_head(slice_ql_head[3:2]),
+    .ql_block(slice_ql_block[9:5]),
+    .ql_slot(slice_ql_slot[1]),
+    .cfg_valid(slice_cfg_valid[1]),
+    .cfg_write(slice_cfg_write[1]),
+    .cfg_addr(slice_cfg_addr[7:4]),
+    .cfg_wdata(slice_cfg_wdata[63:32]),
+    .cfg_rvalid(slice_cfg_rvalid[1]),
+    .cfg_rdata(slice_cfg_rdata[63:32]),
+    .ho_valid(slice_ho_valid[1]),
+    .ho_data(slice_ho_data[31:16]),
+    .ho_ready(slice_ho_ready[1]),
+    .st_busy(slice_st_busy_slice[1]),
+    .st_value_ready(slice_st_value_ready[1]),
+    .st_norm_done(slice_st_norm_done[1]),
+    .st_nan(slice_st_nan[7:4]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[SLICE_SCAN_BASE + 1*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(scan_out[SLICE_SCAN_BASE + 1*SLICE_CHAINS +: SLICE_CHAINS])
+  );
+
+  prawn_slice u_slice_2 (
+    .clk(clk),
+    .rst_n(slice_slice_rst_n[2]),
+    .wake(slice_wake[2]),
+    .bk_valid(slice_bk_valid[2]),
+    .bk_kind(slice_bk_kind[5:4]),
+    .bk_data(slice_bk_data[767:512]),
+    .bk_scale(slice_bk_scale[23:16]),
+    .bk_block(slice_bk_block[14:10]),
+    .bk_second(slice_bk_second[2]),
+    .bk_token_valid(slice_bk_token_valid[2]),
+    .bk_slot(slice_bk_slot[2]),
+    .bk_head(slice_bk_head[5:4]),
+    .bk_tile_last(slice_bk_tile_last[2]),
+    .bk_pass_last(slice_bk_pass_last[2]),
+    .bv_valid(slice_bv_valid[2]),
+    .bv_pre(slice_bv_pre[2]),
+    .bv_data(slice_bv_data[383:256]),
+    .bv_scale(slice_bv_scale[23:16]),
+    .bv_next_scale(slice_bv_next_scale[23:16]),
+    .bv_block(slice_bv_block[11:8]),
+    .bv_token(slice_bv_token[11:8]),
+    .bv_token_valid(slice_bv_token_valid[2]),
+    .bv_group(slice_bv_group[2]),
+    .bv_tile_first(slice_bv_tile_first[2]),
+    .bv_tile_last(slice_bv_tile_last[2]),
+    .ql_valid(slice_ql_valid[2]),
+    .ql_kind(slice_ql_kind[2]),
+    .ql_data(slice_ql_data[767:512]),
+    .ql_scale(slice_ql_scale[23:16]),
+    .ql_head(slice_ql_head[5:4]),
+    .ql_block(slice_ql_block[14:10]),
+    .ql_slot(slice_ql_slot[2]),
+    .cfg_valid(slice_cfg_valid[2]),
+    .cfg_write(slice_cfg_write[2]),
+    .cfg_addr(slice_cfg_addr[11:8]),
+    .cfg_wdata(slice_cfg_wdata[95:64]),
+    .cfg_rvalid(slice_cfg_rvalid[2]),
+    .cfg_rdata(slice_cfg_rdata[95:64]),
+    .ho_valid(slice_ho_valid[2]),
+    .ho_data(slice_ho_data[47:32]),
+    .ho_ready(slice_ho_ready[2]),
+    .st_busy(slice_st_busy_slice[2]),
+    .st_value_ready(slice_st_value_ready[2]),
+    .st_norm_done(slice_st_norm_done[2]),
+    .st_nan(slice_st_nan[11:8]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[SLICE_SCAN_BASE + 2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(scan_out[SLICE_SCAN_BASE + 2*SLICE_CHAINS +: SLICE_CHAINS])
+  );
+
+  prawn_slice u_slice_3 (
+    .clk(clk),
+    .rst_n(slice_slice_rst_n[3]),
+    .wake(slice_wake[3]),
+    .bk_valid(slice_bk_valid[3]),
+    .bk_kind(slice_bk_kind[7:6]),
+    .bk_data(slice_bk_data[1023:768]),
+    .bk_scale(slice_bk_scale[31:24]),
+    .bk_block(slice_bk_block[19:15]),
+    .bk_second(slice_bk_second[3]),
+    .bk_token_valid(slice_bk_token_valid[3]),
+    .bk_slot(slice_bk_slot[3]),
+    .bk_head(slice_bk_head[7:6]),
+    .bk_tile_last(slice_bk_tile_last[3]),
+    .bk_pass_last(slice_bk_pass_last[3]),
+    .bv_valid(slice_bv_valid[3]),
+    .bv_pre(slice_bv_pre[3]),
+    .bv_data(slice_bv_data[511:384]),
+    .bv_scale(slice_bv_scale[31:24]),
+    .bv_next_scale(slice_bv_next_scale[31:24]),
+    .bv_block(slice_bv_block[15:12]),
+    .bv_token(slice_bv_token[15:12]),
+    .bv_token_valid(slice_bv_token_valid[3]),
+    .bv_group(slice_bv_group[3]),
+    .bv_tile_first(slice_bv_tile_first[3]),
+    .bv_tile_last(slice_bv_tile_last[3]),
+    .ql_valid(slice_ql_valid[3]),
+    .ql_kind(slice_ql_kind[3]),
+    .ql_data(slice_ql_data[1023:768]),
+    .ql_scale(slice_ql_scale[31:24]),
+    .ql_head(slice_ql_head[7:6]),
+    .ql_block(slice_ql_block[19:15]),
+    .ql_slot(slice_ql_slot[3]),
+    .cfg_valid(slice_cfg_valid[3]),
+    .cfg_write(slice_cfg_write[3]),
+    .cfg_addr(slice_cfg_addr[15:12]),
+    .cfg_wdata(slice_cfg_wdata[127:96]),
+    .cfg_rvalid(slice_cfg_rvalid[3]),
+    .cfg_rdata(slice_cfg_rdata[127:96]),
+    .ho_valid(slice_ho_valid[3]),
+    .ho_data(slice_ho_data[63:48]),
+    .ho_ready(slice_ho_ready[3]),
+    .st_busy(slice_st_busy_slice[3]),
+    .st_value_ready(slice_st_value_ready[3]),
+    .st_norm_done(slice_st_norm_done[3]),
+    .st_nan(slice_st_nan[15:12]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[SLICE_SCAN_BASE + 3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(scan_out[SLICE_SCAN_BASE + 3*SLICE_CHAINS +: SLICE_CHAINS])
+  );
 
 endmodule

@@ -66,13 +66,13 @@ module prawn_slice
     string path;
     path = $sformatf("%m");
     INDEX = -1;
-    for (int i = 0; i + 9 < path.len(); i++) begin
-      if (path.substr(i, i + 7) == "g_slice[") begin
+    for (int i = 0; i + 8 < path.len(); i++) begin
+      if (path.substr(i, i + 7) == "u_slice_") begin
         INDEX = path.getc(i + 8) - "0";
       end
     end
     if (INDEX < 0) begin
-      $fatal(1, "slice model outside g_slice: %s", path);
+      $fatal(1, "slice model outside u_slice_N: %s", path);
     end
   end
   assign st_busy = 1'b0;

@@ -172,38 +172,38 @@ module prawn_spine_tb;
     always @(posedge clk) begin
       logic [255:0] beat;
       int sram;
-      if (rst_n && u_dut.g_slice[i].bk_valid && u_dut.g_slice[i].bk_token_valid && u_dut.g_slice[i].bk_kind != BK_WEIGHT) begin
+      if (rst_n && u_dut.slice_bk_valid[i] && u_dut.slice_bk_token_valid[i] && u_dut.slice_bk_kind[2*i +: 2] != BK_WEIGHT) begin
         // read_data[e] holds the data of the read in key_read[e + 1]
         sram = -1;
         for (int k = 0; k < 10; k++) begin
-          if (key_read[BROADCAST_EDGES - 1][k] && (u_dut.g_slice[i].bk_block >= 5'd16 ? k == 8 + int'(u_dut.g_slice[i].bk_block) - 16 : k < 8)) begin
+          if (key_read[BROADCAST_EDGES - 1][k] && (u_dut.slice_bk_block[5*i +: 5] >= 5'd16 ? k == 8 + int'(u_dut.slice_bk_block[5*i +: 5]) - 16 : k < 8)) begin
             sram = k;
           end
         end
         if (sram < 0) begin
           errors++;
-          $display("FAIL slice %0d key block %0d at %0t: no SRAM read %0d edges earlier", i, u_dut.g_slice[i].bk_block, $time, BROADCAST_EDGES);
+          $display("FAIL slice %0d key block %0d at %0t: no SRAM read %0d edges earlier", i, u_dut.slice_bk_block[5*i +: 5], $time, BROADCAST_EDGES);
         end else begin
           beat = read_data[BROADCAST_EDGES - 2][256*sram +: 256];
-          if (u_dut.g_slice[i].bk_kind == BK_LATENT) begin
-            beat = {128'd0, u_dut.g_slice[i].bk_block[0] ? beat[255:128] : beat[127:0]};
+          if (u_dut.slice_bk_kind[2*i +: 2] == BK_LATENT) begin
+            beat = {128'd0, u_dut.slice_bk_block[5*i +: 5][0] ? beat[255:128] : beat[127:0]};
           end
-          if (u_dut.g_slice[i].bk_data != beat) begin
+          if (u_dut.slice_bk_data[256*i +: 256] != beat) begin
             errors++;
-            $display("FAIL slice %0d key block %0d at %0t: data differs from the read %0d edges earlier", i, u_dut.g_slice[i].bk_block, $time, BROADCAST_EDGES);
+            $display("FAIL slice %0d key block %0d at %0t: data differs from the read %0d edges earlier", i, u_dut.slice_bk_block[5*i +: 5], $time, BROADCAST_EDGES);
           end
           key_blocks_checked++;
         end
       end
-      if (rst_n && u_dut.g_slice[i].bv_valid && !u_dut.g_slice[i].bv_pre && u_dut.g_slice[i].bv_token_valid) begin
-        sram = (int'(u_dut.g_slice[i].bv_block) / 2 + int'(u_dut.g_slice[i].bv_token)) % 8;
+      if (rst_n && u_dut.slice_bv_valid[i] && !u_dut.slice_bv_pre[i] && u_dut.slice_bv_token_valid[i]) begin
+        sram = (int'(u_dut.slice_bv_block[4*i +: 4]) / 2 + int'(u_dut.slice_bv_token[4*i +: 4])) % 8;
         beat = read_data[BROADCAST_EDGES - 2][256*sram +: 256];
         if (!value_read[BROADCAST_EDGES - 1][sram]) begin
           errors++;
-          $display("FAIL slice %0d value block %0d at %0t: no SRAM read %0d edges earlier", i, u_dut.g_slice[i].bv_block, $time, BROADCAST_EDGES);
-        end else if (u_dut.g_slice[i].bv_data != (u_dut.g_slice[i].bv_block[0] ? beat[255:128] : beat[127:0])) begin
+          $display("FAIL slice %0d value block %0d at %0t: no SRAM read %0d edges earlier", i, u_dut.slice_bv_block[4*i +: 4], $time, BROADCAST_EDGES);
+        end else if (u_dut.slice_bv_data[128*i +: 128] != (u_dut.slice_bv_block[4*i +: 4][0] ? beat[255:128] : beat[127:0])) begin
           errors++;
-          $display("FAIL slice %0d value block %0d at %0t: data differs from the read %0d edges earlier", i, u_dut.g_slice[i].bv_block, $time, BROADCAST_EDGES);
+          $display("FAIL slice %0d value block %0d at %0t: data differs from the read %0d edges earlier", i, u_dut.slice_bv_block[4*i +: 4], $time, BROADCAST_EDGES);
         end
         value_blocks_checked++;
       end
