@@ -20,7 +20,7 @@ else
 TOP_FILES := rtl/prawn_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/spine/*.sv) rtl/prawn_mla.sv
 endif
 
-.PHONY: prawn_mla-synth prawn_mla-floorplan prawn_mla-place prawn_mla-image prawn_mla-report prawn_mla-sources
+.PHONY: prawn_mla-synth prawn_mla-floorplan prawn_mla-place prawn_mla-image prawn_mla-report prawn_mla-ir prawn_mla-sources
 
 prawn_mla-synth: $(TOP_BUILD)/synth/prawn_mla.v
 
@@ -69,6 +69,17 @@ prawn_mla-report: prawn_mla-place
 		/usr/bin/time -v -o $(TOP_BUILD)/place/reports/time.txt \
 		$(call pnr_script,$(ROOT)/flow/prawn_mla/report_place.tcl) > $(TOP_BUILD)/place/report.log 2>&1
 	cat $(TOP_BUILD)/place/reports/summary.txt
+
+# static drop on the placed grid, fed at the bump points; each slice is
+# taken at an assumed power until its own run gives one
+SLICE_POWER_W ?= 0.15
+prawn_mla-ir: prawn_mla-place
+	mkdir -p $(TOP_BUILD)/place/ir
+	python3 $(ROOT)/flow/prawn_mla/bumps.py $(TOP_BUILD)/floorplan/prawn_mla.def VDD 0.7 > $(TOP_BUILD)/place/ir/VDD.vsrc
+	python3 $(ROOT)/flow/prawn_mla/bumps.py $(TOP_BUILD)/floorplan/prawn_mla.def VSS 0.7 > $(TOP_BUILD)/place/ir/VSS.vsrc
+	cd $(TOP_RESULTS) && DB_IN=3_place.odb SDC_IN=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD)/place/ir SLICE_POWER_W=$(SLICE_POWER_W) \
+		$(call pnr_script,$(ROOT)/flow/prawn_mla/ir_estimate.tcl) > $(TOP_BUILD)/place/ir.log 2>&1
+	grep -h "Net  \|Percentage drop" $(TOP_BUILD)/place/ir.log
 
 # supply sources under the bumps, from the floorplan's M9 straps
 prawn_mla-sources: prawn_mla-floorplan
