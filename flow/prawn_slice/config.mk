@@ -16,7 +16,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # constraints: the flow times scan paths in the functional mode
 export SCAN_EN_FREE = 1
-export SLICE_SDC = $(PRAWN_ROOT)/constraints/prawn_slice.sdc
+export FLOW_SDC = $(PRAWN_ROOT)/constraints/prawn_slice.sdc
 
 # floorplan, sized in the budgets document from the first full synthesis
 export SLICE_CORE_WIDTH ?= 192.294
@@ -44,3 +44,10 @@ export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(PRAWN_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAIN_LIMIT = 450
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, with timing repair after the constraints are read against it
+export PRE_CTS_TCL = $(PRAWN_ROOT)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(PRAWN_ROOT)/flow/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0

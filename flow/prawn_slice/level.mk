@@ -16,7 +16,7 @@ else
 SLICE_FILES := rtl/prawn_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
 endif
 
-.PHONY: prawn_slice-synth prawn_slice-floorplan prawn_slice-place prawn_slice-check prawn_slice-report prawn_slice-image prawn_slice-views
+.PHONY: prawn_slice-synth prawn_slice-floorplan prawn_slice-place prawn_slice-cts prawn_slice-check prawn_slice-report prawn_slice-image prawn_slice-views
 
 prawn_slice-synth: $(SLICE_BUILD)/synth/prawn_slice.v
 
@@ -41,6 +41,12 @@ prawn_slice-place: prawn_slice-floorplan
 	$(call pnr_make,$(SLICE_CONFIG),$(SLICE_WORK),prawn_slice,place)
 	mkdir -p $(SLICE_BUILD)/place
 	cd $(SLICE_RESULTS) && DEF_OUT=$(SLICE_BUILD)/place/prawn_slice.def DB_IN=3_place.odb \
+		$(call pnr_script,$(ROOT)/flow/common/write_def.tcl)
+
+prawn_slice-cts: prawn_slice-place
+	$(call pnr_make,$(SLICE_CONFIG),$(SLICE_WORK),prawn_slice,cts)
+	mkdir -p $(SLICE_BUILD)/cts
+	cd $(SLICE_RESULTS) && DEF_OUT=$(SLICE_BUILD)/cts/prawn_slice.def DB_IN=4_cts.odb \
 		$(call pnr_script,$(ROOT)/flow/common/write_def.tcl)
 
 prawn_slice-check: prawn_slice-place
