@@ -20,7 +20,7 @@ slice_place_third             placement    -170.0 ps    -38,403 ps    -9.8 ps   
 slice_synth_64                synthesis    -24 ps (a)   --            --          --            --     16,284 um2
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
-(a) synthesis's own estimate of the layout (FLOW-040).
+(a) synthesis's own estimate of the layout.
 
 The records below say what each run decided:
 

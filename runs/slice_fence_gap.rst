@@ -3,12 +3,10 @@ Gap between the bank row and the softmax fence
 
 The second full-size placement (the RTL with the three-stage FP32
 multiplier: 154,283 cells and 35,481 flops at 128 lanes) did not route in the
-trial global route of ``make prawn_slice-report``, and its tightest spot lay on
-the upper edge of the softmax fence, under the channel of the third bank
-pair::
-
-  The tightest area, (133.4, 249.7) (135.7, 251.9) um, asks for 255% of what detailed routing fills with ease;
-  23% of the die asks for over 100%, and what passes 115% adds up to 173409 tracks
+trial global route of ``make prawn_slice-report``. Its tightest spot, (133.4,
+249.7) to (135.7, 251.9) um at 255% of what detailed routing fills with ease,
+lay on the upper edge of the softmax fence, under the channel of the third
+bank pair, and 23% of the die asked for over 100%.
 
 The fence stood 4 um below the banks, so the nets between the bank pins and
 the merge and finalize logic had to cross the fenced softmax cells. The gap

@@ -68,11 +68,10 @@ wire: the RTL stages need splitting.
 Congestion
 ----------
 
-The trial global route of the placed copy stops for congestion::
-
-  [WARNING GRT-9042] The design is not likely to route: global_route stops for congestion on this placement.
-  The tightest area, (76.4, 207.5) (78.7, 209.8) um, asks for 211% of what detailed routing fills with ease;
-  20% of the die asks for over 100%, and what passes 115% adds up to 127313 tracks, 19705 gcell edges lack tracks.
+The trial global route of the placed copy stops for congestion. Its tightest
+area, (76.4, 207.5) to (78.7, 209.8) um, asks for 211% of what detailed
+routing fills with ease, 20% of the die asks for over 100%, and 127,313
+tracks lie beyond 115%.
 
 The tightest area lies at the lower edge of the softmax fence, where the
 fence's 9,600 cells meet the value array and merge below it.

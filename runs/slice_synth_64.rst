@@ -17,7 +17,7 @@ build                              cells     flops     area         cell area
 
 The middle row is from the RTL of the first synthesis; the other two are
 from the RTL of the third placement run. Synthesis estimates the last one 24
-ps short of the clock (FLOW-040).
+ps short of the clock.
 
 At 64 lanes the slice fits the roughly 110,000 cells that sign-off handles in
 one level on this machine. Its 27,415 flops need at least 61 chains of 450;

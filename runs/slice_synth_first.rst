@@ -15,11 +15,10 @@ standard cells                148,967      35,761        23,149 um2
 
 Synthesis took 22 s of wall time on 4 threads and 1.4 GB of memory. It gave
 3,351 inferred clock gates for 21,385 flops, beside the root gate, and its own
-layout estimate misses the clock by 194 ps (FLOW-040), on the merge's FP32
-adder::
-
-  Note: [FLOW-040] 148979 cells, 35761 of them registers, area 31620.2; the clock of 901 ps is missed by 194 ps
-  Note: [FLOW-046] the latest path runs from u_attend.u_merge.g_add[0].u_add.s_aligned[0]$_DFF_P_/QN to u_attend.u_merge.g_add[0].u_add.pipe[0][27]$_DFF_P_/D
+layout estimate misses the clock by 194 ps, on the merge's FP32 adder (from
+``u_attend.u_merge.g_add[0].u_add.s_aligned[0]`` to
+``u_attend.u_merge.g_add[0].u_add.pipe[0][27]``). The log lines are kept with
+the tools' log excerpts.
 
 Units synthesized alone from the same sources at 128 lanes (each with the
 slice SDC, whose port names mostly do not apply to a unit):

@@ -88,7 +88,7 @@ foreach name [concat $query_store $banks] {
 # The softmax unit has a fence under the bank row, sized for 60% density so
 # that the late change finds room. A partial blockage over it would do the same
 # for global placement, but the detailed placer takes it as a hard one and
-# then fails on every fenced cell (DPL-0036). The gap above the fence keeps
+# then fails on every fenced cell. The gap above the fence keeps
 # the logic that reads and writes the banks beside their pins.
 set softmax_pattern "u_attend?u_softmax?*"
 set softmax_area 0.0
