@@ -1,7 +1,8 @@
-# Chains are stitched by location once the cells have a first place: the flops
-# are cut into horizontal bands, one chain a band, and each chain runs west
-# along the upper half of its band and back east along the lower half, so that
-# both ends lie near the pin edge.
+# Chains are stitched by location once the cells have a first place. Flops
+# that share a clock net stay next to each other in a chain, because hops
+# between branches of the tree need hold buffers; the groups follow a
+# serpentine over the die in strips of half a chain each, and the order is cut
+# into chains of equal length.
 set block [ord::get_db_block]
 set chain_count 0
 foreach bterm [$block getBTerms] {
@@ -36,30 +37,48 @@ proc port_net {block name} {
   return $net
 }
 
-set flops {}
+set groups {}
+set flop_count 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [centre $inst] x y
-    lappend flops [list $inst $x $y]
+    set clock [[$inst findITerm CLK] getNet]
+    set key [expr {$clock eq "NULL" ? "" : [$clock getName]}]
+    dict lappend groups $key [list $inst $x $y]
+    incr flop_count
   }
 }
-set flop_count [llength $flops]
 set per_chain [expr {int(ceil($flop_count / double($chain_count)))}]
 # the floorplan check fails such chains; the flow goes on so that the rest is judged
 if {$per_chain > $chain_limit} {
   utl::warn FLW 402 "$flop_count flops need $per_chain a chain, over the limit of $chain_limit"
 }
 
-set flops [lsort -integer -index 2 $flops]
+set core [$block getCoreArea]
+set strip_height [expr {max(1, ([$core yMax] - [$core yMin]) / (2 * $chain_count))}]
+set placed_groups {}
+dict for {key members} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  set count [llength $members]
+  set strip [expr {($sum_y / $count - [$core yMin]) / $strip_height}]
+  set along [expr {$strip % 2 ? -$sum_x / $count : $sum_x / $count}]
+  lappend placed_groups [list $strip $along [lsort -integer -index 1 $members]]
+}
+set flops {}
+foreach group [lsort -integer -index 0 [lsort -integer -index 1 $placed_groups]] {
+  lappend flops {*}[lmap member [lindex $group 2] { lindex $member 0 }]
+}
+
 set chain_lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
   set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set band [lrange $flops $first $last]
-  set half [expr {[llength $band] / 2}]
-  set lower [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set upper [lsort -decreasing -integer -index 1 [lrange $band $half end]]
-  set order [lmap entry [concat $upper $lower] { lindex $entry 0 }]
+  set order [lrange $flops $first $last]
 
   # a chain never ends on a synchronizer's first stage
   if {[llength $order] > 1 && [string match *sync_first* [[lindex $order end] getName]]} {
