@@ -18,9 +18,13 @@ slice_fence_gap, 4 um         placement    -234.7 ps    -54,187 ps    -11.1 ps  
 slice_fence_gap, 12 um        placement    -171.1 ps    -49,711 ps    -9.8 ps     18% of die    --     28,368 um2
 slice_place_third             placement    -170.0 ps    -38,403 ps    -9.8 ps     19% of die    --     28,588 um2
 slice_synth_64                synthesis    -24 ps (a)   --            --          --            --     16,284 um2
+slice_cts_stitch, bands       clock tree   -167.4 ps    -283,223 ps   met (b)     --            --     --
+slice_cts_stitch, groups      clock tree   -54.8 ps     -12,732 ps    -5.9 ps (b) --            --     --
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout.
+
+(b) after hold repair, against its 20 ps margin.
 
 The records below say what each run decided:
 
@@ -32,5 +36,7 @@ The records below say what each run decided:
   on the second netlist (154,283 cells, 35,481 flops at 128 lanes).
 * check_floorplan_bad_input.rst: the floorplan check failing on bad inputs.
 * slice_synth_64.rst: the slice at 64 lanes, for the choice of LANES.
+* slice_cts_stitch.rst: the chain order that cut the hold buffers after the
+  clock tree by a third.
 * slice_early.rst: the early sign-off run on the third placement, which is
   the run of the 12 um gap on the netlist of 157,053 cells.
