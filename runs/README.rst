@@ -19,7 +19,7 @@ slice_fence_gap, 12 um        placement    -171.1 ps    -49,711 ps    -9.8 ps   
 slice_place_third             placement    -170.0 ps    -38,403 ps    -9.8 ps     19% of die    --     28,588 um2
 slice_synth_64                synthesis    -24 ps (a)   --            --          --            --     16,284 um2
 slice_cts_stitch, bands       clock tree   -167.4 ps    -283,223 ps   met (b)     --            --     --
-slice_cts_stitch, groups      clock tree   -54.8 ps     -12,732 ps    -5.9 ps (b) --            --     --
+slice_cts_stitch, groups      clock tree   -54.8 ps     -12,732 ps    -5.9 (b)    --            --     --
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout.
