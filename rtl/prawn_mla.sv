@@ -297,6 +297,7 @@ module prawn_mla
   logic [3:0] vb_block;
   logic [3:0] vb_token;
   logic vb_token_valid;
+  logic vb_group;
   logic vb_tile_first;
   logic vb_tile_last;
   logic scheduler_busy;
@@ -355,6 +356,7 @@ module prawn_mla
     .vb_block(vb_block),
     .vb_token(vb_token),
     .vb_token_valid(vb_token_valid),
+    .vb_group(vb_group),
     .vb_tile_first(vb_tile_first),
     .vb_tile_last(vb_tile_last),
     .key_idle(key_idle),
@@ -383,6 +385,7 @@ module prawn_mla
   logic [7:0] split_bv_block;
   logic [7:0] split_bv_token;
   logic [1:0] split_bv_token_valid;
+  logic [1:0] split_bv_group;
   logic [1:0] split_bv_tile_first;
   logic [1:0] split_bv_tile_last;
   logic [3:0] split_ql_valid;
@@ -421,6 +424,7 @@ module prawn_mla
     .vb_block(vb_block),
     .vb_token(vb_token),
     .vb_token_valid(vb_token_valid),
+    .vb_group(vb_group),
     .vb_tile_first(vb_tile_first),
     .vb_tile_last(vb_tile_last),
     .ql_valid(quant_ql_valid),
@@ -449,6 +453,7 @@ module prawn_mla
     .bv_block(split_bv_block),
     .bv_token(split_bv_token),
     .bv_token_valid(split_bv_token_valid),
+    .bv_group(split_bv_group),
     .bv_tile_first(split_bv_tile_first),
     .bv_tile_last(split_bv_tile_last),
     .ql_valid_slice(split_ql_valid),
@@ -599,6 +604,7 @@ module prawn_mla
       .split_bv_block(split_bv_block[4*HALF +: 4]),
       .split_bv_token(split_bv_token[4*HALF +: 4]),
       .split_bv_token_valid(split_bv_token_valid[HALF]),
+      .split_bv_group(split_bv_group[HALF]),
       .split_bv_tile_first(split_bv_tile_first[HALF]),
       .split_bv_tile_last(split_bv_tile_last[HALF]),
       .split_ql_valid(split_ql_valid[i]),

@@ -1,13 +1,13 @@
 package prawn_pkg;
 
   // sizing
-  localparam int LANES = 128;
+  localparam int LANES = 64;
   localparam int HPC = LANES / 32;
   localparam int HEAD_GROUPS = 4 / HPC;
 
   // scan chains
-  localparam int SLICE_CHAINS = 48;
-  localparam int SPINE_CHAINS = 24;
+  localparam int SLICE_CHAINS = 64;
+  localparam int SPINE_CHAINS = 28;
   localparam int SCAN_CHAINS = SPINE_CHAINS + 4 * SLICE_CHAINS;
 
   // reset flops from the spine's slice reset output to the slice logic:

@@ -27,6 +27,7 @@ module prawn_slice_port
   input [3:0] split_bv_block,
   input [3:0] split_bv_token,
   input split_bv_token_valid,
+  input split_bv_group,
   input split_bv_tile_first,
   input split_bv_tile_last,
 
@@ -74,7 +75,7 @@ module prawn_slice_port
   output logic [3:0] bv_block,
   output logic [3:0] bv_token,
   output logic bv_token_valid,
-  output bv_group,
+  output logic bv_group,
   output logic bv_tile_first,
   output logic bv_tile_last,
 
@@ -181,6 +182,7 @@ module prawn_slice_port
       bv_block <= split_bv_block;
       bv_token <= split_bv_token;
       bv_token_valid <= split_bv_token_valid;
+      bv_group <= split_bv_group;
       bv_tile_first <= split_bv_tile_first;
       bv_tile_last <= split_bv_tile_last;
     end
@@ -193,9 +195,6 @@ module prawn_slice_port
       ql_slot <= split_ql_slot;
     end
   end
-
-  // one head group at 128 lanes
-  assign bv_group = 1'b0;
 
   assign active = bk_valid || bv_valid || ql_valid;
 
