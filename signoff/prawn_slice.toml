@@ -6,6 +6,25 @@ synth = "build/prawn_slice/synth/prawn_slice.v"
 def = "build/prawn_slice/final/prawn_slice.def"
 gds = "build/prawn_slice/final/prawn_slice.gds"
 
+# slice port budgets, derived in the budgets document: every port is
+# registered on both sides, so each boundary path is one flop-to-flop cycle
+# split between the spine and the slice
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prawn_slice.sdc"]
