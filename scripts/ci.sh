@@ -34,6 +34,9 @@ signoff_step() {
 # reference model
 step model python3 -m pytest model -q
 
+# four-state reset simulation
+step xcheck scripts/xcheck_reset.sh
+
 # function on the RTL
 signoff_step slice_function signoff/prawn_slice.toml --only lock,design,bench,mutants
 signoff_step top_function signoff/prawn_mla.toml --only lock,design,bench,mutants
