@@ -43,6 +43,7 @@ signoff_step top_function signoff/prawn_mla.toml --only lock,design,bench,mutant
 
 # flow at full size, as far as each level goes
 step slice_flow make place LEVEL=prawn_slice
+step slice_views make prawn_slice-views
 step top_flow make place LEVEL=prawn_mla
 
 # constraints and taps on the placed databases
