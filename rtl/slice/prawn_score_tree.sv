@@ -7,6 +7,11 @@ module prawn_score_tree (
   // carry-save rows left after each level of full adders
   localparam int ROWS [9] = '{32, 22, 15, 10, 7, 5, 4, 3, 2};
 
+  // five levels fill the first stage, the last three and the final add the second
+  localparam int CUT = 5;
+
+  logic [30:0] cut_rows [ROWS[CUT]];
+
   for (genvar level = 0; level < 8; level++) begin : g_level
     localparam int ADDERS = ROWS[level] / 3;
 
@@ -17,6 +22,8 @@ module prawn_score_tree (
       for (genvar i = 0; i < 32; i++) begin : g_extend
         assign in[i] = 31'($signed(products[26*i +: 26]));
       end
+    end else if (level == CUT) begin : g_cut
+      assign in = cut_rows;
     end else begin : g_next
       assign in = g_level[level-1].out;
     end
@@ -37,18 +44,14 @@ module prawn_score_tree (
     end
   end
 
-  // the sum fits 31 bits, so carries past the top bit are dropped
-  logic [30:0] sum_row;
-  logic [30:0] carry_row;
-
   always_ff @(posedge clk) begin
-    sum_row <= g_level[7].out[0];
-    carry_row <= g_level[7].out[1];
+    cut_rows <= g_level[CUT-1].out;
   end
 
-  // written as a prefix adder, since synthesis left the plain sum as a ripple chain
+  // the sum fits 31 bits, so carries past the top bit are dropped. written as
+  // a prefix adder, since synthesis left the plain sum as a ripple chain
   always_ff @(posedge clk) begin
-    sum <= $signed(prefix_add(sum_row, carry_row));
+    sum <= $signed(prefix_add(g_level[7].out[0], g_level[7].out[1]));
   end
 
   function automatic logic [30:0] prefix_add(input logic [30:0] a, input logic [30:0] b);
