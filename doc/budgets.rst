@@ -83,29 +83,30 @@ Outline
 
 The outline is a 2:3 rectangle with the pin edge as its long side, sized for
 62% starting utilization (standard cells, taps and macros over the core) from
-the first full synthesis of the slice at 128 lanes (the run record of the
-first slice synthesis):
+the synthesis of the slice at 64 lanes (the run record slice_synth_lanes64):
 
 ==============================================  ===============
 item                                            area
 ==============================================  ===============
-standard cells from synthesis                   23,149 um2
-scan flops in place of plain flops (35,761)     +2,607 um2
-taps                                            about 190 um2
+standard cells from synthesis                   16,449 um2
+scan flops in place of plain flops (27,415)     +1,999 um2
+taps                                            about 160 um2
 QS0-QS3, 4 fakeram7_64x256 (33.25 x 46.8 um)    6,224 um2
 AB0-AB7, 8 fakeregfile_128x64 (8.36 x 33.6 um)  2,248 um2
-total                                           34,420 um2
-core at 62%                                     55,500 um2
+total                                           27,079 um2
+core at 62%                                     43,677 um2
 ==============================================  ===============
 
-The core is 192.294 x 288.36 um (3,561 sites by 1,068 rows) and the die adds
-1.08 um on every side, 194.454 x 290.52 um. The floorplan of that run reads
-62.5% once the tie cells of the floorplan step are counted.
+The standard cell area is synthesis's total less the macros at their Liberty
+areas (8,271 um2), which are smaller than their LEF outlines. The core is
+170.64 x 255.96 um (3,160 sites by 948 rows), exactly 2:3, and the die adds
+1.08 um on every side, 172.8 x 258.12 um. The floorplan of the first
+placement on it reads 62.1%.
 
 The four QS SRAMs need 187.2 um of height and stand in one column on the west
 edge, because the cell area is well above the 7,600 um2 at which the column
 fits the 2:3 outline. The eight banks stand in a row on the north edge as four
-pairs whose pin edges face a shared channel of 16.5 um, since a
+pairs whose pin edges face a shared channel of 11.1 um, since a
 fakeregfile_128x64 has all 212 pins on one side and is never turned. The
 softmax unit has an exclusive fence under the bank row, sized so that its
 cells fill it to 60%.

@@ -18,9 +18,9 @@ export GDS_ALLOW_EMPTY = fake.*
 export SCAN_EN_FREE = 1
 export FLOW_SDC = $(PRAWN_ROOT)/constraints/prawn_slice.sdc
 
-# floorplan, sized in the budgets document from the first full synthesis
-export SLICE_CORE_WIDTH ?= 192.294
-export SLICE_CORE_HEIGHT ?= 288.36
+# floorplan, sized in the budgets document from the 64-lane synthesis
+export SLICE_CORE_WIDTH ?= 170.64
+export SLICE_CORE_HEIGHT ?= 255.96
 export SLICE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(shell echo "$(SLICE_CORE_WIDTH) + 2 * $(SLICE_MARGIN)" | bc) $(shell echo "$(SLICE_CORE_HEIGHT) + 2 * $(SLICE_MARGIN)" | bc)
 export CORE_AREA = $(SLICE_MARGIN) $(SLICE_MARGIN) $(shell echo "$(SLICE_CORE_WIDTH) + $(SLICE_MARGIN)" | bc) $(shell echo "$(SLICE_CORE_HEIGHT) + $(SLICE_MARGIN)" | bc)
