@@ -387,6 +387,29 @@ def trace_chains(design, limit):
     scan_in = sorted((n for n in design["pins"] if n.startswith("scan_in")), key=lambda n: int(re.findall(r"\d+", n)[-1]))
     if not scan_in:
         return [], ["no scan_in ports"], []
+    # A net that repair buffered can feed the next scan input through a buffer
+    # that also drives logic, so each hop searches the buffer tree by levels.
+    def follow(net):
+        frontier, visited = [net], {net}
+        for _ in range(32):
+            for hop in frontier:
+                for inst, pin, _ in loads.get(hop, []):
+                    if pin == "SI" and inst in flops:
+                        return inst, None
+            for hop in frontier:
+                for inst, pin in design["nets"][hop]:
+                    if inst == "PIN" and pin.startswith("scan_out"):
+                        return None, pin
+            following = []
+            for hop in frontier:
+                for inst, pin, master in loads.get(hop, []):
+                    out = net_of.get((inst, "Y"))
+                    if master.startswith(("BUF", "INV", "HB")) and pin == "A" and out and out not in visited:
+                        visited.add(out)
+                        following.append(out)
+            frontier = following
+        return None, None
+
     seen = set()
     lengths = []
     for port in scan_in:
@@ -395,30 +418,18 @@ def trace_chains(design, limit):
         length = 0
         last = None
         end = None
-        steps = 0
-        while net is not None and steps < 100000:
-            steps += 1
-            outs = [f"scan_out[{index}]" for inst, pin in design["nets"][net] if inst == "PIN" and pin == f"scan_out[{index}]"]
-            if outs:
-                end = outs[0]
-            next_net = None
-            for inst, pin, master in loads.get(net, []):
-                if pin == "SI" and inst in flops:
-                    if inst in seen:
-                        misses.append(f"{inst} is in two chains")
-                        break
-                    seen.add(inst)
-                    length += 1
-                    last = inst
-                    next_net = net_of.get((inst, "QN"))
-                    break
-                if master.startswith(("BUF", "INV", "HB")) and pin == "A" and not any(
-                        p == "SI" for _, p, _ in loads.get(net, [])):
-                    next_net = net_of.get((inst, "Y"))
-                    break
-            if next_net is None or end is not None and next_net == net:
+        while net is not None:
+            flop, out = follow(net)
+            if flop is None:
+                end = out if out == f"scan_out[{index}]" else None
                 break
-            net = next_net
+            if flop in seen:
+                misses.append(f"{flop} is in two chains")
+                break
+            seen.add(flop)
+            length += 1
+            last = flop
+            net = net_of.get((flop, "QN"))
         if end is None:
             misses.append(f"chain {index} does not reach scan_out[{index}]")
         if length > limit:
