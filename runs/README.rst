@@ -20,6 +20,8 @@ slice_place_third             placement    -170.0 ps    -38,403 ps    -9.8 ps   
 slice_synth_64                synthesis    -24 ps (a)   --            --          --            --     16,284 um2
 slice_cts_stitch, bands       clock tree   -167.4 ps    -283,223 ps   met (b)     --            --     --
 slice_cts_stitch, groups      clock tree   -54.8 ps     -12,732 ps    -5.9 (b)    --            --     --
+slice_synth_lanes64           synthesis    -22 ps (a)   --            --          --            --     16,449 um2
+slice_place_lanes64           placement    -120.0 ps    -33,697 ps    +6.2 ps     57% of die    --     19,594 um2
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout.
@@ -40,3 +42,7 @@ The records below say what each run decided:
   clock tree by a third.
 * slice_early.rst: the early sign-off run on the third placement, which is
   the run of the 12 um gap on the netlist of 157,053 cells.
+* slice_synth_lanes64.rst: the slice at 64 lanes from the package, and the
+  outline sized from it.
+* slice_place_lanes64.rst: the first placement on that outline, its worst
+  paths by unit, its congestion, its early sign-off run and its views.

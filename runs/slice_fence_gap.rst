@@ -37,7 +37,7 @@ the same outline rule, which is the choice of LANES and the unit sizes.
 Picture
 -------
 
-``doc/images/prawn_slice_place.png`` is written by ``make prawn_slice-image``
+``doc/images/prawn_slice_place.png`` was written by ``make prawn_slice-image``
 from the placed DEF of the run with the 12 um gap on the netlist of
-157,053 cells: the QS column on the west edge, the bank pairs on the north
+157,053 cells, and now shows slice_place_lanes64: the QS column on the west edge, the bank pairs on the north
 edge, the softmax fence below them and the cell density elsewhere.
