@@ -112,7 +112,7 @@ Pins
 ----
 
 Every external pin lies on the spine's south edge, on M5 and M7, between
-1 um from each slice corner. The 1,050 pins are:
+1 um from each slice corner. The 1,186 pins are:
 
 ==============================  ==================================================  =====
 interface                       ports                                               pins
@@ -121,28 +121,30 @@ clocks and resets               clk, rst_n, hclk, hresetn                       
 input stream                    in_valid, in_data, in_kind, in_last, in_ready       261
 output stream                   out_valid, out_data, out_last, out_ready            259
 AHB-Lite                        ahb_*                                               93
-scan                            scan_en, scan_in and scan_out of 216 chains         433
-total                                                                               1,050
+scan                            scan_en, scan_in and scan_out of 284 chains         569
+total                                                                               1,186
 ==============================  ==================================================  =====
 
 A slot is every second track of M5 (0.096 um) and of M7 (0.128 um), which gives
 18.2 slots per um. The 118.1 um of the edge give 2,154 slots, of which the
-pins take 49%. The pins alone need 57.6 um, so they fit the spine's south edge
+pins take 55%. The pins alone need 65.1 um, so they fit the spine's south edge
 and the slices' south edges are not used.
 
 The pins are placed in groups from west to east, each in a share of the edge
-by its pin count, spread evenly over the share's slots in bus order:
+by its pin count, spread evenly over the share's slots in bus order. A scan
+pin joins the group of the slice whose pin its net reaches, and the control
+group where it reaches none:
 
-================  =====================================================  ======  =====
-group             pins                                                   count   slots
-================  =====================================================  ======  =====
-west scan         scan_in and scan_out of the chains of u_slice_0, 2     192     394
-input stream      in_*                                                   261     535
-control           clocks, resets, scan_en, the 24 spine chains           53      109
-output stream     out_*                                                  259     532
-bus               ahb_*                                                  93      190
-east scan         scan_in and scan_out of the chains of u_slice_1, 3     192     394
-================  =====================================================  ======  =====
+================  =====================================================  ======
+group             pins                                                   count
+================  =====================================================  ======
+west scan         scan_in and scan_out of the chains of u_slice_0, 2     256
+input stream      in_*                                                   261
+control           clocks, resets, scan_en, the 28 spine chains           61
+output stream     out_*                                                  259
+bus               ahb_*                                                  93
+east scan         scan_in and scan_out of the chains of u_slice_1, 3     256
+================  =====================================================  ======
 
 The pins are fixed once placed, because the place stage runs the pin placer
 again.
@@ -230,8 +232,8 @@ placement report and global route  30 s      0.82 GB
 Not run
 -------
 
-Clock tree, timing repair, routing, scan stitching at the top and the flat
-timing across both levels have not run on this floorplan. Every figure above
-rests on a stand-in slice abstract and on the typical-only SRAM model, and is
+Clock tree, timing repair, routing, scan insertion and stitching at the top
+and the flat timing across both levels have not run on this floorplan. The placement runs above predate the change to 64 lanes and 284 chains. Every
+figure above rests on a stand-in slice abstract and on the typical-only SRAM model, and is
 an estimate until the slice's own abstract, timing model and power replace
 them.

@@ -34,11 +34,11 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/prawn_mla.v $(TOP_SDC)
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $< $@
 
-# The stock flow does not see its hooks or the slice abstract change, so a
-# change to either clears the layout steps.
+# The stock flow does not see its hooks, the slice abstract or a copied
+# netlist change, so a change to any of them clears the layout steps.
 TOP_HOOKS := $(wildcard $(ROOT)/flow/prawn_mla/*.tcl) $(TOP_CONFIG) $(SLICE_LEF) $(SLICE_LIB_SS)
 $(TOP_RESULTS)/hooks.stamp: $(TOP_HOOKS) $(TOP_RESULTS)/1_2_yosys.v
-	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	touch $@
 
 # floorplan, macros, grid and placement on the stock flow

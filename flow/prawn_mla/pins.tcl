@@ -6,20 +6,30 @@ set spine_right [expr {$::env(SLICE_WIDTH) + $::env(SPINE_WIDTH) - 1.0}]
 # pin groups from west to east
 # The scan pins of each slice column sit on its own side, the streams in the
 # middle beside the intake and the output packing, and the bus to the east of
-# them beside the register block.
-set spine_chains 24
-set slice_chains 48
+# them beside the register block. A scan pin belongs to the slice whose pin
+# its net reaches, and to the spine where it reaches none.
+proc slice_of {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "prawn_slice" &&
+        [regexp {(?:u_slice_|g_slice\\?\[)(\d)} [$inst getName] -> index]} {
+      return $index
+    }
+  }
+  return ""
+}
+
 set groups {west_scan in_stream control out_stream ahb east_scan}
 foreach group $groups { set members($group) {} }
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]} {
-    if {$chain < $spine_chains} {
-      set group control
-    } elseif {[expr {($chain - $spine_chains) / $slice_chains}] in {0 2}} {
-      set group west_scan
-    } else {
-      set group east_scan
+  if {[string match scan_in* $name] || [string match scan_out* $name]} {
+    switch [slice_of $bterm] {
+      0 - 2 { set group west_scan }
+      1 - 3 { set group east_scan }
+      default { set group control }
     }
   } elseif {[string match in_* $name]} {
     set group in_stream
