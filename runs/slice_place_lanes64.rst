@@ -94,6 +94,19 @@ timing models from the placed slice, each corner in its own session, in 9 s.
 They rest on placement estimates, ideal clocks and typical-only macro views,
 so every figure from them is an estimate.
 
+The slice steps of the CI script were run from a clean clone of commit
+79bbb2e, with an empty build folder and an empty home, on the RTL that
+includes the cut carry-save tree (103,591 cells, 27,601 flops, 64 chains of
+431 and 432):
+
+==============================================  ======  ========
+step                                            result  wall
+==============================================  ======  ========
+``make place LEVEL=prawn_slice``, 4 threads     pass    138 s
+early sign-off on the placed DEF                4 pass  169 s
+``check_floorplan.py prawn_slice``              pass    5 s
+==============================================  ======  ========
+
 What failed or went unchecked
 -----------------------------
 
