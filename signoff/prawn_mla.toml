@@ -1,4 +1,4 @@
-include = "signoff/prawn_mla.limits.toml"
+include = ["signoff/prawn_mla.limits.toml", "flow/prawn_mla/power_sources.toml"]
 design = "designs/prawn_mla.json"
 
 [files]

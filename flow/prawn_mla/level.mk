@@ -7,7 +7,7 @@ TOP_RESULTS := $(call pnr_results,$(TOP_WORK),prawn_mla)
 # slice views from the slice level's build
 SLICE_VIEWS ?= $(BUILD)/prawn_slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/prawn_slice.lef
-SLICE_LIB_SS ?= $(SLICE_VIEWS)/prawn_slice_SS.lib
+SLICE_LIB_SS ?= $(SLICE_VIEWS)/prawn_slice_slow.lib
 export SLICE_LEF SLICE_LIB_SS
 TOP_MACRO_LIBS := $(ASAP7_LIB)/fakeram7_64x256.lib $(SLICE_LIB_SS)
 
