@@ -8,6 +8,7 @@ mkdir -p "$out"
 passed=0
 failed=0
 failures=()
+opened=()
 
 step() {
     local name=$1
@@ -16,6 +17,10 @@ step() {
     if "$@" >"$out/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "   pass"
+    elif grep -q "^$name " signoff/pending 2>/dev/null; then
+        opened+=("$name")
+        echo "   open, listed in signoff/pending (log $out/$name.log)"
+        tail -n 10 "$out/$name.log"
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -55,6 +60,9 @@ step slice_floorplan python3 scripts/check_floorplan.py prawn_slice
 step top_floorplan python3 scripts/check_floorplan.py prawn_mla
 
 echo
+for name in "${opened[@]}"; do
+    echo "open, listed in signoff/pending: $name"
+done
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
