@@ -46,3 +46,22 @@ The records below say what each run decided:
   outline sized from it.
 * slice_place_lanes64.rst: the first placement on that outline, its worst
   paths by unit, its congestion, its early sign-off run and its views.
+
+Top level
+---------
+
+The top runs place the spine with the slices as macros. Until the slice had
+views of its own, they used a stand-in abstract and Liberty of the planned
+outline, written in the build folder and never committed, so their timing
+and drop figures are estimates. Slack is with ideal clocks.
+
+==============================  ===========  ===========  ==============  ===============
+run                             stage        WNS          overflow        spine cells
+==============================  ===========  ===========  ==============  ===============
+top_place, spine 90, packed     placement    -1,410 ps    19.8% of die    36,897
+top_place, spine 90, spread     placement    -174 ps      7.5% of die     36,897
+top_place, spine 120, spread    placement    +28 ps       0.4% of die     36,897
+top_place, 194 x 290 outline    placement    -44 ps       0.6% of die     36,897
+==============================  ===========  ===========  ==============  ===============
+
+* top_place.rst: the spine width and the spread of the tile buffer.
