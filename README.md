@@ -13,15 +13,47 @@ tiles and broadcasts them. The engine holds 59 SRAMs.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/` on commit FIGURES_COMMIT. The
-design is not signed off: no level has had a whole sign-off run yet, and every
-open item is listed in `signoff/pending`.
+The design is not signed off. No level has had a whole sign-off run yet,
+and every open item is listed in `signoff/pending`. The testbench figures
+come from `signoff run ... --only lock,design,bench` on commit adcf2fd, the
+slice figures from the run `slice_place_lanes64` on commit f92ba8f, and the
+top figures from the runs in `runs/top_place.rst`, which used estimated slice
+views.
 
-TARGETS_TABLE
+| target | limit | measured | run |
+|---|---|---|---|
+| tokens a cycle: token_cycles x lanes | at most 2,304 | 36.00 x 64 = 2,304 | testbench `test=workload` |
+| lanes per slice | 64 to 128 | 64 | set from the first synthesis (`runs/slice_synth_first.rst`) |
+| main clock at SS, setup, slice | 901 ps | -120.0 ps at placement (aim -45 ps) | `slice_place_lanes64` |
+| main clock at SS, setup, top | 901 ps | -44 ps at placement, estimate | `top_place` |
+| hold at FF | 8 ps uncertainty | not run | |
+| slice cells | 150,000 | 103,461 | `slice_synth_lanes64` |
+| spine cells | 56,000 | 36,897 | `top_place` |
+| slice outline and starting utilization | 2:3, 62% | 170.64 x 255.96 um core, 62.1% | `slice_place_lanes64` |
+| slice scan chains | at most 450 flops | 64 chains of 428 to 429 | `slice_place_lanes64` |
+| top scan chains | at most 500 flops | not stitched | |
+| channel between slices | at most 12 um | 2.136 um | `doc/floorplan.rst` |
+| slice routing, M1 to M6 | routes clean | trial route 57% of die over capacity | `slice_place_lanes64` |
+| static drop, slice / top | 1.0% / 2.0% | top 0.5% at the slice pins, estimate; slice not run | `make prawn_mla-ir` |
+| SLVT share | at most 35% | not measured | |
+| idle power | at most 15% of full load | not measured | |
+| broadcast latency | at most 5 cycles | 4 cycles from each SRAM read | `doc/schedule.rst`, spine unit bench |
 
 ## State
 
-STATE_TEXT
+Closed: the specification (`doc/interface.rst`), the bit-exact reference
+model and its self-test, the RTL of every unit at full size, the top-level
+testbench (12 runs, all passing on the RTL at both levels), the four-state
+reset check, the constraints of both levels and modes, synthesis of both
+levels, and floorplans and placements of both levels with CI holding them to
+the floorplan and scan rules.
+
+Open: the slice misses its placement timing aim and does not route at 62%
+starting utilization; the top has no scan stitching yet and was placed
+against estimated slice views; the mutant check stops before its draw because
+the RTL as Yosys writes it back differs in one part-select; no clock tree,
+routing, GDS or whole sign-off run exists at either level. `signoff/pending`
+lists each item with its figure.
 
 ## Documents
 
