@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was read against the requirements by reviewers who had no part in
-it, and later against a second set of cases. Each finding below gives the
+it, and later against a second set of cases. Every run named below passes on
+the RTL at 64 lanes. Each finding below gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that shows it. Test names are runs of the top-level testbench
 (``tb/prawn_tb.sv``) unless another file is named. A run listed as planned
@@ -42,27 +43,27 @@ Serious findings
      - Every clock-gate enable is forced on by its domain's synchronized
        reset. The slice's reset receivers are on the free-running branch.
      - Four-state reset simulation ``scripts/xcheck_reset.sh``; resets from
-       a random traffic state in ``test=reset_both``.
+       a random traffic state in ``test=reset_min``.
    * - R4
      - The toggle bridge replayed a write after rst_n alone, or performed an
        access nobody issued after hresetn alone.
      - Either reset resets both halves of the bridge. A cut access ends with
        ERROR and is never performed.
-     - ``test=reset_ahb`` and ``test=reset_both`` sweep the reset over every
+     - ``test=reset_ahb`` and ``test=reset_sweep`` sweep the reset over every
        hclk cycle of one access and read back.
    * - R5
      - Empty slots of the last tile set the running maximum, giving NaN or
        0/0 for 15 of 16 context lengths.
      - Empty slots and the bubble partner of an odd last token get
        s2 = -inf and p = 0, and their value add is forced to zero.
-     - ``test=passes`` (N = 1, 17, 40, 63 and odd N); ``test=special``
+     - ``test=stream +case=passes`` (N = 1, 17, 40, 63 and odd N); ``test=stream +case=special``
        (stale huge and NaN-scale keys in the buffer).
    * - R6
      - The merge read the previous pass's accumulators on the first tile,
        so Inf, NaN or stale values leaked into the result.
      - A first-tile flag makes the merge write the partial without reading
        the banks.
-     - ``test=special`` (an overflowing pass followed by a clean pass).
+     - ``test=stream +case=special`` (an overflowing pass followed by a clean pass).
    * - R7
      - The spine had no path from its M6 straps to the M8 mesh.
      - M7 straps cover the whole top, slotted for the south-edge pins.
@@ -79,14 +80,14 @@ Serious findings
        as its logic reset.
      - Ports close from the first synchronized reset stage. The logic
        resets one stage later.
-     - ``test=reset_main`` checks that no beat is accepted while rst_n or
+     - ``test=reset_stream`` checks that no beat is accepted while rst_n or
        its stages are active.
    * - C2
      - A third Q segment, which the plan let wait for a query slot, blocked
        the T segment that would free the slot, and the engine hung.
      - Only the next pass's Q may run ahead. Any other segment out of turn
        is taken at full rate, discarded and reported in ERROR.SEQ.
-     - ``test=sequence``.
+     - ``test=stream +case=sequence``.
    * - C3
      - An AHB access just after hresetn rose was accepted while the slave's
        synchronized reset was still active, and was lost but answered OKAY.
@@ -99,7 +100,7 @@ Serious findings
        before the intake and slices left reset, so the first Q beat was lost.
      - The ports stay closed until every reset stage has released, the
        slices' own reset flops included.
-     - ``test=reset_main`` (first beat presented while rst_n rises).
+     - ``test=reset_stream`` (first beat presented while rst_n rises).
 
 Minor findings
 --------------
@@ -117,13 +118,13 @@ Minor findings
        merged with the next tile's alpha.
      - alpha is double-buffered by tile with p and reaches the merge with
        its tile.
-     - ``test=special`` (maximum rising on every tile).
+     - ``test=stream +case=special`` (maximum rising on every tile).
    * - R11
      - A gated slice missed the first broadcast beat, since bk_, bv_ and ql_
        have no ready.
      - The spine raises wake two cycles before the first beat and holds it
        for the phase.
-     - ``test=overlap`` (back-to-back passes) and the W phase of every run.
+     - ``test=stream +case=overlap`` (back-to-back passes) and the W phase of every run.
    * - R12
      - The sink write path lay outside the softmax unit.
      - The window's registered strobe, address and data reach the softmax,
@@ -132,7 +133,7 @@ Minor findings
    * - R13
      - An integer m could not hold the range of FP32 scores.
      - m is an integer-valued FP32 number, differences are formed in FP32.
-     - ``test=special`` (scores near -176,000 and near 2^100).
+     - ``test=stream +case=special`` (scores near -176,000 and near 2^100).
    * - R14
      - The bank row draws about 10.7 W/mm2 by the IR rule.
      - Denser slice straps over the banks.
@@ -142,9 +143,27 @@ Minor findings
        1 when a token with negligible p had a larger scale.
      - The alignment exponent of each head and block is the largest sum of
        the scale and the exponent of p, found in a look-ahead sweep.
-     - ``model/test_model.py`` and ``test=special``.
+     - ``model/test_model.py`` and ``test=stream +case=special``.
    * - C5
      - Writes of OUT_ROWS or SCALE during a pass changed it half way, so
        intake and output packing disagreed.
      - Every per-pass register is copied at the pass's first T beat.
-     - ``test=sequence`` (writes during a pass).
+     - ``test=stream +case=sequence`` (writes during a pass).
+   * - C6
+     - With a random power-up state and ``ahb_hready`` wired to the slave's
+       own ``ahb_hreadyout``, the address-phase flops that no reset holds can
+       start high, keep ``ahb_hreadyout`` low through hresetn and then perform
+       an access nobody issued.
+     - No design change. The interface requires ``ahb_hready`` high and the
+       bus idle while hresetn is low, as an AHB-Lite interconnect's default
+       slave provides. The weakness stays listed here.
+     - ``scripts/xcheck_reset.sh``; the testbench drives ``ahb_hready`` high
+       during hresetn.
+   * - C7
+     - The read scheduler held the second block of a latent beat in its read
+       register, so that block reached the slice six cycles after its SRAM
+       read, beyond the five-cycle broadcast limit.
+     - Each latent beat is read again for its second block. TB0 to TB7 stay
+       well inside their budget.
+     - ``tb/unit/prawn_spine_tb.sv`` checks that every block at a slice input
+       left an SRAM read exactly four edges earlier.
