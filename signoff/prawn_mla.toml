@@ -26,7 +26,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "prawn_slice"
 lef = "build/prawn_slice/views/prawn_slice.lef"
 gds = "build/prawn_slice/final/prawn_slice.gds"
-lib = { slow = "build/prawn_slice/views/prawn_slice_slow.lib", fast = "build/prawn_slice/views/prawn_slice_fast.lib" }
+lib = { slow = "build/prawn_slice/views/prawn_slice_slow.lib", typical = "build/prawn_slice/views/prawn_slice_typical.lib", fast = "build/prawn_slice/views/prawn_slice_fast.lib" }
 
 # full-load window of the sustained workload
 [power]

@@ -78,3 +78,7 @@ prawn_slice-views: prawn_slice-place
 		VIEW_LIBS='$(FF_LIBS) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_fast \
 		VIEW_LIB_OUT=$(SLICE_BUILD)/views/prawn_slice_fast.lib \
 		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(SLICE_BUILD)/views/fast.log 2>&1
+	cd $(SLICE_RESULTS) && DB_IN=3_place.odb VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
+		VIEW_LIBS='$(subst _SS_,_TT_,$(SS_LIBS)) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_typical \
+		VIEW_LIB_OUT=$(SLICE_BUILD)/views/prawn_slice_typical.lib \
+		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(SLICE_BUILD)/views/typical.log 2>&1
