@@ -474,9 +474,13 @@ module prawn_softmax
   // collect the four heads of a token, then shift the token in
   logic [3*23-1:0] token_heads;
 
+  // one fixed field per head: Yosys writes a variable part-select at a stride
+  // of 23 back as a select at a negative offset, which Verilator reads as zero
   always_ff @(posedge gclk) begin
-    if (weight_valid) begin
-      token_heads[23*weight_head[1:0] +: 23] <= {weight_nonzero, xi, pm};
+    for (int h = 0; h < 3; h++) begin
+      if (weight_valid && (weight_head == 2'(h))) begin
+        token_heads[23*h +: 23] <= {weight_nonzero, xi, pm};
+      end
     end
   end
 
