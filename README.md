@@ -50,8 +50,9 @@ the floorplan and scan rules.
 
 Open: the slice misses its placement timing aim and does not route at 62%
 starting utilization; the top has no scan stitching yet and was placed
-against estimated slice views; the mutant check stops before its draw because
-the RTL as Yosys writes it back differs in one part-select; no clock tree,
+against estimated slice views; the slice passes its mutant check (8 survivors, within the
+bars), but at the top the mutant check stops before its draw because the
+spine RTL as Yosys writes it back still differs from the RTL; no clock tree,
 routing, GDS or whole sign-off run exists at either level. `signoff/pending`
 lists each item with its figure.
 
