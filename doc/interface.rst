@@ -286,7 +286,9 @@ address  name         access  reset       function
 
 * BUSY is 1 from the first accepted beat of a pass until its last output
   beat is sent, and while any segment is still being taken in. Q_AHEAD is 1
-  while the queries of two passes are held.
+  while the queries of two passes are held. A pass's queries are held from
+  the last beat of its Q segment until the last beat of its W segment is
+  accepted, so Q_AHEAD can fall before that pass's output is sent.
 * STATUS[16+h] holds the invalid flag of head h for the last completed
   pass, updated with the pass's last output beat. TOKEN_COUNT is updated when
   an accepted T segment ends.
