@@ -16,6 +16,9 @@ set_register_policy keep
 set_keep_registers
 set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 4
 
+# Every module keeps its cells' names, with logic optimised across the
+# borders, so that the placement's fences and reports find a unit's gates.
+set_keep_hierarchy -all -across
 foreach module $::env(SYNTH_KEEP_MODULES) {
   set_keep_hierarchy $module
 }
