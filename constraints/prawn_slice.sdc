@@ -19,6 +19,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fak
 if {![info exists ::env(SCAN_EN_FREE)] || $::env(SCAN_EN_FREE) != 1} {
   # functional mode holds the scan enable low
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Both sign-off modes hold scan_en constant, so no setup path starts at it.
+  # Left free here, it would only make the repair speed up its buffer tree.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # port electrical

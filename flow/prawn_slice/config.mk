@@ -49,5 +49,5 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(PRAWN_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PRAWN_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
