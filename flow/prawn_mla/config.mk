@@ -30,6 +30,7 @@ DIE_WIDTH := $(shell awk 'BEGIN { print 2 * $(SLICE_WIDTH) + $(SPINE_WIDTH) }')
 DIE_HEIGHT := $(shell awk 'BEGIN { print 2 * $(SLICE_HEIGHT) + $(SLICE_CHANNEL) }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export PRE_FLOORPLAN_TCL = $(PRAWN_ROOT)/flow/common/dont_use.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -42,6 +43,11 @@ export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PIN_BAND_DEPTH = 4.32
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_open.tcl
+
+# scan: flops swapped after the floorplan, the spine's chains stitched by place
+export POST_FLOORPLAN_TCL = $(PRAWN_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_CHAIN_LIMIT = 500
 
 # placement
 export PLACE_DENSITY ?= 0.40
