@@ -152,9 +152,15 @@ module prawn_output_packer (
     end
   end
 
+  // one fixed lane per row: Yosys writes a variable part-select on the left
+  // back as a select at a negative offset, which Verilator reads as offset zero
   always_ff @(posedge gclk) begin
+    for (int lane = 0; lane < 16; lane++) begin
+      if (pop && (row[3:0] == 4'(lane))) begin
+        pack_data[16*lane +: 16] <= result;
+      end
+    end
     if (pop) begin
-      pack_data[{row[3:0], 4'b0} +: 16] <= result;
       if (row[3:0] == 4'd15) begin
         pack_last <= row_end && (head == 4'd15);
       end
