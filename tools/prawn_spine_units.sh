@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # unit benches of the spine stream path under the simulator
-# usage: tools/prawn_spine_units.sh [BENCH...] (default: all), BUILD_DIR sets the scratch folder
+# usage: tools/prawn_spine_units.sh [BENCH...] (default: all), BUILD_DIR sets the scratch folder, THREADS the simulator threads
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/unit}
 mkdir -p "$build"
 cd "$build"
+threads=${THREADS:-3}
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
@@ -16,7 +17,7 @@ fi
 run() {
   local log=$1
   shift
-  if ! poppy sim "$@" > "$log" 2>&1; then
+  if ! poppy sim --threads "$threads" --build-threads "$threads" "$@" > "$log" 2>&1; then
     tail -n 20 "$log"
     echo "FAIL $log"
     return 1
