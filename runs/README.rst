@@ -65,3 +65,5 @@ top_place, 194 x 290 outline    placement    -44 ps       0.6% of die     36,897
 ==============================  ===========  ===========  ==============  ===============
 
 * top_place.rst: the spine width and the spread of the tile buffer.
+* top_mutants.rst: the top's mutant run, the output packer's lane write that
+  stopped it before its draw, and its survivors.
