@@ -25,6 +25,7 @@ export SLICE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(shell echo "$(SLICE_CORE_WIDTH) + 2 * $(SLICE_MARGIN)" | bc) $(shell echo "$(SLICE_CORE_HEIGHT) + 2 * $(SLICE_MARGIN)" | bc)
 export CORE_AREA = $(SLICE_MARGIN) $(SLICE_MARGIN) $(shell echo "$(SLICE_CORE_WIDTH) + $(SLICE_MARGIN)" | bc) $(shell echo "$(SLICE_CORE_HEIGHT) + $(SLICE_MARGIN)" | bc)
 export FOOTPRINT_TCL = $(PRAWN_ROOT)/flow/prawn_slice/pins.tcl
+export BROADCAST_PINS ?= south
 export PRE_FLOORPLAN_TCL = $(PRAWN_ROOT)/flow/common/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(PRAWN_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PRAWN_ROOT)/flow/prawn_slice/macros.tcl
@@ -32,6 +33,8 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export SOFTMAX_FENCE_GAP ?= 12
+export SOFTMAX_FENCE_SIDE ?= row
+export SOFTMAX_FENCE_WIDTH ?= 64
 export PDN_TCL = $(PRAWN_ROOT)/flow/prawn_slice/pdn.tcl
 
 # routing layers: the slice owns M1 to M6
@@ -51,3 +54,9 @@ export POST_CTS_TCL = $(PRAWN_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# routing: less capacity held back than the platform's 25%, set only for the
+# router so that placement keeps its own estimate
+export PRE_GLOBAL_ROUTE_TCL = $(PRAWN_ROOT)/flow/prawn_slice/route_layers.tcl
+export ROUTE_LAYER_ADJUSTMENT = 0.10
+export DETAILED_ROUTE_END_ITERATION = 20

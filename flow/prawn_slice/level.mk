@@ -16,7 +16,7 @@ else
 SLICE_FILES := rtl/prawn_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
 endif
 
-.PHONY: prawn_slice-synth prawn_slice-floorplan prawn_slice-place prawn_slice-cts prawn_slice-check prawn_slice-report prawn_slice-image prawn_slice-views
+.PHONY: prawn_slice-synth prawn_slice-floorplan prawn_slice-place prawn_slice-cts prawn_slice-grt prawn_slice-route prawn_slice-final prawn_slice-check prawn_slice-report prawn_slice-image prawn_slice-views
 
 prawn_slice-synth: $(SLICE_BUILD)/synth/prawn_slice.v
 
@@ -48,6 +48,23 @@ prawn_slice-cts: prawn_slice-place
 	mkdir -p $(SLICE_BUILD)/cts
 	cd $(SLICE_RESULTS) && DEF_OUT=$(SLICE_BUILD)/cts/prawn_slice.def DB_IN=4_cts.odb \
 		$(call pnr_script,$(ROOT)/flow/common/write_def.tcl)
+
+prawn_slice-grt: prawn_slice-cts
+	$(call pnr_make,$(SLICE_CONFIG),$(SLICE_WORK),prawn_slice,$(SLICE_RESULTS)/5_1_grt.odb)
+
+prawn_slice-route: prawn_slice-grt
+	$(call pnr_make,$(SLICE_CONFIG),$(SLICE_WORK),prawn_slice,route)
+	mkdir -p $(SLICE_BUILD)/route
+	cd $(SLICE_RESULTS) && DEF_OUT=$(SLICE_BUILD)/route/prawn_slice.def DB_IN=5_route.odb \
+		$(call pnr_script,$(ROOT)/flow/common/write_def.tcl)
+
+# fill, the final report and the merged GDS, where sign-off reads the slice
+prawn_slice-final: prawn_slice-route
+	$(call pnr_make,$(SLICE_CONFIG),$(SLICE_WORK),prawn_slice,finish)
+	mkdir -p $(SLICE_BUILD)/final
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_BUILD)/final/prawn_slice.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BUILD)/final/prawn_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/final/prawn_slice.v
 
 prawn_slice-check: prawn_slice-place
 	python3 $(ROOT)/scripts/check_floorplan.py prawn_slice --build $(BUILD)

@@ -85,11 +85,13 @@ foreach name [concat $query_store $banks] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# The softmax unit has a fence under the bank row, sized for 60% density so
-# that the late change finds room. A partial blockage over it would do the same
-# for global placement, but the detailed placer takes it as a hard one and
-# then fails on every fenced cell. The gap above the fence keeps
-# the logic that reads and writes the banks beside their pins.
+# The softmax unit has a fence under one end of the bank row, sized for 60%
+# density so that the late change finds room. It talks to few other units,
+# so it is kept out of the way of the merge, which trades wide words with the
+# value array below it and with the banks above it. A partial blockage over
+# it would do the same for global placement, but the detailed placer takes it
+# as a hard one and then fails on every fenced cell. The gap above the fence
+# keeps the logic that reads and writes the banks beside their pins.
 set softmax_pattern "u_attend?u_softmax?*"
 set softmax_area 0.0
 set softmax {}
@@ -104,13 +106,24 @@ if {![llength $softmax]} {
   utl::error FLW 203 "no instance matches $softmax_pattern"
 }
 set softmax_density 0.6
-set region_width [expr {$row_right - $row_left}]
+set region_width $::env(SOFTMAX_FENCE_WIDTH)
+if {$::env(SOFTMAX_FENCE_SIDE) eq "row"} {
+  set region_left $row_left
+  set region_right $row_right
+  set region_width [expr {$row_right - $row_left}]
+} elseif {$::env(SOFTMAX_FENCE_SIDE) eq "east"} {
+  set region_right $core_right
+  set region_left [expr {$region_right - $region_width}]
+} else {
+  set region_left $row_left
+  set region_right [expr {$region_left + $region_width}]
+}
 set region_height [expr {$softmax_area / ($softmax_density * $region_width) + 2.0}]
 set region_top [expr {$bank_bottom - $::env(SOFTMAX_FENCE_GAP)}]
 set region_bottom [expr {$region_top - $region_height}]
 set region [odb::dbRegion_create $block softmax]
-odb::dbBox_create $region [expr {round($row_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
-  [expr {round($row_right * $dbu)}] [expr {round($region_top * $dbu)}]
+odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+  [expr {round($region_right * $dbu)}] [expr {round($region_top * $dbu)}]
 $region setRegionType EXCLUSIVE
 set group [odb::dbGroup_create $region softmax]
 foreach inst $softmax {

@@ -1,6 +1,8 @@
 # Every pin sits on the east edge on M4, which the top's channel faces in R0.
-# The broadcast, query and clock pins take the inner (north) half of the edge,
-# the window, output, status, reset and scan pins the outer half.
+# The broadcast, query and clock pins take the half of the edge that
+# BROADCAST_PINS names, beside the score and value arrays that read them, and
+# the window, output, status, reset and scan pins the other half, beside the
+# banks, the finalize unit and the softmax unit.
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -63,5 +65,10 @@ proc place_group {names top bottom} {
   }
 }
 
-place_group $inner [expr {$die_top - 2.0}] [expr {$half + 1.0}]
-place_group $outer [expr {$half - 1.0}] 2.0
+if {$::env(BROADCAST_PINS) eq "south"} {
+  place_group $outer [expr {$die_top - 2.0}] [expr {$half + 1.0}]
+  place_group $inner [expr {$half - 1.0}] 2.0
+} else {
+  place_group $inner [expr {$die_top - 2.0}] [expr {$half + 1.0}]
+  place_group $outer [expr {$half - 1.0}] 2.0
+}
