@@ -1,18 +1,32 @@
 # macro clock pins onto the nearest leaf of the register tree on their own clock net
 set block [ord::get_db_block]
+# leaves of the tree below a net, through the buffers that the tree builder added
 proc leaf_nets {block root} {
   set found {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] && ![string match ICG* $master]} continue
-    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    set net [$output getNet]
-    if {$net eq "NULL"} continue
+  set queue [list [$block findNet $root]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
     set sinks 0
     foreach load [$net getITerms] {
-      if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} { incr sinks }
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "CLK" && [string match *DF* $master]} {
+        incr sinks
+      } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+        }
+      }
     }
-    if {$sinks} { lappend found [list $net [$inst getLocation]] }
+    if {$sinks} {
+      set location {0 0}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set location [[$iterm getInst] getLocation] }
+      }
+      lappend found [list $net $location]
+    }
   }
   return $found
 }

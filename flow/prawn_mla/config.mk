@@ -58,3 +58,14 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# clock tree, with timing repair after the constraints are read against it
+export PRE_CTS_TCL = $(PRAWN_ROOT)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(PRAWN_ROOT)/flow/common/post_cts.tcl
+export FLOW_SDC = $(PRAWN_ROOT)/constraints/prawn_mla.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# the slice's own GDS is merged into the top's
+export ADDITIONAL_GDS = $(PRAWN_ROOT)/build/prawn_slice/final/prawn_slice.gds

@@ -20,7 +20,7 @@ else
 TOP_FILES := rtl/prawn_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/spine/*.sv) rtl/prawn_mla.sv
 endif
 
-.PHONY: prawn_mla-synth prawn_mla-floorplan prawn_mla-place prawn_mla-image prawn_mla-report prawn_mla-ir prawn_mla-sources
+.PHONY: prawn_mla-synth prawn_mla-floorplan prawn_mla-place prawn_mla-cts prawn_mla-route prawn_mla-final prawn_mla-image prawn_mla-report prawn_mla-ir prawn_mla-sources
 
 prawn_mla-synth: $(TOP_BUILD)/synth/prawn_mla.v
 
@@ -53,6 +53,26 @@ prawn_mla-place: prawn_mla-floorplan
 	/usr/bin/time -v -o $(TOP_BUILD)/place/time.txt $(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,place)
 	cd $(TOP_RESULTS) && DEF_OUT=$(TOP_BUILD)/place/prawn_mla.def DB_IN=3_place.odb \
 		$(call pnr_script,$(ROOT)/flow/common/write_def.tcl)
+
+prawn_mla-cts: prawn_mla-place
+	mkdir -p $(TOP_BUILD)/cts
+	$(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,cts)
+	cd $(TOP_RESULTS) && DEF_OUT=$(TOP_BUILD)/cts/prawn_mla.def DB_IN=4_cts.odb \
+		$(call pnr_script,$(ROOT)/flow/common/write_def.tcl)
+
+prawn_mla-route: prawn_mla-cts
+	mkdir -p $(TOP_BUILD)/route
+	$(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,route)
+	cd $(TOP_RESULTS) && DEF_OUT=$(TOP_BUILD)/route/prawn_mla.def DB_IN=5_route.odb \
+		$(call pnr_script,$(ROOT)/flow/common/write_def.tcl)
+
+# fill, the final report and the GDS with the slice's own merged in
+prawn_mla-final: prawn_mla-route
+	mkdir -p $(TOP_BUILD)/final
+	$(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,finish)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/prawn_mla.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/prawn_mla.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/prawn_mla.v
 
 # placement picture, from the placed DEF; single cells need 0.25 um a pixel,
 # and the picture is then halved and cut to 16 colours
