@@ -22,8 +22,8 @@ LEVELS = {
         "utilization": (61.0, 63.0),
         "pin_edge": "east",
         "pin_layers": {"M4"},
-        "inner_pins": ("bk_", "bv_", "ql_", "clk"),
-        "inner_half": "north",
+        "broadcast_pins": ("bk_", "bv_", "ql_", "clk"),
+        "broadcast_half": "south",
         "chain_limit": 450,
         "top_layer": "M6",
         "supply_top_layer": "M6",
@@ -38,8 +38,8 @@ LEVELS = {
         "utilization": None,
         "pin_edge": "south",
         "pin_layers": {"M5", "M7"},
-        "inner_pins": (),
-        "inner_half": None,
+        "broadcast_pins": (),
+        "broadcast_half": None,
         "chain_limit": 500,
         "top_layer": "M7",
         "supply_top_layer": "M9",
@@ -311,7 +311,7 @@ def check(level, build):
             if not group["members"]:
                 misses.append(f"the {rules['fence']} group is empty")
 
-    # pins: one edge, allowed layers, broadcast pins on the inner half
+    # pins: one edge, allowed layers, broadcast pins on their half
     signal_pins = {n: p for n, p in placed["pins"].items() if p["use"] not in ("POWER", "GROUND")}
     supply_pins = {n: p for n, p in placed["pins"].items() if p["use"] in ("POWER", "GROUND")}
     wrong_edge = []
@@ -327,15 +327,15 @@ def check(level, build):
             wrong_edge.append(name)
         if pin["layer"] not in rules["pin_layers"]:
             misses.append(f"pin {name} is on {pin['layer']}")
-        if rules["inner_half"] and name.startswith(rules["inner_pins"]):
+        if rules["broadcast_half"] and name.startswith(rules["broadcast_pins"]):
             middle = (die[1] + die[3]) / 2
-            if (rules["inner_half"] == "north") != (y > middle):
+            if (rules["broadcast_half"] == "north") != (y > middle):
                 wrong_half.append(name)
-    lines.append(f"{len(signal_pins)} signal pins, {len(wrong_edge)} off the {rules['pin_edge']} edge, {len(wrong_half)} broadcast pins off the inner half")
+    lines.append(f"{len(signal_pins)} signal pins, {len(wrong_edge)} off the {rules['pin_edge']} edge, {len(wrong_half)} broadcast pins off their half")
     if wrong_edge:
         misses.append(f"{len(wrong_edge)} pins are off the {rules['pin_edge']} edge, such as {wrong_edge[0]}")
     if wrong_half:
-        misses.append(f"{len(wrong_half)} broadcast, query or clock pins are off the inner half, such as {wrong_half[0]}")
+        misses.append(f"{len(wrong_half)} broadcast, query or clock pins are off the {rules['broadcast_half']} half, such as {wrong_half[0]}")
     if rules["supply_pin_layer"]:
         if not supply_pins:
             misses.append("no supply pins")
@@ -361,7 +361,7 @@ def check(level, build):
     return lines, misses
 
 
-def trace_chains(design, limit):
+def trace_chains(design, limit, blocks=("prawn_slice",)):
     misses = []
     loads = {}
     drivers = {}
@@ -393,9 +393,12 @@ def trace_chains(design, limit):
         frontier, visited = [net], {net}
         for _ in range(32):
             for hop in frontier:
-                for inst, pin, _ in loads.get(hop, []):
+                for inst, pin, master in loads.get(hop, []):
                     if pin == "SI" and inst in flops:
                         return inst, None
+                    # a hardened block's chain is judged at its own level
+                    if master in blocks and pin.startswith("scan_in["):
+                        return (inst, pin.replace("scan_in", "scan_out")), None
             for hop in frontier:
                 for inst, pin in design["nets"][hop]:
                     if inst == "PIN" and pin.startswith("scan_out"):
@@ -423,6 +426,9 @@ def trace_chains(design, limit):
             if flop is None:
                 end = out if out == f"scan_out[{index}]" else None
                 break
+            if isinstance(flop, tuple):
+                net = net_of.get(flop)
+                continue
             if flop in seen:
                 misses.append(f"{flop} is in two chains")
                 break
