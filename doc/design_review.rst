@@ -167,3 +167,17 @@ Minor findings
        well inside their budget.
      - ``tb/unit/prawn_spine_tb.sv`` checks that every block at a slice input
        left an SRAM read exactly four edges earlier.
+   * - C8
+     - With the broadcast, query and clock pins on the slice's inner half and
+       the score and value arrays below the softmax fence, every broadcast bit
+       ran the length of the slice beside the fence, and the merge's 1,650
+       wires to the value array shared the same strip. The first global route
+       of the slice used 71% of M2 to M6 with 140,000 tracks over capacity.
+     - The broadcast, query and clock pins move to the outer half, beside the
+       arrays that read them, and the window, output and status pins to the
+       inner half beside the banks, the finalize unit and the softmax. The
+       stage beside each slice moves with them, about 130 um further from the
+       spine's centre, within the broadcast's fourth cycle.
+     - ``runs/slice_route_first.rst`` (global route with no overflow);
+       ``scripts/check_floorplan.py`` holds the pins to their half; the five
+       cycle limit by ``tb/unit/prawn_spine_tb.sv`` and the top's flat timing.

@@ -150,12 +150,15 @@ Floorplan and power
 
 The slice is a 2:3 rectangle, long edge vertical and facing the spine, with
 every pin on that edge, sized at 62% starting utilization. QS0 to QS3 stand
-in a column on the outer edge with their pins facing the score array, which
-lies between them and the pin edge. AB0 to AB7 stand in a row on the inner
-edge, with the value array and merge between them and the pins. The softmax
-unit sits beside the banks under a partial placement blockage, so that the
-late change finds room. SRAMs are never turned by 90 degrees, because their
-M4 pins would then cross the layer's direction.
+in a column on the west edge (in R0) with their pins facing the score array.
+AB0 to AB7 stand in a row on the inner edge, with the merge between them and
+the softmax unit's fence, which lies directly below the bank row and is
+sized for 60% density so that the late change finds room. The score and
+value arrays fill the outer half. The broadcast, query and clock pins sit on
+the outer half of the pin edge beside those arrays, and the window, output,
+status, reset and scan pins on the inner half (design review C8). SRAMs are
+never turned by 90 degrees, because their M4 pins would then cross the
+layer's direction.
 
 At the top the spine is a vertical strip between two columns of slices, SW
 R0, SE MY, NW MX and NE R180, so every slice's pin edge faces the spine and
