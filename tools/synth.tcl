@@ -35,3 +35,6 @@ report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record -flat $out_dir/registers.tsv
 write_netlist -flat -paths $out_dir/$top.v
+
+# clock gate and register hints for the equivalence check, stages included
+write_hints $out_dir/hints
