@@ -18,3 +18,5 @@ $(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVEL))))
 # the abstract and timing models that the top reads
 .PHONY: views
 views: prawn_slice-views
+
+include $(ROOT)/tools/equiv.mk
