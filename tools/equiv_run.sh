@@ -76,10 +76,6 @@ clocks=($EQUIV_CLOCKS)
   echo "clock: $(quoted "${clocks[@]}")"
   # several clocks leave pulses and crossings to the crossing check
   if [ ${#clocks[@]} -gt 1 ]; then echo "control_rule: off"; fi
-  if [ -n "${EQUIV_RESETS:-}" ]; then
-    echo "reset: {$(echo "$EQUIV_RESETS" | sed 's/=/: /g; s/ \([^ :]*:\)/, \1/g')}"
-    echo "reset_cycles: ${EQUIV_RESET_CYCLES:-16}"
-  fi
   if [ -n "${EQUIV_CONSTANTS:-}" ]; then
     echo "constants: {$(echo "$EQUIV_CONSTANTS" | sed 's/=/: /g; s/ \([^ :]*:\)/, \1/g')}"
   fi
