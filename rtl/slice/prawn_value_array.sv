@@ -39,20 +39,48 @@ module prawn_value_array #(
 
   assign group = (GROUPS > 1) ? bv_group : 1'b0;
 
-  // weights of the beat's token for the heads of the group
+  // the beat and its p token are registered before any arithmetic, because
+  // the token comes through the p buffer select and the group select
+  logic beat_valid;
+  logic beat_pre;
+  logic [127:0] beat_data;
+  logic [7:0] beat_scale;
+  logic [7:0] beat_next_scale;
+  logic [3:0] beat_block;
+  logic [3:0] beat_token;
+  logic beat_group;
+  logic beat_tile_first;
+  logic beat_tile_last;
   logic [15:0] beat_pm [HEADS];
   logic signed [5:0] beat_xi [HEADS];
   logic beat_usable [HEADS];
   logic [8:0] beat_alpha [HEADS];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= bv_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_pre <= bv_pre;
+    beat_data <= bv_data;
+    beat_scale <= bv_scale;
+    beat_next_scale <= bv_next_scale;
+    beat_block <= bv_block;
+    beat_token <= bv_token;
+    beat_group <= group;
+    beat_tile_first <= bv_tile_first;
+    beat_tile_last <= bv_tile_last;
     for (int j = 0; j < HEADS; j++) begin
       logic [22:0] entry;
       entry = p_token[23*(int'(group)*HEADS + j) +: 23];
-      beat_pm[j] = entry[15:0];
-      beat_xi[j] = entry[21:16];
-      beat_usable[j] = entry[22] && bv_token_valid;
-      beat_alpha[j] = p_alpha[9*(int'(group)*HEADS + j) +: 9];
+      beat_pm[j] <= entry[15:0];
+      beat_xi[j] <= entry[21:16];
+      beat_usable[j] <= entry[22] && bv_token_valid;
+      beat_alpha[j] <= p_alpha[9*(int'(group)*HEADS + j) +: 9];
     end
   end
 
@@ -69,17 +97,17 @@ module prawn_value_array #(
         exponent_current[j] <= '0;
         exponent_any[j] <= 1'b0;
       end
-    end else if (bv_valid) begin
+    end else if (beat_valid) begin
       for (int j = 0; j < HEADS; j++) begin
         logic signed [9:0] candidate;
         logic base_any;
         logic signed [9:0] best;
-        candidate = $signed({2'b00, bv_next_scale}) + 10'(beat_xi[j]);
-        base_any = (bv_token != 4'd0) && exponent_any[j];
+        candidate = $signed({2'b00, beat_next_scale}) + 10'(beat_xi[j]);
+        base_any = (beat_token != 4'd0) && exponent_any[j];
         best = (beat_usable[j] && (!base_any || (candidate > exponent_next[j]))) ? candidate : exponent_next[j];
         exponent_next[j] <= best;
         exponent_any[j] <= base_any || beat_usable[j];
-        if (bv_token == 4'd15) begin
+        if (beat_token == 4'd15) begin
           exponent_current[j] <= (base_any || beat_usable[j]) ? best : 10'sd0;
         end
       end
@@ -88,12 +116,13 @@ module prawn_value_array #(
 
   always_comb begin
     for (int j = 0; j < HEADS; j++) begin
-      shift[j] = exponent_current[j] - $signed({2'b00, bv_scale}) - 10'(beat_xi[j]);
+      shift[j] = exponent_current[j] - $signed({2'b00, beat_scale}) - 10'(beat_xi[j]);
     end
   end
 
   // block parameters for the merge, held from the block's last beat
   logic beat_last;
+  logic block_end;
   logic signed [9:0] hold_exponent [HEADS];
   logic [8:0] hold_alpha [HEADS];
   logic hold_first;
@@ -101,7 +130,8 @@ module prawn_value_array #(
   logic [3:0] hold_block;
   logic hold_group;
 
-  assign beat_last = bv_valid && !bv_pre && (bv_token == 4'd15);
+  assign beat_last = beat_valid && !beat_pre && (beat_token == 4'd15);
+  assign block_end = bv_valid && !bv_pre && (bv_token == 4'd15);
 
   always_ff @(posedge clk) begin
     if (beat_last) begin
@@ -109,15 +139,15 @@ module prawn_value_array #(
         hold_exponent[j] <= exponent_current[j];
         hold_alpha[j] <= beat_alpha[j];
       end
-      hold_first <= bv_tile_first;
-      hold_last <= bv_tile_last;
-      hold_block <= bv_block;
-      hold_group <= group;
+      hold_first <= beat_tile_first;
+      hold_last <= beat_tile_last;
+      hold_block <= beat_block;
+      hold_group <= beat_group;
     end
   end
 
   assign p_advance = bv_valid;
-  assign p_release = beat_last && (bv_block == 4'd15) && (int'(group) == GROUPS - 1);
+  assign p_release = block_end && (bv_block == 4'd15) && (int'(group) == GROUPS - 1);
 
   // stage 1: shift amounts
   logic valid_1;
@@ -132,14 +162,14 @@ module prawn_value_array #(
     if (!rst_n) begin
       valid_1 <= 1'b0;
     end else begin
-      valid_1 <= bv_valid && !bv_pre;
+      valid_1 <= beat_valid && !beat_pre;
     end
   end
 
   always_ff @(posedge clk) begin
-    first_1 <= bv_token == 4'd0;
-    last_1 <= bv_token == 4'd15;
-    data_1 <= bv_data;
+    first_1 <= beat_token == 4'd0;
+    last_1 <= beat_token == 4'd15;
+    data_1 <= beat_data;
     for (int j = 0; j < HEADS; j++) begin
       pm_1[j] <= beat_pm[j];
       shift_1[j] <= shift[j];
@@ -175,9 +205,8 @@ module prawn_value_array #(
     end
   end
 
-  // stage 3: the lanes' adds, with flags shared by all lanes
+  // stage 3: the lanes' adds
   logic valid_3;
-  logic first_3;
   logic last_3;
 
   always_ff @(posedge clk) begin
@@ -189,7 +218,6 @@ module prawn_value_array #(
   end
 
   always_ff @(posedge clk) begin
-    first_3 <= first_2;
     last_3 <= last_2;
   end
 
@@ -197,8 +225,9 @@ module prawn_value_array #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     prawn_value_lane u_lane (
       .clk(clk),
-      .add_valid(valid_3),
-      .add_first(first_3),
+      .rst_n(rst_n),
+      .add_valid(valid_2),
+      .add_first(first_2),
       .weight(weight_2[lane / 32]),
       .weight_triple(triple_2[lane / 32]),
       .code(data_2[4*(lane % 32) +: 4]),
@@ -228,6 +257,6 @@ module prawn_value_array #(
     assign block_alpha[9*j +: 9] = hold_alpha[j];
   end
 
-  assign busy = valid_1 || valid_2 || valid_3 || done;
+  assign busy = beat_valid || valid_1 || valid_2 || valid_3 || done;
 
 endmodule

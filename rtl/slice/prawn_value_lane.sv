@@ -1,5 +1,6 @@
 module prawn_value_lane (
   input clk,
+  input rst_n,
   input add_valid,
   input add_first,
   input [15:0] weight,
@@ -24,25 +25,38 @@ module prawn_value_lane (
     endcase
   end
 
-  // the sign is applied in the add stage: the term is inverted there and the
+  // the term is inverted for a negative code before its register, and the
   // negation is finished by the carry into the partial's adder
-  logic [19:0] term_magnitude;
+  logic [19:0] term_bits;
   logic term_negative;
+  logic term_valid;
+  logic term_first;
 
   always_ff @(posedge clk) begin
-    term_magnitude <= magnitude;
+    term_bits <= magnitude ^ {20{code[3]}};
     term_negative <= code[3];
   end
 
-  // one-cycle partial loop
-  logic [24:0] term_inverted;
-  logic [24:0] sum;
-
-  assign term_inverted = {5'd0, term_magnitude} ^ {25{term_negative}};
+  // each lane keeps its own copy of the add flags, since one register would
+  // drive every bit of every lane's loop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= add_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (add_valid) begin
-      sum <= (add_first ? 25'd0 : sum) + term_inverted + {24'd0, term_negative};
+    term_first <= add_first;
+  end
+
+  // one-cycle partial loop
+  logic [24:0] sum;
+
+  always_ff @(posedge clk) begin
+    if (term_valid) begin
+      sum <= (term_first ? 25'd0 : sum) + {{5{term_negative}}, term_bits} + {24'd0, term_negative};
     end
   end
 
