@@ -47,7 +47,7 @@ module prawn_score_array #(
   localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1;
   localparam int SLOTS = 2 * GROUPS;
   localparam int SLOT_BITS = $clog2(SLOTS);
-  localparam int LANE_DELAY = 5;
+  localparam int LANE_DELAY = 6;
 
   typedef struct packed {
     logic weight;
@@ -174,24 +174,21 @@ module prawn_score_array #(
     end
   end
 
-  logic [31:0] decoded_sign;
-  logic [127:0] decoded_mantissa;
+  logic [159:0] decoded_value;
   logic [127:0] decoded_shift;
   logic decoded_nan;
 
   prawn_score_key u_key (
     .kind(read_tag.weight ? BK_WEIGHT : (read_tag.latent ? BK_LATENT : BK_ROTARY)),
     .data(read_data),
-    .sign(decoded_sign),
-    .mantissa(decoded_mantissa),
+    .value(decoded_value),
     .shift(decoded_shift),
     .nan(decoded_nan)
   );
 
   logic product_valid;
   tag_t product_tag;
-  logic [31:0] key_sign;
-  logic [127:0] key_mantissa;
+  logic [159:0] key_value;
   logic [127:0] key_shift;
   logic [7:0] key_scale;
   logic key_nan;
@@ -206,8 +203,7 @@ module prawn_score_array #(
 
   always_ff @(posedge clk) begin
     product_tag <= read_tag;
-    key_sign <= decoded_sign;
-    key_mantissa <= decoded_mantissa;
+    key_value <= decoded_value;
     key_shift <= decoded_shift;
     key_scale <= read_scale;
     key_nan <= decoded_nan;
@@ -226,8 +222,7 @@ module prawn_score_array #(
       .query(query_hold[head]),
       .query_scale(query_scale_hold[head]),
       .query_invalid(query_invalid_hold[head]),
-      .key_sign(key_sign),
-      .key_mantissa(key_mantissa),
+      .key_value(key_value),
       .key_shift(key_shift),
       .key_scale(key_scale),
       .key_invalid(key_nan),

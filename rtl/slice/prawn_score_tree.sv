@@ -7,10 +7,13 @@ module prawn_score_tree (
   // carry-save rows left after each level of full adders
   localparam int ROWS [9] = '{32, 22, 15, 10, 7, 5, 4, 3, 2};
 
-  // five levels fill the first stage, the last three and the final add the second
-  localparam int CUT = 5;
+  // four levels fill the first stage, three the second, and the last level
+  // with the final add the third
+  localparam int CUT = 4;
+  localparam int LATE_CUT = 7;
 
   logic [30:0] cut_rows [ROWS[CUT]];
+  logic [30:0] late_rows [ROWS[LATE_CUT]];
 
   for (genvar level = 0; level < 8; level++) begin : g_level
     localparam int ADDERS = ROWS[level] / 3;
@@ -24,6 +27,8 @@ module prawn_score_tree (
       end
     end else if (level == CUT) begin : g_cut
       assign in = cut_rows;
+    end else if (level == LATE_CUT) begin : g_late_cut
+      assign in = late_rows;
     end else begin : g_next
       assign in = g_level[level-1].out;
     end
@@ -46,6 +51,7 @@ module prawn_score_tree (
 
   always_ff @(posedge clk) begin
     cut_rows <= g_level[CUT-1].out;
+    late_rows <= g_level[LATE_CUT-1].out;
   end
 
   // the sum fits 31 bits, so carries past the top bit are dropped. written as

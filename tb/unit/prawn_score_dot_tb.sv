@@ -9,8 +9,7 @@ module prawn_score_dot_tb;
   logic [1:0] kind;
   logic [255:0] query;
   logic [255:0] key;
-  logic [31:0] sign;
-  logic [127:0] mantissa;
+  logic [159:0] value;
   logic [127:0] shift;
   logic nan;
   logic signed [30:0] sum;
@@ -18,8 +17,7 @@ module prawn_score_dot_tb;
   prawn_score_key u_key (
     .kind(kind),
     .data(key),
-    .sign(sign),
-    .mantissa(mantissa),
+    .value(value),
     .shift(shift),
     .nan(nan)
   );
@@ -27,14 +25,13 @@ module prawn_score_dot_tb;
   prawn_score_dot u_dut (
     .clk(clk),
     .query(query),
-    .sign(sign),
-    .mantissa(mantissa),
+    .value(value),
     .shift(shift),
     .sum(sum)
   );
 
-  // three register stages from the products to the sum
-  localparam int DELAY = 3;
+  // four register stages from the products to the sum
+  localparam int DELAY = 4;
 
   logic [30:0] expected [$];
   int checked;
