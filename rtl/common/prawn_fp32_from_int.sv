@@ -14,18 +14,41 @@ module prawn_fp32_from_int #(
   localparam int COUNT_WIDTH = $clog2(NORM_WIDTH + 1);
   localparam int TREE_WIDTH = 1 << COUNT_WIDTH;
 
-  // magnitude and leading zeros
+  // magnitude, and the biased exponent before normalization
   logic sign;
   logic [WIDTH-1:0] magnitude;
-  logic [COUNT_WIDTH-1:0] leading;
-  logic [NORM_WIDTH-1:0] normalized;
+  logic signed [11:0] exponent_base;
 
   assign sign = value[WIDTH-1];
   assign magnitude = sign ? WIDTH'(-value) : WIDTH'(value);
+  assign exponent_base = 12'(exponent) + 12'sd127 + 12'(WIDTH - 1);
+
+  // first stage boundary, from STAGES = 3 on
+  logic m_sign;
+  logic [WIDTH-1:0] m_magnitude;
+  logic signed [11:0] m_exponent_base;
+
+  if (STAGES >= 3) begin : g_early
+    always_ff @(posedge clk) begin
+      m_sign <= sign;
+      m_magnitude <= magnitude;
+      m_exponent_base <= exponent_base;
+    end
+  end else begin : g_no_early
+    always_comb begin
+      m_sign = sign;
+      m_magnitude = magnitude;
+      m_exponent_base = exponent_base;
+    end
+  end
+
+  // leading zeros and normalization
+  logic [COUNT_WIDTH-1:0] leading;
+  logic [NORM_WIDTH-1:0] normalized;
 
   always_comb begin
     logic [TREE_WIDTH-1:0] window;
-    window = {magnitude, {(TREE_WIDTH - WIDTH){1'b0}}};
+    window = {m_magnitude, {(TREE_WIDTH - WIDTH){1'b0}}};
     leading = '0;
     for (int level = COUNT_WIDTH - 1; level >= 0; level--) begin
       if ((window >> (TREE_WIDTH - (1 << level))) == '0) begin
@@ -36,43 +59,47 @@ module prawn_fp32_from_int #(
     normalized = window[TREE_WIDTH-1 -: NORM_WIDTH];
   end
 
-  // stage boundary
+  // second stage boundary, from STAGES = 2 on
   logic s_sign;
   logic s_zero;
-  logic [COUNT_WIDTH-1:0] s_leading;
   logic [NORM_WIDTH-1:0] s_normalized;
-  logic signed [9:0] s_exponent;
+  logic signed [11:0] s_biased;
 
   if (STAGES >= 2) begin : g_middle
     always_ff @(posedge clk) begin
-      s_sign <= sign;
-      s_zero <= magnitude == '0;
-      s_leading <= leading;
+      s_sign <= m_sign;
+      s_zero <= m_magnitude == '0;
       s_normalized <= normalized;
-      s_exponent <= exponent;
+      s_biased <= m_exponent_base - 12'(leading);
     end
   end else begin : g_no_middle
     always_comb begin
-      s_sign = sign;
-      s_zero = magnitude == '0;
-      s_leading = leading;
+      s_sign = m_sign;
+      s_zero = m_magnitude == '0;
       s_normalized = normalized;
-      s_exponent = exponent;
+      s_biased = m_exponent_base - 12'(leading);
     end
   end
 
-  // round to 24 bits
+  // round to 24 bits. the range checks are made on the exponent with and
+  // without the rounding carry, so that they need not wait for the carry
   logic [23:0] kept;
   logic guard;
   logic sticky;
   logic [24:0] rounded;
-  logic signed [11:0] biased;
+  logic carry;
+  logic below;
+  logic above;
+  logic [7:0] field;
 
   assign kept = s_normalized[NORM_WIDTH-1 -: 24];
   assign guard = s_normalized[NORM_WIDTH-25];
   assign sticky = s_normalized[NORM_WIDTH-26:0] != '0;
   assign rounded = {1'b0, kept} + {24'b0, guard && (sticky || kept[0])};
-  assign biased = 12'(s_exponent) + 12'sd127 + 12'(WIDTH - 1) - 12'(s_leading) + (rounded[24] ? 12'sd1 : 12'sd0);
+  assign carry = rounded[24];
+  assign below = carry ? (s_biased < 12'sd0) : (s_biased < 12'sd1);
+  assign above = carry ? (s_biased > 12'sd253) : (s_biased > 12'sd254);
+  assign field = s_biased[7:0] + {7'd0, carry};
 
   logic [31:0] result;
   logic overflow;
@@ -81,18 +108,18 @@ module prawn_fp32_from_int #(
     overflow = 1'b0;
     if (s_zero) begin
       result = '0;
-    end else if (biased < 12'sd1) begin
+    end else if (below) begin
       result = {s_sign, 31'b0};
-    end else if (biased > 12'sd254) begin
+    end else if (above) begin
       result = {s_sign, 8'hFF, 23'b0};
       overflow = 1'b1;
     end else begin
-      result = {s_sign, biased[7:0], rounded[24] ? rounded[23:1] : rounded[22:0]};
+      result = {s_sign, field, carry ? rounded[23:1] : rounded[22:0]};
     end
   end
 
   // output register, then any extra latency
-  localparam int OUTPUT_STAGES = (STAGES < 2) ? 1 : STAGES - 1;
+  localparam int OUTPUT_STAGES = (STAGES > 3) ? STAGES - 2 : 1;
 
   logic [32:0] pipe [OUTPUT_STAGES];
 
