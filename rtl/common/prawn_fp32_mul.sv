@@ -27,17 +27,95 @@ module prawn_fp32_mul #(
   assign a_mant = {1'b1, a[22:0]};
   assign b_mant = {1'b1, b[22:0]};
 
+  // the exponent's range after rounding is flagged ahead of the last stage,
+  // for exponent_sum and exponent_sum + 1: below 1 in bits 1:0, above 254 in
+  // bits 3:2. the product is below 2^48 - 2^25, so normalizing and a rounding
+  // carry never both add one
+  function automatic logic [3:0] exponent_range(input logic signed [9:0] e);
+    exponent_range = {e > 10'sd253, e > 10'sd254, e < 10'sd0, e < 10'sd1};
+  endfunction
+
   // stage 1: partial products. with two stages they are two 24 x 12 halves;
-  // with three or more, four 24 x 6 quarters whose sum fills stage 2, so that
-  // rounding has a stage of its own
+  // with three, four 24 x 6 quarters whose sum fills stage 2, so that rounding
+  // has a stage of its own; with four or more, eight 24 x 3 eighths, summed
+  // into two halves in stage 2 and into the product in stage 3
+  // only the field of the sum is used after the range flags
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [9:0] exponent_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0] range_1;
   logic sign_1;
   logic zero_1;
   logic infinite_1;
   logic nan_1;
   logic [47:0] product;
 
-  if (STAGES >= 3) begin : g_three
+  logic signed [9:0] exponent_in;
+  logic sign_in;
+  logic zero_in;
+  logic infinite_in;
+  logic nan_in;
+
+  assign exponent_in = $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd127;
+  assign sign_in = a[31] ^ b[31];
+  assign zero_in = a_zero || b_zero;
+  assign infinite_in = a_special || b_special;
+  assign nan_in = a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
+
+  if (STAGES >= 4) begin : g_four
+    logic [26:0] eighth_product [8];
+    logic signed [9:0] exponent_early;
+    logic sign_early;
+    logic zero_early;
+    logic infinite_early;
+    logic nan_early;
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < 8; e++) begin
+        eighth_product[e] <= a_mant * b_mant[3*e +: 3];
+      end
+      exponent_early <= exponent_in;
+      sign_early <= sign_in;
+      zero_early <= zero_in;
+      infinite_early <= infinite_in;
+      nan_early <= nan_in;
+    end
+
+    logic [35:0] half_product [2];
+    logic signed [9:0] exponent_half;
+    logic [3:0] range_half;
+    logic sign_half;
+    logic zero_half;
+    logic infinite_half;
+    logic nan_half;
+
+    always_ff @(posedge clk) begin
+      for (int h = 0; h < 2; h++) begin
+        half_product[h] <= {9'd0, eighth_product[4*h]} + {6'd0, eighth_product[4*h+1], 3'd0} +
+                           {3'd0, eighth_product[4*h+2], 6'd0} + {eighth_product[4*h+3], 9'd0};
+      end
+      exponent_half <= exponent_early;
+      range_half <= exponent_range(exponent_early);
+      sign_half <= sign_early;
+      zero_half <= zero_early;
+      infinite_half <= infinite_early;
+      nan_half <= nan_early;
+    end
+
+    logic [47:0] product_3;
+
+    always_ff @(posedge clk) begin
+      product_3 <= {12'd0, half_product[0]} + {half_product[1], 12'd0};
+      exponent_sum <= exponent_half;
+      range_1 <= range_half;
+      sign_1 <= sign_half;
+      zero_1 <= zero_half;
+      infinite_1 <= infinite_half;
+      nan_1 <= nan_half;
+    end
+
+    assign product = product_3;
+  end else if (STAGES == 3) begin : g_three
     logic [29:0] quarter_product [4];
     logic signed [9:0] exponent_early;
     logic sign_early;
@@ -49,11 +127,11 @@ module prawn_fp32_mul #(
       for (int q = 0; q < 4; q++) begin
         quarter_product[q] <= a_mant * b_mant[6*q +: 6];
       end
-      exponent_early <= $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd127;
-      sign_early <= a[31] ^ b[31];
-      zero_early <= a_zero || b_zero;
-      infinite_early <= a_special || b_special;
-      nan_early <= a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
+      exponent_early <= exponent_in;
+      sign_early <= sign_in;
+      zero_early <= zero_in;
+      infinite_early <= infinite_in;
+      nan_early <= nan_in;
     end
 
     logic [47:0] product_2;
@@ -62,6 +140,7 @@ module prawn_fp32_mul #(
       product_2 <= {18'd0, quarter_product[0]} + {12'd0, quarter_product[1], 6'd0} +
                    {6'd0, quarter_product[2], 12'd0} + {quarter_product[3], 18'd0};
       exponent_sum <= exponent_early;
+      range_1 <= exponent_range(exponent_early);
       sign_1 <= sign_early;
       zero_1 <= zero_early;
       infinite_1 <= infinite_early;
@@ -76,11 +155,12 @@ module prawn_fp32_mul #(
     always_ff @(posedge clk) begin
       low_product <= a_mant * b_mant[11:0];
       high_product <= a_mant * b_mant[23:12];
-      exponent_sum <= $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd127;
-      sign_1 <= a[31] ^ b[31];
-      zero_1 <= a_zero || b_zero;
-      infinite_1 <= a_special || b_special;
-      nan_1 <= a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
+      exponent_sum <= exponent_in;
+      range_1 <= exponent_range(exponent_in);
+      sign_1 <= sign_in;
+      zero_1 <= zero_in;
+      infinite_1 <= infinite_in;
+      nan_1 <= nan_in;
     end
 
     assign product = {12'd0, low_product} + {high_product, 12'd0};
@@ -95,8 +175,10 @@ module prawn_fp32_mul #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [24:0] mant_rounded;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [9:0] exponent_norm;
-  logic signed [9:0] exponent_final;
+  logic exponent_step;
+  logic [7:0] exponent_field;
+  logic below;
+  logic above;
   logic [31:0] result;
   logic result_ovf;
 
@@ -105,16 +187,17 @@ module prawn_fp32_mul #(
       mant_pre = product[47:24];
       guard = product[23];
       sticky = product[22:0] != 23'd0;
-      exponent_norm = exponent_sum + 10'sd1;
     end else begin
       mant_pre = product[46:23];
       guard = product[22];
       sticky = product[21:0] != 22'd0;
-      exponent_norm = exponent_sum;
     end
     round_up = guard && (sticky || mant_pre[0]);
     mant_rounded = {1'b0, mant_pre} + {24'd0, round_up};
-    exponent_final = mant_rounded[24] ? exponent_norm + 10'sd1 : exponent_norm;
+    exponent_step = product[47] || mant_rounded[24];
+    exponent_field = exponent_sum[7:0] + {7'd0, exponent_step};
+    below = exponent_step ? range_1[1] : range_1[0];
+    above = exponent_step ? range_1[3] : range_1[2];
 
     result_ovf = 1'b0;
     if (nan_1) begin
@@ -123,18 +206,18 @@ module prawn_fp32_mul #(
     end else if (infinite_1) begin
       result = {sign_1, 8'hFF, 23'd0};
       result_ovf = 1'b1;
-    end else if (zero_1 || exponent_final < 10'sd1) begin
+    end else if (zero_1 || below) begin
       result = {sign_1, 31'd0};
-    end else if (exponent_final > 10'sd254) begin
+    end else if (above) begin
       result = {sign_1, 8'hFF, 23'd0};
       result_ovf = 1'b1;
     end else begin
-      result = {sign_1, exponent_final[7:0], mant_rounded[24] ? 23'd0 : mant_rounded[22:0]};
+      result = {sign_1, exponent_field, mant_rounded[24] ? 23'd0 : mant_rounded[22:0]};
     end
   end
 
   // output register and any extra stages for retiming
-  localparam int OUTPUT_STAGES = (STAGES >= 3) ? STAGES - 2 : STAGES - 1;
+  localparam int OUTPUT_STAGES = (STAGES >= 4) ? STAGES - 3 : (STAGES == 3) ? 1 : STAGES - 1;
 
   logic [32:0] pipe [OUTPUT_STAGES];
 

@@ -35,7 +35,7 @@ module prawn_merge #(
   localparam int PARTS = 32 / WIDTH;
   localparam int PART_BITS = $clog2(PARTS);
   localparam int CONVERT_LATENCY = 3;
-  localparam int ADD_LATENCY = 3;
+  localparam int ADD_LATENCY = 5;
   localparam int DEPTH = CONVERT_LATENCY + ADD_LATENCY;
 
   // snapshot of the block's partials, shifted down by one chunk of WIDTH lanes

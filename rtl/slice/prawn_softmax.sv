@@ -243,13 +243,14 @@ module prawn_softmax
   state_t state;
   logic [6:0] count;
 
-  localparam int MUL_STAGES = 3;
+  localparam int MUL_STAGES = 4;
   localparam int MUL_LATENCY = MUL_STAGES + 1;
-  localparam int ADD_LATENCY = 3;
-  localparam int EXP_LATENCY = 4;
+  localparam int ADD_LATENCY = 5;
+  localparam int EXP_LATENCY = 5;
   localparam int CONVERT_LATENCY = ADD_LATENCY;
   localparam int RESULT = ADD_LATENCY + 1;
   localparam int PIPE_DEPTH = MUL_LATENCY + 1 + ADD_LATENCY + EXP_LATENCY;
+  localparam int MAXIMUM_END = MUL_LATENCY + 4;
 
   logic start;
 
@@ -298,14 +299,18 @@ module prawn_softmax
   end
 
   // s2 = mul(s, SCALE); the tile maximum takes the largest score, or the
-  // smallest when SCALE is negative
+  // smallest when SCALE is negative. the extreme is selected a cycle ahead,
+  // so head h enters the multiplier at count h + 1
   logic [31:0] mul_a;
   logic [31:0] mul_operand;
   logic [31:0] extreme;
   logic [31:0] scaled;
   logic scaled_ovf;
 
-  assign extreme = pass_scale[31] ? score_min[stats_read_select][count[1:0]] : score_max[stats_read_select][count[1:0]];
+  always_ff @(posedge gclk) begin
+    extreme <= pass_scale[31] ? score_min[stats_read_select][count[1:0]] : score_max[stats_read_select][count[1:0]];
+  end
+
   assign mul_a = (state == MAXIMUM) ? extreme : issue_score;
 
   // the operand is registered, since the first stage of the multiplier has no
@@ -334,10 +339,10 @@ module prawn_softmax
   logic [3:0] tile_any;
   logic [1:0] maximum_head;
 
-  assign maximum_head = 2'(count - 7'(MUL_LATENCY));
+  assign maximum_head = 2'(count - 7'(MUL_LATENCY + 1));
 
   always_ff @(posedge gclk) begin
-    if ((state == MAXIMUM) && (count >= 7'(MUL_LATENCY))) begin
+    if ((state == MAXIMUM) && (count >= 7'(MUL_LATENCY + 1))) begin
       tile_max[maximum_head] <= scaled;
     end
     if (start) begin
@@ -348,19 +353,19 @@ module prawn_softmax
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       stats_read_select <= 1'b0;
-    end else if ((state == MAXIMUM) && (count == 7'(MUL_LATENCY + 3))) begin
+    end else if ((state == MAXIMUM) && (count == 7'(MAXIMUM_END))) begin
       stats_read_select <= !stats_read_select;
     end
   end
 
   // ceiling to an integer-valued FP32 in two steps; values in (-1, 0] give +0.
-  // the first step clears the fraction bits and notes a positive value that
-  // had some, the second adds one at the integer position
+  // the first step clears the fraction bits, notes a positive value that had
+  // some and decodes the integer position, the second adds one there
   logic [31:0] m [4];
   logic [31:0] l [4];
   logic [31:0] m_new [4];
   logic [31:0] truncated [4];
-  logic [4:0] fraction_bits [4];
+  logic [23:0] unit [4];
   logic [3:0] raise;
   logic [31:0] ceiling [4];
 
@@ -373,7 +378,7 @@ module prawn_softmax
         exponent = tile_max[h][30:23];
         bits = 5'(8'd150 - exponent);
         mask = ~(23'h7FFFFF << bits);
-        fraction_bits[h] <= bits;
+        unit[h] <= 24'd1 << bits;
         raise[h] <= 1'b0;
         if ((exponent == 8'hFF) || (exponent >= 8'd150)) begin
           truncated[h] <= tile_max[h];
@@ -390,7 +395,7 @@ module prawn_softmax
         /* verilator lint_off UNUSEDSIGNAL */
         logic [24:0] raised;
         /* verilator lint_on UNUSEDSIGNAL */
-        raised = {2'b01, truncated[h][22:0]} + (25'd1 << fraction_bits[h]);
+        raised = {2'b01, truncated[h][22:0]} + {1'b0, unit[h]};
         if (!raise[h]) begin
           ceiling[h] <= truncated[h];
         end else if (raised[24]) begin
@@ -591,9 +596,26 @@ module prawn_softmax
   assign epilogue_alpha_result = (state == EPILOGUE) && (count >= 7'(RESULT)) && (count < 7'(RESULT + 4));
   assign epilogue_l_result = (state == EPILOGUE) && (count >= 7'(RESULT + 8)) && (count < 7'(RESULT + 12));
 
+  // alpha is taken from a register of the difference, a cycle after the add
+  logic alpha_pending;
+  logic [1:0] alpha_head;
+  logic [31:0] alpha_difference;
+
   always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      alpha_pending <= 1'b0;
+    end else begin
+      alpha_pending <= epilogue_alpha_result;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    alpha_head <= result_head;
+    alpha_difference <= add_y;
+    if (alpha_pending) begin
+      alpha[alpha_head] <= alpha_integer(alpha_difference);
+    end
     if (epilogue_alpha_result) begin
-      alpha[result_head] <= alpha_integer(add_y);
       sum_value[result_head] <= sum_rounded;
     end
     if (epilogue_l_result) begin
@@ -645,7 +667,7 @@ module prawn_softmax
           end
         end
         MAXIMUM: begin
-          if (count == 7'(MUL_LATENCY + 3)) begin
+          if (count == 7'(MAXIMUM_END)) begin
             state <= CEILING;
           end
         end
