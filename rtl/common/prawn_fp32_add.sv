@@ -119,7 +119,33 @@ module prawn_fp32_add #(
 
   assign {sum_special, sum_nan, sum_special_sign, sum_sign, sum_subtract, sum_exponent,
           sum_larger, sum_aligned} = align_reg;
-  assign sum = sum_subtract ? {1'b0, sum_larger, 3'b0} - {1'b0, sum_aligned} : {1'b0, sum_larger, 3'b0} + {1'b0, sum_aligned};
+  assign sum = prefix_sum({1'b0, sum_larger, 3'b0}, {1'b0, sum_aligned} ^ {28{sum_subtract}}, sum_subtract);
+
+  // written as a prefix adder, with the carry in folded into bit 0, since
+  // synthesis built the plain sum as a ripple chain
+  function automatic logic [27:0] prefix_sum(input logic [27:0] x, input logic [27:0] z, input logic carry_in);
+    logic [27:0] generate_bits;
+    logic [27:0] propagate_bits;
+    logic [27:0] generate_next;
+    logic [27:0] propagate_next;
+    generate_bits = x & z;
+    propagate_bits = x ^ z;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 28; span = 2 * span) begin
+      for (int i = 0; i < 28; i++) begin
+        if (i >= span) begin
+          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[i - span];
+        end else begin
+          generate_next[i] = generate_bits[i];
+          propagate_next[i] = propagate_bits[i];
+        end
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return (x ^ z) ^ {generate_bits[26:0], carry_in};
+  endfunction
 
   logic [39:0] sum_bus;
   logic [39:0] sum_reg;

@@ -89,10 +89,25 @@ module prawn_fp32_mul #(
     logic infinite_half;
     logic nan_half;
 
+    // two levels of full adders, then a prefix adder, since synthesis built
+    // the plain sums as ripple chains
     always_ff @(posedge clk) begin
       for (int h = 0; h < 2; h++) begin
-        half_product[h] <= {9'd0, eighth_product[4*h]} + {6'd0, eighth_product[4*h+1], 3'd0} +
-                           {3'd0, eighth_product[4*h+2], 6'd0} + {eighth_product[4*h+3], 9'd0};
+        logic [35:0] row_0;
+        logic [35:0] row_1;
+        logic [35:0] row_2;
+        logic [35:0] row_3;
+        logic [35:0] partial_sum;
+        logic [35:0] partial_carry;
+        row_0 = {9'd0, eighth_product[4*h]};
+        row_1 = {6'd0, eighth_product[4*h+1], 3'd0};
+        row_2 = {3'd0, eighth_product[4*h+2], 6'd0};
+        row_3 = {eighth_product[4*h+3], 9'd0};
+        partial_sum = row_0 ^ row_1 ^ row_2;
+        partial_carry = {(row_0[34:0] & row_1[34:0]) | (row_0[34:0] & row_2[34:0]) | (row_1[34:0] & row_2[34:0]), 1'b0};
+        half_product[h] <= prefix_add(partial_sum ^ partial_carry ^ row_3,
+                                      {(partial_sum[34:0] & partial_carry[34:0]) | (partial_sum[34:0] & row_3[34:0]) |
+                                       (partial_carry[34:0] & row_3[34:0]), 1'b0});
       end
       exponent_half <= exponent_early;
       range_half <= exponent_range(exponent_early);
@@ -105,7 +120,7 @@ module prawn_fp32_mul #(
     logic [47:0] product_3;
 
     always_ff @(posedge clk) begin
-      product_3 <= {12'd0, half_product[0]} + {half_product[1], 12'd0};
+      product_3 <= {prefix_add({12'd0, half_product[0][35:12]}, half_product[1]), half_product[0][11:0]};
       exponent_sum <= exponent_half;
       range_1 <= range_half;
       sign_1 <= sign_half;
@@ -165,6 +180,30 @@ module prawn_fp32_mul #(
 
     assign product = {12'd0, low_product} + {high_product, 12'd0};
   end
+
+  // the sums fit 36 bits, so carries past the top bit are dropped
+  function automatic logic [35:0] prefix_add(input logic [35:0] x, input logic [35:0] z);
+    logic [35:0] generate_bits;
+    logic [35:0] propagate_bits;
+    logic [35:0] generate_next;
+    logic [35:0] propagate_next;
+    generate_bits = x & z;
+    propagate_bits = x ^ z;
+    for (int distance = 1; distance < 36; distance = 2 * distance) begin
+      for (int i = 0; i < 36; i++) begin
+        if (i >= distance) begin
+          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[i - distance];
+        end else begin
+          generate_next[i] = generate_bits[i];
+          propagate_next[i] = propagate_bits[i];
+        end
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return (x ^ z) ^ {generate_bits[34:0], 1'b0};
+  endfunction
 
   // last stage: normalize, round to nearest even
   logic [23:0] mant_pre;

@@ -185,6 +185,11 @@ module prawn_value_array #(
   logic [15:0] weight_2 [HEADS];
   logic [17:0] triple_2 [HEADS];
 
+  // 3 x weight is added behind the register, in front of the lanes' select
+  for (genvar j = 0; j < HEADS; j++) begin : g_triple
+    assign triple_2[j] = {2'b00, weight_2[j]} + {1'b0, weight_2[j], 1'b0};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_2 <= 1'b0;
@@ -201,7 +206,6 @@ module prawn_value_array #(
       logic [15:0] aligned;
       aligned = (usable_1[j] && (shift_1[j] >= 10'sd0) && (shift_1[j] < 10'sd16)) ? pm_1[j] >> shift_1[j][3:0] : 16'd0;
       weight_2[j] <= aligned;
-      triple_2[j] <= {2'b00, aligned} + {1'b0, aligned, 1'b0};
     end
   end
 

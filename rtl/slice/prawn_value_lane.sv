@@ -51,14 +51,39 @@ module prawn_value_lane (
     term_first <= add_first;
   end
 
-  // one-cycle partial loop
+  // one-cycle partial loop, written as a prefix adder with the carry in
+  // folded into bit 0, since synthesis built the plain sum as a ripple chain
   logic [24:0] sum;
 
   always_ff @(posedge clk) begin
     if (term_valid) begin
-      sum <= (term_first ? 25'd0 : sum) + {{5{term_negative}}, term_bits} + {24'd0, term_negative};
+      sum <= prefix_sum(term_first ? 25'd0 : sum, {{5{term_negative}}, term_bits}, term_negative);
     end
   end
+
+  function automatic logic [24:0] prefix_sum(input logic [24:0] a, input logic [24:0] b, input logic carry_in);
+    logic [24:0] generate_bits;
+    logic [24:0] propagate_bits;
+    logic [24:0] generate_next;
+    logic [24:0] propagate_next;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 25; distance = 2 * distance) begin
+      for (int i = 0; i < 25; i++) begin
+        if (i >= distance) begin
+          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[i - distance];
+        end else begin
+          generate_next[i] = generate_bits[i];
+          propagate_next[i] = propagate_bits[i];
+        end
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return (a ^ b) ^ {generate_bits[23:0], carry_in};
+  endfunction
 
   assign partial = sum;
 
