@@ -42,21 +42,62 @@ module prawn_fp32_from_int #(
     end
   end
 
-  // leading zeros and normalization
+  // leading zeros and normalization. from STAGES = 4 on the count is
+  // registered before the shift; below that the count and the shift are
+  // formed together, level by level
+  logic l_sign;
+  logic l_zero;
+  logic signed [11:0] l_exponent_base;
   logic [COUNT_WIDTH-1:0] leading;
   logic [NORM_WIDTH-1:0] normalized;
 
-  always_comb begin
-    logic [TREE_WIDTH-1:0] window;
-    window = {m_magnitude, {(TREE_WIDTH - WIDTH){1'b0}}};
-    leading = '0;
-    for (int level = COUNT_WIDTH - 1; level >= 0; level--) begin
-      if ((window >> (TREE_WIDTH - (1 << level))) == '0) begin
-        leading[level] = 1'b1;
-        window = window << (1 << level);
+  if (STAGES >= 4) begin : g_count
+    logic [COUNT_WIDTH-1:0] count;
+    logic [WIDTH-1:0] l_magnitude;
+
+    always_comb begin
+      count = '0;
+      for (int i = 0; i < WIDTH; i++) begin
+        if (m_magnitude[i]) begin
+          count = COUNT_WIDTH'(WIDTH - 1 - i);
+        end
       end
     end
-    normalized = window[TREE_WIDTH-1 -: NORM_WIDTH];
+
+    always_ff @(posedge clk) begin
+      l_sign <= m_sign;
+      l_zero <= m_magnitude == '0;
+      l_magnitude <= m_magnitude;
+      l_exponent_base <= m_exponent_base;
+      leading <= count;
+    end
+
+    // the bits shifted past the normalized width are not needed
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [TREE_WIDTH-1:0] shifted;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign shifted = {l_magnitude, {(TREE_WIDTH - WIDTH){1'b0}}} << leading;
+    assign normalized = shifted[TREE_WIDTH-1 -: NORM_WIDTH];
+  end else begin : g_count_shift
+    always_comb begin
+      logic [TREE_WIDTH-1:0] window;
+      window = {m_magnitude, {(TREE_WIDTH - WIDTH){1'b0}}};
+      leading = '0;
+      for (int level = COUNT_WIDTH - 1; level >= 0; level--) begin
+        if ((window >> (TREE_WIDTH - (1 << level))) == '0) begin
+          leading[level] = 1'b1;
+          window = window << (1 << level);
+        end
+      end
+      normalized = window[TREE_WIDTH-1 -: NORM_WIDTH];
+    end
+
+    always_comb begin
+      l_sign = m_sign;
+      l_zero = m_magnitude == '0;
+      l_exponent_base = m_exponent_base;
+    end
   end
 
   // second stage boundary, from STAGES = 2 on
@@ -67,17 +108,17 @@ module prawn_fp32_from_int #(
 
   if (STAGES >= 2) begin : g_middle
     always_ff @(posedge clk) begin
-      s_sign <= m_sign;
-      s_zero <= m_magnitude == '0;
+      s_sign <= l_sign;
+      s_zero <= l_zero;
       s_normalized <= normalized;
-      s_biased <= m_exponent_base - 12'(leading);
+      s_biased <= l_exponent_base - 12'(leading);
     end
   end else begin : g_no_middle
     always_comb begin
-      s_sign = m_sign;
-      s_zero = m_magnitude == '0;
+      s_sign = l_sign;
+      s_zero = l_zero;
       s_normalized = normalized;
-      s_biased = m_exponent_base - 12'(leading);
+      s_biased = l_exponent_base - 12'(leading);
     end
   end
 
@@ -119,7 +160,7 @@ module prawn_fp32_from_int #(
   end
 
   // output register, then any extra latency
-  localparam int OUTPUT_STAGES = (STAGES > 3) ? STAGES - 2 : 1;
+  localparam int OUTPUT_STAGES = (STAGES > 4) ? STAGES - 3 : 1;
 
   logic [32:0] pipe [OUTPUT_STAGES];
 

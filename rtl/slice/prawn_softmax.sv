@@ -264,7 +264,26 @@ module prawn_softmax
 
   assign issue = (state == EXPONENT) && (count < 7'd64);
   assign issue_head = count[1:0];
-  assign queue_pop = issue && (issue_head == 2'd3);
+
+  // the pop shifts every queue entry, so it is decoded a cycle ahead and
+  // taken from a register: head 3 of a token issues at counts 3, 7, ... 63
+  logic pop_next;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      pop_next <= 1'b0;
+    end else begin
+      pop_next <= (state == EXPONENT) && (count < 7'd63) && (count[1:0] == 2'd2);
+    end
+  end
+
+  assign queue_pop = pop_next;
+
+  always_ff @(posedge gclk) begin
+    if (rst_n) begin
+      assert (queue_pop == (issue && (issue_head == 2'd3)));
+    end
+  end
 
   always_comb begin
     issue_score = '0;
