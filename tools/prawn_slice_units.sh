@@ -37,7 +37,7 @@ for bench in "${benches[@]}"; do
     fp32_from_int)
       for width in 17 25 31 32; do
         python3 "$root/tb/unit/prawn_fp32_vectors.py" from_int from_int_$width.hex --width $width --seed $width
-        for stages in 1 2 3 4; do
+        for stages in 1 2 3 4 5; do
           run from_int_${width}_$stages.log "$root/rtl/common/prawn_fp32_from_int.sv" "$root/tb/unit/prawn_fp32_from_int_tb.sv" \
             --top prawn_fp32_from_int_tb -G WIDTH=$width -G STAGES=$stages +vectors="$build/from_int_$width.hex" || status=1
         done
