@@ -1,15 +1,16 @@
 module prawn_score_tree (
   input clk,
-  input [32*26-1:0] products,
+  input [32*13-1:0] products,
+  input [127:0] shift,
   output logic signed [30:0] sum
 );
 
   // carry-save rows left after each level of full adders
   localparam int ROWS [9] = '{32, 22, 15, 10, 7, 5, 4, 3, 2};
 
-  // four levels fill the first stage, three the second, and the last level
-  // with the final add the third
-  localparam int CUT = 4;
+  // the shifts and three levels fill the first stage, four the second, and
+  // the last level with the final add the third
+  localparam int CUT = 3;
   localparam int LATE_CUT = 7;
 
   logic [30:0] cut_rows [ROWS[CUT]];
@@ -23,7 +24,7 @@ module prawn_score_tree (
 
     if (level == 0) begin : g_first
       for (genvar i = 0; i < 32; i++) begin : g_extend
-        assign in[i] = 31'($signed(products[26*i +: 26]));
+        assign in[i] = 31'($signed(products[13*i +: 13])) << shift[4*i +: 4];
       end
     end else if (level == CUT) begin : g_cut
       assign in = cut_rows;
