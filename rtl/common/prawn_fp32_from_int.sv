@@ -103,40 +103,40 @@ module prawn_fp32_from_int #(
   // second stage boundary, from STAGES = 2 on
   logic s_sign;
   logic s_zero;
-  logic [NORM_WIDTH-1:0] s_normalized;
+  logic [23:0] s_kept;
+  logic s_guard;
+  logic s_sticky;
   logic signed [11:0] s_biased;
 
   if (STAGES >= 2) begin : g_middle
     always_ff @(posedge clk) begin
       s_sign <= l_sign;
       s_zero <= l_zero;
-      s_normalized <= normalized;
+      s_kept <= normalized[NORM_WIDTH-1 -: 24];
+      s_guard <= normalized[NORM_WIDTH-25];
+      s_sticky <= normalized[NORM_WIDTH-26:0] != '0;
       s_biased <= l_exponent_base - 12'(leading);
     end
   end else begin : g_no_middle
     always_comb begin
       s_sign = l_sign;
       s_zero = l_zero;
-      s_normalized = normalized;
+      s_kept = normalized[NORM_WIDTH-1 -: 24];
+      s_guard = normalized[NORM_WIDTH-25];
+      s_sticky = normalized[NORM_WIDTH-26:0] != '0;
       s_biased = l_exponent_base - 12'(leading);
     end
   end
 
   // round to 24 bits. the range checks are made on the exponent with and
   // without the rounding carry, so that they need not wait for the carry
-  logic [23:0] kept;
-  logic guard;
-  logic sticky;
   logic [24:0] rounded;
   logic carry;
   logic below;
   logic above;
   logic [7:0] field;
 
-  assign kept = s_normalized[NORM_WIDTH-1 -: 24];
-  assign guard = s_normalized[NORM_WIDTH-25];
-  assign sticky = s_normalized[NORM_WIDTH-26:0] != '0;
-  assign rounded = {1'b0, kept} + {24'b0, guard && (sticky || kept[0])};
+  assign rounded = {1'b0, s_kept} + {24'b0, s_guard && (s_sticky || s_kept[0])};
   assign carry = rounded[24];
   assign below = carry ? (s_biased < 12'sd0) : (s_biased < 12'sd1);
   assign above = carry ? (s_biased > 12'sd253) : (s_biased > 12'sd254);
