@@ -121,8 +121,8 @@ module prawn_fp32_add #(
           sum_larger, sum_aligned} = align_reg;
   assign sum = prefix_sum({1'b0, sum_larger, 3'b0}, {1'b0, sum_aligned} ^ {28{sum_subtract}}, sum_subtract);
 
-  // written as a prefix adder, with the carry in folded into bit 0, since
-  // synthesis built the plain sum as a ripple chain
+  // written as a Sklansky prefix adder, with the carry in folded into bit 0,
+  // since synthesis built the plain sum as a ripple chain
   function automatic logic [27:0] prefix_sum(input logic [27:0] x, input logic [27:0] z, input logic carry_in);
     logic [27:0] generate_bits;
     logic [27:0] propagate_bits;
@@ -133,9 +133,9 @@ module prawn_fp32_add #(
     generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
     for (int span = 1; span < 28; span = 2 * span) begin
       for (int i = 0; i < 28; i++) begin
-        if (i >= span) begin
-          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
-          propagate_next[i] = propagate_bits[i] & propagate_bits[i - span];
+        if ((i / span) % 2 == 1) begin
+          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[(i / span) * span - 1]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[(i / span) * span - 1];
         end else begin
           generate_next[i] = generate_bits[i];
           propagate_next[i] = propagate_bits[i];

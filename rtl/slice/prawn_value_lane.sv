@@ -51,8 +51,9 @@ module prawn_value_lane (
     term_first <= add_first;
   end
 
-  // one-cycle partial loop, written as a prefix adder with the carry in
-  // folded into bit 0, since synthesis built the plain sum as a ripple chain
+  // one-cycle partial loop, written as a Sklansky prefix adder with the
+  // carry in folded into bit 0, since synthesis built the plain sum as a
+  // ripple chain
   logic [24:0] sum;
 
   always_ff @(posedge clk) begin
@@ -71,9 +72,9 @@ module prawn_value_lane (
     generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
     for (int distance = 1; distance < 25; distance = 2 * distance) begin
       for (int i = 0; i < 25; i++) begin
-        if (i >= distance) begin
-          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
-          propagate_next[i] = propagate_bits[i] & propagate_bits[i - distance];
+        if ((i / distance) % 2 == 1) begin
+          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[(i / distance) * distance - 1]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[(i / distance) * distance - 1];
         end else begin
           generate_next[i] = generate_bits[i];
           propagate_next[i] = propagate_bits[i];
