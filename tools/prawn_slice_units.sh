@@ -45,7 +45,7 @@ for bench in "${benches[@]}"; do
       ;;
     fp32_mul)
       python3 "$root/tb/unit/prawn_attend_vectors.py" mul mul.hex --seed 3 --count 20000
-      for stages in 2 3 4 5; do
+      for stages in 2 3 4 5 6; do
         run mul_$stages.log "$root/rtl/common/prawn_fp32_mul.sv" "$root/tb/unit/prawn_fp32_mul_tb.sv" \
           --top prawn_fp32_mul_tb -G STAGES=$stages +vectors="$build/mul.hex" || status=1
       done

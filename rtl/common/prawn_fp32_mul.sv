@@ -37,8 +37,9 @@ module prawn_fp32_mul #(
 
   // stage 1: partial products. with two stages they are two 24 x 12 halves;
   // with three, four 24 x 6 quarters whose sum fills stage 2, so that rounding
-  // has a stage of its own; with four or more, eight 24 x 3 eighths, summed
-  // into two halves in stage 2 and into the product in stage 3
+  // has a stage of its own; with four, eight 24 x 3 eighths, summed into two
+  // halves in stage 2 and into the product in stage 3; with five or more, the
+  // eighths are selected from multiples of b in a stage ahead of them
   // only the field of the sum is used after the range flags
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [9:0] exponent_sum;
@@ -70,15 +71,63 @@ module prawn_fp32_mul #(
     logic infinite_early;
     logic nan_early;
 
-    always_ff @(posedge clk) begin
-      for (int e = 0; e < 8; e++) begin
-        eighth_product[e] <= a_mant * b_mant[3*e +: 3];
+    if (STAGES >= 5) begin : g_multiples
+      // the odd multiples of b are formed in a stage of their own, and each
+      // eighth is then selected by three bits of a
+      logic [23:0] a_first;
+      logic [23:0] b_first;
+      logic [26:0] b_three;
+      logic [26:0] b_five;
+      logic [26:0] b_seven;
+      logic signed [9:0] exponent_first;
+      logic sign_first;
+      logic zero_first;
+      logic infinite_first;
+      logic nan_first;
+
+      always_ff @(posedge clk) begin
+        a_first <= a_mant;
+        b_first <= b_mant;
+        b_three <= {3'd0, b_mant} + {2'd0, b_mant, 1'b0};
+        b_five <= {3'd0, b_mant} + {1'd0, b_mant, 2'b0};
+        b_seven <= {b_mant, 3'b0} - {3'd0, b_mant};
+        exponent_first <= exponent_in;
+        sign_first <= sign_in;
+        zero_first <= zero_in;
+        infinite_first <= infinite_in;
+        nan_first <= nan_in;
       end
-      exponent_early <= exponent_in;
-      sign_early <= sign_in;
-      zero_early <= zero_in;
-      infinite_early <= infinite_in;
-      nan_early <= nan_in;
+
+      always_ff @(posedge clk) begin
+        for (int e = 0; e < 8; e++) begin
+          case (a_first[3*e +: 3])
+            3'd1: eighth_product[e] <= {3'd0, b_first};
+            3'd2: eighth_product[e] <= {2'd0, b_first, 1'b0};
+            3'd3: eighth_product[e] <= b_three;
+            3'd4: eighth_product[e] <= {1'd0, b_first, 2'b0};
+            3'd5: eighth_product[e] <= b_five;
+            3'd6: eighth_product[e] <= {b_three[25:0], 1'b0};
+            3'd7: eighth_product[e] <= b_seven;
+            default: eighth_product[e] <= 27'd0;
+          endcase
+        end
+        exponent_early <= exponent_first;
+        sign_early <= sign_first;
+        zero_early <= zero_first;
+        infinite_early <= infinite_first;
+        nan_early <= nan_first;
+      end
+    end else begin : g_products
+      always_ff @(posedge clk) begin
+        for (int e = 0; e < 8; e++) begin
+          eighth_product[e] <= a_mant * b_mant[3*e +: 3];
+        end
+        exponent_early <= exponent_in;
+        sign_early <= sign_in;
+        zero_early <= zero_in;
+        infinite_early <= infinite_in;
+        nan_early <= nan_in;
+      end
     end
 
     logic [35:0] half_product [2];
@@ -89,8 +138,8 @@ module prawn_fp32_mul #(
     logic infinite_half;
     logic nan_half;
 
-    // two levels of full adders, then a prefix adder, since synthesis built
-    // the plain sums as ripple chains
+    // two levels of full adders, then a Sklansky prefix adder, since
+    // synthesis built the plain sums as ripple chains
     always_ff @(posedge clk) begin
       for (int h = 0; h < 2; h++) begin
         logic [35:0] row_0;
@@ -191,9 +240,9 @@ module prawn_fp32_mul #(
     propagate_bits = x ^ z;
     for (int distance = 1; distance < 36; distance = 2 * distance) begin
       for (int i = 0; i < 36; i++) begin
-        if (i >= distance) begin
-          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
-          propagate_next[i] = propagate_bits[i] & propagate_bits[i - distance];
+        if ((i / distance) % 2 == 1) begin
+          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[(i / distance) * distance - 1]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[(i / distance) * distance - 1];
         end else begin
           generate_next[i] = generate_bits[i];
           propagate_next[i] = propagate_bits[i];
@@ -256,7 +305,7 @@ module prawn_fp32_mul #(
   end
 
   // output register and any extra stages for retiming
-  localparam int OUTPUT_STAGES = (STAGES >= 4) ? STAGES - 3 : (STAGES == 3) ? 1 : STAGES - 1;
+  localparam int OUTPUT_STAGES = (STAGES >= 5) ? STAGES - 4 : (STAGES >= 3) ? 1 : STAGES - 1;
 
   logic [32:0] pipe [OUTPUT_STAGES];
 

@@ -243,7 +243,7 @@ module prawn_softmax
   state_t state;
   logic [6:0] count;
 
-  localparam int MUL_STAGES = 4;
+  localparam int MUL_STAGES = 5;
   localparam int MUL_LATENCY = MUL_STAGES + 1;
   localparam int ADD_LATENCY = 5;
   localparam int EXP_LATENCY = 5;
@@ -511,8 +511,11 @@ module prawn_softmax
   assign p_shift = weight_valid && (weight_head == 2'd3);
   assign p_shift_data = {weight_nonzero, xi, pm, token_heads};
 
-  // exact tile sum of p in units of 2^-47, shifted in one cycle and added in the next
+  // exact tile sum of p in units of 2^-47, shifted in one cycle and added in
+  // the next. the head's sum is read with the shift, which is safe because a
+  // head comes round only every fourth cycle
   logic [51:0] p_sum [4];
+  logic [51:0] sum_base;
   logic [5:0] sum_shift;
   logic [47:0] sum_term;
   logic sum_valid;
@@ -531,25 +534,29 @@ module prawn_softmax
   always_ff @(posedge gclk) begin
     sum_term <= {32'd0, pm} << sum_shift;
     sum_head <= weight_head;
+    sum_base <= p_sum[weight_head];
     if (start) begin
       for (int h = 0; h < 4; h++) begin
         p_sum[h] <= '0;
       end
     end else if (sum_valid) begin
-      p_sum[sum_head] <= p_sum[sum_head] + {4'd0, sum_term};
+      p_sum[sum_head] <= sum_base + {4'd0, sum_term};
     end
   end
 
   // epilogue schedule, one head a cycle through the shared adder, with results
   // RESULT cycles later: counts 0-3 alpha = add(m, -m_new) and rne(sum),
-  // counts 8-11 l = add(scale2(l, alpha), rne(sum))
+  // counts 9-12 l = add(scale2(l, alpha), rne(sum)) from operands registered
+  // at counts 8-11. alpha of head h is written at count RESULT + 1 + h, so
+  // RESULT must stay below 7
   logic [1:0] epilogue_head;
   logic [31:0] sum_rounded;
   logic sum_ovf;
   logic [8:0] alpha [4];
   logic [31:0] sum_value [4];
   logic [31:0] l_new [4];
-  logic [31:0] l_scaled;
+  logic [31:0] l_operand;
+  logic [31:0] sum_operand;
 
   assign epilogue_head = count[1:0];
 
@@ -595,25 +602,30 @@ module prawn_softmax
     end
   endfunction
 
-  assign l_scaled = fp32_scale2(l[epilogue_head], alpha[epilogue_head]);
+  always_ff @(posedge gclk) begin
+    l_operand <= fp32_scale2(l[epilogue_head], alpha[epilogue_head]);
+    sum_operand <= sum_value[epilogue_head];
+  end
 
   always_comb begin
     if (count < 7'd4) begin
       epilogue_a = m[epilogue_head];
       epilogue_b = {!m_new[epilogue_head][31], m_new[epilogue_head][30:0]};
     end else begin
-      epilogue_a = l_scaled;
-      epilogue_b = sum_value[epilogue_head];
+      epilogue_a = l_operand;
+      epilogue_b = sum_operand;
     end
   end
 
   logic [1:0] result_head;
+  logic [1:0] l_result_head;
   logic epilogue_alpha_result;
   logic epilogue_l_result;
 
   assign result_head = 2'(count - 7'(RESULT));
+  assign l_result_head = 2'(count - 7'(RESULT + 1));
   assign epilogue_alpha_result = (state == EPILOGUE) && (count >= 7'(RESULT)) && (count < 7'(RESULT + 4));
-  assign epilogue_l_result = (state == EPILOGUE) && (count >= 7'(RESULT + 8)) && (count < 7'(RESULT + 12));
+  assign epilogue_l_result = (state == EPILOGUE) && (count >= 7'(RESULT + 9)) && (count < 7'(RESULT + 13));
 
   // alpha is taken from a register of the difference, a cycle after the add
   logic alpha_pending;
@@ -638,12 +650,12 @@ module prawn_softmax
       sum_value[result_head] <= sum_rounded;
     end
     if (epilogue_l_result) begin
-      l_new[result_head] <= add_y;
+      l_new[l_result_head] <= add_y;
     end
   end
 
   // commit of the tile
-  assign p_commit = (state == EPILOGUE) && (count == 7'(RESULT + 12));
+  assign p_commit = (state == EPILOGUE) && (count == 7'(RESULT + 13));
 
   always_comb begin
     for (int h = 0; h < 4; h++) begin
@@ -739,7 +751,7 @@ module prawn_softmax
         flags[result_head] <= 1'b1;
       end
       if (epilogue_l_result && add_ovf) begin
-        flags[result_head] <= 1'b1;
+        flags[l_result_head] <= 1'b1;
       end
     end
   end
