@@ -38,9 +38,10 @@ module prawn_fp32_mul #(
   // stage 1: partial products. with two stages they are two 24 x 12 halves;
   // with three, four 24 x 6 quarters whose sum fills stage 2, so that rounding
   // has a stage of its own; with four, eight 24 x 3 eighths, summed into two
-  // halves in stage 2 and into the product in stage 3; with five or more, the
-  // eighths are selected from multiples of b in a stage ahead of them
-  // only the field of the sum is used after the range flags
+  // halves in stage 2 and into the product in stage 3; with five or more,
+  // b's multiples take stage 1, and the eighths selected from them are
+  // summed into quarters in stage 2, halves in stage 3 and the product in 4.
+  // only the field of the exponent sum is used after the range flags
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [9:0] exponent_sum;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -64,16 +65,18 @@ module prawn_fp32_mul #(
   assign nan_in = a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
 
   if (STAGES >= 4) begin : g_four
-    logic [26:0] eighth_product [8];
-    logic signed [9:0] exponent_early;
-    logic sign_early;
-    logic zero_early;
-    logic infinite_early;
-    logic nan_early;
+    logic [35:0] half_product [2];
+    logic signed [9:0] exponent_half;
+    logic [3:0] range_half;
+    logic sign_half;
+    logic zero_half;
+    logic infinite_half;
+    logic nan_half;
 
     if (STAGES >= 5) begin : g_multiples
-      // the odd multiples of b are formed in a stage of their own, and each
-      // eighth is then selected by three bits of a
+      // the odd multiples of b are formed in a stage of their own. each
+      // quarter is then the sum of two eighths selected by three bits of a,
+      // and the halves are sums of two quarters
       logic [23:0] a_first;
       logic [23:0] b_first;
       logic [26:0] b_three;
@@ -98,18 +101,43 @@ module prawn_fp32_mul #(
         nan_first <= nan_in;
       end
 
-      always_ff @(posedge clk) begin
+      logic [26:0] eighth [8];
+
+      always_comb begin
         for (int e = 0; e < 8; e++) begin
           case (a_first[3*e +: 3])
-            3'd1: eighth_product[e] <= {3'd0, b_first};
-            3'd2: eighth_product[e] <= {2'd0, b_first, 1'b0};
-            3'd3: eighth_product[e] <= b_three;
-            3'd4: eighth_product[e] <= {1'd0, b_first, 2'b0};
-            3'd5: eighth_product[e] <= b_five;
-            3'd6: eighth_product[e] <= {b_three[25:0], 1'b0};
-            3'd7: eighth_product[e] <= b_seven;
-            default: eighth_product[e] <= 27'd0;
+            3'd1: eighth[e] = {3'd0, b_first};
+            3'd2: eighth[e] = {2'd0, b_first, 1'b0};
+            3'd3: eighth[e] = b_three;
+            3'd4: eighth[e] = {1'd0, b_first, 2'b0};
+            3'd5: eighth[e] = b_five;
+            3'd6: eighth[e] = {b_three[25:0], 1'b0};
+            3'd7: eighth[e] = b_seven;
+            default: eighth[e] = 27'd0;
           endcase
+        end
+      end
+
+      // the quarters fit 30 bits
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [35:0] quarter_sum [4];
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic [29:0] quarter_product [4];
+      logic signed [9:0] exponent_early;
+      logic sign_early;
+      logic zero_early;
+      logic infinite_early;
+      logic nan_early;
+
+      always_comb begin
+        for (int q = 0; q < 4; q++) begin
+          quarter_sum[q] = prefix_add({9'd0, eighth[2*q]}, {6'd0, eighth[2*q+1], 3'd0});
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        for (int q = 0; q < 4; q++) begin
+          quarter_product[q] <= quarter_sum[q][29:0];
         end
         exponent_early <= exponent_first;
         sign_early <= sign_first;
@@ -117,7 +145,26 @@ module prawn_fp32_mul #(
         infinite_early <= infinite_first;
         nan_early <= nan_first;
       end
+
+      always_ff @(posedge clk) begin
+        for (int h = 0; h < 2; h++) begin
+          half_product[h] <= prefix_add({6'd0, quarter_product[2*h]}, {quarter_product[2*h+1], 6'd0});
+        end
+        exponent_half <= exponent_early;
+        range_half <= exponent_range(exponent_early);
+        sign_half <= sign_early;
+        zero_half <= zero_early;
+        infinite_half <= infinite_early;
+        nan_half <= nan_early;
+      end
     end else begin : g_products
+      logic [26:0] eighth_product [8];
+      logic signed [9:0] exponent_early;
+      logic sign_early;
+      logic zero_early;
+      logic infinite_early;
+      logic nan_early;
+
       always_ff @(posedge clk) begin
         for (int e = 0; e < 8; e++) begin
           eighth_product[e] <= a_mant * b_mant[3*e +: 3];
@@ -128,42 +175,34 @@ module prawn_fp32_mul #(
         infinite_early <= infinite_in;
         nan_early <= nan_in;
       end
-    end
 
-    logic [35:0] half_product [2];
-    logic signed [9:0] exponent_half;
-    logic [3:0] range_half;
-    logic sign_half;
-    logic zero_half;
-    logic infinite_half;
-    logic nan_half;
-
-    // two levels of full adders, then a Sklansky prefix adder, since
-    // synthesis built the plain sums as ripple chains
-    always_ff @(posedge clk) begin
-      for (int h = 0; h < 2; h++) begin
-        logic [35:0] row_0;
-        logic [35:0] row_1;
-        logic [35:0] row_2;
-        logic [35:0] row_3;
-        logic [35:0] partial_sum;
-        logic [35:0] partial_carry;
-        row_0 = {9'd0, eighth_product[4*h]};
-        row_1 = {6'd0, eighth_product[4*h+1], 3'd0};
-        row_2 = {3'd0, eighth_product[4*h+2], 6'd0};
-        row_3 = {eighth_product[4*h+3], 9'd0};
-        partial_sum = row_0 ^ row_1 ^ row_2;
-        partial_carry = {(row_0[34:0] & row_1[34:0]) | (row_0[34:0] & row_2[34:0]) | (row_1[34:0] & row_2[34:0]), 1'b0};
-        half_product[h] <= prefix_add(partial_sum ^ partial_carry ^ row_3,
-                                      {(partial_sum[34:0] & partial_carry[34:0]) | (partial_sum[34:0] & row_3[34:0]) |
-                                       (partial_carry[34:0] & row_3[34:0]), 1'b0});
+      // two levels of full adders, then a Sklansky prefix adder, since
+      // synthesis built the plain sums as ripple chains
+      always_ff @(posedge clk) begin
+        for (int h = 0; h < 2; h++) begin
+          logic [35:0] row_0;
+          logic [35:0] row_1;
+          logic [35:0] row_2;
+          logic [35:0] row_3;
+          logic [35:0] partial_sum;
+          logic [35:0] partial_carry;
+          row_0 = {9'd0, eighth_product[4*h]};
+          row_1 = {6'd0, eighth_product[4*h+1], 3'd0};
+          row_2 = {3'd0, eighth_product[4*h+2], 6'd0};
+          row_3 = {eighth_product[4*h+3], 9'd0};
+          partial_sum = row_0 ^ row_1 ^ row_2;
+          partial_carry = {(row_0[34:0] & row_1[34:0]) | (row_0[34:0] & row_2[34:0]) | (row_1[34:0] & row_2[34:0]), 1'b0};
+          half_product[h] <= prefix_add(partial_sum ^ partial_carry ^ row_3,
+                                        {(partial_sum[34:0] & partial_carry[34:0]) | (partial_sum[34:0] & row_3[34:0]) |
+                                         (partial_carry[34:0] & row_3[34:0]), 1'b0});
+        end
+        exponent_half <= exponent_early;
+        range_half <= exponent_range(exponent_early);
+        sign_half <= sign_early;
+        zero_half <= zero_early;
+        infinite_half <= infinite_early;
+        nan_half <= nan_early;
       end
-      exponent_half <= exponent_early;
-      range_half <= exponent_range(exponent_early);
-      sign_half <= sign_early;
-      zero_half <= zero_early;
-      infinite_half <= infinite_early;
-      nan_half <= nan_early;
     end
 
     logic [47:0] product_3;
