@@ -250,16 +250,15 @@ module prawn_score_array #(
     end
   end
 
-  logic value_valid;
   tag_t value_tag;
 
-  assign value_valid = value_valid_pipe[LANE_DELAY-1];
   assign value_tag = value_tag_pipe[LANE_DELAY-1];
 
-  // the fp4 flag has served the lanes by now
+  // the fp4 flag has served the lanes by now, and the weight flag the add
+  // selects
   /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_latent;
-  assign unused_latent = value_tag.latent;
+  logic unused_flags;
+  assign unused_flags = value_tag.latent ^ value_tag.weight;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // weight rows alternate between lanes 0 and 1
@@ -270,8 +269,17 @@ module prawn_score_array #(
   logic key_add;
   logic row_add;
 
-  assign key_add = value_valid && !value_tag.weight;
-  assign row_add = value_valid && value_tag.weight;
+  // the add selects are registered from the stage before, because they steer
+  // every operand mux of the running sums
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_add <= 1'b0;
+      row_add <= 1'b0;
+    end else begin
+      key_add <= value_valid_pipe[LANE_DELAY-2] && !value_tag_pipe[LANE_DELAY-2].weight;
+      row_add <= value_valid_pipe[LANE_DELAY-2] && value_tag_pipe[LANE_DELAY-2].weight;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
