@@ -29,13 +29,19 @@ module prawn_fp32_add #(
   assign a_minus_b = a[30:23] - b[30:23];
   assign b_minus_a = b[30:23] - a[30:23];
 
-  logic [31:0] larger;
-  logic [30:0] smaller;
-  logic [7:0] distance;
+  // the significands and both shift amounts are formed beside the compare,
+  // which then only selects them
+  logic [8:0] larger;
+  logic [23:0] a_significand;
+  logic [23:0] b_significand;
+  logic [4:0] a_shift;
+  logic [4:0] b_shift;
 
-  assign larger = swap ? b : a;
-  assign smaller = swap ? a[30:0] : b[30:0];
-  assign distance = swap ? b_minus_a : a_minus_b;
+  assign larger = swap ? b[31:23] : a[31:23];
+  assign a_significand = (a[30:23] == '0) ? '0 : {1'b1, a[22:0]};
+  assign b_significand = (b[30:23] == '0) ? '0 : {1'b1, b[22:0]};
+  assign a_shift = (b_minus_a > 8'd27) ? 5'd27 : b_minus_a[4:0];
+  assign b_shift = (a_minus_b > 8'd27) ? 5'd27 : a_minus_b[4:0];
 
   // specials follow the model: nan wins, opposite infinities give nan, and
   // otherwise the infinite operand is the result
@@ -52,12 +58,12 @@ module prawn_fp32_add #(
   assign order_special = a_special || b_special;
   assign order_nan = a_nan || b_nan || (a_special && b_special && (a[31] != b[31]));
   assign order_special_sign = a_special ? a[31] : b[31];
-  assign order_sign = larger[31];
+  assign order_sign = larger[8];
   assign order_subtract = a[31] ^ b[31];
-  assign order_exponent = larger[30:23];
-  assign order_larger = (larger[30:23] == '0) ? '0 : {1'b1, larger[22:0]};
-  assign order_smaller = (smaller[30:23] == '0) ? '0 : {1'b1, smaller[22:0]};
-  assign order_shift = (distance > 8'd27) ? 5'd27 : distance[4:0];
+  assign order_exponent = larger[7:0];
+  assign order_larger = swap ? b_significand : a_significand;
+  assign order_smaller = swap ? a_significand : b_significand;
+  assign order_shift = swap ? a_shift : b_shift;
 
   logic [65:0] order_bus;
   logic [65:0] order_reg;

@@ -136,7 +136,7 @@ module prawn_fp32_from_int #(
   logic above;
   logic [7:0] field;
 
-  assign rounded = {1'b0, s_kept} + {24'b0, s_guard && (s_sticky || s_kept[0])};
+  assign rounded = increment(s_kept, s_guard && (s_sticky || s_kept[0]));
   assign carry = rounded[24];
   assign below = carry ? (s_biased < 12'sd0) : (s_biased < 12'sd1);
   assign above = carry ? (s_biased > 12'sd253) : (s_biased > 12'sd254);
@@ -158,6 +158,25 @@ module prawn_fp32_from_int #(
       result = {s_sign, field, carry ? rounded[23:1] : rounded[22:0]};
     end
   end
+
+  // the carries of the increment are a Sklansky prefix of the kept bits,
+  // since synthesis built the plain increment as a ripple chain
+  function automatic logic [24:0] increment(input logic [23:0] bits, input logic carry_in);
+    logic [23:0] ones;
+    logic [23:0] ones_next;
+    ones = bits;
+    for (int span = 1; span < 24; span = 2 * span) begin
+      for (int i = 0; i < 24; i++) begin
+        if ((i / span) % 2 == 1) begin
+          ones_next[i] = ones[i] & ones[(i / span) * span - 1];
+        end else begin
+          ones_next[i] = ones[i];
+        end
+      end
+      ones = ones_next;
+    end
+    return {carry_in & ones[23], bits ^ ({ones[22:0], 1'b1} & {24{carry_in}})};
+  endfunction
 
   // output register, then any extra latency
   localparam int OUTPUT_STAGES = (STAGES > 4) ? STAGES - 3 : 1;
