@@ -110,3 +110,13 @@ What failed or went unchecked
   worst hold slack before repair is -3.7 ps.
 * The cell count of 107,424 is near the 110,000 cells that sign-off fits on
   this machine in one level.
+* ``signoff run signoff/prawn_slice.toml --only mutants`` on 28e550d ran on
+  the RTL as Yosys writes it back and failed its first class: 24 of 30
+  mutants caught (80%, at least 85% asked), with 1 proved equivalent; the
+  control class passed. Among the survivors are three in logic changed here:
+  a stuck carry in the multiplier's product adder (u_scale_mul), a stuck bit
+  of the query scales, and the reset of a value lane's term_valid, which
+  follows valid_2 a cycle later. The others are in the reciprocal's
+  immediate result, the quantizer buffer, the BF16 rounding and the p sum
+  term. The unit benches catch none of them, because the check runs the
+  top-level testbench only.
