@@ -118,5 +118,5 @@ What failed or went unchecked
   of the query scales, and the reset of a value lane's term_valid, which
   follows valid_2 a cycle later. The others are in the reciprocal's
   immediate result, the quantizer buffer, the BF16 rounding and the p sum
-  term. The unit benches catch none of them, because the check runs the
-  top-level testbench only.
+  term. The check runs the top-level testbench only, and the unit benches
+  were not run against these mutants.
