@@ -69,3 +69,8 @@ export SETUP_SLACK_MARGIN = 0
 
 # the slice's own GDS is merged into the top's
 export ADDITIONAL_GDS = $(PRAWN_ROOT)/build/prawn_slice/final/prawn_slice.gds
+
+# routing: less capacity held back than the platform's 25%, as in the slice
+export PRE_GLOBAL_ROUTE_TCL = $(PRAWN_ROOT)/flow/common/route_layers.tcl
+export ROUTE_LAYER_ADJUSTMENT = 0.10
+export DETAILED_ROUTE_END_ITERATION = 20

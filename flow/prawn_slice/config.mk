@@ -35,6 +35,7 @@ export MACRO_ROWS_HALO_Y = 1
 export SOFTMAX_FENCE_GAP ?= 12
 export SOFTMAX_FENCE_SIDE ?= row
 export SOFTMAX_FENCE_WIDTH ?= 64
+export SOFTMAX_FENCE_EAST_GAP ?= 10
 export PDN_TCL = $(PRAWN_ROOT)/flow/prawn_slice/pdn.tcl
 
 # routing layers: the slice owns M1 to M6
@@ -43,7 +44,7 @@ export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
-export PLACE_DENSITY = 0.68
+export PLACE_DENSITY ?= 0.68
 export POST_GLOBAL_PLACE_TCL = $(PRAWN_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAIN_LIMIT = 450
 export SKIP_REPORT_METRICS = 1
@@ -57,6 +58,6 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing: less capacity held back than the platform's 25%, set only for the
 # router so that placement keeps its own estimate
-export PRE_GLOBAL_ROUTE_TCL = $(PRAWN_ROOT)/flow/prawn_slice/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PRAWN_ROOT)/flow/common/route_layers.tcl
 export ROUTE_LAYER_ADJUSTMENT = 0.10
 export DETAILED_ROUTE_END_ITERATION = 20

@@ -109,7 +109,7 @@ set softmax_density 0.6
 set region_width $::env(SOFTMAX_FENCE_WIDTH)
 if {$::env(SOFTMAX_FENCE_SIDE) eq "row"} {
   set region_left $row_left
-  set region_right $row_right
+  set region_right [expr {$core_right - $::env(SOFTMAX_FENCE_EAST_GAP)}]
   set region_width [expr {$row_right - $row_left}]
 } elseif {$::env(SOFTMAX_FENCE_SIDE) eq "east"} {
   set region_right $core_right
