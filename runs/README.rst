@@ -22,11 +22,16 @@ slice_cts_stitch, bands       clock tree   -167.4 ps    -283,223 ps   met (b)   
 slice_cts_stitch, groups      clock tree   -54.8 ps     -12,732 ps    -5.9 (b)    --            --     --
 slice_synth_lanes64           synthesis    -22 ps (a)   --            --          --            --     16,449 um2
 slice_place_lanes64           placement    -120.0 ps    -33,697 ps    +6.2 ps     57% of die    --     19,594 um2
+slice_rtl_timing              placement    -80.5 ps     -9,603 ps     -3.7 ps     62% of die    --     --
+slice_route_first, s3         global route --           --            --          140,005 tr.   --     --
+slice_route_first, E          detail route +10.7 ps (c) 0 ps          met (b)     none          6,770  --
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout.
 
-(b) after hold repair, against its 20 ps margin.
+(b) after hold repair, against its 20 ps margin (10 ps from slice_route_first on).
+
+(c) after the global route's repair, by its estimates.
 
 The records below say what each run decided:
 
@@ -67,3 +72,6 @@ top_place, 194 x 290 outline    placement    -44 ps       0.6% of die     36,897
 * top_place.rst: the spine width and the spread of the tile buffer.
 * top_mutants.rst: the top's mutant run, the output packer's lane write that
   stopped it before its draw, and its survivors.
+* slice_rtl_timing.rst: the RTL changes for the placed slice's setup slack.
+* slice_route_first.rst: the first clock trees and routes of the slice, the
+  causes of its congestion and the floorplan that first routes globally.

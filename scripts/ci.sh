@@ -1,70 +1,78 @@
 #!/usr/bin/env bash
-# landing checks: model, function at both levels, flow through placement, early sign-off, floorplan rules
+# landing checks: model, function at both levels, the flow through detailed
+# routing, equivalence, early sign-off and floorplan rules
 set -u
 cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-opened=()
+rm -f "$out"/*.result
 
+# A failing step whose name starts a row of signoff/pending is open, not failed.
 step() {
     local name=$1
     shift
-    echo "== $name"
+    local start=$SECONDS
     if "$@" >"$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass"
+        echo pass >"$out/$name.result"
     elif grep -q "^$name " signoff/pending 2>/dev/null; then
-        opened+=("$name")
-        echo "   open, listed in signoff/pending (log $out/$name.log)"
-        tail -n 10 "$out/$name.log"
+        echo open >"$out/$name.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL (log $out/$name.log)"
-        tail -n 25 "$out/$name.log"
+        echo fail >"$out/$name.result"
     fi
+    echo "== $name: $(cat "$out/$name.result") in $((SECONDS - start)) s"
 }
 
 signoff_step() {
     local name=$1
     shift
     step "$name" signoff run "$@" --out "$out/signoff/$name"
-    grep -h '^SIGNOFF\|^PASS\|^FAIL\|^OPEN\|^ERROR\|^ *fail\|^ *error' "$out/$name.log" | head -n 40
 }
 
-# reference model
-step model python3 -m pytest model -q
+# function on the RTL, beside the flow
+function_checks() {
+    step model python3 -m pytest model -q
+    step xcheck scripts/xcheck_reset.sh
+    signoff_step slice_function signoff/prawn_slice.toml --only lock,design,bench,mutants
+    signoff_step top_function signoff/prawn_mla.toml --only lock,design,bench,mutants
+}
 
-# four-state reset simulation
-step xcheck scripts/xcheck_reset.sh
+# the slice from its placement to detailed routing, beside the top
+slice_route() {
+    step slice_route make prawn_slice-route PNR_THREADS=6
+}
 
-# function on the RTL
-signoff_step slice_function signoff/prawn_slice.toml --only lock,design,bench,mutants
-signoff_step top_function signoff/prawn_mla.toml --only lock,design,bench,mutants
+function_checks &
+function_job=$!
 
-# flow at full size, as far as each level goes
-step slice_flow make place LEVEL=prawn_slice
+# the slice placed, judged, then routed beside the top's steps
+step slice_flow make place LEVEL=prawn_slice PNR_THREADS=6 SYNTH_THREADS=6
 step slice_views make prawn_slice-views
-step top_flow make place LEVEL=prawn_mla
-
-# constraints and taps on the placed databases
+step slice_equiv make equiv LEVEL=prawn_slice
 signoff_step slice_early signoff/prawn_slice.toml --early build/prawn_slice/place/prawn_slice.def
-signoff_step top_early signoff/prawn_mla.toml --early build/prawn_mla/place/prawn_mla.def
-
-# floorplan and scan rules
 step slice_floorplan python3 scripts/check_floorplan.py prawn_slice
+slice_route &
+route_job=$!
+
+# the top on the placed slice's views
+step top_flow make place LEVEL=prawn_mla PNR_THREADS=3 SYNTH_THREADS=3
+step top_equiv make equiv LEVEL=prawn_mla
+signoff_step top_early signoff/prawn_mla.toml --early build/prawn_mla/place/prawn_mla.def
 step top_floorplan python3 scripts/check_floorplan.py prawn_mla
+step top_route make prawn_mla-route PNR_THREADS=3
+
+wait $route_job $function_job
 
 echo
-for name in "${opened[@]}"; do
-    echo "open, listed in signoff/pending: $name"
-done
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+passed=0
+failed=0
+for result in "$out"/*.result; do
+    name=$(basename "$result" .result)
+    case $(cat "$result") in
+        pass) passed=$((passed + 1)) ;;
+        open) echo "open, listed in signoff/pending: $name (log $out/$name.log)" ;;
+        *) failed=$((failed + 1)); echo "failed: $name (log $out/$name.log)"; tail -n 25 "$out/$name.log" ;;
+    esac
 done
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
