@@ -23,8 +23,8 @@ slice_cts_stitch, groups      clock tree   -54.8 ps     -12,732 ps    -5.9 (b)  
 slice_synth_lanes64           synthesis    -22 ps (a)   --            --          --            --     16,449 um2
 slice_place_lanes64           placement    -120.0 ps    -33,697 ps    +6.2 ps     57% of die    --     19,594 um2
 slice_rtl_timing              placement    -80.5 ps     -9,603 ps     -3.7 ps     62% of die    --     --
-slice_route_first, s3         global route --           --            --          140,005 tr.   --     --
-slice_route_first, E          detail route +10.7 ps (c) 0 ps          met (b)     none          6,770  --
+slice_route_first, s3         global rt.   --           --            --          140,005 tr.   --     --
+slice_route_first, E          detail rt.   +10.7 (c)    0 ps          met (b)     none          6,770  --
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout.
