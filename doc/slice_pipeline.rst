@@ -101,9 +101,7 @@ Value array and merge
 ---------------------
 
 Lane 32j + e serves element e of local head j (head ``bv_group`` x HPC + j).
-A beat and its p token are registered on arrival, before any arithmetic,
-because the token comes through the p buffer select and the head group
-select. For each head the array forms the aligned weight ``pm >> (E - ks - xi)`` of
+For each head the array forms the aligned weight ``pm >> (E - ks - xi)`` of
 the beat, and 3 x that weight, once; each lane selects its multiple from the
 FP4 code and adds it, negated by the carry in, into its 25-bit partial in a
 one-cycle loop. A slot with ``bv_token_valid`` low or p = 0 gets the weight
@@ -113,15 +111,14 @@ during block b, so a block starts without a gap.
 The partials are final in the cycle after the block's last add. The merge
 then copies them into its snapshot, with E - 143 and alpha of each head, and
 takes LANES / 16 lanes a cycle (8 at 128 lanes, 4 at 64), so a block is
-merged during the 16 beats of the next: ``fp32(P, E - 143)`` in four
-stages, the bank read a cycle after the chunk is taken, ``scale2(acc,
-alpha)`` (+0 on the pass's first tile, without a read) and the add in five
-stages.
+merged during the 16 beats of the next: ``fp32(P, E - 143)``, the bank read,
+``scale2(acc, alpha)`` (+0 on the pass's first tile, without a read) and the
+add.
 
 Element e of head h and block b is word e / 2 (even element in bits [31:0])
 of bank (e / 2) mod 8, at row 32h + 2b + e / 16. At 128 lanes a merge cycle
 reads four words of one row from banks 0-3 or 4-7 and writes four words
-eight cycles later. A write is never to the row being read, because each row
+six cycles later. A write is never to the row being read, because each row
 is merged once a tile and the next chunk of the same banks belongs to
 another row.
 
@@ -143,8 +140,8 @@ the last block is taken, and ``norm_invalid`` then takes the head flags of
 the pass.
 
 The normalization takes 65 x 32 = 2,080 cycles of streaming after the
-reciprocals, and 2,098 to 2,202 cycles from the end of the merge to
-``norm_done`` (see Latency).
+reciprocals, and 2,092 to 2,196 cycles from the end of the merge to
+``norm_done`` in the back-end bench.
 
 Head flags
 ----------
@@ -162,31 +159,24 @@ The flags of the pass are cleared at the pass start and set by:
 Latency
 -------
 
-Cycles of gclk at 64 and 128 lanes, with a p buffer free and ``nl_ready``
-high three cycles in four. The figures are counted from the RTL schedule:
-the ones that were measured in the back-end bench (seed 7, six passes)
-before the timing changes, plus the registers added since, which were not
-measured again. The indented steps are the states of the p engine.
+Cycles of gclk, measured in the back-end bench (seed 7, six passes) at 64
+and 128 lanes, with a p buffer free and ``nl_ready`` high three cycles in
+four. The indented steps are counted from the RTL schedule.
 
 ==============================================================  =============
 step                                                            cycles
 ==============================================================  =============
-last score of a tile to ``value_ready``                         117
-  tile maxima (4 multiplications)                               11
+last score of a tile to ``value_ready``                         106
+  tile maxima (4 multiplications)                               8
   ceiling and m_new                                             3
-  sweep of 64 scores (mul, operand register, add, exp2)         82
-  alpha and l                                                   20
-last beat of a block to the merge snapshot                      5
-last beat of the pass to the end of the merge                   31
-reciprocals of four heads                                       109
+  sweep of 64 scores (mul, operand register, add, exp2)         77
+  alpha and l                                                   17
+last beat of a block to the merge snapshot                      4
+last beat of the pass to the end of the merge                   27
+reciprocals of four heads                                       105
 one normalized block, streaming                                 32
-end of the merge to ``norm_done``                               2,098 to 2,202
+end of the merge to ``norm_done``                               2,092 to 2,196
 ==============================================================  =============
-
-The multiplier takes five stages, the adder five and exp2 five, so a score
-spends 17 cycles in the sweep pipeline after its issue. The tile extreme is
-registered before the multiplier, and the epilogue registers the operands of
-l, which adds a cycle to each.
 
 Tile budget
 -----------
@@ -198,19 +188,19 @@ the period. The other units fit inside it:
 unit                  cycles of a tile    note
 ====================  ==================  =====================================
 score queue           576                 one push per token
-p engine              117                 20% of the tile
+p engine              106                 18% of the tile
 value sweep           544                 two head groups of 16 + 256 beats
 merge                 512                 16 cycles a block at 4 FP32 a cycle
 banks                 512                 2 reads and 2 writes a cycle
 ====================  ==================  =====================================
 
-The value sweep of a tile ends 117 + 544 = 661 cycles after its last score
-when the sweeps run without gaps. The previous sweep ends 85 cycles after
+The value sweep of a tile ends 106 + 544 = 650 cycles after its last score
+when the sweeps run without gaps. The previous sweep ends 74 cycles after
 this tile's last score, before its ``value_ready``, so sweeps never overlap.
 The tile buffer slot of a tile is written again when the scoring of the
 third tile after it starts, two tile periods (1,152 cycles) after its last
-score, which leaves a margin of 491 cycles. At 128 lanes the same sum is 117
-+ 272 = 389 cycles against 576, a margin of 187 cycles. The margin is
+score, which leaves a margin of 502 cycles. At 128 lanes the same sum is 106
++ 272 = 378 cycles against 576, a margin of 198 cycles. The margin is
 derived from the latencies above, not measured at the top level.
 
 The finalize adds about 2,200 cycles to a pass, against 16 x 17 x D beats

@@ -6,7 +6,7 @@ module prawn_exp2 (
   output zero
 );
 
-  // stage 1: |x| x 4096, truncated, and whether bits were dropped
+  // stage 1: |F| = ceil(|x| x 4096) for x at most zero
   logic x_is_zero;
   logic x_special;
   logic [23:0] significand;
@@ -14,6 +14,8 @@ module prawn_exp2 (
   logic [23:0] truncated;
   logic [23:0] dropped_mask;
   logic inexact;
+  logic [18:0] magnitude;
+  logic out_of_range;
 
   assign x_is_zero = x[30:23] == 8'd0;
   assign x_special = x[30:23] == 8'hFF;
@@ -22,40 +24,28 @@ module prawn_exp2 (
   assign truncated = (right_shift > 9'd23) ? 24'd0 : significand >> right_shift[4:0];
   assign dropped_mask = (right_shift > 9'd23) ? 24'hFFFFFF : ~(24'hFFFFFF << right_shift[4:0]);
   assign inexact = (significand & dropped_mask) != 24'd0;
+  assign magnitude = {1'b0, truncated[17:0]} + {18'd0, inexact};
 
-  // exponents of 138 and up fall below the range. a positive x never occurs
-  // on a head that is still valid, and gives p = 0
-  logic zero_input_1;
-  logic outside_1;
-  logic inexact_1;
-  logic [17:0] truncated_1;
+  // exponents of 138 and up, or any magnitude past 2^17, fall below the range.
+  // a positive x never occurs on a head that is still valid, and gives p = 0
+  assign out_of_range = !x[31] || x_special || (x[30:23] >= 8'd138) || (truncated[23:18] != 6'd0) || (magnitude > 19'd131072);
 
-  always_ff @(posedge clk) begin
-    zero_input_1 <= x_is_zero;
-    outside_1 <= !x[31] || x_special || (x[30:23] >= 8'd138) || (truncated[23:18] != 6'd0);
-    inexact_1 <= inexact;
-    truncated_1 <= truncated[17:0];
-  end
-
-  // stage 2: F = -ceil(|x| x 4096), formed as ~truncated + 1 - inexact. a
-  // magnitude past 2^17 also falls below the range
-  logic beyond;
-  logic zero_2;
-  logic [17:0] floor_2;
-
-  assign beyond = truncated_1[17] && ((truncated_1[16:0] != 17'd0) || inexact_1);
+  logic zero_1;
+  logic [17:0] magnitude_1;
 
   always_ff @(posedge clk) begin
-    zero_2 <= !zero_input_1 && (outside_1 || beyond);
-    floor_2 <= zero_input_1 ? 18'd0 : ~truncated_1 + {17'd0, !inexact_1};
+    zero_1 <= !x_is_zero && out_of_range;
+    magnitude_1 <= x_is_zero ? 18'd0 : magnitude[17:0];
   end
 
-  // stage 3: xi, fraction and table lookup
+  // stage 2: xi, fraction and table lookup
+  logic [17:0] floor_f;
   logic [5:0] index;
   logic [15:0] table_low;
   logic [9:0] table_step;
 
-  assign index = floor_2[11:6];
+  assign floor_f = 18'd0 - magnitude_1;
+  assign index = floor_f[11:6];
 
   // T[i] = floor(32768 x 2^(i/64) + 0.5) and the step T[i+1] - T[i], with T[64] = 65536
   always_comb begin
@@ -323,54 +313,45 @@ module prawn_exp2 (
     endcase
   end
 
-  logic zero_3;
-  logic signed [5:0] xi_3;
-  logic [5:0] fine_3;
-  logic [15:0] low_3;
-  logic [9:0] step_3;
+  logic zero_2;
+  logic signed [5:0] xi_2;
+  logic [5:0] fine_2;
+  logic [15:0] low_2;
+  logic [9:0] step_2;
 
   always_ff @(posedge clk) begin
-    zero_3 <= zero_2;
-    xi_3 <= floor_2[17:12];
-    fine_3 <= floor_2[5:0];
-    low_3 <= table_low;
-    step_3 <= table_step;
+    zero_2 <= zero_1;
+    xi_2 <= floor_f[17:12];
+    fine_2 <= floor_f[5:0];
+    low_2 <= table_low;
+    step_2 <= table_step;
   end
 
-  // stages 4 and 5: linear interpolation, two partial products of the step
-  // and the fine bits, then low + (step x fine) / 64 in one sum
-  logic [12:0] product_low_4;
-  logic [12:0] product_high_4;
-  logic [15:0] low_4;
+  // stages 3 and 4: linear interpolation, product then sum
+  logic [9:0] product_3;
+  logic [15:0] low_3;
+  logic signed [5:0] xi_3;
+  logic zero_3;
+
+  always_ff @(posedge clk) begin
+    product_3 <= 10'(({6'd0, step_2} * {10'd0, fine_2}) >> 6);
+    low_3 <= low_2;
+    xi_3 <= xi_2;
+    zero_3 <= zero_2;
+  end
+
+  logic [15:0] pm_4;
   logic signed [5:0] xi_4;
   logic zero_4;
 
   always_ff @(posedge clk) begin
-    product_low_4 <= {3'd0, step_3} * {10'd0, fine_3[2:0]};
-    product_high_4 <= {3'd0, step_3} * {10'd0, fine_3[5:3]};
-    low_4 <= low_3;
+    pm_4 <= low_3 + {6'd0, product_3};
     xi_4 <= xi_3;
     zero_4 <= zero_3;
   end
 
-  // the low six bits of the sum are dropped
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [21:0] interpolated;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0] pm_5;
-  logic signed [5:0] xi_5;
-  logic zero_5;
-
-  assign interpolated = {low_4, 6'd0} + {9'd0, product_low_4} + {6'd0, product_high_4, 3'd0};
-
-  always_ff @(posedge clk) begin
-    pm_5 <= interpolated[21:6];
-    xi_5 <= xi_4;
-    zero_5 <= zero_4;
-  end
-
-  assign pm = pm_5;
-  assign xi = xi_5;
-  assign zero = zero_5;
+  assign pm = pm_4;
+  assign xi = xi_4;
+  assign zero = zero_4;
 
 endmodule

@@ -82,8 +82,8 @@ module prawn_finalize (
   assign bank_ren = (issue && !issue_fill && !element[0]) ? (8'd1 << element[3:1]) : 8'd0;
   assign bank_raddr = {block[5:0], element[4]};
 
-  // element tags: read, operand, then the multiplier's five stages
-  localparam int DEPTH = 7;
+  // element tags: read, operand, then the multiplier's three stages
+  localparam int DEPTH = 5;
 
   logic [DEPTH:1] tag_valid;
   logic [DEPTH:1] tag_fill;
@@ -127,7 +127,7 @@ module prawn_finalize (
   logic [31:0] product;
   logic product_ovf;
 
-  prawn_fp32_mul #(.STAGES(5)) u_mul (
+  prawn_fp32_mul #(.STAGES(3)) u_mul (
     .clk(clk),
     .a(operand),
     .b(head_reciprocal),

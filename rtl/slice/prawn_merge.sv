@@ -34,8 +34,8 @@ module prawn_merge #(
   localparam int CHUNK_BITS = $clog2(CHUNKS);
   localparam int PARTS = 32 / WIDTH;
   localparam int PART_BITS = $clog2(PARTS);
-  localparam int CONVERT_LATENCY = 4;
-  localparam int ADD_LATENCY = 5;
+  localparam int CONVERT_LATENCY = 3;
+  localparam int ADD_LATENCY = 3;
   localparam int DEPTH = CONVERT_LATENCY + ADD_LATENCY;
 
   // snapshot of the block's partials, shifted down by one chunk of WIDTH lanes
@@ -84,14 +84,15 @@ module prawn_merge #(
     end
   end
 
-  // issue: fp32(P, E - 143) for WIDTH lanes, and the bank read a cycle
-  // later from the chunk's tags. element e of a head and block is word e / 2
-  // of bank (e / 2) mod 8, in the block's second row from e = 16 on
+  // issue: bank read, and fp32(P, E - 143) for WIDTH lanes. element e of a
+  // head and block is word e / 2 of bank (e / 2) mod 8, in the block's second
+  // row from e = 16 on
   logic [1:0] local_head;
   logic [PART_BITS-1:0] part;
   logic [3:0] first_word;
   logic [1:0] head;
   logic [6:0] row;
+  logic [7:0] bank_mask;
   logic signed [9:0] term_exponent;
 
   assign part = chunk[PART_BITS-1:0];
@@ -99,6 +100,7 @@ module prawn_merge #(
   assign head = snapshot_base_head + local_head;
   assign first_word = 4'(WORDS * int'(part));
   assign row = {head, snapshot_block, first_word[3]};
+  assign bank_mask = 8'((1 << WORDS) - 1) << first_word[2:0];
 
   always_comb begin
     term_exponent = '0;
@@ -108,6 +110,9 @@ module prawn_merge #(
       end
     end
   end
+
+  assign bank_ren = (active && !snapshot_first) ? bank_mask : 8'h00;
+  assign bank_raddr = row;
 
   logic [31:0] term [WIDTH];
   logic [WIDTH-1:0] term_ovf;
@@ -130,10 +135,8 @@ module prawn_merge #(
   logic [6:0] tag_row [1:DEPTH];
   logic first_1;
   logic first_2;
-  logic first_3;
   logic [8:0] alpha_1;
   logic [8:0] alpha_2;
-  logic [8:0] alpha_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,9 +165,6 @@ module prawn_merge #(
     end
   end
 
-  assign bank_ren = (tag_valid[1] && !first_1) ? (8'((1 << WORDS) - 1) << tag_word[1][2:0]) : 8'h00;
-  assign bank_raddr = tag_row[1];
-
   // scale2(acc, alpha) on the read data; +0 on the pass's first tile
   function automatic logic [31:0] fp32_scale2(input logic [31:0] v, input logic [8:0] k);
     logic signed [9:0] exponent;
@@ -184,13 +184,11 @@ module prawn_merge #(
   logic [31:0] scaled [WIDTH];
 
   always_ff @(posedge clk) begin
-    read_words <= bank_rdata[64*tag_word[2][2:0] +: 64*WORDS];
+    read_words <= bank_rdata[64*tag_word[1][2:0] +: 64*WORDS];
     first_2 <= first_1;
-    first_3 <= first_2;
     alpha_2 <= alpha_1;
-    alpha_3 <= alpha_2;
     for (int k = 0; k < WIDTH; k++) begin
-      scaled[k] <= first_3 ? 32'd0 : fp32_scale2(read_words[32*k +: 32], alpha_3);
+      scaled[k] <= first_2 ? 32'd0 : fp32_scale2(read_words[32*k +: 32], alpha_2);
     end
   end
 

@@ -92,16 +92,15 @@ module prawn_query_store (
 
   assign pending_word = pending_slot ? 6'd18 + 6'(pending_block) : 6'(pending_block);
 
-  // block scales and invalid marks. the query scales are kept by slot and
-  // block, so that a read needs no word address
-  logic [7:0] query_scale [4][2][18];
+  // block scales and invalid marks
+  logic [7:0] query_scale [4][36];
   logic [7:0] latent_scale [4][16];
   logic latent_invalid [4][16];
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 4; h++) begin
       if (write_query[h]) begin
-        query_scale[h][pending_slot][pending_block] <= pending_scale;
+        query_scale[h][pending_word] <= pending_scale;
       end
       if (write_latent[h]) begin
         latent_scale[h][nl_block] <= nl_scale;
@@ -117,8 +116,8 @@ module prawn_query_store (
           rd_scale[8*h +: 8] <= latent_scale[h][rd_block[3:0]];
           rd_invalid[h] <= latent_invalid[h][rd_block[3:0]];
         end else begin
-          rd_scale[8*h +: 8] <= query_scale[h][rd_slot][rd_block];
-          rd_invalid[h] <= query_scale[h][rd_slot][rd_block] == 8'hFF;
+          rd_scale[8*h +: 8] <= query_scale[h][read_word];
+          rd_invalid[h] <= query_scale[h][read_word] == 8'hFF;
         end
       end
     end

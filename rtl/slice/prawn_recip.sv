@@ -8,25 +8,6 @@ module prawn_recip (
   output ovf
 );
 
-  // the request is registered first, because l comes through the caller's
-  // head select
-  logic begin_divide;
-  logic [31:0] operand;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      begin_divide <= 1'b0;
-    end else begin
-      begin_divide <= start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      operand <= l;
-    end
-  end
-
   // restoring division of 2^48 by the significand, one quotient bit a cycle
   logic running;
   logic [4:0] steps;
@@ -48,14 +29,14 @@ module prawn_recip (
     immediate = 1'b1;
     immediate_ovf = 1'b0;
     immediate_result = '0;
-    if (operand[30:23] == 8'hFF) begin
+    if (l[30:23] == 8'hFF) begin
       immediate_ovf = 1'b1;
-      immediate_result = (operand[22:0] != 23'd0) ? 32'h7FC00000 : {operand[31], 31'd0};
-    end else if (operand[30:23] == 8'd0) begin
+      immediate_result = (l[22:0] != 23'd0) ? 32'h7FC00000 : {l[31], 31'd0};
+    end else if (l[30:23] == 8'd0) begin
       immediate_ovf = 1'b1;
-      immediate_result = {operand[31], 8'hFF, 23'd0};
-    end else if (operand[22:0] == 23'd0) begin
-      immediate_result = (operand[30:23] == 8'd254) ? {operand[31], 31'd0} : {operand[31], 8'd254 - operand[30:23], 23'd0};
+      immediate_result = {l[31], 8'hFF, 23'd0};
+    end else if (l[22:0] == 23'd0) begin
+      immediate_result = (l[30:23] == 8'd254) ? {l[31], 31'd0} : {l[31], 8'd254 - l[30:23], 23'd0};
     end else begin
       immediate = 1'b0;
     end
@@ -69,9 +50,9 @@ module prawn_recip (
       finished <= 1'b0;
     end else begin
       finished <= 1'b0;
-      if (begin_divide && immediate) begin
+      if (start && immediate) begin
         finished <= 1'b1;
-      end else if (begin_divide) begin
+      end else if (start) begin
         running <= 1'b1;
       end else if (running && (steps == 5'd24)) begin
         running <= 1'b0;
@@ -81,13 +62,13 @@ module prawn_recip (
   end
 
   always_ff @(posedge clk) begin
-    if (begin_divide) begin
-      divisor <= {1'b1, operand[22:0]};
-      remainder <= 25'h1000000 - {1'b0, 1'b1, operand[22:0]};
+    if (start) begin
+      divisor <= {1'b1, l[22:0]};
+      remainder <= 25'h1000000 - {1'b0, 1'b1, l[22:0]};
       quotient <= 25'd1;
       steps <= '0;
-      exponent <= operand[30:23];
-      sign <= operand[31];
+      exponent <= l[30:23];
+      sign <= l[31];
     end else if (running && (steps != 5'd24)) begin
       steps <= steps + 5'd1;
       if (doubled >= {1'b0, divisor}) begin
@@ -112,7 +93,7 @@ module prawn_recip (
   assign biased = 10'sd253 - $signed({2'b00, exponent}) + (rounded[24] ? 10'sd1 : 10'sd0);
 
   always_ff @(posedge clk) begin
-    if (begin_divide && immediate) begin
+    if (start && immediate) begin
       result <= immediate_result;
       result_ovf <= immediate_ovf;
     end else if (running && (steps == 5'd24)) begin

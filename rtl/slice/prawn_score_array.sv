@@ -47,7 +47,7 @@ module prawn_score_array #(
   localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1;
   localparam int SLOTS = 2 * GROUPS;
   localparam int SLOT_BITS = $clog2(SLOTS);
-  localparam int LANE_DELAY = 6;
+  localparam int LANE_DELAY = 5;
 
   typedef struct packed {
     logic weight;
@@ -174,21 +174,24 @@ module prawn_score_array #(
     end
   end
 
-  logic [159:0] decoded_value;
+  logic [31:0] decoded_sign;
+  logic [127:0] decoded_mantissa;
   logic [127:0] decoded_shift;
   logic decoded_nan;
 
   prawn_score_key u_key (
     .kind(read_tag.weight ? BK_WEIGHT : (read_tag.latent ? BK_LATENT : BK_ROTARY)),
     .data(read_data),
-    .value(decoded_value),
+    .sign(decoded_sign),
+    .mantissa(decoded_mantissa),
     .shift(decoded_shift),
     .nan(decoded_nan)
   );
 
   logic product_valid;
   tag_t product_tag;
-  logic [159:0] key_value;
+  logic [31:0] key_sign;
+  logic [127:0] key_mantissa;
   logic [127:0] key_shift;
   logic [7:0] key_scale;
   logic key_nan;
@@ -203,7 +206,8 @@ module prawn_score_array #(
 
   always_ff @(posedge clk) begin
     product_tag <= read_tag;
-    key_value <= decoded_value;
+    key_sign <= decoded_sign;
+    key_mantissa <= decoded_mantissa;
     key_shift <= decoded_shift;
     key_scale <= read_scale;
     key_nan <= decoded_nan;
@@ -222,7 +226,8 @@ module prawn_score_array #(
       .query(query_hold[head]),
       .query_scale(query_scale_hold[head]),
       .query_invalid(query_invalid_hold[head]),
-      .key_value(key_value),
+      .key_sign(key_sign),
+      .key_mantissa(key_mantissa),
       .key_shift(key_shift),
       .key_scale(key_scale),
       .key_invalid(key_nan),
@@ -250,15 +255,16 @@ module prawn_score_array #(
     end
   end
 
+  logic value_valid;
   tag_t value_tag;
 
+  assign value_valid = value_valid_pipe[LANE_DELAY-1];
   assign value_tag = value_tag_pipe[LANE_DELAY-1];
 
-  // the fp4 flag has served the lanes by now, and the weight flag the add
-  // selects
+  // the fp4 flag has served the lanes by now
   /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_flags;
-  assign unused_flags = value_tag.latent ^ value_tag.weight;
+  logic unused_latent;
+  assign unused_latent = value_tag.latent;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // weight rows alternate between lanes 0 and 1
@@ -269,17 +275,8 @@ module prawn_score_array #(
   logic key_add;
   logic row_add;
 
-  // the add selects are registered from the stage before, because they steer
-  // every operand mux of the running sums
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      key_add <= 1'b0;
-      row_add <= 1'b0;
-    end else begin
-      key_add <= value_valid_pipe[LANE_DELAY-2] && !value_tag_pipe[LANE_DELAY-2].weight;
-      row_add <= value_valid_pipe[LANE_DELAY-2] && value_tag_pipe[LANE_DELAY-2].weight;
-    end
-  end
+  assign key_add = value_valid && !value_tag.weight;
+  assign row_add = value_valid && value_tag.weight;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

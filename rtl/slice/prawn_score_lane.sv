@@ -5,7 +5,8 @@ module prawn_score_lane
   input [255:0] query,
   input [7:0] query_scale,
   input query_invalid,
-  input [159:0] key_value,
+  input [31:0] key_sign,
+  input [127:0] key_mantissa,
   input [127:0] key_shift,
   input [7:0] key_scale,
   input key_invalid,
@@ -14,21 +15,22 @@ module prawn_score_lane
   output value_invalid
 );
 
-  // block sum, four stages
+  // block sum, three stages
   logic signed [30:0] sum;
 
   prawn_score_dot u_dot (
     .clk(clk),
     .query(query),
-    .value(key_value),
+    .sign(key_sign),
+    .mantissa(key_mantissa),
     .shift(key_shift),
     .sum(sum)
   );
 
   // exponent qs + ks - 254 - c, timed to meet the sum
   logic signed [9:0] exponent;
-  logic signed [9:0] exponent_pipe [4];
-  logic invalid_pipe [6];
+  logic signed [9:0] exponent_pipe [3];
+  logic invalid_pipe [5];
 
   assign exponent = $signed({2'b0, query_scale}) + $signed({2'b0, key_scale}) - (latent ? 10'sd255 : 10'sd263);
 
@@ -36,9 +38,8 @@ module prawn_score_lane
     exponent_pipe[0] <= exponent;
     exponent_pipe[1] <= exponent_pipe[0];
     exponent_pipe[2] <= exponent_pipe[1];
-    exponent_pipe[3] <= exponent_pipe[2];
     invalid_pipe[0] <= query_invalid || key_invalid || (query_scale == 8'hFF) || (key_scale == 8'hFF);
-    for (int i = 1; i < 6; i++) begin
+    for (int i = 1; i < 5; i++) begin
       invalid_pipe[i] <= invalid_pipe[i - 1];
     end
   end
@@ -51,11 +52,11 @@ module prawn_score_lane
   ) u_convert (
     .clk(clk),
     .value(sum),
-    .exponent(exponent_pipe[3]),
+    .exponent(exponent_pipe[2]),
     .y(value),
     .ovf(overflow)
   );
 
-  assign value_invalid = invalid_pipe[5] || overflow;
+  assign value_invalid = invalid_pipe[4] || overflow;
 
 endmodule

@@ -1,20 +1,16 @@
 module prawn_score_tree (
   input clk,
-  input [32*13-1:0] products,
-  input [127:0] shift,
+  input [32*26-1:0] products,
   output logic signed [30:0] sum
 );
 
   // carry-save rows left after each level of full adders
   localparam int ROWS [9] = '{32, 22, 15, 10, 7, 5, 4, 3, 2};
 
-  // the shifts and three levels fill the first stage, four the second, and
-  // the last level with the final add the third
-  localparam int CUT = 3;
-  localparam int LATE_CUT = 7;
+  // five levels fill the first stage, the last three and the final add the second
+  localparam int CUT = 5;
 
   logic [30:0] cut_rows [ROWS[CUT]];
-  logic [30:0] late_rows [ROWS[LATE_CUT]];
 
   for (genvar level = 0; level < 8; level++) begin : g_level
     localparam int ADDERS = ROWS[level] / 3;
@@ -24,12 +20,10 @@ module prawn_score_tree (
 
     if (level == 0) begin : g_first
       for (genvar i = 0; i < 32; i++) begin : g_extend
-        assign in[i] = 31'($signed(products[13*i +: 13])) << shift[4*i +: 4];
+        assign in[i] = 31'($signed(products[26*i +: 26]));
       end
     end else if (level == CUT) begin : g_cut
       assign in = cut_rows;
-    end else if (level == LATE_CUT) begin : g_late_cut
-      assign in = late_rows;
     end else begin : g_next
       assign in = g_level[level-1].out;
     end
@@ -52,7 +46,6 @@ module prawn_score_tree (
 
   always_ff @(posedge clk) begin
     cut_rows <= g_level[CUT-1].out;
-    late_rows <= g_level[LATE_CUT-1].out;
   end
 
   // the sum fits 31 bits, so carries past the top bit are dropped. written as

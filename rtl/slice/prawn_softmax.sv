@@ -243,14 +243,13 @@ module prawn_softmax
   state_t state;
   logic [6:0] count;
 
-  localparam int MUL_STAGES = 5;
+  localparam int MUL_STAGES = 3;
   localparam int MUL_LATENCY = MUL_STAGES + 1;
-  localparam int ADD_LATENCY = 5;
-  localparam int EXP_LATENCY = 5;
+  localparam int ADD_LATENCY = 3;
+  localparam int EXP_LATENCY = 4;
   localparam int CONVERT_LATENCY = ADD_LATENCY;
   localparam int RESULT = ADD_LATENCY + 1;
   localparam int PIPE_DEPTH = MUL_LATENCY + 1 + ADD_LATENCY + EXP_LATENCY;
-  localparam int MAXIMUM_END = MUL_LATENCY + 4;
 
   logic start;
 
@@ -264,26 +263,7 @@ module prawn_softmax
 
   assign issue = (state == EXPONENT) && (count < 7'd64);
   assign issue_head = count[1:0];
-
-  // the pop shifts every queue entry, so it is decoded a cycle ahead and
-  // taken from a register: head 3 of a token issues at counts 3, 7, ... 63
-  logic pop_next;
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      pop_next <= 1'b0;
-    end else begin
-      pop_next <= (state == EXPONENT) && (count < 7'd63) && (count[1:0] == 2'd2);
-    end
-  end
-
-  assign queue_pop = pop_next;
-
-  always_ff @(posedge gclk) begin
-    if (rst_n) begin
-      assert (queue_pop == (issue && (issue_head == 2'd3)));
-    end
-  end
+  assign queue_pop = issue && (issue_head == 2'd3);
 
   always_comb begin
     issue_score = '0;
@@ -318,18 +298,14 @@ module prawn_softmax
   end
 
   // s2 = mul(s, SCALE); the tile maximum takes the largest score, or the
-  // smallest when SCALE is negative. the extreme is selected a cycle ahead,
-  // so head h enters the multiplier at count h + 1
+  // smallest when SCALE is negative
   logic [31:0] mul_a;
   logic [31:0] mul_operand;
   logic [31:0] extreme;
   logic [31:0] scaled;
   logic scaled_ovf;
 
-  always_ff @(posedge gclk) begin
-    extreme <= pass_scale[31] ? score_min[stats_read_select][count[1:0]] : score_max[stats_read_select][count[1:0]];
-  end
-
+  assign extreme = pass_scale[31] ? score_min[stats_read_select][count[1:0]] : score_max[stats_read_select][count[1:0]];
   assign mul_a = (state == MAXIMUM) ? extreme : issue_score;
 
   // the operand is registered, since the first stage of the multiplier has no
@@ -358,10 +334,10 @@ module prawn_softmax
   logic [3:0] tile_any;
   logic [1:0] maximum_head;
 
-  assign maximum_head = 2'(count - 7'(MUL_LATENCY + 1));
+  assign maximum_head = 2'(count - 7'(MUL_LATENCY));
 
   always_ff @(posedge gclk) begin
-    if ((state == MAXIMUM) && (count >= 7'(MUL_LATENCY + 1))) begin
+    if ((state == MAXIMUM) && (count >= 7'(MUL_LATENCY))) begin
       tile_max[maximum_head] <= scaled;
     end
     if (start) begin
@@ -372,19 +348,19 @@ module prawn_softmax
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       stats_read_select <= 1'b0;
-    end else if ((state == MAXIMUM) && (count == 7'(MAXIMUM_END))) begin
+    end else if ((state == MAXIMUM) && (count == 7'(MUL_LATENCY + 3))) begin
       stats_read_select <= !stats_read_select;
     end
   end
 
   // ceiling to an integer-valued FP32 in two steps; values in (-1, 0] give +0.
-  // the first step clears the fraction bits, notes a positive value that had
-  // some and decodes the integer position, the second adds one there
+  // the first step clears the fraction bits and notes a positive value that
+  // had some, the second adds one at the integer position
   logic [31:0] m [4];
   logic [31:0] l [4];
   logic [31:0] m_new [4];
   logic [31:0] truncated [4];
-  logic [23:0] unit [4];
+  logic [4:0] fraction_bits [4];
   logic [3:0] raise;
   logic [31:0] ceiling [4];
 
@@ -397,7 +373,7 @@ module prawn_softmax
         exponent = tile_max[h][30:23];
         bits = 5'(8'd150 - exponent);
         mask = ~(23'h7FFFFF << bits);
-        unit[h] <= 24'd1 << bits;
+        fraction_bits[h] <= bits;
         raise[h] <= 1'b0;
         if ((exponent == 8'hFF) || (exponent >= 8'd150)) begin
           truncated[h] <= tile_max[h];
@@ -414,7 +390,7 @@ module prawn_softmax
         /* verilator lint_off UNUSEDSIGNAL */
         logic [24:0] raised;
         /* verilator lint_on UNUSEDSIGNAL */
-        raised = {2'b01, truncated[h][22:0]} + {1'b0, unit[h]};
+        raised = {2'b01, truncated[h][22:0]} + (25'd1 << fraction_bits[h]);
         if (!raise[h]) begin
           ceiling[h] <= truncated[h];
         end else if (raised[24]) begin
@@ -511,11 +487,8 @@ module prawn_softmax
   assign p_shift = weight_valid && (weight_head == 2'd3);
   assign p_shift_data = {weight_nonzero, xi, pm, token_heads};
 
-  // exact tile sum of p in units of 2^-47, shifted in one cycle and added in
-  // the next. the head's sum is read with the shift, which is safe because a
-  // head comes round only every fourth cycle
+  // exact tile sum of p in units of 2^-47, shifted in one cycle and added in the next
   logic [51:0] p_sum [4];
-  logic [51:0] sum_base;
   logic [5:0] sum_shift;
   logic [47:0] sum_term;
   logic sum_valid;
@@ -534,29 +507,25 @@ module prawn_softmax
   always_ff @(posedge gclk) begin
     sum_term <= {32'd0, pm} << sum_shift;
     sum_head <= weight_head;
-    sum_base <= p_sum[weight_head];
     if (start) begin
       for (int h = 0; h < 4; h++) begin
         p_sum[h] <= '0;
       end
     end else if (sum_valid) begin
-      p_sum[sum_head] <= sum_base + {4'd0, sum_term};
+      p_sum[sum_head] <= p_sum[sum_head] + {4'd0, sum_term};
     end
   end
 
   // epilogue schedule, one head a cycle through the shared adder, with results
   // RESULT cycles later: counts 0-3 alpha = add(m, -m_new) and rne(sum),
-  // counts 9-12 l = add(scale2(l, alpha), rne(sum)) from operands registered
-  // at counts 8-11. alpha of head h is written at count RESULT + 1 + h, so
-  // RESULT must stay below 7
+  // counts 8-11 l = add(scale2(l, alpha), rne(sum))
   logic [1:0] epilogue_head;
   logic [31:0] sum_rounded;
   logic sum_ovf;
   logic [8:0] alpha [4];
   logic [31:0] sum_value [4];
   logic [31:0] l_new [4];
-  logic [31:0] l_operand;
-  logic [31:0] sum_operand;
+  logic [31:0] l_scaled;
 
   assign epilogue_head = count[1:0];
 
@@ -602,60 +571,38 @@ module prawn_softmax
     end
   endfunction
 
-  always_ff @(posedge gclk) begin
-    l_operand <= fp32_scale2(l[epilogue_head], alpha[epilogue_head]);
-    sum_operand <= sum_value[epilogue_head];
-  end
+  assign l_scaled = fp32_scale2(l[epilogue_head], alpha[epilogue_head]);
 
   always_comb begin
     if (count < 7'd4) begin
       epilogue_a = m[epilogue_head];
       epilogue_b = {!m_new[epilogue_head][31], m_new[epilogue_head][30:0]};
     end else begin
-      epilogue_a = l_operand;
-      epilogue_b = sum_operand;
+      epilogue_a = l_scaled;
+      epilogue_b = sum_value[epilogue_head];
     end
   end
 
   logic [1:0] result_head;
-  logic [1:0] l_result_head;
   logic epilogue_alpha_result;
   logic epilogue_l_result;
 
   assign result_head = 2'(count - 7'(RESULT));
-  assign l_result_head = 2'(count - 7'(RESULT + 1));
   assign epilogue_alpha_result = (state == EPILOGUE) && (count >= 7'(RESULT)) && (count < 7'(RESULT + 4));
-  assign epilogue_l_result = (state == EPILOGUE) && (count >= 7'(RESULT + 9)) && (count < 7'(RESULT + 13));
-
-  // alpha is taken from a register of the difference, a cycle after the add
-  logic alpha_pending;
-  logic [1:0] alpha_head;
-  logic [31:0] alpha_difference;
+  assign epilogue_l_result = (state == EPILOGUE) && (count >= 7'(RESULT + 8)) && (count < 7'(RESULT + 12));
 
   always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      alpha_pending <= 1'b0;
-    end else begin
-      alpha_pending <= epilogue_alpha_result;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    alpha_head <= result_head;
-    alpha_difference <= add_y;
-    if (alpha_pending) begin
-      alpha[alpha_head] <= alpha_integer(alpha_difference);
-    end
     if (epilogue_alpha_result) begin
+      alpha[result_head] <= alpha_integer(add_y);
       sum_value[result_head] <= sum_rounded;
     end
     if (epilogue_l_result) begin
-      l_new[l_result_head] <= add_y;
+      l_new[result_head] <= add_y;
     end
   end
 
   // commit of the tile
-  assign p_commit = (state == EPILOGUE) && (count == 7'(RESULT + 13));
+  assign p_commit = (state == EPILOGUE) && (count == 7'(RESULT + 12));
 
   always_comb begin
     for (int h = 0; h < 4; h++) begin
@@ -698,7 +645,7 @@ module prawn_softmax
           end
         end
         MAXIMUM: begin
-          if (count == 7'(MAXIMUM_END)) begin
+          if (count == 7'(MUL_LATENCY + 3)) begin
             state <= CEILING;
           end
         end
@@ -751,7 +698,7 @@ module prawn_softmax
         flags[result_head] <= 1'b1;
       end
       if (epilogue_l_result && add_ovf) begin
-        flags[l_result_head] <= 1'b1;
+        flags[result_head] <= 1'b1;
       end
     end
   end

@@ -39,48 +39,20 @@ module prawn_value_array #(
 
   assign group = (GROUPS > 1) ? bv_group : 1'b0;
 
-  // the beat and its p token are registered before any arithmetic, because
-  // the token comes through the p buffer select and the group select
-  logic beat_valid;
-  logic beat_pre;
-  logic [127:0] beat_data;
-  logic [7:0] beat_scale;
-  logic [7:0] beat_next_scale;
-  logic [3:0] beat_block;
-  logic [3:0] beat_token;
-  logic beat_group;
-  logic beat_tile_first;
-  logic beat_tile_last;
+  // weights of the beat's token for the heads of the group
   logic [15:0] beat_pm [HEADS];
   logic signed [5:0] beat_xi [HEADS];
   logic beat_usable [HEADS];
   logic [8:0] beat_alpha [HEADS];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= bv_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    beat_pre <= bv_pre;
-    beat_data <= bv_data;
-    beat_scale <= bv_scale;
-    beat_next_scale <= bv_next_scale;
-    beat_block <= bv_block;
-    beat_token <= bv_token;
-    beat_group <= group;
-    beat_tile_first <= bv_tile_first;
-    beat_tile_last <= bv_tile_last;
+  always_comb begin
     for (int j = 0; j < HEADS; j++) begin
       logic [22:0] entry;
       entry = p_token[23*(int'(group)*HEADS + j) +: 23];
-      beat_pm[j] <= entry[15:0];
-      beat_xi[j] <= entry[21:16];
-      beat_usable[j] <= entry[22] && bv_token_valid;
-      beat_alpha[j] <= p_alpha[9*(int'(group)*HEADS + j) +: 9];
+      beat_pm[j] = entry[15:0];
+      beat_xi[j] = entry[21:16];
+      beat_usable[j] = entry[22] && bv_token_valid;
+      beat_alpha[j] = p_alpha[9*(int'(group)*HEADS + j) +: 9];
     end
   end
 
@@ -97,17 +69,17 @@ module prawn_value_array #(
         exponent_current[j] <= '0;
         exponent_any[j] <= 1'b0;
       end
-    end else if (beat_valid) begin
+    end else if (bv_valid) begin
       for (int j = 0; j < HEADS; j++) begin
         logic signed [9:0] candidate;
         logic base_any;
         logic signed [9:0] best;
-        candidate = $signed({2'b00, beat_next_scale}) + 10'(beat_xi[j]);
-        base_any = (beat_token != 4'd0) && exponent_any[j];
+        candidate = $signed({2'b00, bv_next_scale}) + 10'(beat_xi[j]);
+        base_any = (bv_token != 4'd0) && exponent_any[j];
         best = (beat_usable[j] && (!base_any || (candidate > exponent_next[j]))) ? candidate : exponent_next[j];
         exponent_next[j] <= best;
         exponent_any[j] <= base_any || beat_usable[j];
-        if (beat_token == 4'd15) begin
+        if (bv_token == 4'd15) begin
           exponent_current[j] <= (base_any || beat_usable[j]) ? best : 10'sd0;
         end
       end
@@ -116,13 +88,12 @@ module prawn_value_array #(
 
   always_comb begin
     for (int j = 0; j < HEADS; j++) begin
-      shift[j] = exponent_current[j] - $signed({2'b00, beat_scale}) - 10'(beat_xi[j]);
+      shift[j] = exponent_current[j] - $signed({2'b00, bv_scale}) - 10'(beat_xi[j]);
     end
   end
 
   // block parameters for the merge, held from the block's last beat
   logic beat_last;
-  logic block_end;
   logic signed [9:0] hold_exponent [HEADS];
   logic [8:0] hold_alpha [HEADS];
   logic hold_first;
@@ -130,8 +101,7 @@ module prawn_value_array #(
   logic [3:0] hold_block;
   logic hold_group;
 
-  assign beat_last = beat_valid && !beat_pre && (beat_token == 4'd15);
-  assign block_end = bv_valid && !bv_pre && (bv_token == 4'd15);
+  assign beat_last = bv_valid && !bv_pre && (bv_token == 4'd15);
 
   always_ff @(posedge clk) begin
     if (beat_last) begin
@@ -139,15 +109,15 @@ module prawn_value_array #(
         hold_exponent[j] <= exponent_current[j];
         hold_alpha[j] <= beat_alpha[j];
       end
-      hold_first <= beat_tile_first;
-      hold_last <= beat_tile_last;
-      hold_block <= beat_block;
-      hold_group <= beat_group;
+      hold_first <= bv_tile_first;
+      hold_last <= bv_tile_last;
+      hold_block <= bv_block;
+      hold_group <= group;
     end
   end
 
   assign p_advance = bv_valid;
-  assign p_release = block_end && (bv_block == 4'd15) && (int'(group) == GROUPS - 1);
+  assign p_release = beat_last && (bv_block == 4'd15) && (int'(group) == GROUPS - 1);
 
   // stage 1: shift amounts
   logic valid_1;
@@ -162,14 +132,14 @@ module prawn_value_array #(
     if (!rst_n) begin
       valid_1 <= 1'b0;
     end else begin
-      valid_1 <= beat_valid && !beat_pre;
+      valid_1 <= bv_valid && !bv_pre;
     end
   end
 
   always_ff @(posedge clk) begin
-    first_1 <= beat_token == 4'd0;
-    last_1 <= beat_token == 4'd15;
-    data_1 <= beat_data;
+    first_1 <= bv_token == 4'd0;
+    last_1 <= bv_token == 4'd15;
+    data_1 <= bv_data;
     for (int j = 0; j < HEADS; j++) begin
       pm_1[j] <= beat_pm[j];
       shift_1[j] <= shift[j];
@@ -184,11 +154,6 @@ module prawn_value_array #(
   logic [127:0] data_2;
   logic [15:0] weight_2 [HEADS];
   logic [17:0] triple_2 [HEADS];
-
-  // 3 x weight is added behind the register, in front of the lanes' select
-  for (genvar j = 0; j < HEADS; j++) begin : g_triple
-    assign triple_2[j] = {2'b00, weight_2[j]} + {1'b0, weight_2[j], 1'b0};
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,11 +171,13 @@ module prawn_value_array #(
       logic [15:0] aligned;
       aligned = (usable_1[j] && (shift_1[j] >= 10'sd0) && (shift_1[j] < 10'sd16)) ? pm_1[j] >> shift_1[j][3:0] : 16'd0;
       weight_2[j] <= aligned;
+      triple_2[j] <= {2'b00, aligned} + {1'b0, aligned, 1'b0};
     end
   end
 
-  // stage 3: the lanes' adds
+  // stage 3: the lanes' adds, with flags shared by all lanes
   logic valid_3;
+  logic first_3;
   logic last_3;
 
   always_ff @(posedge clk) begin
@@ -222,6 +189,7 @@ module prawn_value_array #(
   end
 
   always_ff @(posedge clk) begin
+    first_3 <= first_2;
     last_3 <= last_2;
   end
 
@@ -229,9 +197,8 @@ module prawn_value_array #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     prawn_value_lane u_lane (
       .clk(clk),
-      .rst_n(rst_n),
-      .add_valid(valid_2),
-      .add_first(first_2),
+      .add_valid(valid_3),
+      .add_first(first_3),
       .weight(weight_2[lane / 32]),
       .weight_triple(triple_2[lane / 32]),
       .code(data_2[4*(lane % 32) +: 4]),
@@ -261,6 +228,6 @@ module prawn_value_array #(
     assign block_alpha[9*j +: 9] = hold_alpha[j];
   end
 
-  assign busy = beat_valid || valid_1 || valid_2 || valid_3 || done;
+  assign busy = valid_1 || valid_2 || valid_3 || done;
 
 endmodule

@@ -1,6 +1,5 @@
 module prawn_value_lane (
   input clk,
-  input rst_n,
   input add_valid,
   input add_first,
   input [15:0] weight,
@@ -25,66 +24,27 @@ module prawn_value_lane (
     endcase
   end
 
-  // the term is inverted for a negative code before its register, and the
+  // the sign is applied in the add stage: the term is inverted there and the
   // negation is finished by the carry into the partial's adder
-  logic [19:0] term_bits;
+  logic [19:0] term_magnitude;
   logic term_negative;
-  logic term_valid;
-  logic term_first;
 
   always_ff @(posedge clk) begin
-    term_bits <= magnitude ^ {20{code[3]}};
+    term_magnitude <= magnitude;
     term_negative <= code[3];
   end
 
-  // each lane keeps its own copy of the add flags, since one register would
-  // drive every bit of every lane's loop
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      term_valid <= 1'b0;
-    end else begin
-      term_valid <= add_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    term_first <= add_first;
-  end
-
-  // one-cycle partial loop, written as a Sklansky prefix adder with the
-  // carry in folded into bit 0, since synthesis built the plain sum as a
-  // ripple chain
+  // one-cycle partial loop
+  logic [24:0] term_inverted;
   logic [24:0] sum;
 
+  assign term_inverted = {5'd0, term_magnitude} ^ {25{term_negative}};
+
   always_ff @(posedge clk) begin
-    if (term_valid) begin
-      sum <= prefix_sum(term_first ? 25'd0 : sum, {{5{term_negative}}, term_bits}, term_negative);
+    if (add_valid) begin
+      sum <= (add_first ? 25'd0 : sum) + term_inverted + {24'd0, term_negative};
     end
   end
-
-  function automatic logic [24:0] prefix_sum(input logic [24:0] a, input logic [24:0] b, input logic carry_in);
-    logic [24:0] generate_bits;
-    logic [24:0] propagate_bits;
-    logic [24:0] generate_next;
-    logic [24:0] propagate_next;
-    generate_bits = a & b;
-    propagate_bits = a ^ b;
-    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int distance = 1; distance < 25; distance = 2 * distance) begin
-      for (int i = 0; i < 25; i++) begin
-        if ((i / distance) % 2 == 1) begin
-          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[(i / distance) * distance - 1]);
-          propagate_next[i] = propagate_bits[i] & propagate_bits[(i / distance) * distance - 1];
-        end else begin
-          generate_next[i] = generate_bits[i];
-          propagate_next[i] = propagate_bits[i];
-        end
-      end
-      generate_bits = generate_next;
-      propagate_bits = propagate_next;
-    end
-    return (a ^ b) ^ {generate_bits[23:0], carry_in};
-  endfunction
 
   assign partial = sum;
 

@@ -1,6 +1,6 @@
 module prawn_exp2_tb;
 
-  localparam int LATENCY = 5;
+  localparam int LATENCY = 4;
 
   logic clk = 1'b0;
   logic [31:0] x = '0;

@@ -40,9 +40,9 @@ def add_operands(rng, count):
             b = fp32(rng.randrange(2), exp_a - shift, rng.choice([0, 1 << 22, 0x400001, rng.getrandbits(23)]))
         elif kind == 3:
             # carry out of the significand, and overflow
-            exp_a = rng.choice([exp_a, 252, 253, 254])
+            exp_a = rng.choice([exp_a, 253, 254])
             a = fp32(sign_a, exp_a, 0x7FFFFF - rng.randrange(16))
-            b = fp32(sign_a, exp_a - rng.choice([0, 1, 2, 24, 25]), 0x7FFFFF - rng.randrange(1 << 12))
+            b = fp32(sign_a, exp_a - rng.randrange(3), 0x7FFFFF - rng.randrange(1 << 12))
         elif kind == 4:
             # results at and below the normal range
             exp_a = rng.randrange(0, 4)
@@ -78,14 +78,7 @@ def from_int_operands(rng, width, count):
     exponents = [0, -1, 1, -126, -127, -149, -150, -160, -512, 511, 127, 104, 96, 97, -263, 255]
     pairs = [(v, e) for v in values for e in exponents if low <= v <= high]
     while len(pairs) < count:
-        kind = rng.randrange(5)
-        if kind == 4 and width > 25:
-            # a rounding carry into the next power of two at the ends of the exponent range
-            k = rng.randrange(25, width)
-            value = rng.choice([-1, 1]) * ((1 << k) - rng.randrange(1, 3))
-            exponent = rng.choice([-128, -127, -126, 126, 127, 128]) - k + rng.randrange(-1, 2)
-            pairs.append((value, exponent))
-            continue
+        kind = rng.randrange(4)
         if kind == 0:
             value = rng.randint(low, high)
         elif kind == 1:

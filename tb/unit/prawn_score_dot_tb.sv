@@ -9,7 +9,8 @@ module prawn_score_dot_tb;
   logic [1:0] kind;
   logic [255:0] query;
   logic [255:0] key;
-  logic [159:0] value;
+  logic [31:0] sign;
+  logic [127:0] mantissa;
   logic [127:0] shift;
   logic nan;
   logic signed [30:0] sum;
@@ -17,7 +18,8 @@ module prawn_score_dot_tb;
   prawn_score_key u_key (
     .kind(kind),
     .data(key),
-    .value(value),
+    .sign(sign),
+    .mantissa(mantissa),
     .shift(shift),
     .nan(nan)
   );
@@ -25,13 +27,14 @@ module prawn_score_dot_tb;
   prawn_score_dot u_dut (
     .clk(clk),
     .query(query),
-    .value(value),
+    .sign(sign),
+    .mantissa(mantissa),
     .shift(shift),
     .sum(sum)
   );
 
-  // four register stages from the products to the sum
-  localparam int DELAY = 4;
+  // three register stages from the products to the sum
+  localparam int DELAY = 3;
 
   logic [30:0] expected [$];
   int checked;
