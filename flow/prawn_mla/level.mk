@@ -20,7 +20,7 @@ else
 TOP_FILES := rtl/prawn_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/spine/*.sv) rtl/prawn_mla.sv
 endif
 
-.PHONY: prawn_mla-synth prawn_mla-floorplan prawn_mla-place prawn_mla-cts prawn_mla-route prawn_mla-final prawn_mla-image prawn_mla-report prawn_mla-ir prawn_mla-sources
+.PHONY: prawn_mla-synth prawn_mla-floorplan prawn_mla-place prawn_mla-cts prawn_mla-route prawn_mla-route-check prawn_mla-final prawn_mla-image prawn_mla-report prawn_mla-ir prawn_mla-sources
 
 prawn_mla-synth: $(TOP_BUILD)/synth/prawn_mla.v
 
@@ -65,6 +65,10 @@ prawn_mla-route: prawn_mla-cts
 	$(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,route)
 	cd $(TOP_RESULTS) && DEF_OUT=$(TOP_BUILD)/route/prawn_mla.def DB_IN=5_route.odb \
 		$(call pnr_script,$(ROOT)/flow/common/write_def.tcl)
+
+# the router's own count of violations, which must be zero
+prawn_mla-route-check:
+	python3 $(ROOT)/scripts/route_check.py $(TOP_WORK)/reports/asap7/prawn_mla/base/5_route_drc.rpt $(TOP_WORK)/logs/asap7/prawn_mla/base/5_2_route.log
 
 # fill, the final report and the GDS with the slice's own merged in
 prawn_mla-final: prawn_mla-route

@@ -61,3 +61,5 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(PRAWN_ROOT)/flow/common/route_layers.tcl
 export ROUTE_LAYER_ADJUSTMENT = 0.10
 export DETAILED_ROUTE_END_ITERATION = 20
+export POST_DETAIL_ROUTE_TCL = $(PRAWN_ROOT)/flow/common/post_route.tcl
+export ROUTE_EXTRA_CALLS ?= 2

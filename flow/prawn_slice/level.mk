@@ -16,7 +16,7 @@ else
 SLICE_FILES := rtl/prawn_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
 endif
 
-.PHONY: prawn_slice-synth prawn_slice-floorplan prawn_slice-place prawn_slice-cts prawn_slice-grt prawn_slice-route prawn_slice-final prawn_slice-check prawn_slice-report prawn_slice-image prawn_slice-views
+.PHONY: prawn_slice-synth prawn_slice-floorplan prawn_slice-place prawn_slice-cts prawn_slice-grt prawn_slice-route prawn_slice-route-check prawn_slice-final prawn_slice-check prawn_slice-report prawn_slice-image prawn_slice-views
 
 prawn_slice-synth: $(SLICE_BUILD)/synth/prawn_slice.v
 
@@ -57,6 +57,10 @@ prawn_slice-route: prawn_slice-grt
 	mkdir -p $(SLICE_BUILD)/route
 	cd $(SLICE_RESULTS) && DEF_OUT=$(SLICE_BUILD)/route/prawn_slice.def DB_IN=5_route.odb \
 		$(call pnr_script,$(ROOT)/flow/common/write_def.tcl)
+
+# the router's own count of violations, which must be zero
+prawn_slice-route-check:
+	python3 $(ROOT)/scripts/route_check.py $(SLICE_WORK)/reports/asap7/prawn_slice/base/5_route_drc.rpt $(SLICE_WORK)/logs/asap7/prawn_slice/base/5_2_route.log
 
 # fill, the final report and the merged GDS, where sign-off reads the slice
 prawn_slice-final: prawn_slice-route
