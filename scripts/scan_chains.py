@@ -468,7 +468,29 @@ def trace(design, chain_count):
             record["errors"].append(f"mixes clock domains {', '.join(str(c) for c in record['clocks'])}")
         if None in record["clocks"]:
             record["errors"].append("holds a flop whose clock comes from no input port")
-    off_chain = [design.cells[index][0] for index in design.flops if index not in on_chain]
+    # group the flops that no chain reaches into loops and loose segments
+    successor = {}
+    for index in design.flops:
+        if index in on_chain:
+            continue
+        path, master, nets = design.cells[index]
+        net = nets.get(design.roles[master][2])
+        stops = design.next_stops(net, False) if net is not None else []
+        if len(stops) == 1 and stops[0][0] == "flop":
+            successor[index] = stops[0][1]
+    off_chain = []
+    grouped = set()
+    followed = set(successor.values())
+    loose = [index for index in design.flops if index not in on_chain]
+    for index in [i for i in loose if i not in followed] + [i for i in loose if i in followed]:
+        if index in grouped:
+            continue
+        walk = [index]
+        while walk[-1] in successor and successor[walk[-1]] not in walk and successor[walk[-1]] not in grouped:
+            walk.append(successor[walk[-1]])
+        loop = successor.get(walk[-1]) in walk
+        grouped.update(walk)
+        off_chain.append({"kind": "loop" if loop else "segment", "flops": [design.cells[i][0] for i in walk]})
     return chains, off_chain
 
 
@@ -696,17 +718,17 @@ def command_check(args):
         polarity = "inverted" if record["inverted"] else "true"
         clocks = ",".join(str(c) for c in record["clocks"])
         print(f"{record['chain']:>5} {record['length']:>6} {polarity:>9} {clocks:>6}  {result}")
-    if summary["off_chain"]:
-        names = ", ".join(summary["off_chain"][:5])
-        print(f"{len(summary['off_chain'])} scan flops are on no chain: {names}")
+    off_chain = sum(len(group["flops"]) for group in summary["off_chain"])
+    for group in summary["off_chain"][:10]:
+        print(f"off chain: a {group['kind']} of {len(group['flops'])} flops from {group['flops'][0]}")
     lengths = [record["length"] for record in chains]
     print(f"{summary['top']}: {summary['scan_flops']} scan flops, {chain_count} chains of {min(lengths)} to "
           f"{max(lengths)} flops, {cycles} shift cycles")
-    if failed or summary["off_chain"]:
+    if failed or off_chain:
         for record in failed:
             print(f"SCAN FAIL chain {record['chain']}: {'; '.join(record['problems'])}")
-        if summary["off_chain"]:
-            print(f"SCAN FAIL: {len(summary['off_chain'])} scan flops on no chain")
+        if off_chain:
+            print(f"SCAN FAIL: {off_chain} scan flops on no chain, in {len(summary['off_chain'])} loops or segments")
         return 1
     print(f"SCAN PASS: {chain_count} chains")
     return 0
