@@ -1,0 +1,43 @@
+# the project's own checks beside sign-off: scan shift, idle power, SLVT share
+# make scan-shift|idle-power|slvt-share [LEVEL=NAME] [NETLIST=...] [DEF=...] [SPEF=...]
+# NETLIST, DEF and SPEF replace the placed views of one level, for the clock
+# tree or the routed layout.
+
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECK_THREADS ?= 3
+
+check_placed = $(BUILD)/$(1)/place/$(1).$(2)
+check_netlists_prawn_slice = $(call check_placed,prawn_slice,v)
+check_netlists_prawn_mla = $(call check_placed,prawn_mla,v) $(call check_placed,prawn_slice,v)
+check_netlists = $(if $(NETLIST),$(NETLIST),$(check_netlists_$(1)))
+check_def = $(if $(DEF),$(DEF),$(call check_placed,$(1),def))
+
+# scan chains: the slice keeps 50 flops a chain for the late change
+scan_limit_prawn_slice = 450
+scan_limit_prawn_mla = 500
+SCAN_HOLD ?= rst_n=1 hresetn=1
+
+# typical corner for power, macros' views included
+CHECK_TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
+CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ASAP7_LEF)/fakeram7_64x256.lef
+power_lefs_prawn_slice = $(CHECK_LEFS) $(ASAP7_LEF)/fakeregfile_128x64.lef
+power_lefs_prawn_mla = $(CHECK_LEFS) $(BUILD)/prawn_slice/views/prawn_slice.lef
+power_libs_prawn_slice = $(CHECK_TT_LIBS) $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
+power_libs_prawn_mla = $(CHECK_TT_LIBS) $(ASAP7_LIB)/fakeram7_64x256.lib $(BUILD)/prawn_slice/views/prawn_slice_typical.lib
+
+CHECK_TARGETS := scan-shift idle-power slvt-share
+.PHONY: $(CHECK_TARGETS)
+$(foreach check,$(CHECK_TARGETS),$(eval $(check): $(addprefix $(check)-,$(LEVEL))))
+
+scan-shift-%:
+	SCAN_HOLD='$(SCAN_HOLD)' SIM_THREADS=$(CHECK_THREADS) $(TOOLS_DIR)/scan_shift.sh $* $(CHECKS_BUILD)/$*/scan_shift \
+		$(scan_limit_$*) $(call check_netlists,$*)
+
+idle-power-%:
+	POWER_LEFS='$(power_lefs_$*)' POWER_LIBS='$(power_libs_$*)' POWER_SPEF='$(SPEF)' \
+		POWER_PROPAGATED=$(if $(SPEF),1,0) POWER_THREADS=$(CHECK_THREADS) \
+		$(TOOLS_DIR)/idle_power.sh $* $(CHECKS_BUILD)/$*/idle_power $(call check_def,$*) $(call check_netlists,$*)
+
+slvt-share-%:
+	python3 $(ROOT)/scripts/slvt_share.py --top $* $(call check_netlists,$*)

@@ -1,0 +1,102 @@
+#!/usr/bin/env bash
+# Idle against full-load standard-cell power of one level. poppy runs the
+# workload with the level's instance from its netlist and writes one SAIF for
+# the load window and one for the idle window; laypnr reports TT power of each
+# on the level's DEF.
+# usage: tools/idle_power.sh LEVEL OUT_DIR DEF NETLIST [NETLIST ...]
+# POWER_LEFS and POWER_LIBS (TT) are required. POWER_SPEF and POWER_PROPAGATED=1
+# take the clock tree's parasitics and clocks. IDLE_FROM and IDLE_TO name the
+# bench's idle window figures, POWER_LIMIT the limit in percent.
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+if [ $# -lt 4 ]; then
+  echo "usage: $0 LEVEL OUT_DIR DEF NETLIST [NETLIST ...]" >&2
+  exit 2
+fi
+level=$1
+out=$2
+def=$3
+shift 3
+for input in "$def" "$@"; do
+  if [ ! -f "$input" ]; then
+    echo "POWER FAIL: no file $input"
+    exit 1
+  fi
+done
+if [ -z "${POWER_LEFS:-}" ] || [ -z "${POWER_LIBS:-}" ]; then
+  echo "POWER FAIL: POWER_LEFS and POWER_LIBS must be set"
+  exit 1
+fi
+netlists=("$@")
+threads=${POWER_THREADS:-3}
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+rm -f "$out"/*.saif "$out"/*.log "$out"/result.txt
+
+# workload and windows from the sign-off configuration
+IFS=$'\t' read -r workload load_from load_to < <(python3 scripts/power_windows.py settings "signoff/$level.toml")
+idle_from=${IDLE_FROM:-idle_start_ns}
+idle_to=${IDLE_TO:-idle_end_ns}
+period=$(python3 -c "import json; print(json.load(open('designs/$level.json'))['clocks'][0]['period_ns'])")
+
+python3 scripts/asap7_models.py "$out/models" > /dev/null
+read -r config instance scope < <(python3 scripts/power_windows.py prepare --design "designs/$level.json" \
+  --out "$out" --models "$out/models/models.f" "${netlists[@]}")
+
+simulate() {
+  local log=$1
+  shift
+  local status=0
+  timeout 5400 poppy sim --seed 1 --timescale 1ns/1ps -nospecify --threads "$threads" --build-threads "$threads" \
+    $workload +period_ns="$period" "$@" > "$log" 2>&1 || status=$?
+  if [ "$status" != 0 ]; then
+    grep -v '^ ' "$log" | tail -n 20
+    echo "POWER FAIL: the simulator exited with $status (log $log)"
+    exit 1
+  fi
+}
+
+# the RTL run names the windows
+simulate "$out/rtl.log" -f "$out/rtl.f" --top power_window_tb
+read -r load_start load_end < <(python3 scripts/power_windows.py window "$out/rtl.log" "$load_from" "$load_to")
+read -r idle_start idle_end < <(python3 scripts/power_windows.py window "$out/rtl.log" "$idle_from" "$idle_to")
+echo "windows from the RTL run: load $load_from to $load_to ($load_start to $load_end ps), idle $idle_from to $idle_to ($idle_start to $idle_end ps)"
+
+# the netlist runs, one window each; the second runs the bench to its end
+simulate "$out/load.log" -f "$out/files.f" --top "$config" +stop_ns="$(echo "$load_end / 1000" | bc -l)" \
+  --activity "$out/load_nets.saif" --activity-scope "$instance" --activity-from "$load_start"
+simulate "$out/idle.log" -f "$out/files.f" --top "$config" +stop_ns="$(echo "$idle_end / 1000" | bc -l)" \
+  --activity "$out/idle_nets.saif" --activity-scope "$instance" --activity-from "$idle_start"
+
+# the netlist run must pass the bench up to the idle window's end and see the same windows
+if grep -q "BENCH FAIL" "$out/idle.log"; then
+  grep "BENCH FAIL" "$out/idle.log" | head -n 5
+  echo "POWER FAIL: the bench fails on the netlist (log $out/idle.log)"
+  exit 1
+fi
+for name in "$load_from" "$load_to" "$idle_from"; do
+  rtl=$(grep -m1 "^FIGURE $name " "$out/rtl.log" | cut -d' ' -f3)
+  gates=$(grep -m1 "^FIGURE $name " "$out/idle.log" | cut -d' ' -f3 || true)
+  if [ -z "$gates" ] || ! python3 -c "import sys; sys.exit(abs($rtl - $gates) > 0.01)"; then
+    echo "POWER FAIL: $name is $rtl ns on the RTL and '${gates}' ns on the netlist"
+    exit 1
+  fi
+done
+
+for window in load idle; do
+  python3 scripts/power_windows.py pins --scope "$scope" --netlist "${netlists[@]}" --top "$level" \
+    "$out/${window}_nets.saif" "$out/$window.saif"
+  env POWER_DEF="$def" POWER_SDC="${POWER_SDC:-$root/constraints/$level.sdc}" POWER_SAIF="$out/$window.saif" \
+    POWER_SCOPE="$scope" POWER_SPEF="${POWER_SPEF:-}" POWER_PROPAGATED="${POWER_PROPAGATED:-0}" \
+    laypnr -no_init -threads "$threads" -exit "$root/scripts/power_report.tcl" > "$out/power_$window.log" 2>&1
+done
+
+estimate=""
+if [ -z "${POWER_SPEF:-}" ]; then
+  estimate="estimate: no clock tree and placement parasitics, so the clock tree's power, most of idle power, is not counted"
+fi
+python3 scripts/power_windows.py judge --load "$out/power_load.log" --idle "$out/power_idle.log" \
+  --limit "${POWER_LIMIT:-15}" --estimate "$estimate" | tee "$out/result.txt"
+exit "${PIPESTATUS[0]}"
