@@ -18,3 +18,6 @@ $(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVEL))))
 # the abstract and timing models that the top reads
 .PHONY: views
 views: prawn_slice-views
+
+# own checks beside sign-off
+include $(ROOT)/tools/checks.mk
