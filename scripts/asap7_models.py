@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
 """Write the kit's cell models for every threshold voltage into a build folder.
 
-Usage: asap7_models.py OUT_DIR [--plain]
+Usage: asap7_models.py OUT_DIR
 
 The platform ships its Verilog cell models for RVT only. The LVT and SLVT
 cells have the same functions, so each RVT file is written again with the
 cell names' suffix changed. The files repeat their user-defined primitives,
-which are kept once.
-The platform's Verilator stand-in for the flops is not used, since the
+which are kept once. The platform's Verilator stand-in for the flops is not used, since the
 simulator reads the primitives.
 """
 import glob
@@ -21,10 +20,9 @@ SUFFIXES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 
 def main():
-    if len(sys.argv) not in (2, 3) or (len(sys.argv) == 3 and sys.argv[2] != "--plain"):
-        sys.exit("usage: asap7_models.py OUT_DIR [--plain]")
+    if len(sys.argv) != 2:
+        sys.exit("usage: asap7_models.py OUT_DIR")
     out_dir = os.path.abspath(sys.argv[1])
-    plain = len(sys.argv) == 3
     sources = sorted(glob.glob(os.path.join(MODEL_DIR, "asap7sc7p5t_*_RVT_*.v")))
     sources.append(os.path.join(MODEL_DIR, "empty.v"))
     missing = [path for path in sources if not os.path.exists(path)]
@@ -47,8 +45,6 @@ def main():
             text = open(source).read()
             text = re.sub(r"^primitive\s+(\w+).*?^endprimitive\b", first_primitive, text, flags=re.S | re.M)
             text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", text)
-            if plain:
-                text = re.sub(r"^`(end)?celldefine\b", "", text, flags=re.M)
             name = os.path.basename(source).replace("RVT", vt)
             if name == "empty.v":
                 name = f"empty_{vt}.v"
