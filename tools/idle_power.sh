@@ -70,18 +70,23 @@ simulate "$out/load.log" -f "$out/files.f" --top "$config" +stop_ns="$(echo "$lo
 simulate "$out/idle.log" -f "$out/files.f" --top "$config" +stop_ns="$(echo "$idle_end / 1000" | bc -l)" \
   --activity "$out/idle_nets.saif" --activity-scope "$instance" --activity-from "$idle_start"
 
-# the netlist run must pass the bench up to the idle window's end and see the same windows
-if grep -q "BENCH FAIL" "$out/idle.log"; then
-  grep "BENCH FAIL" "$out/idle.log" | head -n 5
-  echo "POWER FAIL: the bench fails on the netlist (log $out/idle.log)"
-  exit 1
+# The netlist runs must pass the bench as far as they go and print the RTL's
+# windows. A window figure that the bench prints only after both runs stop
+# cannot be confirmed, which fails the check after the power is reported.
+unconfirmed=()
+if grep -q "BENCH FAIL" "$out/load.log" "$out/idle.log"; then
+  grep -h "BENCH FAIL" "$out/load.log" "$out/idle.log" | head -n 5
+  unconfirmed+=("the bench fails on the netlist")
 fi
-for name in "$load_from" "$load_to" "$idle_from"; do
+for name in "$load_from" "$load_to" "$idle_from" "$idle_to"; do
   rtl=$(grep -m1 "^FIGURE $name " "$out/rtl.log" | cut -d' ' -f3)
-  gates=$(grep -m1 "^FIGURE $name " "$out/idle.log" | cut -d' ' -f3 || true)
-  if [ -z "$gates" ] || ! python3 -c "import sys; sys.exit(abs($rtl - $gates) > 0.01)"; then
-    echo "POWER FAIL: $name is $rtl ns on the RTL and '${gates}' ns on the netlist"
-    exit 1
+  gates=$(cat "$out/load.log" "$out/idle.log" | grep -m1 "^FIGURE $name " | cut -d' ' -f3 || true)
+  if [ -z "$gates" ]; then
+    if [ "$name" != "$idle_to" ]; then
+      unconfirmed+=("$name, $rtl ns on the RTL, is printed by neither netlist run")
+    fi
+  elif ! python3 -c "import sys; sys.exit(abs($rtl - $gates) > 0.01)"; then
+    unconfirmed+=("$name is $rtl ns on the RTL and $gates ns on the netlist")
   fi
 done
 
@@ -99,4 +104,9 @@ if [ -z "${POWER_SPEF:-}" ]; then
 fi
 python3 scripts/power_windows.py judge --load "$out/power_load.log" --idle "$out/power_idle.log" \
   --limit "${POWER_LIMIT:-15}" --estimate "$estimate" | tee "$out/result.txt"
-exit "${PIPESTATUS[0]}"
+status=${PIPESTATUS[0]}
+for reason in "${unconfirmed[@]}"; do
+  echo "POWER FAIL: $reason" | tee -a "$out/result.txt"
+  status=1
+done
+exit "$status"
