@@ -102,9 +102,10 @@ estimate=""
 if [ -z "${POWER_SPEF:-}" ]; then
   estimate="estimate: no clock tree and placement parasitics, so the clock tree's power, most of idle power, is not counted"
 fi
+status=0
 python3 scripts/power_windows.py judge --load "$out/power_load.log" --idle "$out/power_idle.log" \
-  --limit "${POWER_LIMIT:-15}" --estimate "$estimate" | tee "$out/result.txt"
-status=${PIPESTATUS[0]}
+  --limit "${POWER_LIMIT:-15}" --estimate "$estimate" > "$out/result.txt" || status=$?
+cat "$out/result.txt"
 for reason in "${unconfirmed[@]}"; do
   echo "POWER FAIL: $reason" | tee -a "$out/result.txt"
   status=1
