@@ -20,3 +20,5 @@ $(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVEL))))
 views: prawn_slice-views
 
 include $(ROOT)/tools/equiv.mk
+# own checks beside sign-off
+include $(ROOT)/tools/checks.mk
