@@ -40,6 +40,7 @@ function_checks() {
 # the slice from its placement to detailed routing, beside the top
 slice_route() {
     step slice_route make prawn_slice-route PNR_THREADS=6
+    step slice_route_check make prawn_slice-route-check
 }
 
 function_checks &
@@ -51,6 +52,8 @@ step slice_views make prawn_slice-views
 step slice_equiv make equiv LEVEL=prawn_slice
 signoff_step slice_early signoff/prawn_slice.toml --early build/prawn_slice/place/prawn_slice.def
 step slice_floorplan python3 scripts/check_floorplan.py prawn_slice
+step slice_scan_shift make scan-shift LEVEL=prawn_slice
+step slice_slvt make slvt-share LEVEL=prawn_slice
 slice_route &
 route_job=$!
 
@@ -60,6 +63,7 @@ step top_equiv make equiv LEVEL=prawn_mla
 signoff_step top_early signoff/prawn_mla.toml --early build/prawn_mla/place/prawn_mla.def
 step top_floorplan python3 scripts/check_floorplan.py prawn_mla
 step top_route make prawn_mla-route PNR_THREADS=3
+step top_route_check make prawn_mla-route-check
 
 wait $route_job $function_job
 
