@@ -16,6 +16,9 @@ check_def = $(if $(DEF),$(DEF),$(call check_placed,$(1),def))
 scan_limit_prawn_slice = 450
 scan_limit_prawn_mla = 500
 SCAN_HOLD ?= rst_n=1 hresetn=1
+# The top's shift constraints leave scan_en free so that capture paths are
+# timed too; the shift itself holds it high.
+scan_hold_prawn_mla = scan_en=1
 
 # typical corner for power, macros' views included
 CHECK_TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
@@ -31,7 +34,7 @@ CHECK_TARGETS := scan-shift idle-power slvt-share
 $(foreach check,$(CHECK_TARGETS),$(eval $(check): $(addprefix $(check)-,$(LEVEL))))
 
 scan-shift-%:
-	SCAN_HOLD='$(SCAN_HOLD)' SIM_THREADS=$(CHECK_THREADS) $(TOOLS_DIR)/scan_shift.sh $* $(CHECKS_BUILD)/$*/scan_shift \
+	SCAN_HOLD='$(SCAN_HOLD) $(scan_hold_$*)' SIM_THREADS=$(CHECK_THREADS) $(TOOLS_DIR)/scan_shift.sh $* $(CHECKS_BUILD)/$*/scan_shift \
 		$(scan_limit_$*) $(call check_netlists,$*)
 
 idle-power-%:
