@@ -62,6 +62,7 @@ step top_flow make place LEVEL=prawn_mla PNR_THREADS=3 SYNTH_THREADS=3
 step top_equiv make equiv LEVEL=prawn_mla
 signoff_step top_early signoff/prawn_mla.toml --early build/prawn_mla/place/prawn_mla.def
 step top_floorplan python3 scripts/check_floorplan.py prawn_mla
+step top_scan_shift make scan-shift LEVEL=prawn_mla
 step top_route make prawn_mla-route PNR_THREADS=3
 step top_route_check make prawn_mla-route-check
 
