@@ -328,6 +328,7 @@ module prawn_tb;
   int track_q_done = 0;
   int track_t_started = 0;
   int track_t_done = 0;
+  int track_w_done = 0;
   int track_tokens = 0;
   int track_passes_out = 0;
   bit track_inside = 1'b0;
@@ -341,6 +342,7 @@ module prawn_tb;
     track_q_done = 0;
     track_t_started = 0;
     track_t_done = 0;
+    track_w_done = 0;
     track_tokens = 0;
     track_passes_out = 0;
     track_inside = 1'b0;
@@ -365,16 +367,18 @@ module prawn_tb;
         track_t_done++;
         track_tokens = track_length / 11;
       end
+      if (track_kind == KIND_W)
+        track_w_done++;
     end
   endfunction
 
   // BUSY, Q_AHEAD, TOKEN_COUNT and PASS_COUNT, or -1 where the interface leaves the value open
+  // A pass's queries count as held from the last beat of its Q segment until the
+  // last beat of its W segment, so Q_AHEAD can fall while that pass still sends.
   always @(negedge clk) begin : status_model
     int value [4];
     value[0] = track_q_started > track_passes_out ? 1 : track_inside ? 1 : 0;
-    value[1] = -1;
-    if (track_t_started >= 1 && track_passes_out < track_t_started && track_q_started == track_q_done)
-      value[1] = track_q_done > track_t_started ? 1 : 0;
+    value[1] = track_q_done - track_w_done >= 2 ? 1 : 0;
     value[2] = track_inside && track_kind == KIND_T ? -1 : track_tokens;
     value[3] = track_passes_out;
     if (!well_formed) begin
@@ -953,8 +957,8 @@ module prawn_tb;
           fail($sformatf("STATUS %h during traffic, BUSY expected %0d (passes started %0d, passes out %0d)",
                          data, expected[0], track_q_started, track_passes_out));
         if (expected[1] >= 0 && data[1] !== expected[1][0])
-          fail($sformatf("STATUS %h during traffic, Q_AHEAD expected %0d (Q segments %0d, T segments %0d)",
-                         data, expected[1], track_q_done, track_t_started));
+          fail($sformatf("STATUS %h during traffic, Q_AHEAD expected %0d (Q segments %0d, W segments %0d)",
+                         data, expected[1], track_q_done, track_w_done));
         if (data[15:2] !== '0)
           fail($sformatf("STATUS %h, bits 15:2 must read 0", data));
         status_checks += (expected[0] >= 0) + (expected[1] >= 0);
