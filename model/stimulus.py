@@ -64,6 +64,7 @@ def random_pass(seed, count, out_rows=1):
 
 FP8_ONE = 0x38
 FP4_ONE = 0x2
+FP4_HALF = 0x1
 BF16_ONE = 0x3F80
 
 
@@ -180,5 +181,111 @@ def stale_pass(seed=17, count=64):
             tokens.scales[t, rng.randrange(pm.Q_BLOCKS)] = 255
         elif t % 3 == 1:
             tokens.rotary[t, rng.randrange(pm.ROTARY)] = 0x7F | (rng.getrandbits(1) << 7)
+    weights = random_weights(rng, pm.TILE)
+    return queries, tokens, weights
+
+
+# passes for single bits of the tile sum, the exp2 argument and the quantizer
+
+
+def fp8_terms(total, count=32):
+    """E4M3 codes of at most count elements whose k8 integers add up to total."""
+    values = sorted({int(pm.K8_TABLE[c]) for c in range(128) if not pm.FP8_NAN[c]}, reverse=True)
+    codes = []
+    left = abs(total)
+    while left:
+        value = next(v for v in values if v <= left)
+        codes.append(fp8_code(value / 512) | (0x80 if total < 0 else 0))
+        left -= value
+    if len(codes) > count:
+        raise ValueError("%d needs more than %d E4M3 elements" % (total, count))
+    return codes + [0] * (count - len(codes))
+
+
+def rotary_scores(queries, tokens, totals, scale):
+    """Give token t the score totals[t] x 2^(scale - 136) through rotary block 16 alone.
+
+    Every query element of block 16 is 1.0 (INT8 64 at scale 121), so block 16
+    of a token at scale s adds the sum of its k8 integers times 2^(s - 136).
+    """
+    queries[:, pm.LATENT : pm.LATENT + 32] = BF16_ONE
+    for t, total in enumerate(totals):
+        tokens.rotary[t, :32] = fp8_terms(total)
+        tokens.scales[t, 16] = scale
+
+
+SCALE_HOLD_BLOCKS = (3, 14)
+SCALE_HOLD_CODE = 0x7280
+
+
+def hold_query_scale(queries, tokens):
+    """Give query blocks SCALE_HOLD_BLOCKS of every head the scale 0xDF against zero keys.
+
+    One element of 2^102 sets the block scale to 229 - 6 = 0xDF, one bit short
+    of the invalid code 0xFF; the keys of those blocks are zero, so the scores
+    do not change.
+    """
+    for block in SCALE_HOLD_BLOCKS:
+        start = 32 * block
+        queries[:, start : start + 32] = 0
+        queries[:, start] = SCALE_HOLD_CODE
+        tokens.latent[:, start : start + 32] = 0
+
+
+TIE_EXPONENTS = (-1793, -7927, -53247, -52892)
+
+
+def tile_sum_pass():
+    """One tile whose exact sum of p is 1 - 2^-25, so that l rounds to 1.0 as a tie.
+
+    F = floor(x x 4096) of the four tokens is TIE_EXPONENTS, which gives
+    (pm, xi) = (48384, -1), (34271, -2), (32773, -13) and (34803, -13). The
+    sum lies halfway between 1 - 2^-24 and 1.0 and rounds to 1.0, so r = 1.0.
+    A sum short by 2^-28 would round down and give r = 1 + 2^-23. Token 0
+    carries latent block 0 at 1.0, so that block normalizes to
+    pm x 2^-16 = 189/256, which quantizes to 94.5 and rounds to 94 as a tie
+    with nothing below its guard bit. Latent block 1 adds 0.5 from token 2
+    at scale 130, whose pm >> 9 is 64, so that block normalizes to
+    (189 x 512 + 64) x 2^-17 and quantizes to 94.5 + 2^-4, where only bit 13
+    of the FP32 significand lies below the guard bit. Rows 0 to 15 of every
+    head pick elements 0 to 15 of block 0, and rows 8 to 15 add the same
+    elements of block 1. Query blocks SCALE_HOLD_BLOCKS have the scale 0xDF.
+    """
+    count = len(TIE_EXPONENTS)
+    queries, tokens, weights = zero_pass(count)
+    rotary_scores(queries, tokens, TIE_EXPONENTS, 124)
+    tokens.latent[0, :64] = FP4_ONE
+    tokens.latent[2, 32:64] = FP4_HALF
+    tokens.scales[2, 1] = 130
+    hold_query_scale(queries, tokens)
+    identity_weights(weights)
+    weights.codes[:, 8:16, 1, 8:16] = np.eye(8, dtype=np.int64) * FP8_ONE
+    return queries, tokens, weights
+
+
+CANCEL_TOP = 98304
+CANCEL_FINE = (-16, -100, -500, -1000, -1900)
+
+
+def cancel_pass(seed=19):
+    """Scores of 98,304 + CANCEL_FINE / 64, so that x = s2 - m_new cancels 16 or more leading bits.
+
+    With SCALE 1.0, m_new is 98,304, and the first two tokens have x = -0.25
+    and -1.5625, whose sums keep at most 8 of the 24 significant bits of the
+    larger operand. Rotary block 17 at scale 144 adds 98,304 and block 16 at
+    scale 130 adds the fine part. The latent part is random with a zero query,
+    and query blocks SCALE_HOLD_BLOCKS have the scale 0xDF.
+    """
+    rng = random.Random(seed)
+    count = len(CANCEL_FINE)
+    queries, tokens, weights = zero_pass(count)
+    rotary_scores(queries, tokens, CANCEL_FINE, 130)
+    queries[:, pm.LATENT + 32] = BF16_ONE
+    tokens.rotary[:, 32] = fp8_code(0.75)
+    tokens.scales[:, 17] = 144
+    tokens.latent[:, :] = np.array([rng.getrandbits(4) for _ in range(count * pm.LATENT)]).reshape(count, -1)
+    tokens.scales[:, : pm.LATENT_BLOCKS] = np.array(
+        [rng.randint(124, 127) for _ in range(count * pm.LATENT_BLOCKS)]).reshape(count, -1)
+    hold_query_scale(queries, tokens)
     weights = random_weights(rng, pm.TILE)
     return queries, tokens, weights

@@ -213,7 +213,12 @@ def special():
                 "s2 = -40 and -30 at scales 144 and 150, so every result is close to 1.0. In pass 5 the "
                 "scores lie near -176,000 and the running maximum rises on every tile, until token 49 "
                 "scores 2^100; head 5 has a BF16 infinity in its queries, row 7 of head 2 a NaN weight "
-                "and row 0 of head 9 a NaN scale.")
+                "and row 0 of head 9 a NaN scale. In pass 6 the tile sum of p lies exactly halfway below "
+                "1.0 and the normalized latents lie on quantizer ties, and in pass 7 x = s2 - m_new cancels "
+                "16 or more leading bits; both passes give query blocks 3 and 14 the scale 0xDF. Every head "
+                "of pass 8 has a BF16 infinity in its queries, and the pass is sent as Q8 Q9 T8 W8 T9 W9, "
+                "so that pass 9 starts while the last rows of pass 8 are still being computed. Pass 9 holds "
+                "its queries in the second slot, with query blocks 3 and 14 at scale 0xDF.")
     setup(case)
     add_pass(case, st.stale_pass())
     data = st.random_pass(4001, 1)
@@ -226,8 +231,17 @@ def special():
     add_pass(case, st.overflow_pass())
     add_pass(case, st.negligible_pass((-40, -30), (144, 150)))
     add_pass(case, st.extreme_pass())
+    add_pass(case, st.tile_sum_pass())
+    add_pass(case, st.cancel_pass())
+    invalid = st.random_pass(4008, 9)
+    invalid[0][:, 40] = 0x7F80
+    data = st.random_pass(4009, 3)
+    st.hold_query_scale(data[0], data[1])
+    beats = [pass_beats(invalid), pass_beats(data)]
+    for pass_index, segment in ((0, 0), (1, 0), (0, 1), (0, 2), (1, 1), (1, 2)):
+        case.segment((pm.KIND_Q, pm.KIND_T, pm.KIND_W)[segment], beats[pass_index][segment])
     overflow = sum(1 << h for h in st.OVERFLOW_HEADS)
-    case.nan_masks = [0xFFFF, 0, 0, overflow, 0, 1 << st.EXTREME_INF_HEAD]
+    case.nan_masks = [0xFFFF, 0, 0, overflow, 0, 1 << st.EXTREME_INF_HEAD, 0, 0, 0xFFFF, 0]
     return case
 
 
