@@ -19,6 +19,9 @@ from model import stimulus as st  # noqa: E402
 SCALE_WORKLOAD = nm.rne(Fraction(14426950408889634, 10 ** 16) / 24)[0]
 SCALE_ONE = 0x3F800000
 SCALE_TENTH = nm.rne(Fraction(1, 10))[0]
+SCALE_MINUS_ONE = 0xBF800000
+SCALE_HUGE = 0x7B800000
+SCALE_INFINITY = 0x7F800000
 READS = (pm.ADDR_ID, pm.ADDR_STATUS, pm.ADDR_ERROR, pm.ADDR_OUT_ROWS, pm.ADDR_PASS_COUNT,
          pm.ADDR_TOKEN_COUNT, pm.ADDR_SCALE, pm.ADDR_SINK, pm.ADDR_SINK + 60)
 TOLERANCE = 0.03
@@ -96,7 +99,9 @@ def save(case, out):
     engine, inputs, writes, reads = run(case)
     check_against_float(case, engine, case.clean)
     if case.nan_masks is not None:
-        assert [p.nan_mask for p in engine.passes] == case.nan_masks, case.name
+        masks = [p.nan_mask for p in engine.passes]
+        assert len(masks) == len(case.nan_masks), case.name
+        assert all(e is None or m == e for m, e in zip(masks, case.nan_masks)), case.name
     folder = out / case.name
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "in.hex", "w") as handle:
@@ -218,7 +223,11 @@ def special():
                 "16 or more leading bits; both passes give query blocks 3 and 14 the scale 0xDF. Every head "
                 "of pass 8 has a BF16 infinity in its queries, and the pass is sent as Q8 Q9 T8 W8 T9 W9, "
                 "so that pass 9 starts while the last rows of pass 8 are still being computed. Pass 9 holds "
-                "its queries in the second slot, with query blocks 3 and 14 at scale 0xDF.")
+                "its queries in the second slot, with query blocks 3 and 14 at scale 0xDF. Pass 10 runs at "
+                "SCALE -1.0, so the tile maximum of s2 comes from the smallest score, and its first three "
+                "tokens have latent scale 1, so some block values flush to zero. Pass 11 runs at SCALE "
+                "2^120, where s2 overflows in some heads, and pass 12 at SCALE infinity, which makes every "
+                "head invalid.")
     setup(case)
     add_pass(case, st.stale_pass())
     data = st.random_pass(4001, 1)
@@ -240,8 +249,16 @@ def special():
     beats = [pass_beats(invalid), pass_beats(data)]
     for pass_index, segment in ((0, 0), (1, 0), (0, 1), (0, 2), (1, 1), (1, 2)):
         case.segment((pm.KIND_Q, pm.KIND_T, pm.KIND_W)[segment], beats[pass_index][segment])
+    case.write(pm.ADDR_SCALE, SCALE_MINUS_ONE)
+    data = st.random_pass(4010, 20)
+    data[1].scales[:3, : pm.LATENT_BLOCKS] = 1
+    add_pass(case, data)
+    case.write(pm.ADDR_SCALE, SCALE_HUGE)
+    add_pass(case, st.random_pass(4011, 6))
+    case.write(pm.ADDR_SCALE, SCALE_INFINITY)
+    add_pass(case, st.random_pass(4012, 2))
     overflow = sum(1 << h for h in st.OVERFLOW_HEADS)
-    case.nan_masks = [0xFFFF, 0, 0, overflow, 0, 1 << st.EXTREME_INF_HEAD, 0, 0, 0xFFFF, 0]
+    case.nan_masks = [0xFFFF, 0, 0, overflow, 0, 1 << st.EXTREME_INF_HEAD, 0, 0, 0xFFFF, 0, 0, None, 0xFFFF]
     return case
 
 
