@@ -162,6 +162,45 @@ scheduler never holds a value sweep that long, and no input at the top ports
 makes it do so. A bench at the slice's own pins could hold ``bv_`` and catch this
 mutant.
 
+Coverage
+--------
+
+The coverage check was run on the slice, tested where it stands, before and
+after three more passes were added to the special case. Pass 10 runs at
+SCALE -1.0, so the tile maximum of s2 comes from the smallest score, and its
+first three tokens have latent scale 1, so some block values flush to zero.
+Pass 11 runs at SCALE 2^120, where s2 overflows in heads 0, 2, 3 and 13, and
+pass 12 at SCALE infinity, which makes every head invalid.
+
+=================================  =====================  =====================
+figure (aim 90%)                   before (so_cov)        after (so_cov2)
+=================================  =====================  =====================
+lines                              98.58% (1391 of 1411)  99.01% (1397 of 1411)
+branches                           97.42% (567 of 582)    98.11% (571 of 582)
+=================================  =====================  =====================
+
+The check gives no figure for each module. Its list of points not reached
+names three modules after the change:
+
+==============  ===============================================================
+module          points not reached
+==============  ===============================================================
+prawn_softmax   5: a SCALE write in the cycle of a pass start, scale2 of an l
+                whose exponent is 255, the default state, and overflow of the
+                tile sum and of l
+prawn_recip     5: an l that is infinite, NaN, at exponent 254 or too large for
+                a normal reciprocal
+prawn_fp32_mul  1: the overflow branch of the rounding step
+==============  ===============================================================
+
+The tile sum and l stay below 16 times the number of tiles and at least
+0.5, so the overflow and reciprocal points are not reached by any legal
+input. A SCALE write that meets a pass start in the same cycle needs
+control of the register bridge's crossing to one clk cycle, which the bench
+does not have. The multiplier's overflow branch in its rounding step was
+not reached even by pass 11, although that pass's overflowing heads do send
+0x7FC0 as expected.
+
 Open
 ----
 
@@ -169,6 +208,8 @@ The test for mutant 101 depends on the latency from a W block to its row
 result being longer than the latency of the next pass start to the slice.
 In this run two rows of head 15 are still in flight when the flags clear.
 A change of slice latencies can close that window, and the test then passes
-without catching the mutant. The three listed survivors stay within the
+without catching the mutant. The mutant run above used the special case
+before passes 10 to 12 were added; a run on the final case was started and
+its result is not part of this record. The three listed survivors stay within the
 bars (26 of 30 and 14 of 20), but they are weaknesses of testing the slice
 only where it stands.
