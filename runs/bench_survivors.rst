@@ -209,7 +209,8 @@ result being longer than the latency of the next pass start to the slice.
 In this run two rows of head 15 are still in flight when the flags clear.
 A change of slice latencies can close that window, and the test then passes
 without catching the mutant. The mutant run above used the special case
-before passes 10 to 12 were added; a run on the final case was started and
-its result is not part of this record. The three listed survivors stay within the
+before passes 10 to 12 were added. A second run on the final case
+(``build/so_mut3``, 733 s) gives the same verdicts, with the same three
+survivors. The three listed survivors stay within the
 bars (26 of 30 and 14 of 20), but they are weaknesses of testing the slice
 only where it stands.
