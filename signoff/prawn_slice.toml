@@ -46,3 +46,11 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# The key beat's pass-last flag reaches the score array's beat tag, but no
+# logic reads that field, so synthesis drops it; the port stays at the
+# boundary that the spine drives.
+[[allow]]
+what = "unread_input"
+names = ["bk_pass_last"]
+reason = "the pass-last flag of the key beat is kept in the score array's beat tag, which no logic reads"

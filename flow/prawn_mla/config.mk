@@ -68,6 +68,7 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # the slice's own GDS is merged into the top's
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
 export ADDITIONAL_GDS = $(PRAWN_ROOT)/build/prawn_slice/final/prawn_slice.gds
 
 # routing: less capacity held back than the platform's 25%, as in the slice
