@@ -54,3 +54,10 @@ to_ns = "load_end_ns"
 what = "unread_input"
 names = ["bk_pass_last"]
 reason = "the pass-last flag of the key beat is kept in the score array's beat tag, which no logic reads"
+
+# scan flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis"
