@@ -31,11 +31,33 @@ proc leaf_nets {block root} {
   return $found
 }
 
+# the net below the tree's first buffer, the earliest point of the tree
+proc trunk_net {block root} {
+  set net [$block findNet $root]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && [regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+      }
+    }
+  }
+  return $net
+}
+
+# A hardened block brings its own tree, whose insertion delay its timing
+# view gives, so its clock pin joins the trunk rather than a leaf.
+set hard_blocks [expr {[info exists ::env(HARD_BLOCKS)] ? $::env(HARD_BLOCKS) : {}}]
+
 set leaves {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
+  if {[[$inst getMaster] getName] in $hard_blocks} {
+    $iterm connect [trunk_net $block $net_name]
+    continue
+  }
   if {![info exists leaves_of($net_name)]} {
     set leaves_of($net_name) [leaf_nets $block $net_name]
   }

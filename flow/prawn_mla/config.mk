@@ -63,6 +63,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_CTS_TCL = $(PRAWN_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PRAWN_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC = $(PRAWN_ROOT)/constraints/prawn_mla.sdc
+export HARD_BLOCKS = prawn_slice
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
