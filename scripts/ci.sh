@@ -41,15 +41,15 @@ function_checks() {
 slice_route() {
     step slice_route make prawn_slice-route PNR_THREADS=6
     step slice_route_check make prawn_slice-route-check
+    step slice_equiv make equiv LEVEL=prawn_slice EQUIV_NETLIST_prawn_slice=build/prawn_slice/route/prawn_slice.v
 }
 
 function_checks &
 function_job=$!
 
-# the slice placed, judged, then routed beside the top's steps
+# the slice placed, judged, then routed and proved beside the top's steps
 step slice_flow make place LEVEL=prawn_slice PNR_THREADS=6 SYNTH_THREADS=6
 step slice_views make prawn_slice-views
-step slice_equiv make equiv LEVEL=prawn_slice
 signoff_step slice_early signoff/prawn_slice.toml --early build/prawn_slice/place/prawn_slice.def
 step slice_floorplan python3 scripts/check_floorplan.py prawn_slice
 step slice_scan_shift make scan-shift LEVEL=prawn_slice
@@ -59,12 +59,12 @@ route_job=$!
 
 # the top on the placed slice's views
 step top_flow make place LEVEL=prawn_mla PNR_THREADS=3 SYNTH_THREADS=3
-step top_equiv make equiv LEVEL=prawn_mla
 signoff_step top_early signoff/prawn_mla.toml --early build/prawn_mla/place/prawn_mla.def
 step top_floorplan python3 scripts/check_floorplan.py prawn_mla
 step top_scan_shift make scan-shift LEVEL=prawn_mla
 step top_route make prawn_mla-route PNR_THREADS=3
 step top_route_check make prawn_mla-route-check
+step top_equiv make equiv LEVEL=prawn_mla EQUIV_NETLIST_prawn_mla=build/prawn_mla/route/prawn_mla.v
 
 wait $route_job $function_job
 
