@@ -44,3 +44,19 @@ idle-power-%:
 
 slvt-share-%:
 	python3 $(ROOT)/scripts/slvt_share.py --top $* $(call check_netlists,$*)
+
+# flat timing across both levels: the top's netlist and parasitics with each
+# slice instance's own, for each corner and mode
+FLAT_TOP_NETLIST ?= $(BUILD)/prawn_mla/final/prawn_mla.v
+FLAT_TOP_SPEF ?= $(BUILD)/prawn_mla/pnr/results/asap7/prawn_mla/base/6_final.spef
+FLAT_SLICE_NETLIST ?= $(BUILD)/prawn_slice/final/prawn_slice.v
+FLAT_SLICE_SPEF_SS ?= $(BUILD)/prawn_slice/pnr/results/asap7/prawn_slice/base/6_final.spef
+FLAT_SLICE_SPEF_FF ?= $(FLAT_SLICE_SPEF_SS)
+FLAT_RUNS := SS-func FF-func SS-shift FF-shift
+.PHONY: flat-timing
+flat-timing:
+	@status=0; for run in $(FLAT_RUNS); do corner=$${run%-*}; mode=$${run#*-}; \
+		spef=$$([ $$corner = SS ] && echo $(FLAT_SLICE_SPEF_SS) || echo $(FLAT_SLICE_SPEF_FF)); \
+		FLAT_THREADS=$(CHECK_THREADS) $(TOOLS_DIR)/flat_timing.sh $(CHECKS_BUILD)/prawn_mla/flat/$$run $$corner $$mode \
+			$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $$spef || status=1; \
+	done; exit $$status
