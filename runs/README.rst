@@ -67,6 +67,8 @@ top_place, spine 90, packed     placement    -1,410 ps    19.8% of die    36,897
 top_place, spine 90, spread     placement    -174 ps      7.5% of die     36,897
 top_place, spine 120, spread    placement    +28 ps       0.4% of die     36,897
 top_place, 194 x 290 outline    placement    -44 ps       0.6% of die     36,897
+top_route_first, leaves         global rt.   -97.8 ps     none            36,980
+top_route_first, trunk          detail rt.   +4.3 ps      none            36,980
 ==============================  ===========  ===========  ==============  ===============
 
 * top_place.rst: the spine width and the spread of the tile buffer.
@@ -75,3 +77,9 @@ top_place, 194 x 290 outline    placement    -44 ps       0.6% of die     36,897
 * slice_rtl_timing.rst: the RTL changes for the placed slice's setup slack.
 * slice_route_first.rst: the first clock trees and routes of the slice, the
   causes of its congestion and the floorplan that first routes globally.
+* top_route_first.rst: the top's scan chains, the slices' clock pins on the
+  tree's trunk, its first route and flat timing across both levels.
+* equiv_first.rst: the equivalence runs of both levels.
+* own_checks_first.rst: scan shift, SLVT share and idle power on the slice.
+* bench_survivors.rst: the slice's mutant survivors, the tests that catch
+  them, and the slice coverage figures.
