@@ -63,6 +63,9 @@ set_output_delay {*}$hclk_arrival -min 0 $ahb_outputs
 # every pin a clock, and the false paths take them out of this mode.
 set_input_delay {*}$clk_arrival 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_arrival 0 [get_ports {scan_out[*]}]
+# The flow stitches the spine's hclk flops into chain 0, whose pins take hclk.
+set_input_delay {*}$hclk_arrival 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$hclk_arrival 0 [get_ports {scan_out[0]}]
 set_false_path -from [get_ports {scan_in[*]}]
 # the outputs of the chains, as above
 set_false_path -to [get_ports {scan_out[*]}]

@@ -9,52 +9,55 @@ slices (`prawn_slice`, mirrored about the spine) sit around a flat spine
 (`prawn_mla`) that takes in the stream, quantizes the queries, buffers the
 tiles and broadcasts them. The engine holds 59 SRAMs.
 
-![placed top](doc/images/prawn_mla_place.png)
+![routed slice](doc/images/prawn_slice_route.png)
 
 ## Targets and results
 
-The design is not signed off. No level has had a whole sign-off run yet,
-and every open item is listed in `signoff/pending`. The testbench figures
-come from `signoff run ... --only lock,design,bench` on commit adcf2fd, the
-slice figures from the run `slice_place_lanes64` on commit f92ba8f, and the
-top figures from the runs in `runs/top_place.rst`, which used estimated slice
-views.
+The design is not signed off. Both levels have been taken to GDS once, and
+the slice has had one whole sign-off run (SIGNOFF FAIL, see below); every
+open item is listed in `signoff/pending`. Figures come from the runs named
+in the last column, on commit 1e55775 for the slice's layout and sign-off
+and on commit d1b7d41 for the top's layout; `runs/` holds the records.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | tokens a cycle: token_cycles x lanes | at most 2,304 | 36.00 x 64 = 2,304 | testbench `test=workload` |
-| lanes per slice | 64 to 128 | 64 | set from the first synthesis (`runs/slice_synth_first.rst`) |
-| main clock at SS, setup, slice | 901 ps | -120.0 ps at placement (aim -45 ps) | `slice_place_lanes64` |
-| main clock at SS, setup, top | 901 ps | -44 ps at placement, estimate | `top_place` |
-| hold at FF | 8 ps uncertainty | not run | |
-| slice cells | 150,000 | 103,461 | `slice_synth_lanes64` |
-| spine cells | 56,000 | 36,897 | `top_place` |
-| slice outline and starting utilization | 2:3, 62% | 170.64 x 255.96 um core, 62.1% | `slice_place_lanes64` |
-| slice scan chains | at most 450 flops | 64 chains of 428 to 429 | `slice_place_lanes64` |
-| top scan chains | at most 500 flops | not stitched | |
+| lanes per slice | 64 to 128 | 64 | `runs/slice_synth_first.rst` |
+| slice setup at SS, func | 0 ps | -34.3 ps, 3 of 59,834 ends (sign-off, on a route with shorts) | `runs/signoff_first.rst` |
+| slice hold at FF, both modes | 0 ps | met (sign-off) | `runs/signoff_first.rst` |
+| slice setup at placement | -45 ps aim | -81.6 ps | `runs/slice_route_first.rst`, run E |
+| top setup at SS / hold at FF | 0 ps | +4.3 / -23.9 ps after the global route's repair, estimate | `runs/top_route_first.rst` |
+| flat timing, both levels, func | 0 ps | setup -34.4 ps at SS, hold -40.6 ps at FF, estimate | `runs/top_route_first.rst` |
+| slice cells (synthesis) | 150,000 | 103,420 | `runs/slice_route_first.rst` |
+| spine cells (synthesis) | 56,000 | 36,980 | `runs/top_route_first.rst` |
+| slice outline and starting utilization | 2:3, 62% | 170.64 x 255.96 um core, 62.2% | `scripts/check_floorplan.py` |
+| slice routing, M1 to M6 | no router violation | 6,936 violations | `runs/slice_route_first.rst` |
+| top routing, M1 to M7, M8 and M9 for supplies | no router violation | 0 violations | `runs/top_route_first.rst` |
+| scan chains | at most 500 (slice 450) flops | slice 64 of 431 to 432; top 284, spine 109 to 484; all shift clean | `runs/own_checks_first.rst`, `runs/top_route_first.rst` |
 | channel between slices | at most 12 um | 2.136 um | `doc/floorplan.rst` |
-| slice routing, M1 to M6 | routes clean | trial route 57% of die over capacity | `slice_place_lanes64` |
-| static drop, slice / top | 1.0% / 2.0% | top 0.5% at the slice pins, estimate; slice not run | `make prawn_mla-ir` |
-| SLVT share | at most 35% | not measured | |
-| idle power | at most 15% of full load | not measured | |
+| SLVT share | at most 35% | 11.17% of 137,615 cells, routed slice | `make slvt-share` |
+| idle power | at most 15% of full load | 0.8% before the clock tree, estimate | `runs/own_checks_first.rst` |
+| equivalence, last netlist to RTL | proved | routed slice 57 s, routed top 18 s | `make equiv` |
+| bench coverage, slice | 90% lines and branches | 99.01% and 98.11% | `runs/bench_survivors.rst` |
+| mutants, slice / top | 85% and 70% | 30 of 30 and 17 of 20 / 19 of 30 and 20 of 20 | `runs/bench_survivors.rst`, `runs/top_mutants.rst` |
 | broadcast latency | at most 5 cycles | 4 cycles from each SRAM read | `doc/schedule.rst`, spine unit bench |
 
 ## State
 
 Closed: the specification (`doc/interface.rst`), the bit-exact reference
-model and its self-test, the RTL of every unit at full size, the top-level
-testbench (12 runs, all passing on the RTL at both levels), the four-state
-reset check, the constraints of both levels and modes, synthesis of both
-levels, and floorplans and placements of both levels with CI holding them to
-the floorplan and scan rules.
+model, the RTL of every unit at full size, the top-level testbench (12 runs
+at both levels), the four-state reset check, constraints by mode, synthesis,
+floorplans, scan insertion and stitching at both levels, clock trees, routes
+and GDS at both levels (the slice's merged into the top's), equivalence of
+both routed netlists, and the own checks (scan shift through every chain,
+SLVT share, idle power, flat timing).
 
-Open: the slice misses its placement timing aim and does not route at 62%
-starting utilization; the top has no scan stitching yet and was placed
-against estimated slice views; the slice passes its mutant check (8 survivors, within the
-bars), but at the top the mutant check stops before its draw because the
-spine RTL as Yosys writes it back still differs from the RTL; no clock tree,
-routing, GDS or whole sign-off run exists at either level. `signoff/pending`
-lists each item with its figure.
+Open: the slice's route keeps 6,936 router violations and 477 shorts, so its
+sign-off fails on LVS and its timing rests on a faulty layout; slice setup
+misses by 34 ps on three ends; the top has not had a whole sign-off run; the
+top's mutant check catches 19 of 30; flat timing misses in the spine's port
+paths; RTL freeze is not declared. `signoff/pending` lists each item with its
+figure.
 
 ## Documents
 
@@ -73,16 +76,19 @@ lists each item with its figure.
 ## Building and testing
 
 The flow needs the sign-off command `signoff`, OpenROAD-flow-scripts with
-the ASAP7 platform, Verilator, Yosys, Python 3 with numpy and pytest, and the
-synthesis, place-and-route, simulation and equivalence tools that
-`tools/README.rst` names with their versions. `build/` should be a link to a
-folder outside the checkout.
+the ASAP7 platform, Verilator, Yosys, KLayout, Python 3 with numpy and
+pytest, and the synthesis, place-and-route, simulation and equivalence tools
+that `tools/README.rst` names with their versions and steps. `build/` should
+be a link to a folder outside the checkout.
 
 | command | what it does |
 |---|---|
-| `scripts/ci.sh` | the test command: model self-test, function at both levels, flow through placement, early sign-off, floorplan rules |
+| `scripts/ci.sh` | the test command: model, reset check, function and mutants at both levels, the flow through detailed routing, equivalence of the routed netlists, early sign-off, floorplan and scan rules, scan shift, SLVT share |
 | `make synth`, `make floorplan`, `make place` | the flow stages at every level (`LEVEL=prawn_slice` or `LEVEL=prawn_mla` for one) |
+| `make prawn_slice-final`, `make prawn_mla-final` | each level to GDS (`build/LEVEL/final/`) |
+| `make prawn_slice-views SLICE_VIEW_DB=6_final.odb` | the slice's LEF and Liberty views for the top, one corner a session |
+| `make equiv`, `make scan-shift`, `make slvt-share`, `make idle-power`, `make flat-timing` | equivalence and the own checks |
 | `python3 -m pytest model -q` | the reference model's self-test |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench cases from the model |
 | `scripts/xcheck_reset.sh` | four-state reset simulation (`--early` must fail) |
-| `signoff run signoff/prawn_mla.toml --only design,bench` | the testbench on the RTL |
+| `signoff run signoff/prawn_slice.toml` | the whole sign-off of the slice (`signoff/prawn_mla.toml` for the top) |
