@@ -40,3 +40,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis"
+
+# AHB-Lite inputs that the register slave has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave answers every transfer alone with no protection levels, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
