@@ -61,9 +61,17 @@ set_output_delay {*}$hclk_arrival -min 0 $ahb_outputs
 # reaches only the scan inputs of flops held in capture, and scan_out shows the
 # last flop of each chain, which nothing outside samples. The zero delays give
 # every pin a clock, and the false paths take them out of this mode.
-set_input_delay {*}$clk_arrival 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_arrival 0 [get_ports {scan_out[*]}]
 # The flow stitches the spine's hclk flops into chain 0, whose pins take hclk.
+set clk_scan_in {}
+set clk_scan_out {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ne "scan_in\[0\]"} { lappend clk_scan_in $port }
+}
+foreach port [get_ports {scan_out[*]}] {
+  if {[get_full_name $port] ne "scan_out\[0\]"} { lappend clk_scan_out $port }
+}
+set_input_delay {*}$clk_arrival 0 $clk_scan_in
+set_output_delay {*}$clk_arrival 0 $clk_scan_out
 set_input_delay {*}$hclk_arrival 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$hclk_arrival 0 [get_ports {scan_out[0]}]
 set_false_path -from [get_ports {scan_in[*]}]
