@@ -137,7 +137,8 @@ Minor findings
    * - R14
      - The bank row draws about 10.7 W/mm2 by the IR rule.
      - Denser slice straps over the banks.
-     - Sign-off ir at both levels (planned, first full pass).
+     - Sign-off ir of the slice: 1.30% on VDD and 1.43% on VSS against 1.0%,
+       open (``runs/signoff_first.rst``); the top's ir did not run.
    * - C1
      - Aligning values by the largest scale alone lost a token with p near
        1 when a token with negligible p had a larger scale.

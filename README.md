@@ -14,16 +14,18 @@ tiles and broadcasts them. The engine holds 59 SRAMs.
 ## Targets and results
 
 The design is not signed off. Both levels have been taken to GDS once, and
-the slice has had one whole sign-off run (SIGNOFF FAIL, see below); every
-open item is listed in `signoff/pending`. Figures come from the runs named
-in the last column, on commit 1e55775 for the slice's layout and sign-off
-and on commit d1b7d41 for the top's layout; `runs/` holds the records.
+a whole sign-off run was started at each level; neither had ended when these
+figures were taken, and no level passes (`runs/signoff_first.rst`). Every open
+item is listed in `signoff/pending`. The slice's layout and sign-off figures
+come from commit 6908576, the top's layout from commit af3f713, and the
+records in `runs/` name each run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | tokens a cycle: token_cycles x lanes | at most 2,304 | 36.00 x 64 = 2,304 | testbench `test=workload` |
 | lanes per slice | 64 to 128 | 64 | `runs/slice_synth_first.rst` |
 | slice setup at SS, func | 0 ps | -34.3 ps, 3 of 59,834 ends (sign-off, on a route with shorts) | `runs/signoff_first.rst` |
+| slice static drop | 1.0% | VDD 1.30%, VSS 1.43% (sign-off) | `runs/signoff_first.rst` |
 | slice hold at FF, both modes | 0 ps | met (sign-off) | `runs/signoff_first.rst` |
 | slice setup at placement | -45 ps aim | -81.6 ps | `runs/slice_route_first.rst`, run E |
 | top setup at SS / hold at FF | 0 ps | +4.3 / -23.9 ps after the global route's repair, estimate | `runs/top_route_first.rst` |
@@ -36,7 +38,7 @@ and on commit d1b7d41 for the top's layout; `runs/` holds the records.
 | scan chains | at most 500 (slice 450) flops | slice 64 of 431 to 432; top 284, spine 109 to 484; all shift clean | `runs/own_checks_first.rst`, `runs/top_route_first.rst` |
 | channel between slices | at most 12 um | 2.136 um | `doc/floorplan.rst` |
 | SLVT share | at most 35% | 11.17% of 137,615 cells, routed slice | `make slvt-share` |
-| idle power | at most 15% of full load | 0.8% before the clock tree, estimate | `runs/own_checks_first.rst` |
+| idle power | at most 15% of full load | 0.7% of 88.7 mW at TT, routed slice with its clock tree, estimate (layout with shorts) | `make idle-power` on the routed slice |
 | equivalence, last netlist to RTL | proved | routed slice 57 s, routed top 18 s | `make equiv` |
 | bench coverage, slice | 90% lines and branches | 99.01% and 98.11% | `runs/bench_survivors.rst` |
 | mutants, slice / top | 85% and 70% | 30 of 30 and 17 of 20 / 19 of 30 and 20 of 20 | `runs/bench_survivors.rst`, `runs/top_mutants.rst` |
@@ -54,10 +56,11 @@ SLVT share, idle power, flat timing).
 
 Open: the slice's route keeps 6,936 router violations and 477 shorts, so its
 sign-off fails on LVS and its timing rests on a faulty layout; slice setup
-misses by 34 ps on three ends; the top has not had a whole sign-off run; the
-top's mutant check catches 19 of 30; flat timing misses in the spine's port
-paths; RTL freeze is not declared. `signoff/pending` lists each item with its
-figure.
+misses by 34 ps on three ends, scan-input slews and the static drop are over
+their limits; the top's sign-off ran with a constraint error (fixed since)
+and shows 44 shorts and a gate-simulation stop; the top's mutant check
+catches 19 of 30; flat timing misses in the spine's port paths; RTL freeze
+is not declared. `signoff/pending` lists each item with its figure.
 
 ## Documents
 
