@@ -83,3 +83,5 @@ top_route_first, trunk          detail rt.   +4.3 ps      none            36,980
 * own_checks_first.rst: scan shift, SLVT share and idle power on the slice.
 * bench_survivors.rst: the slice's mutant survivors, the tests that catch
   them, and the slice coverage figures.
+* signoff_first.rst: the first whole sign-off runs of both levels and their
+  failing lines.
