@@ -132,5 +132,5 @@ usage, with setup met after the route's repair. The same flow on this RTL
 (106,595 cells) placed at -81.0 ps, TNS -4.1 ns and 21 failing ends, but its
 half-perimeter wire grew from 1.46 mm to 1.62 mm, global-route usage rose to
 67% and the route stopped with 89,115 tracks over capacity. The mutant check
-also fell to 24 of 30. The RTL was therefore taken back out of the main line
-(the branch keeps it) until the wire it adds is understood.
+also fell to 24 of 30. The RTL was therefore reverted (commit 8ab714b); its commits stay in the
+history until the wire it adds is understood.
