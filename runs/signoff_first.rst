@@ -6,9 +6,9 @@ first GDS (commit 6908576, the route of ``runs/slice_route_first.rst`` with
 6,936 router violations), and ``signoff run signoff/prawn_mla.toml -j 3`` on
 the top's first GDS (commit af3f713 layout, started at commit f9a3a70's
 constraints). The two ran side by side on a loaded machine, so the times
-below are long. Neither run had ended when this record was written: the
-slice's was still in its DRC and gate simulation after 1 h 50 min, the
-top's in its DRC. The checks below are those that had reported.
+below are long. Neither run ended: both were stopped after about 2 h 25 min
+and 1 h 20 min, the slice's in its DRC and gate simulation and the top's in
+its DRC, to free the machine. The checks below are those that had reported.
 
 Slice
 -----
@@ -66,6 +66,7 @@ timing group   error    ``scan_in[0] already has an input delay with a reference
 power, ir      error    the same constraint line
 lvs            fail     44 shorts between signal nets of the top
 gatesim        fail     every run stops on the slice's ``key_beat_spacing`` assertion
+mutants        open     listed in pending (19 of 30 caught in the top's own run)
 =============  =======  ===========================================================================
 
 The constraint error came from giving chain 0's scan pins hclk by a second
