@@ -66,7 +66,7 @@ timing group   error    ``scan_in[0] already has an input delay with a reference
 power, ir      error    the same constraint line
 lvs            fail     44 shorts between signal nets of the top
 gatesim        fail     every run stops on the slice's ``key_beat_spacing`` assertion
-mutants        open     listed in pending (19 of 30 caught in the top's own run)
+mutants        open     fails only under its pending row
 =============  =======  ===========================================================================
 
 The constraint error came from giving chain 0's scan pins hclk by a second
