@@ -143,7 +143,8 @@ module prawn_slice
     end
   end
 
-  // key blocks: whole tiles, pairs of tokens block-interleaved, no gap inside a tile
+  // key blocks: whole tiles, pairs of tokens block-interleaved, one block
+  // every HEAD_GROUPS cycles inside a tile
   int value_ready_due [$];
   int value_ready_cycle [$];
   int norm_due [$];
@@ -173,11 +174,12 @@ module prawn_slice
       if (!started[key_pass]) begin
         fail("key block before its pass start");
       end
-      if (key_beat != 0 && cycle != key_last_cycle + 1) begin
-        fail("gap inside a key tile");
+      if (key_beat != 0 && cycle != key_last_cycle + HEAD_GROUPS) begin
+        fail($sformatf("key block %0d of the tile %0d cycles after the one before, expected %0d",
+                       key_beat, cycle - key_last_cycle, HEAD_GROUPS));
       end
       if (key_beat == 0 && key_tile > 1 && (key_tile + 2) * 16 < pass_tokens[key_pass]) begin
-        key_tile_gaps += int'(cycle - key_last_cycle - 1);
+        key_tile_gaps += int'(cycle - key_last_cycle) - HEAD_GROUPS;
       end
       key_last_cycle = cycle;
       if (bk_block != 5'(block) || bk_second != 1'(second) || bk_token_valid != valid || bk_slot != 1'(key_pass)) begin
@@ -218,7 +220,9 @@ module prawn_slice
     end
   end
 
-  // value beats: 16 look-ahead beats, then 16 blocks of 16 slots
+  // value beats: for each head group, 16 look-ahead beats, then 16 blocks of 16 slots
+  localparam int SWEEP_BEATS = 16 + 16 * 16;
+
   int value_pass = 0;
   int value_tile = 0;
   int value_beat = 0;
@@ -235,9 +239,13 @@ module prawn_slice
       logic [255:0] beat;
       logic [7:0] scale;
       logic [7:0] next_scale;
-      pre = value_beat < 16;
-      block = pre ? 0 : (value_beat - 16) / 16;
-      slot = pre ? value_beat : (value_beat - 16) % 16;
+      int group;
+      int sweep_beat;
+      group = value_beat / SWEEP_BEATS;
+      sweep_beat = value_beat % SWEEP_BEATS;
+      pre = sweep_beat < 16;
+      block = pre ? 0 : (sweep_beat - 16) / 16;
+      slot = pre ? sweep_beat : (sweep_beat - 16) % 16;
       token = value_tile * 16 + slot;
       valid = token < pass_tokens[value_pass];
       scales = valid ? token_beat(value_pass, token, 10) : '0;
@@ -254,8 +262,9 @@ module prawn_slice
           value_wait_max = wait_cycles > value_wait_max ? wait_cycles : value_wait_max;
         end
       end
-      if (bv_pre != pre || (!pre && bv_block != 4'(block)) || bv_token != 4'(slot) || bv_token_valid != valid || bv_group != 1'b0) begin
-        fail($sformatf("value tags pre %0d block %0d token %0d valid %0d, expected %0d %0d %0d %0d", bv_pre, bv_block, bv_token, bv_token_valid, pre, block, slot, valid));
+      if (bv_pre != pre || (!pre && bv_block != 4'(block)) || bv_token != 4'(slot) || bv_token_valid != valid || bv_group != 1'(group)) begin
+        fail($sformatf("value tags pre %0d block %0d token %0d valid %0d group %0d, expected %0d %0d %0d %0d %0d",
+                       bv_pre, bv_block, bv_token, bv_token_valid, bv_group, pre, block, slot, valid, group));
       end
       if (bv_tile_first != (value_tile == 0) || bv_tile_last != ((value_tile + 1) * 16 >= pass_tokens[value_pass])) begin
         fail("value tile flags");
@@ -270,7 +279,7 @@ module prawn_slice
         end
       end
       value_beat++;
-      if (value_beat == 272) begin
+      if (value_beat == HEAD_GROUPS * SWEEP_BEATS) begin
         value_beat = 0;
         if (int'(cycle - value_start) + 1 > value_sweep_max) begin
           value_sweep_max = int'(cycle - value_start) + 1;

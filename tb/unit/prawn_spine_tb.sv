@@ -76,6 +76,9 @@ module prawn_spine_tb;
   longint token_cycle [2048];
   int measure_pass = -1;
 
+  // a token is 18 blocks, scored once for every head group
+  localparam int TOKEN_CYCLES = 18 * HEAD_GROUPS;
+
   task automatic add_q(input int pass, input bit bad_last = 1'b0);
     for (int h = 0; h < 16; h++) begin
       for (int j = 0; j < 36; j++) begin
@@ -171,39 +174,43 @@ module prawn_spine_tb;
   for (genvar i = 0; i < 4; i++) begin : g_latency
     always @(posedge clk) begin
       logic [255:0] beat;
+      logic [4:0] key_block;
+      logic [3:0] value_block;
       int sram;
+      key_block = u_dut.slice_bk_block[5*i +: 5];
+      value_block = u_dut.slice_bv_block[4*i +: 4];
       if (rst_n && u_dut.slice_bk_valid[i] && u_dut.slice_bk_token_valid[i] && u_dut.slice_bk_kind[2*i +: 2] != BK_WEIGHT) begin
         // read_data[e] holds the data of the read in key_read[e + 1]
         sram = -1;
         for (int k = 0; k < 10; k++) begin
-          if (key_read[BROADCAST_EDGES - 1][k] && (u_dut.slice_bk_block[5*i +: 5] >= 5'd16 ? k == 8 + int'(u_dut.slice_bk_block[5*i +: 5]) - 16 : k < 8)) begin
+          if (key_read[BROADCAST_EDGES - 1][k] && (key_block >= 5'd16 ? k == 8 + int'(key_block) - 16 : k < 8)) begin
             sram = k;
           end
         end
         if (sram < 0) begin
           errors++;
-          $display("FAIL slice %0d key block %0d at %0t: no SRAM read %0d edges earlier", i, u_dut.slice_bk_block[5*i +: 5], $time, BROADCAST_EDGES);
+          $display("FAIL slice %0d key block %0d at %0t: no SRAM read %0d edges earlier", i, key_block, $time, BROADCAST_EDGES);
         end else begin
           beat = read_data[BROADCAST_EDGES - 2][256*sram +: 256];
           if (u_dut.slice_bk_kind[2*i +: 2] == BK_LATENT) begin
-            beat = {128'd0, u_dut.slice_bk_block[5*i +: 5][0] ? beat[255:128] : beat[127:0]};
+            beat = {128'd0, key_block[0] ? beat[255:128] : beat[127:0]};
           end
           if (u_dut.slice_bk_data[256*i +: 256] != beat) begin
             errors++;
-            $display("FAIL slice %0d key block %0d at %0t: data differs from the read %0d edges earlier", i, u_dut.slice_bk_block[5*i +: 5], $time, BROADCAST_EDGES);
+            $display("FAIL slice %0d key block %0d at %0t: data differs from the read %0d edges earlier", i, key_block, $time, BROADCAST_EDGES);
           end
           key_blocks_checked++;
         end
       end
       if (rst_n && u_dut.slice_bv_valid[i] && !u_dut.slice_bv_pre[i] && u_dut.slice_bv_token_valid[i]) begin
-        sram = (int'(u_dut.slice_bv_block[4*i +: 4]) / 2 + int'(u_dut.slice_bv_token[4*i +: 4])) % 8;
+        sram = (int'(value_block) / 2 + int'(u_dut.slice_bv_token[4*i +: 4])) % 8;
         beat = read_data[BROADCAST_EDGES - 2][256*sram +: 256];
         if (!value_read[BROADCAST_EDGES - 1][sram]) begin
           errors++;
-          $display("FAIL slice %0d value block %0d at %0t: no SRAM read %0d edges earlier", i, u_dut.slice_bv_block[4*i +: 4], $time, BROADCAST_EDGES);
-        end else if (u_dut.slice_bv_data[128*i +: 128] != (u_dut.slice_bv_block[4*i +: 4][0] ? beat[255:128] : beat[127:0])) begin
+          $display("FAIL slice %0d value block %0d at %0t: no SRAM read %0d edges earlier", i, value_block, $time, BROADCAST_EDGES);
+        end else if (u_dut.slice_bv_data[128*i +: 128] != (value_block[0] ? beat[255:128] : beat[127:0])) begin
           errors++;
-          $display("FAIL slice %0d value block %0d at %0t: data differs from the read %0d edges earlier", i, u_dut.slice_bv_block[4*i +: 4], $time, BROADCAST_EDGES);
+          $display("FAIL slice %0d value block %0d at %0t: data differs from the read %0d edges earlier", i, value_block, $time, BROADCAST_EDGES);
         end
         value_blocks_checked++;
       end
@@ -213,6 +220,7 @@ module prawn_spine_tb;
   // output beats against the model's results
   int out_pass = 0;
   int out_beat = 0;
+  int out_beats = 0;
   int nan_beats = 0;
   int seq_pulses = 0;
   int format_pulses = 0;
@@ -246,6 +254,7 @@ module prawn_spine_tb;
         $display("FAIL out_last on beat %0d of pass %0d", out_beat, out_pass);
       end
       out_beat++;
+      out_beats++;
       if (out_beat == 16 * pass_rows[out_pass]) begin
         out_beat = 0;
         out_pass++;
@@ -396,9 +405,9 @@ module prawn_spine_tb;
       $display("FIGURE key_tile_gaps %0d", key_tile_gaps);
       $display("FIGURE value_sweep_cycles %0d", value_sweep_max);
       $display("FIGURE value_wait_cycles %0d to %0d", value_wait_min, value_wait_max);
-      if (token_cycles > 18.0) begin
+      if (token_cycles > real'(TOKEN_CYCLES)) begin
         errors++;
-        $display("FAIL intake slower than one token per 18 cycles");
+        $display("FAIL intake slower than one token per %0d cycles", TOKEN_CYCLES);
       end
       if (key_tile_gaps != 0) begin
         errors++;
@@ -410,7 +419,7 @@ module prawn_spine_tb;
       $display("FAIL no broadcast latency checked");
     end
     $display("broadcast latency: %0d key and %0d value blocks checked", key_blocks_checked, value_blocks_checked);
-    $display("spine %s: %0d passes, %0d output beats checked", test, out_pass, out_pass);
+    $display("spine %s: %0d passes, %0d output beats checked", test, out_pass, out_beats);
     $display("%0d passed, %0d failed", (errors == 0) ? 1 : 0, (errors == 0) ? 0 : 1);
     if (errors != 0) begin
       $fatal(1, "%0d errors", errors);
