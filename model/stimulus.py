@@ -289,3 +289,43 @@ def cancel_pass(seed=19):
     hold_query_scale(queries, tokens)
     weights = random_weights(rng, pm.TILE)
     return queries, tokens, weights
+
+
+STICKY_HEADS = (12, 13, 14, 15)
+STICKY_BLOCK_CODES = (0x7,) * 7 + (0x6, 0x2, 0x1, 0x1)
+STICKY_BLOCK_SCALES = (127,) * 9 + (126, 112)
+
+
+def sticky_pass(seed=23):
+    """Latent block 0 of heads STICKY_HEADS normalizes to 94.5 + 2^-15 quantizer steps.
+
+    Those heads have zero queries, so all 16 tokens have p = 1, l = 16 and
+    r = 2^-4, which the reciprocal gives without a division; the other heads
+    have random queries, so their slices normalize later. Tokens 0 to 8 carry
+    k4 = 12 (seven of them), 8 and 2 at scale 127, token 9 k4 = 1 at 126 and
+    token 10 k4 = 1 at 112, so the exact partial of block 0 is
+    94 x 2^15 + 2^14 + 1. It quantizes to 94.5 + 2^-15, where only bit 2 of
+    the FP32 significand lies below the guard bit, and rounds up to 95. Rows 0
+    to 15 pick elements 0 to 15 of block 0.
+    """
+    rng = random.Random(seed)
+    count = pm.TILE
+    queries = random_queries(rng)
+    tokens = random_tokens(rng, count)
+    queries[list(STICKY_HEADS), :] = 0
+    tokens.latent[:, :32] = 0
+    tokens.scales[:, 0] = 127
+    for t, (code, scale) in enumerate(zip(STICKY_BLOCK_CODES, STICKY_BLOCK_SCALES)):
+        tokens.latent[t, :32] = code
+        tokens.scales[t, 0] = scale
+    weights = identity_weights(zero_pass(count)[2])
+    return queries, tokens, weights
+
+
+def invalid_token_pass(seed=29):
+    """Token 5 holds a NaN rotary element and token 9 a latent scale of 255; every head is invalid."""
+    rng = random.Random(seed)
+    queries, tokens, weights = random_queries(rng), random_tokens(rng, pm.TILE), random_weights(rng, pm.TILE)
+    tokens.rotary[5, 40] = 0x7F
+    tokens.scales[9, 4] = 255
+    return queries, tokens, weights
