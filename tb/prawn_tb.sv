@@ -6,6 +6,7 @@ module prawn_tb;
   localparam int OUT_DEPTH = 1 << 14;
   localparam int REG_DEPTH = 1 << 10;
   localparam int EXPECT_DEPTH = 1 << 10;
+  localparam int PASS_DEPTH = 64;
   localparam int SEQ_DEPTH = 16;
 
   // The ports may still be open at the first three clk edges after rst_n falls,
@@ -159,10 +160,12 @@ module prawn_tb;
   logic [259:0] out_mem [OUT_DEPTH];
   logic [31:0] reg_mem [3 * REG_DEPTH];
   logic [31:0] expect_mem [2 * EXPECT_DEPTH];
+  logic [31:0] nan_mem [PASS_DEPTH];
   int in_count = 0;
   int out_count = 0;
   int reg_count = 0;
   int expect_count = 0;
+  int nan_count = 0;
   int first_t = -1;
   int first_t_tokens = 0;
   int first_w = -1;
@@ -191,19 +194,23 @@ module prawn_tb;
       reg_mem[i] = '0;
     foreach (expect_mem[i])
       expect_mem[i] = '0;
+    foreach (nan_mem[i])
+      nan_mem[i] = '0;
     in_count = -1;
     out_count = -1;
     reg_count = -1;
     expect_count = -1;
-    if (!file_exists({dir, "/in.hex"}) || !file_exists({dir, "/out.hex"}) ||
-        !file_exists({dir, "/regs.hex"}) || !file_exists({dir, "/expect.hex"})) begin
-      fail($sformatf("case %s: a file of in.hex, out.hex, regs.hex, expect.hex is missing in %s", name, dir));
+    nan_count = -1;
+    if (!file_exists({dir, "/in.hex"}) || !file_exists({dir, "/out.hex"}) || !file_exists({dir, "/regs.hex"}) ||
+        !file_exists({dir, "/expect.hex"}) || !file_exists({dir, "/status.hex"})) begin
+      fail($sformatf("case %s: a file of in.hex, out.hex, regs.hex, expect.hex, status.hex is missing in %s", name, dir));
       finish_run();
     end
     $readmemh({dir, "/in.hex"}, in_mem);
     $readmemh({dir, "/out.hex"}, out_mem);
     $readmemh({dir, "/regs.hex"}, reg_mem);
     $readmemh({dir, "/expect.hex"}, expect_mem);
+    $readmemh({dir, "/status.hex"}, nan_mem);
 
     // lengths up to the end markers
     for (int i = 0; i < IN_DEPTH; i++)
@@ -226,7 +233,12 @@ module prawn_tb;
         expect_count = i;
         break;
       end
-    if (in_count < 0 || out_count < 0 || reg_count < 0 || expect_count < 0) begin
+    for (int i = 0; i < PASS_DEPTH; i++)
+      if (nan_mem[i] === 32'hFFFFFFFF) begin
+        nan_count = i;
+        break;
+      end
+    if (in_count < 0 || out_count < 0 || reg_count < 0 || expect_count < 0 || nan_count < 0) begin
       fail($sformatf("case %s: no end marker in a file, or a file longer than the bench holds", name));
       finish_run();
     end
@@ -273,6 +285,11 @@ module prawn_tb;
           first_out_last = i;
         pass_total++;
       end
+    if (nan_count != pass_total)
+      fail($sformatf("case %s: status.hex gives %0d passes, out.hex %0d", name, nan_count, pass_total));
+    for (int i = 0; i < nan_count; i++)
+      if ($isunknown(nan_mem[i]) || nan_mem[i][31:17] != '0)
+        fail($sformatf("case %s: status.hex line %0d unreadable", name, i + 1));
     $display("case %s: %0d input beats, %0d output beats, %0d passes, %0d writes, %0d reads",
              name, in_count, out_count, pass_total, reg_count, expect_count);
   endtask
@@ -334,8 +351,8 @@ module prawn_tb;
   bit track_inside = 1'b0;
   logic [1:0] track_kind = '0;
   int track_length = 0;
-  int expected_status [4] = '{-1, -1, 0, 0};
-  longint status_changed [4] = '{0, 0, 0, 0};
+  int expected_status [5] = '{-1, -1, 0, 0, 0};
+  longint status_changed [5] = '{0, 0, 0, 0, 0};
 
   task automatic track_reset();
     track_q_started = 0;
@@ -372,21 +389,25 @@ module prawn_tb;
     end
   endfunction
 
-  // BUSY, Q_AHEAD, TOKEN_COUNT and PASS_COUNT, or -1 where the interface leaves the value open
+  // BUSY, Q_AHEAD, TOKEN_COUNT, PASS_COUNT and STATUS.NAN, or -1 where the interface leaves the value open
   // A pass's queries count as held from the last beat of its Q segment until the
   // last beat of its W segment, so Q_AHEAD can fall while that pass still sends.
   always @(negedge clk) begin : status_model
-    int value [4];
+    int value [5];
     value[0] = track_q_started > track_passes_out ? 1 : track_inside ? 1 : 0;
     value[1] = track_q_done - track_w_done >= 2 ? 1 : 0;
     value[2] = track_inside && track_kind == KIND_T ? -1 : track_tokens;
     value[3] = track_passes_out;
+    value[4] = 0;
+    if (track_passes_out > 0)
+      value[4] = track_passes_out > nan_count || nan_mem[track_passes_out - 1][16] ? -1 :
+                 int'(nan_mem[track_passes_out - 1][15:0]);
     if (!well_formed) begin
       value[0] = -1;
       value[1] = -1;
       value[2] = -1;
     end
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 5; i++)
       if (value[i] != expected_status[i]) begin
         expected_status[i] = value[i];
         status_changed[i] = cycle;
@@ -481,6 +502,10 @@ module prawn_tb;
       out_ready <= $urandom_range(99) >= stall_percent;
       if (stall_percent > 0 && $urandom_range(199) == 0)
         stall_run = $urandom_range(150, 20);
+      // Now and then the sink stops long enough to fill the output packing, so
+      // that the spine must hold the W segment back at its limit of outstanding rows.
+      if (stall_percent > 0 && $urandom_range(3999) == 0)
+        stall_run = $urandom_range(1500, 600);
     end
   end
 
@@ -927,7 +952,7 @@ module prawn_tb;
     int epoch;
     int pick;
     longint issued;
-    int expected [4];
+    int expected [5];
     logic [31:0] data;
     logic [11:0] address;
     pick = 0;
@@ -949,7 +974,7 @@ module prawn_tb;
         fail($sformatf("poll of 0x%03h ended with ERROR", address));
         continue;
       end
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < 5; i++)
         if (status_changed[i] + 16 > issued || expected_status[i] != expected[i])
           expected[i] = -1;
       if (pick == 0) begin
@@ -961,7 +986,10 @@ module prawn_tb;
                          data, expected[1], track_q_done, track_w_done));
         if (data[15:2] !== '0)
           fail($sformatf("STATUS %h, bits 15:2 must read 0", data));
-        status_checks += (expected[0] >= 0) + (expected[1] >= 0);
+        if (expected[4] >= 0 && data[31:16] !== expected[4][15:0])
+          fail($sformatf("STATUS %h during traffic, NAN of pass %0d expected %04h", data, track_passes_out - 1,
+                         expected[4][15:0]));
+        status_checks += (expected[0] >= 0) + (expected[1] >= 0) + (expected[4] >= 0);
       end else if (pick == 1) begin
         if (expected[2] >= 0 && data !== expected[2])
           fail($sformatf("TOKEN_COUNT %0d during traffic, expected %0d", data, expected[2]));
