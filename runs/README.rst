@@ -74,6 +74,9 @@ top_route_first, trunk          detail rt.   +4.3 ps      none            36,980
 * top_place.rst: the spine width and the spread of the tile buffer.
 * top_mutants.rst: the top's mutant run, the output packer's lane write that
   stopped it before its draw, and its survivors.
+* top_mutants_second.rst: the tests that catch three of the top's survivors,
+  the reasons why the other seven change nothing at the ports, and the spine
+  unit bench at 64 lanes.
 * slice_rtl_timing.rst: the RTL changes for the placed slice's setup slack.
 * slice_route_first.rst: the first clock trees and routes of the slice, the
   causes of its congestion and the floorplan that first routes globally.

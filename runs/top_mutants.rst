@@ -94,40 +94,44 @@ check took 811 s.
 Survivors
 ---------
 
-The survivors, as the check printed them:
+The survivors, as the check printed them, with the answer that the second mutant run of
+the top level gives each. An argued equivalence is reasoned from the RTL and probed in
+simulation, not proved.
 
-====  ==========================================================================================
-no.   change
-====  ==========================================================================================
-0     rtl/slice/prawn_recip.sv:91: '(remainder != 25'd0) || quotient[1]' stuck at 1 in
+====  ==========================================================================================  ==========================
+no.   change                                                                                      answer
+====  ==========================================================================================  ==========================
+0     rtl/slice/prawn_recip.sv:91: '(remainder != 25'd0) || quotient[1]' stuck at 1 in            argued equivalent
       'quotient[0] && ((remainder != 25'd0) || quotient[1])', in the logic of
       u_slice_3.u_attend.u_finalize.u_recip.round_up
-3     rtl/spine/prawn_intake.sv:439: bit 0 of 'rows_out + {2'b0, row_begin}' stuck at 1, in
+3     rtl/spine/prawn_intake.sv:439: bit 0 of 'rows_out + {2'b0, row_begin}' stuck at 1, in       caught, long output stalls
       the logic of u_intake.rows_out (Yosys's $add, pin Y, bit 0 of 3)
-12    rtl/spine/prawn_output_packer.sv:205: 'row[3:0] != 4'd0' stuck at 1 in '!rst_n ||
+12    rtl/spine/prawn_output_packer.sv:205: 'row[3:0] != 4'd0' stuck at 1 in '!rst_n ||           argued equivalent, gate
       (ho_valid != 4'd0) || pending || (row[3:0] != 4'd0)', in the logic of u_output.gate_en
-15    rtl/spine/prawn_read_scheduler.sv:418: u_scheduler.scale_fill stuck at 1 in
+15    rtl/spine/prawn_read_scheduler.sv:418: u_scheduler.scale_fill stuck at 1 in                 argued equivalent, gate
       'scale_fill && (v0_token == t[3:0])', in the logic of u_scheduler.scale_row
-16    rtl/slice/prawn_finalize.sv:42: 'state == RECIPROCAL' stuck at 1, in the logic of
+16    rtl/slice/prawn_finalize.sv:42: 'state == RECIPROCAL' stuck at 1, in the logic of           argued equivalent
       u_slice_0.u_attend.u_finalize.u_recip.start
-18    rtl/spine/prawn_regs.sv:64: '|win_valid_q' stuck at 0 in '!rst_n | acc_valid |
+18    rtl/spine/prawn_regs.sv:64: '|win_valid_q' stuck at 0 in '!rst_n | acc_valid |              argued equivalent, gate
       window_busy | done_q | (|win_valid_q)', in the logic of u_control.u_regs.gate_en
-19    rtl/slice/prawn_attend.sv:230: bit 3 of the value after 'normalized_flags <= '0;' stuck
+19    rtl/slice/prawn_attend.sv:230: bit 3 of the value after 'normalized_flags <= '0;' stuck     caught by pass 8
       at 0, in the logic of u_slice_2.u_attend.normalized_flags (Yosys's $mux, pin Y, bit 3 of
       4)
-20    rtl/slice/prawn_slice_regs.sv:30: u_slice_2.u_regs.cfg_rdata[5] stuck at 0 (Yosys's
+20    rtl/slice/prawn_slice_regs.sv:30: u_slice_2.u_regs.cfg_rdata[5] stuck at 0 (Yosys's         argued equivalent
       $dff, pin Q, bit 5 of 32)
-24    rtl/spine/prawn_pass_status.sv:42: u_pass_status.flags[13] stuck at 1 in
+24    rtl/spine/prawn_pass_status.sv:42: u_pass_status.flags[13] stuck at 1 in                    caught, STATUS.NAN polls
       'norm_done_late[i] ? nan[4*i +: 4] : flags[4*i +: 4]', in the logic of
       u_pass_status.flags_next (Yosys's $mux, pin A, bit 1 of 4)
-28    rtl/slice/prawn_slice.sv:383: 'r_bk_valid || r_bv_valid' inverted in 'r_bk_valid ||
+28    rtl/slice/prawn_slice.sv:383: 'r_bk_valid || r_bv_valid' inverted in 'r_bk_valid ||         argued equivalent, gate
       r_bv_valid || r_ql_valid', in the logic of u_slice_2.work
-29    rtl/common/prawn_fp32_quant.sv:22: bit 2 of 'buffer[i+1]' stuck at 0, in the logic of
+29    rtl/common/prawn_fp32_quant.sv:22: bit 2 of 'buffer[i+1]' stuck at 0, in the logic of       caught by pass 13
       u_slice_3.u_attend.u_finalize.u_quant.buffer (Yosys's $memrd_v2, pin DATA, bit 2 of 32)
-====  ==========================================================================================
+====  ==========================================================================================  ==========================
 
-Six survivors lie in the slice and five in the spine. They are answered with
-better tests, not with changes to the design.
+Six survivors lie in the slice and five in the spine. Four are now caught by
+better tests. The other seven are argued to change nothing at the ports, for the
+reasons given in the record of the second run, and the design was not changed for
+any of them.
 
 Open
 ----
