@@ -41,7 +41,7 @@ records in `runs/` name each run.
 | idle power | at most 15% of full load | 0.7% of 88.7 mW at TT, routed slice with its clock tree, estimate (layout with shorts) | `make idle-power` on the routed slice |
 | equivalence, last netlist to RTL | proved | routed slice 57 s, routed top 18 s | `make equiv` |
 | bench coverage, slice | 90% lines and branches | 99.01% and 98.11% | `runs/bench_survivors.rst` |
-| mutants, slice / top | 85% and 70% | 30 of 30 and 17 of 20 / 19 of 30 and 20 of 20 | `runs/bench_survivors.rst`, `runs/top_mutants.rst` |
+| mutants, slice / top | 85% and 70% | 30 of 30 and 17 of 20 / 23 of 30 and 20 of 20 | `runs/top_mutants_second.rst` |
 | broadcast latency | at most 5 cycles | 4 cycles from each SRAM read | `doc/schedule.rst`, spine unit bench |
 
 ## State
@@ -59,7 +59,8 @@ sign-off fails on LVS and its timing rests on a faulty layout; slice setup
 misses by 34 ps on three ends, scan-input slews and the static drop are over
 their limits; the top's sign-off ran with a constraint error (fixed since)
 and shows 44 shorts and a gate-simulation stop; the top's mutant check
-catches 19 of 30; flat timing misses in the spine's port paths; RTL freeze
+catches 23 of 30, and its seven survivors are argued equivalent but not
+proved; flat timing misses in the spine's port paths; RTL freeze
 is not declared. `signoff/pending` lists each item with its figure.
 
 ## Documents
