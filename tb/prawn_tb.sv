@@ -987,6 +987,11 @@ module prawn_tb;
 
   // tests
 
+  // The reset stages have no reset of their own, so from a random start the
+  // slices' assertions would judge state that no reset has cleared. They are
+  // held off until the power-up reset has passed the chain.
+  initial $assertoff;
+
   task automatic power_up();
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -994,6 +999,7 @@ module prawn_tb;
     random_delay(clk_period);
     hresetn = 1'b1;
     random_delay(clk_period);
+    $asserton;
     rst_n = 1'b1;
     first_access_after_rst("power-up");
     wait_hclk(4);
