@@ -871,6 +871,8 @@ module prawn_tb;
     int status;
     logic [31:0] data;
     wait_open();
+    // wait_open returns on an hclk edge, and an address driven there races the slave's flops
+    #(50ps);
     ahb_access(1'b0, ADDR_OUT_ROWS, SIZE_WORD, '0, 1'b1, status, data);
     if (status != RESP_OKAY || data !== {24'd0, OUT_ROWS_RESET})
       fail($sformatf("%s: first read after the ports reopened ended %s with %h", what, resp_name(status), data));
