@@ -85,3 +85,6 @@ top_route_first, trunk          detail rt.   +4.3 ps      none            36,980
   them, and the slice coverage figures.
 * signoff_first.rst: the first whole sign-off runs of both levels and their
   failing lines.
+* top_gatesim.rst: the top's gate simulation, which slice assertions stopped
+  from random starts before the reset had reached the slices, and the bench
+  change that holds them off until the power-up reset has passed.

@@ -58,7 +58,7 @@ Open: the slice's route keeps 6,936 router violations and 477 shorts, so its
 sign-off fails on LVS and its timing rests on a faulty layout; slice setup
 misses by 34 ps on three ends, scan-input slews and the static drop are over
 their limits; the top's sign-off ran with a constraint error (fixed since)
-and shows 44 shorts and a gate-simulation stop; the top's mutant check
+and shows 44 shorts; the top's mutant check
 catches 19 of 30; flat timing misses in the spine's port paths; RTL freeze
 is not declared. `signoff/pending` lists each item with its figure.
 
