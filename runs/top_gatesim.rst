@@ -148,9 +148,11 @@ sign-off layout, which the gate simulation does not read.
 What failed or went unchecked
 -----------------------------
 
-* Coverage, the mutant check and the four-state reset check were not run
-  again on the changed bench. The figures of the top's mutant record predate
-  it.
+* The mutant check was not run again on the changed bench, so the figures
+  of the top's mutant record predate it. Coverage (``build/signoff/cov1``,
+  lines 99.27%, branches 98.76%) and the four-state reset check
+  (``scripts/xcheck_reset.sh``, and its early mode, which failed as it must)
+  passed on it.
 * ``ahb_acquire`` also returns on an hclk edge when it had to wait for the
   bus. No access holds the bus when the ports reopen after a reset, so the
   first access is not affected, but the bench does not enforce that.
