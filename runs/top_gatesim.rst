@@ -16,15 +16,16 @@ Cause
 The main reset reaches the slice logic through seven flops that have no
 reset of their own, one clk edge each:
 
-=============================================  ======  =================================
-flop                                           level   in the synthesized netlist
-=============================================  ======  =================================
-``u_sync_main_rst``, two stages                spine   plain flops
-``main_stage[1]``, ``main_stage[2]``           spine   plain flops
-``g_side[i].u_port.slice_rst_n``               spine   ``slice_rst_n$_DFF_P_``
-``u_ingress.rst_pin_q``                        slice   RTL
-``u_ingress.rst_int_n``                        slice   RTL
-=============================================  ======  =================================
+=================================================  ======  ================================
+flop                                               level   in the synthesized netlist
+=================================================  ======  ================================
+``u_control.u_reset.u_sync_main_rst``, 2 stages    spine   ``sync_first$_DFF_P_``,
+                                                           ``sync_second$_DFF_P_``
+``u_control.u_reset.main_stage[1]``, ``[2]``       spine   ``main_stage[1]$_DFF_P_``, ``[2]``
+``g_side[i].u_port.slice_rst_n``                   spine   ``slice_rst_n$_DFF_P_``
+``u_ingress.rst_pin_q``                            slice   RTL
+``u_ingress.rst_int_n``                            slice   RTL
+=================================================  ======  ================================
 
 The bench holds rst_n low from time zero, so the slice's ``rst_int_n`` is 0
 from the seventh clk edge on and holds its start value before that. Every
