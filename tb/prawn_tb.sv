@@ -896,6 +896,8 @@ module prawn_tb;
     int status;
     logic [31:0] data;
     wait_open();
+    // wait_open returns on an hclk edge, and an address driven there races the slave's flops
+    #(50ps);
     ahb_access(1'b0, ADDR_OUT_ROWS, SIZE_WORD, '0, 1'b1, status, data);
     if (status != RESP_OKAY || data !== {24'd0, OUT_ROWS_RESET})
       fail($sformatf("%s: first read after the ports reopened ended %s with %h", what, resp_name(status), data));
@@ -1015,6 +1017,11 @@ module prawn_tb;
 
   // tests
 
+  // The reset stages have no reset of their own, so from a random start the
+  // slices' assertions would judge state that no reset has cleared. They are
+  // held off until the power-up reset has passed the chain.
+  initial $assertoff;
+
   task automatic power_up();
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -1022,6 +1029,7 @@ module prawn_tb;
     random_delay(clk_period);
     hresetn = 1'b1;
     random_delay(clk_period);
+    $asserton;
     rst_n = 1'b1;
     first_access_after_rst("power-up");
     wait_hclk(4);
