@@ -70,7 +70,8 @@ export SETUP_SLACK_MARGIN = 0
 
 # the slice's own GDS is merged into the top's
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
-export ADDITIONAL_GDS = $(PRAWN_ROOT)/build/prawn_slice/final/prawn_slice.gds
+export SLICE_GDS ?= $(PRAWN_ROOT)/build/prawn_slice/final/prawn_slice.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # routing: less capacity held back than the platform's 25%, as in the slice
 export PRE_GLOBAL_ROUTE_TCL = $(PRAWN_ROOT)/flow/common/route_layers.tcl

@@ -8,7 +8,9 @@ TOP_RESULTS := $(call pnr_results,$(TOP_WORK),prawn_mla)
 SLICE_VIEWS ?= $(BUILD)/prawn_slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/prawn_slice.lef
 SLICE_LIB_SS ?= $(SLICE_VIEWS)/prawn_slice_slow.lib
-export SLICE_LEF SLICE_LIB_SS
+SLICE_LIB_FF ?= $(SLICE_VIEWS)/prawn_slice_fast.lib
+SLICE_GDS ?= $(BUILD)/prawn_slice/final/prawn_slice.gds
+export SLICE_LEF SLICE_LIB_SS SLICE_LIB_FF SLICE_GDS
 TOP_MACRO_LIBS := $(ASAP7_LIB)/fakeram7_64x256.lib $(SLICE_LIB_SS)
 
 # the integrator's file list once it names the spine, else the source folders;
