@@ -36,6 +36,8 @@ export SOFTMAX_FENCE_GAP ?= 12
 export SOFTMAX_FENCE_SIDE ?= row
 export SOFTMAX_FENCE_WIDTH ?= 64
 export SOFTMAX_FENCE_EAST_GAP ?= 10
+export SOFTMAX_PIN_KEEPOUT ?= 1
+export SOFTMAX_STRIP_BLOCKAGE ?= 1
 export PDN_TCL = $(PRAWN_ROOT)/flow/prawn_slice/pdn.tcl
 
 # routing layers: the slice owns M1 to M6

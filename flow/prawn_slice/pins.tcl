@@ -66,7 +66,14 @@ proc place_group {names top bottom} {
 }
 
 if {$::env(BROADCAST_PINS) eq "south"} {
-  place_group $outer [expr {$die_top - 2.0}] [expr {$half + 1.0}]
+  # With SOFTMAX_PIN_KEEPOUT the north group stays beside the bank row and
+  # the gap under it, so that no pin faces the softmax fence.
+  set north_bottom [expr {$half + 1.0}]
+  if {[info exists ::env(SOFTMAX_PIN_KEEPOUT)] && $::env(SOFTMAX_PIN_KEEPOUT)} {
+    set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+    set north_bottom [expr {$core_top - 33.6 - $::env(SOFTMAX_FENCE_GAP) + 1.0}]
+  }
+  place_group $outer [expr {$die_top - 2.0}] $north_bottom
   place_group $inner [expr {$half - 1.0}] 2.0
 } else {
   place_group $inner [expr {$die_top - 2.0}] [expr {$half + 1.0}]
