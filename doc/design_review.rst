@@ -182,3 +182,16 @@ Minor findings
      - ``runs/slice_route_first.rst`` (global route with no overflow);
        ``scripts/check_floorplan.py`` holds the pins to their half; the five
        cycle limit by ``tb/unit/prawn_spine_tb.sv`` and the top's flat timing.
+   * - C9
+     - The slice's first detailed routes kept 6,936 violations. Two thirds lay
+       in the 10 um strip between the softmax fence and the pin edge, where
+       the placer had packed merge and value cells that link the banks above
+       the fence with the value array below it. Another 900 lay at the pins of
+       three banks whose pin column an M5 track crossed: a via dropped there
+       came within the end-of-line rule of the banks' own M4 supply bars.
+     - The strip beside the fence takes no cells, and the inner pin group
+       stays above the fence, beside the bank row, so the wires between banks
+       and arrays spread over the fence. Each bank is moved right by less than
+       one M5 pitch so that its pin column lies halfway between two tracks,
+       and the router comes in on M4 from the channel.
+     - ``runs/slice_route_second.rst``; ``make prawn_slice-route-check``.

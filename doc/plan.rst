@@ -156,9 +156,11 @@ the softmax unit's fence, which lies directly below the bank row and is
 sized for 60% density so that the late change finds room. The score and
 value arrays fill the outer half. The broadcast, query and clock pins sit on
 the outer half of the pin edge beside those arrays, and the window, output,
-status, reset and scan pins on the inner half (design review C8). SRAMs are
-never turned by 90 degrees, because their M4 pins would then cross the
-layer's direction.
+status, reset and scan pins on the inner half beside the bank row, clear of
+the fence (design review C8). The strip between the fence and the pin edge
+holds no cells, and each bank's pin column lies halfway between two M5
+tracks (C9). SRAMs are never turned by 90 degrees, because their M4 pins
+would then cross the layer's direction.
 
 At the top the spine is a vertical strip between two columns of slices, SW
 R0, SE MY, NW MX and NE R180, so every slice's pin edge faces the spine and
