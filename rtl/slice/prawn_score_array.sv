@@ -47,7 +47,7 @@ module prawn_score_array #(
   localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1;
   localparam int SLOTS = 2 * GROUPS;
   localparam int SLOT_BITS = $clog2(SLOTS);
-  localparam int LANE_DELAY = 5;
+  localparam int LANE_DELAY = 7;
 
   typedef struct packed {
     logic weight;
