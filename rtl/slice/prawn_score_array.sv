@@ -302,6 +302,15 @@ module prawn_score_array #(
 
   assign key_slot = SLOT_BITS'({value_tag.group, value_tag.second});
 
+  // the same key add a cycle ahead, for the running sums' operand select
+  logic key_ahead_add;
+  logic [SLOT_BITS-1:0] key_ahead_slot;
+  logic key_ahead_first;
+
+  assign key_ahead_add = value_valid_pipe[LANE_DELAY-2] && !value_tag_pipe[LANE_DELAY-2].weight;
+  assign key_ahead_slot = SLOT_BITS'({value_tag_pipe[LANE_DELAY-2].group, value_tag_pipe[LANE_DELAY-2].second});
+  assign key_ahead_first = value_tag_pipe[LANE_DELAY-2].block == 5'd0;
+
   for (genvar l = 0; l < LANE_HEADS; l++) begin : g_sum
     prawn_score_accumulate #(
       .SLOTS(SLOTS),
@@ -311,7 +320,9 @@ module prawn_score_array #(
       .rst_n(rst_n),
       .key_valid(key_add),
       .key_slot(key_slot),
-      .key_first(value_tag.block == 5'd0),
+      .key_ahead_valid(key_ahead_add),
+      .key_ahead_slot(key_ahead_slot),
+      .key_ahead_first(key_ahead_first),
       .key_last(value_tag.block == 5'd17),
       .key_value(lane_value[l]),
       .key_invalid(lane_invalid[l]),
