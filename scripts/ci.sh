@@ -33,8 +33,8 @@ signoff_step() {
 function_checks() {
     step model python3 -m pytest model -q
     step xcheck scripts/xcheck_reset.sh
-    signoff_step slice_function signoff/prawn_slice.toml --only lock,design,bench,mutants
-    signoff_step top_function signoff/prawn_mla.toml --only lock,design,bench,mutants
+    signoff_step slice_function signoff/prawn_slice.toml --only lock,design,bench,coverage,mutants
+    signoff_step top_function signoff/prawn_mla.toml --only lock,design,bench,coverage,mutants
 }
 
 # the slice from its placement to detailed routing, beside the top
