@@ -166,13 +166,13 @@ four. The indented steps are counted from the RTL schedule.
 ==============================================================  =============
 step                                                            cycles
 ==============================================================  =============
-last score of a tile to ``value_ready``                         110
-  tile maxima (4 multiplications)                               9
+last score of a tile to ``value_ready``                         106
+  tile maxima (4 multiplications)                               8
   ceiling and m_new                                             3
-  sweep of 64 scores (mul, operand register, add, exp2)         79
-  alpha and l                                                   18
-last beat of a block to the merge snapshot                      5
-last beat of the pass to the end of the merge                   29
+  sweep of 64 scores (mul, operand register, add, exp2)         77
+  alpha and l                                                   17
+last beat of a block to the merge snapshot                      4
+last beat of the pass to the end of the merge                   27
 reciprocals of four heads                                       105
 one normalized block, streaming                                 32
 end of the merge to ``norm_done``                               2,092 to 2,196
@@ -188,19 +188,19 @@ the period. The other units fit inside it:
 unit                  cycles of a tile    note
 ====================  ==================  =====================================
 score queue           576                 one push per token
-p engine              110                 19% of the tile
+p engine              106                 18% of the tile
 value sweep           544                 two head groups of 16 + 256 beats
 merge                 512                 16 cycles a block at 4 FP32 a cycle
 banks                 512                 2 reads and 2 writes a cycle
 ====================  ==================  =====================================
 
-The value sweep of a tile ends 110 + 544 = 654 cycles after its last score
-when the sweeps run without gaps. The previous sweep ends 78 cycles after
+The value sweep of a tile ends 106 + 544 = 650 cycles after its last score
+when the sweeps run without gaps. The previous sweep ends 74 cycles after
 this tile's last score, before its ``value_ready``, so sweeps never overlap.
 The tile buffer slot of a tile is written again when the scoring of the
 third tile after it starts, two tile periods (1,152 cycles) after its last
-score, which leaves a margin of 498 cycles. At 128 lanes the same sum is 110
-+ 272 = 382 cycles against 576, a margin of 194 cycles. The margin is
+score, which leaves a margin of 502 cycles. At 128 lanes the same sum is 106
++ 272 = 378 cycles against 576, a margin of 198 cycles. The margin is
 derived from the latencies above, not measured at the top level.
 
 The finalize adds about 2,200 cycles to a pass, against 16 x 17 x D beats

@@ -23,7 +23,6 @@ slice_cts_stitch, groups      clock tree   -54.8 ps     -12,732 ps    -5.9 (b)  
 slice_synth_lanes64           synthesis    -22 ps (a)   --            --          --            --     16,449 um2
 slice_place_lanes64           placement    -120.0 ps    -33,697 ps    +6.2 ps     57% of die    --     19,594 um2
 slice_rtl_timing              placement    -80.5 ps     -9,603 ps     -3.7 ps     62% of die    --     --
-slice_rtl_timing_second, r7   placement    -57.3 ps     -1,654 ps     -7.7 ps     51% of die    --     --
 slice_route_first, s3         global rt.   --           --            --          140,005 tr.   --     --
 slice_route_first, E          detail rt.   +10.7 (c)    0 ps          met (b)     none          6,770  --
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
@@ -79,8 +78,6 @@ top_route_first, trunk          detail rt.   +4.3 ps      none            36,980
   the reasons why the other seven change nothing at the ports, and the spine
   unit bench at 64 lanes.
 * slice_rtl_timing.rst: the RTL changes for the placed slice's setup slack.
-* slice_rtl_timing_second.rst: the second round of RTL changes for the placed
-  slice's setup slack, at -57.3 ps from -81.6 ps, and its congestion.
 * slice_route_first.rst: the first clock trees and routes of the slice, the
   causes of its congestion and the floorplan that first routes globally.
 * top_route_first.rst: the top's scan chains, the slices' clock pins on the

@@ -162,3 +162,23 @@ What failed or went unchecked
 * For the adder at STAGES = 4 the equivalence checker ended undecided, with
   no registers paired; the SAT miter proves it.
 * Hold was not repaired and only the slow corner was timed.
+
+Routing on the new floorplan, and the revert
+--------------------------------------------
+
+The changes were merged at commit 07cf4d9 and taken through the flow with
+the floorplan of commit 028bca5 on 6 threads (``make prawn_slice-route``).
+The global route stopped for congestion:
+
+.. code-block:: text
+
+   [WARNING GRT-1285] 6302 nets must cross the edge of the area from (0.0, 0.0) to (172.8, 71.2) um,
+   but at these settings the router counts 5983 tracks across it
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+With the router's 10% capacity reserve taken off it ended, at 137,880
+tracks over 115% (the old RTL: 54,796 to 91,895), and detailed routing
+stopped with 127,516 violations, against 10,191 for the old RTL on the
+same floorplan and thread count. The timing changes were therefore reverted
+on main, and they wait on branch wt-rtl for a floorplan that gives the
+score array's wider register rows room next to the query store.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# unit benches of the slice units and the FP32 primitives
+# unit benches of the slice front end, score array and FP32 primitives
 # usage: tools/prawn_slice_units.sh [BENCH...] (default: all), BUILD_DIR sets the scratch folder
 set -euo pipefail
 
@@ -10,7 +10,7 @@ cd "$build"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(fp32_add fp32_from_int fp32_mul bf16_round exp2 recip quant score_dot score_array query_store attend slice)
+  benches=(fp32_add fp32_from_int bf16_round score_dot score_array query_store slice)
 fi
 
 run() {
@@ -29,7 +29,7 @@ for bench in "${benches[@]}"; do
   case $bench in
     fp32_add)
       python3 "$root/tb/unit/prawn_fp32_vectors.py" add add.hex --count 30000
-      for stages in 1 2 3 4; do
+      for stages in 1 2 3; do
         run add_$stages.log "$root/rtl/common/prawn_fp32_add.sv" "$root/tb/unit/prawn_fp32_add_tb.sv" \
           --top prawn_fp32_add_tb -G STAGES=$stages +vectors="$build/add.hex" || status=1
       done
@@ -37,43 +37,9 @@ for bench in "${benches[@]}"; do
     fp32_from_int)
       for width in 17 25 31 32; do
         python3 "$root/tb/unit/prawn_fp32_vectors.py" from_int from_int_$width.hex --width $width --seed $width
-        for stages in 1 2 3 4; do
+        for stages in 1 2; do
           run from_int_${width}_$stages.log "$root/rtl/common/prawn_fp32_from_int.sv" "$root/tb/unit/prawn_fp32_from_int_tb.sv" \
             --top prawn_fp32_from_int_tb -G WIDTH=$width -G STAGES=$stages +vectors="$build/from_int_$width.hex" || status=1
-        done
-      done
-      ;;
-    fp32_mul)
-      python3 "$root/tb/unit/prawn_attend_vectors.py" mul mul.hex --seed 3 --count 20000
-      for stages in 2 3 4 5; do
-        run mul_$stages.log "$root/rtl/common/prawn_fp32_mul.sv" "$root/tb/unit/prawn_fp32_mul_tb.sv" \
-          --top prawn_fp32_mul_tb -G STAGES=$stages +vectors="$build/mul.hex" || status=1
-      done
-      ;;
-    exp2)
-      python3 "$root/tb/unit/prawn_attend_vectors.py" exp2 exp2.hex --seed 4
-      run exp2.log "$root/rtl/slice/prawn_exp2.sv" "$root/tb/unit/prawn_exp2_tb.sv" \
-        --top prawn_exp2_tb +vectors="$build/exp2.hex" || status=1
-      ;;
-    recip)
-      python3 "$root/tb/unit/prawn_attend_vectors.py" recip recip.hex --seed 6 --count 4000
-      run recip.log "$root/rtl/slice/prawn_recip.sv" "$root/tb/unit/prawn_recip_tb.sv" \
-        --top prawn_recip_tb +vectors="$build/recip.hex" || status=1
-      ;;
-    quant)
-      python3 "$root/tb/unit/prawn_attend_vectors.py" quant quant.hex --seed 8 --count 4000
-      run quant.log "$root/rtl/common/prawn_fp32_quant.sv" "$root/tb/unit/prawn_fp32_quant_tb.sv" \
-        --top prawn_fp32_quant_tb +vectors="$build/quant.hex" || status=1
-      ;;
-    attend)
-      for seed in 5 7 11; do
-        python3 "$root/tb/unit/prawn_attend_vectors.py" attend attend_$seed.hex --seed $seed
-        for lanes in 64 128; do
-          for gaps in 0 30; do
-            run attend_${seed}_${lanes}_$gaps.log "$root/rtl/prawn_pkg.sv" "$root"/rtl/slice/*.sv "$root"/rtl/common/*.sv \
-              "$root"/rtl/macros/*.sv "$root/tb/models/ICGx1_ASAP7_75t_L.sv" "$root/tb/unit/prawn_attend_tb.sv" \
-              --top prawn_attend_tb -G LANES=$lanes +vectors="$build/attend_$seed.hex" +value_gaps=$gaps +seed=$seed || status=1
-          done
         done
       done
       ;;

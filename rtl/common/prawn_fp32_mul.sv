@@ -28,9 +28,8 @@ module prawn_fp32_mul #(
   assign b_mant = {1'b1, b[22:0]};
 
   // stage 1: partial products. with two stages they are two 24 x 12 halves;
-  // with three or more, four 24 x 6 quarters, reduced to two rows by two
-  // levels of full adders and summed in stage 2, so that rounding has a stage
-  // of its own. from four stages on the two rows are registered before the sum
+  // with three or more, four 24 x 6 quarters whose sum fills stage 2, so that
+  // rounding has a stage of its own
   logic signed [9:0] exponent_sum;
   logic sign_1;
   logic zero_1;
@@ -57,61 +56,16 @@ module prawn_fp32_mul #(
       nan_early <= a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
     end
 
-    // the product is below 2^48, so carries past bit 47 are dropped
-    logic [47:0] rows [4];
-    logic [47:0] partial_sum;
-    logic [47:0] partial_carry;
-    logic [47:0] row_sum;
-    logic [47:0] row_carry;
-
-    assign rows[0] = {18'd0, quarter_product[0]};
-    assign rows[1] = {12'd0, quarter_product[1], 6'd0};
-    assign rows[2] = {6'd0, quarter_product[2], 12'd0};
-    assign rows[3] = {quarter_product[3], 18'd0};
-    assign partial_sum = rows[0] ^ rows[1] ^ rows[2];
-    assign partial_carry = {(rows[0][46:0] & rows[1][46:0]) | (rows[0][46:0] & rows[2][46:0]) | (rows[1][46:0] & rows[2][46:0]), 1'b0};
-    assign row_sum = partial_sum ^ partial_carry ^ rows[3];
-    assign row_carry = {(partial_sum[46:0] & partial_carry[46:0]) | (partial_sum[46:0] & rows[3][46:0]) | (partial_carry[46:0] & rows[3][46:0]), 1'b0};
-
-    logic [47:0] sum_row;
-    logic [47:0] carry_row;
-    logic signed [9:0] exponent_rows;
-    logic sign_rows;
-    logic zero_rows;
-    logic infinite_rows;
-    logic nan_rows;
-
-    if (STAGES >= 4) begin : g_rows
-      always_ff @(posedge clk) begin
-        sum_row <= row_sum;
-        carry_row <= row_carry;
-        exponent_rows <= exponent_early;
-        sign_rows <= sign_early;
-        zero_rows <= zero_early;
-        infinite_rows <= infinite_early;
-        nan_rows <= nan_early;
-      end
-    end else begin : g_no_rows
-      always_comb begin
-        sum_row = row_sum;
-        carry_row = row_carry;
-        exponent_rows = exponent_early;
-        sign_rows = sign_early;
-        zero_rows = zero_early;
-        infinite_rows = infinite_early;
-        nan_rows = nan_early;
-      end
-    end
-
     logic [47:0] product_2;
 
     always_ff @(posedge clk) begin
-      product_2 <= sum_row + carry_row;
-      exponent_sum <= exponent_rows;
-      sign_1 <= sign_rows;
-      zero_1 <= zero_rows;
-      infinite_1 <= infinite_rows;
-      nan_1 <= nan_rows;
+      product_2 <= {18'd0, quarter_product[0]} + {12'd0, quarter_product[1], 6'd0} +
+                   {6'd0, quarter_product[2], 12'd0} + {quarter_product[3], 18'd0};
+      exponent_sum <= exponent_early;
+      sign_1 <= sign_early;
+      zero_1 <= zero_early;
+      infinite_1 <= infinite_early;
+      nan_1 <= nan_early;
     end
 
     assign product = product_2;
@@ -180,7 +134,7 @@ module prawn_fp32_mul #(
   end
 
   // output register and any extra stages for retiming
-  localparam int OUTPUT_STAGES = (STAGES >= 4) ? STAGES - 3 : (STAGES >= 3) ? 1 : STAGES - 1;
+  localparam int OUTPUT_STAGES = (STAGES >= 3) ? STAGES - 2 : STAGES - 1;
 
   logic [32:0] pipe [OUTPUT_STAGES];
 

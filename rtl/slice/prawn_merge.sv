@@ -35,9 +35,8 @@ module prawn_merge #(
   localparam int PARTS = 32 / WIDTH;
   localparam int PART_BITS = $clog2(PARTS);
   localparam int CONVERT_LATENCY = 3;
-  localparam int TERM_LATENCY = CONVERT_LATENCY + 1;
   localparam int ADD_LATENCY = 3;
-  localparam int DEPTH = TERM_LATENCY + ADD_LATENCY;
+  localparam int DEPTH = CONVERT_LATENCY + ADD_LATENCY;
 
   // snapshot of the block's partials, shifted down by one chunk of WIDTH lanes
   // a cycle, with E - 143 of each head
@@ -93,6 +92,7 @@ module prawn_merge #(
   logic [3:0] first_word;
   logic [1:0] head;
   logic [6:0] row;
+  logic [7:0] bank_mask;
   logic signed [9:0] term_exponent;
 
   assign part = chunk[PART_BITS-1:0];
@@ -100,6 +100,7 @@ module prawn_merge #(
   assign head = snapshot_base_head + local_head;
   assign first_word = 4'(WORDS * int'(part));
   assign row = {head, snapshot_block, first_word[3]};
+  assign bank_mask = 8'((1 << WORDS) - 1) << first_word[2:0];
 
   always_comb begin
     term_exponent = '0;
@@ -110,6 +111,8 @@ module prawn_merge #(
     end
   end
 
+  assign bank_ren = (active && !snapshot_first) ? bank_mask : 8'h00;
+  assign bank_raddr = row;
 
   logic [31:0] term [WIDTH];
   logic [WIDTH-1:0] term_ovf;
@@ -124,14 +127,6 @@ module prawn_merge #(
     );
   end
 
-  // The terms are held a cycle before the adders, because the conversions
-  // sit by the snapshot and the adders by the banks, about 100 um apart.
-  logic [31:0] term_held [WIDTH];
-
-  always_ff @(posedge clk) begin
-    term_held <= term;
-  end
-
   // tags of the chunks in flight
   logic [DEPTH:1] tag_valid;
   logic [DEPTH:1] tag_final;
@@ -140,10 +135,8 @@ module prawn_merge #(
   logic [6:0] tag_row [1:DEPTH];
   logic first_1;
   logic first_2;
-  logic first_3;
   logic [8:0] alpha_1;
   logic [8:0] alpha_2;
-  logic [8:0] alpha_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,23 +178,17 @@ module prawn_merge #(
     end
   endfunction
 
-  // the banks are read a cycle after the issue, to meet the held terms, and
-  // the read data is registered first, because their output comes late in
-  // the cycle
+  // the read data is registered first, because the banks' output comes late
+  // in the cycle
   logic [64*WORDS-1:0] read_words;
   logic [31:0] scaled [WIDTH];
 
-  assign bank_ren = (tag_valid[1] && !first_1) ? (8'((1 << WORDS) - 1) << tag_word[1][2:0]) : 8'h00;
-  assign bank_raddr = tag_row[1];
-
   always_ff @(posedge clk) begin
-    read_words <= bank_rdata[64*tag_word[2][2:0] +: 64*WORDS];
+    read_words <= bank_rdata[64*tag_word[1][2:0] +: 64*WORDS];
     first_2 <= first_1;
-    first_3 <= first_2;
     alpha_2 <= alpha_1;
-    alpha_3 <= alpha_2;
     for (int k = 0; k < WIDTH; k++) begin
-      scaled[k] <= first_3 ? 32'd0 : fp32_scale2(read_words[32*k +: 32], alpha_3);
+      scaled[k] <= first_2 ? 32'd0 : fp32_scale2(read_words[32*k +: 32], alpha_2);
     end
   end
 
@@ -213,7 +200,7 @@ module prawn_merge #(
     prawn_fp32_add #(.STAGES(ADD_LATENCY)) u_add (
       .clk(clk),
       .a(scaled[k]),
-      .b(term_held[k]),
+      .b(term[k]),
       .y(sum[k]),
       .ovf(sum_ovf[k])
     );

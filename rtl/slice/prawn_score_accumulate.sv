@@ -8,9 +8,7 @@ module prawn_score_accumulate #(
 
   input key_valid,
   input [$clog2(SLOTS)-1:0] key_slot,
-  input key_ahead_valid,
-  input [$clog2(SLOTS)-1:0] key_ahead_slot,
-  input key_ahead_first,
+  input key_first,
   input key_last,
   input [31:0] key_value,
   input key_invalid,
@@ -141,6 +139,7 @@ module prawn_score_accumulate #(
   logic issue_valid;
   logic issue_row;
   logic [SLOT_BITS-1:0] issue_slot;
+  logic issue_first;
   logic issue_last;
   logic [31:0] issue_value;
   logic issue_value_invalid;
@@ -149,7 +148,9 @@ module prawn_score_accumulate #(
     issue_valid = key_valid || staged_valid;
     issue_row = !key_valid;
     issue_slot = key_valid ? key_slot : '0;
+    issue_first = key_valid ? key_first : staged_first;
     issue_last = key_valid ? key_last : staged_last;
+    issue_value = key_valid ? key_value : staged_value;
     issue_value_invalid = key_valid ? key_invalid : staged_invalid;
   end
 
@@ -165,42 +166,13 @@ module prawn_score_accumulate #(
   logic [1:0] pipe_invalid;
   logic [1:0] pipe_head [2];
 
-  // The running operand is selected a cycle ahead, from the issue of the next
-  // cycle, because the two-cycle add loop has no room for the slot compare.
-  // The stored sum read ahead takes the write of this cycle.
-  logic ahead_key;
-  logic [SLOT_BITS-1:0] ahead_slot;
-  logic ahead_first;
-  logic ahead_write;
-  logic use_sum;
-  logic [31:0] stored;
-  logic stored_invalid;
-
-  assign ahead_key = rst_n && key_ahead_valid;
-  assign ahead_slot = ahead_key ? key_ahead_slot : '0;
-  assign ahead_first = ahead_key ? key_ahead_first : (row_take ? queue_first : staged_first);
-  assign ahead_write = pipe_valid[1] && (pipe_slot[1] == ahead_slot);
-
-  // the other operand's select, also from a register
-  logic key_selected;
-
-  always_ff @(posedge clk) begin
-    key_selected <= ahead_key;
-  end
-
-  assign issue_value = key_selected ? key_value : staged_value;
-
-  always_ff @(posedge clk) begin
-    use_sum <= rst_n && !ahead_first && pipe_valid[0] && (pipe_slot[0] == ahead_slot);
-    stored <= ahead_first ? 32'h0 : (ahead_write ? sum : accumulator[ahead_slot]);
-    stored_invalid <= !ahead_first && (ahead_write ? (pipe_invalid[1] || overflow) : accumulator_invalid[ahead_slot]);
-  end
-
+  logic bypass;
   logic [31:0] running;
   logic running_invalid;
 
-  assign running = use_sum ? sum : stored;
-  assign running_invalid = use_sum ? (pipe_invalid[1] || overflow) : stored_invalid;
+  assign bypass = pipe_valid[1] && (pipe_slot[1] == issue_slot);
+  assign running = issue_first ? 32'h0 : (bypass ? sum : accumulator[issue_slot]);
+  assign running_invalid = !issue_first && (bypass ? (pipe_invalid[1] || overflow) : accumulator_invalid[issue_slot]);
 
   prawn_fp32_add #(
     .STAGES(2)

@@ -47,7 +47,7 @@ module prawn_score_array #(
   localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1;
   localparam int SLOTS = 2 * GROUPS;
   localparam int SLOT_BITS = $clog2(SLOTS);
-  localparam int LANE_DELAY = 7;
+  localparam int LANE_DELAY = 5;
 
   typedef struct packed {
     logic weight;
@@ -302,15 +302,6 @@ module prawn_score_array #(
 
   assign key_slot = SLOT_BITS'({value_tag.group, value_tag.second});
 
-  // the same key add a cycle ahead, for the running sums' operand select
-  logic key_ahead_add;
-  logic [SLOT_BITS-1:0] key_ahead_slot;
-  logic key_ahead_first;
-
-  assign key_ahead_add = value_valid_pipe[LANE_DELAY-2] && !value_tag_pipe[LANE_DELAY-2].weight;
-  assign key_ahead_slot = SLOT_BITS'({value_tag_pipe[LANE_DELAY-2].group, value_tag_pipe[LANE_DELAY-2].second});
-  assign key_ahead_first = value_tag_pipe[LANE_DELAY-2].block == 5'd0;
-
   for (genvar l = 0; l < LANE_HEADS; l++) begin : g_sum
     prawn_score_accumulate #(
       .SLOTS(SLOTS),
@@ -320,9 +311,7 @@ module prawn_score_array #(
       .rst_n(rst_n),
       .key_valid(key_add),
       .key_slot(key_slot),
-      .key_ahead_valid(key_ahead_add),
-      .key_ahead_slot(key_ahead_slot),
-      .key_ahead_first(key_ahead_first),
+      .key_first(value_tag.block == 5'd0),
       .key_last(value_tag.block == 5'd17),
       .key_value(lane_value[l]),
       .key_invalid(lane_invalid[l]),

@@ -9,34 +9,26 @@ module prawn_score_key
   output logic nan
 );
 
-  // k = {sign, mantissa} x 2^shift, with k4 for fp4 and k8 for fp8. sign and
-  // mantissa form one 5-bit two's complement value, so that the products need
-  // not negate the query behind the key register
+  // k = sign x mantissa x 2^shift, with k4 for fp4 and k8 for fp8
   always_comb begin
     nan = 1'b0;
     for (int i = 0; i < 32; i++) begin
       logic [3:0] fp4;
       logic [7:0] fp8;
-      logic negative;
-      logic [4:0] magnitude;
-      logic [4:0] value;
       fp4 = data[4*i +: 4];
       fp8 = data[8*i +: 8];
       if (kind == BK_LATENT) begin
-        negative = fp4[3];
-        magnitude = (fp4[2:1] == 2'd0) ? {4'b0, fp4[0]} : {3'b0, 1'b1, fp4[0]};
+        sign[i] = fp4[3];
+        mantissa[4*i +: 4] = (fp4[2:1] == 2'd0) ? {3'b0, fp4[0]} : {2'b0, 1'b1, fp4[0]};
         shift[4*i +: 4] = (fp4[2:1] == 2'd0) ? 4'd0 : {2'b0, fp4[2:1] - 2'd1};
       end else begin
-        negative = fp8[7];
-        magnitude = (fp8[6:3] == 4'd0) ? {2'b0, fp8[2:0]} : {1'b0, 1'b1, fp8[2:0]};
+        sign[i] = fp8[7];
+        mantissa[4*i +: 4] = (fp8[6:3] == 4'd0) ? {1'b0, fp8[2:0]} : {1'b1, fp8[2:0]};
         shift[4*i +: 4] = (fp8[6:3] == 4'd0) ? 4'd0 : fp8[6:3] - 4'd1;
         if (fp8[6:0] == 7'h7F) begin
           nan = 1'b1;
         end
       end
-      value = negative ? -magnitude : magnitude;
-      sign[i] = value[4];
-      mantissa[4*i +: 4] = value[3:0];
     end
   end
 

@@ -15,7 +15,7 @@ module prawn_score_lane
   output value_invalid
 );
 
-  // block sum, five stages
+  // block sum, three stages
   logic signed [30:0] sum;
 
   prawn_score_dot u_dot (
@@ -29,18 +29,17 @@ module prawn_score_lane
 
   // exponent qs + ks - 254 - c, timed to meet the sum
   logic signed [9:0] exponent;
-  logic signed [9:0] exponent_pipe [5];
-  logic invalid_pipe [7];
+  logic signed [9:0] exponent_pipe [3];
+  logic invalid_pipe [5];
 
   assign exponent = $signed({2'b0, query_scale}) + $signed({2'b0, key_scale}) - (latent ? 10'sd255 : 10'sd263);
 
   always_ff @(posedge clk) begin
     exponent_pipe[0] <= exponent;
-    for (int i = 1; i < 5; i++) begin
-      exponent_pipe[i] <= exponent_pipe[i - 1];
-    end
+    exponent_pipe[1] <= exponent_pipe[0];
+    exponent_pipe[2] <= exponent_pipe[1];
     invalid_pipe[0] <= query_invalid || key_invalid || (query_scale == 8'hFF) || (key_scale == 8'hFF);
-    for (int i = 1; i < 7; i++) begin
+    for (int i = 1; i < 5; i++) begin
       invalid_pipe[i] <= invalid_pipe[i - 1];
     end
   end
@@ -53,11 +52,11 @@ module prawn_score_lane
   ) u_convert (
     .clk(clk),
     .value(sum),
-    .exponent(exponent_pipe[4]),
+    .exponent(exponent_pipe[2]),
     .y(value),
     .ovf(overflow)
   );
 
-  assign value_invalid = invalid_pipe[6] || overflow;
+  assign value_invalid = invalid_pipe[4] || overflow;
 
 endmodule

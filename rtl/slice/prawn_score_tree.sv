@@ -1,21 +1,16 @@
 module prawn_score_tree (
   input clk,
-  input [32*12-1:0] products,
-  input [32*4-1:0] shifts,
+  input [32*26-1:0] products,
   output logic signed [30:0] sum
 );
 
   // carry-save rows left after each level of full adders
   localparam int ROWS [9] = '{32, 22, 15, 10, 7, 5, 4, 3, 2};
 
-  // the shifts and two levels fill the first stage, four levels the second,
-  // the last two the third and the final add the fourth
-  localparam int FIRST_CUT = 2;
-  localparam int SECOND_CUT = 6;
+  // five levels fill the first stage, the last three and the final add the second
+  localparam int CUT = 5;
 
-  logic [30:0] first_rows [ROWS[FIRST_CUT]];
-  logic [30:0] second_rows [ROWS[SECOND_CUT]];
-  logic [30:0] final_rows [2];
+  logic [30:0] cut_rows [ROWS[CUT]];
 
   for (genvar level = 0; level < 8; level++) begin : g_level
     localparam int ADDERS = ROWS[level] / 3;
@@ -23,15 +18,12 @@ module prawn_score_tree (
     logic [30:0] in [ROWS[level]];
     logic [30:0] out [ROWS[level+1]];
 
-    // products q x k, exact in 26 bits once shifted
     if (level == 0) begin : g_first
-      for (genvar i = 0; i < 32; i++) begin : g_shift
-        assign in[i] = 31'($signed(26'(26'($signed(products[12*i +: 12])) <<< shifts[4*i +: 4])));
+      for (genvar i = 0; i < 32; i++) begin : g_extend
+        assign in[i] = 31'($signed(products[26*i +: 26]));
       end
-    end else if (level == FIRST_CUT) begin : g_cut_first
-      assign in = first_rows;
-    end else if (level == SECOND_CUT) begin : g_cut_second
-      assign in = second_rows;
+    end else if (level == CUT) begin : g_cut
+      assign in = cut_rows;
     end else begin : g_next
       assign in = g_level[level-1].out;
     end
@@ -53,15 +45,13 @@ module prawn_score_tree (
   end
 
   always_ff @(posedge clk) begin
-    first_rows <= g_level[FIRST_CUT-1].out;
-    second_rows <= g_level[SECOND_CUT-1].out;
-    final_rows <= g_level[7].out;
+    cut_rows <= g_level[CUT-1].out;
   end
 
   // the sum fits 31 bits, so carries past the top bit are dropped. written as
   // a prefix adder, since synthesis left the plain sum as a ripple chain
   always_ff @(posedge clk) begin
-    sum <= $signed(prefix_add(final_rows[0], final_rows[1]));
+    sum <= $signed(prefix_add(g_level[7].out[0], g_level[7].out[1]));
   end
 
   function automatic logic [30:0] prefix_add(input logic [30:0] a, input logic [30:0] b);

@@ -243,13 +243,9 @@ module prawn_softmax
   state_t state;
   logic [6:0] count;
 
-  // a flop of its own for state == EPILOGUE, which selects every operand bit
-  // of the shared adder
-  logic epilogue;
-
-  localparam int MUL_STAGES = 4;
+  localparam int MUL_STAGES = 3;
   localparam int MUL_LATENCY = MUL_STAGES + 1;
-  localparam int ADD_LATENCY = 4;
+  localparam int ADD_LATENCY = 3;
   localparam int EXP_LATENCY = 4;
   localparam int CONVERT_LATENCY = ADD_LATENCY;
   localparam int RESULT = ADD_LATENCY + 1;
@@ -423,7 +419,7 @@ module prawn_softmax
   logic [31:0] epilogue_b;
 
   always_comb begin
-    if (epilogue) begin
+    if (state == EPILOGUE) begin
       add_a = epilogue_a;
       add_b = epilogue_b;
     end else begin
@@ -575,33 +571,14 @@ module prawn_softmax
     end
   endfunction
 
-  // scale2(l, alpha) is formed ahead of its count: l and alpha of the head two
-  // counts on are picked, and scaled in the next cycle, since the head select
-  // and the exponent add leave no room in front of the operand register. A
-  // pass start at either edge clears l, and scale2 of +0 is +0, so flags of
-  // those edges stand in for the cleared l.
-  logic [1:0] pick_head;
-  logic [31:0] l_pick;
-  logic [8:0] alpha_pick;
-  logic clear_pick;
-  logic l_cleared;
-
-  assign pick_head = {!count[1], count[0]};
-
-  always_ff @(posedge gclk) begin
-    l_pick <= l[pick_head];
-    alpha_pick <= alpha[pick_head];
-    clear_pick <= !rst_n || ps_valid;
-    l_scaled <= fp32_scale2(l_pick, alpha_pick);
-    l_cleared <= clear_pick || !rst_n || ps_valid;
-  end
+  assign l_scaled = fp32_scale2(l[epilogue_head], alpha[epilogue_head]);
 
   always_comb begin
     if (count < 7'd4) begin
       epilogue_a = m[epilogue_head];
       epilogue_b = {!m_new[epilogue_head][31], m_new[epilogue_head][30:0]};
     end else begin
-      epilogue_a = l_cleared ? 32'd0 : l_scaled;
+      epilogue_a = l_scaled;
       epilogue_b = sum_value[epilogue_head];
     end
   end
@@ -654,16 +631,6 @@ module prawn_softmax
   end
 
   // state sequence
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      epilogue <= 1'b0;
-    end else if ((state == EXPONENT) && (count == 7'(64 + PIPE_DEPTH))) begin
-      epilogue <= 1'b1;
-    end else if ((state == EPILOGUE) && p_commit) begin
-      epilogue <= 1'b0;
-    end
-  end
-
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       state <= IDLE;

@@ -153,6 +153,7 @@ module prawn_value_array #(
   logic last_2;
   logic [127:0] data_2;
   logic [15:0] weight_2 [HEADS];
+  logic [17:0] triple_2 [HEADS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,17 +168,17 @@ module prawn_value_array #(
     last_2 <= last_1;
     data_2 <= data_1;
     for (int j = 0; j < HEADS; j++) begin
-      weight_2[j] <= (usable_1[j] && (shift_1[j] >= 10'sd0) && (shift_1[j] < 10'sd16)) ? pm_1[j] >> shift_1[j][3:0] : 16'd0;
+      logic [15:0] aligned;
+      aligned = (usable_1[j] && (shift_1[j] >= 10'sd0) && (shift_1[j] < 10'sd16)) ? pm_1[j] >> shift_1[j][3:0] : 16'd0;
+      weight_2[j] <= aligned;
+      triple_2[j] <= {2'b00, aligned} + {1'b0, aligned, 1'b0};
     end
   end
 
-  // stage 3: 3 x weight, in a stage of its own behind the shift
+  // stage 3: the lanes' adds, with flags shared by all lanes
   logic valid_3;
   logic first_3;
   logic last_3;
-  logic [127:0] data_3;
-  logic [15:0] weight_3 [HEADS];
-  logic [17:0] triple_3 [HEADS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,40 +191,17 @@ module prawn_value_array #(
   always_ff @(posedge clk) begin
     first_3 <= first_2;
     last_3 <= last_2;
-    data_3 <= data_2;
-    for (int j = 0; j < HEADS; j++) begin
-      weight_3[j] <= weight_2[j];
-      triple_3[j] <= {2'b00, weight_2[j]} + {1'b0, weight_2[j], 1'b0};
-    end
-  end
-
-  // stage 4: the lanes' adds, with flags shared by all lanes
-  logic valid_4;
-  logic first_4;
-  logic last_4;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_4 <= 1'b0;
-    end else begin
-      valid_4 <= valid_3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    first_4 <= first_3;
-    last_4 <= last_3;
   end
 
   // lanes, head-major: lane 32j + e takes element e for local head j
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     prawn_value_lane u_lane (
       .clk(clk),
-      .add_valid(valid_4),
-      .add_first(first_4),
-      .weight(weight_3[lane / 32]),
-      .weight_triple(triple_3[lane / 32]),
-      .code(data_3[4*(lane % 32) +: 4]),
+      .add_valid(valid_3),
+      .add_first(first_3),
+      .weight(weight_2[lane / 32]),
+      .weight_triple(triple_2[lane / 32]),
+      .code(data_2[4*(lane % 32) +: 4]),
       .partial(partial[25*lane +: 25])
     );
   end
@@ -235,7 +213,7 @@ module prawn_value_array #(
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= valid_4 && last_4;
+      done <= valid_3 && last_3;
     end
   end
 
@@ -250,6 +228,6 @@ module prawn_value_array #(
     assign block_alpha[9*j +: 9] = hold_alpha[j];
   end
 
-  assign busy = valid_1 || valid_2 || valid_3 || valid_4 || done;
+  assign busy = valid_1 || valid_2 || valid_3 || done;
 
 endmodule

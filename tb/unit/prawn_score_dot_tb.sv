@@ -33,8 +33,8 @@ module prawn_score_dot_tb;
     .sum(sum)
   );
 
-  // five register stages from the products to the sum
-  localparam int DELAY = 5;
+  // three register stages from the products to the sum
+  localparam int DELAY = 3;
 
   logic [30:0] expected [$];
   int checked;

@@ -27,7 +27,7 @@ records in `runs/` name each run.
 | slice setup at SS, func | 0 ps | -34.3 ps, 3 of 59,834 ends (sign-off, on a route with shorts) | `runs/signoff_first.rst` |
 | slice static drop | 1.0% | VDD 1.30%, VSS 1.43% (sign-off) | `runs/signoff_first.rst` |
 | slice hold at FF, both modes | 0 ps | met (sign-off) | `runs/signoff_first.rst` |
-| slice setup at placement | -45 ps aim | -57.3 ps, 90 ends (commit 74daac3, placement only) | `runs/slice_rtl_timing_second.rst`, run r7 |
+| slice setup at placement | -45 ps aim | -81.6 ps | `runs/slice_route_first.rst`, run E |
 | top setup at SS / hold at FF | 0 ps | +4.3 / -23.9 ps after the global route's repair, estimate | `runs/top_route_first.rst` |
 | flat timing, both levels, func | 0 ps | setup -34.4 ps at SS, hold -40.6 ps at FF, estimate | `runs/top_route_first.rst` |
 | slice cells (synthesis) | 150,000 | 103,420 | `runs/slice_route_first.rst` |
