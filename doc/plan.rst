@@ -185,3 +185,15 @@ ignores writes. The window's registered strobe, address and data reach the
 softmax unit, which decodes them itself and holds the pass's start values of
 m and l. The merge's first-tile flag keeps the accumulators independent of
 those start values. A later sink logit then changes only the softmax unit.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 538a02c, whose files under ``rtl/`` are those of
+commit 59bd850, the RTL of the first routes and the first whole sign-off
+runs. From there on a change under ``rtl/`` needs a reason from a sign-off
+report, a review finding or a failing test, given in its commit message,
+and the landing checks run the coverage check at both levels. The second
+timing round of the slice (pipelined score tree and FP32 units) is held
+back on branch wt-rtl until a floorplan routes it; its reason is the slice's
+setup miss in sign-off.
