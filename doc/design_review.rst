@@ -191,7 +191,9 @@ Minor findings
        came within the end-of-line rule of the banks' own M4 supply bars.
      - The strip beside the fence takes no cells, and the inner pin group
        stays above the fence, beside the bank row, so the wires between banks
-       and arrays spread over the fence. Each bank is moved right by less than
-       one M5 pitch so that its pin column lies halfway between two tracks,
-       and the router comes in on M4 from the channel.
+       and arrays spread over the fence (2,637 violations left). Moving each
+       bank so that its pin column lies halfway between two M5 tracks cleared
+       the banks' pins, but the placement that followed from the moved banks
+       left more violations elsewhere, so the banks stay where they were and
+       their pins remain open.
      - ``runs/slice_route_second.rst``; ``make prawn_slice-route-check``.

@@ -158,8 +158,7 @@ value arrays fill the outer half. The broadcast, query and clock pins sit on
 the outer half of the pin edge beside those arrays, and the window, output,
 status, reset and scan pins on the inner half beside the bank row, clear of
 the fence (design review C8). The strip between the fence and the pin edge
-holds no cells, and each bank's pin column lies halfway between two M5
-tracks (C9). SRAMs are never turned by 90 degrees, because their M4 pins
+holds no cells (C9). SRAMs are never turned by 90 degrees, because their M4 pins
 would then cross the layer's direction.
 
 At the top the spine is a vertical strip between two columns of slices, SW

@@ -5,8 +5,8 @@ The slice netlist of commit 59bd850 (103,420 cells after synthesis) was
 routed again on this machine to find why the router keeps thousands of
 violations. Each run below is ``make prawn_slice-route`` in a build folder of
 its own, from the same synthesis, with the change that the row names. Runs
-base to v9 used 4 or 8 threads, v10 and v11 the 6 threads that the landing
-checks use. Tracks over 115% is the global router's count of demand beyond
+base to v9 used 4 or 8 threads, v10, v11 and v14 the 6 threads that the
+landing checks use. Tracks over 115% is the global router's count of demand beyond
 what it expects detailed routing to fill (GRT-9012), and hold buffers is
 the sum of the clock tree stage's and the global route stage's hold repair.
 
@@ -26,6 +26,8 @@ v6     v4, banks shifted off the M5 tracks, cells inside the       91,895       
 v8     v4, banks shifted, HB hold cells allowed                    global route stopped (GRT-0232)
 v9     v3, banks shifted, HB hold cells allowed                    54,796       10,499  5,421
 v10    v3, banks shifted (commit 028bca5, 6 threads)               81,764       18,167  10,191
+v11    v10, cells inside the fence joined to its group (6 threads) 73,967       19,312  6,704
+v14    v3 on 6 threads (the landed setting)                        59,816       13,199  2,637
 =====  ==========================================================  ===========  ======  ==========
 
 Cause
@@ -74,9 +76,13 @@ Every run keeps two areas. The score array's dot-product logic (x 60 to
 140 um, y 60 to 100 um) holds 1,700 to 7,000 violations on the array's own
 nets, at a cell density of 0.77 to 0.92 beside 1,000 hold buffers in a
 40 by 16 um box. In some runs the rows under the fence fill again (v10: 2,650
-violations at y 120 to 126 um). Runs that differ only in thread count or in a
-bank shift of 47 nm end between 2,637 and 10,191 violations, so a single run
-does not separate a change of a few hundred violations from that spread.
+violations at y 120 to 126 um). The router gives the same result on 4 and 6
+threads (v3 and v14 match in every pass), but a bank shift of at most 47 nm
+moved the count from 2,637 (v3) to 10,191 (v10), since the whole placement
+follows from the macros' places. The bank shift is therefore left out of the
+landed floorplan, and the 890 violations at the banks' pins stay with it.
+Joining the cells that repair leaves inside the fence to its group (v11)
+kept the rows under the fence from filling, but did not lower the count.
 
 Hold repair decides much of the cell count. The global route stage's own
 hold repair started at -60 ps on the query register inputs and the
@@ -91,8 +97,7 @@ setup repair had resized the paths:
 What failed or went unchecked
 -----------------------------
 
-* No run routes clean; the best, v3, keeps 2,637 violations.
-* v6 was stopped in detailed routing and v11 (v10 with the fence join) had
-  not ended when this record was written.
+* No run routes clean; the best, v3 and v14, keeps 2,637 violations.
+* v6 was stopped in detailed routing.
 * The spread between runs was measured only on the pairs above, not on
   repeated runs of one setting.
