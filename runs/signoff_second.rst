@@ -1,0 +1,112 @@
+Second whole sign-off runs
+==========================
+
+The layouts of the first whole runs were rebuilt on this machine from commit
+59bd850 (the slice, 6,936 router violations) and from commit fb950f0 with
+the path fix of ccf1ead (the top, on views of that routed slice), and
+``signoff run`` was started whole on each with ``-j 2``.
+
+* ``slice_whole_1`` (slice, started at 59bd850) ran for 2 h 20 min and was
+  then ended by the kernel's out-of-memory killer while the top's run and
+  several layout runs shared the machine. It had reported 20 checks.
+* ``top_whole_1`` (top, started at ccf1ead) was ended the same way after
+  four minutes.
+* ``top_whole_2`` (top, started at ccf1ead) ran on. The slice RTL changed
+  under it at 07cf4d9 and back at 538a02c, between its power and bench
+  checks; the spine's RTL did not change.
+* ``slice_whole_2`` (slice) was started in a separate checkout of commit
+  8b14f0f, whose RTL is that of 59bd850, on the same build folder.
+
+Neither level passes. The tables give every check that reported, from the
+run named.
+
+Slice
+-----
+
+=============  ========  =============  ===================================================================
+check          result    run            figure or failing line
+=============  ========  =============  ===================================================================
+lock           pass      both
+size           pass      both
+structure      pass      both           one unread input, listed
+design         pass      both
+placement      pass      both
+grid           pass      both
+crossings      pass      both
+lvs            open      both           477 shorts, from the router's 6,936 violations
+equiv          pass      both           compared with scan_en = 0, scan outputs left out
+macros         pass      both
+rtl            pass      both           1,452 of 85,105 points rest on 20,000 random cycles
+coverage       pass      whole_1
+power          pass      whole_1        an estimate: the SRAM and register file power is Liberty's and the
+                                        configuration's
+bench          pass      whole_1        15 of 15 runs, through the top's bench
+electrical     open      both           slew over 0.32 ns at 390 scan inputs at SS (worst 0.68 ns); the
+                                        worst one's net is among the router's violations
+parasitics     pass      both
+slack          open      both           setup func SS -34.3 ps, 3 of 59,834 ends, score carry-save tree
+corners        pass      both
+ir             open      whole_1        VDD 1.30% at a clock buffer under the fence, VSS 1.43% in a bank
+                                        pair's channel (at most 1.0%)
+=============  ========  =============  ===================================================================
+
+Top
+---
+
+=============  ========  ===================================================================================
+check          result    figure or failing line (``top_whole_2``)
+=============  ========  ===================================================================================
+lock           pass
+size           pass
+structure      pass      eight unread AHB-Lite inputs, listed
+design         pass
+equiv          pass
+placement      pass
+grid           pass
+macros         pass
+lvs            open      44 shorts between signal nets of the top
+power          pass      an estimate: the slices' power is their views'
+ir             error     ``power.sources: ['M9', 20.6, 565.6] lies on no wire of VDD``
+parasitics     pass
+electrical     fail      slew at the slices' clock pins 0.86 ns at SS (at most 0.32); 37 ports with no
+                         buffer (in_valid, scan_in)
+slack          fail      setup func SS -15.9 ps (in_valid to the intake's clock gate), hold func -22.6 ps at
+                         SS and -14.4 ps at FF on 45 to 96 ends (u_broadcast.bv_next_scale SI), hold shift
+                         -103 ps (scan_in[16]), output hold shift -343 ps at scan_out[0]
+corners        pass
+crossings      fail      338 crossings unlisted in func and 521 in shift
+bench          pass      16 of 16 runs
+clocks         fail      clock slew 246 ps at TT on 40 of 13,155 pins (at most 60), at the slice ports' flops
+constrained    pass
+exceptions     pass
+sdc            pass
+routing        pass
+coverage       pass
+gatesim        pass      24 of 24 runs
+=============  ========  ===================================================================================
+
+Causes and next fixes
+---------------------
+
+* The drop analysis's sources had been drawn from the top's floorplan on the
+  earlier 194 x 291 um slice outline; they are regenerated from the current
+  floorplan at 8b14f0f.
+* The top had no ``[[crossing]]`` entries, since its first whole run never
+  reached the check. The entries are written at afa7f78 (reset
+  synchronizers, the register bridge's toggles and held words, the port-open
+  flag, scan data in each mode).
+* The slices' clock pins hang on the tree's trunk net, which then runs
+  several hundred micrometres to each slice with no buffer, and the spine's
+  port flops on that net see the same slow edge. Each slice pin needs its
+  own buffered branch, timed against the slice's insertion delay.
+* The scan ports meet logic without a buffer, because the flow's port
+  buffering skips them; the shift hold misses are on the same ports.
+* The slice's LVS shorts and scan-input slews follow the router's
+  violations; the slice's setup miss is the score tree that the second
+  timing round pipelines (held back, see its run record).
+
+What failed or went unchecked
+-----------------------------
+
+* No whole run has ended at either level.
+* The crossings entries and the new drop sources were not run again.
