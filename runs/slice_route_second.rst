@@ -94,10 +94,22 @@ setup repair had resized the paths:
    Found 1918 endpoints with hold violations.   0 | -59.970 | u_ingress.ql_data_q[155]/D
    Found 2265 endpoints with hold violations.   0 | -67.542 | u_attend.u_merge.g_term[0].u_term.pipe[1][11]/SI
 
+Placed timing
+-------------
+
+The landed floorplan costs placed setup slack. ``make prawn_slice-report`` on
+v14's placement gives -239.8 ps (TNS -32.6 ns), against -81.6 ps on the
+floorplan of 59bd850. With the strip closed, the merge's snapshot and its
+terms sit on either side of the fence (97 um apart, 350 ps of wire), and the
+softmax state's fanout runs 220 um. The clock tree stage's repair takes it to
++16.4 ps and the global route stage's to +8.2 ps by their estimates, with
+hold met against the 10 ps margin.
+
 What failed or went unchecked
 -----------------------------
 
 * No run routes clean; the best, v3 and v14, keeps 2,637 violations.
 * v6 was stopped in detailed routing.
+* The landed floorplan was not taken to GDS or through sign-off.
 * The spread between runs was measured only on the pairs above, not on
   repeated runs of one setting.
