@@ -25,6 +25,9 @@ slice_place_lanes64           placement    -120.0 ps    -33,697 ps    +6.2 ps   
 slice_rtl_timing              placement    -80.5 ps     -9,603 ps     -3.7 ps     62% of die    --     --
 slice_route_first, s3         global rt.   --           --            --          140,005 tr.   --     --
 slice_route_first, E          detail rt.   +10.7 (c)    0 ps          met (b)     none          6,770  --
+slice_rtl_timing_second, r7   placement    -57.3 ps     -1,650 ps     -7.7 ps     stops         --     --
+slice_route_second, v14       placement    -239.8 ps    -32,641 ps    +2.4 ps     --            --     27,945 um2
+slice_route_second, v14       detail rt.   +8.2 (c)     0 ps          met (b)     none          2,637  --
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout.
@@ -88,6 +91,13 @@ top_route_first, trunk          detail rt.   +4.3 ps      none            36,980
   them, and the slice coverage figures.
 * signoff_first.rst: the first whole sign-off runs of both levels and their
   failing lines.
+* slice_rtl_timing_second.rst: the second RTL timing round of the slice,
+  which placed at -57.3 ps but did not route on the new floorplan and was
+  reverted.
+* slice_route_second.rst: the strip beside the softmax fence, the banks' pin
+  columns, the spread between routes and the landed floorplan.
+* signoff_second.rst: the second whole sign-off runs of both levels, ended
+  by the machine's memory or still running, and their failing lines.
 * top_gatesim.rst: the top's gate simulation, which slice assertions stopped
   from random starts before the reset had reached the slices, and the bench
   change that holds them off until the power-up reset has passed.

@@ -13,55 +13,66 @@ tiles and broadcasts them. The engine holds 59 SRAMs.
 
 ## Targets and results
 
-The design is not signed off. Both levels have been taken to GDS once, and
-a whole sign-off run was started at each level; neither had ended when these
-figures were taken, and no level passes (`runs/signoff_first.rst`). Every open
-item is listed in `signoff/pending`. The slice's layout and sign-off figures
-come from commit 6908576, the top's layout from commit af3f713, and the
-records in `runs/` name each run.
+The design is not signed off, and no level passes. The slice's floorplan
+landed at commit 9be0128 routes with 2,637 router violations, and it has not
+yet been taken to GDS. The whole sign-off runs of this session ran on the
+earlier layouts: the slice of commit 59bd850 (6,936 violations) and the top
+built on it at commit ccf1ead. Neither run ended (`runs/signoff_second.rst`).
+The RTL is frozen at commit 538a02c (`doc/plan.rst`, section RTL freeze).
+Every open item is listed in `signoff/pending`, and the records in `runs/`
+name each run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | tokens a cycle: token_cycles x lanes | at most 2,304 | 36.00 x 64 = 2,304 | testbench `test=workload` |
 | lanes per slice | 64 to 128 | 64 | `runs/slice_synth_first.rst` |
-| slice setup at SS, func | 0 ps | -34.3 ps, 3 of 59,834 ends (sign-off, on a route with shorts) | `runs/signoff_first.rst` |
-| slice static drop | 1.0% | VDD 1.30%, VSS 1.43% (sign-off) | `runs/signoff_first.rst` |
-| slice hold at FF, both modes | 0 ps | met (sign-off) | `runs/signoff_first.rst` |
-| slice setup at placement | -45 ps aim | -81.6 ps | `runs/slice_route_first.rst`, run E |
-| top setup at SS / hold at FF | 0 ps | +4.3 / -23.9 ps after the global route's repair, estimate | `runs/top_route_first.rst` |
+| slice setup at SS, func | 0 ps | -34.3 ps, 3 of 59,834 ends (sign-off on the 59bd850 layout, a route with shorts) | `runs/signoff_second.rst` |
+| slice hold at FF, both modes | 0 ps | met (same runs) | `runs/signoff_second.rst` |
+| slice static drop | 1.0% | VDD 1.30%, VSS 1.43% (same layout) | `runs/signoff_second.rst` |
+| slice setup at placement | -45 ps aim | -239.8 ps on the landed floorplan, -81.6 ps on the earlier one; +8.2 ps after the global route's repair, estimate | `runs/slice_route_second.rst` |
+| slice routing, M1 to M6 | no router violation | 2,637 violations (landed floorplan, run v14) | `runs/slice_route_second.rst` |
+| top setup at SS / hold at FF | 0 ps | -15.9 / -14.4 ps, func (sign-off on the ccf1ead layout) | `runs/signoff_second.rst` |
+| top clock slew at TT | 60 ps | 246 ps on 40 pins beside the slices' clock pins | `runs/signoff_second.rst` |
 | flat timing, both levels, func | 0 ps | setup -34.4 ps at SS, hold -40.6 ps at FF, estimate | `runs/top_route_first.rst` |
 | slice cells (synthesis) | 150,000 | 103,420 | `runs/slice_route_first.rst` |
 | spine cells (synthesis) | 56,000 | 36,980 | `runs/top_route_first.rst` |
 | slice outline and starting utilization | 2:3, 62% | 170.64 x 255.96 um core, 62.2% | `scripts/check_floorplan.py` |
-| slice routing, M1 to M6 | no router violation | 6,936 violations | `runs/slice_route_first.rst` |
 | top routing, M1 to M7, M8 and M9 for supplies | no router violation | 0 violations | `runs/top_route_first.rst` |
-| scan chains | at most 500 (slice 450) flops | slice 64 of 431 to 432; top 284, spine 109 to 484; all shift clean | `runs/own_checks_first.rst`, `runs/top_route_first.rst` |
+| scan chains | at most 500 (slice 450) flops | slice 64 of 431 to 432; top 284, spine 109 to 484; all shift clean | `runs/own_checks_first.rst`, `make scan-shift` on run v14 |
 | channel between slices | at most 12 um | 2.136 um | `doc/floorplan.rst` |
-| SLVT share | at most 35% | 11.17% of 137,615 cells, routed slice | `make slvt-share` |
-| idle power | at most 15% of full load | 0.7% of 88.7 mW at TT, routed slice with its clock tree, estimate (layout with shorts) | `make idle-power` on the routed slice |
-| equivalence, last netlist to RTL | proved | routed slice 57 s, routed top 18 s | `make equiv` |
-| bench coverage, slice | 90% lines and branches | 99.01% and 98.11% | `runs/bench_survivors.rst` |
+| SLVT share | at most 35% | 15.15% of 114,721 cells, placed slice of run v14 | `make slvt-share` |
+| idle power | at most 15% of full load | 0.7% of 88.7 mW at TT, routed slice with its clock tree, estimate (layout with shorts) | `runs/own_checks_first.rst` |
+| equivalence, last netlist to RTL | proved | routed slice of run v14 in 51 s; routed top 18 s | `make equiv` |
+| bench coverage | 90% lines and branches | slice 99.01% and 98.11%; top passes sign-off's coverage check | `runs/bench_survivors.rst`, `runs/signoff_second.rst` |
 | mutants, slice / top | 85% and 70% | 30 of 30 and 17 of 20 / 23 of 30 and 20 of 20 | `runs/top_mutants_second.rst` |
+| gate simulation, top | every run | 24 of 24 (sign-off) | `runs/top_gatesim.rst`, `runs/signoff_second.rst` |
 | broadcast latency | at most 5 cycles | 4 cycles from each SRAM read | `doc/schedule.rst`, spine unit bench |
+
+The picture shows the slice routed on the landed floorplan (run v14), drawn
+by `flow/common/save_route_image.tcl`.
 
 ## State
 
 Closed: the specification (`doc/interface.rst`), the bit-exact reference
-model, the RTL of every unit at full size, the top-level testbench (12 runs
-at both levels), the four-state reset check, constraints by mode, synthesis,
-floorplans, scan insertion and stitching at both levels, clock trees, routes
-and GDS at both levels (the slice's merged into the top's), equivalence of
-both routed netlists, and the own checks (scan shift through every chain,
-SLVT share, idle power, flat timing).
+model, the RTL of every unit at full size and its freeze, the top-level
+testbench (12 runs at both levels), the four-state reset check, constraints
+by mode, synthesis, floorplans, scan insertion and stitching at both levels,
+clock trees, routes and GDS at both levels (the slice's merged into the
+top's), equivalence of both routed netlists, the own checks (scan shift
+through every chain, SLVT share, idle power, flat timing), and the top's
+gate simulation.
 
-Open: the slice's route keeps 6,936 router violations and 477 shorts, so its
-sign-off fails on LVS and its timing rests on a faulty layout; slice setup
-misses by 34 ps on three ends, scan-input slews and the static drop are over
-their limits; the top's sign-off ran with a constraint error (fixed since)
-and shows 44 shorts; the top's mutant check catches 23 of 30, and its seven
-survivors are argued equivalent but not proved; flat timing misses in the
-spine's port paths; RTL freeze
-is not declared. `signoff/pending` lists each item with its figure.
+Open: the slice's route keeps 2,637 router violations on the landed
+floorplan, in the score array and at three banks' pins, and the earlier
+layout's 477 shorts fail LVS; the landed floorplan costs placed slack (the
+flow's repair recovers it by its estimates); slice setup misses by 34 ps on
+three ends of the score tree, whose pipelined RTL waits on branch wt-rtl
+for a floorplan that routes it; the slice's static drop is over its share;
+at the top, the slices' clock pins hang on an unbuffered trunk (clock and
+pin slews, hold), the scan ports lack buffers, and the crossings entries
+and drop sources written this session were not run again; the top's mutant
+check catches 23 of 30; no whole sign-off run has ended. `signoff/pending`
+lists each item with its figure.
 
 ## Documents
 
