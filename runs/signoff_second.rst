@@ -15,7 +15,10 @@ the path fix of ccf1ead (the top, on views of that routed slice), and
   under it at 07cf4d9 and back at 538a02c, between its power and bench
   checks; the spine's RTL did not change.
 * ``slice_whole_2`` (slice) was started in a separate checkout of commit
-  8b14f0f, whose RTL is that of 59bd850, on the same build folder.
+  8b14f0f, whose RTL is that of 59bd850, on the same build folder. It was
+  stopped after 80 minutes, before its DRC, mutants, gate simulation and
+  clock checks, to give the landing checks the machine; it had reported 20
+  checks.
 
 Neither level passes. The tables give every check that reported, from the
 run named.
@@ -37,10 +40,10 @@ lvs            open      both           477 shorts, from the router's 6,936 viol
 equiv          pass      both           compared with scan_en = 0, scan outputs left out
 macros         pass      both
 rtl            pass      both           1,452 of 85,105 points rest on 20,000 random cycles
-coverage       pass      whole_1
-power          pass      whole_1        an estimate: the SRAM and register file power is Liberty's and the
+coverage       pass      both
+power          pass      both           an estimate: the SRAM and register file power is Liberty's and the
                                         configuration's
-bench          pass      whole_1        15 of 15 runs, through the top's bench
+bench          pass      both           15 of 15 runs, through the top's bench
 electrical     open      both           slew over 0.32 ns at 390 scan inputs at SS (worst 0.68 ns); the
                                         worst one's net is among the router's violations
 parasitics     pass      both
@@ -83,6 +86,8 @@ sdc            pass
 routing        pass
 coverage       pass
 gatesim        pass      24 of 24 runs
+rtl            fail      384 of 13,186 registers differ, all in the quantizer (ql_data, d_sign, d_zero,
+                         e_zero, e_round_up); ``make equiv`` proves the same netlist equal to the RTL
 =============  ========  ===================================================================================
 
 Causes and next fixes
@@ -101,6 +106,10 @@ Causes and next fixes
   own buffered branch, timed against the slice's insertion delay.
 * The scan ports meet logic without a buffer, because the flow's port
   buffering skips them; the shift hold misses are on the same ports.
+* The top's register comparison disagrees with the project's equivalence
+  run on the quantizer alone. The cause was not traced; the last such
+  disagreement (the output packer's lane write) came from how one tool read
+  a construct that the other read correctly.
 * The slice's LVS shorts and scan-input slews follow the router's
   violations; the slice's setup miss is the score tree that the second
   timing round pipelines (held back, see its run record).
