@@ -107,9 +107,14 @@ Causes and next fixes
 * The scan ports meet logic without a buffer, because the flow's port
   buffering skips them; the shift hold misses are on the same ports.
 * The top's register comparison disagrees with the project's equivalence
-  run on the quantizer alone. The cause was not traced; the last such
-  disagreement (the output packer's lane write) came from how one tool read
-  a construct that the other read correctly.
+  run on the quantizer alone. The differing registers are the quantizer's
+  one-bit unpacked arrays (``logic d_sign [32]`` and its kin) and the data
+  that they feed, while its multi-bit arrays beside them (``d_shift``,
+  ``d_significand``) match, and the gate simulation of the same netlists
+  passes. A difference in how synthesis and the check name the elements of
+  such arrays is the likely cause; it was not shown. Declaring them as
+  packed vectors would be an RTL change after the freeze, with this report
+  as its reason.
 * The slice's LVS shorts and scan-input slews follow the router's
   violations; the slice's setup miss is the score tree that the second
   timing round pipelines (held back, see its run record).
