@@ -99,7 +99,9 @@ Causes and next fixes
 * The top had no ``[[crossing]]`` entries, since its first whole run never
   reached the check. The entries are written at afa7f78 (reset
   synchronizers, the register bridge's toggles and held words, the port-open
-  flag, scan data in each mode).
+  flag, scan data in each mode). ``signoff run signoff/prawn_mla.toml
+  --only crossings`` on the same layout then passed every crossing item
+  (run ``top_cross1``, 127 s), and the pending row was removed.
 * The slices' clock pins hang on the tree's trunk net, which then runs
   several hundred micrometres to each slice with no buffer, and the spine's
   port flops on that net see the same slow edge. Each slice pin needs its
@@ -123,4 +125,4 @@ What failed or went unchecked
 -----------------------------
 
 * No whole run has ended at either level.
-* The crossings entries and the new drop sources were not run again.
+* The new drop sources were not run again.

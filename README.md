@@ -69,8 +69,8 @@ flow's repair recovers it by its estimates); slice setup misses by 34 ps on
 three ends of the score tree, whose pipelined RTL waits on branch wt-rtl
 for a floorplan that routes it; the slice's static drop is over its share;
 at the top, the slices' clock pins hang on an unbuffered trunk (clock and
-pin slews, hold), the scan ports lack buffers, and the crossings entries
-and drop sources written this session were not run again; the top's mutant
+pin slews, hold), the scan ports lack buffers, and the drop sources written
+this session were not run again; the top's mutant
 check catches 23 of 30; no whole sign-off run has ended. `signoff/pending`
 lists each item with its figure.
 
