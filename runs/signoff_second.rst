@@ -86,6 +86,8 @@ sdc            pass
 routing        pass
 coverage       pass
 gatesim        pass      24 of 24 runs
+mutants        open      23 of 30 over all modules (bar 85%), 20 of 20 in control logic; the seven
+                         survivors of runs/top_mutants_second.rst
 rtl            fail      384 of 13,186 registers differ, all in the quantizer (ql_data, d_sign, d_zero,
                          e_zero, e_round_up); ``make equiv`` proves the same netlist equal to the RTL
 =============  ========  ===================================================================================
