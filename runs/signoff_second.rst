@@ -69,7 +69,8 @@ grid           pass
 macros         pass
 lvs            open      44 shorts between signal nets of the top
 power          pass      an estimate: the slices' power is their views'
-ir             error     ``power.sources: ['M9', 20.6, 565.6] lies on no wire of VDD``
+ir             error     ``power.sources: ['M9', 20.6, 565.6] lies on no wire of VDD``; passes in
+                         ``top_ir1`` with the regenerated sources
 parasitics     pass
 electrical     fail      slew at the slices' clock pins 0.86 ns at SS (at most 0.32); 37 ports with no
                          buffer (in_valid, scan_in)
@@ -77,7 +78,8 @@ slack          fail      setup func SS -15.9 ps (in_valid to the intake's clock 
                          SS and -14.4 ps at FF on 45 to 96 ends (u_broadcast.bv_next_scale SI), hold shift
                          -103 ps (scan_in[16]), output hold shift -343 ps at scan_out[0]
 corners        pass
-crossings      fail      338 crossings unlisted in func and 521 in shift
+crossings      fail      338 crossings unlisted in func and 521 in shift; passes in ``top_cross1``
+                         with the entries of afa7f78
 bench          pass      16 of 16 runs
 clocks         fail      clock slew 246 ps at TT on 40 of 13,155 pins (at most 60), at the slice ports' flops
 constrained    pass
@@ -97,7 +99,10 @@ Causes and next fixes
 
 * The drop analysis's sources had been drawn from the top's floorplan on the
   earlier 194 x 291 um slice outline; they are regenerated from the current
-  floorplan at 8b14f0f.
+  floorplan at 8b14f0f. ``signoff run signoff/prawn_mla.toml --only ir`` on
+  the same layout then gave a static drop of 0.85% on VDD and 0.79% on VSS
+  (run ``top_ir1``, at most 2.0%), an estimate since the slices' and SRAMs'
+  power comes from their views, and the pending row was removed.
 * The top had no ``[[crossing]]`` entries, since its first whole run never
   reached the check. The entries are written at afa7f78 (reset
   synchronizers, the register bridge's toggles and held words, the port-open
@@ -127,4 +132,3 @@ What failed or went unchecked
 -----------------------------
 
 * No whole run has ended at either level.
-* The new drop sources were not run again.

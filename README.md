@@ -32,6 +32,7 @@ name each run.
 | slice setup at placement | -45 ps aim | -239.8 ps on the landed floorplan, -81.6 ps on the earlier one; +8.2 ps after the global route's repair, estimate | `runs/slice_route_second.rst` |
 | slice routing, M1 to M6 | no router violation | 2,637 violations (landed floorplan, run v14) | `runs/slice_route_second.rst` |
 | top setup at SS / hold at FF | 0 ps | -15.9 / -14.4 ps, func (sign-off on the ccf1ead layout) | `runs/signoff_second.rst` |
+| top static drop | 2.0% | VDD 0.85%, VSS 0.79%, estimate (sign-off `--only ir`) | `runs/signoff_second.rst` |
 | top clock slew at TT | 60 ps | 246 ps on 40 pins beside the slices' clock pins | `runs/signoff_second.rst` |
 | flat timing, both levels, func | 0 ps | setup -34.4 ps at SS, hold -40.6 ps at FF, estimate | `runs/top_route_first.rst` |
 | slice cells (synthesis) | 150,000 | 103,420 | `runs/slice_route_first.rst` |
@@ -69,8 +70,7 @@ flow's repair recovers it by its estimates); slice setup misses by 34 ps on
 three ends of the score tree, whose pipelined RTL waits on branch wt-rtl
 for a floorplan that routes it; the slice's static drop is over its share;
 at the top, the slices' clock pins hang on an unbuffered trunk (clock and
-pin slews, hold), the scan ports lack buffers, and the drop sources written
-this session were not run again; the top's mutant
+pin slews, hold), and the scan ports lack buffers; the top's mutant
 check catches 23 of 30; no whole sign-off run has ended. `signoff/pending`
 lists each item with its figure.
 
