@@ -131,4 +131,11 @@ Causes and next fixes
 What failed or went unchecked
 -----------------------------
 
-* No whole run has ended at either level.
+* No whole run has ended at either level. ``top_whole_2`` was stopped after
+  about 3 h in its DRC, with 260 of 489 windows read, to end the session.
+  Those windows held 427,832 markers, most of them in the via enclosure
+  classes V7.M8.AUX.2 (153,475), V5.M6.AUX.2 (141,338), V4.M5.AUX.2 and
+  V6.M7.AUX.2; they were not compared with a stock block's classes. Its
+  levels, faults and record checks did not run.
+* The slice's DRC, mutants, gate simulation, clock and routing checks were
+  not reached by either slice run on this machine.
