@@ -147,8 +147,8 @@ module prawn_quantizer (
   logic c_special;
   logic [3:0] c_shift [32];
   logic [7:0] c_significand [32];
-  logic c_zero [32];
-  logic c_sign [32];
+  logic [31:0] c_zero;
+  logic [31:0] c_sign;
 
   assign c_special = c_emax == 8'hFF;
   assign c_scale = c_special ? 8'hFF : c_base - 8'd6;
@@ -174,8 +174,8 @@ module prawn_quantizer (
   logic d_slot;
   logic [3:0] d_shift [32];
   logic [7:0] d_significand [32];
-  logic d_zero [32];
-  logic d_sign [32];
+  logic [31:0] d_zero;
+  logic [31:0] d_sign;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -203,7 +203,7 @@ module prawn_quantizer (
   // The shift is at least 1, so the truncated magnitude is at most 127 and
   // only 127 rounded up saturates.
   logic [6:0] d_truncated [32];
-  logic d_round_up [32];
+  logic [31:0] d_round_up;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -221,9 +221,9 @@ module prawn_quantizer (
   logic [4:0] e_block;
   logic e_slot;
   logic [6:0] e_truncated [32];
-  logic e_round_up [32];
-  logic e_zero [32];
-  logic e_sign [32];
+  logic [31:0] e_round_up;
+  logic [31:0] e_zero;
+  logic [31:0] e_sign;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
