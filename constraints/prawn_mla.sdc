@@ -22,8 +22,13 @@ if {[llength $sram_cells]} {
   set_timing_derate -late 1.10 -cell_delay $sram_cells
 }
 
-# scan is off in this mode
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free (SCAN_EN_FREE=1) so that the shift paths get
+# hold repair from this file too; sign-off reads it with scan off.
+set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) == 1}]
+if {!$scan_en_free} {
+  # scan is off in this mode
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -74,9 +79,19 @@ set_input_delay {*}$clk_arrival 0 $clk_scan_in
 set_output_delay {*}$clk_arrival 0 $clk_scan_out
 set_input_delay {*}$hclk_arrival 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$hclk_arrival 0 [get_ports {scan_out[0]}]
-set_false_path -from [get_ports {scan_in[*]}]
-# the outputs of the chains, as above
-set_false_path -to [get_ports {scan_out[*]}]
+if {!$scan_en_free} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  # the outputs of the chains, as above
+  set_false_path -to [get_ports {scan_out[*]}]
+} else {
+  # In the flow the chains keep their hold checks at the zero delays of
+  # mode shift; their setup belongs to the shift period, which mode shift
+  # times, so it is left out here, as for the enable.
+  set_input_delay {*}$clk_arrival 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+  # the outputs of the chains, as above
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # asynchronous resets
 # Each raw reset enters two-flop synchronizers in both domains. The pins get a

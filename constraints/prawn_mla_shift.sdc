@@ -34,10 +34,22 @@ set hclk_arrival [at_mean_arrival hclk]
 
 # scan ports
 # scan_en is left free, so that both the shift and the capture paths are timed.
-# The tester launches every scan port on the clk edge. The chains on hclk are
-# timed from it as well, because both clocks share one waveform in this mode.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# The tester drives both clock pins with one waveform. Chain 0 holds the
+# spine's hclk flops, so its pins count from the hclk tree's mean arrival, and
+# every other scan pin from the clk tree's.
+set clk_scan_inputs {}
+set scan_outputs {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ne "scan_in\[0\]"} { lappend clk_scan_inputs $port }
+}
+set scan_inputs [concat [get_ports scan_en] $clk_scan_inputs]
+foreach port [get_ports {scan_out[*]}] {
+  if {[get_full_name $port] ne "scan_out\[0\]"} { lappend scan_outputs $port }
+}
+set_input_delay {*}$hclk_arrival -max 2500 [get_ports {scan_in[0]}]
+set_input_delay {*}$hclk_arrival -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$hclk_arrival -max 2500 [get_ports {scan_out[0]}]
+set_output_delay {*}$hclk_arrival -min 0 [get_ports {scan_out[0]}]
 set_input_delay {*}$clk_arrival -max 2500 $scan_inputs
 set_input_delay {*}$clk_arrival -min 0 $scan_inputs
 set_output_delay {*}$clk_arrival -max 2500 $scan_outputs
