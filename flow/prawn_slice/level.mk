@@ -99,18 +99,20 @@ SLICE_VIEW_PROPAGATED = $(if $(filter 3_place.odb,$(SLICE_VIEW_DB)),0,1)
 
 # The views take an SDC without set_driving_cell, since the timing model would
 # count the clock port's driver into every arc, and one corner per session.
+# They leave scan_en free, as the flow does, so that the top's repair sees the
+# hold checks of the scan inputs.
 prawn_slice-views: prawn_slice-place
 	mkdir -p $(SLICE_BUILD)/views
 	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_BUILD)/views/prawn_slice_views.sdc
-	cd $(SLICE_RESULTS) && DB_IN=$(SLICE_VIEW_DB) VIEW_PROPAGATED=$(SLICE_VIEW_PROPAGATED) VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
+	cd $(SLICE_RESULTS) && SCAN_EN_FREE=1 DB_IN=$(SLICE_VIEW_DB) VIEW_PROPAGATED=$(SLICE_VIEW_PROPAGATED) VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
 		VIEW_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_slow \
 		VIEW_LIB_OUT=$(SLICE_BUILD)/views/prawn_slice_slow.lib VIEW_LEF_OUT=$(SLICE_BUILD)/views/prawn_slice.lef \
 		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(SLICE_BUILD)/views/slow.log 2>&1
-	cd $(SLICE_RESULTS) && DB_IN=$(SLICE_VIEW_DB) VIEW_PROPAGATED=$(SLICE_VIEW_PROPAGATED) VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
+	cd $(SLICE_RESULTS) && SCAN_EN_FREE=1 DB_IN=$(SLICE_VIEW_DB) VIEW_PROPAGATED=$(SLICE_VIEW_PROPAGATED) VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
 		VIEW_LIBS='$(FF_LIBS) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_fast \
 		VIEW_LIB_OUT=$(SLICE_BUILD)/views/prawn_slice_fast.lib \
 		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(SLICE_BUILD)/views/fast.log 2>&1
-	cd $(SLICE_RESULTS) && DB_IN=$(SLICE_VIEW_DB) VIEW_PROPAGATED=$(SLICE_VIEW_PROPAGATED) VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
+	cd $(SLICE_RESULTS) && SCAN_EN_FREE=1 DB_IN=$(SLICE_VIEW_DB) VIEW_PROPAGATED=$(SLICE_VIEW_PROPAGATED) VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
 		VIEW_LIBS='$(subst _SS_,_TT_,$(SS_LIBS)) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_typical \
 		VIEW_LIB_OUT=$(SLICE_BUILD)/views/prawn_slice_typical.lib \
 		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(SLICE_BUILD)/views/typical.log 2>&1
