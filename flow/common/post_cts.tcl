@@ -47,6 +47,7 @@ proc trunk_net {block root} {
 
 # A hardened block brings its own tree, whose insertion delay its timing
 # view gives, so its clock pin joins the trunk rather than a leaf.
+set ::hard_block_clock_pins {}
 set hard_blocks [expr {[info exists ::env(HARD_BLOCKS)] ? $::env(HARD_BLOCKS) : {}}]
 
 set leaves {}
@@ -55,7 +56,13 @@ foreach entry $::macro_clock_pins {
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
   if {[[$inst getMaster] getName] in $hard_blocks} {
-    $iterm connect [trunk_net $block $net_name]
+    if {[info exists ::env(LEVEL_POST_CTS_TCL)]} {
+      # the level's own scripts below give the block a buffered branch
+      lappend ::hard_block_clock_pins $entry
+      $iterm connect [$block findNet $net_name]
+    } else {
+      $iterm connect [trunk_net $block $net_name]
+    }
     continue
   }
   if {![info exists leaves_of($net_name)]} {
@@ -83,5 +90,11 @@ foreach entry $::macro_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+# the level's own steps: branches to hardened blocks, port buffers
+if {[info exists ::env(LEVEL_POST_CTS_TCL)]} {
+  foreach script $::env(LEVEL_POST_CTS_TCL) {
+    source $script
+  }
+}
 repair_timing_helper
 detailed_placement

@@ -48,6 +48,8 @@ export POST_PDN_TCL = $(TOP_FLOW)/pdn_open.tcl
 export POST_FLOORPLAN_TCL = $(PRAWN_ROOT)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export SCAN_CHAIN_LIMIT = 500
+# the flow's constraints leave scan_en free, so that shift paths get hold repair
+export SCAN_EN_FREE = 1
 
 # placement
 export PLACE_DENSITY ?= 0.40
@@ -64,6 +66,9 @@ export PRE_CTS_TCL = $(PRAWN_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PRAWN_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC = $(PRAWN_ROOT)/constraints/prawn_mla.sdc
 export HARD_BLOCKS = prawn_slice
+# after the tree: a buffered branch to each slice's clock pin, balanced
+# against the register tree, then a buffer at every port that lacks one
+export LEVEL_POST_CTS_TCL = $(TOP_FLOW)/slice_clock.tcl $(TOP_FLOW)/port_buffers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

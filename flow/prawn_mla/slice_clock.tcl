@@ -1,0 +1,160 @@
+# Clock branches to the slices, sourced by the post-tree step once the
+# constraints are read and the wires estimated.
+#
+# Each slice's clock pin has joined the clock port's net. It gets a chain of
+# SLICE_CLOCK_STAGES buffers (at least two) of its own, along the spine's axis
+# up to the pin's row and across to the pin, from beside the port to beside
+# the pin, so that no wire runs far unbuffered. Branches that reach their
+# slice early get more stages until the four arrive together.
+# The slice's own tree then adds the insertion delay that its timing view
+# gives. The register tree is delayed at its root, or the branches at theirs,
+# until the slices' registers and the spine's registers meet at about the
+# same time at the slow corner.
+
+if {![llength $::hard_block_clock_pins]} return
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set branch_cell [expr {[info exists ::env(SLICE_CLOCK_CELL)] ? $::env(SLICE_CLOCK_CELL) : "BUFx12f_ASAP7_75t_R"}]
+set chain_stages [expr {[info exists ::env(SLICE_CLOCK_STAGES)] ? $::env(SLICE_CLOCK_STAGES) : 4}]
+# balance is left alone within this many ps
+set balance_band 12.0
+
+# the slice's insertion delay at the slow corner, from its view's
+# max_clock_tree_path table (the middle entry of its first row)
+proc slice_insertion_ps {lib_file} {
+  set f [open $lib_file]
+  set text [read $f]
+  close $f
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"} $text -> row]} {
+    utl::error FLW 511 "no max_clock_tree_path in $lib_file"
+  }
+  set values [split $row ","]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc pin_arrival_ps {name} {
+  set value [get_property [get_pins $name] arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    utl::error FLW 512 "no clock arrival at $name"
+  }
+  return $value
+}
+
+# mean arrival of the rising edge at the spine's register clock pins
+proc register_mean_ps {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} continue
+    set sum [expr {$sum + $value}]
+    incr count
+  }
+  if {!$count} { utl::error FLW 513 "no register of $clock has a clock arrival" }
+  return [expr {$sum / $count}]
+}
+
+set root_bterm ""
+set first_net [$block findNet [lindex $::hard_block_clock_pins 0 2]]
+foreach bterm [$first_net getBTerms] { set root_bterm $bterm }
+if {$root_bterm eq ""} { utl::error FLW 514 "the slices' clock net [$first_net getName] has no port" }
+set root_box [[lindex [$root_bterm getBPins] 0] getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2.0 / $dbu}]
+set clock_name [[$root_bterm getNet] getName]
+
+# the register tree's root cell: the one load on the port's net that is no hardened block
+set tree_root ""
+foreach iterm [[$block findNet $clock_name] getITerms] {
+  if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+  if {$tree_root ne ""} { utl::error FLW 515 "the port's net $clock_name has more than one register tree root" }
+  set tree_root "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+if {$tree_root eq ""} { utl::error FLW 515 "the register tree's root was not found on $clock_name" }
+
+set first_stages {}
+set leaf_pins {}
+foreach entry $::hard_block_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  lassign [[$inst findITerm $pin_name] getAvgXY] ok px py
+  set px [expr {double($px) / $dbu}]
+  set py [expr {double($py) / $dbu}]
+  # along the spine's axis to the pin's row, then across to the pin
+  set rise [expr {abs($py - $root_y)}]
+  set run [expr {abs($px - $root_x)}]
+  set length [expr {$rise + $run}]
+  set load "$inst_name/$pin_name"
+  lappend leaf_pins $load
+  # the first stage sits beside the port, so that the port's own net stays
+  # short, the last 4 um short of the pin, and the others evenly between
+  for {set k $chain_stages} {$k >= 1} {incr k -1} {
+    set way [expr {2.0 + ($length - 6.0) * ($k - 1) / ($chain_stages - 1)}]
+    if {$way <= $rise} {
+      set x $root_x
+      set y [expr {$root_y + ($py > $root_y ? $way : -$way)}]
+    } else {
+      set x [expr {$root_x + ($px > $root_x ? 1 : -1) * ($way - $rise)}]
+      set y $py
+    }
+    set buffer [insert_buffer -buffer_cell $branch_cell -load_pins [list $load] -location [list $x $y] \
+      -buffer_name "slice_clk_${inst_name}_$k" -net_name "slice_clknet_${inst_name}_$k"]
+    set load "[get_full_name $buffer]/A"
+  }
+  lappend first_stages $load
+}
+estimate_parasitics -placement
+
+# branches that reach their slice early get stages ahead of their first,
+# until every slice's clock pin sees about the same arrival
+set first_of [dict create]
+foreach leaf $leaf_pins first $first_stages { dict set first_of $leaf $first }
+for {set round 1} {$round <= 12} {incr round} {
+  set latest 0.0
+  foreach leaf $leaf_pins { set latest [expr {max($latest, [pin_arrival_ps $leaf])}] }
+  set padded 0
+  foreach leaf $leaf_pins {
+    set arrival [pin_arrival_ps $leaf]
+    if {$latest - $arrival <= $balance_band} continue
+    set buffer [insert_buffer -buffer_cell $branch_cell -load_pins [list [dict get $first_of $leaf]] \
+      -buffer_name "slice_pad_branch_$round" -net_name "slice_pad_branchnet_$round"]
+    dict set first_of $leaf "[get_full_name $buffer]/A"
+    incr padded
+  }
+  if {!$padded} break
+  estimate_parasitics -placement
+}
+set first_stages [dict values $first_of]
+
+# the slices' registers against the spine's, at the slow corner
+set insertion [slice_insertion_ps $::env(SLICE_LIB_SS)]
+proc slice_mean_ps {leaf_pins insertion} {
+  set sum 0.0
+  foreach pin $leaf_pins { set sum [expr {$sum + [pin_arrival_ps $pin]}] }
+  return [expr {$sum / [llength $leaf_pins] + $insertion}]
+}
+
+for {set round 1} {$round <= 24} {incr round} {
+  set slices [slice_mean_ps $leaf_pins $insertion]
+  set registers [register_mean_ps $clock_name]
+  set gap [expr {$slices - $registers}]
+  utl::info FLW 516 [format "slice clock round %d: slices' registers %.1f ps, spine's %.1f ps, gap %.1f ps" $round $slices $registers $gap]
+  if {abs($gap) <= $balance_band} break
+  if {$gap > 0} {
+    # the spine's registers are early: one more stage ahead of the register tree
+    set buffer [insert_buffer -buffer_cell $branch_cell -load_pins [list $tree_root] -buffer_name "slice_balance_tree_$round" -net_name "slice_balance_treenet_$round"]
+    set tree_root "[get_full_name $buffer]/A"
+  } else {
+    # the slices are early: one more stage ahead of every branch
+    set next {}
+    foreach load $first_stages {
+      set buffer [insert_buffer -buffer_cell $branch_cell -load_pins [list $load] -buffer_name "slice_balance_branch_$round" -net_name "slice_balance_branchnet_$round"]
+      lappend next "[get_full_name $buffer]/A"
+    }
+    set first_stages $next
+  }
+  estimate_parasitics -placement
+}
+foreach pin $leaf_pins {
+  utl::info FLW 517 [format "slice clock pin %s: arrival %.1f ps at the slow corner" $pin [pin_arrival_ps $pin]]
+}
