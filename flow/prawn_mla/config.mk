@@ -70,6 +70,11 @@ export HARD_BLOCKS = prawn_slice
 # against the register tree, then a buffer at every port that lacks one
 export LEVEL_POST_CTS_TCL = $(TOP_FLOW)/slice_clock.tcl $(TOP_FLOW)/port_buffers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The intake's clock gate takes in_valid, whose port budget leaves its enable
+# little time when the gate sits near the tree's root; the tree builder may
+# copy gates towards their registers, which made the path meet at the global
+# route of a trial (-60.7 ps without copies, +8.4 ps with them).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clone_clock_gates
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
