@@ -22,3 +22,10 @@ views: prawn_slice-views
 include $(ROOT)/tools/equiv.mk
 # own checks beside sign-off
 include $(ROOT)/tools/checks.mk
+
+# Every level from its RTL to GDS, then the sign-off command at each level and
+# the project's own checks on the routed layouts (scripts/signoff_all.sh).
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff
+signoff:
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) BUILD=$(BUILD) scripts/signoff_all.sh
