@@ -26,7 +26,9 @@ proc slice_insertion_ps {lib_file} {
   set text [read $f]
   close $f
   if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"} $text -> row]} {
-    utl::error FLW 511 "no max_clock_tree_path in $lib_file"
+    # a view of the placed slice has no tree, and its registers are clocked at the pin
+    utl::info FLW 511 "no max_clock_tree_path in $lib_file: the slices' registers are taken at their clock pins"
+    return 0.0
   }
   set values [split $row ","]
   return [lindex $values [expr {[llength $values] / 2}]]
