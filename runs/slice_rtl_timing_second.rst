@@ -182,3 +182,24 @@ stopped with 127,516 violations, against 10,191 for the old RTL on the
 same floorplan and thread count. The timing changes were therefore reverted
 on main, and they wait on branch wt-rtl for a floorplan that gives the
 score array's wider register rows room next to the query store.
+
+Without the score array's changes
+---------------------------------
+
+The same round less its two score array changes (the score lanes' carry-save
+tree and the registered operand selects of the running sums are kept out;
+the adder, conversion, multiplier, softmax, merge and value array changes are
+taken) was tried on the landed floorplan (commit 7da6fca, branch wt-rtl2).
+The slice unit benches and the top bench passed. Placed, setup slack at SS
+was -141.4 ps (the softmax's operand select from its count register, over
+260 um of wire) against -239.8 ps for the frozen RTL, and the global route
+stopped again, with a hold margin of 5 ps:
+
+.. code-block:: text
+
+   [WARNING GRT-1285] 6235 nets must cross the edge of the area from (0.0, 0.0) to (172.8, 82.1) um,
+   but at these settings the router counts 5983 tracks across it, so the route can't finish.
+   [ERROR GRT-0232] Routing congestion too high.
+
+The added registers of the back-end units alone thus crowd the edge beside
+the query store, as the whole round did; the RTL stays frozen at 538a02c.
