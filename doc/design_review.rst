@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in
-it, and later against a second set of cases. Every run named below passes on
-the RTL at 64 lanes. Each finding below gives the
+The rows R1 to R14 are the plan's known faults as the PRAWN-MLA design review
+lists them; the rows from C1 on are cases found while the specification, the
+RTL and the layouts were made. Every run named below passes on the RTL at 64
+lanes. Each finding below gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that shows it. Test names are runs of the top-level testbench
 (``tb/prawn_tb.sv``) unless another file is named. A run listed as planned
@@ -120,7 +121,7 @@ Minor findings
        its tile.
      - ``test=stream +case=special`` (maximum rising on every tile).
    * - R11
-     - A gated slice missed the first broadcast beat, since bk_, bv_ and ql_
+     - A gated slice missed the first broadcast beat, since ``bk_``, ``bv_`` and ``ql_``
        have no ready.
      - The spine raises wake two cycles before the first beat and holds it
        for the phase.
@@ -197,3 +198,29 @@ Minor findings
        left more violations elsewhere, so the banks stay where they were and
        their pins remain open.
      - ``runs/slice_route_second.rst``; ``make prawn_slice-route-check``.
+   * - C10
+     - The slices' clock pins hung on the top tree's first net, which ran
+       about 1,100 um to the four pins behind one buffer: 0.86 ns of slew at
+       the pins and 246 ps of clock slew at TT at the spine registers on the
+       same net. The scan ports and ``in_valid`` met logic with no buffer,
+       and no flow step repaired hold on the top's shift paths.
+     - Each slice pin gets a buffered branch from beside the clock port,
+       padded until the four arrive together, and the register tree's root
+       is delayed until the spine's registers meet the slices' registers
+       (``flow/prawn_mla/slice_clock.tcl``). Every port without a buffer gets
+       one (``flow/prawn_mla/port_buffers.tcl``). The flow reads the top's
+       constraints with the scan enable free.
+     - ``runs/top_clock_branches.rst``; sign-off's clocks, electrical and
+       slack checks of the top.
+   * - C11
+     - The slice's input registers sit in one column between the score and
+       value arrays, and the hold repair of their input paths (about 30 ps
+       each, since the input delay counts from the mean clock arrival with
+       no credit for the common clock path) put some 1,300 buffers in a
+       10 x 40 um area, at 95 to 99% utilization, where the router leaves
+       most of its violations.
+     - Open. Lower hold margins and a 20 ps credit for the spine register's
+       clock-to-output took out about a fifth of the hold buffers, but the
+       router's count stayed within its run-to-run spread
+       (``runs/slice_route_third.rst``).
+     - ``make prawn_slice-route-check``.
