@@ -116,3 +116,29 @@ prawn_slice-views: prawn_slice-place
 		VIEW_LIBS='$(subst _SS_,_TT_,$(SS_LIBS)) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_typical \
 		VIEW_LIB_OUT=$(SLICE_BUILD)/views/prawn_slice_typical.lib \
 		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(SLICE_BUILD)/views/typical.log 2>&1
+
+# ECO on the routed slice: the setup, hold and slew misses that sign-off's
+# extraction shows are repaired on the routed database (flow/common/eco.tcl),
+# and the result is filled, reported and streamed as flow variant eco, whose
+# layout then stands in the final folder. The flow cannot extract a route
+# with shorts, so the parasitics come from a sign-off run of the slice.
+SLICE_ECO_SPEF ?= $(BUILD)/signoff/prawn_slice/parasitics/SS.spef
+SLICE_ECO_RESULTS := $(call pnr_results,$(SLICE_WORK),prawn_slice)/../eco
+.PHONY: prawn_slice-eco
+prawn_slice-eco:
+	test -f $(SLICE_ECO_SPEF)
+	rm -rf $(SLICE_ECO_RESULTS) && mkdir -p $(SLICE_ECO_RESULTS)
+	cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_ECO_RESULTS)/
+	cd $(SLICE_ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=$(SLICE_RESULTS)/5_2_route.odb DB_OUT=5_2_route.odb \
+		ECO_SPEF=$(SLICE_ECO_SPEF) ECO_SDC=$(SLICE_SDC) ECO_DRC=5_route_drc.rpt \
+		ECO_SLOW_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' ECO_FAST_LIBS='$(FF_LIBS) $(SLICE_MACRO_LIBS)' \
+		ECO_DONT_USE='$(PNR_DONT_USE)' MIN_ROUTING_LAYER=$(call slice_setting,MIN_ROUTING_LAYER) \
+		MAX_ROUTING_LAYER=$(call slice_setting,MAX_ROUTING_LAYER) \
+		DETAILED_ROUTE_END_ITERATION=$(call slice_setting,DETAILED_ROUTE_END_ITERATION) \
+		$(call pnr_script,$(ROOT)/flow/common/eco.tcl) > eco.log 2>&1
+	$(call pnr_make,$(SLICE_CONFIG),$(SLICE_WORK),prawn_slice,FLOW_VARIANT=eco RCX_RULES= do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	mkdir -p $(SLICE_BUILD)/final
+	cp $(SLICE_ECO_RESULTS)/6_final.def $(SLICE_BUILD)/final/prawn_slice.def
+	cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_BUILD)/final/prawn_slice.gds
+	cp $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_BUILD)/final/prawn_slice.v
+	grep -h "FLW-062" $(SLICE_ECO_RESULTS)/eco.log
