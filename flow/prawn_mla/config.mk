@@ -68,13 +68,12 @@ export FLOW_SDC = $(PRAWN_ROOT)/constraints/prawn_mla.sdc
 export HARD_BLOCKS = prawn_slice
 # after the tree: a buffered branch to each slice's clock pin, balanced
 # against the register tree, then a buffer at every port that lacks one
-export LEVEL_POST_CTS_TCL = $(TOP_FLOW)/slice_clock.tcl $(TOP_FLOW)/port_buffers.tcl
+export LEVEL_POST_CTS_TCL = $(TOP_FLOW)/slice_clock.tcl $(PRAWN_ROOT)/flow/common/port_buffers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The intake's clock gate takes in_valid, whose port budget leaves its enable
-# little time when the gate sits near the tree's root; the tree builder may
-# copy gates towards their registers, which made the path meet at the global
-# route of a trial (-60.7 ps without copies, +8.4 ps with them).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clone_clock_gates
+# The tree builder's copies of clock gates (-clone_clock_gates) met the
+# intake's enable path at a trial's global route, but the project's own
+# equivalence run then found no pairing of the registers and ended undecided
+# on the routed top; without copies it proves the netlist, so none are made.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

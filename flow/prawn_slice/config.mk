@@ -55,6 +55,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(PRAWN_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PRAWN_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# after the tree: a buffer at every port that lacks one, as the scan ports do,
+# since the placer buffers the ports before the chains are stitched
+export LEVEL_POST_CTS_TCL = $(PRAWN_ROOT)/flow/common/port_buffers.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
