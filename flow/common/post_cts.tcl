@@ -48,6 +48,8 @@ proc trunk_net {block root} {
 # A hardened block brings its own tree, whose insertion delay its timing
 # view gives, so its clock pin joins the trunk rather than a leaf.
 set ::hard_block_clock_pins {}
+set ::macro_clock_buffers 0
+set ::macro_clock_cell [expr {[info exists ::env(MACRO_CLOCK_CELL)] ? $::env(MACRO_CLOCK_CELL) : "BUFx6f_ASAP7_75t_R"}]
 set hard_blocks [expr {[info exists ::env(HARD_BLOCKS)] ? $::env(HARD_BLOCKS) : {}}]
 
 set leaves {}
@@ -84,6 +86,21 @@ foreach entry $::macro_clock_pins {
     set best [$block findNet $net_name]
   }
   $iterm connect $best
+  # The leaf's own driver is sized for its registers, and the macro may lie
+  # tens of micrometres away: a buffer beside the macro's clock pin drives it.
+  set macro_box [$inst getBBox]
+  set px [expr {double($x) / [$block getDbUnitsPerMicron]}]
+  set py [expr {double($y) / [$block getDbUnitsPerMicron]}]
+  set left [expr {[$macro_box xMin] / double([$block getDbUnitsPerMicron])}]
+  set right [expr {[$macro_box xMax] / double([$block getDbUnitsPerMicron])}]
+  set bottom [expr {[$macro_box yMin] / double([$block getDbUnitsPerMicron])}]
+  set top [expr {[$macro_box yMax] / double([$block getDbUnitsPerMicron])}]
+  set gaps [list [expr {$px - $left}] [expr {$right - $px}] [expr {$py - $bottom}] [expr {$top - $py}]]
+  set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+  set bx [lindex [list [expr {$left - 2.0}] [expr {$right + 2.0}] $px $px] $side]
+  set by [lindex [list $py $py [expr {$bottom - 2.0}] [expr {$top + 2.0}]] $side]
+  insert_buffer -buffer_cell $::macro_clock_cell -load_pins [get_pins "$inst_name/$pin_name"] \
+    -location [list $bx $by] -buffer_name "macro_clkbuf_[incr ::macro_clock_buffers]" -net_name "macro_clknet_$::macro_clock_buffers"
 }
 
 # port budgets follow the built tree, so the constraints are read again before repair
