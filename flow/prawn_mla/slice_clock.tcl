@@ -8,8 +8,8 @@
 # slice early get more stages until the four arrive together.
 # The slice's own tree then adds the insertion delay that its timing view
 # gives. The register tree is delayed at its root, or the branches at theirs,
-# until the slices' registers and the spine's registers meet at about the
-# same time at the slow corner.
+# until the slices' registers and the spine's registers meet as nearly as the
+# slow and the fast corner allow together.
 
 if {![llength $::hard_block_clock_pins]} return
 set block [ord::get_db_block]
@@ -19,15 +19,17 @@ set chain_stages [expr {[info exists ::env(SLICE_CLOCK_STAGES)] ? $::env(SLICE_C
 # balance is left alone within this many ps
 set balance_band 12.0
 
-# the slice's insertion delay at the slow corner, from its view's
-# max_clock_tree_path table (the middle entry of its first row)
-proc slice_insertion_ps {lib_file} {
+# the slice's insertion delay from a view's max_clock_tree_path or
+# min_clock_tree_path table (the middle entry of its first row)
+proc slice_insertion_ps {lib_file {type max_clock_tree_path}} {
   set f [open $lib_file]
   set text [read $f]
   close $f
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"} $text -> row]} {
+  set pattern "timing_type : $type;"
+  append pattern {\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"}
+  if {![regexp $pattern $text -> row]} {
     # a view of the placed slice has no tree, and its registers are clocked at the pin
-    utl::info FLW 511 "no max_clock_tree_path in $lib_file: the slices' registers are taken at their clock pins"
+    utl::info FLW 511 "no $type in $lib_file: the slices' registers are taken at their clock pins"
     return 0.0
   }
   set values [split $row ","]
@@ -128,25 +130,62 @@ for {set round 1} {$round <= 12} {incr round} {
 }
 set first_stages [dict values $first_of]
 
-# the slices' registers against the spine's, at the slow corner
-set insertion [slice_insertion_ps $::env(SLICE_LIB_SS)]
-proc slice_mean_ps {leaf_pins insertion} {
-  set sum 0.0
-  foreach pin $leaf_pins { set sum [expr {$sum + [pin_arrival_ps $pin]}] }
-  return [expr {$sum / [llength $leaf_pins] + $insertion}]
+# the slices' registers against the spine's, at the slow corner (latest
+# arrivals) and at the fast corner (earliest), whose views scale apart: the
+# spine's tree and the branches are moved by whole stages until the larger of
+# the two gaps can shrink no further
+set insertion_slow [slice_insertion_ps $::env(SLICE_LIB_SS) max_clock_tree_path]
+set insertion_fast [slice_insertion_ps $::env(SLICE_LIB_FF) min_clock_tree_path]
+proc pin_arrival_fast_ps {name} {
+  set value [get_property [get_pins $name] arrival_min_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    utl::error FLW 512 "no clock arrival at $name"
+  }
+  return $value
 }
+proc register_mean_fast_ps {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set value [get_property $pin arrival_min_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} continue
+    set sum [expr {$sum + $value}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+proc clock_gaps {leaf_pins clock insertion_slow insertion_fast} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $leaf_pins {
+    set slow [expr {$slow + [pin_arrival_ps $pin]}]
+    set fast [expr {$fast + [pin_arrival_fast_ps $pin]}]
+  }
+  set n [llength $leaf_pins]
+  return [list [expr {$slow / $n + $insertion_slow - [register_mean_ps $clock]}] \
+    [expr {$fast / $n + $insertion_fast - [register_mean_fast_ps $clock]}]]
+}
+proc worse_gap {slow fast} { return [expr {max(abs($slow), abs($fast))}] }
 
+# a stage's effect at each corner, measured once it is in; these start values
+# are a BUFx12f stage beside the root
+set tree_step {22.0 12.0}
+set branch_step {22.0 12.0}
 for {set round 1} {$round <= 24} {incr round} {
-  set slices [slice_mean_ps $leaf_pins $insertion]
-  set registers [register_mean_ps $clock_name]
-  set gap [expr {$slices - $registers}]
-  utl::info FLW 516 [format "slice clock round %d: slices' registers %.1f ps, spine's %.1f ps, gap %.1f ps" $round $slices $registers $gap]
-  if {abs($gap) <= $balance_band} break
-  if {$gap > 0} {
+  lassign [clock_gaps $leaf_pins $clock_name $insertion_slow $insertion_fast] gap_slow gap_fast
+  utl::info FLW 516 [format "slice clock round %d: slices' registers less the spine's %.1f ps at the slow corner, %.1f ps at the fast corner" $round $gap_slow $gap_fast]
+  set now [worse_gap $gap_slow $gap_fast]
+  if {$now <= $balance_band} break
+  set with_tree [worse_gap [expr {$gap_slow - [lindex $tree_step 0]}] [expr {$gap_fast - [lindex $tree_step 1]}]]
+  set with_branch [worse_gap [expr {$gap_slow + [lindex $branch_step 0]}] [expr {$gap_fast + [lindex $branch_step 1]}]]
+  if {$with_tree < $now && $with_tree <= $with_branch} {
     # the spine's registers are early: one more stage ahead of the register tree
     set buffer [insert_buffer -buffer_cell $branch_cell -load_pins [list $tree_root] -buffer_name "slice_balance_tree_$round" -net_name "slice_balance_treenet_$round"]
     set tree_root "[get_full_name $buffer]/A"
-  } else {
+    estimate_parasitics -placement
+    lassign [clock_gaps $leaf_pins $clock_name $insertion_slow $insertion_fast] next_slow next_fast
+    set tree_step [list [expr {$gap_slow - $next_slow}] [expr {$gap_fast - $next_fast}]]
+  } elseif {$with_branch < $now} {
     # the slices are early: one more stage ahead of every branch
     set next {}
     foreach load $first_stages {
@@ -154,8 +193,12 @@ for {set round 1} {$round <= 24} {incr round} {
       lappend next "[get_full_name $buffer]/A"
     }
     set first_stages $next
+    estimate_parasitics -placement
+    lassign [clock_gaps $leaf_pins $clock_name $insertion_slow $insertion_fast] next_slow next_fast
+    set branch_step [list [expr {$next_slow - $gap_slow}] [expr {$next_fast - $gap_fast}]]
+  } else {
+    break
   }
-  estimate_parasitics -placement
 }
 foreach pin $leaf_pins {
   utl::info FLW 517 [format "slice clock pin %s: arrival %.1f ps at the slow corner" $pin [pin_arrival_ps $pin]]
