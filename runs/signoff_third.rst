@@ -159,3 +159,33 @@ where the slices' registers and the spine's met within 7 ps, but the slice's
 view scales its insertion delay from 513 ps at SS to 226 ps at FF, faster
 than the top's buffers scale, so at FF the slices' registers come early and
 hold repair pads their outputs.
+
+The flow after the whole runs (partial runs)
+--------------------------------------------
+
+A slice (``/var/cache`` build ``mclk2``) was routed from the placement of
+488a5a8 with the macro clock buffers and the port buffers of commits
+77a2761 and 1e6021a (2,457 router violations, as the landing checks' route
+of fd24d67 gives), and a top was built on its views with those changes, the
+two-corner balance of fd24d67, and still with copied clock gates. Each was
+judged by ``signoff run --only`` with a scratch configuration naming its
+files (no sign-off):
+
+==================  ===========================================================================
+run                 figures
+==================  ===========================================================================
+slice_mclk2_check   clocks pass (clock slew within 60 ps at TT, was 141.9 ps on 162 pins); lvs
+                    252 shorts; slew over 0.32 ns on 95 scan inputs at SS; setup func SS
+                    -28.3 ps on 6 ends of the score tree, hold met everywhere
+top_mclk2_check     setup met (+40.5 ps); hold -0.8 ps at SS, ``out_ready`` to
+                    ``u_output.out_last``; slew over 0.32 ns at SS on 112 pins, all at the
+                    slices' ``scan_out`` pins and the top's first buffers behind them (the
+                    slice's last driver of a chain sits up to 235 um from its port); clock slew
+                    90.5 ps at TT on 18 of 13,155 pins (263 ps on 31 before), port skew met
+==================  ===========================================================================
+
+Both scan shift checks pass on these netlists (64 slice chains, 284 top
+chains), and the project's equivalence run proves the slice; on the top with
+copied clock gates it ended undecided, which is why the copies were dropped
+(commit 77a2761). The landing checks of commit fd24d67 passed 19 steps with
+the slice's route check open, the top's equivalence proved in 12 s.
