@@ -13,40 +13,60 @@ tiles and broadcasts them. The engine holds 59 SRAMs.
 
 ## Targets and results
 
-The design is not signed off, and no level passes. The slice's floorplan
-landed at commit 9be0128 routes with 2,637 router violations, and it has not
-yet been taken to GDS. The whole sign-off runs of this session ran on the
-earlier layouts: the slice of commit 59bd850 (6,936 violations) and the top
-built on it at commit ccf1ead. Neither run ended (`runs/signoff_second.rst`).
-The RTL is frozen at commit 538a02c (`doc/plan.rst`, section RTL freeze).
+The design is not signed off, and no level passes. One whole sign-off run
+has now ended at each level (`runs/signoff_third.rst`): the slice of commit
+488a5a8 (run `slice_whole_4`: 20 checks pass, and routing, DRC, clocks,
+LVS, slack, electrical and static drop remain, all but the drop and the
+slack tracing back to the router's violations in the score array's band and
+at three banks' pins), and the top of commit ffb6101 built on that slice
+(run `top_whole_4`: 21 checks pass, LVS and hold among them; one setup end,
+clock and pin slews, the mutant bar, the slices' DRC markers and the level
+check remain). The RTL is frozen at commit 538a02c (`doc/plan.rst`, section
+RTL freeze), with one change since, whose reason was a sign-off report.
 Every open item is listed in `signoff/pending`, and the records in `runs/`
-name each run.
+name each run. Figures below come from the runs named, on the commits
+above unless a row says otherwise.
+
+The flow changed after those runs, and the changes were judged by partial
+sign-off runs only (`runs/signoff_third.rst`): each SRAM and register-file
+clock pin gets a buffer of its own, both levels buffer every port after the
+tree, the top balances the slices' clocks at both corners, and the tree
+builder no longer copies clock gates (with copies, the project's own
+equivalence run ended undecided). A slice and top built with all but the
+last change passed the slice's clocks check, met the top's setup and missed
+its hold by 0.8 ps on one input, brought the top's clock slew from 263 to
+90.5 ps, and left the top's pin slews at the slices' scan outputs; the slice's
+setup in the score tree moves between -11 and -28 ps from one route to the
+next. No whole run has been made on the layouts of the current commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | tokens a cycle: token_cycles x lanes | at most 2,304 | 36.00 x 64 = 2,304 | testbench `test=workload` |
 | lanes per slice | 64 to 128 | 64 | `runs/slice_synth_first.rst` |
-| slice setup at SS, func | 0 ps | -34.3 ps, 3 of 59,834 ends (sign-off on the 59bd850 layout, a route with shorts) | `runs/signoff_second.rst` |
-| slice hold at FF, both modes | 0 ps | met (same runs) | `runs/signoff_second.rst` |
-| slice static drop | 1.0% | VDD 1.30%, VSS 1.43% (same layout) | `runs/signoff_second.rst` |
-| slice setup at placement | -45 ps aim | -239.8 ps on the landed floorplan, -81.6 ps on the earlier one; +8.2 ps after the global route's repair, estimate | `runs/slice_route_second.rst` |
-| slice routing, M1 to M6 | no router violation | 2,637 violations (landed floorplan, run v14) | `runs/slice_route_second.rst` |
-| top setup at SS / hold at FF | 0 ps | -15.9 / -14.4 ps, func (sign-off on the ccf1ead layout) | `runs/signoff_second.rst` |
-| top static drop | 2.0% | VDD 0.85%, VSS 0.79%, estimate (sign-off `--only ir`) | `runs/signoff_second.rst` |
-| top clock slew at TT | 60 ps | 246 ps on 40 pins beside the slices' clock pins | `runs/signoff_second.rst` |
-| flat timing, both levels, func | 0 ps | setup -34.4 ps at SS, hold -40.6 ps at FF, estimate | `runs/top_route_first.rst` |
-| slice cells (synthesis) | 150,000 | 103,420 | `runs/slice_route_first.rst` |
-| spine cells (synthesis) | 56,000 | 36,980 | `runs/top_route_first.rst` |
-| slice outline and starting utilization | 2:3, 62% | 170.64 x 255.96 um core, 62.2% | `scripts/check_floorplan.py` |
-| top routing, M1 to M7, M8 and M9 for supplies | no router violation | 0 violations | `runs/top_route_first.rst` |
-| scan chains | at most 500 (slice 450) flops | slice 64 of 431 to 432; top 284, spine 109 to 484; all shift clean | `runs/own_checks_first.rst`, `make scan-shift` on run v14 |
+| slice setup at SS, func | 0 ps | -11.3 ps on 3 of 59,834 ends (score carry-save tree) | `slice_whole_4` |
+| slice hold, both modes | 0 ps | -4.7 ps at SS, -0.9 ps at FF, one input register each | `slice_whole_4` |
+| slice routing, M1 to M6 | no router violation | 2,637 by the router, 3,002 by sign-off's count; 2,457 by the router on the flow of fd24d67 | `runs/slice_route_third.rst`, `slice_whole_4`, landing checks |
+| slice LVS | no short or open | 274 shorts, no open | `slice_whole_4` |
+| slice clock slew at TT | 60 ps | 141.9 ps on 162 of 27,601 pins, at leaves that also drive bank clock pins | `slice_whole_4` |
+| slice static drop | 1.0% | VDD 1.52%, VSS 1.27% | `slice_whole_4` |
+| slice setup at placement | -45 ps aim | -239.8 ps on the landed floorplan; +8.2 ps after the global route's repair, estimate | `runs/slice_route_second.rst` |
+| top setup at SS / hold, both modes | 0 ps | -29.4 ps on one end / met (+0.6 ps) | `top_whole_4` |
+| top LVS and routing | clean | clean, no router violation | `top_whole_4` |
+| top static drop | 2.0% | VDD 1.25%, VSS 1.11%, estimate | `top_whole_4` |
+| top clock slew at TT / port skew | 60 ps / 45 ps | 263 ps on 31 of 13,155 pins / 114 ps at one register | `top_whole_4` |
+| flat timing, both levels | 0 ps | func setup -53.8 ps at SS, hold -11.2 ps at SS; shift hold -30.5 ps | `runs/signoff_third.rst` (`make flat-timing`) |
+| slice cells (synthesis) | 150,000 | 103,408 | `slice_whole_4` |
+| spine cells (synthesis) | 56,000 | 36,944 | `top_whole_4` |
+| slice outline and starting utilization | 2:3, 62% | 170.64 x 255.96 um core, 62.2%; 69.9% routed | `scripts/check_floorplan.py`, `slice_whole_4` |
+| scan chains | at most 500 (slice 450) flops | slice 64 of 431 to 432; top 284, spine 109 to 484; all shift clean | `runs/own_checks_first.rst`, `make scan-shift` |
 | channel between slices | at most 12 um | 2.136 um | `doc/floorplan.rst` |
 | SLVT share | at most 35% | 15.15% of 114,721 cells, placed slice of run v14 | `make slvt-share` |
+| power at TT, workload | (estimate) | slice 190.8 mW, top 104.4 mW without the slices' cells, estimates | `slice_whole_4`, `top_whole_4` |
 | idle power | at most 15% of full load | 0.7% of 88.7 mW at TT, routed slice with its clock tree, estimate (layout with shorts) | `runs/own_checks_first.rst` |
-| equivalence, last netlist to RTL | proved | routed slice of run v14 in 51 s; routed top 18 s | `make equiv` |
-| bench coverage | 90% lines and branches | slice 99.01% and 98.11%; top passes sign-off's coverage check | `runs/bench_survivors.rst`, `runs/signoff_second.rst` |
-| mutants, slice / top | 85% and 70% | 30 of 30 and 17 of 20 / 23 of 30 and 20 of 20 | `runs/top_mutants_second.rst` |
-| gate simulation, top | every run | 24 of 24 (sign-off) | `runs/top_gatesim.rst`, `runs/signoff_second.rst` |
+| equivalence, last netlist to RTL | proved | sign-off's equiv passes at both levels | `slice_whole_4`, `top_whole_4` |
+| bench coverage | 90% lines and branches | slice 99.0% and 98.1%; top 99.3% and 98.8% | `slice_whole_4`, `top_whole_4` |
+| mutants, slice / top | 85% and 70% | 100% and 85% / 73.3% and 100% | `slice_whole_4`, `top_whole_4` |
+| gate simulation | every run | 24 of 24 at each level | `slice_whole_4`, `top_whole_4` |
 | broadcast latency | at most 5 cycles | 4 cycles from each SRAM read | `doc/schedule.rst`, spine unit bench |
 
 The picture shows the slice routed on the landed floorplan (run v14), drawn
@@ -58,21 +78,22 @@ Closed: the specification (`doc/interface.rst`), the bit-exact reference
 model, the RTL of every unit at full size and its freeze, the top-level
 testbench (12 runs at both levels), the four-state reset check, constraints
 by mode, synthesis, floorplans, scan insertion and stitching at both levels,
-clock trees, routes and GDS at both levels (the slice's merged into the
-top's), equivalence of both routed netlists, the own checks (scan shift
-through every chain, SLVT share, idle power, flat timing), and the top's
-gate simulation.
+clock trees (the top's with a buffered, balanced branch to each slice),
+routes and GDS at both levels (the slice's merged into the top's), one whole
+sign-off run at each level, the top's LVS, routing, hold, static drop,
+crossings and register comparison, and the own checks (scan shift through
+every chain, SLVT share, idle power, flat timing).
 
-Open: the slice's route keeps 2,637 router violations on the landed
-floorplan, in the score array and at three banks' pins, and the earlier
-layout's 477 shorts fail LVS; the landed floorplan costs placed slack (the
-flow's repair recovers it by its estimates); slice setup misses by 34 ps on
-three ends of the score tree, whose pipelined RTL waits on branch wt-rtl
-for a floorplan that routes it; the slice's static drop is over its share;
-at the top, the slices' clock pins hang on an unbuffered trunk (clock and
-pin slews, hold), and the scan ports lack buffers; the top's mutant
-check catches 23 of 30; no whole sign-off run has ended. `signoff/pending`
-lists each item with its figure.
+Open: the slice's route keeps about 2,600 router violations, in the score
+array's band, where the input registers' hold buffers crowd one column, and
+at three banks' pins; they leave shorts, DRC markers, slow clock and scan
+edges there, and the trials of `runs/slice_route_third.rst` moved the count
+only within its spread. The slice's setup misses by 11 ps in the score tree
+and its static drop is over its share. At the top, one slice output misses
+setup behind hold buffers that the fast corner asks for, leaves of the tree
+that also clock SRAMs have slow edges, the slices' scan outputs have no
+buffer, and the mutant check catches 22 of 30. The level check waits for a
+passing slice. `signoff/pending` lists each item with its figure.
 
 ## Documents
 
@@ -107,3 +128,5 @@ be a link to a folder outside the checkout.
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench cases from the model |
 | `scripts/xcheck_reset.sh` | four-state reset simulation (`--early` must fail) |
 | `signoff run signoff/prawn_slice.toml` | the whole sign-off of the slice (`signoff/prawn_mla.toml` for the top) |
+| `make signoff` | every level from RTL to GDS, the sign-off command at each level one after the other, and the own checks (`scripts/signoff_all.sh`); its steps were run one by one for the figures above, the target as a whole was not run |
+| `make prawn_slice-eco SLICE_ECO_SPEF=...` | ECO on the routed slice with sign-off's extracted parasitics (`flow/common/eco.tcl`), then fill and GDS |
