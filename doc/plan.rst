@@ -15,13 +15,13 @@ them.
 Levels
 ------
 
-===========  ==============  ===============================================  ==========================
-level        module          instances                                        sign-off configuration
-===========  ==============  ===============================================  ==========================
-partition    ``prawn_slice``   ``u_slice_0`` SW, ``u_slice_1`` SE,            ``signoff/prawn_slice.toml``
-                               ``u_slice_2`` NW, ``u_slice_3`` NE
-top          ``prawn_mla``     spine logic flat, four slices as macros        ``signoff/prawn_mla.toml``
-===========  ==============  ===============================================  ==========================
+===========  ===============  ============================================  ============================
+level        module           instances                                     sign-off configuration
+===========  ===============  ============================================  ============================
+partition    ``prawn_slice``  ``u_slice_0`` SW, ``u_slice_1`` SE,           ``signoff/prawn_slice.toml``
+                              ``u_slice_2`` NW, ``u_slice_3`` NE
+top          ``prawn_mla``    spine logic flat, four slices as macros       ``signoff/prawn_mla.toml``
+===========  ===============  ============================================  ============================
 
 Slice i serves heads 4i to 4i+3. One hardened slice serves all four
 placements. The clocks are ``clk`` (901 ps) and ``hclk`` (1,250 ps,
@@ -35,11 +35,11 @@ Units
 level  unit              function
 =====  ================  ================================================================
 spine  intake            segment order, pass bookkeeping, pass-start capture, backpressure
-spine  quantizer         BF16 to block INT8, one block per two beats, onto ql_
+spine  quantizer         BF16 to block INT8, one block per two beats, onto ``ql_``
 spine  tile buffer       TB0 to TB10, 64 token slots in four tiles of 16
 spine  read scheduler    key and value block streams, the tile's latent scales
-spine  broadcast         registered fan-out of bk_, bv_, ql_ and cfg_ to the slices
-spine  output packing    ho_ of the slices into 16-BF16 beats in head order
+spine  broadcast         registered fan-out of ``bk_``, ``bv_``, ``ql_`` and ``cfg_`` to the slices
+spine  output packing    ``ho_`` of the slices into 16-BF16 beats in head order
 spine  control           AHB-Lite slave, register bridge, register bank, resets
 slice  ingress           input registers behind the pins
 slice  query store       QS0 to QS3: slots A and B, normalized latents
@@ -196,3 +196,10 @@ and the landing checks run the coverage check at both levels. The second
 timing round of the slice (pipelined score tree and FP32 units) is held
 back on branch wt-rtl until a floorplan routes it; its reason is the slice's
 setup miss in sign-off.
+
+One change has been made since, with its reason in its commit: the
+quantizer's one-bit flags per element are packed vectors (commit 818bbd2),
+since sign-off's register comparison of the top failed on the one-bit
+unpacked arrays; the function is unchanged. The timing round without its
+score array changes was tried on the landed floorplan and stopped in the
+global route (``runs/slice_rtl_timing_second.rst``), so it stays out.

@@ -28,6 +28,9 @@ slice_route_first, E          detail rt.   +10.7 (c)    0 ps          met (b)   
 slice_rtl_timing_second, r7   placement    -57.3 ps     -1,650 ps     -7.7 ps     stops         --     --
 slice_route_second, v14       placement    -239.8 ps    -32,641 ps    +2.4 ps     --            --     27,945 um2
 slice_route_second, v14       detail rt.   +8.2 (c)     0 ps          met (b)     none          2,637  --
+slice_whole_4 (sign-off)      routed       -11.3 ps     -21 ps        -4.7 ps     --            3,002  21,892 um2
+slice_route_third, hm5        detail rt.   --           --            --          --            2,306  --
+top_whole_4 (sign-off)        routed       -29.4 ps     -29 ps        +0.6 ps     --            0      --
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout.
@@ -98,6 +101,15 @@ top_route_first, trunk          detail rt.   +4.3 ps      none            36,980
   columns, the spread between routes and the landed floorplan.
 * signoff_second.rst: the second whole sign-off runs of both levels, ended
   by the machine's memory or still running, and their failing lines.
+* top_clock_branches.rst: the top's buffered, balanced clock branches to the
+  slices, its port buffers and scan constraints, and the trials that chose
+  them.
+* slice_route_third.rst: where the slice's router violations lie, the
+  trials of hold margins, input-delay credit and moved banks, and the ECO
+  stage's trials.
+* signoff_third.rst: the first whole sign-off runs that ended at each level
+  (slice_whole_4, top_whole_4), the ECO stage's and the later flow's partial
+  runs, and flat timing across both levels.
 * top_gatesim.rst: the top's gate simulation, which slice assertions stopped
   from random starts before the reset had reached the slices, and the bench
   change that holds them off until the power-up reset has passed.
