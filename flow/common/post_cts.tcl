@@ -50,6 +50,8 @@ proc trunk_net {block root} {
 set ::hard_block_clock_pins {}
 set ::macro_clock_buffers 0
 set ::macro_clock_cell [expr {[info exists ::env(MACRO_CLOCK_CELL)] ? $::env(MACRO_CLOCK_CELL) : "BUFx6f_ASAP7_75t_R"}]
+set ::macro_clock_feeds 0
+set ::macro_clock_reach [expr {[info exists ::env(MACRO_CLOCK_REACH)] ? $::env(MACRO_CLOCK_REACH) : 1e9}]
 set hard_blocks [expr {[info exists ::env(HARD_BLOCKS)] ? $::env(HARD_BLOCKS) : {}}]
 
 set leaves {}
@@ -80,10 +82,12 @@ foreach entry $::macro_clock_pins {
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
+      set best_location $location
     }
   }
   if {$best eq ""} {
     set best [$block findNet $net_name]
+    unset -nocomplain best_location
   }
   $iterm connect $best
   # The leaf's own driver is sized for its registers, and the macro may lie
@@ -101,7 +105,18 @@ foreach entry $::macro_clock_pins {
   set by [lindex [list $py $py [expr {$bottom - 2.0}] [expr {$top + 2.0}]] $side]
   insert_buffer -buffer_cell $::macro_clock_cell -load_pins [get_pins "$inst_name/$pin_name"] \
     -location [list $bx $by] -buffer_name "macro_clkbuf_[incr ::macro_clock_buffers]" -net_name "macro_clknet_$::macro_clock_buffers"
+  # Where the nearest leaf lies far off, the wire to the macro would slow the
+  # leaf's own registers: a second buffer beside the leaf's driver takes it.
+  if {$best_distance > $::macro_clock_reach * [$block getDbUnitsPerMicron] && [info exists best_location]} {
+    lassign $best_location lx ly
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::macro_clock_cell -load_pins [get_pins "macro_clkbuf_$::macro_clock_buffers/A"] \
+      -location [list [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}]] \
+      -buffer_name "macro_clkfeed_$::macro_clock_buffers" -net_name "macro_clkfeednet_$::macro_clock_buffers"
+    incr ::macro_clock_feeds
+  }
 }
+utl::info FLW 522 "$::macro_clock_buffers macro clock buffers, $::macro_clock_feeds of them fed from beside a far leaf"
 
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1

@@ -66,6 +66,10 @@ export PRE_CTS_TCL = $(PRAWN_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PRAWN_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC = $(PRAWN_ROOT)/constraints/prawn_mla.sdc
 export HARD_BLOCKS = prawn_slice
+# The tile buffer's SRAMs stand up to 130 um from the nearest register leaf,
+# whose registers then saw 90 ps of clock slew: beyond 40 um a macro's clock
+# buffer gets a feed buffer beside the leaf's driver.
+export MACRO_CLOCK_REACH = 40
 # after the tree: a buffered branch to each slice's clock pin, balanced
 # against the register tree, then a buffer at every port that lacks one
 export LEVEL_POST_CTS_TCL = $(TOP_FLOW)/slice_clock.tcl $(PRAWN_ROOT)/flow/common/port_buffers.tcl

@@ -59,6 +59,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # since the placer buffers the ports before the chains are stitched
 export LEVEL_POST_CTS_TCL = $(PRAWN_ROOT)/flow/common/port_buffers.tcl
 export HOLD_SLACK_MARGIN = 10
+# sign-off extraction read up to 50% more slew on long chain hops than the
+# estimates, so repair aims under the limit
+export SLEW_MARGIN ?= 20
 export SETUP_SLACK_MARGIN = 0
 
 # routing: less capacity held back than the platform's 25%, set only for the
