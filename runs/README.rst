@@ -31,6 +31,7 @@ slice_route_second, v14       detail rt.   +8.2 (c)     0 ps          met (b)   
 slice_whole_4 (sign-off)      routed       -11.3 ps     -21 ps        -4.7 ps     --            3,002  21,892 um2
 slice_route_third, hm5        detail rt.   --           --            --          --            2,306  --
 top_whole_4 (sign-off)        routed       -29.4 ps     -29 ps        +0.6 ps     --            0      --
+slice_rtl_timing_third, r2    placement    -94.6 ps     -10,320 ps    --          crowded       --     --
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout.
@@ -113,3 +114,6 @@ top_route_first, trunk          detail rt.   +4.3 ps      none            36,980
 * top_gatesim.rst: the top's gate simulation, which slice assertions stopped
   from random starts before the reset had reached the slices, and the bench
   change that holds them off until the power-up reset has passed.
+* slice_rtl_timing_third.rst: the merge's chunk register and the softmax's
+  decoded selects on branch wt-rtl3, which placed at -94.6 ps on the landed
+  floorplan and wait for their checks and a route.

@@ -37,20 +37,28 @@ last change passed the slice's clocks check, met the top's setup and missed
 its hold by 0.8 ps on one input, brought the top's clock slew from 263 to
 90.5 ps, and left the top's pin slews at the slices' scan outputs; the slice's
 setup in the score tree moves between -11 and -28 ps from one route to the
-next. No whole run has been made on the layouts of the current commit.
+next. Commit fd40061 then buffered each output port whose buffer lay far
+from its pin, had the slice's slew repair aim 20% under the limit and fed
+far SRAM clock buffers at the top from beside their leaf. Partial runs on
+that flow (`runs/signoff_fourth.rst`) passed the slice's slack check (all
+36 items) and the top's electrical check, cut the slice's router count to
+2,156 and its shorts to 200, and left the slice's scan-input slews, a
+34.3 ps setup miss behind hold buffers at the top and hold misses of 8.5 ps
+at tile-buffer SRAM inputs. No whole run has been made on the layouts of
+the current commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | tokens a cycle: token_cycles x lanes | at most 2,304 | 36.00 x 64 = 2,304 | testbench `test=workload` |
 | lanes per slice | 64 to 128 | 64 | `runs/slice_synth_first.rst` |
-| slice setup at SS, func | 0 ps | -11.3 ps on 3 of 59,834 ends (score carry-save tree) | `slice_whole_4` |
-| slice hold, both modes | 0 ps | -4.7 ps at SS, -0.9 ps at FF, one input register each | `slice_whole_4` |
-| slice routing, M1 to M6 | no router violation | 2,637 by the router, 3,002 by sign-off's count; 2,457 by the router on the flow of fd24d67 | `runs/slice_route_third.rst`, `slice_whole_4`, landing checks |
-| slice LVS | no short or open | 274 shorts, no open | `slice_whole_4` |
+| slice setup at SS, func | 0 ps | -11.3 ps on 3 of 59,834 ends (score carry-save tree); met on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
+| slice hold, both modes | 0 ps | -4.7 ps at SS, -0.9 ps at FF, one input register each; met on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
+| slice routing, M1 to M6 | no router violation | 2,637 by the router, 3,002 by sign-off's count; 2,156 and 2,423 on the flow of fd40061 | `slice_whole_4`; `slice_s1_check`, landing checks |
+| slice LVS | no short or open | 274 shorts, no open; 200 shorts on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
 | slice clock slew at TT | 60 ps | 141.9 ps on 162 of 27,601 pins, at leaves that also drive bank clock pins | `slice_whole_4` |
 | slice static drop | 1.0% | VDD 1.52%, VSS 1.27% | `slice_whole_4` |
-| slice setup at placement | -45 ps aim | -239.8 ps on the landed floorplan; +8.2 ps after the global route's repair, estimate | `runs/slice_route_second.rst` |
-| top setup at SS / hold, both modes | 0 ps | -29.4 ps on one end / met (+0.6 ps) | `top_whole_4` |
+| slice setup at placement | -45 ps aim | -239.8 ps on the landed floorplan; -94.6 ps with the RTL of branch wt-rtl3, not merged; +8.2 ps after the global route's repair, estimate | `runs/slice_route_second.rst`, `runs/slice_rtl_timing_third.rst` |
+| top setup at SS / hold, both modes | 0 ps | -29.4 ps on one end / met (+0.6 ps); -34.3 ps on 8 ends / -8.5 ps at FF on the flow of fd40061 | `top_whole_4`; `top_t2_check` |
 | top LVS and routing | clean | clean, no router violation | `top_whole_4` |
 | top static drop | 2.0% | VDD 1.25%, VSS 1.11%, estimate | `top_whole_4` |
 | top clock slew at TT / port skew | 60 ps / 45 ps | 263 ps on 31 of 13,155 pins / 114 ps at one register | `top_whole_4` |
@@ -84,15 +92,17 @@ sign-off run at each level, the top's LVS, routing, hold, static drop,
 crossings and register comparison, and the own checks (scan shift through
 every chain, SLVT share, idle power, flat timing).
 
-Open: the slice's route keeps about 2,600 router violations, in the score
+Open: the slice's route keeps 2,156 to 2,637 router violations, in the score
 array's band, where the input registers' hold buffers crowd one column, and
 at three banks' pins; they leave shorts, DRC markers, slow clock and scan
 edges there, and the trials of `runs/slice_route_third.rst` moved the count
-only within its spread. The slice's setup misses by 11 ps in the score tree
-and its static drop is over its share. At the top, one slice output misses
+only within its spread. The slice's setup missed by 11 ps in the score tree
+in its whole run and was met in the partial run on fd40061, and its static
+drop is over its share. At the top, one slice output misses
 setup behind hold buffers that the fast corner asks for, leaves of the tree
-that also clock SRAMs have slow edges, the slices' scan outputs have no
-buffer, and the mutant check catches 22 of 30. The level check waits for a
+that also clock SRAMs have slow edges and let SRAM inputs miss hold, and the
+mutant check catches 22 of 30. The slices' scan outputs have buffers beside
+their pins since fd40061. The level check waits for a
 passing slice. `signoff/pending` lists each item with its figure.
 
 ## Documents
