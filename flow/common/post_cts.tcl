@@ -103,16 +103,19 @@ foreach entry $::macro_clock_pins {
   set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
   set bx [lindex [list [expr {$left - 2.0}] [expr {$right + 2.0}] $px $px] $side]
   set by [lindex [list $py $py [expr {$bottom - 2.0}] [expr {$top + 2.0}]] $side]
-  insert_buffer -buffer_cell $::macro_clock_cell -load_pins [get_pins "$inst_name/$pin_name"] \
-    -location [list $bx $by] -buffer_name "macro_clkbuf_[incr ::macro_clock_buffers]" -net_name "macro_clknet_$::macro_clock_buffers"
+  set macro_buffer [insert_buffer -buffer_cell $::macro_clock_cell -load_pins [get_pins "$inst_name/$pin_name"] \
+    -location [list $bx $by] -buffer_name "macro_clkbuf_[incr ::macro_clock_buffers]" -net_name "macro_clknet_$::macro_clock_buffers"]
   # Where the nearest leaf lies far off, the wire to the macro would slow the
   # leaf's own registers: a second buffer beside the leaf's driver takes it.
   if {$best_distance > $::macro_clock_reach * [$block getDbUnitsPerMicron] && [info exists best_location]} {
     lassign $best_location lx ly
     set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $::macro_clock_cell -load_pins [get_pins "macro_clkbuf_$::macro_clock_buffers/A"] \
+    # the tool may add a suffix to the names given, so the buffer is taken by its handle
+    set feed [insert_buffer -buffer_cell $::macro_clock_cell -load_pins [get_pins "[get_full_name $macro_buffer]/A"] \
       -location [list [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}]] \
-      -buffer_name "macro_clkfeed_$::macro_clock_buffers" -net_name "macro_clkfeednet_$::macro_clock_buffers"
+      -buffer_name "macro_clkfeed_$::macro_clock_buffers" -net_name "macro_clkfeednet_$::macro_clock_buffers"]
+    # timing repair would take the feed out again as a buffer in series
+    set_dont_touch $feed
     incr ::macro_clock_feeds
   }
 }
