@@ -64,11 +64,22 @@ drives 46 fF with a 105 ps edge, and its clock buffer adds 104 ps:
    0.5968 ^ macro_clkbuf_1017695/Y (BUFx6f_ASAP7_75t_R)
    hold -0.008516 ns at u_tile_buffer.g_sram[8].u_tb.u_macro/wd_in[104], FF
 
+The top's clocks check failed worse than on the earlier flow: 159.1 ps at
+TT on 18 of 13,155 pins (g_side[2].u_port.wake), against 90.5 ps in the
+partial run top_mclk2_check. None of the six feed buffers that the tree step
+reported was left in the layout. The tool appends a number to the name that
+``insert_buffer`` is given, so the feed looked for its load by a name that
+did not exist, was inserted without a load and was removed again, and leaf
+28 (BUFx3) went on driving three SRAM clock buffers over 221 um of wire.
+Commit 4d9745e takes the clock buffer by its handle and keeps the feed from
+repair; a top built with it (t4) keeps all six feeds beside their leaves'
+drivers and routes with no violation.
+
 What failed or went unchecked
 -----------------------------
 
-* The clocks check of both runs had not ended when this record was written;
-  its result is not part of this record.
+* The slice's clocks check had not ended when this record was written; its
+  result is not part of this record.
 * No whole run was made on fd40061, so DRC, static drop, power and the
   other checks were not run on these layouts, and the figures in the README
   table from the whole runs stand for the earlier commits.

@@ -39,7 +39,8 @@ its hold by 0.8 ps on one input, brought the top's clock slew from 263 to
 setup in the score tree moves between -11 and -28 ps from one route to the
 next. Commit fd40061 then buffered each output port whose buffer lay far
 from its pin, had the slice's slew repair aim 20% under the limit and fed
-far SRAM clock buffers at the top from beside their leaf. Partial runs on
+far SRAM clock buffers at the top from beside their leaf (in effect only
+from 4d9745e, which mends how the feed finds its load). Partial runs on
 that flow (`runs/signoff_fourth.rst`) passed the slice's slack check (all
 36 items) and the top's electrical check, cut the slice's router count to
 2,156 and its shorts to 200, and left the slice's scan-input slews, a
