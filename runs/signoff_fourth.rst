@@ -73,13 +73,22 @@ did not exist, was inserted without a load and was removed again, and leaf
 28 (BUFx3) went on driving three SRAM clock buffers over 221 um of wire.
 Commit 4d9745e takes the clock buffer by its handle and keeps the feed from
 repair; a top built with it (t4) keeps all six feeds beside their leaves'
-drivers and routes with no violation.
+drivers and routes with no violation. Its partial run (top_t4_check, same
+slice views) met setup in both modes at every corner, passed the electrical
+check, and missed hold at FF by 5.4 ps on 3 tile-buffer SRAM data inputs:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.005413 ns (at least 0), u_intake.wr_data[35]$_DFFE_PP_/QN to
+        u_tile_buffer.g_sram[10].u_tb.u_macro/wd_in[35]; 3 of 33987 endpoints miss
+
+The slice's clocks check on s1 passed all 10 items (2,701 s).
 
 What failed or went unchecked
 -----------------------------
 
-* The slice's clocks check had not ended when this record was written; its
-  result is not part of this record.
+* The top's clocks check on t4 had not ended when this record was written;
+  its result is not part of this record.
 * No whole run was made on fd40061, so DRC, static drop, power and the
   other checks were not run on these layouts, and the figures in the README
   table from the whole runs stand for the earlier commits.

@@ -43,9 +43,11 @@ far SRAM clock buffers at the top from beside their leaf (in effect only
 from 4d9745e, which mends how the feed finds its load). Partial runs on
 that flow (`runs/signoff_fourth.rst`) passed the slice's slack check (all
 36 items) and the top's electrical check, cut the slice's router count to
-2,156 and its shorts to 200, and left the slice's scan-input slews, a
-34.3 ps setup miss behind hold buffers at the top and hold misses of 8.5 ps
-at tile-buffer SRAM inputs. No whole run has been made on the layouts of
+2,156 and its shorts to 200, passed the slice's clocks check, and left the
+slice's scan-input slews, a 34.3 ps setup miss behind hold buffers at the
+top and hold misses of 8.5 ps at tile-buffer SRAM inputs. With the fix of
+4d9745e the top met setup and missed hold at FF by 5.4 ps on 3 such
+inputs. No whole run has been made on the layouts of
 the current commit.
 
 | target | limit | measured | run |
@@ -56,10 +58,10 @@ the current commit.
 | slice hold, both modes | 0 ps | -4.7 ps at SS, -0.9 ps at FF, one input register each; met on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
 | slice routing, M1 to M6 | no router violation | 2,637 by the router, 3,002 by sign-off's count; 2,156 and 2,423 on the flow of fd40061 | `slice_whole_4`; `slice_s1_check`, landing checks |
 | slice LVS | no short or open | 274 shorts, no open; 200 shorts on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
-| slice clock slew at TT | 60 ps | 141.9 ps on 162 of 27,601 pins, at leaves that also drive bank clock pins | `slice_whole_4` |
+| slice clock slew at TT | 60 ps | 141.9 ps on 162 of 27,601 pins, at leaves that also drive bank clock pins; clocks check passed on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
 | slice static drop | 1.0% | VDD 1.52%, VSS 1.27% | `slice_whole_4` |
 | slice setup at placement | -45 ps aim | -239.8 ps on the landed floorplan; -94.6 ps with the RTL of branch wt-rtl3, not merged; +8.2 ps after the global route's repair, estimate | `runs/slice_route_second.rst`, `runs/slice_rtl_timing_third.rst` |
-| top setup at SS / hold, both modes | 0 ps | -29.4 ps on one end / met (+0.6 ps); -34.3 ps on 8 ends / -8.5 ps at FF on the flow of fd40061 | `top_whole_4`; `top_t2_check` |
+| top setup at SS / hold, both modes | 0 ps | -29.4 ps on one end / met (+0.6 ps); met / -5.4 ps at FF on 3 SRAM inputs on the flow of 4d9745e | `top_whole_4`; `top_t4_check` |
 | top LVS and routing | clean | clean, no router violation | `top_whole_4` |
 | top static drop | 2.0% | VDD 1.25%, VSS 1.11%, estimate | `top_whole_4` |
 | top clock slew at TT / port skew | 60 ps / 45 ps | 263 ps on 31 of 13,155 pins / 114 ps at one register | `top_whole_4` |
