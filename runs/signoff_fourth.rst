@@ -82,13 +82,13 @@ check, and missed hold at FF by 5.4 ps on 3 tile-buffer SRAM data inputs:
    fail hold/func/FF: -0.005413 ns (at least 0), u_intake.wr_data[35]$_DFFE_PP_/QN to
         u_tile_buffer.g_sram[10].u_tb.u_macro/wd_in[35]; 3 of 33987 endpoints miss
 
-The slice's clocks check on s1 passed all 10 items (2,701 s).
+The same run passed the top's clocks check, all 16 items (1,467 s), where
+t2 had read 159.1 ps. The slice's clocks check on s1 passed all 10 items
+(2,701 s).
 
 What failed or went unchecked
 -----------------------------
 
-* The top's clocks check on t4 had not ended when this record was written;
-  its result is not part of this record.
 * No whole run was made on fd40061, so DRC, static drop, power and the
   other checks were not run on these layouts, and the figures in the README
   table from the whole runs stand for the earlier commits.

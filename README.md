@@ -46,8 +46,8 @@ that flow (`runs/signoff_fourth.rst`) passed the slice's slack check (all
 2,156 and its shorts to 200, passed the slice's clocks check, and left the
 slice's scan-input slews, a 34.3 ps setup miss behind hold buffers at the
 top and hold misses of 8.5 ps at tile-buffer SRAM inputs. With the fix of
-4d9745e the top met setup and missed hold at FF by 5.4 ps on 3 such
-inputs. No whole run has been made on the layouts of
+4d9745e the top passed its clocks check, met setup and missed hold at FF by
+5.4 ps on 3 such inputs. No whole run has been made on the layouts of
 the current commit.
 
 | target | limit | measured | run |
@@ -64,7 +64,7 @@ the current commit.
 | top setup at SS / hold, both modes | 0 ps | -29.4 ps on one end / met (+0.6 ps); met / -5.4 ps at FF on 3 SRAM inputs on the flow of 4d9745e | `top_whole_4`; `top_t4_check` |
 | top LVS and routing | clean | clean, no router violation | `top_whole_4` |
 | top static drop | 2.0% | VDD 1.25%, VSS 1.11%, estimate | `top_whole_4` |
-| top clock slew at TT / port skew | 60 ps / 45 ps | 263 ps on 31 of 13,155 pins / 114 ps at one register | `top_whole_4` |
+| top clock slew at TT / port skew | 60 ps / 45 ps | 263 ps on 31 of 13,155 pins / 114 ps at one register; clocks check passed on the flow of 4d9745e | `top_whole_4`; `top_t4_check` |
 | flat timing, both levels | 0 ps | func setup -53.8 ps at SS, hold -11.2 ps at SS; shift hold -30.5 ps | `runs/signoff_third.rst` (`make flat-timing`) |
 | slice cells (synthesis) | 150,000 | 103,408 | `slice_whole_4` |
 | spine cells (synthesis) | 56,000 | 36,944 | `top_whole_4` |
@@ -103,7 +103,8 @@ only within its spread. The slice's setup missed by 11 ps in the score tree
 in its whole run and was met in the partial run on fd40061, and its static
 drop is over its share. At the top, one slice output misses
 setup behind hold buffers that the fast corner asks for, leaves of the tree
-that also clock SRAMs have slow edges and let SRAM inputs miss hold, and the
+that also clock SRAMs had slow edges (passed in a partial run since
+4d9745e), SRAM inputs miss hold by a few ps, and the
 mutant check catches 22 of 30. The slices' scan outputs have buffers beside
 their pins since fd40061. The level check waits for a
 passing slice. `signoff/pending` lists each item with its figure.
