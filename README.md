@@ -101,8 +101,9 @@ at three banks' pins; they leave shorts, DRC markers, slow clock and scan
 edges there, and the trials of `runs/slice_route_third.rst` moved the count
 only within its spread. The slice's setup missed by 11 ps in the score tree
 in its whole run and was met in the partial run on fd40061, and its static
-drop is over its share. At the top, one slice output misses
-setup behind hold buffers that the fast corner asks for, leaves of the tree
+drop is over its share. At the top, one slice output missed
+setup behind hold buffers that the fast corner asked for in the whole run
+(met in the partial run on 4d9745e), leaves of the tree
 that also clock SRAMs had slow edges (passed in a partial run since
 4d9745e), SRAM inputs miss hold by a few ps, and the
 mutant check catches 22 of 30. The slices' scan outputs have buffers beside
