@@ -29,6 +29,8 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 }
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+# a late derate of its own on the cells, for room that placement takes
+set_timing_derate -late $::env(SYNTH_LATE_DERATE) -cell_delay
 
 synthesize -stages $out_dir/stages
 

@@ -23,10 +23,21 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_* DFFL* DFFASR
 SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_L
 SYNTH_THREADS ?= 4
 
+# Late cell derate that synthesis times with, by level
+# (runs/slice_rtl_timing_fourth.rst). Synthesis sizes each path until it
+# just meets its own estimate of the layout. At the top a derate of 1.10 in
+# place of the constraints' 1.05 brought the placed slack from -116.4 to
+# -56.0 ps, on the spine's tile-buffer reads; on the slice the same derate
+# raised the global route's overflow until the route failed, so the slice
+# keeps the constraints' value.
+SYNTH_LATE_DERATE_prawn_mla := 1.10
+SYNTH_LATE_DERATE_prawn_slice := 1.05
+
 # $(call synth_run,top,files,sdc,out_dir,macro_libs,keep_modules)
 synth_run = env SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_OUT_DIR='$(4)' SYNTH_LIBS='$(SS_LIBS) $(5)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_KEEP_MODULES='$(6)' \
+	SYNTH_LATE_DERATE='$(SYNTH_LATE_DERATE_$(1))' \
 	TMPDIR=/tmp /usr/bin/time -v -o $(4)/time.txt \
 	$(SYNTH_TOOL) --run-record $(4)/run.json $(TOOLS_DIR)/synth.tcl > $(4)/synth.log 2>&1
 
