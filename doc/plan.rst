@@ -203,3 +203,10 @@ since sign-off's register comparison of the top failed on the one-bit
 unpacked arrays; the function is unchanged. The timing round without its
 score array changes was tried on the landed floorplan and stopped in the
 global route (``runs/slice_rtl_timing_second.rst``), so it stays out.
+
+A fourth round (``runs/slice_rtl_timing_fourth.rst``) restructured the FP32
+adder and multiplier within their latencies, each proved equivalent to its
+frozen form, and took in the softmax and merge changes of the third round.
+It placed the slice at -115.3 ps against -239.0 ps, but detailed routing
+then left 3,279 violations against 2,156, and the slice already meets setup
+at sign-off on the frozen RTL, so the round is held back on branch rtl6.

@@ -32,6 +32,9 @@ slice_whole_4 (sign-off)      routed       -11.3 ps     -21 ps        -4.7 ps   
 slice_route_third, hm5        detail rt.   --           --            --          --            2,306  --
 top_whole_4 (sign-off)        routed       -29.4 ps     -29 ps        +0.6 ps     --            0      --
 slice_rtl_timing_third, r2    placement    -94.6 ps     -10,320 ps    --          crowded       --     --
+slice_rtl_timing_fourth, b0   placement    -239.0 ps    -33,340 ps    --          will route    --     --
+slice_rtl_timing_fourth, r4   placement    -115.3 ps    -9,124 ps     --          9,538 (d)     --     --
+slice_rtl_timing_fourth, r4   detail rt.   --           --            --          --            3,279  --
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout.
@@ -39,6 +42,9 @@ slice_rtl_timing_third, r2    placement    -94.6 ps     -10,320 ps    --        
 (b) after hold repair, against its 20 ps margin (10 ps from slice_route_first on).
 
 (c) after the global route's repair, by its estimates.
+
+(d) overflow at the end of the flow's own global route, after the clock tree
+(the flow of bcd775b ends at about 3,400 to 3,700 on the frozen RTL).
 
 The records below say what each run decided:
 
@@ -76,6 +82,8 @@ top_place, spine 120, spread    placement    +28 ps       0.4% of die     36,897
 top_place, 194 x 290 outline    placement    -44 ps       0.6% of die     36,897
 top_route_first, leaves         global rt.   -97.8 ps     none            36,980
 top_route_first, trunk          detail rt.   +4.3 ps      none            36,980
+top, rtl6 (no derate)           placement    -116.4 ps    --              --
+top, a074ae4 (derate 1.10)      placement    -59.3 ps     --              36,931
 ==============================  ===========  ===========  ==============  ===============
 
 * top_place.rst: the spine width and the spread of the tile buffer.
@@ -117,3 +125,7 @@ top_route_first, trunk          detail rt.   +4.3 ps      none            36,980
 * slice_rtl_timing_third.rst: the merge's chunk register and the softmax's
   decoded selects on branch wt-rtl3, which placed at -94.6 ps on the landed
   floorplan and wait for their checks and a route.
+* slice_rtl_timing_fourth.rst: the fourth RTL timing round of the slice,
+  the FP32 units restructured and proved equivalent, the drafts left out for
+  the global route, and why branch rtl6 (placed -115.3 ps, 3,279 router
+  violations) is not merged; the top's synthesis derate.
