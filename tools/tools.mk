@@ -45,11 +45,16 @@ synth_run = env SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_D
 # $(call pnr_make,config,work_dir,design,targets)
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL DFFHQx4_ASAP7_75t_* \
 	DFFL* DFFASRHQN* DHL* DLL* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
+# The top's placement repairs long wires along the spine with RVT buffers,
+# ten in a row between a tile-buffer SRAM and the scheduler, which placed
+# the top at -59.3 ps at SS; with them barred it placed at +24.2 ps
+# (runs/slice_rtl_timing_fourth.rst, section Top).
+PNR_DONT_USE_prawn_mla := BUFx*_ASAP7_75t_R
 PNR_THREADS ?= 4
 pnr_results = $(1)/results/asap7/$(2)/base
 pnr_make = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(call pnr_results,$(2),$(3))/1_2_yosys.v \
-	DONT_USE_CELLS='$(PNR_DONT_USE)' NUM_CORES=$(PNR_THREADS) PRAWN_ROOT=$(ROOT) \
+	DONT_USE_CELLS='$(PNR_DONT_USE) $(PNR_DONT_USE_$(3))' NUM_CORES=$(PNR_THREADS) PRAWN_ROOT=$(ROOT) \
 	-o $(call pnr_results,$(2),$(3))/1_2_yosys.v -o $(call pnr_results,$(2),$(3))/1_2_yosys.sdc $(4)
 
 # one script in the place and route tool
