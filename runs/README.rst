@@ -84,6 +84,7 @@ top_route_first, leaves         global rt.   -97.8 ps     none            36,980
 top_route_first, trunk          detail rt.   +4.3 ps      none            36,980
 top, rtl6 (no derate)           placement    -116.4 ps    --              --
 top, a074ae4 (derate 1.10)      placement    -59.3 ps     --              36,931
+top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
 ==============================  ===========  ===========  ==============  ===============
 
 * top_place.rst: the spine width and the spread of the tile buffer.
@@ -128,4 +129,5 @@ top, a074ae4 (derate 1.10)      placement    -59.3 ps     --              36,931
 * slice_rtl_timing_fourth.rst: the fourth RTL timing round of the slice,
   the FP32 units restructured and proved equivalent, the drafts left out for
   the global route, and why branch rtl6 (placed -115.3 ps, 3,279 router
-  violations) is not merged; the top's synthesis derate.
+  violations) is not merged; the top's synthesis derate and its placement
+  without RVT buffers (+24.2 ps).

@@ -159,6 +159,13 @@ on branch rtl6. The slice's synthesis is unchanged by the commit, and its
 placement read -239.0 ps as in b0. The derate is judged on these two runs
 only, with different slices beside the spine.
 
+That path is the repair's wire buffering: ten RVT buffers in a row (about
+38 ps each) carry TB0's read data along the spine to the scheduler's read
+multiplexer. With RVT buffers barred at the top's placement and later
+stages (commit 95ad7e0), a top built in a scratch folder on the frozen
+slice's views of the landing checks of a074ae4 placed at +24.2 ps with no
+failing end, and the landing checks of 95ad7e0 placed it at +24.2 ps as well (TNS 0).
+
 What failed or went unchecked
 -----------------------------
 

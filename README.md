@@ -51,13 +51,14 @@ top and hold misses of 8.5 ps at tile-buffer SRAM inputs. With the fix of
 the current commit.
 
 Placed setup slack at SS, the aim of about -45 ps before the clock tree, is
-not met at either level (`runs/slice_rtl_timing_fourth.rst`). The slice
+met at the top and not at the slice (`runs/slice_rtl_timing_fourth.rst`). The slice
 places at -239.0 ps on the frozen RTL, and between -85.7 and -239.0 ps with
 other draws of synthesis. A fourth RTL round, with the FP32 adder and
 multiplier restructured and proved equivalent, placed it at -115.3 ps, but
 its route left 3,279 router violations against 2,156, so it is held on
-branch rtl6. The top places at -59.3 ps since commit a074ae4, which gives
-the top's synthesis a late derate of 1.10.
+branch rtl6. The top meets it: +24.2 ps since commit 95ad7e0, which bars
+RVT buffers from the top's placement (-59.3 ps before, with the synthesis
+derate of 1.10 that a074ae4 gives the top).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -70,7 +71,7 @@ the top's synthesis a late derate of 1.10.
 | slice clock slew at TT | 60 ps | 141.9 ps on 162 of 27,601 pins, at leaves that also drive bank clock pins; clocks check passed on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
 | slice static drop | 1.0% | VDD 1.52%, VSS 1.27% | `slice_whole_4` |
 | slice setup at placement | -45 ps aim | -239.0 ps on the frozen RTL (-85.7 to -239.0 ps over three synthesis seeds); -115.3 ps with the RTL of branch rtl6, not merged (3,279 router violations against 2,156) | `runs/slice_rtl_timing_fourth.rst` (runs b0, r4) |
-| top setup at placement | -45 ps aim | -59.3 ps (TB0 reads to the scheduler), with the top's synthesis derate of a074ae4; -116.4 ps without | `runs/slice_rtl_timing_fourth.rst`, section Top |
+| top setup at placement | -45 ps aim | +24.2 ps, TNS 0, with RVT buffers barred at the top since 95ad7e0; -59.3 ps before, on TB0's reads to the scheduler | `runs/slice_rtl_timing_fourth.rst`, section Top; landing checks |
 | top setup at SS / hold, both modes | 0 ps | -29.4 ps on one end / met (+0.6 ps); met / -5.4 ps at FF on 3 SRAM inputs on the flow of 4d9745e | `top_whole_4`; `top_t4_check` |
 | top LVS and routing | clean | clean, no router violation | `top_whole_4` |
 | top static drop | 2.0% | VDD 1.25%, VSS 1.11%, estimate | `top_whole_4` |
@@ -116,8 +117,8 @@ setup behind hold buffers that the fast corner asked for in the whole run
 (met in the partial run on 4d9745e), leaves of the tree
 that also clock SRAMs had slow edges (passed in a partial run since
 4d9745e), SRAM inputs miss hold by a few ps, and the
-mutant check catches 22 of 30. Placed setup slack misses its aim at both
-levels (-239.0 ps at the slice, -59.3 ps at the top). The slices' scan outputs have buffers beside
+mutant check catches 22 of 30. The slice's placed setup slack misses its
+aim (-239.0 ps). The slices' scan outputs have buffers beside
 their pins since fd40061. The level check waits for a
 passing slice. `signoff/pending` lists each item with its figure.
 
