@@ -48,6 +48,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 # placement
 export PLACE_DENSITY ?= 0.68
 export POST_GLOBAL_PLACE_TCL = $(PRAWN_ROOT)/flow/common/scan_stitch.tcl
+# setup repair on the placement's estimates, before legalization and after,
+# so that the placed slice meets setup at SS (runs/slice_place_repair.rst)
+export POST_RESIZE_TCL = $(PRAWN_ROOT)/flow/common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PRAWN_ROOT)/flow/common/place_repair_legal.tcl
 export SCAN_CHAIN_LIMIT = 450
 export SKIP_REPORT_METRICS = 1
 
