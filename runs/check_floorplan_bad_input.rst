@@ -28,3 +28,20 @@ with exit status 1 and no verdict::
 Not tried on a bad input: the fence, the supply pin layer, the layer settings
 of the flow and a chain that ends on a synchronizer's first stage. The top
 level's rules have not run, because the top has no placed DEF in this folder.
+
+Clock inverters in a chain
+--------------------------
+
+With setup repair at placement (``runs/slice_place_repair.rst``), the
+repair put a clock inverter, ``CKINVDCx20_ASAP7_75t_L``, behind a register
+whose output also carries chain 23, and the check, which followed only
+``BUF``, ``INV`` and ``HB`` cells between a scan output and the next scan
+input, failed on a good chain::
+
+  MISS chain 23 does not reach scan_out[23]
+  MISS 198 scan flops are in no chain
+
+The tracer now follows ``CKINV`` cells too, and passed on that placement
+(64 chains of 431 to 432 flops, 0 unchained). On a copy of the same placed
+DEF with the inverter's input cut from the chain's net by hand, it failed
+again with the two misses above.

@@ -389,6 +389,7 @@ def trace_chains(design, limit, blocks=("prawn_slice",)):
         return [], ["no scan_in ports"], []
     # A net that repair buffered can feed the next scan input through a buffer
     # that also drives logic, so each hop searches the buffer tree by levels.
+    # Timing repair may also use a clock inverter (CKINVDC) as a data inverter.
     def follow(net):
         frontier, visited = [net], {net}
         for _ in range(32):
@@ -407,7 +408,7 @@ def trace_chains(design, limit, blocks=("prawn_slice",)):
             for hop in frontier:
                 for inst, pin, master in loads.get(hop, []):
                     out = net_of.get((inst, "Y"))
-                    if master.startswith(("BUF", "INV", "HB")) and pin == "A" and out and out not in visited:
+                    if master.startswith(("BUF", "INV", "CKINV", "HB")) and pin == "A" and out and out not in visited:
                         visited.add(out)
                         following.append(out)
             frontier = following
