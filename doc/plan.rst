@@ -210,3 +210,6 @@ frozen form, and took in the softmax and merge changes of the third round.
 It placed the slice at -115.3 ps against -239.0 ps, but detailed routing
 then left 3,279 violations against 2,156, and the slice already meets setup
 at sign-off on the frozen RTL, so the round is held back on branch rtl6.
+Since commit 2cb80e9 the slice's placement repairs setup on its estimates
+before and after legalization, and the frozen RTL places at +20.7 ps
+(``runs/slice_place_repair.rst``).

@@ -35,6 +35,12 @@ slice_rtl_timing_third, r2    placement    -94.6 ps     -10,320 ps    --        
 slice_rtl_timing_fourth, b0   placement    -239.0 ps    -33,340 ps    --          will route    --     --
 slice_rtl_timing_fourth, r4   placement    -115.3 ps    -9,124 ps     --          9,538 (d)     --     --
 slice_rtl_timing_fourth, r4   detail rt.   --           --            --          --            3,279  --
+slice_place_repair, A         placement    -91.4 ps     -2,001 ps     --          3,497 (d)     --     --
+slice_place_repair, A         detail rt.   --           --            --          --            1,941  --
+slice_place_repair, B2        placement    +21.5 ps     0 ps          --          1,518 (d)     --     --
+slice_place_repair, B2        detail rt.   --           --            --          --            3,593  --
+slice_place_repair, G         placement    +20.7 ps     0 ps          +2.4 ps     2,652 (d)     --     28,103 um2
+slice_place_repair, G         detail rt.   --           --            --          --            2,652  --
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout.
@@ -131,3 +137,6 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
   the global route, and why branch rtl6 (placed -115.3 ps, 3,279 router
   violations) is not merged; the top's synthesis derate and its placement
   without RVT buffers (+24.2 ps).
+* slice_place_repair.rst: setup repair at the slice's placement, before
+  and after legalization, which places the frozen RTL at +20.7 ps (TNS 0)
+  against -239.0 ps; the variants tried and their router counts.

@@ -51,14 +51,17 @@ top and hold misses of 8.5 ps at tile-buffer SRAM inputs. With the fix of
 the current commit.
 
 Placed setup slack at SS, the aim of about -45 ps before the clock tree, is
-met at the top and not at the slice (`runs/slice_rtl_timing_fourth.rst`). The slice
-places at -239.0 ps on the frozen RTL, and between -85.7 and -239.0 ps with
-other draws of synthesis. A fourth RTL round, with the FP32 adder and
-multiplier restructured and proved equivalent, placed it at -115.3 ps, but
-its route left 3,279 router violations against 2,156, so it is held on
-branch rtl6. The top meets it: +24.2 ps since commit 95ad7e0, which bars
-RVT buffers from the top's placement (-59.3 ps before, with the synthesis
-derate of 1.10 that a074ae4 gives the top).
+met at both levels in the landing checks of commit 45a39a0. Since commit
+2cb80e9 the slice's placement repairs setup on its estimates before and
+after legalization (`runs/slice_place_repair.rst`), and the slice places at
++20.7 ps (TNS 0) on the frozen RTL, against -239.0 ps before, when placed
+timing was read ahead of any setup repair and showed mostly synthesis's
+sizes; its router count went from 2,156 to 2,652 on that one layout. The
+top places at +22.9 ps on that slice's views; commit 95ad7e0 bars RVT
+buffers from the top's placement (-59.3 ps before, with the synthesis
+derate of 1.10 that a074ae4 gives the top). A fourth RTL round, with the
+FP32 adder and multiplier restructured and proved equivalent, is held on
+branch rtl6 (`runs/slice_rtl_timing_fourth.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -66,12 +69,12 @@ derate of 1.10 that a074ae4 gives the top).
 | lanes per slice | 64 to 128 | 64 | `runs/slice_synth_first.rst` |
 | slice setup at SS, func | 0 ps | -11.3 ps on 3 of 59,834 ends (score carry-save tree); met on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
 | slice hold, both modes | 0 ps | -4.7 ps at SS, -0.9 ps at FF, one input register each; met on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
-| slice routing, M1 to M6 | no router violation | 2,637 by the router, 3,002 by sign-off's count; 2,156 and 2,423 on the flow of fd40061 | `slice_whole_4`; `slice_s1_check`, landing checks |
+| slice routing, M1 to M6 | no router violation | 2,637 by the router, 3,002 by sign-off's count; 2,156 and 2,423 on the flow of fd40061; 2,652 by the router on the flow of 2cb80e9 | `slice_whole_4`; `slice_s1_check`; landing checks |
 | slice LVS | no short or open | 274 shorts, no open; 200 shorts on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
 | slice clock slew at TT | 60 ps | 141.9 ps on 162 of 27,601 pins, at leaves that also drive bank clock pins; clocks check passed on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
 | slice static drop | 1.0% | VDD 1.52%, VSS 1.27% | `slice_whole_4` |
-| slice setup at placement | -45 ps aim | -239.0 ps on the frozen RTL (-85.7 to -239.0 ps over three synthesis seeds); -115.3 ps with the RTL of branch rtl6, not merged (3,279 router violations against 2,156) | `runs/slice_rtl_timing_fourth.rst` (runs b0, r4) |
-| top setup at placement | -45 ps aim | +24.2 ps, TNS 0, with RVT buffers barred at the top since 95ad7e0; -59.3 ps before, on TB0's reads to the scheduler | `runs/slice_rtl_timing_fourth.rst`, section Top; landing checks |
+| slice setup at placement | -45 ps aim | +20.7 ps, TNS 0, with setup repair at placement since 2cb80e9; -239.0 ps before, ahead of any setup repair | `runs/slice_place_repair.rst` (run G); landing checks of 45a39a0 |
+| top setup at placement | -45 ps aim | +22.9 ps, TNS 0, on the slice of 2cb80e9 (+24.2 ps on the slice before it); RVT buffers barred at the top since 95ad7e0, -59.3 ps before | `runs/slice_place_repair.rst`; `runs/slice_rtl_timing_fourth.rst`, section Top; landing checks |
 | top setup at SS / hold, both modes | 0 ps | -29.4 ps on one end / met (+0.6 ps); met / -5.4 ps at FF on 3 SRAM inputs on the flow of 4d9745e | `top_whole_4`; `top_t4_check` |
 | top LVS and routing | clean | clean, no router violation | `top_whole_4` |
 | top static drop | 2.0% | VDD 1.25%, VSS 1.11%, estimate | `top_whole_4` |
@@ -82,7 +85,7 @@ derate of 1.10 that a074ae4 gives the top).
 | slice outline and starting utilization | 2:3, 62% | 170.64 x 255.96 um core, 62.2%; 69.9% routed | `scripts/check_floorplan.py`, `slice_whole_4` |
 | scan chains | at most 500 (slice 450) flops | slice 64 of 431 to 432; top 284, spine 109 to 484; all shift clean | `runs/own_checks_first.rst`, `make scan-shift` |
 | channel between slices | at most 12 um | 2.136 um | `doc/floorplan.rst` |
-| SLVT share | at most 35% | 15.15% of 114,721 cells, placed slice of run v14 | `make slvt-share` |
+| SLVT share | at most 35% | 7.28% of 118,696 cells, placed slice of 2cb80e9; 15.15% of 114,721, placed slice of run v14 | `make slvt-share`, landing checks |
 | power at TT, workload | (estimate) | slice 190.8 mW, top 104.4 mW without the slices' cells, estimates | `slice_whole_4`, `top_whole_4` |
 | idle power | at most 15% of full load | 0.7% of 88.7 mW at TT, routed slice with its clock tree, estimate (layout with shorts) | `runs/own_checks_first.rst` |
 | equivalence, last netlist to RTL | proved | sign-off's equiv passes at both levels | `slice_whole_4`, `top_whole_4` |
@@ -106,7 +109,7 @@ sign-off run at each level, the top's LVS, routing, hold, static drop,
 crossings and register comparison, and the own checks (scan shift through
 every chain, SLVT share, idle power, flat timing).
 
-Open: the slice's route keeps 2,156 to 2,637 router violations, in the score
+Open: the slice's route keeps 2,156 to 2,652 router violations, in the score
 array's band, where the input registers' hold buffers crowd one column, and
 at three banks' pins; they leave shorts, DRC markers, slow clock and scan
 edges there, and the trials of `runs/slice_route_third.rst` moved the count
@@ -117,8 +120,7 @@ setup behind hold buffers that the fast corner asked for in the whole run
 (met in the partial run on 4d9745e), leaves of the tree
 that also clock SRAMs had slow edges (passed in a partial run since
 4d9745e), SRAM inputs miss hold by a few ps, and the
-mutant check catches 22 of 30. The slice's placed setup slack misses its
-aim (-239.0 ps). The slices' scan outputs have buffers beside
+mutant check catches 22 of 30. The slices' scan outputs have buffers beside
 their pins since fd40061. The level check waits for a
 passing slice. `signoff/pending` lists each item with its figure.
 
