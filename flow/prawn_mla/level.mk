@@ -86,6 +86,35 @@ prawn_mla-final: prawn_mla-route
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/prawn_mla.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/prawn_mla.v
 
+# ECO on the routed top: the setup, hold and slew misses that sign-off's
+# extraction shows are repaired on the routed database (flow/common/eco.tcl),
+# and the result is filled, reported and streamed as flow variant eco, whose
+# layout then stands in the final folder. The parasitics come from a sign-off
+# run of the top, which extracts one RC set for both corners.
+top_setting = $(shell sed -n 's/^export $(1) *?\?= *//p' $(TOP_CONFIG))
+TOP_ECO_SPEF ?= $(BUILD)/signoff/prawn_mla/parasitics/SS.spef
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_RESULTS := $(call pnr_results,$(TOP_WORK),prawn_mla)/../eco
+.PHONY: prawn_mla-eco
+prawn_mla-eco:
+	test -f $(TOP_ECO_SPEF)
+	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ECO_RESULTS)/
+	cd $(TOP_ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=$(TOP_RESULTS)/5_2_route.odb DB_OUT=5_2_route.odb \
+		ECO_SPEF=$(TOP_ECO_SPEF) ECO_SDC=$(TOP_SDC) ECO_DRC=5_route_drc.rpt ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+		ECO_SLOW_LIBS='$(SS_LIBS) $(ASAP7_LIB)/fakeram7_64x256.lib $(SLICE_LIB_SS)' \
+		ECO_FAST_LIBS='$(FF_LIBS) $(ASAP7_LIB)/fakeram7_64x256.lib $(SLICE_LIB_FF)' \
+		ECO_DONT_USE='$(PNR_DONT_USE) $(PNR_DONT_USE_prawn_mla)' MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) \
+		MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
+		DETAILED_ROUTE_END_ITERATION=$(call top_setting,DETAILED_ROUTE_END_ITERATION) \
+		$(call pnr_script,$(ROOT)/flow/common/eco.tcl) > eco.log 2>&1
+	$(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	mkdir -p $(TOP_BUILD)/final
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/final/prawn_mla.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final/prawn_mla.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_BUILD)/final/prawn_mla.v
+	grep -h "FLW-062" $(TOP_ECO_RESULTS)/eco.log
+
 # placement picture, from the placed DEF; single cells need 0.25 um a pixel,
 # and the picture is then halved and cut to 16 colours
 prawn_mla-image: prawn_mla-place
