@@ -140,3 +140,8 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
 * slice_place_repair.rst: setup repair at the slice's placement, before
   and after legalization, which places the frozen RTL at +20.7 ps (TNS 0)
   against -239.0 ps; the variants tried and their router counts.
+* signoff_fourth.rst: partial sign-off runs on the flow of fd40061 (port
+  buffers, slew margin, far SRAM clock feeds) and of 4d9745e.
+* signoff_fifth.rst: partial sign-off runs on the flow of 45a39a0, the top's
+  ECO stage that mends its last hold miss, and flat timing with the
+  parasitics read before the constraints.

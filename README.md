@@ -47,8 +47,14 @@ that flow (`runs/signoff_fourth.rst`) passed the slice's slack check (all
 slice's scan-input slews, a 34.3 ps setup miss behind hold buffers at the
 top and hold misses of 8.5 ps at tile-buffer SRAM inputs. With the fix of
 4d9745e the top passed its clocks check, met setup and missed hold at FF by
-5.4 ps on 3 such inputs. No whole run has been made on the layouts of
-the current commit.
+5.4 ps on 3 such inputs. Partial runs on the flow of 45a39a0
+(`runs/signoff_fifth.rst`), with setup repair at the slice's placement,
+passed every timing item of the slice (setup +5.4 ps, hold +6.3 ps) and
+the top's electrical and clocks checks; the top missed hold at FF by 3.4 ps
+on four quantizer scan inputs, and after the top's new ECO stage
+(`make prawn_mla-eco`, commit 2888ec2) it passed every timing item (setup
++46.5 ps, hold +9.8 ps). No whole run has been made on the layouts of the
+current commit.
 
 Placed setup slack at SS, the aim of about -45 ps before the clock tree, is
 met at both levels in the landing checks of commit 45a39a0. Since commit
@@ -67,19 +73,19 @@ branch rtl6 (`runs/slice_rtl_timing_fourth.rst`).
 |---|---|---|---|
 | tokens a cycle: token_cycles x lanes | at most 2,304 | 36.00 x 64 = 2,304 | testbench `test=workload` |
 | lanes per slice | 64 to 128 | 64 | `runs/slice_synth_first.rst` |
-| slice setup at SS, func | 0 ps | -11.3 ps on 3 of 59,834 ends (score carry-save tree); met on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
-| slice hold, both modes | 0 ps | -4.7 ps at SS, -0.9 ps at FF, one input register each; met on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
+| slice setup at SS, func | 0 ps | -11.3 ps on 3 of 59,834 ends (score carry-save tree); met on the flow of fd40061; +5.4 ps on the flow of 45a39a0 | `slice_whole_4`; `slice_s1_check`; `slice_p1_check` |
+| slice hold, both modes | 0 ps | -4.7 ps at SS, -0.9 ps at FF, one input register each; met on the flow of fd40061; +6.3 ps at FF on the flow of 45a39a0 | `slice_whole_4`; `slice_s1_check`; `slice_p1_check` |
 | slice routing, M1 to M6 | no router violation | 2,637 by the router, 3,002 by sign-off's count; 2,156 and 2,423 on the flow of fd40061; 2,652 by the router on the flow of 2cb80e9 | `slice_whole_4`; `slice_s1_check`; landing checks |
 | slice LVS | no short or open | 274 shorts, no open; 200 shorts on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
 | slice clock slew at TT | 60 ps | 141.9 ps on 162 of 27,601 pins, at leaves that also drive bank clock pins; clocks check passed on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
 | slice static drop | 1.0% | VDD 1.52%, VSS 1.27% | `slice_whole_4` |
 | slice setup at placement | -45 ps aim | +20.7 ps, TNS 0, with setup repair at placement since 2cb80e9; -239.0 ps before, ahead of any setup repair | `runs/slice_place_repair.rst` (run G); landing checks of 45a39a0 |
 | top setup at placement | -45 ps aim | +22.9 ps, TNS 0, on the slice of 2cb80e9 (+24.2 ps on the slice before it); RVT buffers barred at the top since 95ad7e0, -59.3 ps before | `runs/slice_place_repair.rst`; `runs/slice_rtl_timing_fourth.rst`, section Top; landing checks |
-| top setup at SS / hold, both modes | 0 ps | -29.4 ps on one end / met (+0.6 ps); met / -5.4 ps at FF on 3 SRAM inputs on the flow of 4d9745e | `top_whole_4`; `top_t4_check` |
+| top setup at SS / hold, both modes | 0 ps | -29.4 ps on one end / met (+0.6 ps); met / -5.4 ps at FF on 3 SRAM inputs on the flow of 4d9745e; +46.5 ps / +9.8 ps with the ECO on the flow of 45a39a0 | `top_whole_4`; `top_t4_check`; `top_p2_check` |
 | top LVS and routing | clean | clean, no router violation | `top_whole_4` |
 | top static drop | 2.0% | VDD 1.25%, VSS 1.11%, estimate | `top_whole_4` |
-| top clock slew at TT / port skew | 60 ps / 45 ps | 263 ps on 31 of 13,155 pins / 114 ps at one register; clocks check passed on the flow of 4d9745e | `top_whole_4`; `top_t4_check` |
-| flat timing, both levels | 0 ps | func setup -53.8 ps at SS, hold -11.2 ps at SS; shift hold -30.5 ps | `runs/signoff_third.rst` (`make flat-timing`) |
+| top clock slew at TT / port skew | 60 ps / 45 ps | 263 ps on 31 of 13,155 pins / 114 ps at one register; clocks check passed on the flows of 4d9745e and 45a39a0 | `top_whole_4`; `top_t4_check`; `top_p1_check` |
+| flat timing, both levels | 0 ps | setup met; hold met between registers, -8.0 ps at FF (func) and -6.0 ps at FF (shift) from the top's input ports; -53.8 ps setup in the earlier run | `runs/signoff_fifth.rst`; `runs/signoff_third.rst` (`make flat-timing`) |
 | slice cells (synthesis) | 150,000 | 103,408 | `slice_whole_4` |
 | spine cells (synthesis) | 56,000 | 36,944 | `top_whole_4` |
 | slice outline and starting utilization | 2:3, 62% | 170.64 x 255.96 um core, 62.2%; 69.9% routed | `scripts/check_floorplan.py`, `slice_whole_4` |
@@ -114,15 +120,13 @@ array's band, where the input registers' hold buffers crowd one column, and
 at three banks' pins; they leave shorts, DRC markers, slow clock and scan
 edges there, and the trials of `runs/slice_route_third.rst` moved the count
 only within its spread. The slice's setup missed by 11 ps in the score tree
-in its whole run and was met in the partial run on fd40061, and its static
-drop is over its share. At the top, one slice output missed
-setup behind hold buffers that the fast corner asked for in the whole run
-(met in the partial run on 4d9745e), leaves of the tree
-that also clock SRAMs had slow edges (passed in a partial run since
-4d9745e), SRAM inputs miss hold by a few ps, and the
-mutant check catches 22 of 30. The slices' scan outputs have buffers beside
-their pins since fd40061. The level check waits for a
-passing slice. `signoff/pending` lists each item with its figure.
+in its whole run and was met in the partial runs on fd40061 and 45a39a0;
+119 of its pins keep slews over the limit, and its static drop is over its
+share. At the top, the whole run's setup miss, slow clock edges and hold
+misses were met in partial runs since 4d9745e (hold with the ECO stage of
+2888ec2), and the mutant check catches 22 of 30. Flat timing misses hold
+only from the top's input ports, by up to 8 ps. The level check waits for
+a passing slice. `signoff/pending` lists each item with its figure.
 
 ## Documents
 
