@@ -131,6 +131,40 @@ both levels, meets: the scratch session read +6.4 ps at FF (a query-store
 SRAM input inside each slice) and +20.5 ps at SS, and +15.8 ps at FF on the
 spine's port registers behind the slices' outputs.
 
+Slice ECO
+---------
+
+The slice's own ECO stage (``make prawn_slice-eco PNR_THREADS=4`` with
+``SLICE_ECO_SPEF`` naming the parasitics of ``slice_p1_check``) then ran on
+the routed slice, and sign-off judged its result with ``--only
+slack,electrical`` (``slice_p2_check``, 11 minutes):
+
+.. code-block:: text
+
+   [INFO FLW-0621] before the ECO: setup 4.8 ps, hold 6.4 ps, 119 slew misses
+   [INFO RSZ-0038] Inserted 140 buffers in 140 nets.
+   [INFO RSZ-0032] Inserted 234 hold buffers.
+   [INFO FLW-0623] ECO route call 1: 2734 violations
+   [INFO FLW-0623] ECO route call 2: 2451 violations
+   [INFO FLW-0623] ECO route call 3: 2451 violations
+   [INFO FLW-0621] after the ECO, on the earlier extraction for nets it did not touch: setup -20.8 ps, hold 8.7 ps, 38 slew misses
+
+==================  ==================  ==================
+check               slice_p1_check      slice_p2_check
+==================  ==================  ==================
+setup at SS         +5.4 ps             +8.2 ps
+hold                +6.3 ps at FF       +8.7 ps
+slew at SS, TT, FF  119, 28, 10 pins    25, 12, 7 pins
+worst slew at SS    0.61 ns             0.56 ns
+router violations   2,652               2,451
+==================  ==================  ==================
+
+The stage's own setup figure (-20.8 ps) comes from placement estimates on
+the nets it rerouted; sign-off's extraction of the result met setup. The
+worst slews left are scan inputs (``u_score.value_tag_pipe[1][4]``, 0.56 ns;
+``u_attend.u_softmax.u_add.s_exponent[4]``, 0.50 ns). The top was not built
+again on the views of the ECO'd slice.
+
 What failed or went unchecked
 -----------------------------
 
@@ -141,8 +175,10 @@ What failed or went unchecked
 * The slack and clock figures of the slice come from a layout with shorts.
 * The top's clocks check ran before the ECO; the ECO added data buffers
   only.
-* The flow's own ``prawn_mla-final`` does not run the ECO; the layout
-  judged in ``top_p2_check`` is the ECO's, built by hand in the order above.
+* Neither ``prawn_slice-final`` nor ``prawn_mla-final`` runs an ECO, and
+  ``scripts/signoff_all.sh`` does not either: each ECO needs the parasitics
+  of a sign-off run first. The layouts judged in ``top_p2_check`` and
+  ``slice_p2_check`` were built by hand in the order above.
 * Flat timing fails at the top's input ports, and the flat check's port
   reference is not the top's own; the record does not decide which
   reference integration uses.

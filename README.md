@@ -75,7 +75,7 @@ branch rtl6 (`runs/slice_rtl_timing_fourth.rst`).
 | lanes per slice | 64 to 128 | 64 | `runs/slice_synth_first.rst` |
 | slice setup at SS, func | 0 ps | -11.3 ps on 3 of 59,834 ends (score carry-save tree); met on the flow of fd40061; +5.4 ps on the flow of 45a39a0 | `slice_whole_4`; `slice_s1_check`; `slice_p1_check` |
 | slice hold, both modes | 0 ps | -4.7 ps at SS, -0.9 ps at FF, one input register each; met on the flow of fd40061; +6.3 ps at FF on the flow of 45a39a0 | `slice_whole_4`; `slice_s1_check`; `slice_p1_check` |
-| slice routing, M1 to M6 | no router violation | 2,637 by the router, 3,002 by sign-off's count; 2,156 and 2,423 on the flow of fd40061; 2,652 by the router on the flow of 2cb80e9 | `slice_whole_4`; `slice_s1_check`; landing checks |
+| slice routing, M1 to M6 | no router violation | 2,637 by the router, 3,002 by sign-off's count; 2,156 and 2,423 on the flow of fd40061; 2,652 by the router on the flow of 2cb80e9, 2,451 after its ECO | `slice_whole_4`; `slice_s1_check`; landing checks; `runs/signoff_fifth.rst` |
 | slice LVS | no short or open | 274 shorts, no open; 200 shorts on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
 | slice clock slew at TT | 60 ps | 141.9 ps on 162 of 27,601 pins, at leaves that also drive bank clock pins; clocks check passed on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
 | slice static drop | 1.0% | VDD 1.52%, VSS 1.27% | `slice_whole_4` |
@@ -121,8 +121,8 @@ at three banks' pins; they leave shorts, DRC markers, slow clock and scan
 edges there, and the trials of `runs/slice_route_third.rst` moved the count
 only within its spread. The slice's setup missed by 11 ps in the score tree
 in its whole run and was met in the partial runs on fd40061 and 45a39a0;
-119 of its pins keep slews over the limit, and its static drop is over its
-share. At the top, the whole run's setup miss, slow clock edges and hold
+119 of its pins keep slews over the limit (25 after the slice's ECO stage),
+and its static drop is over its share. At the top, the whole run's setup miss, slow clock edges and hold
 misses were met in partial runs since 4d9745e (hold with the ECO stage of
 2888ec2), and the mutant check catches 22 of 30. Flat timing misses hold
 only from the top's input ports, by up to 8 ps. The level check waits for
