@@ -19,10 +19,10 @@ outline from the slice abstract, so the sizes below move with it.
 ======================================  ===============================================
 item                                    value
 ======================================  ===============================================
-slice outline (W x H)                   194.454 x 290.52 um, from the slice budgets
+slice outline (W x H)                   172.8 x 258.12 um (44,604 um2), the outline at RTL freeze
 spine width                             120.096 um
 channel between north and south slices  2.16 um requested, 2.136 um after track snapping
-die                                     2 W + 120.096 = 509.004 um by 2 H + 2.16 = 583.2 um
+die                                     2 W + 120.096 = 465.696 um by 2 H + 2.16 = 518.4 um (241,417 um2)
 core                                    equal to the die
 pin band at the south edge              4.32 um deep, no rows
 ======================================  ===============================================
@@ -181,8 +181,10 @@ rails keep their vias to M5.
 Supplies and static drop
 ------------------------
 
-The 3% static drop limit is shared between the levels: 2.0% at the top and
-1.0% in the slice. For the drop analysis each 64x256 SRAM counts 4 mW and
+The 3% static drop limit is shared between the levels: 1.7% at the top and
+1.3% in the slice. The split was 2.0/1.0 until the first full pass measured
+the top at 1.25% on VDD; the move keeps the slice's congested M5 and M6
+tracks from being spent on straps. For the drop analysis each 64x256 SRAM counts 4 mW and
 each 128x64 register file 3 mW.
 
 Supplies enter at flip-chip bumps on a 40 um checkerboard of VDD and VSS,

@@ -5,9 +5,9 @@ kit = "asap7"
 # twice the spine's own estimate of 28,000 cells
 cells = 56000
 
-# the 3% static drop is shared with the slice (1.0%)
+# the 3% static drop is shared with the slice (1.3%)
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.7
 
 # M8 and M9 carry only supplies
 [routing]
@@ -95,3 +95,9 @@ max = 2304
 figure = "bench_lanes"
 min = 64
 max = 128
+
+# outline at RTL freeze: two 172.8 x 258.12 um slices on each side of a
+# 120.096 um spine, with a 2.16 um channel, give a 465.696 x 518.4 um die
+[[goal]]
+figure = "die_area_um2"
+max = 241417

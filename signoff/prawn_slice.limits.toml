@@ -5,9 +5,10 @@ kit = "asap7"
 # twice the slice's estimate of 75,000 cells at 128 lanes
 cells = 150000
 
-# the 3% static drop is shared with the top (2.0%)
+# the 3% static drop is shared with the top (1.7%); the split was moved
+# from 1.0/2.0 after the first full pass measured the top at 1.25% on VDD
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 1.3
 
 # the slice owns M1 to M6, supplies included
 [routing]
@@ -32,3 +33,9 @@ uncertainty_ns = [0.008, 0.030]
 [power]
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+# outline at RTL freeze: a 170.64 x 255.96 um core at 62% starting
+# utilization, with a 1.08 um margin, gives a 172.8 x 258.12 um die
+[[goal]]
+figure = "die_area_um2"
+max = 44604

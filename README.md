@@ -78,12 +78,12 @@ branch rtl6 (`runs/slice_rtl_timing_fourth.rst`).
 | slice routing, M1 to M6 | no router violation | 2,637 by the router, 3,002 by sign-off's count; 2,156 and 2,423 on the flow of fd40061; 2,652 by the router on the flow of 2cb80e9, 2,451 after its ECO | `slice_whole_4`; `slice_s1_check`; landing checks; `runs/signoff_fifth.rst` |
 | slice LVS | no short or open | 274 shorts, no open; 200 shorts on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
 | slice clock slew at TT | 60 ps | 141.9 ps on 162 of 27,601 pins, at leaves that also drive bank clock pins; clocks check passed on the flow of fd40061 | `slice_whole_4`; `slice_s1_check` |
-| slice static drop | 1.0% | VDD 1.52%, VSS 1.27% | `slice_whole_4` |
+| slice static drop | 1.3% | VDD 1.52%, VSS 1.27% | `slice_whole_4` |
 | slice setup at placement | -45 ps aim | +20.7 ps, TNS 0, with setup repair at placement since 2cb80e9; -239.0 ps before, ahead of any setup repair | `runs/slice_place_repair.rst` (run G); landing checks of 45a39a0 |
 | top setup at placement | -45 ps aim | +22.9 ps, TNS 0, on the slice of 2cb80e9 (+24.2 ps on the slice before it); RVT buffers barred at the top since 95ad7e0, -59.3 ps before | `runs/slice_place_repair.rst`; `runs/slice_rtl_timing_fourth.rst`, section Top; landing checks |
 | top setup at SS / hold, both modes | 0 ps | -29.4 ps on one end / met (+0.6 ps); met / -5.4 ps at FF on 3 SRAM inputs on the flow of 4d9745e; +46.5 ps / +9.8 ps with the ECO on the flow of 45a39a0 | `top_whole_4`; `top_t4_check`; `top_p2_check` |
 | top LVS and routing | clean | clean, no router violation | `top_whole_4` |
-| top static drop | 2.0% | VDD 1.25%, VSS 1.11%, estimate | `top_whole_4` |
+| top static drop | 1.7% | VDD 1.25%, VSS 1.11%, estimate | `top_whole_4` |
 | top clock slew at TT / port skew | 60 ps / 45 ps | 263 ps on 31 of 13,155 pins / 114 ps at one register; clocks check passed on the flows of 4d9745e and 45a39a0 | `top_whole_4`; `top_t4_check`; `top_p1_check` |
 | flat timing, both levels | 0 ps | setup met; hold met between registers, -8.0 ps at FF (func) and -6.0 ps at FF (shift) from the top's input ports; -53.8 ps setup in the earlier run | `runs/signoff_fifth.rst`; `runs/signoff_third.rst` (`make flat-timing`) |
 | slice cells (synthesis) | 150,000 | 103,408 | `slice_whole_4` |
