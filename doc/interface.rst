@@ -103,9 +103,9 @@ Pass start
 ~~~~~~~~~~
 
 The pass starts when the first beat of its T segment is accepted. At that
-beat the engine copies OUT_ROWS, SCALE and the other per-pass registers, and
-the copy serves the whole pass. A register written later applies from the
-next pass start on.
+beat the engine copies OUT_ROWS, SCALE, SINK[0] to SINK[15] and the other
+per-pass registers, and the copy serves the whole pass. A register written
+later applies from the next pass start on.
 
 Beat layouts
 ~~~~~~~~~~~~
@@ -168,7 +168,8 @@ invalid flag for the pass, which is cleared at the pass start and set by:
 * a valid token whose key or value data holds a NaN element or a scale of
   255 (this sets the flag of every head);
 * an FP32 result below that overflows (its magnitude rounds to 2^128 or
-  more), or a SCALE that is not finite.
+  more), or a SCALE that is not finite;
+* a SINK[h] of +inf or NaN (this sets the flag of head h alone).
 
 Every result of a head whose flag is set is the BF16 NaN 0x7FC0. A W row
 that holds a NaN weight or scale, or whose sum overflows, gives 0x7FC0 for
@@ -220,8 +221,10 @@ Online softmax
 ~~~~~~~~~~~~~~
 
 Tokens are taken in tiles of 16 slots. A slot past N holds no token. Per head
-the softmax keeps the running maximum m (an integer-valued FP32, start -inf)
-and denominator l (start +0). For each tile:
+the softmax keeps the running maximum m (an integer-valued FP32) and
+denominator l. They start at the pass start from the head's sink logit, at
+-inf and +0 when the sink is -inf (its reset value) and for a finite sink
+at the values given under Sink logit. For each tile:
 
 1. ``s2 = mul(s, SCALE)`` for each valid token; empty slots get s2 = -inf.
 2. ``m_new = max(m, ceil(max over valid tokens of s2))``.
@@ -232,10 +235,89 @@ and denominator l (start +0). For each tile:
    ``pm = T[i] + (((T[i + 1] - T[i]) x (fr & 63)) >> 6)`` with ``i = fr >> 6``,
    where ``T[i] = floor(32768 x 2^(i/64) + 0.5)`` for i = 0 to 63 and
    T[64] = 65536. Empty slots have p = 0.
-4. ``alpha = m - m_new``, formed as an exact integer (or -inf on the first
-   tile). Any alpha below -2^24 acts as -inf.
+4. ``alpha = m - m_new``, formed as an exact integer (or -inf while m is
+   -inf, which is on the first tile of a head without a sink). Any alpha
+   below -2^24 acts as -inf.
 5. ``l = add(scale2(l, alpha), rne(sum of p over the tile))``, the tile sum
    formed exactly.
+
+Sink logit
+~~~~~~~~~~
+
+The sink logit of head h (``sink`` below) is the FP32 value of SINK[h] as
+copied at the pass start. It is a base-2 logit in the domain of s2: it is
+compared with ``s2 = mul(s, SCALE)`` as it stands and is never multiplied by
+SCALE. A sink logit given in natural-log units beside the scaled scores is
+therefore programmed as that value times log2 e, rounded to FP32. A
+subnormal sink is read as zero of the same sign.
+
+For a finite sink the start values of the head are formed with the
+operations of the tile steps:
+
+1. ``m0 = ceil(sink)``, the integer-valued FP32 of step 2 (values in (-1, 0]
+   give +0, and a sink of magnitude 2^23 or more gives itself).
+2. ``x0 = add(sink, -m0)``, which lies in [-1, 0].
+3. ``l0 = pm x 2^(xi - 15)``, the weight p that step 3 forms from x0. Here
+   xi is -1 or 0, so l0 lies in [0.5, 1] and FP32 holds it exactly.
+
+m starts at m0 and l at l0, and the tile steps then run unchanged. On the
+first tile ``alpha = m0 - m_new`` is finite, but the accumulators do not use
+alpha on that tile, so the sink reaches the results only through l. The sink
+has no value vector. It adds its weight to l, and the normalized latent
+``o = mul(acc, r)`` shrinks by its share.
+
+A sink of -inf means no sink. m and l then start at -inf and +0, so every m,
+l, alpha, acc, result, head flag and ERROR bit is bit-identical to the engine
+without the sink logit, for every N (N = 0 included) and for heads flagged by
+their queries or tokens. A sink of +inf or a NaN (either sign, any
+payload) sets the head's invalid flag. No other value is treated specially.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - sink
+     - start of m and l
+     - outcome
+   * - -inf (reset value)
+     - -inf and +0
+     - As without the sink logit, bit for bit.
+   * - +inf
+     - not used
+     - The head is invalid. Its results are 0x7FC0, STATUS[16+h] is 1 from
+       the pass's last output beat and ERROR.NAN is set. Other heads are not
+       affected.
+   * - NaN
+     - not used
+     - As for +inf.
+   * - above every s2 of the pass
+     - m0 and l0
+     - m stays at m0 and every alpha is 0. Each token's x is taken against
+       m0, so the tokens lose weight to the sink, and a token whose x is
+       below -32 gets p = 0. If every token's x is below -32, acc is +0, the
+       results are +0 (0x0000) apart from W rows that hold a NaN, and the
+       head's flag stays clear.
+   * - equal to the running maximum (an integer that no ceiling of s2
+       exceeds)
+     - the sink and 1.0
+     - A tie between m and a tile's ceiling keeps m, so m stays at the sink
+       and every alpha is 0. The sink weighs exactly 1, as a token with
+       s2 = m would.
+   * - 127 or more below the first tile's ``ceil(max of s2)``
+     - m0 and l0
+     - ``scale2(l0, alpha)`` flushes to +0 on the first tile, so m, l and
+       every result are those of a sink of -inf.
+   * - +0, -0 or subnormal
+     - +0 and 1.0
+     - A sink of zero.
+   * - finite, with every slot empty (N = 0)
+     - m0 and l0
+     - m and l keep m0 and l0 through the empty tile and acc is +0, which
+       gives +0 results without a flag. As for any N = 0 pass, ERROR.FORMAT
+       is set and the results are unspecified.
+   * - any, with an all-empty tile after full tiles
+     - by the sink
+     - That tile leaves m and l as they were.
 
 Value accumulation
 ~~~~~~~~~~~~~~~~~~
@@ -271,18 +353,18 @@ size, an unaligned address or an address not listed ends with the two-cycle
 ERROR response and has no effect. ``ahb_hburst`` and ``ahb_hprot`` are
 ignored; every beat of a burst is decoded as a single transfer.
 
-=======  ===========  ======  ==========  ==================================================
-address  name         access  reset       function
-=======  ===========  ======  ==========  ==================================================
-0x000    ID           RO      0x504D4C41  identification
-0x004    STATUS       RO      0           [0] BUSY, [1] Q_AHEAD, [31:16] NAN of the last pass
-0x008    ERROR        RW1C    0           [0] SEQ, [1] FORMAT, [2] NAN, [3] CFG
-0x00C    OUT_ROWS     RW      8           [3:0] output rows per head / 16, 1 to 8
-0x010    PASS_COUNT   RO      0           passes whose last output beat was sent
-0x014    TOKEN_COUNT  RO      0           N of the last T segment
-0x100    SCALE        RW      0x3F800000  FP32 softmax scale times log2 e, all slices
-0x140+4h SINK[h]      RO      0           reserved for head h (h = 0 to 15), writes ignored
-=======  ===========  ======  ==========  ==================================================
+========  ===========  ======  ==========  ==========================================================
+address   name         access  reset       function
+========  ===========  ======  ==========  ==========================================================
+0x000     ID           RO      0x504D4C41  identification
+0x004     STATUS       RO      0           [0] BUSY, [1] Q_AHEAD, [31:16] NAN of the last pass
+0x008     ERROR        RW1C    0           [0] SEQ, [1] FORMAT, [2] NAN, [3] CFG
+0x00C     OUT_ROWS     RW      8           [3:0] output rows per head / 16, 1 to 8
+0x010     PASS_COUNT   RO      0           passes whose last output beat was sent
+0x014     TOKEN_COUNT  RO      0           N of the last T segment
+0x100     SCALE        RW      0x3F800000  FP32 softmax scale times log2 e, all slices
+0x140+4h  SINK[h]      RW      0xFF800000  FP32 sink logit of head h (h = 0 to 15), base 2, -inf for none
+========  ===========  ======  ==========  ==========================================================
 
 * BUSY is 1 from the first accepted beat of a pass until its last output
   beat is sent, and while any segment is still being taken in. Q_AHEAD is 1
@@ -299,10 +381,30 @@ address  name         access  reset       function
   ERROR.CFG. Bits above those listed read 0 and ignore writes.
 * SCALE is held in every slice's softmax unit. A write goes to all four, a
   read returns slice 0's copy.
+* SINK[h] is held in the softmax unit of slice h/4 alone, as word 4 + h mod 4
+  of its window (local head h mod 4), so SINK[0] to SINK[3] are in
+  ``u_slice_0``, SINK[4] to SINK[7] in ``u_slice_1``, SINK[8] to SINK[11] in
+  ``u_slice_2`` and SINK[12] to SINK[15] in ``u_slice_3``. A write and a read
+  go to that slice only. A read returns the register as last written, all 32
+  bits (a NaN payload or a subnormal included), and not the copy that a pass
+  in progress uses.
+* Like SCALE, SINK[h] is copied at the pass start, so a write during a pass
+  applies from the next pass start on while a read returns the new value at
+  once. Its outcomes in the arithmetic are listed under Sink logit.
+* rst_n sets every SINK[h] to 0xFF800000 (-inf). hresetn leaves them
+  unchanged.
 * Register accesses are performed in the main domain. A write is performed
   before its OKAY response; a read returns the value at one clk edge between
   the address phase and the response. An access and a stream beat that meet
   on a register in one cycle are ordered with the access first.
+* Accesses are performed one at a time in bus order. A SCALE or SINK access
+  is answered only after every slice that it addresses has answered, so two
+  back-to-back writes (SCALE and then SINK[h], say) reach the slices in that
+  order and in different cycles, and never meet in one cycle at a slice
+  window. Each applies from the first pass start after it is performed: a
+  pass start between them takes the first and not the second. A window write
+  and a pass start that meet in one cycle at a slice are ordered with the
+  write first, so that pass takes the written value.
 
 Resets
 ------
@@ -396,8 +498,9 @@ scan_in[C-1:0]         in    chain inputs, C = SLICE_CHAINS
 scan_out[C-1:0]        out   chain outputs (tied low in the RTL)
 =====================  ====  =================================================================
 
-The slice window words are 0 SCALE and 4 to 7 SINK of local heads 0 to 3;
-other words read 0 and ignore writes.
+The slice window words are 0 SCALE and 4 to 7 SINK of local heads 0 to 3,
+read and written alike; other words read 0 and ignore writes. Slice i holds
+SINK[4i] to SINK[4i+3].
 
 Order on the channels
 ~~~~~~~~~~~~~~~~~~~~~

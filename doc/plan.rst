@@ -184,6 +184,7 @@ ignores writes. The window's registered strobe, address and data reach the
 softmax unit, which decodes them itself and holds the pass's start values of
 m and l. The merge's first-tile flag keeps the accumulators independent of
 those start values. A later sink logit then changes only the softmax unit.
+That change is planned below under Sink logit ECO.
 
 RTL freeze
 ----------
@@ -213,3 +214,176 @@ at sign-off on the frozen RTL, so the round is held back on branch rtl6.
 Since commit 2cb80e9 the slice's placement repairs setup on its estimates
 before and after legalization, and the frozen RTL places at +20.7 ps
 (``runs/slice_place_repair.rst``).
+
+Sink logit ECO
+--------------
+
+The sink logit (SINK[h] and the section Sink logit of the interface
+document) enters the frozen slice as an ECO in ``u_attend.u_softmax``. The
+RTL change is a patch to ``prawn_softmax.sv`` in ``eco/``, applied to a copy
+of the frozen RTL. The patched unit is synthesized and brought into the
+routed slice by a scripted ECO stage that locks every unchanged cell. The
+configurations ``prawn_slice_eco`` and ``prawn_mla_eco`` sign off the result
+under the same limits, and one ECO database serves all four instances. The
+top's RTL and its own cells do not change.
+
+The four sink registers sit on the free-running branch beside SCALE and are
+written from window words 4 to 7. At the pass start the unit copies them
+into its tile-maximum registers (``tile_max``), which the p engine rewrites
+before every tile's ceiling, so no separate pass copy is needed. A sink
+write in the cycle of the pass start is taken first, as for SCALE. If any of
+the four copies is not -inf, the p engine runs a prologue before the pass's
+first tile. The existing ceiling stages give m0, the shared adder forms x0
+for one head a cycle, the exp2 unit gives pm and xi, and m and l of each head
+with a finite sink are loaded with m0 and ``pm x 2^(xi - 15)``, which is
+formed by wiring pm into the significand. A head whose sink is -inf keeps the
+-inf and +0 set at the pass start. With all four at -inf the prologue does
+not run, so the unit keeps the frozen schedule cycle for cycle. A sink of
++inf or NaN sets the head's flag at the pass start, as a bad SCALE does. The
+prologue takes about 16 cycles, and the first tile cannot start before it
+ends, since the p engine starts a tile only from its idle state.
+
+==================  =====  =====  ====================================================
+register            flops  clock  function
+==================  =====  =====  ====================================================
+sink                128    clk    SINK of local heads 0 to 3, reset 0xFF800000
+prologue            1      gclk   the p engine is forming start values
+operand selects     2      gclk   the adder takes the sink operands, set a cycle ahead
+start loads         4      gclk   m and l of one head take m0 and l0, set a cycle ahead
+==================  =====  =====  ====================================================
+
+The change adds 135 flops to each slice (540 in the engine). The state
+register takes the new state in its unused eighth code, and the window read
+data keeps its 32 flops.
+
+Read path
+~~~~~~~~~
+
+Read-back needs no change outside the softmax unit. The AHB slave accepts
+the words 0x140 to 0x17C. The register bank (``prawn_regs``) sends a SINK[h]
+access to slice h/4 alone, as window word 4 + h mod 4, and returns that
+slice's read data. The slice's window logic (``prawn_slice_regs``) already
+answers words 4 to 7 with the softmax unit's read data, which the frozen
+unit holds at 0. The ECO widens the unit's read select from SCALE alone to
+SCALE and the four sinks. The read data register and the five-cycle answer
+stay as they are.
+
+Changed logic
+~~~~~~~~~~~~~
+
+Every changed cone lies in ``u_attend.u_softmax``:
+
+* the window decode, with write enables for words 4 to 7 and a five-way read
+  select;
+* the input of ``tile_max``, which takes the sinks at the pass start;
+* the pass-start flags, with the +inf and NaN test of each sink;
+* the p engine's sequence, with the prologue state and its start condition;
+* the shared adder's operand selects, with the sink and its negated ceiling
+  as a third input;
+* the inputs of m and l, with m0 and l0 as a third source.
+
+The score queue, the tile statistics, the multiplier, the exp2 unit, the tile
+sums, the epilogue and the p buffers keep their logic, as does every other
+unit of the slice.
+
+Scan and clocks
+~~~~~~~~~~~~~~~
+
+The slice's 64 chains hold 431 or 432 flops. The new flops are placed in the
+softmax fence as scan flops and stitched into chains that pass through the
+fence, at most 50 to a chain (three chains of 45, for example), so no chain
+exceeds 482 flops against the limit of 500. The chain count, the scan ports
+and their order do not change, and every chain stays on ``clk``.
+
+The free-running branch now holds about 140 flops (the ingress's window,
+wake and reset receivers, the window read data of ``prawn_slice_regs``, and
+SCALE with its read data), and the sink registers about double it. The ECO
+adds the leaf buffers that this needs on that branch. It adds no clock gate,
+because the sink registers hold their value through a feedback select, so
+the patch's synthesis leaves them ungated.
+
+Timing
+~~~~~~
+
+Every new path is a short select between registers, and none passes through
+an FP32 operator, whose stage boundaries stay where they are.
+
+=========================================================  ================================================
+path                                                       logic
+=========================================================  ================================================
+window receivers to the sink registers                     word decode and a 2:1 select, as for SCALE
+sink registers to the window read data                     5:1 select
+sink registers and window data to ``tile_max``             write bypass and capture select
+``tile_max`` to the flags                                  exponent and fraction tests, as for SCALE
+sink registers to the prologue flag                        four 32-bit tests for -inf and their OR
+``tile_max`` and the ceiling to the adder's operands       4:1 head select, sign change and 3:1 select
+exp2 result to l                                           exponent 126 or 127 and a 3:1 select
+ceiling to m                                               3:1 select
+=========================================================  ================================================
+
+Each is a few cell levels against the 901 ps clock less 30 ps of
+uncertainty. The risk is wire length rather than depth. In the frozen unit
+the state register drove the adder's 32-bit operand selects over 210 to
+470 um, and those paths placed at up to -218.4 ps before setup repair
+(``runs/slice_rtl_timing_third.rst``). The new selects and loads therefore
+come from flops of their own, set a cycle ahead, and the state register
+drives none of the new selects. The paths from the free-running sink
+registers into gated flops are of the kind that SCALE's pass copy already
+has. The frozen slice meets setup by 8.2 ps and hold by 8.7 ps in sign-off's
+slack check, on a layout that still has router violations
+(``runs/signoff_fifth.rst``), so the ECO stage's setup and hold
+repair runs on the changed database, and sign-off judges both levels, the
+top on the new slice views.
+
+What stays identical
+~~~~~~~~~~~~~~~~~~~~
+
+* The outline (172.8 x 258.12 um), the pins (names, shapes, edge and order),
+  the port budgets, the macros and their places, the softmax fence and the
+  power grid.
+* Every cell outside the changed cones, locked in place. Only new and resized
+  cells take free sites, and the fence, sized for 60% density, has room for
+  them.
+* The chain count and the scan ports, and the top's RTL and cells.
+* With every SINK at -inf, the outputs, flags and cycle schedule of the
+  engine. Only the read value of SINK changes, from 0 to 0xFF800000.
+
+The ECO's ``[frozen]`` table keeps the ports, pins, pin order and outline.
+Its figures (cells added, removed, resized and moved) give the changed-cell
+list, which may hold cells outside ``u_attend.u_softmax`` only as buffers and
+resized cells of the repair. Equivalence proves the ECO netlist against the
+patched RTL.
+
+Checks
+~~~~~~
+
+* The reference model takes SINK[h] as a register with its pass copy and
+  forms the start values of the interface document.
+* A bench case covers each row of the interface's outcome table, reads of
+  SINK for heads of all four slices, writes during a pass, SINK writes beside
+  SCALE writes, and both resets.
+* The frozen comparison runs every existing case on the ECO build with SINK
+  at reset and compares output beats and STATUS with the frozen build. The
+  expected SINK reads of the cases and of ``test=registers`` change from 0 to
+  0xFF800000.
+* The scan shift runs through every chain of the ECO database.
+
+Pass-start copy in the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice copies SCALE, and after the ECO the sinks, when the pass start
+arrives on ``ql_``, not when the first T beat is accepted. The beat leaves the
+intake's queue two cycles after its acceptance at the earliest, and the pass
+start then passes five quantizer stages, the quantizer's output register,
+the centre split, the stage beside the slice and the slice's input register,
+so the copy is taken 11 cycles after the acceptance. A window write reaches
+the softmax unit three cycles after the register bank takes it. A SCALE or
+SINK write that the bank takes up to eight cycles after the acceptance, or
+later while the beat waits in the intake's queue for a free tile or output
+slot, is therefore used by the pass that has just started, whereas the
+interface applies it from the next pass. OUT_ROWS is sampled one cycle after
+the acceptance and is not affected. No bench case places a write in that
+window. The ECO keeps SINK on the same copy as SCALE, so both behave alike,
+and a fix needs the spine (holding window writes from a first T beat's
+acceptance until its pass start has reached the slices), which this ECO does
+not change.
