@@ -145,3 +145,8 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
 * signoff_fifth.rst: partial sign-off runs on the flow of 45a39a0, the top's
   ECO stage that mends its last hold miss, and flat timing with the
   parasitics read before the constraints.
+* slice_hold_classes.rst: the routed slice's 12,638 hold buffers by class
+  at FF (scripts/hold_classes.tcl, make hold-classes): input ports 1,831,
+  scan hops between clock leaves 3,053, register paths between clock gates
+  4,103, macro inputs 3,604 behind the macro clock buffer, with the cause
+  and a proposed fix for each.

@@ -62,3 +62,20 @@ flat-timing:
 		FLAT_THREADS=$(CHECK_THREADS) $(TOOLS_DIR)/flat_timing.sh $(CHECKS_BUILD)/prawn_mla/flat/$$run $$corner $$mode \
 			$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $$spef || status=1; \
 	done; exit $$status
+
+# hold buffers of the slice by class (scripts/hold_classes.tcl, runs/slice_hold_classes.rst)
+# make hold-classes [HOLD_DB=...odb] [HOLD_SPEF=...spef|placement] [HOLD_CORNER=FF]
+# The routed database's parasitics come from the sign-off run; for the clock
+# tree database give HOLD_SPEF=placement.
+HOLD_CORNER ?= FF
+HOLD_DB ?= $(call pnr_results,$(BUILD)/prawn_slice/pnr,prawn_slice)/6_final.odb
+HOLD_SPEF ?= $(BUILD)/signoff/prawn_slice/parasitics/$(HOLD_CORNER).spef
+HOLD_OUT ?= $(CHECKS_BUILD)/prawn_slice/hold_classes/$(basename $(notdir $(HOLD_DB)))
+.PHONY: hold-classes
+hold-classes:
+	mkdir -p $(HOLD_OUT)
+	HOLD_DB='$(HOLD_DB)' HOLD_SPEF='$(HOLD_SPEF)' HOLD_SDC='$(ROOT)/constraints/prawn_slice.sdc' HOLD_OUT='$(HOLD_OUT)' \
+		HOLD_LIBS='$(subst _SS_,_$(HOLD_CORNER)_,$(SS_LIBS)) $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_128x64.lib' \
+		$(call pnr_script,$(ROOT)/scripts/hold_classes.tcl) > $(HOLD_OUT)/hold_classes.log 2>&1 \
+		|| { tail -n 3 $(HOLD_OUT)/hold_classes.log; exit 1; }
+	@grep -m1 'HOLD CLASSES DONE' $(HOLD_OUT)/hold_classes.log
