@@ -149,7 +149,7 @@ adds a third to b.
 Causes and proposed fixes
 -------------------------
 
-(a) Input ports: 1,831 buffers, 566 of them in the column
+Class a, Input ports: 1,831 buffers, 566 of them in the column
   The input delays count from ``at_mean_arrival clk``, here the clock pin of
   ``u_attend.u_softmax.queue_score[17][50]$_DFFE_PP_``, early 192.8 ps and
   late 228.4 ps. The launch takes the early arrival and the capturing input
@@ -178,7 +178,7 @@ Causes and proposed fixes
   itself, which no SDC budget of this form credits. The same applies to
   ``scan_in`` (35 buffers) and ``cfg_*`` (246).
 
-(b) Scan hops: 3,053 buffers, every one on a hop between clock leaves
+Class b, Scan hops: 3,053 buffers, every one on a hop between clock leaves
   Of 27,537 SI endpoints, the 16,744 hops within one leaf need no buffer;
   2,525 of the 10,793 hops between leaves do. Midway skew is -1.6 ps, so the
   tree is balanced; the hold need is the derates on the part of the two clock
@@ -201,7 +201,7 @@ Causes and proposed fixes
   output), with one hop between leaves per leaf visited, ordered to leaves
   that part low in the tree, would leave the cross-leaf hops at a few hundred.
 
-(c) Register to register: 4,103 buffers, 3,840 between two gated branches
+Class c, Register to register: 4,103 buffers, 3,840 between two gated branches
   The guess that gated branches are clocked later than free ones does not
   hold: the midway skew is -5.0 ps free to free, -5.0 ps free to gated,
   -5.0 ps gated to free and -3.2 ps gated to gated. Gated to gated dominates
@@ -218,7 +218,7 @@ Causes and proposed fixes
   merged gates with the same enable), which raises the common path of these
   short paths; the figure to watch is the CRPR credit on ``c.gated_to_gated``.
 
-(d) Macro inputs: 3,604 buffers on 1,516 pins, nearly all at the clock tree stage
+Class d, Macro inputs: 3,604 buffers on 1,516 pins, nearly all at the clock tree stage
   Here the skew is real: the macro clock arrives 43.6 ps after the launching
   register at midway (capture late 262.8 ps against launch early 190.6 ps),
   because ``flow/common/post_cts.tcl`` hangs each macro clock pin on the
@@ -244,7 +244,7 @@ Causes and proposed fixes
   483 would, 43 ps earlier 312. The 50 ps of the fake views is a library placeholder,
   worth asking about but not a flow change.
 
-(e) Others: 47 buffers, all on output ports (``cfg_rdata``)
+Class e, Others: 47 buffers, all on output ports (``cfg_rdata``)
   The minimum output delay of -20 ps against the late arrival at the
   reference; small, no action.
 
