@@ -19,6 +19,8 @@ $(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVEL))))
 .PHONY: views
 views: prawn_slice-views
 
+include $(ROOT)/flow/handoff.mk
+
 include $(ROOT)/tools/equiv.mk
 # own checks beside sign-off
 include $(ROOT)/tools/checks.mk

@@ -1,0 +1,92 @@
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_BUILDS ?= frozen eco
+
+# targets and folders of each build
+# The late-change targets come from a make include of their own. Their files
+# must lie where the frozen build keeps its own, under the folders below.
+handoff_slice_frozen := prawn_slice
+handoff_top_frozen := prawn_mla
+handoff_slice_eco := prawn_slice_eco
+handoff_top_eco := prawn_mla_eco
+HANDOFF_SLICE_BUILD_frozen ?= $(SLICE_BUILD)
+HANDOFF_TOP_BUILD_frozen ?= $(TOP_BUILD)
+HANDOFF_SLICE_BUILD_eco ?= $(BUILD)/prawn_slice_eco
+HANDOFF_TOP_BUILD_eco ?= $(BUILD)/prawn_mla_eco
+
+handoff_targets = $(handoff_slice_$(1))-final $(handoff_slice_$(1))-views $(handoff_top_$(1))-final
+handoff_slice_results = $(call pnr_results,$(HANDOFF_SLICE_BUILD_$(1))/pnr,prawn_slice)
+handoff_top_results = $(call pnr_results,$(HANDOFF_TOP_BUILD_$(1))/pnr,prawn_mla)
+HANDOFF_VIEWS := prawn_slice.lef prawn_slice_slow.lib prawn_slice_fast.lib prawn_slice_typical.lib
+HANDOFF_FILES := prawn_slice.gds prawn_mla.gds $(HANDOFF_VIEWS) prawn_slice.v prawn_mla.v \
+	prawn_slice.spef prawn_mla.spef prawn_slice_func.sdc prawn_slice_shift.sdc prawn_mla_func.sdc prawn_mla_shift.sdc
+
+# The flow extracts only a route that its own check passes, and a SPEF left
+# from an earlier route would not match the database, so either case fails.
+# $(call handoff_spef,design,build_folder,results,out_dir)
+handoff_spef = ( python3 $(ROOT)/scripts/route_check.py $(2)/pnr/reports/asap7/$(1)/base/5_route_drc.rpt \
+		$(2)/pnr/logs/asap7/$(1)/base/5_2_route.log \
+	|| { echo "handoff: no $(1).spef: the route keeps violations or open nets, so the flow cannot extract it" >&2; exit 1; }; \
+	test -f $(3)/6_final.spef -a ! $(3)/6_final.odb -nt $(3)/6_final.spef \
+	|| { echo "handoff: no $(1).spef: $(3)/6_final.spef is missing or older than 6_final.odb" >&2; exit 1; }; \
+	cp $(3)/6_final.spef $(4)/$(1).spef )
+
+.PHONY: handoff handoff-targets handoff-frozen handoff-eco handoff-files-frozen handoff-files-eco
+handoff: $(addprefix handoff-,$(HANDOFF_BUILDS))
+
+# make -q exits with 2 on a target that it has no rule for
+handoff-targets:
+	$(if $(filter-out frozen eco,$(HANDOFF_BUILDS)),$(error HANDOFF_BUILDS takes frozen and eco, not $(filter-out frozen eco,$(HANDOFF_BUILDS))))
+	@for build in $(HANDOFF_BUILDS); do \
+		case $$build in frozen) targets="$(call handoff_targets,frozen)" ;; eco) targets="$(call handoff_targets,eco)" ;; esac; \
+		for target in $$targets; do \
+			$(MAKE) --no-print-directory -q $$target > /dev/null 2>&1; \
+			if [ $$? -eq 2 ]; then \
+				echo "handoff: make has no target $$target, so the $$build build cannot be handed off" >&2; \
+				echo "handoff: HANDOFF_BUILDS=frozen hands off the frozen build alone" >&2; \
+				exit 1; \
+			fi; \
+		done; \
+	done
+
+handoff-frozen handoff-eco: handoff-%: handoff-targets
+	$(MAKE) $(handoff_slice_$*)-final
+	$(MAKE) $(handoff_slice_$*)-views SLICE_VIEW_DB=6_final.odb
+	$(MAKE) $(handoff_top_$*)-final
+	$(MAKE) handoff-files-$*
+
+# copies alone, from a finished build
+handoff-files-frozen handoff-files-eco: handoff-files-%:
+	rm -rf $(HANDOFF_DIR)/$*
+	mkdir -p $(HANDOFF_DIR)/$*
+
+	# layouts and netlists
+	cp $(call handoff_slice_results,$*)/6_final.gds $(HANDOFF_DIR)/$*/prawn_slice.gds
+	cp $(call handoff_slice_results,$*)/6_final.v $(HANDOFF_DIR)/$*/prawn_slice.v
+	cp $(call handoff_top_results,$*)/6_final.gds $(HANDOFF_DIR)/$*/prawn_mla.gds
+	cp $(call handoff_top_results,$*)/6_final.v $(HANDOFF_DIR)/$*/prawn_mla.v
+
+	# slice abstract and timing models, written from the same database
+	for view in $(HANDOFF_VIEWS); do \
+		[ -f $(HANDOFF_SLICE_BUILD_$*)/views/$$view ] && [ ! $(call handoff_slice_results,$*)/6_final.odb -nt $(HANDOFF_SLICE_BUILD_$*)/views/$$view ] \
+		|| { echo "handoff: $$view is missing or older than the routed slice; make $(handoff_slice_$*)-views SLICE_VIEW_DB=6_final.odb" >&2; exit 1; }; \
+		cp $(HANDOFF_SLICE_BUILD_$*)/views/$$view $(HANDOFF_DIR)/$*/ || exit 1; \
+	done
+
+	# constraints of both modes
+	cp $(SLICE_SDC) $(HANDOFF_DIR)/$*/prawn_slice_func.sdc
+	cp $(ROOT)/constraints/prawn_slice_shift.sdc $(HANDOFF_DIR)/$*/prawn_slice_shift.sdc
+	cp $(TOP_SDC) $(HANDOFF_DIR)/$*/prawn_mla_func.sdc
+	cp $(ROOT)/constraints/prawn_mla_shift.sdc $(HANDOFF_DIR)/$*/prawn_mla_shift.sdc
+
+	# parasitics, both levels tried before either failure stops the target
+	status=0; \
+	$(call handoff_spef,prawn_slice,$(HANDOFF_SLICE_BUILD_$*),$(call handoff_slice_results,$*),$(HANDOFF_DIR)/$*) || status=1; \
+	$(call handoff_spef,prawn_mla,$(HANDOFF_TOP_BUILD_$*),$(call handoff_top_results,$*),$(HANDOFF_DIR)/$*) || status=1; \
+	exit $$status
+
+	# manifest, written last so that a folder without it is no hand-off
+	commit=$$(git -C $(ROOT) rev-parse HEAD) && \
+	changes=$$(git -C $(ROOT) diff --quiet HEAD -- || echo ", with uncommitted changes") && \
+	cd $(HANDOFF_DIR)/$* && \
+	{ echo "# $* hand-off of commit $$commit$$changes"; sha256sum $(HANDOFF_FILES); } > MANIFEST.part && \
+	mv MANIFEST.part MANIFEST
