@@ -78,6 +78,69 @@ free, so that the flow repairs hold on the scan paths at 901 ps as well. The
 SRAM and register file views are typical only, so their cell delays are
 derated by 10% early and late in both modes.
 
+Placements
+----------
+
+One slice database serves all four placements, so every instance carries the
+same abstract, the same timing models and the budgets above. This holds for
+the late-change ECO database as for the frozen one: the sink-logit change is
+confined to the softmax unit (PRAWN-MLA plan, section Late change), which has
+no port of its own, so the pins, the SDC and the budgets stay as they are.
+Budgets are given as max, min in ps.
+
+==========  ======  ===========  ========  =========  ===============  ===================  ===================
+instance    corner  orientation  pin edge  inner end  outer pin half   func in / out        shift in / out
+==========  ======  ===========  ========  =========  ===============  ===================  ===================
+u_slice_0   SW      R0           east      north      south            450, 0 / 450, -20    5,000, 0 / 5,000, -20
+u_slice_1   SE      MY           west      north      south            450, 0 / 450, -20    5,000, 0 / 5,000, -20
+u_slice_2   NW      MX           east      south      north            450, 0 / 450, -20    5,000, 0 / 5,000, -20
+u_slice_3   NE      R180         west      south      north            450, 0 / 450, -20    5,000, 0 / 5,000, -20
+==========  ======  ===========  ========  =========  ===============  ===================  ===================
+
+The outer pin half holds the broadcast, query and clock pins, the inner half
+the window, output, status, reset and scan pins.
+
+MY mirrors u_slice_0 about the spine's axis, MX about the die's horizontal
+centre line and R180 about both. Every pin therefore keeps its distance from
+the spine and from the centre line in all four placements, and it meets the
+mirror image of the same spine region. The spine's stages for a slice stand
+in the side strip on that slice's own side, 26.2 um wide between the slice and
+the SRAM column (Top floorplan and power plan, section Tile buffer), so a
+boundary wire crosses at most that strip in every placement. The outside
+share above was sized for a 102 um route, from a spine then about 90 um wide
+and a stage on its far side, which is longer than any such crossing.
+
+The placements differ in these points, none of which touches the budgets:
+
+=============================================  =========================  =========================================
+difference                                     size                       figure from
+=============================================  =========================  =========================================
+north slices snapped onto the top's M4 tracks  0.024 um lower             Top floorplan and power plan, Slices
+tile-buffer columns, 6 SRAMs west and 5 east   offset by 32.4 um          Top floorplan and power plan, Tile buffer
+clock arrival at the four slice clock pins     326 to 334 ps, 8 ps apart  exp_topgrt6, an estimate
+worst boundary end at the top before the ECO   u_slice_1 (SE) outputs     top_whole_4, top_t2_check
+=============================================  =========================  =========================================
+
+The 8 ps between the branch arrivals lies within the 20 ps of skew between
+the levels that the minimum output delay allows. The worst end of the top in
+top_whole_4 (setup -29.4 ps, ``u_slice_1/st_nan[0]``) and in top_t2_check
+(``u_slice_1/ho_data[11]``) lay behind 17 and 18 hold buffers that the fast
+corner asked for, not behind a longer wire. The records give no figure for
+the same ends of the other three instances, and no run has measured the
+boundary wires instance by instance.
+
+The slice meets the budgets at setup +5.4 ps (SS) and hold +6.3 ps (FF) in
+slice_p1_check, and at +8.2 ps and +8.7 ps after its ECO stage in
+slice_p2_check, both on a route that still keeps shorts. Flat timing across
+both levels after the top's ECO, with all four instances in one session,
+meets setup in every mode and corner (+4.8 ps). Hold between registers
+across the levels meets (+15.8 ps at FF at the spine's port registers behind
+the slice outputs), and the only hold misses lie at the engine's own input
+ports, outside the slice boundary. Those runs are recorded in Partial sign-off runs on the flow
+of commit 45a39a0. top_whole_4 is in Third whole sign-off runs, top_t2_check in
+Partial sign-off runs on the flow of commit fd40061 and exp_topgrt6 in Top clock
+branches, port buffers and shift constraints.
+
 Outline
 -------
 
