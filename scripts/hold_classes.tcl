@@ -1,33 +1,5 @@
-# Hold buffers of a placed-and-routed level by class, at one corner.
-#
-# Every instance that hold repair inserted (named hold<N>) is followed
-# downstream to the timing endpoints it serves (register data and scan pins,
-# macro pins, output ports). Each served endpoint is classed by its worst hold
-# path at this corner:
-#   a  input port      the path starts at an input port of the level
-#   b  scan hop        it ends at SI or SE of a scan flop (SDF*)
-#   c  reg to reg      it ends at D of a flop; split by the clock branch of
-#                      launch and capture: free (below the root gate only) or
-#                      gated (behind a further clock gate), and whether the
-#                      capture's tree leaf also feeds a macro clock buffer
-#   d  macro input     it ends at an SRAM or register file pin
-#   e  other           output ports, paths from macro outputs, clock gate
-#                      enables and the rest
-# A buffer takes the class of the lowest-slack served endpoint whose worst
-# hold path runs through it, else the class most of its endpoints have.
-#
-# Run in the place and route tool as tools/tools.mk runs it (pnr_script), e.g.
-#   HOLD_DB=.../6_final.odb HOLD_SPEF=.../FF.spef HOLD_LIBS="$(FF_LIBS) macros" \
-#   HOLD_SDC=constraints/prawn_slice.sdc HOLD_OUT=build/hold_classes/route \
-#   laypnr -no_init -threads 4 -exit scripts/hold_classes.tcl
-# or through `make hold-classes` (tools/checks.mk).
-#
-# HOLD_SPEF names an extracted SPEF, or is "placement" for the placement's
-# estimates (for the clock tree database); a missing file is an error.
-# HOLD_SCAN_EN_FREE (default 1) reads the SDC as the flow does, with scan_en
-# free, so that scan paths are timed in the functional mode as hold repair saw
-# them. HOLD_SUMMARY_ONLY=1 only summarizes the tables already in HOLD_OUT.
-# Outputs in HOLD_OUT: endpoints.tsv, buffers.tsv, summary.txt, worst.rpt.
+# hold buffers by class: a input port, b scan hop, c reg to reg, d macro input, e other
+# (make hold-classes; HOLD_SPEF=placement reads the placement's estimates)
 
 proc hc_fail {message} {
   puts "HOLD CLASSES FAIL: $message"
