@@ -89,6 +89,19 @@ foreach entry $::macro_clock_pins {
     set best [$block findNet $net_name]
     unset -nocomplain best_location
   }
+  # Fed from the net above the leaf, the macro's own buffer stands level
+  # with the leaf's driver, and the macro is clocked with the registers
+  # rather than a buffer delay after them.
+  if {[info exists ::env(MACRO_CLOCK_ABOVE_LEAF)] && $::env(MACRO_CLOCK_ABOVE_LEAF) && $best ne [$block findNet $net_name]} {
+    foreach driver [$best getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set driver_inst [$driver getInst]
+      if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+      foreach input [$driver_inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set best [$input getNet] }
+      }
+    }
+  }
   $iterm connect $best
   # The leaf's own driver is sized for its registers, and the macro may lie
   # tens of micrometres away: a buffer beside the macro's clock pin drives it.
@@ -120,6 +133,10 @@ foreach entry $::macro_clock_pins {
   }
 }
 utl::info FLW 522 "$::macro_clock_buffers macro clock buffers, $::macro_clock_feeds of them fed from beside a far leaf"
+
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+}
 
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1

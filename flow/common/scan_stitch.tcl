@@ -1,8 +1,9 @@
-# Chains are stitched by location once the cells have a first place. Flops
-# that share a clock net stay next to each other in a chain, because hops
-# between branches of the tree need hold buffers; the groups follow a
-# serpentine over the die in strips of half a chain each, and the order is cut
-# into chains of equal length.
+# Chains are stitched by location once the cells have a first place, and
+# again on the leaves once the tree is built. Flops that share a clock net
+# stay next to each other in a chain, because hops between branches of the
+# tree need hold buffers. The groups, and the flops within each group, follow
+# a serpentine over the die in strips of half a chain each, and the order is
+# cut into chains of equal length.
 set block [ord::get_db_block]
 set chain_count 0
 foreach bterm [$block getBTerms] {
@@ -56,6 +57,19 @@ if {$per_chain > $chain_limit} {
 
 set core [$block getCoreArea]
 set strip_height [expr {max(1, ([$core yMax] - [$core yMin]) / (2 * $chain_count))}]
+
+# A group that spans the die, such as the free-running registers before the
+# tree is built, sorted by x alone would zigzag over the whole height.
+proc serpentine {items strip_height bottom} {
+  set keyed {}
+  foreach item $items {
+    set strip [expr {([lindex $item 2] - $bottom) / $strip_height}]
+    set along [expr {$strip % 2 ? -[lindex $item 1] : [lindex $item 1]}]
+    lappend keyed [list $strip $along $item]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
 set placed_groups {}
 dict for {key members} $groups {
   set sum_x 0
@@ -65,13 +79,12 @@ dict for {key members} $groups {
     incr sum_y [lindex $member 2]
   }
   set count [llength $members]
-  set strip [expr {($sum_y / $count - [$core yMin]) / $strip_height}]
-  set along [expr {$strip % 2 ? -$sum_x / $count : $sum_x / $count}]
-  lappend placed_groups [list $strip $along [lsort -integer -index 1 $members]]
+  lappend placed_groups [list [serpentine $members $strip_height [$core yMin]] \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 set flops {}
-foreach group [lsort -integer -index 0 [lsort -integer -index 1 $placed_groups]] {
-  lappend flops {*}[lmap member [lindex $group 2] { lindex $member 0 }]
+foreach group [serpentine $placed_groups $strip_height [$core yMin]] {
+  lappend flops {*}[lmap member [lindex $group 0] { lindex $member 0 }]
 }
 
 set chain_lengths {}

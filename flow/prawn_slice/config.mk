@@ -33,6 +33,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export SOFTMAX_FENCE_GAP ?= 12
+export SOFTMAX_FENCE_DENSITY ?= 0.6
 export SOFTMAX_FENCE_SIDE ?= row
 export SOFTMAX_FENCE_WIDTH ?= 64
 export SOFTMAX_FENCE_EAST_GAP ?= 10
@@ -57,6 +58,10 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree, with timing repair after the constraints are read against it
 export PRE_CTS_TCL = $(PRAWN_ROOT)/flow/common/pre_cts.tcl
+# the macros' clock buffers hang above a leaf, level with its driver
+export MACRO_CLOCK_ABOVE_LEAF ?= 1
+# the chains are stitched again on the leaves of the built tree
+export SCAN_RESTITCH ?= 1
 export POST_CTS_TCL = $(PRAWN_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # after the tree: a buffer at every port that lacks one, as the scan ports do,

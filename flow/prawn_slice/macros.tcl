@@ -69,15 +69,33 @@ if {$pair_channel < 6.0} {
 }
 set bank_bottom [expr {$core_top - $bank_height}]
 
+# The banks' M4 pins are 24 nm squares with the supply bars 24 nm inside
+# them. A via dropped from an M5 track that crosses a pin reaches the bars,
+# so each bank is moved right by less than one track pitch until its pin
+# column lies halfway between two M5 tracks, and the router comes in from
+# the channel.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_tracks [$m5_grid getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
+proc bank_on_grid {left pin_offset origin pitch dbu} {
+  set pin_center [expr {round($left * $dbu) + $pin_offset}]
+  set shift [expr {($origin + $pitch / 2 - $pin_center) % $pitch}]
+  return [expr {(round($left * $dbu) + $shift) / double($dbu)}]
+}
+set pin_half [expr {round(0.012 * $dbu)}]
+set mirrored_pin [expr {round(($bank_width - 0.012) * $dbu)}]
+
 set index 0
 foreach name $banks {
   set pair [expr {$index / 2}]
   set pair_left [expr {$row_left + $pair * (2 * $bank_width + $pair_channel + $pair_gap)}]
   if {$index % 2 == 0} {
-    place_macro -macro_name $name -orientation MY -location [list $pair_left $bank_bottom]
+    set left [bank_on_grid $pair_left $mirrored_pin $m5_origin $m5_pitch $dbu]
+    place_macro -macro_name $name -orientation MY -location [list $left $bank_bottom]
   } else {
-    place_macro -macro_name $name -orientation R0 \
-      -location [list [expr {$pair_left + $bank_width + $pair_channel}] $bank_bottom]
+    set left [bank_on_grid [expr {$pair_left + $bank_width + $pair_channel}] $pin_half $m5_origin $m5_pitch $dbu]
+    place_macro -macro_name $name -orientation R0 -location [list $left $bank_bottom]
   }
   incr index
 }
@@ -106,9 +124,9 @@ foreach inst [$block getInsts] {
 if {![llength $softmax]} {
   utl::error FLW 203 "no instance matches $softmax_pattern"
 }
-set softmax_density 0.6
+set softmax_density $::env(SOFTMAX_FENCE_DENSITY)
 set region_width $::env(SOFTMAX_FENCE_WIDTH)
-if {$::env(SOFTMAX_FENCE_SIDE) eq "row"} {
+if {$::env(SOFTMAX_FENCE_SIDE) in {row south}} {
   set region_left $row_left
   set region_right [expr {$core_right - $::env(SOFTMAX_FENCE_EAST_GAP)}]
   set region_width [expr {$row_right - $row_left}]
@@ -120,8 +138,13 @@ if {$::env(SOFTMAX_FENCE_SIDE) eq "row"} {
   set region_right [expr {$region_left + $region_width}]
 }
 set region_height [expr {$softmax_area / ($softmax_density * $region_width) + 2.0}]
-set region_top [expr {$bank_bottom - $::env(SOFTMAX_FENCE_GAP)}]
-set region_bottom [expr {$region_top - $region_height}]
+if {$::env(SOFTMAX_FENCE_SIDE) eq "south"} {
+  set region_bottom $core_bottom
+  set region_top [expr {$region_bottom + $region_height}]
+} else {
+  set region_top [expr {$bank_bottom - $::env(SOFTMAX_FENCE_GAP)}]
+  set region_bottom [expr {$region_top - $region_height}]
+}
 set region [odb::dbRegion_create $block softmax]
 odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
   [expr {round($region_right * $dbu)}] [expr {round($region_top * $dbu)}]
