@@ -20,7 +20,7 @@ step() {
 slice_v=$build/prawn_slice/final/prawn_slice.v
 top_v=$build/prawn_mla/final/prawn_mla.v
 step make prawn_slice-final
-step make prawn_slice-views SLICE_VIEW_DB=6_final.odb
+step make prawn_slice-views SLICE_VIEW_DB=../eco/6_final.odb SLICE_VIEW_SPEF=../eco/6_final.spef
 step make prawn_mla-final
 step signoff run signoff/prawn_slice.toml -j "$jobs" --out "$out/prawn_slice"
 step signoff run signoff/prawn_mla.toml -j "$jobs" --out "$out/prawn_mla"

@@ -4,7 +4,12 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(DB_IN)
 read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+# a routed database is read with the flow's extraction of its layout
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # A view of a database with its clock tree carries the tree's insertion
 # delay, which the top must balance against.

@@ -62,19 +62,12 @@ prawn_slice-route: prawn_slice-grt
 prawn_slice-route-check:
 	python3 $(ROOT)/scripts/route_check.py $(SLICE_WORK)/reports/asap7/prawn_slice/base/5_route_drc.rpt $(SLICE_WORK)/logs/asap7/prawn_slice/base/5_2_route.log
 
-# fill, the final report and the merged GDS, where sign-off reads the slice
+# fill and the final report with the flow's own extraction, then the closure
+# ECO on the routed database (prawn_slice-eco), whose layout sign-off reads
 prawn_slice-final: prawn_slice-route
-	# a route with shorts cannot be extracted, so its final report falls back
-	# to estimates; sign-off extracts the layout on its own
-	if $(MAKE) --no-print-directory prawn_slice-route-check; then \
-		$(call pnr_make,$(SLICE_CONFIG),$(SLICE_WORK),prawn_slice,finish); \
-	else \
-		$(call pnr_make,$(SLICE_CONFIG),$(SLICE_WORK),prawn_slice,finish RCX_RULES=); \
-	fi
-	mkdir -p $(SLICE_BUILD)/final
-	cp $(SLICE_RESULTS)/6_final.def $(SLICE_BUILD)/final/prawn_slice.def
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BUILD)/final/prawn_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/final/prawn_slice.v
+	$(MAKE) --no-print-directory prawn_slice-route-check
+	$(call pnr_make,$(SLICE_CONFIG),$(SLICE_WORK),prawn_slice,finish)
+	$(MAKE) --no-print-directory prawn_slice-eco
 
 prawn_slice-check: prawn_slice-place
 	python3 $(ROOT)/scripts/check_floorplan.py prawn_slice --build $(BUILD)
@@ -93,8 +86,10 @@ prawn_slice-image: prawn_slice-place
 		$(call view_image,$(ROOT)/flow/common/save_image.tcl)
 
 # The views come from the placed database unless SLICE_VIEW_DB names a later
-# one (6_final.odb once the slice is routed).
+# one (../eco/6_final.odb, the closed layout, with SLICE_VIEW_SPEF its
+# extraction).
 SLICE_VIEW_DB ?= 3_place.odb
+SLICE_VIEW_SPEF ?=
 SLICE_VIEW_PROPAGATED = $(if $(filter 3_place.odb,$(SLICE_VIEW_DB)),0,1)
 
 # The views take an SDC without set_driving_cell, since the timing model would
@@ -104,25 +99,24 @@ SLICE_VIEW_PROPAGATED = $(if $(filter 3_place.odb,$(SLICE_VIEW_DB)),0,1)
 prawn_slice-views: prawn_slice-place
 	mkdir -p $(SLICE_BUILD)/views
 	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_BUILD)/views/prawn_slice_views.sdc
-	cd $(SLICE_RESULTS) && SCAN_EN_FREE=1 DB_IN=$(SLICE_VIEW_DB) VIEW_PROPAGATED=$(SLICE_VIEW_PROPAGATED) VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
+	cd $(SLICE_RESULTS) && SCAN_EN_FREE=1 DB_IN=$(SLICE_VIEW_DB) VIEW_SPEF=$(SLICE_VIEW_SPEF) VIEW_PROPAGATED=$(SLICE_VIEW_PROPAGATED) VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
 		VIEW_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_slow \
 		VIEW_LIB_OUT=$(SLICE_BUILD)/views/prawn_slice_slow.lib VIEW_LEF_OUT=$(SLICE_BUILD)/views/prawn_slice.lef \
 		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(SLICE_BUILD)/views/slow.log 2>&1
-	cd $(SLICE_RESULTS) && SCAN_EN_FREE=1 DB_IN=$(SLICE_VIEW_DB) VIEW_PROPAGATED=$(SLICE_VIEW_PROPAGATED) VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
+	cd $(SLICE_RESULTS) && SCAN_EN_FREE=1 DB_IN=$(SLICE_VIEW_DB) VIEW_SPEF=$(SLICE_VIEW_SPEF) VIEW_PROPAGATED=$(SLICE_VIEW_PROPAGATED) VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
 		VIEW_LIBS='$(FF_LIBS) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_fast \
 		VIEW_LIB_OUT=$(SLICE_BUILD)/views/prawn_slice_fast.lib \
 		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(SLICE_BUILD)/views/fast.log 2>&1
-	cd $(SLICE_RESULTS) && SCAN_EN_FREE=1 DB_IN=$(SLICE_VIEW_DB) VIEW_PROPAGATED=$(SLICE_VIEW_PROPAGATED) VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
+	cd $(SLICE_RESULTS) && SCAN_EN_FREE=1 DB_IN=$(SLICE_VIEW_DB) VIEW_SPEF=$(SLICE_VIEW_SPEF) VIEW_PROPAGATED=$(SLICE_VIEW_PROPAGATED) VIEW_SDC=$(SLICE_BUILD)/views/prawn_slice_views.sdc \
 		VIEW_LIBS='$(subst _SS_,_TT_,$(SS_LIBS)) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_typical \
 		VIEW_LIB_OUT=$(SLICE_BUILD)/views/prawn_slice_typical.lib \
 		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(SLICE_BUILD)/views/typical.log 2>&1
 
-# ECO on the routed slice: the setup, hold and slew misses that sign-off's
-# extraction shows are repaired on the routed database (flow/common/eco.tcl),
-# and the result is filled, reported and streamed as flow variant eco, whose
-# layout then stands in the final folder. The flow cannot extract a route
-# with shorts, so the parasitics come from a sign-off run of the slice.
-SLICE_ECO_SPEF ?= $(BUILD)/signoff/prawn_slice/parasitics/SS.spef
+# ECO on the routed slice: the setup, hold and slew misses that the flow's
+# extraction of the routed layout shows are repaired on the routed database
+# (flow/common/eco.tcl), and the result is filled, extracted, reported and
+# streamed as flow variant eco, whose layout then stands in the final folder.
+SLICE_ECO_SPEF ?= $(SLICE_RESULTS)/6_final.spef
 SLICE_ECO_RESULTS := $(call pnr_results,$(SLICE_WORK),prawn_slice)/../eco
 .PHONY: prawn_slice-eco
 prawn_slice-eco:
@@ -136,7 +130,13 @@ prawn_slice-eco:
 		MAX_ROUTING_LAYER=$(call slice_setting,MAX_ROUTING_LAYER) \
 		DETAILED_ROUTE_END_ITERATION=$(call slice_setting,DETAILED_ROUTE_END_ITERATION) \
 		$(call pnr_script,$(ROOT)/flow/common/eco.tcl) > eco.log 2>&1
-	$(call pnr_make,$(SLICE_CONFIG),$(SLICE_WORK),prawn_slice,FLOW_VARIANT=eco RCX_RULES= do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	# a route with shorts cannot be extracted, so the final report of such a
+	# layout falls back to estimates; sign-off extracts it on its own
+	if python3 $(ROOT)/scripts/route_check.py $(SLICE_ECO_RESULTS)/5_route_drc.rpt $(SLICE_ECO_RESULTS)/eco.log; then \
+		$(call pnr_make,$(SLICE_CONFIG),$(SLICE_WORK),prawn_slice,FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds); \
+	else \
+		$(call pnr_make,$(SLICE_CONFIG),$(SLICE_WORK),prawn_slice,FLOW_VARIANT=eco RCX_RULES= do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds); \
+	fi
 	mkdir -p $(SLICE_BUILD)/final
 	cp $(SLICE_ECO_RESULTS)/6_final.def $(SLICE_BUILD)/final/prawn_slice.def
 	cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_BUILD)/final/prawn_slice.gds
