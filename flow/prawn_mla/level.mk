@@ -72,27 +72,20 @@ prawn_mla-route: prawn_mla-cts
 prawn_mla-route-check:
 	python3 $(ROOT)/scripts/route_check.py $(TOP_WORK)/reports/asap7/prawn_mla/base/5_route_drc.rpt $(TOP_WORK)/logs/asap7/prawn_mla/base/5_2_route.log
 
-# fill, the final report and the GDS with the slice's own merged in
+# fill and the final report with the flow's own extraction, then the closure
+# ECO on the routed database (prawn_mla-eco), whose layout sign-off reads,
+# with the slice's GDS merged in
 prawn_mla-final: prawn_mla-route
-	mkdir -p $(TOP_BUILD)/final
-	# a route with shorts cannot be extracted, so its final report falls back
-	# to estimates; sign-off extracts the layout on its own
-	if $(MAKE) --no-print-directory prawn_mla-route-check; then \
-		$(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,finish); \
-	else \
-		$(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,finish RCX_RULES=); \
-	fi
-	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/prawn_mla.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/prawn_mla.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/prawn_mla.v
+	$(MAKE) --no-print-directory prawn_mla-route-check
+	$(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,finish)
+	$(MAKE) --no-print-directory prawn_mla-eco
 
-# ECO on the routed top: the setup, hold and slew misses that sign-off's
-# extraction shows are repaired on the routed database (flow/common/eco.tcl),
-# and the result is filled, reported and streamed as flow variant eco, whose
-# layout then stands in the final folder. The parasitics come from a sign-off
-# run of the top, which extracts one RC set for both corners.
+# ECO on the routed top: the setup, hold and slew misses that the flow's
+# extraction of the routed layout shows are repaired on the routed database
+# (flow/common/eco.tcl), and the result is filled, extracted, reported and
+# streamed as flow variant eco, whose layout then stands in the final folder.
 top_setting = $(shell sed -n 's/^export $(1) *?\?= *//p' $(TOP_CONFIG))
-TOP_ECO_SPEF ?= $(BUILD)/signoff/prawn_mla/parasitics/SS.spef
+TOP_ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_RESULTS := $(call pnr_results,$(TOP_WORK),prawn_mla)/../eco
 .PHONY: prawn_mla-eco
@@ -108,7 +101,13 @@ prawn_mla-eco:
 		MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
 		DETAILED_ROUTE_END_ITERATION=$(call top_setting,DETAILED_ROUTE_END_ITERATION) \
 		$(call pnr_script,$(ROOT)/flow/common/eco.tcl) > eco.log 2>&1
-	$(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	# a route with shorts cannot be extracted, so the final report of such a
+	# layout falls back to estimates; sign-off extracts it on its own
+	if python3 $(ROOT)/scripts/route_check.py $(TOP_ECO_RESULTS)/5_route_drc.rpt $(TOP_ECO_RESULTS)/eco.log; then \
+		$(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds); \
+	else \
+		$(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,FLOW_VARIANT=eco RCX_RULES= do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds); \
+	fi
 	mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/final/prawn_mla.def
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final/prawn_mla.gds
