@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-"""Hold a placed level to its floorplan and scan targets.
+"""Hold a placed or routed level to its floorplan and scan targets.
 
-Usage: check_floorplan.py LEVEL [--build DIR]
+Usage: check_floorplan.py LEVEL [--build DIR] [--stage place|final] [--def FILE]
 
-Reads build/LEVEL/floorplan/LEVEL.def and build/LEVEL/place/LEVEL.def with the
-LEF sizes of every master, and flow/LEVEL/config.mk for the flow's settings.
-Exits 1 on any miss, and also when a file or a DEF section it needs is absent.
+Reads build/LEVEL/floorplan/LEVEL.def and the layout, build/LEVEL/place/LEVEL.def
+or, with --stage final, build/LEVEL/final/LEVEL.def (--def names another),
+with the LEF sizes of every master, and flow/LEVEL/config.mk for the flow's
+settings. On a routed layout it also holds every signal wire and via to the
+level's layers and the supplies to theirs, and at the top the channels
+between the slices to their width. Exits 1 on any miss, and also when a file
+or a DEF section it needs is absent.
 """
 import argparse
 import glob
@@ -32,6 +36,8 @@ LEVELS = {
         "fence_members": "u_attend?u_softmax?",
         "macro_halo": 1.0,
         "macro_lefs": ["fakeram7_64x256.lef", "fakeregfile_128x64.lef"],
+        "block": None,
+        "channel_limit": None,
     },
     "prawn_mla": {
         "aspect": None,
@@ -48,6 +54,8 @@ LEVELS = {
         "fence_members": None,
         "macro_halo": 1.0,
         "macro_lefs": ["fakeram7_64x256.lef"],
+        "block": "prawn_slice",
+        "channel_limit": 12.0,
     },
 }
 
@@ -92,7 +100,8 @@ def statements(lines):
 def read_def(path):
     if not os.path.exists(path):
         raise Miss(f"missing {path}")
-    design = {"components": {}, "pins": {}, "nets": {}, "regions": {}, "groups": {}, "rows": [], "special_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "regions": {}, "groups": {}, "rows": [], "special_layers": set(),
+              "vias": {}, "wires": {}, "special_wires": {}}
     section = None
     body = []
     with open(path) as def_file:
@@ -112,7 +121,7 @@ def read_def(path):
                 count = int(words[7]) if "DO" in words else 1
                 step = float(words[words.index("STEP") + 1]) if "STEP" in words else 0.0
                 design["rows"].append((x, y, x + count * step))
-            elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "GROUPS"):
+            elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "GROUPS", "VIAS"):
                 section = words[0]
                 body = []
             continue
@@ -161,10 +170,23 @@ def parse_section(design, section, body):
                 connections.append((words[index + 1], words[index + 2]))
                 index += 4
             design["nets"][name] = connections
+            layers, vias = wiring(words, index)
+            if layers or vias:
+                design["wires"][name] = (layers, vias)
         elif section == "SPECIALNETS":
             for index, word in enumerate(words):
                 if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(words):
                     design["special_layers"].add(words[index + 1])
+            use = words[words.index("USE") + 1] if "USE" in words else None
+            design["special_wires"][name] = (use,) + wiring(words, 2)
+        elif section == "VIAS":
+            layers = set()
+            for index, word in enumerate(words):
+                if word == "LAYERS":
+                    layers.update(words[index + 1:index + 4])
+                elif word == "RECT":
+                    layers.add(words[index + 1])
+            design["vias"][name] = layers
         elif section == "REGIONS":
             numbers = [float(w) for w in words[2:] if re.fullmatch(r"-?\d+", w)]
             design["regions"][name] = [numbers[i:i + 4] for i in range(0, len(numbers) - 3, 4)]
@@ -178,6 +200,42 @@ def parse_section(design, section, body):
             if "REGION" in words:
                 region = words[words.index("REGION") + 1]
             design["groups"][name] = {"members": members, "region": region}
+
+
+ROUTE_WORDS = {"ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD", "SHIELD"}
+NOT_VIAS = {"(", ")", "NEW", "+", ";", "RECT", "VIRTUAL", "MASK", "SHAPE", "STYLE", "TAPER", "TAPERRULE"}
+
+
+def wiring(words, start):
+    """Layers of a net's wire segments and the names of its vias."""
+    layers = set()
+    vias = set()
+    for index in range(start, len(words)):
+        word = words[index]
+        if word in ROUTE_WORDS and index + 1 < len(words) and words[index + 1] not in NOT_VIAS:
+            layers.add(words[index + 1])
+        elif words[index - 1] == ")" and word not in NOT_VIAS and not re.fullmatch(r"-?\d+|\*", word):
+            vias.add(word)
+    return layers, vias
+
+
+def lef_vias(paths):
+    vias = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "VIA" and len(words) > 1 and name is None:
+                    name = words[1]
+                    vias[name] = set()
+                elif name and words[0] == "LAYER":
+                    vias[name].add(words[1])
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return vias
 
 
 def config_settings(path):
@@ -204,7 +262,7 @@ def box_of(design, sizes, name):
     return [x / dbu, y / dbu, x / dbu + width, y / dbu + height]
 
 
-def check(level, build):
+def check(level, build, layout_path, routed):
     rules = LEVELS[level]
     misses = []
     lines = []
@@ -219,10 +277,13 @@ def check(level, build):
 
     settings = config_settings(os.path.join(ROOT, "flow", level, "config.mk"))
     floorplan = read_def(os.path.join(build, level, "floorplan", f"{level}.def"))
-    placed = read_def(os.path.join(build, level, "place", f"{level}.def"))
+    placed = read_def(layout_path)
+    lines.append(f"layout {layout_path}")
     dbu = placed["dbu"]
     die = [value / dbu for value in placed["die"]]
     width, height = die[2] - die[0], die[3] - die[1]
+    if placed["die"] != floorplan["die"] or placed["dbu"] != floorplan["dbu"]:
+        misses.append(f"the layout's die {placed['die']} differs from the floorplan's {floorplan['die']}")
 
     for design in (floorplan, placed):
         for name, component in design["components"].items():
@@ -344,21 +405,103 @@ def check(level, build):
                 misses.append(f"supply pin {name} is on {pin['layer']}")
 
     # routing layers of the flow and of the grid
-    layer_number = lambda layer: int(layer[1:]) if re.fullmatch(r"M\d+", layer or "") else 0
     if settings.get("MAX_ROUTING_LAYER") != rules["top_layer"]:
         misses.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {rules['top_layer']}")
     if "SPECIALNETS" not in placed.get("sections", set()):
-        misses.append("the placed DEF has no SPECIALNETS section")
+        misses.append("the layout DEF has no SPECIALNETS section")
     high = [l for l in placed["special_layers"] if layer_number(l) > layer_number(rules["supply_top_layer"])]
     if high:
         misses.append(f"supply wires on {sorted(high)}, above {rules['supply_top_layer']}")
     lines.append(f"routing up to {settings.get('MAX_ROUTING_LAYER')}, supplies on {sorted(placed['special_layers'])}")
+    if routed:
+        misses += routed_layers(placed, rules, lefs, lines)
+        if rules["channel_limit"]:
+            misses += channels(placed, sizes, rules, lines)
 
     # scan chains, traced from each scan_in port through buffers to a scan_out port
     chains, chain_misses, chain_lines = trace_chains(placed, rules["chain_limit"])
     misses += chain_misses
     lines += chain_lines
     return lines, misses
+
+
+def layer_number(layer):
+    return int(layer[1:]) if re.fullmatch(r"M\d+", layer or "") else 0
+
+
+def routed_layers(design, rules, lefs, lines):
+    """Signal wires and vias up to the level's top layer, supplies up to theirs."""
+    misses = []
+    if not design["wires"]:
+        return ["the layout has no routed signal wires"]
+    tech = os.path.join(FLOW_HOME, "platforms/asap7/lef/asap7_tech_1x_201209.lef")
+    if not os.path.exists(tech):
+        raise Miss(f"missing {tech}")
+    vias = lef_vias([tech] + lefs)
+    vias.update(design["vias"])
+    unknown = set()
+
+    def highest(layers, names):
+        top = max((layer_number(layer) for layer in layers), default=0)
+        for name in names:
+            if name not in vias:
+                unknown.add(name)
+                continue
+            top = max([top] + [layer_number(layer) for layer in vias[name]])
+        return top
+
+    limit = layer_number(rules["top_layer"])
+    high = {}
+    for net, (layers, names) in design["wires"].items():
+        top = highest(layers, names)
+        if top > limit:
+            high[net] = top
+    used = max((highest(*wires) for wires in design["wires"].values()), default=0)
+    lines.append(f"{len(design['wires'])} routed signal nets, highest layer M{used}")
+    if high:
+        net = sorted(high)[0]
+        misses.append(f"{len(high)} signal nets have wires or vias above {rules['top_layer']}, such as {net} on M{high[net]}")
+
+    supply_limit = layer_number(rules["supply_top_layer"])
+    for net, (use, layers, names) in design["special_wires"].items():
+        top = highest(layers, names)
+        if use in ("POWER", "GROUND"):
+            if top > supply_limit:
+                misses.append(f"supply net {net} reaches M{top}, above {rules['supply_top_layer']}")
+        elif top > limit:
+            misses.append(f"special net {net} (use {use}) reaches M{top}, above {rules['top_layer']}")
+    supplies = sorted(net for net, wires in design["special_wires"].items() if wires[0] in ("POWER", "GROUND"))
+    lines.append(f"special nets: {len(design['special_wires'])}, supplies {', '.join(supplies)}")
+    if unknown:
+        misses.append(f"{len(unknown)} vias are defined in no LEF or DEF, such as {sorted(unknown)[0]}")
+    return misses
+
+
+def channels(design, sizes, rules, lines):
+    """Gaps between slices that face each other across the die."""
+    misses = []
+    dbu = design["dbu"]
+    slices = sorted(name for name, component in design["components"].items() if component["master"] == rules["block"])
+    if len(slices) < 2:
+        return [f"{len(slices)} instances of {rules['block']} in the layout"]
+    boxes = {name: box_of(design, sizes, name) for name in slices}
+    found = 0
+    for index, first in enumerate(slices):
+        for second in slices[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            # a channel runs between slices stacked north and south
+            if min(a[2], b[2]) - max(a[0], b[0]) <= 1e-3:
+                continue
+            gap = max(a[1], b[1]) - min(a[3], b[3])
+            found += 1
+            lines.append(f"channel between {first} and {second}: {gap:.3f} um")
+            if gap < 0:
+                misses.append(f"{first} and {second} overlap by {-gap:.3f} um")
+            elif gap > rules["channel_limit"]:
+                misses.append(f"the channel between {first} and {second} is {gap:.3f} um, over {rules['channel_limit']} um")
+    if not found:
+        misses.append("no two slices face each other across a channel")
+    return misses
 
 
 def trace_chains(design, limit, blocks=("prawn_slice",)):
@@ -455,9 +598,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
+    parser.add_argument("--stage", choices=("place", "final"), default="place")
+    parser.add_argument("--def", dest="layout", help="layout DEF in place of the stage's")
     arguments = parser.parse_args()
+    layout = arguments.layout or os.path.join(arguments.build, arguments.level, arguments.stage, f"{arguments.level}.def")
     try:
-        lines, misses = check(arguments.level, arguments.build)
+        lines, misses = check(arguments.level, arguments.build, layout, arguments.stage == "final")
     except (Miss, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan {arguments.level}: cannot run: {error}")
         return 1

@@ -1,4 +1,4 @@
-# power of one activity window on a placed or routed level
+# power of activity windows on a placed or routed level
 foreach lef $::env(POWER_LEFS) {
   read_lef $lef
 }
@@ -21,6 +21,19 @@ if {[info exists ::env(POWER_PROPAGATED)] && $::env(POWER_PROPAGATED) eq "1"} {
   set_propagated_clock [all_clocks]
 }
 
-read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
-report_activity_annotation
-report_power -digits 6
+# POWER_SAIFS holds one "label scope file" triple a window. Every SAIF
+# names each pin of the same netlist, so each read replaces the last one's
+# activity on every annotated pin.
+if {[info exists ::env(POWER_SAIFS)] && $::env(POWER_SAIFS) ne ""} {
+  set windows $::env(POWER_SAIFS)
+} else {
+  set windows [list [list all $::env(POWER_SCOPE) $::env(POWER_SAIF)]]
+}
+foreach window $windows {
+  lassign $window label scope saif
+  puts "POWER window $label"
+  read_saif -scope $scope $saif
+  report_activity_annotation
+  report_power -digits 6
+}
+puts "POWER end"

@@ -6,7 +6,8 @@ Usage:
   power_windows.py prepare --design DESIGN_JSON --out DIR --models MODELS_F NETLIST [NETLIST ...]
   power_windows.py window LOG START_FIGURE END_FIGURE
   power_windows.py pins --scope PATH --netlist NETLIST --top MODULE SAIF OUT
-  power_windows.py judge --load REPORT --idle REPORT [--limit PCT] [--estimate TEXT]
+  power_windows.py judge --reports LOG [LOG ...] --parts N --pins PINS [PINS ...]
+                         [--limit PCT] [--unknown PCT] [--estimate TEXT]
 
 settings prints the workload's plusargs and the names of its load window
 from the sign-off configuration's [power] table. prepare writes the
@@ -16,9 +17,13 @@ netlists and every other module from the RTL: a configuration binds that
 instance to the library "gates", which holds the netlists, the cell models
 and the macro models. The simulator writes the activity of nets, while power
 analysis reads it at cell pins, so pins gives each pin of the netlist the
-activity of its net, in a SAIF file of the same hierarchy. window prints the start and end in ps of a window that
-the bench names by its FIGURE lines. judge reads two power reports and fails
-when idle standard-cell power is above the limit share of full-load power.
+activity of its net, in a SAIF file of the same hierarchy, and counts the
+nets whose value was unknown for part of the window. window prints the start
+and end in ps of a window that the bench names by its FIGURE lines. judge
+adds up the standard-cell power of every part of the design (a level's own
+cells, or the top's and each slice instance's) in each window, and fails when
+idle power is above the limit share of full-load power, when a part or a
+report section is missing, or when too many nets were unknown.
 """
 import argparse
 import glob
@@ -145,6 +150,20 @@ def command_pins(args):
         print(f"POWER FAIL: no module {args.top} in {' '.join(args.netlist)}")
         return 1
     module = modules[args.top]
+
+    # Nets that reach no pin and no port carry no power; the netlist keeps
+    # some as bare wires after repair, and they stay unknown throughout.
+    connected = {bit for port in module.ports for bit in module.bits(port)}
+    for _, _, pins in module.instances:
+        for bits in pins.values():
+            connected.update(bits)
+    counted = [values for name, values in nets.items() if name in connected]
+    if not counted:
+        print(f"POWER FAIL: no net under {args.scope} reaches a pin of {args.top}")
+        return 1
+    unknown_part = sum(1 for values in counted if int(values[2]) > 0)
+    unknown_all = sum(1 for values in counted if int(values[2]) >= duration)
+    unknown_time = sum(int(values[2]) for values in counted) / (duration * len(counted))
     low = ("0", str(duration), "0", "0")
     high = (str(duration), "0", "0", "0")
     written = 0
@@ -181,6 +200,9 @@ def command_pins(args):
                 written += len(lines)
         out.write(")\n" * (len(scope) + 1))
     print(f"pins: {written} pins from {len(nets)} nets over {duration} in {timescale}, {missing} pins on nets without activity")
+    print(f"unknown: {args.scope} {len(counted)} nets, {unknown_part} unknown for part of the window, "
+          f"{unknown_all} throughout, {100.0 * unknown_time:.3f}% of net time; "
+          f"{len(nets) - len(counted)} nets reach no pin and are not counted")
     return 0
 
 
@@ -207,11 +229,36 @@ def command_window(args):
     return 0
 
 
-def power_report(path):
+def power_sections(path):
+    sections = {}
+    name = None
+    lines = []
+    parasitics = "unknown"
+    ended = False
+    for line in open(path):
+        if line.startswith("POWER parasitics"):
+            parasitics = line.split(None, 2)[2].strip()
+        elif line.startswith("POWER window"):
+            if name:
+                sections[name] = lines
+            name = line.split(None, 2)[2].strip()
+            lines = []
+        elif line.startswith("POWER end"):
+            ended = True
+        elif name:
+            lines.append(line)
+    if name:
+        sections[name] = lines
+    if not ended:
+        sys.exit(f"POWER FAIL: {path} did not reach its end")
+    return {name: power_groups(path, name, lines) for name, lines in sections.items()}, parasitics
+
+
+def power_groups(path, name, lines):
     groups = {}
     annotation = {}
     in_annotation = False
-    for line in open(path):
+    for line in lines:
         words = line.split()
         if line.startswith("Annotated"):
             in_annotation = True
@@ -227,17 +274,38 @@ def power_report(path):
                 pass
     missing = [group for group in CELL_GROUPS + ("Macro", "Total") if group not in groups]
     if missing or not annotation:
-        sys.exit(f"POWER FAIL: {path} has no power of {', '.join(missing) or 'activity annotation'}")
-    parasitics = "unknown"
-    for line in open(path):
-        if line.startswith("POWER parasitics"):
-            parasitics = line.split(None, 2)[2].strip()
-    return groups, annotation, parasitics
+        sys.exit(f"POWER FAIL: window {name} of {path} has no power of {', '.join(missing) or 'activity annotation'}")
+    return groups, annotation
+
+
+def unknown_counts(paths):
+    counts = {}
+    for path in paths:
+        found = False
+        for line in open(path):
+            match = re.match(r"unknown: (\S+) (\d+) nets, (\d+) unknown for part of the window, (\d+) throughout", line)
+            if match:
+                counts[(path, match.group(1))] = [int(value) for value in match.groups()[1:]]
+                found = True
+        if not found:
+            sys.exit(f"POWER FAIL: {path} has no count of unknown nets")
+    return counts
 
 
 def command_judge(args):
-    load, load_annotation, parasitics = power_report(args.load)
-    idle, idle_annotation, _ = power_report(args.idle)
+    windows = {}
+    parasitics = set()
+    for path in args.reports:
+        sections, source = power_sections(path)
+        parasitics.add(source)
+        for name, section in sections.items():
+            window, _, part = name.partition(":")
+            windows.setdefault(window, {})[part or "own cells"] = section
+    for window in ("load", "idle"):
+        found = len(windows.get(window, {}))
+        if found != args.parts:
+            print(f"POWER FAIL: {found} parts reported in the {window} window, not {args.parts}")
+            return 1
 
     def cells(groups):
         return [sum(groups[group][column] for group in CELL_GROUPS) * 1000.0 for column in range(4)]
@@ -247,24 +315,45 @@ def command_judge(args):
         unannotated = annotation.get("unannotated", 0)
         return 100.0 * (total - unannotated) / total if total else 0.0
 
-    load_cells = cells(load)
-    idle_cells = cells(idle)
-    print(f"standard cells, macros left out, parasitics {parasitics}")
-    print(f"{'window':<10} {'internal mW':>12} {'switching mW':>13} {'leakage mW':>11} {'total mW':>10} "
+    print(f"standard cells, macros left out, parasitics {', '.join(sorted(parasitics))}")
+    print(f"{'window':<10} {'part':<12} {'internal mW':>12} {'switching mW':>13} {'leakage mW':>11} {'total mW':>10} "
           f"{'clock mW':>9} {'pins annotated':>15}")
-    for name, power, groups, annotation in (("full load", load_cells, load, load_annotation),
-                                            ("idle", idle_cells, idle, idle_annotation)):
-        print(f"{name:<10} {power[0]:>12.4f} {power[1]:>13.4f} {power[2]:>11.4f} {power[3]:>10.4f} "
-              f"{groups['Clock'][3] * 1000.0:>9.4f} {annotated(annotation):>14.1f}%")
-    print(f"macros: full load {load['Macro'][3] * 1000.0:.4f} mW, idle {idle['Macro'][3] * 1000.0:.4f} mW")
+    failures = []
+    totals = {}
+    macros = {}
+    for window, label in (("load", "full load"), ("idle", "idle")):
+        totals[window] = [0.0] * 4
+        macros[window] = 0.0
+        for part, (groups, annotation) in sorted(windows[window].items()):
+            power = cells(groups)
+            totals[window] = [a + b for a, b in zip(totals[window], power)]
+            macros[window] += groups["Macro"][3] * 1000.0
+            print(f"{label:<10} {part:<12} {power[0]:>12.4f} {power[1]:>13.4f} {power[2]:>11.4f} {power[3]:>10.4f} "
+                  f"{groups['Clock'][3] * 1000.0:>9.4f} {annotated(annotation):>14.1f}%")
+            if annotated(annotation) < args.annotated:
+                failures.append(f"{label} activity of {part} covers {annotated(annotation):.1f}% of pins, "
+                                f"under {args.annotated:.0f}%")
+        power = totals[window]
+        print(f"{label:<10} {'sum':<12} {power[0]:>12.4f} {power[1]:>13.4f} {power[2]:>11.4f} {power[3]:>10.4f}")
+    print(f"macros, as their views give them: full load {macros['load']:.4f} mW, idle {macros['idle']:.4f} mW")
+
+    counts = unknown_counts(args.pins)
+    for window in ("load", "idle"):
+        chosen = [value for (path, _), value in counts.items() if os.path.basename(path).startswith(window)]
+        nets = sum(value[0] for value in chosen)
+        part = sum(value[1] for value in chosen)
+        whole = sum(value[2] for value in chosen)
+        if not nets:
+            failures.append(f"no nets counted in the {window} window")
+            continue
+        share = 100.0 * part / nets
+        print(f"unknown nets, {window}: {part} of {nets} ({share:.3f}%) for part of the window, {whole} throughout")
+        if share > args.unknown:
+            failures.append(f"{share:.3f}% of nets are unknown for part of the {window} window, over {args.unknown}%")
     if args.estimate:
         print(f"note: {args.estimate}")
 
-    failures = []
-    for name, annotation in (("full load", load_annotation), ("idle", idle_annotation)):
-        if annotated(annotation) < args.annotated:
-            failures.append(f"{name} activity covers {annotated(annotation):.1f}% of pins, "
-                            f"under {args.annotated:.0f}%")
+    load_cells, idle_cells = totals["load"], totals["idle"]
     if load_cells[3] <= 0.0:
         failures.append("full-load power is zero")
         ratio = float("inf")
@@ -302,9 +391,11 @@ def main():
     pins.add_argument("--netlist", nargs="+", required=True)
     pins.add_argument("--top", required=True)
     judge = commands.add_parser("judge")
-    judge.add_argument("--load", required=True)
-    judge.add_argument("--idle", required=True)
+    judge.add_argument("--reports", nargs="+", required=True)
+    judge.add_argument("--parts", type=int, required=True, help="parts of the design reported in each window")
+    judge.add_argument("--pins", nargs="+", required=True, help="outputs of pins, one a part and window")
     judge.add_argument("--limit", type=float, default=15.0)
+    judge.add_argument("--unknown", type=float, default=1.0, help="most share of nets unknown in a window")
     judge.add_argument("--annotated", type=float, default=95.0, help="least share of pins with activity")
     judge.add_argument("--estimate", default="")
     args = parser.parse_args()
