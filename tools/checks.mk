@@ -1,10 +1,14 @@
-# the project's own checks beside sign-off: scan shift, idle power, SLVT share
-# make scan-shift|idle-power|slvt-share [LEVEL=NAME] [NETLIST=...] [DEF=...] [SPEF=...]
+# the project's own checks beside sign-off: scan shift, idle power, SLVT share,
+# routed floorplan rules, clock skew
+# make scan-shift|idle-power|slvt-share|routed-floorplan|clock-skew [LEVEL=NAME]
+#      [NETLIST=...] [DEF=...] [SPEF=...] [PARASITICS=...]
 # NETLIST, DEF and SPEF replace the placed views of one level, for the clock
 # tree or the routed layout.
+# make engine-power|engine-slvt: the whole engine from both final layouts
 
 CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_THREADS ?= 3
+REUSE_ACTIVITY ?= 0
 
 check_placed = $(BUILD)/$(1)/place/$(1).$(2)
 check_netlists_prawn_slice = $(call check_placed,prawn_slice,v)
@@ -29,7 +33,7 @@ power_lefs_prawn_mla = $(CHECK_LEFS) $(BUILD)/prawn_slice/views/prawn_slice.lef
 power_libs_prawn_slice = $(CHECK_TT_LIBS) $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 power_libs_prawn_mla = $(CHECK_TT_LIBS) $(ASAP7_LIB)/fakeram7_64x256.lib $(BUILD)/prawn_slice/views/prawn_slice_typical.lib
 
-CHECK_TARGETS := scan-shift idle-power slvt-share
+CHECK_TARGETS := scan-shift idle-power slvt-share routed-floorplan clock-skew
 .PHONY: $(CHECK_TARGETS)
 $(foreach check,$(CHECK_TARGETS),$(eval $(check): $(addprefix $(check)-,$(LEVEL))))
 
@@ -44,6 +48,33 @@ idle-power-%:
 
 slvt-share-%:
 	python3 $(ROOT)/scripts/slvt_share.py --top $* $(call check_netlists,$*)
+
+# floorplan, scan and layer rules on the routed layout (DEF replaces it)
+routed-floorplan-%:
+	python3 $(ROOT)/scripts/check_floorplan.py $* --build $(BUILD) --stage final $(if $(DEF),--def $(DEF))
+
+# whole engine from the final layouts: the top's own cells and each slice
+# instance's, with activity from one run of the top's netlist and all four
+# slices' netlists, and parasitics from sign-off's extraction
+ENGINE_TOP_DEF ?= $(BUILD)/prawn_mla/final/prawn_mla.def
+ENGINE_TOP_NETLIST ?= $(BUILD)/prawn_mla/final/prawn_mla.v
+ENGINE_TOP_SPEF ?= $(BUILD)/signoff/prawn_mla/parasitics/TT.spef
+ENGINE_SLICE_DEF ?= $(BUILD)/prawn_slice/final/prawn_slice.def
+ENGINE_SLICE_NETLIST ?= $(BUILD)/prawn_slice/final/prawn_slice.v
+ENGINE_SLICE_SPEF ?= $(BUILD)/signoff/prawn_slice/parasitics/TT.spef
+ENGINE_SLICES := u_slice_0 u_slice_1 u_slice_2 u_slice_3
+.PHONY: engine-power engine-slvt
+engine-power:
+	POWER_LEFS='$(power_lefs_prawn_mla)' POWER_LIBS='$(power_libs_prawn_mla)' POWER_SPEF='$(ENGINE_TOP_SPEF)' \
+		POWER_PROPAGATED=1 POWER_THREADS=$(CHECK_THREADS) POWER_REUSE_ACTIVITY=$(REUSE_ACTIVITY) \
+		POWER_BLOCKS='$(ENGINE_SLICES)' POWER_BLOCK_MODULE=prawn_slice POWER_BLOCK_DEF='$(ENGINE_SLICE_DEF)' \
+		POWER_BLOCK_SPEF='$(ENGINE_SLICE_SPEF)' POWER_BLOCK_LEFS='$(power_lefs_prawn_slice)' \
+		POWER_BLOCK_LIBS='$(power_libs_prawn_slice)' \
+		$(TOOLS_DIR)/idle_power.sh prawn_mla $(CHECKS_BUILD)/engine/idle_power $(ENGINE_TOP_DEF) \
+		$(ENGINE_TOP_NETLIST) $(ENGINE_SLICE_NETLIST)
+
+engine-slvt:
+	python3 $(ROOT)/scripts/slvt_share.py --top prawn_mla $(ENGINE_TOP_NETLIST) $(ENGINE_SLICE_NETLIST)
 
 # flat timing across both levels: the top's netlist and parasitics with each
 # slice instance's own, for each corner and mode
@@ -61,4 +92,24 @@ flat-timing:
 		spef=$$([ $$corner = SS ] && echo $(FLAT_SLICE_SPEF_SS) || echo $(FLAT_SLICE_SPEF_FF)); \
 		FLAT_THREADS=$(CHECK_THREADS) $(TOOLS_DIR)/flat_timing.sh $(CHECKS_BUILD)/prawn_mla/flat/$$run $$corner $$mode \
 			$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $$spef || status=1; \
+	done; exit $$status
+
+# clock insertion delay and port-register skew on the routed level, with
+# sign-off's parasitics, at both timing corners; the top adds each slice's
+# insertion delay from the slice's own result
+# PARASITICS names a folder of sign-off's extraction (CORNER.spef).
+CLOCK_CORNERS := SS FF
+clock_netlist = $(if $(NETLIST),$(NETLIST),$(BUILD)/$(1)/final/$(1).v)
+clock_parasitics = $(if $(PARASITICS),$(PARASITICS),$(BUILD)/signoff/$(1)/parasitics)
+clock_libs_prawn_slice = $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
+clock_libs_prawn_mla = $(ASAP7_LIB)/fakeram7_64x256.lib $(BUILD)/prawn_slice/views/prawn_slice_$$view.lib
+clock_blocks_prawn_mla = prawn_slice
+clock_result_prawn_mla = $(CHECKS_BUILD)/prawn_slice/clock/$$corner/clock.log
+
+clock-skew-%:
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		view=$$([ $$corner = SS ] && echo slow || echo fast); \
+		CLOCK_MACRO_LIBS="$(clock_libs_$*)" CLOCK_BLOCKS='$(clock_blocks_$*)' CLOCK_BLOCK_RESULT="$(clock_result_$*)" \
+		$(TOOLS_DIR)/clock_skew.sh $(CHECKS_BUILD)/$*/clock/$$corner $$corner $* \
+			$(call clock_parasitics,$*)/$$corner.spef $(call clock_netlist,$*) || status=1; \
 	done; exit $$status
