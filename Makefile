@@ -31,3 +31,5 @@ SIGNOFF_JOBS ?= 4
 .PHONY: signoff
 signoff:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) BUILD=$(BUILD) scripts/signoff_all.sh
+
+-include $(ROOT)/eco/bench.mk
