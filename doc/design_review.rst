@@ -2,13 +2,21 @@ Design review
 =============
 
 The rows R1 to R14 are the plan's known faults as the PRAWN-MLA design review
-lists them; the rows from C1 on are cases found while the specification, the
+lists them; the rows C1 to C11 are cases found while the specification, the
 RTL and the layouts were made. Every run named below passes on the RTL at 64
 lanes. Each finding below gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that shows it. Test names are runs of the top-level testbench
 (``tb/prawn_tb.sv``) unless another file is named. A run listed as planned
 does not exist yet.
+
+Rows C12 to C19 come from a review of the sink logit change (the interface's
+section Sink logit and the plan's section Sink logit ECO) made before its
+patch was written. The documents were worked through case by case, and the
+frozen RTL and the reference model were read to check their claims. Nothing
+was simulated for these rows. Their fix column gives the change still to be
+made in the specification, the plan or the patch, and every test that they
+name is planned.
 
 Serious findings
 ----------------
@@ -102,6 +110,51 @@ Serious findings
      - The ports stay closed until every reset stage has released, the
        slices' own reset flops included.
      - ``test=reset_stream`` (first beat presented while rst_n rises).
+   * - C12
+     - SINK[4] to SINK[7] hold -inf and a write of 3.0 (0x40400000) to
+       SINK[5] meets the pass start in one cycle at slice 1. The interface
+       orders the write first, so head 5 starts the pass at m0 = 3 and
+       l0 = 1.0. The plan takes the sinks into ``tile_max`` through a write
+       bypass, but starts the prologue from a test of the sink registers
+       without that bypass. The prologue does not run, head 5 starts at -inf
+       and +0, and the 3.0 in ``tile_max`` is never used. A write of -inf over
+       a finite sink in that cycle runs the prologue on a copy of -inf, and
+       the plan does not say from which value each head's load is chosen.
+     - The prologue condition, each head's load of m0 and l0 and the test for
+       +inf and NaN all read the captured copy in ``tile_max``, one cycle
+       after the pass start. The plan's timing table loses the path from the
+       sink registers to the prologue flag.
+     - Planned: ``tb/unit/prawn_slice_tb.sv`` with a window write in the
+       cycle of the pass start, in both directions and for each local head;
+       ``test=stream +case=sequence`` with SINK writes swept across the first
+       T beat (C13).
+   * - C13
+     - SINK[5] holds -inf and the first T beat of pass 2 is accepted in clk
+       cycle t. The register bank takes a write of 3.0 to SINK[5] at t+4,
+       before its OKAY. The slices copy the per-pass registers when the pass
+       start arrives on ``ql_``, at t+11 or later, so pass 2 uses 3.0, while
+       the interface (Pass start) copies at the beat and applies the write
+       from pass 3. With ``out_ready`` low the beat waits in the intake's
+       queue for an output slot, and a write taken hundreds of cycles after
+       the acceptance still reaches pass 2. An OUT_ROWS write followed by a
+       SINK[0] write, both taken in that span, gives a pass with the new sink
+       and the old OUT_ROWS, against the interface's rule that a pass start
+       between two writes takes the first and not the second. C5 names
+       ``test=stream +case=sequence``, but no case writes in that span.
+     - The late change keeps the spine and the top's RTL, so the interface
+       states the rule that holds at the ports. A SCALE or SINK write whose
+       OKAY comes before the first T beat of a pass is accepted applies to
+       that pass, and one whose address phase starts after the pass's first
+       output beat applies from the next pass. A write in between is taken by
+       that pass or by the next, alike in every slice. SCALE and SINK writes
+       keep their bus order, and OUT_ROWS is copied at the beat. C5 is
+       corrected to match. Copying at the beat needs the spine to hold window
+       writes until the pass start has reached the slices, which is a change
+       to the frozen RTL with its own reason.
+     - Planned: ``test=stream +case=sequence`` with SCALE, SINK and OUT_ROWS
+       writes whose address phase is swept in hclk steps across the first T
+       beat, and again with ``out_ready`` held low. The expected results take
+       the old or the new value only inside the span.
 
 Minor findings
 --------------
@@ -224,3 +277,112 @@ Minor findings
        router's count stayed within its run-to-run spread
        (``runs/slice_route_third.rst``).
      - ``make prawn_slice-route-check``.
+   * - C14
+     - ``test=registers`` writes 1.0 (0x3F800000) to a random SINK[h] during
+       the traffic of case small and checks the results against the model.
+       On the ECO build each such write changes head h from the next pass, or
+       from the current pass inside the span of C13, so the case fails
+       depending on the seed. The plan's frozen comparison runs every
+       existing case with SINK at its reset value, which this case does not
+       keep. The plan does not say where the bench and model changes go,
+       although the frozen build must still pass its own bench, in which
+       ``test=registers`` and ``model/test_model.py`` expect a written SINK
+       to read 0.
+     - The bench and model changes are a patch in ``eco/`` applied to copies,
+       as the RTL change is. The ECO bench keeps a shadow of every SINK and
+       models the pass copy with the span of C13. The frozen comparison
+       leaves out the SINK writes of ``test=registers``, or runs that case
+       against the ECO model.
+     - Planned: ``test=registers`` on both builds with several seeds; the
+       frozen comparison.
+   * - C15
+     - SINK[0] is 0x7F7FFFFF, so m0 = 2^128 - 2^104, and head 0 has a token
+       at s2 = -2^104. ``x = add(s2, -m0)`` rounds to 2^128 and overflows,
+       so by Invalid results, by the model and by the RTL's overflow flag
+       head 0 is invalid and its results are 0x7FC0. The Sink logit table's
+       row for a sink above every s2 says that the flag stays clear and the
+       results are +0. SINK[0] at 2^127 (0x7F000000) with s2 = -2^127 fails
+       the same way.
+     - The row names the exception. A token whose x overflows (s2 at or below
+       -2^103 against the largest sink) sets the head's flag as under
+       Invalid results.
+     - Planned: ``test=stream +case=special`` with SINK[0] = 0x7F7FFFFF and a
+       token at s2 = -2^104 (flag, 0x7FC0) and at -2^102 (no flag, +0).
+   * - C16
+     - For an N = 0 pass with a finite sink the table gives +0 results
+       without a flag and, in the same row, unspecified results. With a NaN
+       or +inf sink on an N = 0 pass neither STATUS[16+h] nor ERROR.NAN is
+       specified. The plan sets the head's flag at the pass start, so the patched
+       RTL would show 1, while the model marks the pass unspecified with every
+       flag clear. The row for an all-empty tile after full tiles describes a
+       tile that no pass has, because N tokens make ceil(N/16) tiles and the
+       last one holds a token.
+     - The interface says that the results, STATUS[31:16] and ERROR.NAN of
+       an N = 0 pass are unspecified whatever SINK holds, or gives them. The
+       claim of +0 results and the row for an all-empty tile go.
+     - Planned: ``test=stream +case=passes`` with N = 0 and SINK[h] at NaN,
+       checking only what the interface then names (ERROR.FORMAT, the number
+       of result beats, PASS_COUNT).
+   * - C17
+     - hresetn is asserted after the register bank has taken a write to
+       SINK[15] but before the response reaches the slave, so the access is
+       cut while the write stands. The interface says that hresetn leaves
+       SINK unchanged and that a cut access is never performed later, but not
+       whether a cut write was performed. ``test=reset_sweep`` and
+       ``test=reset_ahb`` cut only SCALE writes, and their check knows only
+       the reset values of SCALE and OUT_ROWS. A SINK write goes to one slice
+       and resets to 0xFF800000.
+     - The interface states that a write cut by hresetn leaves the register
+       at its old or its new value and that the passes after it use the value
+       read back, and that a write cut by rst_n leaves 0xFF800000.
+     - Planned: ``test=reset_sweep`` and ``test=reset_ahb`` on SINK[15]
+       besides SCALE, with head 15 of the next pass checked against the value
+       read back.
+   * - C18
+     - The plan keeps the 128 sink flops of each slice (512 in the engine)
+       on the free-running branch without a clock gate, holding their value
+       through a feedback select, so they are clocked in every idle cycle.
+       The requirements ask for clock gating throughout and place most idle
+       power in the slice clock trees, and the plan gives no idle figure for
+       the ECO build.
+     - A clock gate on the free-running branch, enabled by the decoded sink
+       write and forced open by reset, clocks the sink registers. The plan's
+       flop table and changed cones include it.
+     - Planned: ``make idle-power`` on the ECO database against the limit of
+       15%; the synthesis clock-gating report of the patched unit shows no
+       ungated new flop.
+   * - C19
+     - The plan's checks of the ECO build are the model, the bench cases, the
+       frozen comparison and the scan shift. They leave out the project's
+       own checks that sign-off does not make and that ``make signoff`` runs
+       on every level, ECOs included: the four-state reset simulation (the
+       prologue flag, operand selects and start loads have no stated reset,
+       and ``tile_max`` has none), the SLVT share, the floorplan and scan
+       check with chains of up to 482 flops, idle power, and flat timing
+       across both levels on the new slice views.
+     - The plan's Checks list each of them on the ECO database, and its flop
+       table gives the reset of every new flop.
+     - Planned: ``scripts/xcheck_reset.sh`` on the patched RTL; the ECO
+       levels in ``make signoff``.
+
+Sink logit cases without a fault
+--------------------------------
+
+The following were worked through the documents and the frozen RTL without a
+fault. A SINK[h] access reaches slice h/4 alone as word 4 + h mod 4, and the
+AHB slave, the register bank and the slice's window logic already pass words
+4 to 7, so one database serves all four slices and needs no slice number.
+Window writes and pass starts take the same number of stages to every slice,
+so one SCALE write is taken by the same pass in all four. A pass start
+reaches the slices before the first key block, and a tile is complete only
+after its 288 key blocks, so the prologue of about 16 cycles ends before the
+first tile can start. It needs no back-pressure, the score queue's bound
+holds, and the cycle per token is unchanged. A slice whose sinks are all
+-inf keeps the frozen schedule. The p engine is idle at every pass start,
+because W beats leave the intake only once the normalized latents are ready,
+after the last tile, and the next pass's T beat leaves after the last W
+beat. The start values for +0, -0, subnormal and integer sinks, and for
+sinks of 2^23 or more, follow from the ceiling stage as the interface gives
+them, and an alpha below -256 from a sink of -2^127 or -0x7F7FFFFF
+flushes l0 in the RTL as the exact integer does in the model. rst_n sets
+every SINK to -inf and hresetn does not reach the slices.
