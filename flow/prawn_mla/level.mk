@@ -72,35 +72,31 @@ prawn_mla-route: prawn_mla-cts
 prawn_mla-route-check:
 	python3 $(ROOT)/scripts/route_check.py $(TOP_WORK)/reports/asap7/prawn_mla/base/5_route_drc.rpt $(TOP_WORK)/logs/asap7/prawn_mla/base/5_2_route.log
 
-# fill and the final report with the flow's own extraction, then the closure
-# ECO on the routed database (prawn_mla-eco), whose layout sign-off reads,
-# with the slice's GDS merged in
+# the closure ECO on the routed database (prawn_mla-eco), then fill, the final
+# report and the GDS with the slice's own merged in, which sign-off reads
 prawn_mla-final: prawn_mla-route
-	$(MAKE) --no-print-directory prawn_mla-route-check
-	$(call pnr_make,$(TOP_CONFIG),$(TOP_WORK),prawn_mla,finish)
 	$(MAKE) --no-print-directory prawn_mla-eco
 
 # ECO on the routed top: the setup, hold and slew misses that the flow's
 # extraction of the routed layout shows are repaired on the routed database
-# (flow/common/eco.tcl), and the result is filled, extracted, reported and
+# (tools/eco_routed.tcl), and the result is filled, extracted, reported and
 # streamed as flow variant eco, whose layout then stands in the final folder.
 top_setting = $(shell sed -n 's/^export $(1) *?\?= *//p' $(TOP_CONFIG))
-TOP_ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
+TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_RESULTS := $(call pnr_results,$(TOP_WORK),prawn_mla)/../eco
 .PHONY: prawn_mla-eco
 prawn_mla-eco:
-	test -f $(TOP_ECO_SPEF)
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ECO_RESULTS)/
 	cd $(TOP_ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=$(TOP_RESULTS)/5_2_route.odb DB_OUT=5_2_route.odb \
-		ECO_SPEF=$(TOP_ECO_SPEF) ECO_SDC=$(TOP_SDC) ECO_DRC=5_route_drc.rpt ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+		ECO_SDC=$(TOP_SDC) ECO_DRC=5_route_drc.rpt ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		ECO_SLOW_LIBS='$(SS_LIBS) $(ASAP7_LIB)/fakeram7_64x256.lib $(SLICE_LIB_SS)' \
 		ECO_FAST_LIBS='$(FF_LIBS) $(ASAP7_LIB)/fakeram7_64x256.lib $(SLICE_LIB_FF)' \
 		ECO_DONT_USE='$(PNR_DONT_USE) $(PNR_DONT_USE_prawn_mla)' MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) \
 		MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
 		DETAILED_ROUTE_END_ITERATION=$(call top_setting,DETAILED_ROUTE_END_ITERATION) \
-		$(call pnr_script,$(ROOT)/flow/common/eco.tcl) > eco.log 2>&1
+		$(call pnr_script,$(TOOLS_DIR)/eco_routed.tcl) > eco.log 2>&1
 	# a route with shorts cannot be extracted, so the final report of such a
 	# layout falls back to estimates; sign-off extracts it on its own
 	if python3 $(ROOT)/scripts/route_check.py $(TOP_ECO_RESULTS)/5_route_drc.rpt $(TOP_ECO_RESULTS)/eco.log; then \

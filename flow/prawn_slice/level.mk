@@ -62,11 +62,9 @@ prawn_slice-route: prawn_slice-grt
 prawn_slice-route-check:
 	python3 $(ROOT)/scripts/route_check.py $(SLICE_WORK)/reports/asap7/prawn_slice/base/5_route_drc.rpt $(SLICE_WORK)/logs/asap7/prawn_slice/base/5_2_route.log
 
-# fill and the final report with the flow's own extraction, then the closure
-# ECO on the routed database (prawn_slice-eco), whose layout sign-off reads
+# the closure ECO on the routed database (prawn_slice-eco), then fill, the
+# final report and the GDS, which sign-off reads
 prawn_slice-final: prawn_slice-route
-	$(MAKE) --no-print-directory prawn_slice-route-check
-	$(call pnr_make,$(SLICE_CONFIG),$(SLICE_WORK),prawn_slice,finish)
 	$(MAKE) --no-print-directory prawn_slice-eco
 
 prawn_slice-check: prawn_slice-place
@@ -114,22 +112,23 @@ prawn_slice-views: prawn_slice-place
 
 # ECO on the routed slice: the setup, hold and slew misses that the flow's
 # extraction of the routed layout shows are repaired on the routed database
-# (flow/common/eco.tcl), and the result is filled, extracted, reported and
+# (tools/eco_routed.tcl), and the result is filled, extracted, reported and
 # streamed as flow variant eco, whose layout then stands in the final folder.
-SLICE_ECO_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+SLICE_ECO_SETUP_MARGIN ?= 5
+SLICE_ECO_HOLD_MARGIN ?= 5
 SLICE_ECO_RESULTS := $(call pnr_results,$(SLICE_WORK),prawn_slice)/../eco
 .PHONY: prawn_slice-eco
 prawn_slice-eco:
-	test -f $(SLICE_ECO_SPEF)
 	rm -rf $(SLICE_ECO_RESULTS) && mkdir -p $(SLICE_ECO_RESULTS)
 	cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_ECO_RESULTS)/
 	cd $(SLICE_ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=$(SLICE_RESULTS)/5_2_route.odb DB_OUT=5_2_route.odb \
-		ECO_SPEF=$(SLICE_ECO_SPEF) ECO_SDC=$(SLICE_SDC) ECO_DRC=5_route_drc.rpt \
+		ECO_SDC=$(SLICE_SDC) ECO_DRC=5_route_drc.rpt ECO_EDITS=$(ROOT)/flow/common/port_loads.tcl \
+		ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
 		ECO_SLOW_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' ECO_FAST_LIBS='$(FF_LIBS) $(SLICE_MACRO_LIBS)' \
 		ECO_DONT_USE='$(PNR_DONT_USE)' MIN_ROUTING_LAYER=$(call slice_setting,MIN_ROUTING_LAYER) \
 		MAX_ROUTING_LAYER=$(call slice_setting,MAX_ROUTING_LAYER) \
 		DETAILED_ROUTE_END_ITERATION=$(call slice_setting,DETAILED_ROUTE_END_ITERATION) \
-		$(call pnr_script,$(ROOT)/flow/common/eco.tcl) > eco.log 2>&1
+		$(call pnr_script,$(TOOLS_DIR)/eco_routed.tcl) > eco.log 2>&1
 	# a route with shorts cannot be extracted, so the final report of such a
 	# layout falls back to estimates; sign-off extracts it on its own
 	if python3 $(ROOT)/scripts/route_check.py $(SLICE_ECO_RESULTS)/5_route_drc.rpt $(SLICE_ECO_RESULTS)/eco.log; then \
