@@ -171,6 +171,8 @@ module prawn_tb;
   int first_w = -1;
   int first_out_last = -1;
   int pass_total = 0;
+  // output beats whose data the bench cannot predict, checked for NaN lanes only
+  bit loose_beat [int];
 
   function automatic bit file_exists(string path);
     int fd;
@@ -196,6 +198,7 @@ module prawn_tb;
       expect_mem[i] = '0;
     foreach (nan_mem[i])
       nan_mem[i] = '0;
+    loose_beat.delete();
     in_count = -1;
     out_count = -1;
     reg_count = -1;
@@ -482,6 +485,15 @@ module prawn_tb;
       if (out_index >= out_count) begin
         fail($sformatf("case %s: extra output beat %0d, out_data %h out_last %b",
                        case_name, out_index, out_data, out_last));
+      end else if (loose_beat.exists(out_index)) begin
+        int nan_lanes;
+        nan_lanes = 0;
+        for (int lane = 0; lane < 16; lane++)
+          if ($isunknown(out_data[16*lane +: 16]) || (out_data[16*lane+14 -: 8] == 8'hFF && out_data[16*lane +: 7] != 7'd0))
+            nan_lanes++;
+        if (nan_lanes > 0 || out_last !== out_mem[out_index][256])
+          fail($sformatf("case %s: output beat %0d has %0d lanes NaN or unknown, numbers were expected\n  expected last %b\n  received last %b data %h",
+                         case_name, out_index, nan_lanes, out_mem[out_index][256], out_last, out_data));
       end else if (out_data !== out_mem[out_index][255:0] || out_last !== out_mem[out_index][256]) begin
         fail($sformatf("case %s: output beat %0d mismatch\n  expected last %b data %h\n  received last %b data %h",
                        case_name, out_index, out_mem[out_index][256], out_mem[out_index][255:0],
@@ -1095,6 +1107,26 @@ module prawn_tb;
     source_on = 1'b0;
   endtask
 
+  // Eight heads of the small case get one query element whose exponent is 255
+  // with one bit cleared, each in a block and lane where the model keeps every
+  // score finite. Those heads must give numbers, and the others are unchanged.
+  // The case sends one output beat a head, so beat h holds head h.
+  task automatic test_query_edges();
+    int head [8] = '{0, 2, 4, 6, 8, 10, 12, 14};
+    int block [8] = '{3, 0, 13, 0, 5, 10, 15, 2};
+    int half [8] = '{0, 0, 0, 1, 0, 1, 0, 1};
+    int lane [8] = '{3, 7, 14, 5, 12, 3, 10, 1};
+    logic [15:0] value [8] = '{16'h7F00, 16'hFE80, 16'h7D80, 16'hFB80, 16'h7780, 16'hEF80, 16'h5F80, 16'hBF80};
+    load_case("small");
+    for (int k = 0; k < 8; k++) begin
+      in_mem[36 * head[k] + 2 * block[k] + half[k]][16 * lane[k] +: 16] = value[k];
+      loose_beat[head[k]] = 1'b1;
+    end
+    stream_start();
+    wait_done();
+    check_expect();
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     int status;
@@ -1168,6 +1200,38 @@ module prawn_tb;
     reg_check(ADDR_SCALE, 32'hFFFF_FFFF, "SCALE");
     reg_write(ADDR_SCALE, 32'h5A5A_A5A5);
     reg_check(ADDR_SCALE, 32'h5A5A_A5A5, "SCALE");
+
+    // SINK of every head, pipelined right behind reads that return data
+    for (int h = 0; h < 16; h++) begin
+      logic [11:0] sink;
+      logic [31:0] value;
+      sink = ADDR_SINK + 12'(4 * h);
+      value = 32'hFFFF_0000 | 32'(h << 4) | 32'(h);
+      ahb_acquire();
+      seq_length = 6;
+      seq_burst = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        seq_write[i] = i == 0 || i == 3;
+        seq_size[i] = SIZE_WORD;
+        seq_wdata[i] = i == 0 ? value : ~value;
+      end
+      seq_addr[0] = ADDR_SCALE;
+      seq_addr[1] = ADDR_SCALE;
+      seq_addr[2] = sink;
+      seq_addr[3] = sink;
+      seq_addr[4] = ADDR_ID;
+      seq_addr[5] = sink;
+      ahb_run(1'b0);
+      ahb_lock = 1'b0;
+      for (int i = 0; i < 6; i++)
+        if (seq_status[i] != RESP_OKAY)
+          fail($sformatf("SINK[%0d] sequence: transfer %0d to 0x%03h ended with %s", h, i, seq_addr[i],
+                         resp_name(seq_status[i])));
+      if (seq_rdata[1] !== value || seq_rdata[2] !== 32'd0 || seq_rdata[4] !== ID_VALUE || seq_rdata[5] !== 32'd0)
+        fail($sformatf("SINK[%0d] sequence: SCALE %h, SINK %h, ID %h, SINK after a write %h; expected %h, 0, %h, 0",
+                       h, seq_rdata[1], seq_rdata[2], seq_rdata[4], seq_rdata[5], value, ID_VALUE));
+    end
+    reg_write(ADDR_SCALE, 32'h5A5A_A5A5);
 
     // unlisted addresses, unaligned addresses and other sizes
     bad_address = '{12'h018, 12'h01C, 12'h020, 12'h040, 12'h080, 12'h0FC, 12'h104, 12'h108,
@@ -1297,6 +1361,10 @@ module prawn_tb;
     wait_clk(64);
     check_expect();
     reg_check(ADDR_PASS_COUNT, pass_total, "case small: PASS_COUNT");
+
+    reset_main(min_reset * 1.5, 1'b0, 1'b0);
+    first_access_after_rst("query edges");
+    test_query_edges();
   endtask
 
   // rst_n in T, in W and while results are out, then a whole run
