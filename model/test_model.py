@@ -830,6 +830,47 @@ def test_fast_check_detects_a_slow_pass():
     expect_failure(check_fast, 0)
 
 
+# query blocks one exponent bit short of the invalid code, as the testbench's
+# registers run sends them in the small case: head, block, half, lane, BF16
+QUERY_EDGES = [(0, 3, 0, 3, 0x7F00), (2, 0, 0, 7, 0xFE80), (4, 13, 0, 14, 0x7D80), (6, 0, 1, 5, 0xFB80),
+               (8, 5, 0, 12, 0x7780), (10, 10, 1, 3, 0xEF80), (12, 15, 0, 10, 0x5F80), (14, 2, 1, 1, 0xBF80)]
+
+
+def small_case_engine(edges):
+    beats = [int(line, 16) for line in (CASES / "small" / "in.hex").read_text().split()]
+    writes = [[int(field, 16) for field in line.split()] for line in (CASES / "small" / "regs.hex").read_text().splitlines()]
+    for head, block, half, lane, value in edges:
+        index = pm.Q_BEATS_PER_HEAD * head + 2 * block + half
+        beats[index] = beats[index] & ~(0xFFFF << (16 * lane)) | value << (16 * lane)
+    engine = pm.Engine()
+    for index, beat in enumerate(beats):
+        for start, address, data in writes:
+            if start == index:
+                engine.write(address, data)
+        if beat >> 259:
+            break
+        engine.push((beat >> 256) & 3, (beat >> 258) & 1, beat & ((1 << 256) - 1))
+    return engine
+
+
+def check_query_edges(edges):
+    engine = small_case_engine(edges)
+    reference = small_case_engine([])
+    assert len(engine.outputs) == pm.HEADS
+    assert engine.read(pm.ADDR_STATUS) == 0 and engine.read(pm.ADDR_ERROR) == 0
+    changed = {edge[0] for edge in edges}
+    for head in range(pm.HEADS):
+        assert (engine.outputs[head] != reference.outputs[head]) == (head in changed), head
+
+
+def test_query_edges_give_numbers():
+    check_query_edges(QUERY_EDGES)
+
+
+def test_query_edge_check_detects_an_overflowing_lane():
+    expect_failure(check_query_edges, [(0, 3, 0, 0, 0x7F00)] + QUERY_EDGES[1:])
+
+
 # committed cases
 
 

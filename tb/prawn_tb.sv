@@ -1110,7 +1110,8 @@ module prawn_tb;
   // Eight heads of the small case get one query element whose exponent is 255
   // with one bit cleared, each in a block and lane where the model keeps every
   // score finite. Those heads must give numbers, and the others are unchanged.
-  // The case sends one output beat a head, so beat h holds head h.
+  // The case sends one output beat a head, so beat h holds head h. The model's
+  // tests run the same table and must be changed with it.
   task automatic test_query_edges();
     int head [8] = '{0, 2, 4, 6, 8, 10, 12, 14};
     int block [8] = '{3, 0, 13, 0, 5, 10, 15, 2};
