@@ -145,3 +145,6 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
 * signoff_fifth.rst: partial sign-off runs on the flow of 45a39a0, the top's
   ECO stage that mends its last hold miss, and flat timing with the
   parasitics read before the constraints.
+* top_mutants_third.rst: the top's survivors on the current RTL, the query
+  test that catches the quantizer's new survivor, the pipelined SINK reads,
+  and the reasons why the other seven change no output.
