@@ -192,7 +192,16 @@ mutants in control logic (bar 14)       20 of 20                20 of 20
 check time                              848 s                   866 s
 ======================================  ======================  ======================
 
-The after run printed the lines below, listed survivors 0, 11, 14, 15, 17,
+The bench item took longer in the after run while the machine carried other
+jobs. Its 12 runs took 13.6 s of simulation together.
+
+The same command on ``signoff/prawn_slice.toml`` (``slice_after``, 784 s for
+its mutants), whose bench is this one, passes bench (15 of 15 items),
+coverage and mutants (30 of 30, and 17 of 20 in control logic with the same
+survivors 90, 91 and 105). The four-state reset check
+(``scripts/xcheck_reset.sh``) also passes with the changed bench.
+
+The top's after run printed the lines below, listed survivors 0, 11, 14, 15, 17,
 19 and 28, and marked mutant 27 caught in ``test=registers``::
 
   OPEN  mutants      1 of 2 items passed, 866 s
@@ -208,6 +217,5 @@ Open
   arguments rest on the RTL and on the probe above, not on a proof.
 * The query test depends on the small case's data. If the case is generated
   again with other data, a chosen lane can overflow and the head turns NaN
-  legitimately; the model tests then fail first.
-* Not run after the change: the slice's function checks (the same bench
-  stands for the slice), gate-level simulation and CI as a whole.
+  legitimately, and the model tests then fail first.
+* Not run after the change: gate-level simulation and CI as a whole.
