@@ -1,9 +1,9 @@
 Third mutant run of the top level
 =================================
 
-The RTL has changed since the second mutant run (the FP32 units' timing round
-and its revert, and the quantizer's packed flags), and the mutant check draws
-from the text of each expression, so its draw has moved. On the bench of
+Since the second mutant run the RTL has changed in one file, the spine's
+query quantizer, whose per-element flags became packed vectors. The mutant
+check draws from the text of each expression, so its draw has moved. On the bench of
 commit 602a3ba the check catches 22 of the 30 mutants over all modules and 20
 of the 20 in control logic (out folder ``mut_before``, 848 s), the figures of
 the sign-off run top_whole_4. Eight mutants survive:
@@ -33,7 +33,8 @@ run under new numbers (0, 12, 15, 16, 18, 20 and 28 there).
 Every output was examined in every cycle, valid or not: ``in_ready``,
 ``out_valid``, ``out_data`` and ``out_last``, ``ahb_hreadyout``, ``ahb_hresp``,
 ``ahb_hrdata`` (whatever the transfer) and ``scan_out``, which the RTL ties to
-zero. Only mutant 27 changes any of them.
+zero. By the arguments and the probe below, only mutant 27 changes any of
+them.
 
 New tests
 ---------
