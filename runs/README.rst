@@ -150,3 +150,6 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
   scan hops between clock leaves 3,053, register paths between clock gates
   4,103, macro inputs 3,604 behind the macro clock buffer, with the cause
   and a proposed fix for each.
+* top_mutants_third.rst: the top's survivors on the current RTL, the query
+  test that catches the quantizer's new survivor, the pipelined SINK reads,
+  and the reasons why the other seven change no output.
