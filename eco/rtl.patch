@@ -1,5 +1,5 @@
 diff --git a/rtl/slice/prawn_softmax.sv b/rtl/slice/prawn_softmax.sv
-index d68ea91..ac46b84 100644
+index d68ea91..6f46c12 100644
 --- a/rtl/slice/prawn_softmax.sv
 +++ b/rtl/slice/prawn_softmax.sv
 @@ -31,11 +31,23 @@ module prawn_softmax
@@ -120,7 +120,7 @@ index d68ea91..ac46b84 100644
    always_ff @(posedge gclk) begin
      if (!rst_n) begin
        stats_read_select <= 1'b0;
-@@ -428,9 +489,55 @@ module prawn_softmax
+@@ -407,6 +468,25 @@ module prawn_softmax
      end
    end
  
@@ -143,21 +143,28 @@ index d68ea91..ac46b84 100644
 +    end
 +  end
 +
-   always_ff @(posedge gclk) begin
--    operand_a <= add_a;
--    operand_b <= add_b;
-+    if (sink_operand != 4'd0) begin
-+      operand_a <= sink_a;
-+      operand_b <= sink_b;
-+    end else begin
-+      operand_a <= add_a;
-+      operand_b <= add_b;
-+    end
-+  end
-+
-+  // x0 of head h is in the adder at prologue count 2 + h, pm and xi of its
-+  // l0 leave the exp2 unit at count 10 + h
-+  localparam int START_COUNT = 2 + RESULT + EXP_LATENCY;
+   // x = add(s2, -m_new), shared with the epilogue; the operands are
+   // registered because the adder's alignment fills its first stage
+   logic [31:0] add_a;
+@@ -418,8 +498,10 @@ module prawn_softmax
+   logic [31:0] epilogue_a;
+   logic [31:0] epilogue_b;
+ 
++  // the prologue's operands enter on the epilogue's early leg, away from
++  // l_scaled, which is the latest input of the operand registers
+   always_comb begin
+-    if (state == EPILOGUE) begin
++    if ((state == EPILOGUE) || (state == PROLOGUE)) begin
+       add_a = epilogue_a;
+       add_b = epilogue_b;
+     end else begin
+@@ -433,6 +515,28 @@ module prawn_softmax
+     operand_b <= add_b;
+   end
+ 
++  // x0 of head h is in the adder at prologue count h, pm and xi of its l0
++  // leave the exp2 unit at count 8 + h
++  localparam int START_COUNT = RESULT + EXP_LATENCY;
 +
 +  always_ff @(posedge gclk) begin
 +    if (!rst_n) begin
@@ -175,10 +182,27 @@ index d68ea91..ac46b84 100644
 +        start_load[h] <= (state == PROLOGUE) && (count == 7'(START_COUNT - 1 + h)) && sink_finite[h];
 +      end
 +    end
-   end
- 
++  end
++
    prawn_fp32_add #(.STAGES(ADD_LATENCY)) u_add (
-@@ -583,6 +690,11 @@ module prawn_softmax
+     .clk(gclk),
+     .a(operand_a),
+@@ -575,14 +679,24 @@ module prawn_softmax
+ 
+   always_comb begin
+     if (count < 7'd4) begin
+-      epilogue_a = m[epilogue_head];
+-      epilogue_b = {!m_new[epilogue_head][31], m_new[epilogue_head][30:0]};
++      if (sink_operand != 4'd0) begin
++        epilogue_a = sink_a;
++        epilogue_b = sink_b;
++      end else begin
++        epilogue_a = m[epilogue_head];
++        epilogue_b = {!m_new[epilogue_head][31], m_new[epilogue_head][30:0]};
++      end
+     end else begin
+       epilogue_a = l_scaled;
+       epilogue_b = sum_value[epilogue_head];
      end
    end
  
@@ -190,7 +214,7 @@ index d68ea91..ac46b84 100644
    logic [1:0] result_head;
    logic epilogue_alpha_result;
    logic epilogue_l_result;
-@@ -621,6 +733,13 @@ module prawn_softmax
+@@ -621,6 +735,13 @@ module prawn_softmax
          m[h] <= m_new[h];
          l[h] <= l_new[h];
        end
@@ -204,7 +228,7 @@ index d68ea91..ac46b84 100644
      end
    end
  
-@@ -640,7 +759,9 @@ module prawn_softmax
+@@ -640,7 +761,9 @@ module prawn_softmax
        case (state)
          IDLE: begin
            count <= '0;
@@ -215,16 +239,21 @@ index d68ea91..ac46b84 100644
              state <= MAXIMUM;
            end
          end
-@@ -653,7 +774,7 @@ module prawn_softmax
+@@ -653,7 +776,12 @@ module prawn_softmax
            state <= RAISE;
          end
          RAISE: begin
 -          state <= SELECT;
-+          state <= prologue ? PROLOGUE : SELECT;
++          if (prologue) begin
++            count <= '0;
++            state <= PROLOGUE;
++          end else begin
++            state <= SELECT;
++          end
          end
          SELECT: begin
            count <= '0;
-@@ -670,8 +791,10 @@ module prawn_softmax
+@@ -670,8 +798,10 @@ module prawn_softmax
              state <= IDLE;
            end
          end
@@ -237,7 +266,7 @@ index d68ea91..ac46b84 100644
          end
        endcase
      end
-@@ -687,6 +810,8 @@ module prawn_softmax
+@@ -687,6 +817,8 @@ module prawn_softmax
        flags <= '0;
        if (scale_bad) begin
          flags <= 4'hF;
@@ -246,7 +275,7 @@ index d68ea91..ac46b84 100644
        end
        if (scaled_valid && scaled_token_valid && scaled_ovf) begin
          flags[scaled_head] <= 1'b1;
-@@ -705,6 +830,6 @@ module prawn_softmax
+@@ -705,6 +837,6 @@ module prawn_softmax
  
    assign flag_set = flags;
    assign value_ready = p_commit;
