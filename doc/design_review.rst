@@ -14,9 +14,10 @@ Rows C12 to C19 come from a review of the sink logit change (the interface's
 section Sink logit and the plan's section Sink logit ECO) made before its
 patch was written. The documents were worked through case by case, and the
 frozen RTL and the reference model were read to check their claims. Nothing
-was simulated for these rows. Their fix column gives the change still to be
-made in the specification, the plan or the patch, and every test that they
-name is planned.
+was simulated for them before the patch. Their fix column gives the change
+now made in the interface document, the plan or ``eco/rtl.patch``, and the
+tests that they name are planned unless ``runs/sink_bench.rst`` gives a
+run.
 
 Serious findings
 ----------------
@@ -120,10 +121,10 @@ Serious findings
        and +0, and the 3.0 in ``tile_max`` is never used. A write of -inf over
        a finite sink in that cycle runs the prologue on a copy of -inf, and
        the plan does not say from which value each head's load is chosen.
-     - The prologue condition, each head's load of m0 and l0 and the test for
-       +inf and NaN all read the captured copy in ``tile_max``, one cycle
-       after the pass start. The plan's timing table loses the path from the
-       sink registers to the prologue flag.
+     - Done in the plan and the patch. The prologue condition, each head's
+       load of m0 and l0 and the test for +inf and NaN all read the captured
+       copy in ``tile_max``, one cycle after the pass start, and the timing
+       table has no path from the sink registers to the prologue flag.
      - Planned: ``tb/unit/prawn_slice_tb.sv`` with a window write in the
        cycle of the pass start, in both directions and for each local head;
        ``test=stream +case=sequence`` with SINK writes swept across the first
@@ -141,16 +142,15 @@ Serious findings
        and the old OUT_ROWS, against the interface's rule that a pass start
        between two writes takes the first and not the second. C5 names
        ``test=stream +case=sequence``, but no case writes in that span.
-     - The late change keeps the spine and the top's RTL, so the interface
-       states the rule that holds at the ports. A SCALE or SINK write whose
-       OKAY comes before the first T beat of a pass is accepted applies to
-       that pass, and one whose address phase starts after the pass's first
-       output beat applies from the next pass. A write in between is taken by
-       that pass or by the next, alike in every slice. SCALE and SINK writes
-       keep their bus order, and OUT_ROWS is copied at the beat. C5 is
-       corrected to match. Copying at the beat needs the spine to hold window
-       writes until the pass start has reached the slices, which is a change
-       to the frozen RTL with its own reason.
+     - Done in the interface (Pass start, register notes) and the plan.
+       Copying at the beat needs the spine to hold window writes until the
+       pass start has reached the slices, which the frozen top does not
+       allow, so the interface states the rule that holds at the ports. A
+       SCALE or SINK write whose OKAY comes before the first T beat of a pass
+       is accepted applies to that pass, one whose address phase starts after
+       the pass's first output beat applies from the next pass, and one in
+       between is taken by either, alike in every slice. Bus order is kept
+       and OUT_ROWS is copied at the beat. C5 is corrected to match.
      - Planned: ``test=stream +case=sequence`` with SCALE, SINK and OUT_ROWS
        writes whose address phase is swept in hclk steps across the first T
        beat, and again with ``out_ready`` held low. The expected results take
@@ -202,8 +202,11 @@ Minor findings
    * - C5
      - Writes of OUT_ROWS or SCALE during a pass changed it half way, so
        intake and output packing disagreed.
-     - Every per-pass register is copied at the pass's first T beat.
-     - ``test=stream +case=sequence`` (writes during a pass).
+     - OUT_ROWS and the spine's per-pass registers are copied at the pass's
+       first T beat, SCALE and SINK by the rule of the interface's Pass start
+       (C13).
+     - ``test=stream +case=sequence`` (writes during a pass); the span of C13
+       is planned.
    * - C6
      - With a random power-up state and ``ahb_hready`` wired to the slave's
        own ``ahb_hreadyout``, the address-phase flops that no reset holds can
@@ -288,11 +291,11 @@ Minor findings
        although the frozen build must still pass its own bench, in which
        ``test=registers`` and ``model/test_model.py`` expect a written SINK
        to read 0.
-     - The bench and model changes are a patch in ``eco/`` applied to copies,
-       as the RTL change is. The ECO bench keeps a shadow of every SINK and
-       models the pass copy with the span of C13. The frozen comparison
-       leaves out the SINK writes of ``test=registers``, or runs that case
-       against the ECO model.
+     - Done in ``eco/tb.patch`` and the plan's Checks. The bench and model
+       changes are patches in ``eco/`` applied to the same copy as the RTL
+       patch. The ECO bench keeps a shadow of every SINK, and
+       ``test=registers`` writes only -inf to SINK during traffic, so the
+       frozen comparison holds. Modelling the span of C13 is open.
      - Planned: ``test=registers`` on both builds with several seeds; the
        frozen comparison.
    * - C15
@@ -303,9 +306,9 @@ Minor findings
        row for a sink above every s2 says that the flag stays clear and the
        results are +0. SINK[0] at 2^127 (0x7F000000) with s2 = -2^127 fails
        the same way.
-     - The row names the exception. A token whose x overflows (s2 at or below
-       -2^103 against the largest sink) sets the head's flag as under
-       Invalid results.
+     - Done in the interface. The row names the exception: a token whose x
+       overflows (s2 at or below -2^103 against the largest sink) sets the
+       head's flag as under Invalid results.
      - Planned: ``test=stream +case=special`` with SINK[0] = 0x7F7FFFFF and a
        token at s2 = -2^104 (flag, 0x7FC0) and at -2^102 (no flag, +0).
    * - C16
@@ -317,9 +320,9 @@ Minor findings
        flag clear. The row for an all-empty tile after full tiles describes a
        tile that no pass has, because N tokens make ceil(N/16) tiles and the
        last one holds a token.
-     - The interface says that the results, STATUS[31:16] and ERROR.NAN of
-       an N = 0 pass are unspecified whatever SINK holds, or gives them. The
-       claim of +0 results and the row for an all-empty tile go.
+     - Done in the interface. The results, STATUS[31:16] and ERROR.NAN of an
+       N = 0 pass with a sink other than -inf are unspecified. The claim of
+       +0 results and the row for an all-empty tile are gone.
      - Planned: ``test=stream +case=passes`` with N = 0 and SINK[h] at NaN,
        checking only what the interface then names (ERROR.FORMAT, the number
        of result beats, PASS_COUNT).
@@ -332,9 +335,9 @@ Minor findings
        ``test=reset_ahb`` cut only SCALE writes, and their check knows only
        the reset values of SCALE and OUT_ROWS. A SINK write goes to one slice
        and resets to 0xFF800000.
-     - The interface states that a write cut by hresetn leaves the register
-       at its old or its new value and that the passes after it use the value
-       read back, and that a write cut by rst_n leaves 0xFF800000.
+     - Done in the interface (Resets). A write cut by hresetn leaves the
+       register at its old or its new value and the passes after it use the
+       value read back, and rst_n leaves 0xFF800000.
      - Planned: ``test=reset_sweep`` and ``test=reset_ahb`` on SINK[15]
        besides SCALE, with head 15 of the next pass checked against the value
        read back.
@@ -345,9 +348,12 @@ Minor findings
        The requirements ask for clock gating throughout and place most idle
        power in the slice clock trees, and the plan gives no idle figure for
        the ECO build.
-     - A clock gate on the free-running branch, enabled by the decoded sink
-       write and forced open by reset, clocks the sink registers. The plan's
-       flop table and changed cones include it.
+     - Done in the plan and the patch, in the closest form. A gate
+       instantiated in the softmax unit would need the scan enable, a new
+       port of ``prawn_attend`` and ``prawn_slice``. The sink registers are
+       written through an enable (the decoded write, held open by reset), and
+       synthesis of the patched slice puts all 128 behind clock gates that it
+       infers on the free-running branch, as for SCALE.
      - Planned: ``make idle-power`` on the ECO database against the limit of
        15%; the synthesis clock-gating report of the patched unit shows no
        ungated new flop.
@@ -360,8 +366,9 @@ Minor findings
        and ``tile_max`` has none), the SLVT share, the floorplan and scan
        check with chains of up to 482 flops, idle power, and flat timing
        across both levels on the new slice views.
-     - The plan's Checks list each of them on the ECO database, and its flop
-       table gives the reset of every new flop.
+     - Done in the plan. Its Checks list each of them on the ECO database,
+       and its flop table gives the reset of every new flop and why
+       ``tile_max`` needs none.
      - Planned: ``scripts/xcheck_reset.sh`` on the patched RTL; the ECO
        levels in ``make signoff``.
 

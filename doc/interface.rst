@@ -103,9 +103,21 @@ Pass start
 ~~~~~~~~~~
 
 The pass starts when the first beat of its T segment is accepted. At that
-beat the engine copies OUT_ROWS, SCALE, SINK[0] to SINK[15] and the other
-per-pass registers, and the copy serves the whole pass. A register written
-later applies from the next pass start on.
+beat the engine copies OUT_ROWS and the other per-pass registers of the
+spine, and the copy serves the whole pass. SCALE and SINK[0] to SINK[15] are
+copied in the slices when the pass start reaches them, at least 11 clk
+cycles after the beat and later while the beat waits in the intake. At the
+ports a SCALE or SINK write is therefore used as follows:
+
+* A write whose OKAY comes before the first T beat of a pass is accepted
+  applies to that pass.
+* A write whose address phase starts after the pass's first output beat
+  applies from the next pass.
+* A write in between is taken by that pass or by the next. A SCALE write is
+  taken by the same pass in all four slices.
+
+SCALE and SINK writes keep their bus order, so a pass that takes a write
+also takes every earlier one.
 
 Beat layouts
 ~~~~~~~~~~~~
@@ -296,7 +308,9 @@ payload) sets the head's invalid flag. No other value is treated specially.
        m0, so the tokens lose weight to the sink, and a token whose x is
        below -32 gets p = 0. If every token's x is below -32, acc is +0, the
        results are +0 (0x0000) apart from W rows that hold a NaN, and the
-       head's flag stays clear.
+       head's flag stays clear. A token whose x overflows still sets the
+       flag as under Invalid results (with the largest sink, 0x7F7FFFFF,
+       any s2 at or below -2^103).
    * - equal to the running maximum (an integer that no ceiling of s2
        exceeds)
      - the sink and 1.0
@@ -310,14 +324,10 @@ payload) sets the head's invalid flag. No other value is treated specially.
    * - +0, -0 or subnormal
      - +0 and 1.0
      - A sink of zero.
-   * - finite, with every slot empty (N = 0)
-     - m0 and l0
-     - m and l keep m0 and l0 through the empty tile and acc is +0, which
-       gives +0 results without a flag. As for any N = 0 pass, ERROR.FORMAT
-       is set and the results are unspecified.
-   * - any, with an all-empty tile after full tiles
-     - by the sink
-     - That tile leaves m and l as they were.
+   * - any but -inf, on a pass with N = 0
+     - not specified
+     - The results, STATUS[31:16] and ERROR.NAN of the pass are
+       unspecified. ERROR.FORMAT is set as for any N = 0 pass.
 
 Value accumulation
 ~~~~~~~~~~~~~~~~~~
@@ -388,9 +398,9 @@ address   name         access  reset       function
   go to that slice only. A read returns the register as last written, all 32
   bits (a NaN payload or a subnormal included), and not the copy that a pass
   in progress uses.
-* Like SCALE, SINK[h] is copied at the pass start, so a write during a pass
-  applies from the next pass start on while a read returns the new value at
-  once. Its outcomes in the arithmetic are listed under Sink logit.
+* Like SCALE, SINK[h] is copied for each pass as given under Pass start,
+  while a read returns the new value at once. Its outcomes in the
+  arithmetic are listed under Sink logit.
 * rst_n sets every SINK[h] to 0xFF800000 (-inf). hresetn leaves them
   unchanged.
 * Register accesses are performed in the main domain. A write is performed
@@ -401,10 +411,10 @@ address   name         access  reset       function
   is answered only after every slice that it addresses has answered, so two
   back-to-back writes (SCALE and then SINK[h], say) reach the slices in that
   order and in different cycles, and never meet in one cycle at a slice
-  window. Each applies from the first pass start after it is performed: a
-  pass start between them takes the first and not the second. A window write
-  and a pass start that meet in one cycle at a slice are ordered with the
-  write first, so that pass takes the written value.
+  window. The pass that first uses each of them follows the rule under Pass
+  start, and a pass that takes the second also takes the first. A window
+  write and a pass start that meet in one cycle at a slice are ordered with
+  the write first, so that pass takes the written value.
 
 Resets
 ------
@@ -427,7 +437,11 @@ at every flop.
   whose address phase comes 3 or more hclk cycles after hresetn rises is
   performed as usual.
 * An access cut by either reset ends with ERROR (unless hresetn itself holds
-  the slave in reset) and is never performed later.
+  the slave in reset) and is never performed later. A write cut by hresetn
+  may already have been performed, so the register holds its old or its new
+  value, and the passes after it use the value that reads back. rst_n sets
+  every register to its reset value, SINK[h] to 0xFF800000, whatever write
+  it cuts.
 * A pass cut by rst_n is lost; the stream restarts with a Q segment.
 * An AHB access whose address phase comes in the first hclk cycles after
   hresetn rises, while the slave's synchronized reset is still active, is

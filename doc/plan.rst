@@ -231,30 +231,39 @@ The four sink registers sit on the free-running branch beside SCALE and are
 written from window words 4 to 7. At the pass start the unit copies them
 into its tile-maximum registers (``tile_max``), which the p engine rewrites
 before every tile's ceiling, so no separate pass copy is needed. A sink
-write in the cycle of the pass start is taken first, as for SCALE. If any of
-the four copies is not -inf, the p engine runs a prologue before the pass's
-first tile. The existing ceiling stages give m0, the shared adder forms x0
-for one head a cycle, the exp2 unit gives pm and xi, and m and l of each head
-with a finite sink are loaded with m0 and ``pm x 2^(xi - 15)``, which is
-formed by wiring pm into the significand. A head whose sink is -inf keeps the
--inf and +0 set at the pass start. With all four at -inf the prologue does
-not run, so the unit keeps the frozen schedule cycle for cycle. A sink of
-+inf or NaN sets the head's flag at the pass start, as a bad SCALE does. The
-prologue takes about 16 cycles, and the first tile cannot start before it
-ends, since the p engine starts a tile only from its idle state.
+write in the cycle of the pass start is taken first, as for SCALE.
 
-==================  =====  =====  ====================================================
-register            flops  clock  function
-==================  =====  =====  ====================================================
-sink                128    clk    SINK of local heads 0 to 3, reset 0xFF800000
-prologue            1      gclk   the p engine is forming start values
-operand selects     2      gclk   the adder takes the sink operands, set a cycle ahead
-start loads         4      gclk   m and l of one head take m0 and l0, set a cycle ahead
-==================  =====  =====  ====================================================
+One cycle after the pass start every decision reads the copies in
+``tile_max`` and never the sink registers, so a write that met the pass
+start is seen in full. A copy whose exponent is below 255 gives its head
+start values, a copy of +inf or NaN sets the head's flag in the cycle that
+SCALE's test does, and -inf leaves the head at the -inf and +0 set at the
+pass start. If any head gets start values, the p engine runs a prologue
+before the pass's first tile. The existing ceiling and raise states give m0
+of all four heads, and a new state (the eighth code of the state register)
+then feeds ``add(sink, -m0)`` of one head a cycle to the shared adder, the
+exp2 unit gives pm and xi, and eight cycles after its operands m and l of
+the head take m0 and ``pm x 2^(xi - 15)``, formed by wiring pm into the
+significand. The prologue ends 16 cycles after the pass start. The first
+tile cannot start before then, since the p engine starts a tile only from
+its idle state, and the unit reports busy from the decision on, so the
+slice's clock gate stays open. With all four sinks at -inf the prologue does
+not run and nothing else changes, so the unit keeps the frozen schedule
+cycle for cycle.
 
-The change adds 135 flops to each slice (540 in the engine). The state
-register takes the new state in its unused eighth code, and the window read
-data keeps its 32 flops.
+==================  =====  =====  ======  ================================================
+register            flops  clock  reset   function
+==================  =====  =====  ======  ================================================
+sink                128    clk    -inf    SINK of local heads 0 to 3
+prologue            1      gclk   0       the ceiling states work on the sinks
+operand selects     4      gclk   0       one-hot head, the adder takes sink and -m0
+start loads         4      gclk   0       m and l of one head take m0 and l0
+==================  =====  =====  ======  ================================================
+
+The change adds 137 flops to each slice (548 in the engine). ``tile_max``
+keeps no reset, because the pass start loads it before any use, and the
+decision one cycle later is qualified by the reset flag of SCALE's test. The
+window read data keeps its 32 flops.
 
 Read path
 ~~~~~~~~~
@@ -277,9 +286,11 @@ Every changed cone lies in ``u_attend.u_softmax``:
   select;
 * the input of ``tile_max``, which takes the sinks at the pass start;
 * the pass-start flags, with the +inf and NaN test of each sink;
-* the p engine's sequence, with the prologue state and its start condition;
-* the shared adder's operand selects, with the sink and its negated ceiling
-  as a third input;
+* the p engine's sequence, with the prologue state and its start condition,
+  and the unit's busy;
+* the epilogue's operand select, whose early leg (beside m and -m_new) takes
+  the sink and its negated ceiling, and the adder's operand select, which
+  passes that leg in the prologue state;
 * the inputs of m and l, with m0 and l0 as a third source.
 
 The score queue, the tile statistics, the multiplier, the exp2 unit, the tile
@@ -298,9 +309,12 @@ and their order do not change, and every chain stays on ``clk``.
 The free-running branch now holds about 140 flops (the ingress's window,
 wake and reset receivers, the window read data of ``prawn_slice_regs``, and
 SCALE with its read data), and the sink registers about double it. The ECO
-adds the leaf buffers that this needs on that branch. It adds no clock gate,
-because the sink registers hold their value through a feedback select, so
-the patch's synthesis leaves them ungated.
+adds the leaf buffers that this needs on that branch. The sink registers are
+written through an enable (the decoded write, held open by reset), from
+which synthesis infers clock gates on that branch as it does for SCALE, so
+they are clocked only when written. A gate instantiated in the RTL would
+need the scan enable, which the softmax unit does not receive, and a new
+port would change ``prawn_attend`` and ``prawn_slice``.
 
 Timing
 ~~~~~~
@@ -315,8 +329,8 @@ window receivers to the sink registers                     word decode and a 2:1
 sink registers to the window read data                     5:1 select
 sink registers and window data to ``tile_max``             write bypass and capture select
 ``tile_max`` to the flags                                  exponent and fraction tests, as for SCALE
-sink registers to the prologue flag                        four 32-bit tests for -inf and their OR
-``tile_max`` and the ceiling to the adder's operands       4:1 head select, sign change and 3:1 select
+``tile_max`` to the state, the prologue flag and busy      four exponent tests and their OR
+``tile_max`` and the ceiling to the adder's operands       one-hot head select and sign change
 exp2 result to l                                           exponent 126 or 127 and a 3:1 select
 ceiling to m                                               3:1 select
 =========================================================  ================================================
@@ -327,7 +341,9 @@ the state register drove the adder's 32-bit operand selects over 210 to
 470 um, and those paths placed at up to -218.4 ps before setup repair
 (``runs/slice_rtl_timing_third.rst``). The new selects and loads therefore
 come from flops of their own, set a cycle ahead, and the state register
-drives none of the new selects. The paths from the free-running sink
+drives none of the new selects. The sink operands join the epilogue's early
+leg, so the latest input of the operand registers (the scaled l of the
+epilogue) passes no new select. The paths from the free-running sink
 registers into gated flops are of the kind that SCALE's pass copy already
 has. The frozen slice meets setup by 8.2 ps and hold by 8.7 ps in sign-off's
 slack check, on a layout that still has router violations
@@ -357,6 +373,9 @@ patched RTL.
 Checks
 ~~~~~~
 
+The model and bench changes are patches in ``eco/`` beside the RTL patch and
+are applied to the same copy, so the frozen build keeps its own bench.
+
 * The reference model takes SINK[h] as a register with its pass copy and
   forms the start values of the interface document.
 * A bench case covers each row of the interface's outcome table, reads of
@@ -365,8 +384,14 @@ Checks
 * The frozen comparison runs every existing case on the ECO build with SINK
   at reset and compares output beats and STATUS with the frozen build. The
   expected SINK reads of the cases and of ``test=registers`` change from 0 to
-  0xFF800000.
+  0xFF800000, and on the ECO build ``test=registers`` writes only -inf to
+  SINK during traffic, so its results stay those of the frozen model.
 * The scan shift runs through every chain of the ECO database.
+* The project's own checks of ``make signoff`` run on the ECO levels as on
+  the others: the four-state reset simulation on the patched RTL, the SLVT
+  share, the floorplan and scan check (chains of up to 482 flops), idle
+  power against its limit of 15%, and flat timing across both levels on the
+  new slice views.
 
 Pass-start copy in the slices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,10 +405,11 @@ so the copy is taken 11 cycles after the acceptance. A window write reaches
 the softmax unit three cycles after the register bank takes it. A SCALE or
 SINK write that the bank takes up to eight cycles after the acceptance, or
 later while the beat waits in the intake's queue for a free tile or output
-slot, is therefore used by the pass that has just started, whereas the
-interface applies it from the next pass. OUT_ROWS is sampled one cycle after
-the acceptance and is not affected. No bench case places a write in that
-window. The ECO keeps SINK on the same copy as SCALE, so both behave alike,
-and a fix needs the spine (holding window writes from a first T beat's
-acceptance until its pass start has reached the slices), which this ECO does
-not change.
+slot, is therefore used by the pass that has just started. OUT_ROWS is
+sampled one cycle after the acceptance and is not affected. The interface
+states the rule at the ports (section Pass start), with the span from the
+first T beat to the pass's first output beat left to either pass. The ECO
+keeps SINK on the same copy as SCALE, so both behave alike. Copying at the
+beat would need the spine to hold window writes from a first T beat's
+acceptance until its pass start has reached the slices, which the frozen top
+does not allow.
