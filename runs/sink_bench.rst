@@ -129,16 +129,80 @@ ERROR 4 after pass 1 and NAN 0400 after pass 2. The slice unit bench gave
 184 passed and 8 failed on the frozen RTL and 192 passed on the stand-in, and
 the attend unit bench gave 1321 passed and 2 failed, then 1323 passed.
 
+On the patch
+------------
+
+``eco/rtl.patch`` changes ``prawn_softmax.sv`` alone. ``make eco-model``
+passed (``71 passed in 25.46s``) and ``make eco-bench`` passed every run:
+
+.. code-block:: text
+
+   pass test=stream,case=special
+   pass test=registers
+   pass test=sink,seed=1
+   bench: 13 passed, 0 failed
+
+The sink run read back 33 SINK writes during passes and compared 1,268
+register values during traffic. The unit's assertion that the p engine is
+idle and no tile is queued when a prologue starts held in every run. On the
+patched copy the slice unit bench gave ``prawn_slice: 192 passed, 0
+failed`` and the attend unit bench ``1323 passed, 0 failed`` (LANES 128).
+Neither unit bench has a finite sink, so the prologue runs only in the sink
+case.
+
+For the frozen comparison the top-level bench was built twice from the
+patched testbench, on the frozen RTL and on the patched RTL, with a probe
+bound into ``prawn_mla`` and ``prawn_slice`` that logged every change of
+``in_ready``, ``out_valid``, ``out_data``, ``out_last``, ``ahb_hreadyout``
+and ``ahb_hresp`` and of each slice's status, head output and
+``cfg_rvalid``, with the clk cycle. Read data was left out, since SINK reads
+differ. The frozen build's error limit was raised so that the registers run
+went to its end. All 60 logs of the twelve frozen runs (top and four slices)
+were identical. The probe was not committed. It found a patch that kept
+busy one cycle longer at every pass start in all four slice logs, while the
+bench passed that patch.
+
+Synthesis of the slice ran once on each RTL with the flow's script, the
+patched one on the copy (``make prawn_slice-synth`` into a build folder of
+its own):
+
+=============================  ==========  ==========  ======
+figure                         frozen      patched     change
+=============================  ==========  ==========  ======
+cells                          103,420     104,121     +701
+registers                      27,601      27,738      +137
+area (um2)                     24,751.4    24,878.9    +127.5
+estimated miss of 901 ps (ps)  26          21
+=============================  ==========  ==========  ======
+
+In both runs the estimate's latest paths are the status outputs of the slice
+(``st_value_ready``, ``ho_valid``). All 128 sink flops sit behind clock gates
+that synthesis inferred on the free-running clock. A copy of the script with
+extra path reports gave the new logic's worst paths as the pass-start
+strobe (``u_ingress/ql_kind_q``) to ``l`` at +61.3 ps and to ``tile_max`` at
++97.4 ps, both through its fan-out net, whose buffers synthesis leaves to
+layout. The first patch put the sink select in front of the adder's operand
+registers, where the epilogue path from ``count`` through the scaled l came
+to -2.3 ps against +26.6 ps on the frozen RTL. With the sinks on the
+epilogue's early leg those registers time at +79.9 ps. These are synthesis
+figures with wires estimated from the area, not layout.
+
 What is open
 ------------
 
-* No run on a real implementation exists, so no pass of the sink case has
-  been seen. ``make eco-bench`` fails until ``eco/rtl.patch`` is in place.
-* The table rows for N = 0 and for an all-empty tile are checked in the model
-  alone. The results of an N = 0 pass are unspecified, and the sink case has
-  no pass with an all-empty tile.
+* The sink case writes sinks 44 beats into a T segment, inside the span
+  that the interface's Pass start now leaves to either pass. It checks the
+  RTL's choice, the next pass. The swept writes of C13 and a window write in
+  the cycle of the pass start (C12) are not run.
+* The rows for N = 0 and for an all-empty tile are gone from the interface.
+  The model keeps its tests of them.
 * The eco bench has 13 runs, and sign-off's bench check allows twelve. A
   sign-off configuration of the late change must merge runs or carry the
   sink run as another bench.
 * Gate-level simulation, coverage and mutants were not run on the patched
   copy.
+* The bench checks results and registers, not cycle timing, so it passed a
+  patch that changed the slices' busy. The frozen comparison above was a
+  one-off probe and is not part of ``make eco-bench``.
+* The four-state reset simulation, idle power, the scan shift and the ECO
+  stage's layout and sign-off were not run on the patch.
