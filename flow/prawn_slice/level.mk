@@ -83,6 +83,12 @@ prawn_slice-image: prawn_slice-place
 		IMAGE_DEF=$(SLICE_BUILD)/place/prawn_slice.def IMAGE_OUT=$(SLICE_BUILD)/place/prawn_slice.png IMAGE_WIDTH=$(SLICE_IMAGE_WIDTH) \
 		$(call view_image,$(ROOT)/flow/common/save_image.tcl)
 
+# routed picture, from the final DEF
+prawn_slice-route-image:
+	IMAGE_LEFS='$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeregfile_128x64.lef' \
+		IMAGE_DEF=$(SLICE_BUILD)/final/prawn_slice.def IMAGE_OUT=$(SLICE_BUILD)/final/prawn_slice_route.png IMAGE_WIDTH=$(SLICE_IMAGE_WIDTH) \
+		$(call view_image,$(ROOT)/flow/common/save_route_image.tcl)
+
 # The views come from the placed database unless SLICE_VIEW_DB names a later
 # one (../eco/6_final.odb, the closed layout, with SLICE_VIEW_SPEF its
 # extraction).
