@@ -74,6 +74,28 @@ being written, one scored, one swept and one spare that absorbs the softmax
 latency. The cycle schedule that shows the score array never waits and the
 intake keeps up at one token per 18 cycles is in the schedule document.
 
+Planned size
+------------
+
+The slice is built with ``LANES = 64``, so a token takes 36 cycles, which
+the throughput target allows (36 x 64 = 2,304). At 128 lanes the slice
+synthesized to about 149,000 cells, and a full-size placement of that
+netlist overflowed a fifth of the die on M2 to M6 at 66% utilization with
+no setting that routed it (``runs/slice_fence_gap.rst``). The planned size is
+therefore the measured one at 64 lanes:
+
+============  ==================  =========================  =========================
+level         plan's estimate     synthesis, measured        after routing
+============  ==================  =========================  =========================
+slice         150,000 cells       103,420 cells              123,172 cells
+spine         56,000 cells        36,944 cells               --
+engine        --                  450,624 cells              --
+============  ==================  =========================  =========================
+
+The routed slice count, without taps and fill, includes the clock tree,
+8,770 hold buffers and the repair buffers of run d of
+``runs/slice_route_fourth.rst`` after its ECO.
+
 Memories
 --------
 
