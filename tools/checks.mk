@@ -79,12 +79,11 @@ engine-slvt:
 # flat timing across both levels: the top's netlist and parasitics with each
 # slice instance's own, for each corner and mode
 FLAT_TOP_NETLIST ?= $(BUILD)/prawn_mla/final/prawn_mla.v
-FLAT_TOP_SPEF ?= $(BUILD)/prawn_mla/pnr/results/asap7/prawn_mla/base/6_final.spef
+FLAT_TOP_SPEF ?= $(BUILD)/prawn_mla/pnr/results/asap7/prawn_mla/eco/6_final.spef
 FLAT_SLICE_NETLIST ?= $(BUILD)/prawn_slice/final/prawn_slice.v
-# The flow cannot extract a slice route with shorts, so the slice's parasitics
-# come from its sign-off run, which extracts one RC set for both corners.
-FLAT_SLICE_SPEF_SS ?= $(BUILD)/signoff/prawn_slice/parasitics/SS.spef
-FLAT_SLICE_SPEF_FF ?= $(BUILD)/signoff/prawn_slice/parasitics/FF.spef
+# the flow's extraction of the closed layouts, one RC set for both corners
+FLAT_SLICE_SPEF_SS ?= $(BUILD)/prawn_slice/pnr/results/asap7/prawn_slice/eco/6_final.spef
+FLAT_SLICE_SPEF_FF ?= $(FLAT_SLICE_SPEF_SS)
 FLAT_RUNS := SS-func FF-func SS-shift FF-shift
 .PHONY: flat-timing
 flat-timing:
