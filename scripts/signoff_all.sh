@@ -32,5 +32,11 @@ step make slvt-share LEVEL=prawn_slice NETLIST="$slice_v"
 step make slvt-share LEVEL=prawn_mla NETLIST="$top_v"
 step make flat-timing
 step make idle-power LEVEL=prawn_slice NETLIST="$slice_v" DEF="$build/prawn_slice/final/prawn_slice.def"
+step make engine-power
+step make engine-slvt
+step make routed-floorplan-prawn_slice
+step make routed-floorplan-prawn_mla
+step make clock-skew-prawn_slice
+step make clock-skew-prawn_mla
 cat "$log"
 exit $status
