@@ -110,6 +110,12 @@ prawn_mla-eco:
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_BUILD)/final/prawn_mla.v
 	grep -h "FLW-062" $(TOP_ECO_RESULTS)/eco.log
 
+# routed picture, from the final DEF, the slices as their abstracts
+prawn_mla-route-image:
+	IMAGE_LEFS='$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(ASAP7_LEF)/fakeram7_64x256.lef $(SLICE_LEF)' \
+		IMAGE_DEF=$(TOP_BUILD)/final/prawn_mla.def IMAGE_OUT=$(TOP_BUILD)/final/prawn_mla_route.png IMAGE_WIDTH=320 \
+		$(call view_image,$(ROOT)/flow/common/save_route_image.tcl)
+
 # placement picture, from the placed DEF; single cells need 0.25 um a pixel,
 # and the picture is then halved and cut to 16 colours
 prawn_mla-image: prawn_mla-place
