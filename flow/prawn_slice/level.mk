@@ -142,3 +142,4 @@ prawn_slice-eco:
 	cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_BUILD)/final/prawn_slice.gds
 	cp $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_BUILD)/final/prawn_slice.v
 	grep -h "FLW-062" $(SLICE_ECO_RESULTS)/eco.log
+include $(ROOT)/flow/prawn_slice/eco.mk

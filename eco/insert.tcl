@@ -1,0 +1,473 @@
+read_db $::env(DB_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(ECO_CHANGE)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set region [$block findRegion $::env(ECO_REGION)]
+set group [$block findGroup $::env(ECO_REGION)]
+if {$region eq "NULL" || $group eq "NULL"} { utl::error FLW 631 "no region $::env(ECO_REGION)" }
+set region_box [lindex [$region getBoundaries] 0]
+set unit_pattern $::env(ECO_UNIT_PATTERN)
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 632 "no instance $name in the layout" }
+  return $inst
+}
+
+proc is_register {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# clock branches and scan enable leaves, read before anything changes
+set branches [dict create]
+foreach item $eco_clock_groups {
+  lassign $item name sinks
+  set unit {}
+  set other {}
+  foreach sink $sinks {
+    set inst [[ord::get_db_block] findInst $sink]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set entry [concat [centre $inst] [list $net]]
+    if {[string match $unit_pattern $sink]} { lappend unit $entry } else { lappend other $entry }
+  }
+  dict set branches $name [expr {[llength $unit] ? $unit : $other}]
+  if {![llength [dict get $branches $name]]} { utl::error FLW 633 "clock $name has no branch in the layout" }
+}
+set enable_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match $unit_pattern [$inst getName]] && [is_register $inst]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} { lappend enable_leaves [concat [centre $inst] [list $net]] }
+  }
+}
+
+proc nearest {entries x y} {
+  set best ""
+  set best_distance 0
+  foreach entry $entries {
+    set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $entry
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Chains as stitched, each from its scan input: repair can put a buffer or
+# an inverter, a clock inverter among them, into a hop and share it with
+# logic, so each hop searches the tree behind a flop level by level.
+proc chain_next {net} {
+  set queue [list $net]
+  set visited [dict create $net 1]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          set next [$output getNet]
+          if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $visited $next]} {
+            dict set visited $next 1
+            lappend queue $next
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+set chain_of [dict create]
+set chain_length [dict create]
+set chain 0
+while {[set bterm [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+  set length 0
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set inst [chain_next $net]
+    if {$inst eq ""} break
+    dict set chain_of [$inst getName] $chain
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  dict set chain_length $chain $length
+  incr chain
+}
+set chain_count $chain
+utl::info FLW 634 "scan: $chain_count chains of [tcl::mathfunc::min {*}[dict values $chain_length]] to [tcl::mathfunc::max {*}[dict values $chain_length]] flops before the ECO"
+
+global_route -start_incremental
+
+# new nets, and existing ones by the register pin or port that drives them
+set new_nets [dict create]
+set touched [dict create]
+proc resolve {reference} {
+  global new_nets block
+  lassign $reference kind first second
+  switch $kind {
+    net {
+      if {![dict exists $new_nets $first]} {
+        if {[$block findNet $first] ne "NULL"} { utl::error FLW 635 "net $first exists already" }
+        dict set new_nets $first [odb::dbNet_create $block $first]
+      }
+      return [dict get $new_nets $first]
+    }
+    port {
+      set bterm [$block findBTerm $first]
+      if {$bterm eq "NULL"} { utl::error FLW 632 "no port $first in the layout" }
+      return [$bterm getNet]
+    }
+    pin {
+      set net [[[find_inst $first] findITerm $second] getNet]
+      if {$net eq "NULL"} { utl::error FLW 636 "$first/$second drives no net" }
+      return $net
+    }
+  }
+  return ""
+}
+
+# Registers are built as the scan flops that the floorplan swaps in, so
+# they match the rest; clock, scan enable and scan input wait for the place.
+set new_insts {}
+set new_registers {}
+set deferred {}
+set counts [dict create logic 0 gate 0 register 0]
+foreach cell $eco_cells {
+  lassign $cell kind name master_name connections
+  if {$kind eq "register"} {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
+      utl::error FLW 637 "$name is a $master_name, which has no scan twin"
+    }
+    set master_name SDFHx${drive}_ASAP7_75t_$vt
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { utl::error FLW 632 "no master $master_name" }
+  if {[$block findInst $name] ne "NULL"} { utl::error FLW 635 "instance $name exists already" }
+  set inst [odb::dbInst_create $block $master $name]
+  $group addInst $inst
+  lappend new_insts $inst
+  dict incr counts $kind
+  foreach connection $connections {
+    lassign $connection pin reference
+    set iterm [$inst findITerm $pin]
+    if {[lindex $reference 0] in {clock scan_enable}} {
+      lappend deferred [list $iterm $reference]
+    } else {
+      $iterm connect [resolve $reference]
+    }
+  }
+  if {$kind eq "register"} {
+    lappend new_registers $inst
+    lappend deferred [list [$inst findITerm SE] scan_enable]
+  }
+  if {$kind eq "gate"} {
+    [[$inst findITerm GCLK] getNet] setSigType CLOCK
+  }
+}
+
+# loads of the changed cones move to the new ones
+set seeds {}
+foreach item $eco_reconnect {
+  if {[lindex $item 0] eq "pin"} {
+    lassign $item kind name pin reference
+    set iterm [[find_inst $name] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $iterm disconnect
+      lappend seeds $old
+    }
+    if {[lindex $reference 0] eq "clock"} {
+      lappend deferred [list $iterm $reference]
+    } else {
+      $iterm connect [resolve $reference]
+    }
+  } else {
+    lassign $item kind name reference
+    set bterm [$block findBTerm $name]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+      $bterm disconnect
+      lappend seeds $old
+    }
+    $bterm connect [resolve $reference]
+  }
+}
+
+# registers that the change drops leave their chain, which closes behind them
+foreach name $eco_removed {
+  set inst [find_inst $name]
+  set scan_input [[$inst findITerm SI] getNet]
+  set output [[$inst findITerm QN] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst && [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+      $iterm connect $scan_input
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $scan_input
+  }
+  dict set touched $scan_input 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend seeds $net }
+  }
+  dict unset chain_of $name
+  odb::dbInst_destroy $inst
+}
+
+# gates left without loads go, back to the registers and ports
+set removed_cells 0
+set queue $seeds
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[catch {$net getName}] || [$net isSpecial]} continue
+  set loads [llength [$net getBTerms]]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+  }
+  if {$loads > 0} {
+    dict set touched $net 1
+    continue
+  }
+  if {$driver eq "" || [is_register $driver] || [[$driver getMaster] isBlock]} {
+    dict set touched $net 1
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL" && ![$input isSpecial]} { lappend queue $input }
+  }
+  dict unset touched $net
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed_cells
+}
+utl::info FLW 638 "ECO netlist: [dict get $counts logic] logic cells, [dict get $counts gate] clock gates and [dict get $counts register] registers added, [llength $eco_reconnect] pins moved, [llength $eco_removed] registers and $removed_cells cells without load removed"
+
+# first places: each new cell goes to the mean of its nets, whose fixed
+# pins stay where they are, a few rounds over, within the fence
+proc clamp {value low high} { expr {min(max($value, $low), $high)} }
+set fixed [dict create]
+set places [dict create]
+set start_x [expr {([$region_box xMin] + [$region_box xMax]) / 2}]
+set start_y [expr {([$region_box yMin] + [$region_box yMax]) / 2}]
+foreach inst $new_insts {
+  dict set places $inst [list $start_x $start_y]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $fixed $net]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set members {}
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[$other_inst getPlacementStatus] ne "NONE"} {
+        lassign [centre $other_inst] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      } else {
+        lappend members $other_inst
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    dict set fixed $net [list $sum_x $sum_y $count $members]
+  }
+}
+for {set round 0} {$round < 20} {incr round} {
+  set next [dict create]
+  foreach inst $new_insts {
+    set total_x 0.0
+    set total_y 0.0
+    set weight 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $fixed $net]} continue
+      lassign [dict get $fixed $net] sum_x sum_y count members
+      foreach member $members {
+        if {$member ne $inst} {
+          lassign [dict get $places $member] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+      if {$count} {
+        set total_x [expr {$total_x + $sum_x / double($count)}]
+        set total_y [expr {$total_y + $sum_y / double($count)}]
+        incr weight
+      }
+    }
+    if {$weight} {
+      dict set next $inst [list [expr {round($total_x / $weight)}] [expr {round($total_y / $weight)}]]
+    } else {
+      dict set next $inst [dict get $places $inst]
+    }
+  }
+  set places $next
+}
+set margin [expr {2 * $dbu}]
+foreach inst $new_insts {
+  lassign [dict get $places $inst] x y
+  set master [$inst getMaster]
+  set x [clamp [expr {$x - [$master getWidth] / 2}] [expr {[$region_box xMin] + $margin}] [expr {[$region_box xMax] - $margin - [$master getWidth]}]]
+  set y [clamp [expr {$y - [$master getHeight] / 2}] [expr {[$region_box yMin] + $margin}] [expr {[$region_box yMax] - $margin - [$master getHeight]}]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set places $inst [list $x $y]
+}
+
+# only the new cells move
+set locked {}
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $places $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    dict set before $inst [$inst getLocation]
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved_existing 0
+dict for {inst location} $before {
+  if {[$inst getLocation] ne $location} { incr moved_existing }
+}
+set total_move 0
+set largest_move 0
+foreach inst $new_insts {
+  lassign [dict get $places $inst] x y
+  lassign [$inst getLocation] legal_x legal_y
+  set move [expr {abs($legal_x - $x) + abs($legal_y - $y)}]
+  set total_move [expr {$total_move + $move}]
+  set largest_move [expr {max($largest_move, $move)}]
+}
+utl::info FLW 639 [format "placement: %d new cells legalized, moved %.2f um on average and %.2f um at most; %d other cells moved" \
+  [llength $new_insts] [expr {$total_move / double(max(1, [llength $new_insts])) / $dbu}] [expr {$largest_move / double($dbu)}] $moved_existing]
+
+# clock and scan enable from the nearest leaf of the unit
+set clock_branches_used [dict create]
+foreach item $deferred {
+  lassign $item iterm reference
+  lassign [centre [$iterm getInst]] x y
+  if {[lindex $reference 0] eq "clock"} {
+    set entry [nearest [dict get $branches [lindex $reference 1]] $x $y]
+    dict set clock_branches_used [lindex $entry 2] 1
+  } else {
+    set entry [nearest $enable_leaves $x $y]
+  }
+  set net [lindex $entry 2]
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+  dict set touched $net 1
+}
+
+# Each new flop goes into the chain just ahead of the nearest flop of the
+# unit whose chain has room, so the chain count and scan ports stay.
+set anchors {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $chain_of $name] && [string match $unit_pattern $name]} {
+    lappend anchors [concat [centre $inst] [list $inst]]
+  }
+}
+set chains_touched [dict create]
+foreach inst $new_registers {
+  lassign [centre $inst] x y
+  set open {}
+  foreach anchor $anchors {
+    if {[dict get $chain_length [dict get $chain_of [[lindex $anchor 2] getName]]] < $::env(ECO_CHAIN_LIMIT)} {
+      lappend open $anchor
+    }
+  }
+  if {![llength $open]} { utl::error FLW 640 "no chain of the unit has room for [$inst getName]" }
+  set anchor [lindex [nearest $open $x $y] 2]
+  set chain [dict get $chain_of [$anchor getName]]
+  set scan_input [$anchor findITerm SI]
+  set previous [$scan_input getNet]
+  $scan_input disconnect
+  [$inst findITerm SI] connect $previous
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+    [$inst findITerm QN] connect $output
+  }
+  $scan_input connect $output
+  dict set touched $previous 1
+  dict set chain_of [$inst getName] $chain
+  dict incr chain_length $chain
+  dict incr chains_touched $chain
+}
+set lengths [dict values $chain_length]
+utl::info FLW 641 "scan: [llength $new_registers] flops joined [dict size $chains_touched] chains ([join [lmap {chain added} $chains_touched {format "%d +%d" $chain $added}] ", "]); $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+
+# every net on a new cell, or whose pins changed, is routed again
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
+  }
+}
+set rerouted 0
+foreach net [dict keys $touched] {
+  if {[catch {$net getName}]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 642 "[dict size $touched] nets touched, $rerouted of them lose their wires, [dict size $clock_branches_used] clock branches take new loads"
+global_route -end_incremental
+
+proc route_violations {report} {
+  if {![file exists $report]} { return -1 }
+  set count 0
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr count }
+  }
+  close $stream
+  return $count
+}
+if {[info exists ::env(ECO_DRC_BEFORE)]} {
+  utl::info FLW 643 "router violations before the ECO: [route_violations $::env(ECO_DRC_BEFORE)]"
+}
+set calls [expr {[info exists ::env(ECO_ROUTE_CALLS)] ? $::env(ECO_ROUTE_CALLS) : 3}]
+set count -1
+for {set call 1} {$call <= $calls} {incr call} {
+  detailed_route -output_drc $::env(ECO_DRC) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set previous $count
+  set count [route_violations $::env(ECO_DRC)]
+  utl::info FLW 644 "ECO route call $call: $count violations"
+  if {$count == 0 || ($previous >= 0 && $count >= $previous)} break
+}
+write_db $::env(DB_OUT)
