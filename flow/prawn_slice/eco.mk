@@ -95,3 +95,36 @@ $(ECO_BUILD)/final/prawn_slice.gds: $(ECO_RESULTS)/5_2_route.odb
 	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final/prawn_slice.v
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_BUILD)/final/prawn_slice.sdc
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# Views of the ECO'd slice, each corner in a session of its own as for the
+# frozen slice, with the tree's insertion delay.
+prawn_slice_eco-views: $(ECO_BUILD)/final/prawn_slice.gds
+	mkdir -p $(ECO_BUILD)/views
+	grep -v '^set_driving_cell' $(SLICE_SDC) > $(ECO_BUILD)/views/prawn_slice_views.sdc
+	cd $(ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=6_final.odb VIEW_PROPAGATED=1 VIEW_SDC=$(ECO_BUILD)/views/prawn_slice_views.sdc \
+		VIEW_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_slow \
+		VIEW_LIB_OUT=$(ECO_BUILD)/views/prawn_slice_slow.lib VIEW_LEF_OUT=$(ECO_BUILD)/views/prawn_slice.lef \
+		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(ECO_BUILD)/views/slow.log 2>&1
+	cd $(ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=6_final.odb VIEW_PROPAGATED=1 VIEW_SDC=$(ECO_BUILD)/views/prawn_slice_views.sdc \
+		VIEW_LIBS='$(FF_LIBS) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_fast \
+		VIEW_LIB_OUT=$(ECO_BUILD)/views/prawn_slice_fast.lib \
+		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(ECO_BUILD)/views/fast.log 2>&1
+	cd $(ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=6_final.odb VIEW_PROPAGATED=1 VIEW_SDC=$(ECO_BUILD)/views/prawn_slice_views.sdc \
+		VIEW_LIBS='$(subst _SS_,_TT_,$(SS_LIBS)) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_typical \
+		VIEW_LIB_OUT=$(ECO_BUILD)/views/prawn_slice_typical.lib \
+		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(ECO_BUILD)/views/typical.log 2>&1
+	cd $(ECO_RESULTS) && DB_IN=6_final.odb RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		SPEF_OUT=$(ECO_BUILD)/views/prawn_slice.spef SPEF_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' \
+		SPEF_CHOICE=$(ECO_BUILD)/views/parasitics.txt \
+		$(call pnr_script,$(ROOT)/eco/extract.tcl) > $(ECO_BUILD)/views/parasitics.log 2>&1
+	grep -h "FLW-064[67]" $(ECO_BUILD)/views/parasitics.log
+	cp $(ECO_BUILD)/final/prawn_slice.v $(ECO_BUILD)/final/prawn_slice.sdc $(ECO_BUILD)/final/prawn_slice.gds $(ECO_BUILD)/views/
+
+# The ECO netlist against the patched RTL, by the project's equivalence
+# target with the patched files, the patched synthesis hints and a work
+# folder of its own.
+ECO_EQUIV_NETLIST ?= $(ECO_BUILD)/final/prawn_slice.v
+prawn_slice_eco-equiv: $(ECO_BUILD)/final/prawn_slice.gds
+	$(MAKE) --no-print-directory equiv LEVEL=prawn_slice BUILD=$(ECO_BUILD) SLICE_BUILD=$(ECO_BUILD) \
+		SLICE_FILES="$$(realpath -ms --relative-to=$(ROOT) $(ECO_FILES) | tr '\n' ' ')" \
+		EQUIV_NETLIST_prawn_slice=$(ECO_EQUIV_NETLIST)
