@@ -38,7 +38,7 @@ foreach item $eco_clock_groups {
     if {$inst eq "NULL"} continue
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL"} continue
-    set entry [concat [centre $inst] [list $net]]
+    set entry [concat [centre $inst] [list $net [string match ICG* [[$inst getMaster] getName]]]]
     if {[string match $unit_pattern $sink]} { lappend unit $entry } else { lappend other $entry }
   }
   dict set branches $name [expr {[llength $unit] ? $unit : $other}]
@@ -372,13 +372,78 @@ foreach inst $new_insts {
 utl::info FLW 639 [format "placement: %d new cells legalized, moved %.2f um on average and %.2f um at most; %d other cells moved" \
   [llength $new_insts] [expr {$total_move / double(max(1, [llength $new_insts])) / $dbu}] [expr {$largest_move / double($dbu)}] $moved_existing]
 
+# The new loads of an existing signal move from its driver to the nearest
+# net of its buffer tree of the same polarity, since repair has sized that
+# tree for the loads it had (a reset with 37 new loads on the flop's own
+# output missed setup by 91 ps). Hold buffers are passed over.
+set trees [dict create]
+proc buffer_tree {net} {
+  set found [list [concat [centre [driver_of $net]] [list $net]]]
+  set queue [list $net 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue current inverted]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match hold* [$inst getName]] || ![regexp {^(BUF|INV)} $master]} continue
+      set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL"} {
+          lappend queue $next $flip
+          if {!$flip} { lappend found [concat [centre $inst] [list $next]] }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+set new_net_set [dict create]
+foreach net [dict values $new_nets] { dict set new_net_set $net 1 }
+set retapped 0
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [dict exists $new_net_set $net] || [$net getSigType] eq "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || [dict exists $places $driver]} continue
+    if {![dict exists $trees $net]} { dict set trees $net [buffer_tree $net] }
+    lassign [centre $inst] x y
+    set tap [lindex [nearest [dict get $trees $net] $x $y] 2]
+    if {$tap ne $net} {
+      $iterm disconnect
+      $iterm connect $tap
+      dict set touched $net 1
+      incr retapped
+    }
+  }
+}
+utl::info FLW 649 "$retapped inputs of new cells moved to the nearest net of their signal's buffer tree"
+
 # clock and scan enable from the nearest leaf of the unit
 set clock_branches_used [dict create]
 foreach item $deferred {
   lassign $item iterm reference
   lassign [centre [$iterm getInst]] x y
   if {[lindex $reference 0] eq "clock"} {
-    set entry [nearest [dict get $branches [lindex $reference 1]] $x $y]
+    # A new clock gate taps the tree where the gates of the unit do, ahead
+    # of the buffers that balance their flops, so its own flops are not late.
+    set entries [dict get $branches [lindex $reference 1]]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gates {}
+      foreach entry $entries {
+        if {[lindex $entry 3]} { lappend gates $entry }
+      }
+      if {[llength $gates]} { set entries $gates }
+    }
+    set entry [nearest $entries $x $y]
     dict set clock_branches_used [lindex $entry 2] 1
   } else {
     set entry [nearest $enable_leaves $x $y]
@@ -389,8 +454,10 @@ foreach item $deferred {
   dict set touched $net 1
 }
 
-# Each new flop goes into the chain just ahead of the nearest flop of the
-# unit whose chain has room, so the chain count and scan ports stay.
+# New flops that share a clock net go into a chain together, as the stitch
+# keeps them, so that only the first one takes a hop from another branch of
+# the tree. Each group goes just ahead of the nearest flop of the unit whose
+# chain has room, so the chain count and scan ports stay.
 set anchors {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -398,34 +465,67 @@ foreach inst [$block getInsts] {
     lappend anchors [concat [centre $inst] [list $inst]]
   }
 }
-set chains_touched [dict create]
+set clock_groups [dict create]
 foreach inst $new_registers {
-  lassign [centre $inst] x y
+  dict lappend clock_groups [[$inst findITerm CLK] getNet] [concat [centre $inst] [list $inst]]
+}
+set chains_touched [dict create]
+dict for {clock members} $clock_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 0]
+    incr sum_y [lindex $member 1]
+  }
+  set size [llength $members]
   set open {}
   foreach anchor $anchors {
-    if {[dict get $chain_length [dict get $chain_of [[lindex $anchor 2] getName]]] < $::env(ECO_CHAIN_LIMIT)} {
+    if {[dict get $chain_length [dict get $chain_of [[lindex $anchor 2] getName]]] + $size <= $::env(ECO_CHAIN_LIMIT)} {
       lappend open $anchor
     }
   }
-  if {![llength $open]} { utl::error FLW 640 "no chain of the unit has room for [$inst getName]" }
-  set anchor [lindex [nearest $open $x $y] 2]
+  if {![llength $open]} { utl::error FLW 640 "no chain of the unit has room for $size new flops" }
+  set anchor [lindex [nearest $open [expr {$sum_x / $size}] [expr {$sum_y / $size}]] 2]
   set chain [dict get $chain_of [$anchor getName]]
   set scan_input [$anchor findITerm SI]
   set previous [$scan_input getNet]
   $scan_input disconnect
-  [$inst findITerm SI] connect $previous
-  set output [[$inst findITerm QN] getNet]
-  if {$output eq "NULL"} {
-    set output [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-    [$inst findITerm QN] connect $output
-  }
-  $scan_input connect $output
   dict set touched $previous 1
-  dict set chain_of [$inst getName] $chain
-  dict incr chain_length $chain
-  dict incr chains_touched $chain
+  foreach member [lsort -integer -index 0 $members] {
+    set inst [lindex $member 2]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $previous
+    }
+    dict set chain_of [$inst getName] $chain
+  }
+  $scan_input connect $previous
+  dict incr chain_length $chain $size
+  dict incr chains_touched $chain $size
 }
-set lengths [dict values $chain_length]
+
+# traced again, every scan flop must sit in a chain within the limit
+set chained 0
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length 0
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {[set inst [chain_next $net]] ne ""} {
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  lappend lengths $length
+  incr chained $length
+}
+set flops 0
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} { incr flops }
+}
+if {$chained != $flops || [tcl::mathfunc::max {*}$lengths] > $::env(ECO_CHAIN_LIMIT)} {
+  utl::error FLW 648 "scan: $chained of $flops flops in chains of up to [tcl::mathfunc::max {*}$lengths]"
+}
 utl::info FLW 641 "scan: [llength $new_registers] flops joined [dict size $chains_touched] chains ([join [lmap {chain added} $chains_touched {format "%d +%d" $chain $added}] ", "]); $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 
 # every net on a new cell, or whose pins changed, is routed again
