@@ -13,7 +13,7 @@ ECO_REPORTS := $(ECO_WORK)/reports/asap7/prawn_slice/$(ECO_VARIANT)
 ECO_LOGS := $(ECO_WORK)/logs/asap7/prawn_slice/$(ECO_VARIANT)
 ECO_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeregfile_128x64.lef
-# no new chain may pass this length, and the chain count stays as it is
+# no chain may pass this length after the ECO, and the chain count stays
 ECO_CHAIN_LIMIT ?= 500
 
 # The flow cannot extract a route with shorts, and the frozen route has some.
@@ -43,7 +43,7 @@ $(ECO_BUILD)/cones/change.tcl: $(ECO_BUILD)/synth/prawn_slice.v $(ROOT)/eco/cone
 	mkdir -p $(dir $@)
 	python3 $(ROOT)/eco/cones.py $(SLICE_RESULTS)/1_2_yosys.v $< --lef $(ECO_LEFS) --liberty $(SS_LIBS) \
 		--out $@ --report $(ECO_BUILD)/cones/report.txt
-	cat $(ECO_BUILD)/cones/report.txt | sed -n '1,7p'
+	sed -n '1,7p' $(ECO_BUILD)/cones/report.txt
 
 # the frozen layout is built only where it is missing
 $(SLICE_RESULTS)/5_2_route.odb:
@@ -70,7 +70,7 @@ $(ECO_RESULTS)/5_2_route.odb: $(ECO_BUILD)/cones/change.tcl $(ROOT)/eco/insert.t
 	cd $(ECO_RESULTS) && DB_IN=5_2_netlist.odb RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 		SPEF_OUT=5_2_netlist.spef SPEF_FALLBACK=$(SLICE_SINK_SPEF) SPEF_CHOICE=parasitics.txt \
 		$(call pnr_script,$(ROOT)/eco/extract.tcl) > $(ECO_LOGS)/5_2_extract.log 2>&1
-	test -f "$$(cat $(ECO_RESULTS)/parasitics.txt)"
+	@test -f "$$(cat $(ECO_RESULTS)/parasitics.txt)" || { echo "eco: no parasitics at $$(cat $(ECO_RESULTS)/parasitics.txt), set SLICE_SINK_SPEF"; exit 1; }
 	cd $(ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=5_2_netlist.odb DB_OUT=5_2_route.odb \
 		ECO_SPEF=$$(cat parasitics.txt) ECO_SDC=$(SLICE_SDC) ECO_DRC=$(ECO_REPORTS)/5_route_drc.rpt \
 		ECO_SLOW_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' ECO_FAST_LIBS='$(FF_LIBS) $(SLICE_MACRO_LIBS)' \
