@@ -156,6 +156,11 @@ foreach cell $eco_cells {
     }
     set master_name SDFHx${drive}_ASAP7_75t_$vt
   }
+  # a new clock gate is a strong one with the clock pin load of the
+  # smallest, so the branch it taps sees no more load and its flops no slow edge
+  if {$kind eq "gate"} {
+    set master_name $::env(ECO_CLOCK_GATE)
+  }
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { utl::error FLW 632 "no master $master_name" }
   if {[$block findInst $name] ne "NULL"} { utl::error FLW 635 "instance $name exists already" }
@@ -429,21 +434,33 @@ utl::info FLW 649 "$retapped inputs of new cells moved to the nearest net of the
 
 # clock and scan enable from the nearest leaf of the unit
 set clock_branches_used [dict create]
+set tap_loads [dict create]
 foreach item $deferred {
   lassign $item iterm reference
   lassign [centre [$iterm getInst]] x y
   if {[lindex $reference 0] eq "clock"} {
     # A new clock gate taps the tree where the gates of the unit do, ahead
     # of the buffers that balance their flops, so its own flops are not late.
+    # Each tapped net takes a few new gates at most, since the leaf buffers
+    # were sized for their own loads.
     set entries [dict get $branches [lindex $reference 1]]
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       set gates {}
+      set open {}
       foreach entry $entries {
+        set taken [expr {[dict exists $tap_loads [lindex $entry 2]] ? [dict get $tap_loads [lindex $entry 2]] : 0}]
+        if {$taken >= $::env(ECO_TAP_LOADS)} continue
+        lappend open $entry
         if {[lindex $entry 3]} { lappend gates $entry }
       }
-      if {[llength $gates]} { set entries $gates }
+      if {[llength $gates]} {
+        set entries $gates
+      } elseif {[llength $open]} {
+        set entries $open
+      }
     }
     set entry [nearest $entries $x $y]
+    dict incr tap_loads [lindex $entry 2]
     dict set clock_branches_used [lindex $entry 2] 1
   } else {
     set entry [nearest $enable_leaves $x $y]
@@ -544,6 +561,11 @@ foreach net [dict keys $touched] {
     incr rerouted
   }
 }
+set stream [open $::env(ECO_TOUCHED) w]
+foreach net [dict keys $touched] {
+  if {![catch {$net getName} name]} { puts $stream $name }
+}
+close $stream
 utl::info FLW 642 "[dict size $touched] nets touched, $rerouted of them lose their wires, [dict size $clock_branches_used] clock branches take new loads"
 global_route -end_incremental
 

@@ -15,6 +15,10 @@ ECO_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7s
 	$(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeregfile_128x64.lef
 # no chain may pass this length after the ECO, and the chain count stays
 ECO_CHAIN_LIMIT ?= 500
+# new clock gates: a strong one with the clock pin load of the smallest, and
+# at most this many of them on one net of the tree
+ECO_CLOCK_GATE ?= ICGx5_ASAP7_75t_L
+ECO_TAP_LOADS ?= 6
 
 # The flow cannot extract a route with shorts, and the frozen route has some.
 # Repair then reads these parasitics of the frozen layout, on every net that
@@ -56,12 +60,13 @@ $(SLICE_RESULTS)/5_2_route.odb:
 prawn_slice_eco-route: $(ECO_RESULTS)/5_2_route.odb
 
 $(ECO_RESULTS)/5_2_route.odb: $(ECO_BUILD)/cones/change.tcl $(ROOT)/eco/insert.tcl $(ROOT)/eco/extract.tcl \
-		$(ROOT)/flow/common/eco.tcl | $(SLICE_RESULTS)/5_2_route.odb
+		$(ROOT)/eco/spef_drop.py $(ROOT)/flow/common/eco.tcl | $(SLICE_RESULTS)/5_2_route.odb
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(SLICE_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
 	cd $(ECO_RESULTS) && DB_IN=$(SLICE_RESULTS)/5_2_route.odb DB_OUT=5_2_netlist.odb ECO_CHANGE=$< \
-		ECO_REGION=softmax ECO_UNIT_PATTERN='u_attend?u_softmax?*' ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) \
+		ECO_REGION=softmax ECO_UNIT_PATTERN='u_attend?u_softmax?*' ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) ECO_TOUCHED=touched.txt \
+		ECO_CLOCK_GATE=$(ECO_CLOCK_GATE) ECO_TAP_LOADS=$(ECO_TAP_LOADS) \
 		ECO_DRC=$(ECO_REPORTS)/5_netlist_drc.rpt ECO_DRC_BEFORE=$(SLICE_WORK)/reports/asap7/prawn_slice/base/5_route_drc.rpt \
 		MIN_ROUTING_LAYER=$(call slice_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call slice_setting,MAX_ROUTING_LAYER) \
 		MIN_CLK_ROUTING_LAYER=$(call slice_setting,MIN_CLK_ROUTING_LAYER) ROUTE_LAYER_ADJUSTMENT=$(call slice_setting,ROUTE_LAYER_ADJUSTMENT) \
@@ -71,6 +76,10 @@ $(ECO_RESULTS)/5_2_route.odb: $(ECO_BUILD)/cones/change.tcl $(ROOT)/eco/insert.t
 		SPEF_OUT=5_2_netlist.spef SPEF_FALLBACK=$(SLICE_SINK_SPEF) SPEF_CHOICE=parasitics.txt \
 		$(call pnr_script,$(ROOT)/eco/extract.tcl) > $(ECO_LOGS)/5_2_extract.log 2>&1
 	@test -f "$$(cat $(ECO_RESULTS)/parasitics.txt)" || { echo "eco: no parasitics at $$(cat $(ECO_RESULTS)/parasitics.txt), set SLICE_SINK_SPEF"; exit 1; }
+	# the frozen layout's parasitics no longer fit the nets whose pins changed
+	cd $(ECO_RESULTS) && if [ "$$(cat parasitics.txt)" = "$(SLICE_SINK_SPEF)" ]; then \
+		python3 $(ROOT)/eco/spef_drop.py $(SLICE_SINK_SPEF) touched.txt 5_2_fallback.spef && \
+		echo $(ECO_RESULTS)/5_2_fallback.spef > parasitics.txt; fi
 	cd $(ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=5_2_netlist.odb DB_OUT=5_2_route.odb \
 		ECO_SPEF=$$(cat parasitics.txt) ECO_SDC=$(SLICE_SDC) ECO_DRC=$(ECO_REPORTS)/5_route_drc.rpt \
 		ECO_SLOW_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' ECO_FAST_LIBS='$(FF_LIBS) $(SLICE_MACRO_LIBS)' \
