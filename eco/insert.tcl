@@ -347,8 +347,45 @@ foreach inst $new_insts {
   dict set places $inst [list $x $y]
 }
 
-# only the new cells move
-set locked {}
+# The new nets are buffered and sized before they are legalized, with the
+# flow's slew margin, since the later repair judges them on estimates alone
+# and let a select with 32 loads through (355 ps of slew, 60 ps of setup
+# missed at sign-off). Every other cell and net is left as it is.
+foreach lib $::env(ECO_LIBS) { read_liberty $lib }
+set_dont_use $::env(ECO_DONT_USE)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+set new_net_set [dict create]
+foreach net [dict values $new_nets] { dict set new_net_set $net 1 }
+set kept {}
+foreach inst [$block getInsts] {
+  if {![dict exists $places $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $new_net_set $net] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+set added 0
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && ![dict exists $places $inst]} {
+    $group addInst $inst
+    lappend new_insts $inst
+    dict set places $inst [$inst getLocation]
+    incr added
+  }
+}
+foreach object $kept { $object setDoNotTouch 0 }
+utl::info FLW 651 "repair of the new nets: $added buffers added"
+
 set before [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $places $inst]} {

@@ -67,6 +67,8 @@ $(ECO_RESULTS)/5_2_route.odb: $(ECO_BUILD)/cones/change.tcl $(ROOT)/eco/insert.t
 	cd $(ECO_RESULTS) && DB_IN=$(SLICE_RESULTS)/5_2_route.odb DB_OUT=5_2_netlist.odb ECO_CHANGE=$< \
 		ECO_REGION=softmax ECO_UNIT_PATTERN='u_attend?u_softmax?*' ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) ECO_TOUCHED=touched.txt \
 		ECO_CLOCK_GATE=$(ECO_CLOCK_GATE) ECO_TAP_LOADS=$(ECO_TAP_LOADS) \
+		SCAN_EN_FREE=1 ECO_SDC=$(SLICE_SDC) ECO_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' ECO_DONT_USE='$(PNR_DONT_USE)' \
+		SLEW_MARGIN=$(call slice_setting,SLEW_MARGIN) ECO_SETUP_MARGIN=10 \
 		ECO_DRC=$(ECO_REPORTS)/5_netlist_drc.rpt ECO_DRC_BEFORE=$(SLICE_WORK)/reports/asap7/prawn_slice/base/5_route_drc.rpt \
 		MIN_ROUTING_LAYER=$(call slice_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call slice_setting,MAX_ROUTING_LAYER) \
 		MIN_CLK_ROUTING_LAYER=$(call slice_setting,MIN_CLK_ROUTING_LAYER) ROUTE_LAYER_ADJUSTMENT=$(call slice_setting,ROUTE_LAYER_ADJUSTMENT) \
