@@ -20,6 +20,47 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
   if {![llength $loads]} continue
+
+  # The port buffer's input lies at the pin end of the repair's chain from
+  # the flop. The loads tap the net of that chain, of the flop's polarity,
+  # whose driver stands nearest to them.
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set load_x [expr {$sum_x / [llength $loads]}]
+  set load_y [expr {$sum_y / [llength $loads]}]
+  set best $input
+  set best_distance -1
+  set net $input
+  set inverted 0
+  while {$net ne ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    if {!$inverted} {
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} break
+    if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
+    set next ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+    }
+    set net $next
+  }
+  set input $best
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $input
