@@ -1,0 +1,88 @@
+Sign-off runs on the closed slice
+=================================
+
+The layouts are those of run d of ``runs/slice_route_fourth.rst``: the slice
+flow of commit 7f90a13 (scan chains in a serpentine and stitched again on
+the leaves, macro clock buffers above their leaf, bank pins off the M5
+tracks, the closure ECO with the routed-timing repair), built in a scratch
+folder on 4 and 8 threads, and the top built on that slice's views, written
+from the ECO's database with its extraction, one corner a session. The
+landing checks of commit 7089b24 reproduced the slice's route exactly:
+``slice_route_check`` passed with 0 violations on 6 threads.
+
+Slice, whole run slice_whole_5
+------------------------------
+
+``signoff run signoff/prawn_slice.toml -j 4``, 87 minutes. It fails on
+two items of its own and on stale pending rows:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 865 s
+           fail setup/func/SS: -0.001546 ns (at least 0), u_score.query_hold[3][117]$_DFFE_PP_/QN to u_score.g_lane[1].u_lane.u_dot.products[376]$_DFF_P_/D; 1 of 59834 endpoints miss, by 0.001546 ns in all
+   OPEN  ir           0 of 2 items passed, 4126 s
+           fail drop/VDD: 1.3927 % (at most 1.3), 9.75 mV at clkbuf_leaf_370__2393_ (133.218, 125.55)
+           fail drop/VSS: 1.3016 % (at most 1.3), 9.11 mV at clkbuf_leaf_348__2393_ (128.574, 125.82)
+   PASS  gatesim      24 of 24 items passed, 4439 s
+   PASS  mutants      2 of 2 items passed, 5184 s
+   figures: ... die_area_um2=44603 ... wire_length_um=1.016e+06 power_mw=175.16 period_ns=0.901 setup_slack_ns=-0.001546 hold_slack_ns=0.004167
+
+LVS, routing, DRC, clocks and electrical pass and fail only on their
+pending rows, which asked to be removed (shorts, router violations, DRC
+markers, clock slews at TT and the 119 slew pins are all gone). Hold is met
+(+4.2 ps), and the die-area goal passes (44,603 against 44,604 um2).
+
+=============================  ================  ===============
+item                           slice_whole_4     slice_whole_5
+=============================  ================  ===============
+router violations (flow)       2,637             0
+LVS shorts                     274               0
+DRC markers                    203               0
+clock slew at TT               141.9 ps          within 60 ps
+slew pins over 0.32 ns (SS)    119               0
+setup at SS                    -11.3 ps          -1.5 ps, one end
+hold                           -4.7 ps           +4.2 ps
+static drop VDD / VSS          1.52% / 1.27%     1.39% / 1.30%
+wire length                    --                1,016,000 um
+=============================  ================  ===============
+
+The one late path starts at a chain's last flop. The post-tree port buffer
+had taken that flop's logic loads out to ``scan_out`` at the pin edge, and
+repair then buffered them back across the slice; the ECO hands such loads
+back (``flow/common/port_loads.tcl``), first at the pin end of the repair's
+chain. With the loads tapping the chain's net nearest to them
+(commit 1d58621) a slack-only run on the same layout gave:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.000376 ns (at least 0), u_score.query_hold[3][117]$_DFFE_PP_/QN to u_score.g_lane[1].u_lane.u_dot.products[376]$_DFF_P_/D; 1 of 59834 endpoints miss
+   figures: period_ns=0.901 setup_slack_ns=-0.000376 hold_slack_ns=0.003653
+
+(run slice_d2_slack). Moving the loads to the flop's own net, through the
+repair's chains to the logic cells, left the ECO at -9.4 ps on the flow's
+extraction and was not kept.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final netlists and the flow's extraction of both
+layouts, 4 threads:
+
+.. code-block:: text
+
+   FLAT FAIL: SS func: max wns -1.0 ps, min wns 6.4 ps, max tns -1.0 ps, min tns 0.0 ps
+   FLAT PASS: FF func: max wns 95.1 ps, min wns 5.3 ps, max tns 0.0 ps, min tns 0.0 ps
+   FLAT PASS: SS shift: max wns 470.1 ps, min wns 6.4 ps, max tns 0.0 ps, min tns 0.0 ps
+   FLAT PASS: FF shift: max wns 672.2 ps, min wns 5.3 ps, max tns 0.0 ps, min tns 0.0 ps
+
+The setup miss is the slice's own late path above. Hold is met across both
+levels, at the input ports too.
+
+Own checks
+----------
+
+On the same final layouts: the floorplan rules on both routed DEFs pass
+(slice: 64 chains of 431 to 432 flops, highest signal layer M6; top:
+channels 2.136 um, chains of at most 484 flops), the scan shift passes
+through every chain at both levels (slice 64 chains, top 284 chains over
+123,559 flops), and the engine's SLVT share is 7.19% of 563,977 cells.
