@@ -86,3 +86,21 @@ On the same final layouts: the floorplan rules on both routed DEFs pass
 channels 2.136 um, chains of at most 484 flops), the scan shift passes
 through every chain at both levels (slice 64 chains, top 284 chains over
 123,559 flops), and the engine's SLVT share is 7.19% of 563,977 cells.
+
+Equivalence
+-----------
+
+The project's own equivalence run (``make equiv LEVEL=prawn_slice`` on the
+routed netlist) proved the slice of 45a39a0 in 50 s, but ends undecided on
+every layout of the new flow, run f (the serpentine alone) included:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be rst_n=0: ...
+   hints: ... ladder: budget-exhausted: 1 compare points are not decided: a pin under the control rule
+
+in 15 minutes of its hour's budget (runs f and g, and the landing checks of
+7089b24). An undecided proof is not a pass, so ``slice_equiv`` is listed in
+``signoff/pending``. Sign-off's equiv and rtl checks pass on the final
+netlist of run d (slice_whole_5). The cause was not found: the chain order
+and the placement changed, and the repair rebuilds cones by place.
