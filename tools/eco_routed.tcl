@@ -27,9 +27,13 @@ repair_routed_timing -more_rounds -all_gains -setup_margin $setup_margin -hold_m
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 
-extract_parasitics -ext_model_file $rules
-utl::info FLW 621 [format "after the ECO: setup %.1f ps, hold %.1f ps, %d slew misses" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
-  [sta::max_slew_violation_count]]
 drt::check_drc -output_file $::env(ECO_DRC)
+# a route with shorts cannot be extracted; the route check then fails on it
+if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+  utl::warn FLW 627 "no extraction of the ECO's layout: $message"
+} else {
+  utl::info FLW 621 [format "after the ECO: setup %.1f ps, hold %.1f ps, %d slew misses" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [sta::max_slew_violation_count]]
+}
 write_db $::env(DB_OUT)
