@@ -41,6 +41,14 @@ slice_place_repair, B2        placement    +21.5 ps     0 ps          --        
 slice_place_repair, B2        detail rt.   --           --            --          --            3,593  --
 slice_place_repair, G         placement    +20.7 ps     0 ps          +2.4 ps     2,652 (d)     --     28,103 um2
 slice_place_repair, G         detail rt.   --           --            --          --            2,652  --
+slice_route_fourth, f         global rt.   +11.8 (c)    0 ps          --          2 (d)         --     --
+slice_route_fourth, f         detail rt.   --           --            --          --            249    --
+slice_route_fourth, d         global rt.   -89.8 (c)    -10,126 ps    --          9 (d)         --     --
+slice_route_fourth, d         detail rt.   +0.4 (e)     0 ps          +7.2 (e)    --            0      --
+slice_route_fourth, e         detail rt.   --           --            --          1 (d)         71     --
+slice_route_fourth, i         detail rt.   +4.0 (e)     --            --          1 (d)         108    --
+slice_whole_5 (sign-off)      routed       -1.5 ps      -1.5 ps       +4.2 ps     --            0      20,825 um2
+slice_d2_slack (sign-off)     routed       -0.4 ps      -0.4 ps       +3.7 ps     --            --     --
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout.
@@ -51,6 +59,8 @@ slice_place_repair, G         detail rt.   --           --            --        
 
 (d) overflow at the end of the flow's own global route, after the clock tree
 (the flow of bcd775b ends at about 3,400 to 3,700 on the frozen RTL).
+
+(e) after the closure ECO's routed-timing repair, on the flow's extraction.
 
 The records below say what each run decided:
 
@@ -153,3 +163,19 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
 * top_mutants_third.rst: the top's survivors on the current RTL, the query
   test that catches the quantizer's new survivor, the pipelined SINK reads,
   and the reasons why the other seven change no output.
+* slice_route_fourth.rst: the scan chains' zigzag as the cause of the
+  slice's congestion, the serpentine and second stitch that route it with 0
+  violations, the macro clock above its leaf, the south fence and denser
+  trials, and the closure ECO by routed-timing repair (+0.4 ps).
+* signoff_sixth.rst: the whole sign-off run of the closed slice
+  (slice_whole_5, two misses: 1.5 ps of setup on one end and 0.09% of
+  static drop), the top's run on it, flat timing, the own checks and the
+  undecided equivalence run.
+* flat_timing_reference.rst: flat timing with the top's own port reference,
+  which closes the hold misses at the top's input ports.
+* own_checks_second.rst: the engine's idle power and SLVT share, the
+  floorplan rules on routed layouts and the clock skew checks.
+* sink_bench.rst: the sink logit's model and testbench patches, and the
+  bench on the RTL patch.
+* slice_eco_stage.rst: the physical ECO stage of the late change.
+
