@@ -21,8 +21,9 @@ foreach script [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : {}}] 
 global_route -end_incremental
 
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
-set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+# margins in the libraries' time unit, ps
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
 repair_routed_timing -more_rounds -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
