@@ -353,7 +353,11 @@ def main():
             sys.exit(f"cones: {net} is a gated clock used as data")
         if name not in cells:
             cells[name] = None
-            connections = [[pin, new_net(net)]]
+            # every output of the cell, since a full adder's other one may be
+            # asked for later and would then have no driver
+            master, all_connections = patched.cells[name]
+            connections = [[output_pin, new_net(output_net)] for output_pin, output_net in sorted(all_connections.items())
+                           if pins[master][output_pin] == "OUTPUT"]
             for input_pin, input_net in sorted(patched.inputs(name).items()):
                 connections.append([input_pin, data(input_net)])
             cells[name] = ["logic", eco_name(name), patched.cells[name][0], connections]

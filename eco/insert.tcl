@@ -257,13 +257,32 @@ while {[llength $queue]} {
     dict set touched $net 1
     continue
   }
+  # a cell with two outputs (a full adder) stays while either has a load
+  set outputs {}
+  foreach iterm [$driver getITerms] {
+    set output [$iterm getNet]
+    if {[$iterm isOutputSignal] && $output ne "NULL"} { lappend outputs $output }
+  }
+  set used 0
+  foreach output $outputs {
+    if {[llength [$output getBTerms]]} { set used 1 }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { set used 1 }
+    }
+  }
+  if {$used} {
+    dict set touched $net 1
+    continue
+  }
   foreach iterm [$driver getITerms] {
     set input [$iterm getNet]
     if {[$iterm isInputSignal] && $input ne "NULL" && ![$input isSpecial]} { lappend queue $input }
   }
-  dict unset touched $net
   odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
+  foreach output $outputs {
+    dict unset touched $output
+    odb::dbNet_destroy $output
+  }
   incr removed_cells
 }
 utl::info FLW 638 "ECO netlist: [dict get $counts logic] logic cells, [dict get $counts gate] clock gates and [dict get $counts register] registers added, [llength $eco_reconnect] pins moved, [llength $eco_removed] registers and $removed_cells cells without load removed"
@@ -523,8 +542,18 @@ set clock_groups [dict create]
 foreach inst $new_registers {
   dict lappend clock_groups [[$inst findITerm CLK] getNet] [concat [centre $inst] [list $inst]]
 }
-set chains_touched [dict create]
+
+# A chain takes at most ECO_CHAIN_ADD new flops, so that the top keeps its
+# shift length; a larger group is cut into runs along x.
+set groups {}
 dict for {clock members} $clock_groups {
+  set members [lsort -integer -index 0 $members]
+  for {set first 0} {$first < [llength $members]} {incr first $::env(ECO_CHAIN_ADD)} {
+    lappend groups [lrange $members $first [expr {$first + $::env(ECO_CHAIN_ADD) - 1}]]
+  }
+}
+set chains_touched [dict create]
+foreach members $groups {
   set sum_x 0
   set sum_y 0
   foreach member $members {
@@ -534,7 +563,9 @@ dict for {clock members} $clock_groups {
   set size [llength $members]
   set open {}
   foreach anchor $anchors {
-    if {[dict get $chain_length [dict get $chain_of [[lindex $anchor 2] getName]]] + $size <= $::env(ECO_CHAIN_LIMIT)} {
+    set chain [dict get $chain_of [[lindex $anchor 2] getName]]
+    set added [expr {[dict exists $chains_touched $chain] ? [dict get $chains_touched $chain] : 0}]
+    if {[dict get $chain_length $chain] + $size <= $::env(ECO_CHAIN_LIMIT) && $added + $size <= $::env(ECO_CHAIN_ADD)} {
       lappend open $anchor
     }
   }

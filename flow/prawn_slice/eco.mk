@@ -1,12 +1,15 @@
-# Physical ECO of a late RTL change on the routed slice. The patches in eco/
-# are applied to a copy of the RTL, the copy is synthesized as the slice is,
-# and the registers whose fan-in changed are rebuilt in the routed database
-# (before fill) of the frozen slice, which itself is left as it is.
-ECO_PATCHES ?= $(sort $(wildcard $(ROOT)/eco/*.patch))
+# Physical ECO of a late RTL change on the routed slice. The RTL patch is
+# applied to a copy of the RTL, the copy is synthesized as the slice is, and
+# the registers whose fan-in changed are rebuilt in the closed routed database
+# (after the closure ECO, before fill) of the frozen slice, which itself is
+# left as it is. The model and testbench patches in eco/ are not RTL.
+ECO_PATCHES ?= $(ROOT)/eco/rtl.patch
+ECO_FROZEN_DB := $(SLICE_ECO_RESULTS)/5_2_route.odb
 ECO_BUILD := $(BUILD)/prawn_slice_eco
-ECO_SOURCE := $(BUILD)/eco
+ECO_SOURCE := $(ECO_BUILD)/source
 ECO_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(SLICE_FILES))
-ECO_VARIANT ?= sink
+# the frozen build's layout of folders, which the hand-off reads
+ECO_VARIANT ?= base
 ECO_WORK := $(ECO_BUILD)/pnr
 ECO_RESULTS := $(ECO_WORK)/results/asap7/prawn_slice/$(ECO_VARIANT)
 ECO_REPORTS := $(ECO_WORK)/reports/asap7/prawn_slice/$(ECO_VARIANT)
@@ -15,15 +18,12 @@ ECO_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7s
 	$(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeregfile_128x64.lef
 # no chain may pass this length after the ECO, and the chain count stays
 ECO_CHAIN_LIMIT ?= 500
+# new flops a chain may take, the room that the slice keeps on each
+ECO_CHAIN_ADD ?= 50
 # new clock gates: a strong one with the clock pin load of the smallest, and
 # at most this many of them on one net of the tree
 ECO_CLOCK_GATE ?= ICGx5_ASAP7_75t_L
 ECO_TAP_LOADS ?= 6
-
-# The flow cannot extract a route with shorts, and the frozen route has some.
-# Repair then reads these parasitics of the frozen layout, on every net that
-# the ECO did not touch.
-SLICE_SINK_SPEF ?= $(SLICE_ECO_SPEF)
 
 .PHONY: prawn_slice_eco-rtl prawn_slice_eco-synth prawn_slice_eco-route prawn_slice_eco-final prawn_slice_eco-views prawn_slice_eco-equiv
 
@@ -41,68 +41,63 @@ $(ECO_BUILD)/synth/prawn_slice.v: $(ECO_SOURCE)/patched $(SLICE_SDC) $(TOOLS_DIR
 	mkdir -p $(dir $@)
 	cd $(ROOT) && $(call synth_run,prawn_slice,$(ECO_FILES),$(SLICE_SDC),$(dir $@),$(SLICE_MACRO_LIBS),$(SLICE_KEEP_MODULES))
 
-# registers of the patched netlist that are new or whose fan-in changed,
-# against the netlist that the frozen layout was built from
-$(ECO_BUILD)/cones/change.tcl: $(ECO_BUILD)/synth/prawn_slice.v $(ROOT)/eco/cones.py | $(SLICE_RESULTS)/1_2_yosys.v
+# Registers of the patched netlist that are new or whose fan-in changed,
+# against the frozen synthesis. The closure ECO sized and buffered the closed
+# layout but kept every register, macro and port name, and the change names
+# existing nets only by the register, macro or port that drives them. The
+# frozen synthesis comes with the closed layout and is never made again here.
+$(ECO_BUILD)/cones/change.tcl: $(ECO_BUILD)/synth/prawn_slice.v $(ROOT)/eco/cones.py | $(ECO_FROZEN_DB)
 	mkdir -p $(dir $@)
 	python3 $(ROOT)/eco/cones.py $(SLICE_RESULTS)/1_2_yosys.v $< --lef $(ECO_LEFS) --liberty $(SS_LIBS) \
 		--out $@ --report $(ECO_BUILD)/cones/report.txt
 	sed -n '1,7p' $(ECO_BUILD)/cones/report.txt
 
-# the frozen layout is built only where it is missing
-$(SLICE_RESULTS)/5_2_route.odb:
-	$(MAKE) --no-print-directory prawn_slice-route
+# the closed frozen layout is built only where it is missing
+$(ECO_FROZEN_DB):
+	$(MAKE) --no-print-directory prawn_slice-final
 
-# The changed cones are built into the routed database, placed in the
-# fence of the unit and routed. Timing, slew and hold are then repaired as
-# the closure ECO does, on the flow's own extraction where the router left
-# no shorts and on the frozen layout's parasitics where it did.
+# The changed cones are built into the closed routed database, placed in the
+# fence of the unit and routed. Timing, slew and hold are then repaired by
+# the closure ECO's own script, on the flow's extraction of the changed route.
 prawn_slice_eco-route: $(ECO_RESULTS)/5_2_route.odb
 
-$(ECO_RESULTS)/5_2_route.odb: $(ECO_BUILD)/cones/change.tcl $(ROOT)/eco/insert.tcl $(ROOT)/eco/extract.tcl \
-		$(ROOT)/eco/spef_drop.py $(ROOT)/flow/common/eco.tcl | $(SLICE_RESULTS)/5_2_route.odb
+$(ECO_RESULTS)/5_2_route.odb: $(ECO_BUILD)/cones/change.tcl $(ROOT)/eco/insert.tcl $(TOOLS_DIR)/eco_routed.tcl | $(ECO_FROZEN_DB)
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	cp $(SLICE_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
-	cd $(ECO_RESULTS) && DB_IN=$(SLICE_RESULTS)/5_2_route.odb DB_OUT=5_2_netlist.odb ECO_CHANGE=$< \
-		ECO_REGION=softmax ECO_UNIT_PATTERN='u_attend?u_softmax?*' ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) ECO_TOUCHED=touched.txt \
+	cp $(SLICE_ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
+	cd $(ECO_RESULTS) && DB_IN=$(ECO_FROZEN_DB) DB_OUT=5_2_netlist.odb ECO_CHANGE=$< \
+		ECO_REGION=softmax ECO_UNIT_PATTERN='u_attend?u_softmax?*' ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) ECO_CHAIN_ADD=$(ECO_CHAIN_ADD) ECO_TOUCHED=touched.txt \
 		ECO_CLOCK_GATE=$(ECO_CLOCK_GATE) ECO_TAP_LOADS=$(ECO_TAP_LOADS) \
 		SCAN_EN_FREE=1 ECO_SDC=$(SLICE_SDC) ECO_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' ECO_DONT_USE='$(PNR_DONT_USE)' \
 		SLEW_MARGIN=$(call slice_setting,SLEW_MARGIN) ECO_SETUP_MARGIN=10 \
-		ECO_DRC=$(ECO_REPORTS)/5_netlist_drc.rpt ECO_DRC_BEFORE=$(SLICE_WORK)/reports/asap7/prawn_slice/base/5_route_drc.rpt \
+		ECO_DRC=$(ECO_REPORTS)/5_netlist_drc.rpt ECO_DRC_BEFORE=$(SLICE_ECO_RESULTS)/5_route_drc.rpt \
 		MIN_ROUTING_LAYER=$(call slice_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call slice_setting,MAX_ROUTING_LAYER) \
 		MIN_CLK_ROUTING_LAYER=$(call slice_setting,MIN_CLK_ROUTING_LAYER) ROUTE_LAYER_ADJUSTMENT=$(call slice_setting,ROUTE_LAYER_ADJUSTMENT) \
 		DETAILED_ROUTE_END_ITERATION=$(call slice_setting,DETAILED_ROUTE_END_ITERATION) \
 		/usr/bin/time -f 'elapsed %e s, peak %M kB' $(call pnr_script,$(ROOT)/eco/insert.tcl) > $(ECO_LOGS)/5_2_netlist.log 2>&1
-	cd $(ECO_RESULTS) && DB_IN=5_2_netlist.odb RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-		SPEF_OUT=5_2_netlist.spef SPEF_FALLBACK=$(SLICE_SINK_SPEF) SPEF_CHOICE=parasitics.txt \
-		$(call pnr_script,$(ROOT)/eco/extract.tcl) > $(ECO_LOGS)/5_2_extract.log 2>&1
-	@test -f "$$(cat $(ECO_RESULTS)/parasitics.txt)" || { echo "eco: no parasitics at $$(cat $(ECO_RESULTS)/parasitics.txt), set SLICE_SINK_SPEF"; exit 1; }
-	# the frozen layout's parasitics no longer fit the nets whose pins changed
-	cd $(ECO_RESULTS) && if [ "$$(cat parasitics.txt)" = "$(SLICE_SINK_SPEF)" ]; then \
-		python3 $(ROOT)/eco/spef_drop.py $(SLICE_SINK_SPEF) touched.txt 5_2_fallback.spef && \
-		echo $(ECO_RESULTS)/5_2_fallback.spef > parasitics.txt; fi
 	cd $(ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=5_2_netlist.odb DB_OUT=5_2_route.odb \
-		ECO_SPEF=$$(cat parasitics.txt) ECO_SDC=$(SLICE_SDC) ECO_DRC=$(ECO_REPORTS)/5_route_drc.rpt \
+		ECO_SDC=$(SLICE_SDC) ECO_DRC=$(ECO_REPORTS)/5_route_drc.rpt \
+		ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
 		ECO_SLOW_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' ECO_FAST_LIBS='$(FF_LIBS) $(SLICE_MACRO_LIBS)' \
 		ECO_DONT_USE='$(PNR_DONT_USE)' MIN_ROUTING_LAYER=$(call slice_setting,MIN_ROUTING_LAYER) \
 		MAX_ROUTING_LAYER=$(call slice_setting,MAX_ROUTING_LAYER) \
 		DETAILED_ROUTE_END_ITERATION=$(call slice_setting,DETAILED_ROUTE_END_ITERATION) \
-		/usr/bin/time -f 'elapsed %e s, peak %M kB' $(call pnr_script,$(ROOT)/flow/common/eco.tcl) > $(ECO_LOGS)/5_2_repair.log 2>&1
-	grep -h "FLW-06[2-4]" $(ECO_LOGS)/5_2_netlist.log $(ECO_LOGS)/5_2_extract.log $(ECO_LOGS)/5_2_repair.log
+		/usr/bin/time -f 'elapsed %e s, peak %M kB' $(call pnr_script,$(TOOLS_DIR)/eco_routed.tcl) > $(ECO_LOGS)/5_2_route.log 2>&1
+	grep -h "FLW-06[2-4]" $(ECO_LOGS)/5_2_netlist.log $(ECO_LOGS)/5_2_route.log
 
 # fill, the final report and GDS by the stock flow, as the closure ECO does
 prawn_slice_eco-final: $(ECO_BUILD)/final/prawn_slice.gds
 
 $(ECO_BUILD)/final/prawn_slice.gds: $(ECO_RESULTS)/5_2_route.odb
-	if python3 $(ROOT)/scripts/route_check.py $(ECO_REPORTS)/5_route_drc.rpt $(ECO_LOGS)/5_2_repair.log; then \
+	if python3 $(ROOT)/scripts/route_check.py $(ECO_REPORTS)/5_route_drc.rpt $(ECO_LOGS)/5_2_route.log; then \
 		$(call pnr_make,$(SLICE_CONFIG),$(ECO_WORK),prawn_slice,FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds); \
 	else \
 		echo "eco: the route keeps violations, so the final report goes without extraction"; \
 		$(call pnr_make,$(SLICE_CONFIG),$(ECO_WORK),prawn_slice,FLOW_VARIANT=$(ECO_VARIANT) RCX_RULES= do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds); \
 	fi
 	mkdir -p $(ECO_BUILD)/final
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final/
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final/
+	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final/prawn_slice.def
 	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final/prawn_slice.v
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_BUILD)/final/prawn_slice.sdc
 	cp $(ECO_RESULTS)/6_final.gds $@
