@@ -146,3 +146,4 @@ prawn_mla-ir: prawn_mla-place
 # supply sources under the bumps, from the floorplan's M9 straps
 prawn_mla-sources: prawn_mla-floorplan
 	python3 $(ROOT)/flow/prawn_mla/bumps.py $(TOP_BUILD)/floorplan/prawn_mla.def > $(ROOT)/flow/prawn_mla/power_sources.toml
+include $(ROOT)/flow/prawn_mla/eco.mk
