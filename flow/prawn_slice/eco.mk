@@ -85,8 +85,14 @@ $(ECO_RESULTS)/5_2_route.odb: $(ECO_BUILD)/cones/change.tcl $(ROOT)/eco/insert.t
 		/usr/bin/time -f 'elapsed %e s, peak %M kB' $(call pnr_script,$(TOOLS_DIR)/eco_routed.tcl) > $(ECO_LOGS)/5_2_route.log 2>&1
 	grep -h "FLW-06[2-4]" $(ECO_LOGS)/5_2_netlist.log $(ECO_LOGS)/5_2_route.log
 
+# The closed frozen route as DEF, which sign-off's [frozen] table starts
+# from, since its own tool cannot read this database's schema.
+$(ECO_BUILD)/frozen/prawn_slice.def: | $(ECO_FROZEN_DB)
+	mkdir -p $(dir $@)
+	DB_IN=$(ECO_FROZEN_DB) DEF_OUT=$@ $(call pnr_script,$(ROOT)/flow/common/write_def.tcl) > $(dir $@)write_def.log 2>&1
+
 # fill, the final report and GDS by the stock flow, as the closure ECO does
-prawn_slice_eco-final: $(ECO_BUILD)/final/prawn_slice.gds
+prawn_slice_eco-final: $(ECO_BUILD)/final/prawn_slice.gds $(ECO_BUILD)/frozen/prawn_slice.def
 
 $(ECO_BUILD)/final/prawn_slice.gds: $(ECO_RESULTS)/5_2_route.odb
 	if python3 $(ROOT)/scripts/route_check.py $(ECO_REPORTS)/5_route_drc.rpt $(ECO_LOGS)/5_2_route.log; then \
