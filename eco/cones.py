@@ -286,6 +286,33 @@ def endpoints(netlist, values, memo):
     return result
 
 
+def support(netlist, memo, net):
+    """Registers, macro outputs, clock gates and ports that a net depends on."""
+    found = memo.get(net)
+    if found is not None:
+        return found
+    driver = netlist.driver.get(net)
+    if driver is None:
+        found = frozenset([("undriven", net)])
+    elif driver[0] == "":
+        found = frozenset([("port", driver[1])])
+    elif netlist.kind(driver[0]) in ("register", "macro", "gate"):
+        found = frozenset([(netlist.kind(driver[0]), driver[0])])
+    else:
+        found = frozenset().union(*(support(netlist, memo, input_net)
+                                    for input_net in netlist.inputs(driver[0]).values()))
+    memo[net] = found
+    return found
+
+
+def end_support(netlist, memo, end):
+    if end[0] == "register":
+        return {pin: support(netlist, memo, net) for pin, net in netlist.inputs(end[1]).items() if pin != "CLK"}
+    if end[0] == "macro":
+        return support(netlist, memo, netlist.cells[end[1]][1][end[2]])
+    return support(netlist, memo, end[1])
+
+
 def eco_name(name):
     head, dot, leaf = name.rpartition(".")
     return f"{head}{dot}eco_{leaf}"
@@ -311,7 +338,13 @@ def main():
     frozen_ends = endpoints(frozen, values, frozen_memo)
     patched_ends = endpoints(patched, values, patched_memo)
 
-    changed = sorted(end for end, signature in patched_ends.items() if frozen_ends.get(end) != signature)
+    # A change that shows only in rare patterns (busy, which random patterns
+    # leave at 1 nearly always) still changes what the cone reads.
+    frozen_support = {}
+    patched_support = {}
+    changed = sorted(end for end, signature in patched_ends.items()
+                     if frozen_ends.get(end) != signature
+                     or end_support(frozen, frozen_support, end) != end_support(patched, patched_support, end))
     removed = sorted(end[1] for end in frozen_ends if end[0] == "register" and end not in patched_ends)
     new_registers = {end[1] for end in changed if end[0] == "register" and end not in frozen_ends}
     frozen_registers = {name for name in frozen.cells if frozen.kind(name) == "register"}
