@@ -434,8 +434,10 @@ def main():
                 cells[name] = ["register", name, master, pins_out + pins_in]
             else:
                 before = dict(frozen_ends[end])
+                before_support = end_support(frozen, frozen_support, end)
+                after_support = end_support(patched, patched_support, end)
                 for pin, signature in patched_ends[end]:
-                    if before.get(pin) != signature:
+                    if before.get(pin) != signature or before_support.get(pin) != after_support.get(pin):
                         net = inputs[pin]
                         reconnect.append(["pin", name, pin, clock(net) if pin == "CLK" else data(net)])
         elif end[0] == "macro":

@@ -393,6 +393,10 @@ foreach net [$block getNets] {
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# repair may remove new cells (a copied inverter pair, for example)
+set new_insts [lmap inst $new_insts {expr {[catch {$inst getName}] ? [continue] : $inst}}]
+set places [dict filter $places script {inst place} {expr {![catch {$inst getName}]}}]
 set added 0
 foreach inst [$block getInsts] {
   if {![$inst isDoNotTouch] && ![dict exists $places $inst]} {

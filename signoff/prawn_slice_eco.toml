@@ -15,9 +15,28 @@ start = "build/prawn_slice_eco/frozen/prawn_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the sink logit is an ECO of the softmax unit on the closed slice, whose outline, pins and unchanged cells stay as they are"
-# written by eco/frozen_except.py: 859 cells removed and 31 moved; 2026 added and 35 resized in place are not listed
+# written by eco/frozen_except.py: 956 cells removed and 68 moved; 2567 added and 118 resized in place are not listed
 except = [
   # removed
+  "hold23551",
+  "hold23978",
+  "hold23979",
+  "hold24073",
+  "hold24074",
+  "hold24075",
+  "hold24076",
+  "hold24145",
+  "hold24146",
+  "hold24240",
+  "hold24241",
+  "hold24281",
+  "hold24643",
+  "hold24644",
+  "hold28383",
+  "hold28908",
+  "hold28991",
+  "hold30924",
+  "hold30931",
   "hold31550",
   "hold31585",
   "hold31598",
@@ -33,11 +52,20 @@ except = [
   "hold32691",
   "hold32876",
   "rebuffer10828",
+  "rebuffer11939",
+  "rebuffer12947",
+  "rebuffer13398",
+  "rebuffer13399",
+  "rebuffer13654",
   "rebuffer13864",
+  "rebuffer13874",
   "rebuffer14361",
   "rebuffer14821",
   "rebuffer14823",
   "rebuffer14824",
+  "rebuffer15427",
+  "rebuffer15428",
+  "rebuffer18287",
   "rebuffer18352",
   "rebuffer18353",
   "rebuffer18382",
@@ -45,6 +73,7 @@ except = [
   "rebuffer18541",
   "rebuffer18545",
   "rebuffer18547",
+  "rebuffer18611",
   "rebuffer19180",
   "rebuffer19234",
   "rebuffer19582",
@@ -52,6 +81,7 @@ except = [
   "rebuffer19735",
   "rebuffer19736",
   "rebuffer19737",
+  "rebuffer19883",
   "rebuffer20076",
   "rebuffer20077",
   "rebuffer20078",
@@ -65,19 +95,82 @@ except = [
   "rebuffer29720",
   "rebuffer29721",
   "rebuffer29723",
+  "rebuffer29763",
   "rebuffer7094",
   "rebuffer7578",
   "rebuffer7579",
   "rebuffer7581",
   "rebuffer7582",
   "rebuffer7604",
+  "rebuffer7750",
+  "rebuffer8361",
+  "rebuffer8362",
+  "rebuffer8363",
+  "rebuffer8364",
+  "rebuffer8369",
+  "rebuffer8370",
+  "rebuffer8371",
+  "remap20126",
   "remap20186",
   "remap20187",
   "remap20267",
   "remap20268",
   "remap20297",
+  "remap20299",
+  "remap20301",
   "remap21373",
+  "u_attend._2871_",
+  "u_attend._2873_",
+  "u_attend._2878_",
+  "u_attend._2959_",
+  "u_attend._2960_",
+  "u_attend._2962_",
+  "u_attend._2963_",
+  "u_attend.u_banks._0691_",
+  "u_attend.u_banks._0694_",
+  "u_attend.u_banks._0696_",
+  "u_attend.u_banks._0697_",
+  "u_attend.u_banks._0698_",
+  "u_attend.u_banks._0699_",
+  "u_attend.u_banks._0700_",
+  "u_attend.u_banks._0924_",
+  "u_attend.u_banks._0952_",
+  "u_attend.u_banks.u_ab_0._004_",
+  "u_attend.u_banks.u_ab_0._006_",
+  "u_attend.u_banks.u_ab_1._004_",
+  "u_attend.u_banks.u_ab_1._006_",
+  "u_attend.u_banks.u_ab_2._004_",
+  "u_attend.u_banks.u_ab_2._006_",
+  "u_attend.u_banks.u_ab_3._003_",
+  "u_attend.u_banks.u_ab_3._004_",
+  "u_attend.u_banks.u_ab_4._005_",
+  "u_attend.u_banks.u_ab_4._008_",
+  "u_attend.u_banks.u_ab_5._003_",
+  "u_attend.u_banks.u_ab_5._004_",
+  "u_attend.u_banks.u_ab_6._005_",
+  "u_attend.u_banks.u_ab_6._006_",
+  "u_attend.u_banks.u_ab_7._005_",
+  "u_attend.u_banks.u_ab_7._006_",
+  "u_attend.u_merge.g_add[0].u_add._1622_",
+  "u_attend.u_merge.g_add[1].u_add._1579_",
+  "u_attend.u_merge.g_add[2].u_add._1877_",
+  "u_attend.u_merge.g_add[2].u_add._1878_",
+  "u_attend.u_merge.g_add[2].u_add._1879_",
+  "u_attend.u_merge.g_add[2].u_add._1880_",
+  "u_attend.u_merge.g_add[2].u_add._1881_",
+  "u_attend.u_merge.g_add[2].u_add._1882_",
+  "u_attend.u_merge.g_add[2].u_add._1883_",
+  "u_attend.u_merge.g_add[2].u_add._1884_",
+  "u_attend.u_merge.g_add[2].u_add._1885_",
+  "u_attend.u_merge.g_add[2].u_add._1886_",
+  "u_attend.u_merge.g_add[2].u_add._1887_",
+  "u_attend.u_softmax._27619_",
+  "u_attend.u_softmax._28618_",
+  "u_attend.u_softmax._28639_",
+  "u_attend.u_softmax._28640_",
+  "u_attend.u_softmax._28648_",
   "u_attend.u_softmax._28698_",
+  "u_attend.u_softmax._28820_",
   "u_attend.u_softmax._29069_",
   "u_attend.u_softmax._29070_",
   "u_attend.u_softmax._29072_",
@@ -120,6 +213,10 @@ except = [
   "u_attend.u_softmax._31414_",
   "u_attend.u_softmax._31415_",
   "u_attend.u_softmax._31416_",
+  "u_attend.u_softmax._36437_",
+  "u_attend.u_softmax._36457_",
+  "u_attend.u_softmax._36458_",
+  "u_attend.u_softmax._36467_",
   "u_attend.u_softmax._36477_",
   "u_attend.u_softmax._36479_",
   "u_attend.u_softmax._36609_",
@@ -878,37 +975,74 @@ except = [
   "u_attend.u_softmax.clockgate$_98",
   "u_attend.u_softmax.clockgate$_99",
   # moved
+  "rebuffer14483",
+  "rebuffer20801",
+  "rebuffer30585",
+  "rebuffer5033",
+  "rebuffer5055",
+  "u_attend.u_banks._0752_",
+  "u_attend.u_merge.g_add[1].u_add._2070_",
+  "u_attend.u_merge.g_add[1].u_add._2082_",
+  "u_attend.u_merge.g_add[1].u_add._2269_",
+  "u_attend.u_merge.g_add[1].u_add._2272_",
+  "u_attend.u_merge.g_add[1].u_add._2397_",
+  "u_attend.u_merge.g_add[1].u_add._2398_",
+  "u_attend.u_merge.g_add[1].u_add._2423_",
+  "u_attend.u_merge.g_add[2].u_add._1643_",
+  "u_attend.u_merge.g_add[2].u_add._1967_",
+  "u_attend.u_merge.g_add[2].u_add._2052_",
+  "u_attend.u_merge.g_add[2].u_add._2098_",
+  "u_attend.u_merge.g_add[2].u_add._2113_",
+  "u_attend.u_merge.g_add[2].u_add._2139_",
+  "u_attend.u_merge.g_add[2].u_add._2155_",
+  "u_attend.u_merge.g_add[2].u_add._2358_",
   "u_attend.u_softmax._28295_",
+  "u_attend.u_softmax._28468_",
   "u_attend.u_softmax._28474_",
-  "u_attend.u_softmax._28478_",
-  "u_attend.u_softmax._28484_",
   "u_attend.u_softmax._28707_",
-  "u_attend.u_softmax.l[0][22]$_DFFE_PP_",
-  "u_attend.u_softmax.l[0][24]$_DFFE_PP_",
   "u_attend.u_softmax.l[2][0]$_DFFE_PP_",
-  "u_attend.u_softmax.l[2][3]$_DFFE_PP_",
+  "u_attend.u_softmax.l[2][20]$_DFFE_PP_",
+  "u_attend.u_softmax.l[2][2]$_DFFE_PP_",
+  "u_attend.u_softmax.l[2][5]$_DFFE_PP_",
+  "u_attend.u_softmax.l[3][21]$_DFFE_PP_",
   "u_attend.u_softmax.l[3][23]$_DFFE_PP_",
   "u_attend.u_softmax.l_new[0][21]$_DFFE_PP_",
+  "u_attend.u_softmax.l_new[0][23]$_DFFE_PP_",
+  "u_attend.u_softmax.l_new[0][3]$_DFFE_PP_",
+  "u_attend.u_softmax.l_new[0][4]$_DFFE_PP_",
+  "u_attend.u_softmax.l_new[1][22]$_DFFE_PP_",
   "u_attend.u_softmax.l_new[1][23]$_DFFE_PP_",
-  "u_attend.u_softmax.l_new[2][0]$_DFFE_PP_",
   "u_attend.u_softmax.l_new[2][3]$_DFFE_PP_",
-  "u_attend.u_softmax.l_new[3][22]$_DFFE_PP_",
+  "u_attend.u_softmax.l_new[3][23]$_DFFE_PP_",
+  "u_attend.u_softmax.l_new[3][3]$_DFFE_PP_",
   "u_attend.u_softmax.m[1][4]$_DFFE_PP_",
-  "u_attend.u_softmax.m[1][7]$_DFFE_PP_",
+  "u_attend.u_softmax.m[1][5]$_DFFE_PP_",
   "u_attend.u_softmax.m_new[1][4]$_DFFE_PP_",
-  "u_attend.u_softmax.m_new[1][9]$_DFFE_PP_",
-  "u_attend.u_softmax.operand_a[14]$_DFF_P_",
-  "u_attend.u_softmax.operand_a[3]$_DFF_P_",
+  "u_attend.u_softmax.operand_a[12]$_DFF_P_",
+  "u_attend.u_softmax.operand_a[13]$_DFF_P_",
+  "u_attend.u_softmax.operand_a[20]$_DFF_P_",
+  "u_attend.u_softmax.operand_a[4]$_DFF_P_",
+  "u_attend.u_softmax.operand_a[5]$_DFF_P_",
   "u_attend.u_softmax.operand_a[7]$_DFF_P_",
-  "u_attend.u_softmax.operand_a[8]$_DFF_P_",
   "u_attend.u_softmax.operand_a[9]$_DFF_P_",
   "u_attend.u_softmax.operand_b[11]$_DFF_P_",
-  "u_attend.u_softmax.operand_b[19]$_DFF_P_",
-  "u_attend.u_softmax.operand_b[1]$_DFF_P_",
-  "u_attend.u_softmax.u_add._1335_",
-  "u_attend.u_softmax.u_add.s_larger[22]$_DFF_P_",
-  "u_attend.u_softmax.u_add.s_special_result[22]$_DFF_P_",
-  "u_score.g_sum[1].u_accumulate.u_add._2775_",
+  "u_attend.u_softmax.operand_b[5]$_DFF_P_",
+  "u_attend.u_softmax.u_add._1324_",
+  "u_attend.u_softmax.u_add._1345_",
+  "u_attend.u_softmax.u_add._1346_",
+  "u_attend.u_softmax.u_add._1350_",
+  "u_attend.u_softmax.u_add._1371_",
+  "u_attend.u_softmax.u_add._1372_",
+  "u_attend.u_softmax.u_add._1376_",
+  "u_attend.u_softmax.u_add._1389_",
+  "u_attend.u_softmax.u_add._1452_",
+  "u_attend.u_softmax.u_add._1620_",
+  "u_attend.u_softmax.u_add._1687_",
+  "u_attend.u_softmax.u_add._1741_",
+  "u_attend.u_softmax.u_add._1865_",
+  "u_attend.u_softmax.u_add._1966_",
+  "u_attend.u_softmax.u_add._1984_",
+  "u_attend.u_softmax.u_add._2095_",
 ]
 
 # slice port budgets, derived in the budgets document: every port is
