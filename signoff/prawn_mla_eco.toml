@@ -9,9 +9,11 @@ synth = "build/prawn_mla/synth/prawn_mla.v"
 def = "build/prawn_mla_eco/final/prawn_mla.def"
 gds = "build/prawn_mla_eco/final/prawn_mla.gds"
 
+# The frozen top's closed route before fill, which make prawn_mla_eco-final
+# writes as DEF. Only fill cells may be added.
 [frozen]
-start = "build/prawn_mla/final/prawn_mla.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+start = "build/prawn_mla_eco/frozen/prawn_mla.def"
+keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the late change leaves the top's RTL and layout as they are and replaces only the slice's views and GDS"
 

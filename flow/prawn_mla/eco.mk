@@ -8,7 +8,12 @@ TOP_ECO_SLICE_GDS := $(BUILD)/prawn_slice_eco/final/prawn_slice.gds
 TOP_ECO_SLICE_LEF := $(BUILD)/prawn_slice_eco/views/prawn_slice.lef
 
 .PHONY: prawn_mla_eco-final
-prawn_mla_eco-final: $(TOP_ECO_BUILD)/final/prawn_mla.gds
+prawn_mla_eco-final: $(TOP_ECO_BUILD)/final/prawn_mla.gds $(TOP_ECO_BUILD)/frozen/prawn_mla.def
+
+# the closed route before fill as DEF, which sign-off's [frozen] table starts from
+$(TOP_ECO_BUILD)/frozen/prawn_mla.def: | $(TOP_ECO_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	DB_IN=$(TOP_ECO_RESULTS)/5_2_route.odb DEF_OUT=$@ $(call pnr_script,$(ROOT)/flow/common/write_def.tcl) > $(dir $@)write_def.log 2>&1
 
 # the closed frozen top is built only where it is missing
 $(TOP_ECO_RESULTS)/6_final.odb:
