@@ -1,10 +1,11 @@
-Slice ECO stage on a stand-in change
-====================================
+Slice ECO stage
+===============
 
 The physical ECO stage (``flow/prawn_slice/eco.mk``) takes a late RTL change
 of the softmax unit into the routed slice without placing and routing it
 again. This record covers its trial on a stand-in change, before the change
-that it is built for is available.
+that it is built for was available, and then the sink logit change
+(``eco/rtl.patch``) on the closed frozen slice.
 
 Stand-in change
 ---------------
@@ -173,3 +174,211 @@ What failed or went unchecked
   change caused was not sorted out.
 * The floorplan check, the scan shift simulation and the view of the top were
   not run on the ECO layout.
+
+Sink logit on the closed slice
+------------------------------
+
+The frozen slice is now closed by the closure ECO (``make prawn_slice-eco``,
+runs/slice_route_fourth.rst), so the stage applies the change to the closed
+routed database before fill (``eco/5_2_route.odb`` of the slice's build) and
+repairs with the closure ECO's own routed-timing script
+(``tools/eco_routed.tcl``), which extracts the changed route itself. The
+fallback to the frozen layout's parasitics and ``eco/spef_drop.py`` are gone.
+The stage writes its results where the frozen build keeps its own (flow
+variant ``base`` under ``build/prawn_slice_eco/pnr``), so the hand-off's
+late-change half reads them. ``make prawn_mla_eco-final`` streams the frozen
+top's closed layout again with the ECO slice's GDS and abstract.
+
+The cone comparison reads the frozen synthesis (``1_2_yosys.v``) against the
+patched synthesis. This is still the right reference on the closed layout,
+because the closure ECO sized and buffered cells but kept every register,
+macro and port name, and the change names existing nets only by the
+register, macro or port that drives them.
+
+Run
+~~~
+
+Everything ran in ``/var/cache/prawn-sinkint``, a copy of the complete
+build of the closed slice and its top, with four threads:
+
+.. code-block:: text
+
+   make prawn_slice_eco-final prawn_slice_eco-views prawn_mla_eco-final BUILD=/var/cache/prawn-sinkint PNR_THREADS=4
+   make prawn_slice_eco-equiv BUILD=/var/cache/prawn-sinkint EQUIV_THREADS=2
+
+Four faults came up on the way, each fixed and run again:
+
+1. ``eqcheck`` refused the first ECO netlist for an undriven net. A full
+   adder (FAx1) was copied with only the output that the first cone asked
+   for, and its other output was later connected to a net with no driver.
+   A copied cell now takes all its outputs, and the sweep of cells without
+   load keeps a cell while any of its outputs has a load.
+2. One chain took 62 of the new flops, against the room of 50 that the
+   slice keeps on every chain. A chain now takes at most 50 new flops
+   (``ECO_CHAIN_ADD``), and a larger group of one clock net is cut along x.
+3. Equivalence of the next ECO netlist failed at ``st_busy`` in frame 20.
+   The patch adds the sink start to the softmax unit's busy, which reaches
+   ``u_attend.busy_register``, but busy is 1 in nearly every random
+   pattern, so the comparison found that register unchanged and the old
+   cone stayed in the layout. The comparison now also counts a cone as
+   changed where the registers, macro pins and ports that it reads differ,
+   and rebuilds such a pin. That adds ``busy_register``, the read address
+   and enable pins of the eight accumulator banks, six ``truncated`` flags
+   and one exponent bit of the softmax unit's adder, and 18 registers of the
+   merge adders, whose cones synthesis built from other sources. They are
+   copied from the patched synthesis.
+4. With those cones the netlist change stopped on a new cell that its own
+   repair had removed. It now passes over such cells.
+
+The final run, from the closed routed database to the views, took about
+4 minutes:
+
+==============================================  ==========
+step                                            wall time
+==============================================  ==========
+synthesis of the patched RTL                    17 s
+cone comparison (``eco/cones.py``)              12 s
+netlist change, placement and route             68 s
+timing, slew and hold repair                    67 s
+fill, final report and GDS                      55 s
+views at SS, FF and TT, SPEF                    24 s
+top GDS with the ECO slice merged               about 40 s
+==============================================  ==========
+
+Netlist change
+~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   registers: 27601 frozen, 27738 patched
+   new registers: 137
+   registers with a changed cone: 520
+   macro pins and output ports with a changed cone: 64
+   new cells: 2235 logic, 80 clock gates, 137 registers
+   [INFO FLW-0638] ECO netlist: 2235 logic cells, 80 clock gates and 137 registers added, 968 pins moved, 0 registers and 956 cells without load removed
+   [INFO FLW-0651] repair of the new nets: 51 buffers added
+   [INFO FLW-0639] placement: 2488 new cells legalized, moved 1.58 um on average and 20.18 um at most; 0 other cells moved
+   [INFO FLW-0641] scan: 137 flops joined 7 chains (50 +1, 52 +1, 55 +13, 53 +5, 54 +19, 57 +48, 56 +50); 64 chains of 431 to 482 flops
+   [INFO FLW-0642] 4277 nets touched, 1786 of them lose their wires, 26 clock branches take new loads
+
+The 137 new flops are the plan's: 128 sink bits, the prologue flag and four
+each of operand selects and start loads. The 520 changed registers are
+``tile_max``, ``m`` and ``l`` (128 each), ``read_data`` and both adder
+operands (32 each), seven bits of ``count``, six ``truncated`` flags, four
+flags, three state bits and one adder exponent bit of the softmax unit, with
+``busy_register`` and 18 merge adder registers outside it. The chain count stays at 64, and the longest
+chain has 482 flops against the limit of 500.
+
+Against the closed route, ``eco/frozen_except.py`` counts these cells,
+fillers aside (130,153 cells after against 128,542):
+
+=========  =====  ===================================================================
+cells      count  where
+=========  =====  ===================================================================
+added      2,567  1,966 in the softmax unit, 353 in the merge adders, 91 other logic
+                  of the change, 27 of the bank address logic, and 78 hold, 24
+                  timing, 20 slew and 8 remapped cells of the repair
+removed    956    810 in the softmax unit, 13 in the merge adders, 25 of the bank
+                  address logic, 7 other cells of the attend unit, and 101 buffers
+                  and cells of the closure ECO on nets that lost their loads
+moved      68     47 in the softmax unit, 15 in the merge adders, one of the bank
+                  address logic and 5 buffers
+resized    129    75 in the merge adders, 26 in the softmax unit and 28 others
+=========  =====  ===================================================================
+
+Every new cell is placed in the softmax unit's fence, so the copied cones of
+the merge adders and the bank addresses lie away from their registers and
+macros, and the repair had to recover them.
+
+Timing and route
+~~~~~~~~~~~~~~~~
+
+The router left no violation at either step, and the repair's own extraction
+gives these figures:
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack -349.829, total -58560.163, hold slack -96.102, pins at or over limits 27.
+   [INFO RCX-0911] Round 1 kept: setup slack -22.606, total -507.696, hold slack -0.129, pins at or over limits 0.
+   [INFO RCX-0911] Round 2 kept: setup slack 0.469, total 0.000, hold slack 0.765, pins at or over limits 0.
+   [INFO FLW-0621] after the ECO: setup 0.5 ps, hold 0.8 ps, 0 slew misses
+
+The two rounds resized 99 and 91 cells and inserted 78 hold buffers.
+
+=========================  ====================  ====================
+figure                     before repair         after repair
+=========================  ====================  ====================
+setup at SS                -349.8 ps             +0.5 ps
+hold                       -96.1 ps              +0.8 ps
+pins over limits           27                    0
+router violations          0                     0
+=========================  ====================  ====================
+
+The worst setup paths before repair end at ``l`` and ``m`` of the softmax
+unit, which the new selects feed.
+
+Equivalence
+~~~~~~~~~~~
+
+``make prawn_slice_eco-equiv`` proved the final ECO netlist equal to the
+patched RTL (EQUIVALENT, 59 s). The netlists before the fixes failed it, as
+above: an undriven net in the first, and ``st_busy`` differing in frame 20
+in the second and third. The patched synthesis alone also passed (41 s).
+The same target on the closed frozen netlist against the frozen RTL, with the
+frozen synthesis hints, ended INCONCLUSIVE after 15 minutes ("no relation
+between the registers was found"), so the closed frozen slice itself has no
+proof from this target.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/prawn_slice_eco.toml --only lock,frozen,slack,electrical,lvs -j 2``
+(out folder ``so_slice_eco_part``, 15 minutes) on the final layout:
+
+===========  ======  ==========================================================
+check        result  items
+===========  ======  ==========================================================
+lock         pass    1 of 1
+frozen       pass    12 of 12, with 1,024 removed or moved cells excepted
+lvs          pass    7 of 7, the SRAM and register file taken as their LEF pins
+electrical   pass    13 of 13
+slack        fail    35 of 36, hold +0.9 ps
+===========  ======  ==========================================================
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.002511 ns (at least 0), u_score.query_hold[3][117]$_DFFE_PP_/QN to u_score.g_lane[1].u_lane.u_dot.products[376]$_DFF_P_/D; 1 of 60131 endpoints miss, by 0.002511 ns in all
+
+The failing path is the closed slice's own. It runs from the query store's
+hold register through the score lanes, which the change does not touch, and
+sign-off run ``so_slice_d`` on the closed frozen slice (the same DEF, by its
+sha256) fails at the same endpoint by 1.5 ps. The ECO leaves it 1.0 ps worse.
+The flow's extraction in the repair gave +0.5 ps on the same layout, so its
+setup margin of 5 ps was not reached on every path.
+
+An earlier partial run in the same folder, on a layout whose
+``busy_register`` still held its old cone, missed setup at the same endpoint
+by 1.5 ps and hold by 1.5 ps at SS on a scan input between two new sink
+flops on different clock gates. The final layout meets hold.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup misses by 2.5 ps at one endpoint of the score lanes, as it does by
+  1.5 ps on the closed frozen slice. Neither is fixed here.
+* Only lock, frozen, slack, electrical and lvs were run on the ECO layout.
+  DRC, routing, antenna, the floorplan rules, power, drop, the scan shift
+  simulation and every function check of the configuration were not run.
+* The configuration's design file is still ``designs/prawn_slice.json``,
+  which names the frozen ``prawn_softmax.sv``, so its rtl, bench, coverage
+  and mutant checks would judge the frozen RTL. A design file for the
+  patched sources is missing.
+* Sign-off refuses except names that match no change, so added cells and
+  cells resized in place are counted by ``eco/frozen_except.py`` but not
+  listed.
+* The support comparison counts as changed some cones that synthesis only
+  built differently (18 merge adder registers and the bank address pins),
+  and copies them. They are correct by the equivalence proof but add 353
+  cells far from their loads.
+* Every new cell goes into the softmax fence, including those of cones
+  outside the unit.
