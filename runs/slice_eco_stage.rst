@@ -361,11 +361,41 @@ An earlier partial run in the same folder, on a layout whose
 by 1.5 ps and hold by 1.5 ps at SS on a scan input between two new sink
 flops on different clock gates. The final layout meets hold.
 
+The top on the ECO slice's views and GDS
+(``signoff run signoff/prawn_mla_eco.toml --only lock,frozen,slack,electrical,lvs -j 2``,
+out folder ``so_mla_eco_part``, 24 minutes, whose frozen check refused a
+start equal to the final DEF, and ``--only frozen`` in ``so_mla_eco_frozen``
+once the table started from the closed route) gave:
+
+===========  ======  ==========================================================
+check        result  items
+===========  ======  ==========================================================
+lock         pass    1 of 1
+frozen       pass    24 of 24 (``so_mla_eco_frozen``)
+electrical   pass    13 of 13
+slack        fail    35 of 36, setup +18.1 ps and hold +4.8 ps
+lvs          pass    7 of 7, the slices traced to their pins only
+===========  ======  ==========================================================
+
+.. code-block:: text
+
+   fail min_period/func/SS: -0.063335 ns (at least 0), u_slice_0/clk; 4 of 4 endpoints miss, by 0.2533 ns in all
+
+The ECO slice's slow view gives the clock pin a minimum period of 964.3 ps,
+against 900.75 ps in the frozen slice's view. The views are timed on
+placement estimates of the routed layout, not on its extraction, and the
+copied merge adder and bank address cones lie in the softmax fence, far from
+their loads. The fix is to write the ECO views from the flow's extraction of
+the final layout (``VIEW_SPEF``, as ``SLICE_VIEW_SPEF`` does for the frozen
+slice) or to place those cones near their loads. Neither was built here.
+
 What failed or went unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Setup misses by 2.5 ps at one endpoint of the score lanes, as it does by
   1.5 ps on the closed frozen slice. Neither is fixed here.
+* The top misses its minimum period on the ECO slice's timing view by
+  63.3 ps (above).
 * Only lock, frozen, slack, electrical and lvs were run on the ECO layout.
   DRC, routing, antenna, the floorplan rules, power, drop, the scan shift
   simulation and every function check of the configuration were not run.
