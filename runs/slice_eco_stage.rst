@@ -208,7 +208,7 @@ build of the closed slice and its top, with four threads:
 
 Four faults came up on the way, each fixed and run again:
 
-1. ``eqcheck`` refused the first ECO netlist for an undriven net. A full
+1. The equivalence run refused the first ECO netlist for an undriven net. A full
    adder (FAx1) was copied with only the output that the first cone asked
    for, and its other output was later connected to a net with no driver.
    A copied cell now takes all its outputs, and the sweep of cells without

@@ -113,15 +113,15 @@ $(ECO_BUILD)/final/prawn_slice.gds: $(ECO_RESULTS)/5_2_route.odb
 prawn_slice_eco-views: $(ECO_BUILD)/final/prawn_slice.gds
 	mkdir -p $(ECO_BUILD)/views
 	grep -v '^set_driving_cell' $(SLICE_SDC) > $(ECO_BUILD)/views/prawn_slice_views.sdc
-	cd $(ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=6_final.odb VIEW_PROPAGATED=1 VIEW_SDC=$(ECO_BUILD)/views/prawn_slice_views.sdc \
+	cd $(ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=6_final.odb VIEW_PROPAGATED=1 VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=$(ECO_BUILD)/views/prawn_slice_views.sdc \
 		VIEW_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_slow \
 		VIEW_LIB_OUT=$(ECO_BUILD)/views/prawn_slice_slow.lib VIEW_LEF_OUT=$(ECO_BUILD)/views/prawn_slice.lef \
 		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(ECO_BUILD)/views/slow.log 2>&1
-	cd $(ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=6_final.odb VIEW_PROPAGATED=1 VIEW_SDC=$(ECO_BUILD)/views/prawn_slice_views.sdc \
+	cd $(ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=6_final.odb VIEW_PROPAGATED=1 VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=$(ECO_BUILD)/views/prawn_slice_views.sdc \
 		VIEW_LIBS='$(FF_LIBS) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_fast \
 		VIEW_LIB_OUT=$(ECO_BUILD)/views/prawn_slice_fast.lib \
 		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(ECO_BUILD)/views/fast.log 2>&1
-	cd $(ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=6_final.odb VIEW_PROPAGATED=1 VIEW_SDC=$(ECO_BUILD)/views/prawn_slice_views.sdc \
+	cd $(ECO_RESULTS) && SCAN_EN_FREE=1 DB_IN=6_final.odb VIEW_PROPAGATED=1 VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=$(ECO_BUILD)/views/prawn_slice_views.sdc \
 		VIEW_LIBS='$(subst _SS_,_TT_,$(SS_LIBS)) $(SLICE_MACRO_LIBS)' VIEW_LIBRARY=prawn_slice_typical \
 		VIEW_LIB_OUT=$(ECO_BUILD)/views/prawn_slice_typical.lib \
 		$(call pnr_script,$(ROOT)/flow/common/write_views.tcl) > $(ECO_BUILD)/views/typical.log 2>&1
