@@ -14,21 +14,21 @@ HANDOFF_SLICE_BUILD_eco ?= $(BUILD)/prawn_slice_eco
 HANDOFF_TOP_BUILD_eco ?= $(BUILD)/prawn_mla_eco
 
 handoff_targets = $(handoff_slice_$(1))-final $(handoff_slice_$(1))-views $(handoff_top_$(1))-final
-handoff_slice_results = $(call pnr_results,$(HANDOFF_SLICE_BUILD_$(1))/pnr,prawn_slice)
-handoff_top_results = $(call pnr_results,$(HANDOFF_TOP_BUILD_$(1))/pnr,prawn_mla)
+# the frozen layouts are those of the closure ECO, flow variant eco
+handoff_variant_frozen := eco
+handoff_variant_eco := base
+handoff_slice_results = $(HANDOFF_SLICE_BUILD_$(1))/pnr/results/asap7/prawn_slice/$(handoff_variant_$(1))
+handoff_top_results = $(HANDOFF_TOP_BUILD_$(1))/pnr/results/asap7/prawn_mla/$(handoff_variant_$(1))
 HANDOFF_VIEWS := prawn_slice.lef prawn_slice_slow.lib prawn_slice_fast.lib prawn_slice_typical.lib
 HANDOFF_FILES := prawn_slice.gds prawn_mla.gds $(HANDOFF_VIEWS) prawn_slice.v prawn_mla.v \
 	prawn_slice.spef prawn_mla.spef prawn_slice_func.sdc prawn_slice_shift.sdc prawn_mla_func.sdc prawn_mla_shift.sdc
 
 # The flow extracts only a route that its own check passes, and a SPEF left
 # from an earlier route would not match the database, so either case fails.
-# $(call handoff_spef,design,build_folder,results,out_dir)
-handoff_spef = ( python3 $(ROOT)/scripts/route_check.py $(2)/pnr/reports/asap7/$(1)/base/5_route_drc.rpt \
-		$(2)/pnr/logs/asap7/$(1)/base/5_2_route.log \
-	|| { echo "handoff: no $(1).spef: the route keeps violations or open nets, so the flow cannot extract it" >&2; exit 1; }; \
-	test -f $(3)/6_final.spef -a ! $(3)/6_final.odb -nt $(3)/6_final.spef \
-	|| { echo "handoff: no $(1).spef: $(3)/6_final.spef is missing or older than 6_final.odb" >&2; exit 1; }; \
-	cp $(3)/6_final.spef $(4)/$(1).spef )
+# $(call handoff_spef,design,results,out_dir)
+handoff_spef = ( test -f $(2)/6_final.spef -a ! $(2)/6_final.odb -nt $(2)/6_final.spef \
+	|| { echo "handoff: no $(1).spef: $(2)/6_final.spef is missing or older than 6_final.odb, so the route was not extracted" >&2; exit 1; }; \
+	cp $(2)/6_final.spef $(3)/$(1).spef )
 
 .PHONY: handoff handoff-targets handoff-frozen handoff-eco handoff-files-frozen handoff-files-eco
 handoff: $(addprefix handoff-,$(HANDOFF_BUILDS))
@@ -50,7 +50,7 @@ handoff-targets:
 
 handoff-frozen handoff-eco: handoff-%: handoff-targets
 	$(MAKE) $(handoff_slice_$*)-final
-	$(MAKE) $(handoff_slice_$*)-views SLICE_VIEW_DB=6_final.odb
+	$(MAKE) $(handoff_slice_$*)-views SLICE_VIEW_DB=../eco/6_final.odb SLICE_VIEW_SPEF=../eco/6_final.spef
 	$(MAKE) $(handoff_top_$*)-final
 	$(MAKE) handoff-files-$*
 
@@ -68,7 +68,7 @@ handoff-files-frozen handoff-files-eco: handoff-files-%:
 	# slice abstract and timing models, written from the same database
 	for view in $(HANDOFF_VIEWS); do \
 		[ -f $(HANDOFF_SLICE_BUILD_$*)/views/$$view ] && [ ! $(call handoff_slice_results,$*)/6_final.odb -nt $(HANDOFF_SLICE_BUILD_$*)/views/$$view ] \
-		|| { echo "handoff: $$view is missing or older than the routed slice; make $(handoff_slice_$*)-views SLICE_VIEW_DB=6_final.odb" >&2; exit 1; }; \
+		|| { echo "handoff: $$view is missing or older than the routed slice; make $(handoff_slice_$*)-views" >&2; exit 1; }; \
 		cp $(HANDOFF_SLICE_BUILD_$*)/views/$$view $(HANDOFF_DIR)/$*/ || exit 1; \
 	done
 
@@ -80,8 +80,8 @@ handoff-files-frozen handoff-files-eco: handoff-files-%:
 
 	# parasitics, both levels tried before either failure stops the target
 	status=0; \
-	$(call handoff_spef,prawn_slice,$(HANDOFF_SLICE_BUILD_$*),$(call handoff_slice_results,$*),$(HANDOFF_DIR)/$*) || status=1; \
-	$(call handoff_spef,prawn_mla,$(HANDOFF_TOP_BUILD_$*),$(call handoff_top_results,$*),$(HANDOFF_DIR)/$*) || status=1; \
+	$(call handoff_spef,prawn_slice,$(call handoff_slice_results,$*),$(HANDOFF_DIR)/$*) || status=1; \
+	$(call handoff_spef,prawn_mla,$(call handoff_top_results,$*),$(HANDOFF_DIR)/$*) || status=1; \
 	exit $$status
 
 	# manifest, written last so that a folder without it is no hand-off
