@@ -104,3 +104,41 @@ in 15 minutes of its hour's budget (runs f and g, and the landing checks of
 ``signoff/pending``. Sign-off's equiv and rtl checks pass on the final
 netlist of run d (slice_whole_5). The cause was not found: the chain order
 and the placement changed, and the repair rebuilds cones by place.
+
+Closure ECO margins, and the late change
+----------------------------------------
+
+The closure ECO gave its margins to the routed-timing repair in seconds,
+where the libraries' unit is ps, so the repair aimed at 0 and stopped at
++0.4 ps on the slice and +4.2 ps of hold at the top; sign-off read those as
+-0.4 ps of setup at the slice's late end and -1.2 ps of hold at one
+tile-buffer SRAM input of the top (a whole top run on that build, stopped
+after its slack check). Commit 0557f80 gives them in ps. On the same routed
+slice the ECO now ends at +4.8 ps of setup and the top's at +7.7 ps of hold
+on the flow's extraction. These layouts (slice ECO of 0557f80, the top built
+on its views) are the ones below.
+
+.. code-block:: text
+
+   FLAT PASS: SS func: max wns 4.5 ps, min wns 11.5 ps, max tns 0.0 ps, min tns 0.0 ps
+   FLAT PASS: FF func: max wns 95.1 ps, min wns 7.6 ps, max tns 0.0 ps, min tns 0.0 ps
+   FLAT PASS: SS shift: max wns 405.7 ps, min wns 11.5 ps, max tns 0.0 ps, min tns 0.0 ps
+   FLAT PASS: FF shift: max wns 646.9 ps, min wns 7.6 ps, max tns 0.0 ps, min tns 0.0 ps
+
+(``make flat-timing``). The late change's ECO on this closed slice, and
+sign-off's partial runs of ``signoff/prawn_slice_eco.toml``
+(``--only lock,frozen,slack,electrical,lvs`` and, with the except list
+written again for this build, ``--only lock,frozen``):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 246 s
+   PASS  electrical   13 of 13 items passed, 754 s
+   PASS  slack        36 of 36 items passed, 756 s
+   figures: period_ns=0.901 setup_slack_ns=0.002963 hold_slack_ns=0.004822
+   PASS  frozen       12 of 12 items passed, 142 s
+
+Whole runs with ``--record`` were started on these layouts at both levels
+and did not end: two were killed when the machine ran out of memory with
+other runs beside them, and the rest when its disk filled. No row of
+``runs/signoff.csv`` was written.
