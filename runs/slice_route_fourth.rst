@@ -117,6 +117,11 @@ repair on read parasitics, changed no cell on the same layout and ended at
 -71.8 ps. On run i the same stage reached +4.0 ps but left 84 violations,
 32 of them shorts, so the flow's extraction refused the result.
 
+The stage gave these margins in seconds while the repair takes the
+libraries' unit (ps), so it aimed at 0 ps. With the margins in ps (commit
+0557f80) the same layout ends at +4.8 ps of setup and +7.2 ps of hold on the
+flow's extraction (``runs/signoff_sixth.rst``).
+
 The committed flow is run d's: the serpentine, the second stitch, the macro
 clock above the leaf and the bank shift. A fix of the port buffers at their
 source (run i) changes the whole draw and routed worse, so the loads are
