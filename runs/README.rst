@@ -49,6 +49,10 @@ slice_route_fourth, e         detail rt.   --           --            --        
 slice_route_fourth, i         detail rt.   +4.0 (e)     --            --          1 (d)         108    --
 slice_whole_5 (sign-off)      routed       -1.5 ps      -1.5 ps       +4.2 ps     --            0      20,825 um2
 slice_d2_slack (sign-off)     routed       -0.4 ps      -0.4 ps       +3.7 ps     --            --     --
+slice_p6 (sign-off, partial)  routed       +2.9 ps      0 ps          +4.4 ps     --            --     --
+top_whole_5 (sign-off, stop)  routed       met          0 ps          -1.2 ps     --            --     --
+top_p7 (sign-off, partial)    routed       met          0 ps          +5.5 ps     --            --     --
+slice_eco6 (late change)      routed       +3.0 ps      0 ps          +4.8 ps     --            --     --
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
 (a) synthesis's own estimate of the layout.

@@ -147,3 +147,11 @@ On the frozen slice of these layouts a partial run (``signoff run
 signoff/prawn_slice.toml --only slack,ir,lvs,electrical,clocks,routing``,
 slice_p6) passes the slack check: setup +2.9 ps at SS in func, hold +4.4 ps,
 and LVS and electrical pass as well.
+
+The top built on that slice's views passes sign-off's slack check in a
+partial run (``--only slack,electrical,lvs,clocks``, top_p7): every item of
+both modes at SS and FF, hold +5.5 ps at FF, and electrical passes. A whole
+run of the top of the same flow before the margin fix (top_whole_5, stopped
+by the full disk after its clocks check) passed LVS, clocks, electrical,
+static drop (VDD 1.35%, VSS 1.08% against 1.7%) and all function checks, and
+missed hold by 1.2 ps at ``u_tile_buffer.g_sram[10].u_tb.u_macro/wd_in[43]``.
