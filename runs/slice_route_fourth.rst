@@ -165,7 +165,7 @@ The slice's whole run (slice_whole_5) read 1.39% on VDD and 1.30% on VSS at
 the clock leaf buffers near (130, 125) um, against 1.3%. Run j took the
 committed flow with the core grid's M5 straps at 2.7 um in place of 5.4 um:
 setup read +16.1 ps after the ECO, but the router left 15 violations at the
-pin columns of banks AB1, AB2 and AB5 (M4 shorts and V5 spacing beside the
+pin columns of the banks at x 64, 82, 94 and 142 um (M4 shorts and V5 spacing beside the
 straps over the bank channels) and the ECO's routing 34, so the flow's
 extraction refused it and the grid was not kept. The drop was not measured
 on run j.
