@@ -150,7 +150,7 @@ and LVS and electrical pass as well.
 
 The top built on that slice's views passes sign-off's slack check in a
 partial run (``--only slack,electrical,lvs,clocks``, top_p7): every item of
-both modes at SS and FF, hold +5.5 ps at FF, and electrical passes. A whole
+both modes at SS and FF, hold +5.5 ps at FF, and electrical and LVS pass. A whole
 run of the top of the same flow before the margin fix (top_whole_5, stopped
 by the full disk after its clocks check) passed LVS, clocks, electrical,
 static drop (VDD 1.35%, VSS 1.08% against 1.7%) and all function checks, and

@@ -45,7 +45,7 @@ and are estimates.
 | slice die area | at most 44,604 um2 | 44,603 um2 | `slice_whole_5` |
 | slice hold buffers | under 3,000 (aim) | 8,770 (13,420 before) | `runs/slice_route_fourth.rst`, run d |
 | top setup at SS / hold, both modes | 0 ps | slack check passes, hold +5.5 ps at FF (setup +27.1 ps on the flow's extraction); -1.2 ps of hold at one SRAM input before the ECO's margin fix | `top_p7`; `top_whole_5` |
-| top LVS, routing, clocks, electrical | clean | 0 router violations; electrical passes; LVS and clocks pass on the top of the same flow before the margin fix | landing checks; `top_p7`; `top_whole_5` |
+| top LVS, routing, clocks, electrical | clean | 0 router violations; LVS and electrical pass; clocks pass on the top of the same flow before the margin fix | landing checks; `top_p7`; `top_whole_5` |
 | top static drop | 1.7% | VDD 1.35%, VSS 1.08%, estimate | `top_whole_5` (stopped run, on the slice of `slice_d2_slack`) |
 | top die area | at most 241,417 um2 | 465.696 x 518.4 um, the outline at RTL freeze; sign-off's goals check did not run at the top | `doc/floorplan.rst` |
 | flat timing, both levels, SS and FF, func and shift | 0 ps | setup +4.5 ps, hold +7.6 ps, at the input ports too | `make flat-timing` on the layouts of `slice_p6` |
