@@ -145,7 +145,7 @@ other runs beside them, and the rest when its disk filled. No row of
 
 On the frozen slice of these layouts a partial run (``signoff run
 signoff/prawn_slice.toml --only slack,ir,lvs,electrical,clocks,routing``,
-slice_p6) passes the slack check: setup +2.9 ps at SS in func, hold +4.4 ps,
+slice_p6) passes the slack check: setup +2.9 ps at SS in func, hold +4.4 ps, and reads the static drop as before (VDD 1.3929%, VSS 1.3017%),
 and LVS and electrical pass as well.
 
 The top built on that slice's views passes sign-off's slack check in a
