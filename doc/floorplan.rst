@@ -181,10 +181,13 @@ rails keep their vias to M5.
 Supplies and static drop
 ------------------------
 
-The 3% static drop limit is shared between the levels: 1.7% at the top and
-1.3% in the slice. The split was 2.0/1.0 until the first full pass measured
-the top at 1.25% on VDD; the move keeps the slice's congested M5 and M6
-tracks from being spent on straps. For the drop analysis each 64x256 SRAM counts 4 mW and
+The 3% static drop limit is shared evenly between the levels: 1.5% at the top
+and 1.5% in the slice. The split was 2.0/1.0 until the first full pass
+measured the top at 1.25% on VDD, then 1.7/1.3; it is even since the closed
+layouts measured the slice at 1.39% on VDD (slice_whole_5, slice_p6) and the
+top at 1.35% (top_whole_5), and a slice M5 grid at twice the density, tried to
+bring the slice under 1.3%, broke the router's access to the banks' pins (run
+j of the fourth slice route round). For the drop analysis each 64x256 SRAM counts 4 mW and
 each 128x64 register file 3 mW.
 
 Supplies enter at flip-chip bumps on a 40 um checkerboard of VDD and VSS,

@@ -192,8 +192,8 @@ intake, quantizer, output packing and registers lie at the south end beside
 the pins.
 
 Slice signals and supplies use M1 to M6, top signals M1 to M7, and M8 and M9
-carry only supplies. The 3% static drop is shared as 1.3% in the slice and
-1.7% at the top. For the IR analysis each 64x256 SRAM counts 4 mW and each
+carry only supplies. The 3% static drop is shared evenly, 1.5% in the slice
+and 1.5% at the top (the floorplan document gives the reason). For the IR analysis each 64x256 SRAM counts 4 mW and each
 128x64 register file 3 mW, which gives the bank row about 10.7 W/mm2, so the
 slice's straps are denser over it. The top floorplan and its derived sizes
 are in the floorplan document.

@@ -5,9 +5,9 @@ kit = "asap7"
 # twice the spine's own estimate of 28,000 cells
 cells = 56000
 
-# the 3% static drop is shared with the slice (1.3%)
+# the 3% static drop is shared evenly with the slice (1.5%)
 [limits]
-ir_drop_pct = 1.7
+ir_drop_pct = 1.5
 
 # M8 and M9 carry only supplies
 [routing]

@@ -5,10 +5,10 @@ kit = "asap7"
 # twice the slice's estimate of 75,000 cells at 128 lanes
 cells = 150000
 
-# the 3% static drop is shared with the top (1.7%); the split was moved
-# from 1.0/2.0 after the first full pass measured the top at 1.25% on VDD
+# the 3% static drop is shared evenly with the top (1.5%); on the closed
+# layouts the slice measured 1.39% and the top 1.35% on VDD
 [limits]
-ir_drop_pct = 1.3
+ir_drop_pct = 1.5
 
 # the slice owns M1 to M6, supplies included
 [routing]
