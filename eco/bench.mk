@@ -40,3 +40,10 @@ eco-bench: eco-sources
 		$(ECO_BENCH_DIR)/runs.txt || status=$$?; \
 	test -f $(ECO_RTL_PATCH) || { echo "eco-bench: eco/rtl.patch is missing, so the bench ran on the frozen RTL"; exit 1; }; \
 	exit $$status
+
+# Design descriptions of the late change for sign-off (prawn_slice_eco and
+# prawn_mla_eco), generated from the frozen ones with the copy's files.
+ECO_DESIGN_DIR := $(BUILD)/eco/designs
+.PHONY: eco-designs
+eco-designs: eco-sources
+	cd $(ROOT) && python3 eco/design_json.py $(ECO_SRC_DIR) $(ECO_DESIGN_DIR) designs/prawn_slice.json designs/prawn_mla.json

@@ -1,5 +1,6 @@
 include = ["signoff/prawn_mla.limits.toml", "flow/prawn_mla/power_sources.toml"]
-design = "designs/prawn_mla.json"
+# the patched copy's design description (make eco-designs)
+design = "build/eco/designs/prawn_mla_eco.json"
 
 # The top of the late change is the frozen top's closed layout with the ECO
 # slice merged into its GDS. The top's RTL does not change, so its
@@ -25,6 +26,16 @@ sdc = ["constraints/prawn_mla.sdc"]
 name = "shift"
 sdc = ["constraints/prawn_mla_shift.sdc"]
 
+# The sink run of the patched bench. The design's own twelve runs are the
+# frozen ones on the patched copy; sign-off takes at most twelve in a bench,
+# so the run that tests the change stands as a bench of its own.
+[[extra_bench]]
+top = "prawn_tb"
+files = [
+  "build/eco/src/tb/prawn_tb.sv"
+]
+plusargs = ["+test=sink +seed=1 +cases=build/eco/src/tests/cases"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
@@ -37,6 +48,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "prawn_slice"
 lef = "build/prawn_slice_eco/views/prawn_slice.lef"
 gds = "build/prawn_slice_eco/final/prawn_slice.gds"
+report = "build/signoff/prawn_slice_eco/report.json"
 lib = { slow = "build/prawn_slice_eco/views/prawn_slice_slow.lib", typical = "build/prawn_slice_eco/views/prawn_slice_typical.lib", fast = "build/prawn_slice_eco/views/prawn_slice_fast.lib" }
 
 # full-load window of the sustained workload

@@ -1,5 +1,6 @@
 include = "signoff/prawn_slice.limits.toml"
-design = "designs/prawn_slice.json"
+# the patched copy's design description (make eco-designs)
+design = "build/eco/designs/prawn_slice_eco.json"
 
 # the late change (sink logit) built into the closed frozen slice
 [files]
@@ -1076,6 +1077,30 @@ sdc = ["constraints/prawn_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/prawn_slice_shift.sdc"]
+
+# The sink run of the patched bench. The design's own twelve runs are the
+# frozen ones on the patched copy; sign-off takes at most twelve in a bench,
+# so the run that tests the change stands as a bench of its own.
+[[extra_bench]]
+top = "prawn_tb"
+files = [
+  "build/eco/src/rtl/spine/prawn_ahb_slave.sv",
+  "build/eco/src/rtl/spine/prawn_broadcast.sv",
+  "build/eco/src/rtl/spine/prawn_control.sv",
+  "build/eco/src/rtl/spine/prawn_intake.sv",
+  "build/eco/src/rtl/spine/prawn_output_packer.sv",
+  "build/eco/src/rtl/spine/prawn_pass_status.sv",
+  "build/eco/src/rtl/spine/prawn_quantizer.sv",
+  "build/eco/src/rtl/spine/prawn_read_scheduler.sv",
+  "build/eco/src/rtl/spine/prawn_reg_bridge.sv",
+  "build/eco/src/rtl/spine/prawn_regs.sv",
+  "build/eco/src/rtl/spine/prawn_reset_ctrl.sv",
+  "build/eco/src/rtl/spine/prawn_slice_port.sv",
+  "build/eco/src/rtl/spine/prawn_tile_buffer.sv",
+  "build/eco/src/rtl/prawn_mla.sv",
+  "build/eco/src/tb/prawn_tb.sv"
+]
+plusargs = ["+test=sink +seed=1 +cases=build/eco/src/tests/cases"]
 
 [[macro]]
 name = "fakeram7_64x256"
