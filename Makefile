@@ -25,11 +25,14 @@ include $(ROOT)/tools/equiv.mk
 # own checks beside sign-off
 include $(ROOT)/tools/checks.mk
 
-# Every level from its RTL to GDS, then the sign-off command at each level and
-# the project's own checks on the routed layouts (scripts/signoff_all.sh).
+# Both builds (frozen and late change) from RTL to GDS, the sign-off command on
+# all four configurations, the own checks on both builds' final layouts and
+# the hand-off (scripts/signoff_all.sh). It empties build/ first.
 SIGNOFF_JOBS ?= 4
+THREADS ?= 4
+SIGNOFF_RECORD ?= 0
 .PHONY: signoff
 signoff:
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) BUILD=$(BUILD) scripts/signoff_all.sh
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) THREADS=$(THREADS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) BUILD=$(BUILD) scripts/signoff_all.sh
 
 -include $(ROOT)/eco/bench.mk

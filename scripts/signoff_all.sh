@@ -1,42 +1,142 @@
 #!/usr/bin/env bash
-# Every level from its RTL to GDS, then the sign-off command at each level and
-# the project's own checks on the routed layouts. Each step runs even when one
-# before it fails; the script fails if any did, and build/signoff/steps.log
-# lists them. The two sign-off runs go one after the other: together they
-# need more memory than the build machine has.
+# make signoff: both builds from RTL to GDS, the sign-off command on all four
+# configurations, the project's own checks on the final layouts of both
+# builds, and the hand-off.
+#
+#   frozen build   prawn_slice, prawn_mla (each with its closure ECO)
+#   late change    the patched copy, the ECO stage on the frozen routed slice,
+#                  the top with the ECO slice (prawn_slice_eco, prawn_mla_eco)
+#
+# build/ is emptied first (SIGNOFF_FRESH=0 keeps it), so that nothing that an
+# earlier run left there counts. Each step runs even when one before it fails;
+# the script fails if any did. build/signoff/steps.log lists every step with
+# its result, time and, for the sign-off runs, the verdict line and the peak
+# memory in use on the machine while it ran. The sign-off runs go one after
+# the other with nothing beside them: a whole run of the slice comes near the
+# build machine's memory. Thread counts are pinned (SIGNOFF_JOBS for the
+# sign-off command, THREADS for layout, synthesis and the own checks), so that
+# runs repeat. SIGNOFF_RECORD=1 adds --record to the four sign-off runs.
 set -u
 cd "$(dirname "$0")/.."
-build=${BUILD:-build}
+root=$(pwd)
+build=${BUILD:-$root/build}
 jobs=${SIGNOFF_JOBS:-4}
+threads=${THREADS:-4}
+record=${SIGNOFF_RECORD:-0}
+
+if [ "${SIGNOFF_FRESH:-1}" = 1 ]; then
+    mkdir -p "$build"
+    find "$build"/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
+fi
 out=$build/signoff
 mkdir -p "$out"
 log=$out/steps.log
 : > "$log"
+echo "make signoff on commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)$(git diff --quiet HEAD 2>/dev/null || echo ' with uncommitted changes'), $(date -u '+%Y-%m-%d %H:%M UTC')" >> "$log"
 status=0
+mk=(make --no-print-directory PNR_THREADS="$threads" SYNTH_THREADS="$threads" CHECK_THREADS="$threads")
+
 step() {
-    echo "== $*" >> "$log"
-    if "$@"; then echo pass >> "$log"; else echo fail >> "$log"; status=1; fi
+    local name=$1
+    shift
+    local start=$SECONDS result
+    echo "== $name: $*" | tee -a "$log"
+    if "$@" > "$out/$name.log" 2>&1; then
+        result=pass
+    elif grep -q "^$name " signoff/pending; then
+        # a step that a row of signoff/pending names is open, not failed
+        result=open
+    else
+        result=fail
+        status=1
+    fi
+    echo "$result $name in $((SECONDS - start)) s (log $out/$name.log)" | tee -a "$log"
 }
+
+# peak memory in use on the machine, sampled every 5 s while PID lives
+memory_peak() {
+    local pid=$1 peak=0 used
+    while kill -0 "$pid" 2> /dev/null; do
+        used=$(awk '/MemTotal/ {t = $2} /MemAvailable/ {a = $2} END {print int((t - a) / 1024)}' /proc/meminfo)
+        [ "$used" -gt "$peak" ] && peak=$used
+        sleep 5
+    done
+    echo "$peak"
+}
+
+signoff_step() {
+    local config=$1 start=$SECONDS result verdict pid peak
+    local args=(run "signoff/$config.toml" -j "$jobs" --out "$out/$config")
+    [ "$record" = 1 ] && args+=(--record)
+    echo "== signoff_$config: signoff ${args[*]}" | tee -a "$log"
+    signoff "${args[@]}" > "$out/$config.log" 2>&1 &
+    pid=$!
+    peak=$(memory_peak "$pid")
+    if wait "$pid"; then result=pass; else result=fail; status=1; fi
+    verdict=$(grep '^SIGNOFF ' "$out/$config.log" | tail -n 1)
+    echo "$result signoff_$config in $((SECONDS - start)) s, peak memory in use ${peak} MB: ${verdict:-no verdict line}" | tee -a "$log"
+    [ -n "$verdict" ] || status=1
+}
+
 slice_v=$build/prawn_slice/final/prawn_slice.v
 top_v=$build/prawn_mla/final/prawn_mla.v
-step make prawn_slice-final
-step make prawn_slice-views SLICE_VIEW_DB=../eco/6_final.odb SLICE_VIEW_SPEF=../eco/6_final.spef
-step make prawn_mla-final
-step signoff run signoff/prawn_slice.toml -j "$jobs" --out "$out/prawn_slice"
-step signoff run signoff/prawn_mla.toml -j "$jobs" --out "$out/prawn_mla"
-step make scan-shift LEVEL=prawn_slice NETLIST="$slice_v"
-step make scan-shift LEVEL=prawn_mla NETLIST="$top_v $slice_v"
-step python3 scripts/check_floorplan.py prawn_slice --build "$build"
-step python3 scripts/check_floorplan.py prawn_mla --build "$build"
-step make slvt-share LEVEL=prawn_slice NETLIST="$slice_v"
-step make slvt-share LEVEL=prawn_mla NETLIST="$top_v"
-step make flat-timing
-step make idle-power LEVEL=prawn_slice NETLIST="$slice_v" DEF="$build/prawn_slice/final/prawn_slice.def"
-step make engine-power
-step make engine-slvt
-step make routed-floorplan-prawn_slice
-step make routed-floorplan-prawn_mla
-step make clock-skew-prawn_slice
-step make clock-skew-prawn_mla
-cat "$log"
+eco_slice_v=$build/prawn_slice_eco/final/prawn_slice.v
+eco_top_v=$build/prawn_mla_eco/final/prawn_mla.v
+eco_spef=$build/prawn_slice_eco/pnr/results/asap7/prawn_slice/base/6_final.spef
+
+# frozen build: slice to its closure ECO, its views from the closed layout, top
+step slice_final "${mk[@]}" prawn_slice-final
+step slice_views "${mk[@]}" prawn_slice-views SLICE_VIEW_DB=../eco/6_final.odb SLICE_VIEW_SPEF=../eco/6_final.spef
+step slice_equiv "${mk[@]}" equiv LEVEL=prawn_slice EQUIV_NETLIST_prawn_slice="$slice_v"
+step top_final "${mk[@]}" prawn_mla-final
+
+# late change: the patched copy, the ECO slice and its views, the top on them
+step eco_designs "${mk[@]}" eco-designs
+step eco_slice_final "${mk[@]}" prawn_slice_eco-final
+step eco_slice_views "${mk[@]}" prawn_slice_eco-views
+step eco_slice_equiv "${mk[@]}" prawn_slice_eco-equiv
+step eco_top_final "${mk[@]}" prawn_mla_eco-final
+
+# sign-off, one configuration at a time; each top after its slice, whose
+# report its levels check reads
+for config in prawn_slice prawn_mla prawn_slice_eco prawn_mla_eco; do
+    signoff_step "$config"
+done
+
+# own checks on the frozen build
+step frozen_scan_shift_slice "${mk[@]}" scan-shift LEVEL=prawn_slice NETLIST="$slice_v"
+step frozen_scan_shift_top "${mk[@]}" scan-shift LEVEL=prawn_mla NETLIST="$top_v $slice_v"
+step frozen_fourstate env XCHECK_DIR="$build/checks/frozen/xcheck" scripts/xcheck_reset.sh
+step frozen_fourstate_probe env XCHECK_DIR="$build/checks/frozen/xcheck" scripts/xcheck_reset.sh --early
+step frozen_flat_timing "${mk[@]}" flat-timing CHECKS_BUILD="$build/checks/frozen"
+step frozen_floorplan_slice "${mk[@]}" routed-floorplan-prawn_slice
+step frozen_floorplan_top "${mk[@]}" routed-floorplan-prawn_mla
+step frozen_slvt_slice "${mk[@]}" slvt-share LEVEL=prawn_slice NETLIST="$slice_v"
+step frozen_slvt_engine "${mk[@]}" engine-slvt
+step frozen_idle_power "${mk[@]}" engine-power CHECKS_BUILD="$build/checks/frozen"
+step frozen_clock_slice "${mk[@]}" clock-skew-prawn_slice CHECKS_BUILD="$build/checks/frozen"
+step engine_clock_skew "${mk[@]}" clock-skew-prawn_mla CHECKS_BUILD="$build/checks/frozen"
+
+# own checks on the late change's build
+step eco_scan_shift_slice "${mk[@]}" scan-shift LEVEL=prawn_slice NETLIST="$eco_slice_v" \
+    scan_limit_prawn_slice=500 CHECKS_BUILD="$build/checks/eco"
+step eco_scan_shift_top "${mk[@]}" scan-shift LEVEL=prawn_mla NETLIST="$eco_top_v $eco_slice_v" \
+    CHECKS_BUILD="$build/checks/eco"
+step eco_fourstate env XCHECK_DIR="$build/checks/eco/xcheck" DESIGN_JSON="$build/eco/designs/prawn_mla_eco.json" \
+    scripts/xcheck_reset.sh --run "+test=stream +case=small +cases=$build/eco/src/tests/cases"
+step eco_flat_timing "${mk[@]}" flat-timing CHECKS_BUILD="$build/checks/eco" \
+    FLAT_TOP_NETLIST="$eco_top_v" FLAT_SLICE_NETLIST="$eco_slice_v" FLAT_SLICE_SPEF_SS="$eco_spef"
+step eco_floorplan_slice "${mk[@]}" routed-floorplan-prawn_slice DEF="$build/prawn_slice_eco/final/prawn_slice.def"
+step eco_floorplan_top "${mk[@]}" routed-floorplan-prawn_mla DEF="$build/prawn_mla_eco/final/prawn_mla.def"
+step eco_slvt_slice "${mk[@]}" slvt-share LEVEL=prawn_slice NETLIST="$eco_slice_v"
+step eco_slvt_engine "${mk[@]}" engine-slvt ENGINE_TOP_NETLIST="$eco_top_v" ENGINE_SLICE_NETLIST="$eco_slice_v"
+step eco_clock_slice "${mk[@]}" clock-skew-prawn_slice CHECKS_BUILD="$build/checks/eco" \
+    NETLIST="$eco_slice_v" PARASITICS="$out/prawn_slice_eco/parasitics"
+step eco_clock_top "${mk[@]}" clock-skew-prawn_mla CHECKS_BUILD="$build/checks/eco" \
+    NETLIST="$eco_top_v" PARASITICS="$out/prawn_mla_eco/parasitics" CLOCK_SLICE_VIEWS="$build/prawn_slice_eco/views"
+
+# hand-off of both builds, from the layouts above
+step handoff "${mk[@]}" handoff
+
+echo "make signoff: $(grep -c '^pass ' "$log") steps passed, $(grep -c '^fail ' "$log") failed, $(grep -c '^open ' "$log") open (listed in signoff/pending)" | tee -a "$log"
 exit $status

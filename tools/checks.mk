@@ -118,7 +118,9 @@ CLOCK_CORNERS := SS FF
 clock_netlist = $(if $(NETLIST),$(NETLIST),$(BUILD)/$(1)/final/$(1).v)
 clock_parasitics = $(if $(PARASITICS),$(PARASITICS),$(BUILD)/signoff/$(1)/parasitics)
 clock_libs_prawn_slice = $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
-clock_libs_prawn_mla = $(ASAP7_LIB)/fakeram7_64x256.lib $(BUILD)/prawn_slice/views/prawn_slice_$$view.lib
+# CLOCK_SLICE_VIEWS names the late change's slice views in place of the frozen ones
+CLOCK_SLICE_VIEWS ?= $(BUILD)/prawn_slice/views
+clock_libs_prawn_mla = $(ASAP7_LIB)/fakeram7_64x256.lib $(CLOCK_SLICE_VIEWS)/prawn_slice_$$view.lib
 clock_blocks_prawn_mla = prawn_slice
 clock_result_prawn_mla = $(CHECKS_BUILD)/prawn_slice/clock/$$corner/clock.log
 
