@@ -1,5 +1,5 @@
 diff --git a/tb/prawn_tb.sv b/tb/prawn_tb.sv
-index 5683fe7..c746b8b 100644
+index 28c69cf..dc1fe1d 100644
 --- a/tb/prawn_tb.sv
 +++ b/tb/prawn_tb.sv
 @@ -29,6 +29,7 @@ module prawn_tb;
@@ -10,7 +10,7 @@ index 5683fe7..c746b8b 100644
  
    // clocks
    real clk_period = 0.901;
-@@ -297,10 +298,13 @@ module prawn_tb;
+@@ -300,10 +301,13 @@ module prawn_tb;
    // register shadows for the checks
    logic [31:0] shadow_out_rows = 32'd8;
    logic [31:0] shadow_scale = SCALE_RESET;
@@ -24,7 +24,7 @@ index 5683fe7..c746b8b 100644
    endtask
  
    function automatic void shadow_write(logic [11:0] address, logic [31:0] data);
-@@ -308,6 +312,10 @@ module prawn_tb;
+@@ -311,6 +315,10 @@ module prawn_tb;
        shadow_out_rows = {28'd0, data[3:0]};
      if (address == ADDR_SCALE)
        shadow_scale = data;
@@ -35,7 +35,7 @@ index 5683fe7..c746b8b 100644
    endfunction
  
    // run control
-@@ -762,18 +770,29 @@ module prawn_tb;
+@@ -774,18 +782,29 @@ module prawn_tb;
            in_index >= int'(reg_mem[3 * reg_next])) begin
          int epoch;
          int slot;
@@ -73,7 +73,7 @@ index 5683fe7..c746b8b 100644
              reg_next++;
            end
          end
-@@ -1110,7 +1129,7 @@ module prawn_tb;
+@@ -1143,7 +1162,7 @@ module prawn_tb;
      for (int i = 0; i < 7; i++)
        reg_check(readable[i], reset_value[i], "reset value");
      for (int h = 0; h < 16; h++)
@@ -82,7 +82,7 @@ index 5683fe7..c746b8b 100644
  
      // read-only registers ignore writes
      reg_write(ADDR_ID, 32'hFFFFFFFF);
-@@ -1122,7 +1141,9 @@ module prawn_tb;
+@@ -1155,7 +1174,9 @@ module prawn_tb;
      for (int i = 0; i < 7; i++)
        reg_check(readable[i], reset_value[i], "after writes to read-only registers");
      for (int h = 0; h < 16; h++)
@@ -93,7 +93,24 @@ index 5683fe7..c746b8b 100644
  
      // OUT_ROWS
      for (int value = 1; value <= 8; value++) begin
-@@ -1289,7 +1310,7 @@ module prawn_tb;
+@@ -1228,9 +1249,13 @@ module prawn_tb;
+         if (seq_status[i] != RESP_OKAY)
+           fail($sformatf("SINK[%0d] sequence: transfer %0d to 0x%03h ended with %s", h, i, seq_addr[i],
+                          resp_name(seq_status[i])));
+-      if (seq_rdata[1] !== value || seq_rdata[2] !== 32'd0 || seq_rdata[4] !== ID_VALUE || seq_rdata[5] !== 32'd0)
+-        fail($sformatf("SINK[%0d] sequence: SCALE %h, SINK %h, ID %h, SINK after a write %h; expected %h, 0, %h, 0",
+-                       h, seq_rdata[1], seq_rdata[2], seq_rdata[4], seq_rdata[5], value, ID_VALUE));
++      if (seq_rdata[1] !== value || seq_rdata[2] !== shadow_sink[h] || seq_rdata[4] !== ID_VALUE ||
++          seq_rdata[5] !== ~value)
++        fail($sformatf("SINK[%0d] sequence: SCALE %h, SINK %h, ID %h, SINK after a write %h; expected %h, %h, %h, %h",
++                       h, seq_rdata[1], seq_rdata[2], seq_rdata[4], seq_rdata[5], value, shadow_sink[h], ID_VALUE,
++                       ~value));
++      // the head's sink goes back to what it held, so that the cases after it see no sink
++      reg_write(sink, shadow_sink[h]);
+     end
+     reg_write(ADDR_SCALE, 32'h5A5A_A5A5);
+ 
+@@ -1354,7 +1379,7 @@ module prawn_tb;
          3: if (reg_next >= reg_count) reg_check(ADDR_SCALE, shadow_scale, "SCALE during traffic");
          4: bad_access($urandom_range(1), 12'h0F0, SIZE_WORD, "unlisted during traffic");
          5: reg_write(ADDR_ERROR, 32'd0);
@@ -102,7 +119,7 @@ index 5683fe7..c746b8b 100644
          default: if (reg_next >= reg_count) reg_write(ADDR_SCALE, shadow_scale);
        endcase
        wait_hclk($urandom_range(6));
-@@ -1504,6 +1525,128 @@ module prawn_tb;
+@@ -1573,6 +1598,128 @@ module prawn_tb;
      end
    endtask
  
@@ -231,7 +248,7 @@ index 5683fe7..c746b8b 100644
    initial begin : main
      string test;
      string name;
-@@ -1542,6 +1685,7 @@ module prawn_tb;
+@@ -1611,6 +1758,7 @@ module prawn_tb;
        "reset_ahb": test_reset_ahb();
        "reset_sweep": test_reset_sweep();
        "reset_min": test_reset_min();
