@@ -79,6 +79,10 @@ clocks=($EQUIV_CLOCKS)
   if [ -n "${EQUIV_CONSTANTS:-}" ]; then
     echo "constants: {$(echo "$EQUIV_CONSTANTS" | sed 's/=/: /g; s/ \([^ :]*:\)/, \1/g')}"
   fi
+  # the reset that the run starts from, where the checker asks for one
+  if [ -n "${EQUIV_RESET:-}" ]; then
+    echo "reset: {$(echo "$EQUIV_RESET" | sed 's/=/: /g; s/ \([^ :]*:\)/, \1/g')}"
+  fi
   if [ -n "${EQUIV_IGNORED_CELLS:-}" ]; then
     echo "ignored_cells: $(quoted $EQUIV_IGNORED_CELLS)"
   fi
