@@ -2,10 +2,16 @@
 # constraints are read and the wires estimated.
 #
 # Each slice's clock pin has joined the clock port's net. It gets a chain of
-# SLICE_CLOCK_STAGES buffers (at least two) of its own, along the spine's axis
-# up to the pin's row and across to the pin, from beside the port to beside
-# the pin, so that no wire runs far unbuffered. Branches that reach their
-# slice early get more stages until the four arrive together.
+# buffers of its own from beside the port to beside the pin. All four chains
+# are drawn to the same length: up the spine's axis to a turning row, back
+# down to the pin's row where that lies below it, and across to the pin. The
+# longest branch turns at its own pin's row; the others turn further up, so
+# that each branch has the same wire and the same number of stages, one each
+# SLICE_CLOCK_SEGMENT um (at least SLICE_CLOCK_STAGES). Branches of equal wire
+# scale alike between the corners: when the short branches were padded with
+# buffers to meet the long ones at the slow corner, they arrived up to 43 ps
+# early at the fast corner, where a buffer is nearly twice as fast and a wire
+# is not. Any branch still early gets more stages until the four arrive together.
 # The slice's own tree then adds the insertion delay that its timing view
 # gives. The register tree is delayed at its root, or the branches at theirs,
 # until the slices' registers and the spine's registers meet as nearly as the
@@ -16,6 +22,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set branch_cell [expr {[info exists ::env(SLICE_CLOCK_CELL)] ? $::env(SLICE_CLOCK_CELL) : "BUFx12f_ASAP7_75t_R"}]
 set chain_stages [expr {[info exists ::env(SLICE_CLOCK_STAGES)] ? $::env(SLICE_CLOCK_STAGES) : 4}]
+set segment_um [expr {[info exists ::env(SLICE_CLOCK_SEGMENT)] ? $::env(SLICE_CLOCK_SEGMENT) : 60.0}]
 # balance is left alone within this many ps
 set balance_band 12.0
 
@@ -76,29 +83,47 @@ foreach iterm [[$block findNet $clock_name] getITerms] {
 }
 if {$tree_root eq ""} { utl::error FLW 515 "the register tree's root was not found on $clock_name" }
 
-set first_stages {}
-set leaf_pins {}
+# every branch is drawn as long as the longest: rise to the pin's row plus the
+# run across
+set pin_points {}
+set branch_um 0.0
 foreach entry $::hard_block_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
   lassign [[$inst findITerm $pin_name] getAvgXY] ok px py
   set px [expr {double($px) / $dbu}]
   set py [expr {double($py) / $dbu}]
-  # along the spine's axis to the pin's row, then across to the pin
-  set rise [expr {abs($py - $root_y)}]
+  lappend pin_points [list $px $py]
+  set branch_um [expr {max($branch_um, abs($py - $root_y) + abs($px - $root_x))}]
+}
+set stages [expr {max($chain_stages, int(ceil($branch_um / $segment_um)))}]
+utl::info FLW 518 [format "slice clock branches: %.1f um each, %d stages" $branch_um $stages]
+
+set first_stages {}
+set leaf_pins {}
+foreach entry $::hard_block_clock_pins point $pin_points {
+  lassign $entry inst_name pin_name net_name
+  lassign $point px py
+  set up [expr {$py > $root_y ? 1 : -1}]
   set run [expr {abs($px - $root_x)}]
-  set length [expr {$rise + $run}]
+  # the turning row: beyond the pin's row by half of what the branch lacks
+  set rise [expr {abs($py - $root_y)}]
+  set over [expr {($branch_um - $rise - $run) / 2.0}]
+  set turn [expr {$rise + $over}]
   set load "$inst_name/$pin_name"
   lappend leaf_pins $load
   # the first stage sits beside the port, so that the port's own net stays
   # short, the last 4 um short of the pin, and the others evenly between
-  for {set k $chain_stages} {$k >= 1} {incr k -1} {
-    set way [expr {2.0 + ($length - 6.0) * ($k - 1) / ($chain_stages - 1)}]
-    if {$way <= $rise} {
+  for {set k $stages} {$k >= 1} {incr k -1} {
+    set way [expr {2.0 + ($branch_um - 6.0) * ($k - 1) / ($stages - 1)}]
+    if {$way <= $turn} {
       set x $root_x
-      set y [expr {$root_y + ($py > $root_y ? $way : -$way)}]
+      set y [expr {$root_y + $up * $way}]
+    } elseif {$way <= $turn + $over} {
+      set x $root_x
+      set y [expr {$root_y + $up * ($turn - ($way - $turn))}]
     } else {
-      set x [expr {$root_x + ($px > $root_x ? 1 : -1) * ($way - $rise)}]
+      set x [expr {$root_x + ($px > $root_x ? 1 : -1) * ($way - $turn - $over)}]
       set y $py
     }
     set buffer [insert_buffer -buffer_cell $branch_cell -load_pins [list $load] -location [list $x $y] \
