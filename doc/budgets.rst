@@ -117,12 +117,19 @@ difference                                     size                       figure
 =============================================  =========================  =========================================
 north slices snapped onto the top's M4 tracks  0.024 um lower             Top floorplan and power plan, Slices
 tile-buffer columns, 6 SRAMs west and 5 east   offset by 32.4 um          Top floorplan and power plan, Tile buffer
-clock arrival at the four slice clock pins     326 to 334 ps, 8 ps apart  exp_topgrt6, an estimate
+clock arrival at the four slice clock pins     387 to 394 ps (SS),        top_k (Whole sign-off runs with
+                                               222 to 226 ps (FF)         --record), flow extraction
 worst boundary end at the top before the ECO   u_slice_1 (SE) outputs     top_whole_4, top_t2_check
 =============================================  =========================  =========================================
 
-The 8 ps between the branch arrivals lies within the 20 ps of skew between
-the levels that the minimum output delay allows. The worst end of the top in
+The branches to the four clock pins are drawn to one length with one stage
+every 60 um, so their arrivals scale alike between the corners: 7 ps apart
+at SS and 4.5 ps at FF. The slices' registers then lie 8.0 to 15.0 ps (SS)
+and 11.3 to 15.8 ps (FF) before the mean of the spine's registers, within
+the 20 ps of skew between the levels that the minimum output delay allows
+(make clock-skew-prawn_mla on top_k). Before, with padded branches of
+unequal wire, they lay up to 22.0 ps off at FF, and flat timing at FF then
+still met hold (+7.6 ps); on top_k it meets hold by +6.7 ps at FF. The worst end of the top in
 top_whole_4 (setup -29.4 ps, ``u_slice_1/st_nan[0]``) and in top_t2_check
 (``u_slice_1/ho_data[11]``) lay behind 17 and 18 hold buffers that the fast
 corner asked for, not behind a longer wire. The records give no figure for

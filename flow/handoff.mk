@@ -20,8 +20,19 @@ handoff_variant_eco := base
 handoff_slice_results = $(HANDOFF_SLICE_BUILD_$(1))/pnr/results/asap7/prawn_slice/$(handoff_variant_$(1))
 handoff_top_results = $(HANDOFF_TOP_BUILD_$(1))/pnr/results/asap7/prawn_mla/$(handoff_variant_$(1))
 HANDOFF_VIEWS := prawn_slice.lef prawn_slice_slow.lib prawn_slice_fast.lib prawn_slice_typical.lib
-HANDOFF_FILES := prawn_slice.gds prawn_mla.gds $(HANDOFF_VIEWS) prawn_slice.v prawn_mla.v \
-	prawn_slice.spef prawn_mla.spef prawn_slice_func.sdc prawn_slice_shift.sdc prawn_mla_func.sdc prawn_mla_shift.sdc
+HANDOFF_FILES := prawn_slice.odb prawn_mla.odb prawn_slice.gds prawn_mla.gds $(HANDOFF_VIEWS) prawn_slice.v prawn_mla.v \
+	prawn_slice.spef prawn_mla.spef prawn_slice_func.sdc prawn_slice_shift.sdc prawn_mla_func.sdc prawn_mla_shift.sdc \
+	prawn_slice_budgets.rst $(addprefix flat_timing/,$(addsuffix .log,SS-func FF-func SS-shift FF-shift)) \
+	$(foreach level,prawn_slice prawn_mla,$(level)_signoff.json $(level)_ir_VDD.log $(level)_ir_VSS.log)
+
+# Results that make signoff leaves for each build: flat timing across both
+# levels, and each level's sign-off report with its static drop.
+HANDOFF_FLAT_frozen ?= $(BUILD)/checks/frozen/prawn_mla/flat
+HANDOFF_FLAT_eco ?= $(BUILD)/checks/eco/prawn_mla/flat
+HANDOFF_SIGNOFF_prawn_slice_frozen ?= $(BUILD)/signoff/prawn_slice
+HANDOFF_SIGNOFF_prawn_mla_frozen ?= $(BUILD)/signoff/prawn_mla
+HANDOFF_SIGNOFF_prawn_slice_eco ?= $(BUILD)/signoff/prawn_slice_eco
+HANDOFF_SIGNOFF_prawn_mla_eco ?= $(BUILD)/signoff/prawn_mla_eco
 
 # The flow extracts only a route that its own check passes, and a SPEF left
 # from an earlier route would not match the database, so either case fails.
@@ -59,7 +70,9 @@ handoff-files-frozen handoff-files-eco: handoff-files-%:
 	rm -rf $(HANDOFF_DIR)/$*
 	mkdir -p $(HANDOFF_DIR)/$*
 
-	# layouts and netlists
+	# databases, layouts and netlists
+	cp $(call handoff_slice_results,$*)/6_final.odb $(HANDOFF_DIR)/$*/prawn_slice.odb
+	cp $(call handoff_top_results,$*)/6_final.odb $(HANDOFF_DIR)/$*/prawn_mla.odb
 	cp $(call handoff_slice_results,$*)/6_final.gds $(HANDOFF_DIR)/$*/prawn_slice.gds
 	cp $(call handoff_slice_results,$*)/6_final.v $(HANDOFF_DIR)/$*/prawn_slice.v
 	cp $(call handoff_top_results,$*)/6_final.gds $(HANDOFF_DIR)/$*/prawn_mla.gds
@@ -77,6 +90,26 @@ handoff-files-frozen handoff-files-eco: handoff-files-%:
 	cp $(ROOT)/constraints/prawn_slice_shift.sdc $(HANDOFF_DIR)/$*/prawn_slice_shift.sdc
 	cp $(TOP_SDC) $(HANDOFF_DIR)/$*/prawn_mla_func.sdc
 	cp $(ROOT)/constraints/prawn_mla_shift.sdc $(HANDOFF_DIR)/$*/prawn_mla_shift.sdc
+
+	# the slice's port budgets, which its constraints apply
+	cp $(ROOT)/doc/budgets.rst $(HANDOFF_DIR)/$*/prawn_slice_budgets.rst
+
+	# flat timing and the sign-off reports with the static drop, from make signoff
+	mkdir -p $(HANDOFF_DIR)/$*/flat_timing
+	for run in SS-func FF-func SS-shift FF-shift; do \
+		cp $(HANDOFF_FLAT_$*)/$$run/flat.log $(HANDOFF_DIR)/$*/flat_timing/$$run.log \
+		|| { echo "handoff: no flat timing of $$run in $(HANDOFF_FLAT_$*); make signoff runs it" >&2; exit 1; }; \
+	done
+	for level in prawn_slice prawn_mla; do \
+		case $$level-$* in \
+			prawn_slice-frozen) dir=$(HANDOFF_SIGNOFF_prawn_slice_frozen) ;; prawn_mla-frozen) dir=$(HANDOFF_SIGNOFF_prawn_mla_frozen) ;; \
+			prawn_slice-eco) dir=$(HANDOFF_SIGNOFF_prawn_slice_eco) ;; prawn_mla-eco) dir=$(HANDOFF_SIGNOFF_prawn_mla_eco) ;; \
+		esac; \
+		{ cp $$dir/report.json $(HANDOFF_DIR)/$*/$${level}_signoff.json && \
+		  cp $$dir/ir/VDD.log $(HANDOFF_DIR)/$*/$${level}_ir_VDD.log && \
+		  cp $$dir/ir/VSS.log $(HANDOFF_DIR)/$*/$${level}_ir_VSS.log; } \
+		|| { echo "handoff: no sign-off report or static drop of $$level in $$dir; make signoff runs them" >&2; exit 1; }; \
+	done
 
 	# parasitics, both levels tried before either failure stops the target
 	status=0; \
