@@ -110,3 +110,87 @@ holds and the complement written to it, and writes the head's sink back
 afterwards (commit 5e15672). The same check then passed 15 of 15 runs
 (``so_eco_bench2``). The bench had not failed in ``make eco-bench`` because
 that target ran before commit 111a9b3.
+
+Top, whole run top_rec
+----------------------
+
+``signoff run signoff/prawn_mla.toml -j 4 --record`` on top_k, with the
+slice's run slice_rec under ``build/signoff/prawn_slice`` for the level
+check: 130 minutes (the DRC check alone about 55), peak memory in use 32.7 GB. While its DRC check ran (the
+last 40 minutes, about 14 GB in use), the static drop experiments below ran
+beside it, each a single solver of about 1 to 3 GB.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 814 s
+   PASS  lvs          7 of 7 items passed, 1375 s
+   PASS  clocks       16 of 16 items passed, 1960 s
+   PASS  routing      6 of 6 items passed, 2231 s
+   FAIL  ir           0 of 2 items passed, 2456 s
+           fail drop/VDD: 3.9901 % (at most 1.5), 27.9 mV at u_slice_1 (379.296, 128.877)
+           fail drop/VSS: 2.8043 % (at most 1.5), 19.6 mV at u_slice_2 (86.4, 389.883)
+   PASS  gatesim      24 of 24 items passed, 2876 s
+   OPEN  mutants      1 of 2 items passed, 4441 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 7796 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=37029 die_area_um2=2.4142e+05 core_area_um2=59629 cell_area_um2=10144 wire_length_um=1.5837e+06 power_mw=805.56 period_ns=0.901 setup_slack_ns=0.028609 hold_slack_ns=0.003523 timed_endpoints=83761 exceptions=17 excepted_endpoints=1591 max_delays_ns=0.9 token_lane_cycles=2304
+   SIGNOFF FAIL prawn_mla (not signed off): 27 passed; failed: ir; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but the static drop passes or is open on its row: setup +28.6
+ps at SS (``out_ready`` to ``u_output.out_last``), hold +3.5 ps at FF (at a
+tile-buffer SRAM input), clock slew 41.2 ps at TT, port-register skew 15.2
+ps at SS, LVS (the slices traced to their pins), DRC, routing, gate
+simulation, and the level check, which reads the slice's run slice_rec as
+PASS on the same GDS and RTL. The goals pass: 2,304 token-lane cycles, 64
+lanes, and the die, 465.696 x 518.4 um = 241,416.8 um2 against 241,417. The mutant bar stays open on its 'tool:' row.
+The static drop fails; the next section gives its cause, and the row
+``prawn_mla:ir`` now holds it as a 'tool:' row, so the same run would end
+OPEN. The 21 figures are the rows of ``runs/signoff.csv`` for
+``prawn_mla``.
+
+Top static drop
+---------------
+
+With the slice signed off, the top's power and drop checks count each slice
+with its own run's power (175.2 mW, "each prawn_slice counts with the 175.2
+mW of its own run"); the earlier top runs took the slice's power from its
+typical view, and read 1.35% (top_whole_5). The engine then draws 0.806 W,
+about 3.3 W/mm2, and the check reads 3.99% on VDD and 2.80% on VSS, each at
+a slice instance.
+
+The command's solver netlist of the top (written by the same solver,
+``write_pg_spice``, on the run's own database) shows how a slice is fed: its
+whole current enters one node, joined by 1 mOhm to one node on each of the
+slice's 48 M6 pin stripes, at the instance's centre x (86.4 um in
+``u_slice_0``). The current therefore runs along the 0.288 um stripes
+(1.32 Ohm/um) from the nearest M7 straps to that x, and down one column of
+the grid. For ``u_slice_0`` the nearest VDD straps lie 4.4 and 6.4 um from
+it, the nearest VSS strap 1.0 um; for ``u_slice_1`` VDD 5.1 and 5.7 um, VSS
+0.3 um. The drops follow those distances:
+
+=====================================================  ==========  ==========
+case (the command's solver on the run's database)      VDD         VSS
+=====================================================  ==========  ==========
+as run (top_rec)                                       3.99%       2.80%
+slices at no power                                     0.85%       --
+M8 and M9 at half their resistance                     3.51%       --
+M7, V6 and V7 at half their resistance                 3.82%       --
+M6 at half its resistance                              2.53%       --
+VSS strap 0.3 um from the centre x (u_slice_1, 3)      --          1.63%
+=====================================================  ==========  ==========
+
+Half of M6's resistance alone removes most of the excess, and even a strap
+0.3 um from the tap leaves 11.4 mV (1.63%), since all of a slice's 250 mA
+then comes down one column of the grid. The real slice draws its current at
+every M7 via over its area (16 straps by 48 stripes a net), as the spine's
+cells do at about the same density; their worst node reads 1.36% in the same
+run. The place and route tool's solver reads 0.93% on the same layout,
+resistances and sources, but it does not show its model of a block, and it
+reads the spine's cells at 0.41% where the command reads 1.36%, so it is no
+stand-in. The row ``prawn_mla:ir`` is a 'tool:' row with these figures. A
+grid with straps of both nets at each slice's centre x would shorten the
+stripe path in the command's model, but not the single column; it was not
+tried.
