@@ -9,8 +9,11 @@ EQUIV_RSS_GB ?= 8
 # bank_rdata in the merge), which synthesis may fill with any value.
 EQUIV_GOLDEN_X ?= dont_care
 
-# EQUIV_RESET=rst_n=0 starts both designs from the reset
+# EQUIV_RESET=rst_n=0 starts both designs from the reset, held for
+# EQUIV_RESET_CYCLES clock edges: the slice's reset passes two flops, and its
+# clock gates need three edges low
 EQUIV_RESET ?=
+EQUIV_RESET_CYCLES ?= 8
 
 # tap cells have no pins and no function
 EQUIV_IGNORED_CELLS ?= TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL
@@ -22,7 +25,7 @@ EQUIV_NETLIST_prawn_mla ?= $(TOP_BUILD)/place/prawn_mla.v
 equiv_run = @test -f $(2) || { echo "equiv: no netlist $(2), run the flow for $(1) first"; exit 1; }; \
 	env EQUIV_TOP='$(1)' EQUIV_FILES='$(4)' EQUIV_LIBS='$(5)' EQUIV_CLOCKS='$(6)' \
 	EQUIV_REMOVE_PORTS='$(7)' EQUIV_CONSTANTS='scan_en=0' EQUIV_GOLDEN_X='$(EQUIV_GOLDEN_X)' \
-	EQUIV_RESET='$(EQUIV_RESET)' \
+	EQUIV_RESET='$(EQUIV_RESET)' EQUIV_RESET_CYCLES='$(EQUIV_RESET_CYCLES)' \
 	EQUIV_IGNORED_CELLS='$(EQUIV_IGNORED_CELLS)' \
 	EQUIV_THREADS='$(EQUIV_THREADS)' EQUIV_WALL_S='$(EQUIV_WALL_S)' EQUIV_RSS_GB='$(EQUIV_RSS_GB)' \
 	$(TOOLS_DIR)/equiv_run.sh $(BUILD)/$(1)/equiv $(2) $(3)

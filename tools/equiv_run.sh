@@ -82,6 +82,7 @@ clocks=($EQUIV_CLOCKS)
   # the reset that the run starts from, where the checker asks for one
   if [ -n "${EQUIV_RESET:-}" ]; then
     echo "reset: {$(echo "$EQUIV_RESET" | sed 's/=/: /g; s/ \([^ :]*:\)/, \1/g')}"
+    echo "reset_cycles: ${EQUIV_RESET_CYCLES:-8}"
   fi
   if [ -n "${EQUIV_IGNORED_CELLS:-}" ]; then
     echo "ignored_cells: $(quoted $EQUIV_IGNORED_CELLS)"
