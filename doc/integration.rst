@@ -15,9 +15,9 @@ follows:
 =========================================  ====================================================
 runs                                       run record
 =========================================  ====================================================
-slice_p1_check, slice_p2_check,            Partial sign-off runs on the flow of commit 45a39a0
-top_p1_check, top_p2_check, flat timing
-slice_whole_4, top_whole_4                 Third whole sign-off runs
+slice_rec, top_rec, top_k, flat timing     Whole sign-off runs with --record, and the top's
+and clock checks on top_k                  clock branches
+slice_eco6, slice_eco7                     Sign-off runs on the closed slice
 landing checks of 45a39a0                  Slice setup repair at placement
 first top routes (spine chains, shift)     First top routes
 own checks (slice chain polarity)          Own checks on the placed slice
@@ -129,20 +129,30 @@ with 16 um pads. Each bump is modelled as source points on the M9 straps of
 its net under its pad (``flow/prawn_mla/power_sources.toml``, 996 VDD and
 984 VSS points).
 
-The 3% static drop is shared between the levels:
+The 3% static drop is shared evenly between the levels:
 
 =====  =====  ====================================================================
-level  share  latest figure
+level  share  figure
 =====  =====  ====================================================================
-slice  1.3%   VDD 1.52%, VSS 1.27% at clock leaf buffers mid-slice (slice_whole_4)
-top    1.7%   VDD 1.25%, VSS 1.11% (top_whole_4)
-sum    3.0%   VDD 2.77%, VSS 2.38%
+slice  1.5%   VDD 1.39%, VSS 1.30% at clock leaf buffers mid-slice (slice_rec)
+top    1.5%   VDD 3.99%, VSS 2.80% at the slices (top_rec), in the
+              command's model of a block; the spine's cells 1.36%
+sum    3.0%   VDD 5.38%, VSS 4.10% as the command reads them
 =====  =====  ====================================================================
 
-Both figures are estimates on earlier layouts, and the slice's VDD drop
-exceeds its share. The same runs gave a power of 190.8 mW for the slice and
-104.4 mW for the top at TT over the workload window, with the slices' and
-SRAMs' power taken from their views, also estimates.
+The top's figure rests on the command's model of a hardened block, which
+takes a slice's whole current at one node on each of its M6 pin stripes, at
+the instance's centre x (row ``prawn_mla:ir`` of ``signoff/pending`` and
+the record Whole sign-off runs with --record, section Top static drop). A
+chip-level analysis should feed the slice at its M7 vias, or from its own
+grid.
+
+Both figures are estimates: the SRAM and register-file models are typical
+only, and the bumps are the modelled checkerboard above. The same runs gave
+a power of 175.2 mW for the slice and 805.6 mW for the engine at TT over the
+workload window, each slice counted with its own run's power and the SRAMs'
+from their views, also estimates.
+
 
 Clocks and resets
 -----------------
@@ -150,10 +160,10 @@ Clocks and resets
 ``clk`` drives the spine, the four slices and the register bank. ``hclk``
 drives only the AHB-Lite slave and its half of the register bridge. The
 engine builds its own clock tree from each pin, with balanced branches to
-the four slices' clock pins. The insertion delay from ``clk`` to the
-registers was 790 ps at SS with 135 ps of skew in top_whole_4, and the build
-of ffb6101 balanced the slices' registers at 842 ps against 849 ps for the
-spine's. The chip's tree must allow for this delay at the ``clk`` pin,
+the four slices' clock pins, drawn to one length. The mean insertion delay
+from ``clk`` to the spine's registers is 800.9 ps at SS and 463.7 ps at FF,
+and the slices' registers lie 8.0 to 15.8 ps before that mean at both
+corners (top_k, on the flow's extraction). The chip's tree must allow for this delay at the ``clk`` pin,
 because the port budgets above count from the registers, not from the pin.
 
 Every flop resets synchronously. Each raw reset enters a two-flop
@@ -194,6 +204,7 @@ chains                count   clock  flops a chain       figure from
 spine chain 0         1       hclk   109                 first top routes
 spine chains 1 to 27  27      clk    484                 first top routes
 slice chains          4 x 64  clk    431 or 432          landing checks of 45a39a0
+slice chains, ECO     4 x 64  clk    up to 482           ECO stage of the late change
 limit                 --      --     500 top, 450 slice  --
 ====================  ======  =====  ==================  =========================
 
@@ -210,15 +221,19 @@ Views
 ``make handoff`` builds both databases from the repository with the flow's
 own targets and writes their views into ``build/handoff/frozen`` (the frozen
 RTL) and ``build/handoff/eco`` (the late sink-logit change). Nothing in those
-folders is committed. The slice views are written from the final database
-(``SLICE_VIEW_DB=6_final.odb``). ``HANDOFF_BUILDS`` names the builds
-(``frozen eco`` by default), and the target stops with a plain message while
-the late-change targets are not defined. ``make handoff-files-frozen`` copies
-the views of a finished build alone.
+folders is committed. The frozen layouts are those of the closure ECO (flow
+variant eco), and the slice views are written from the closed slice with the
+flow's extraction of it, one corner a session, from constraints without
+``set_driving_cell``. ``HANDOFF_BUILDS`` names the builds (``frozen eco`` by
+default). ``make handoff-files-frozen`` and ``make handoff-files-eco`` copy
+the views of a finished build alone. ``make signoff`` ends with ``make
+handoff``.
 
 =======================  ===================================  =======================  ========================================
 file                     content                              corner or mode           built by (frozen, late change)
 =======================  ===================================  =======================  ========================================
+prawn_mla.odb            engine database, closed              --                       prawn_mla-final, prawn_mla_eco-final
+prawn_slice.odb          slice database, closed               --                       prawn_slice-final, prawn_slice_eco-final
 prawn_mla.gds            engine layout, slices merged         --                       prawn_mla-final, prawn_mla_eco-final
 prawn_slice.gds          slice layout                         --                       prawn_slice-final, prawn_slice_eco-final
 prawn_mla.v              engine netlist, slices as cells      --                       prawn_mla-final, prawn_mla_eco-final
@@ -233,17 +248,24 @@ prawn_mla_func.sdc       engine constraints                   func              
 prawn_mla_shift.sdc      engine constraints                   shift                    copied from the repository
 prawn_slice_func.sdc     slice constraints                    func                     copied from the repository
 prawn_slice_shift.sdc    slice constraints                    shift                    copied from the repository
+prawn_slice_budgets.rst  slice port budgets and outline       func, shift              copied from the repository
+flat_timing/RUN.log      flat timing of both levels           SS, FF; func, shift      flat-timing (make signoff)
+LEVEL_signoff.json       sign-off report of each level        all                      signoff run (make signoff)
+LEVEL_ir_VDD.log, _VSS   static drop of each level            TT                       signoff run (make signoff)
 MANIFEST                 sha256 of every file, the commit     --                       handoff
 =======================  ===================================  =======================  ========================================
 
-Each slice timing model is written in a session of its own from the routed
-database, with propagated clocks and wire estimates, not extracted
-parasitics. The SRAM and register-file models are typical only, so every
-timing model and every figure that rests on them is an estimate. The flow
-extracts only a route without violations. Where the route keeps shorts the
-target fails on that SPEF by name and writes no MANIFEST. The slice's route
-keeps them today (2,652 router violations in slice_p1_check, 2,451 after its
-ECO stage in slice_p2_check), so the slice SPEF is not handed off.
+The flat timing results and the sign-off reports are those that ``make
+signoff`` writes before it hands off (``build/checks/frozen``,
+``build/checks/eco``, ``build/signoff/NAME``); without them the target stops
+with a message that names the missing file.
+
+Which figures are estimates: every timing model and every figure that rests
+on the SRAM and register-file models (typical only), that is power, static
+drop and the paths through the macros; the drop also rests on the modelled
+bumps. The SPEF is the flow's extraction with one RC set; sign-off extracts
+on its own. The handoff target fails by name on a SPEF older than its
+database, and then writes no MANIFEST.
 
 The constraints count the port budgets from ``at_mean_arrival``, a procedure
 that they source from the sign-off installation. A chip-level run needs that
@@ -256,38 +278,20 @@ Timing at hand-off
 =============================  ==============================  ============================  ====================================
 run                            setup                           hold                          also
 =============================  ==============================  ============================  ====================================
-slice_p1_check                 +5.4 ps at SS                   +6.3 ps at FF                 slews over 0.32 ns on 119 pins at SS
-slice_p2_check (slice ECO)     +8.2 ps at SS                   +8.7 ps                       slews over 0.32 ns on 25 pins at SS
-top_p1_check                   +46.6 ps                        -3.4 ps at FF on 4 ends       clocks 16 of 16 items
-top_p2_check (top ECO)         +46.5 ps                        +9.8 ps                       36 of 36 timing items
-flat timing after the top ECO  +4.8 ps, every mode and corner  -8.0 ps at FF func (in_data)  hold misses only at input ports
+slice_rec (whole, signed off)  +2.9 ps at SS                   +4.4 ps at FF                 static drop 1.39%, clocks pass
+top_rec (whole)                +28.6 ps at SS                  +3.5 ps at FF                 drop open (tool), mutants open   
+flat timing on top_k           +4.5 ps, every mode and corner  +6.7 ps at FF                 both levels in one session
 =============================  ==============================  ============================  ====================================
-
-The flat run's other hold misses are -7.7 ps at SS in mode func
-(``in_valid``) and -1.7 ps at SS and -6.0 ps at FF in mode shift
-(``scan_in``). The slice figures come from a layout with shorts.
-
-``prawn_slice-final`` and ``prawn_mla-final`` run no ECO stage, because each
-ECO needs the parasitics of a sign-off run first. The frozen views from
-``make handoff`` are therefore those of the builds that slice_p1_check and
-top_p1_check judged, not of the ECO runs.
 
 Open for integration
 --------------------
 
-* Flat timing at chip level. The engine's flat run misses hold at its input
-  ports by up to 8.0 ps against the mean arrival of all registers, slices
-  included. The chip's own clock arrival at the pins sets the real budget.
+* Flat timing at chip level. The engine's own flat run counts its ports
+  from the mean arrival of all its registers; the chip's clock arrival at
+  the pins sets the real budget.
 * Static drop with the chip's real bump map and package. The figures above
-  rest on the modelled checkerboard, and the slice's VDD drop (1.52%) is
-  over its 1.3% share.
-* The slice's route keeps shorts, so its LVS, DRC and router checks fail,
-  and its SPEF is not handed off. A chip-level extraction of the slice is
-  needed once the route is clean.
-* Slews over 0.32 ns inside the slice at SS (119 pins in slice_p1_check,
-  25 after its ECO stage), mostly at scan inputs.
-* The frozen hand-off has no ECO stage, so the engine it delivers keeps the
-  hold miss of top_p1_check (-3.4 ps at FF on 4 ends inside the quantizer).
+  rest on the modelled checkerboard.
 * The timing models and every figure of drop and power are estimates.
-* The late-change databases must be handed off and checked the same way.
-  Their ports and budgets are those of the frozen ones.
+* The late change's databases are handed off as the frozen ones are; their
+  outline, pins and budgets are those of the frozen slice (sign-off's frozen
+  check of prawn_slice_eco).

@@ -52,6 +52,8 @@ slice_d2_slack (sign-off)     routed       -0.4 ps      -0.4 ps       +3.7 ps   
 slice_p6 (sign-off, partial)  routed       +2.9 ps      0 ps          +4.4 ps     --            --     --
 top_whole_5 (sign-off, stop)  routed       met          0 ps          -1.2 ps     --            --     --
 top_p7 (sign-off, partial)    routed       met          0 ps          +5.5 ps     --            --     --
+slice_rec (sign-off, whole)   routed       +2.9 ps      0 ps          +4.4 ps     --            0      20,825 um2
+top_rec (sign-off, whole)     routed       +28.6 ps     0 ps          +3.5 ps     --            0      --
 slice_eco6 (late change)      routed       +3.0 ps      0 ps          +4.8 ps     --            --     --
 ============================  ===========  ===========  ============  ==========  ============  =====  ===========
 
@@ -182,4 +184,7 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
 * sink_bench.rst: the sink logit's model and testbench patches, and the
   bench on the RTL patch.
 * slice_eco_stage.rst: the physical ECO stage of the late change.
-
+* signoff_seventh.rst: the whole runs with --record: the slice signs off
+  (slice_rec), the top with equal-length clock branches to the slices
+  (top_k) passes all but the static drop, which the command's model of a
+  hardened block puts at 3.99% (top_rec), and the late change's runs.

@@ -194,3 +194,24 @@ stand-in. The row ``prawn_mla:ir`` is a 'tool:' row with these figures. A
 grid with straps of both nets at each slice's centre x would shorten the
 stripe path in the command's model, but not the single column; it was not
 tried.
+
+Equivalence of the routed frozen slice
+--------------------------------------
+
+``make equiv LEVEL=prawn_slice`` on the final netlist of the slice (the
+layout of slice_rec) ended as before: INCONCLUSIVE (exit 2) after 15
+minutes, "no relation between the registers was found; name the reset,
+which may be rst_n=0". Its report counts 27,624 stores in the reference and
+30,572 in the netlist (the 2,971 clock gates among them) and compares no
+point. The ECO netlist of the same closed layout, with the same job keys
+(mode replace, clock, scan_en held at 0, golden_x dont_care, clock gates as
+enables) and the hints of its own synthesis, was proved in 59 s
+(27,761 and 30,732 stores).
+
+With the reset named (``EQUIV_RESET=rst_n=0``, commit 4fd4725) the checker
+refused the job, "this mode needs reset_cycles" (exit 4). With
+``reset_cycles: 8`` (the slice's reset passes two flops, its clock gates
+need three edges low) the run was still searching at 420 s of its 3,600 s
+budget when it was stopped to leave the machine to the top's whole run, so
+no setup has decided the frozen netlist yet. The row ``slice_equiv`` stays
+open; sign-off's own equiv and rtl checks pass on this netlist (slice_rec).
