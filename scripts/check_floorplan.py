@@ -262,8 +262,10 @@ def box_of(design, sizes, name):
     return [x / dbu, y / dbu, x / dbu + width, y / dbu + height]
 
 
-def check(level, build, layout_path, routed):
-    rules = LEVELS[level]
+def check(level, build, layout_path, routed, chain_limit=None):
+    rules = dict(LEVELS[level])
+    if chain_limit is not None:
+        rules["chain_limit"] = chain_limit
     misses = []
     lines = []
 
@@ -600,10 +602,13 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--stage", choices=("place", "final"), default="place")
     parser.add_argument("--def", dest="layout", help="layout DEF in place of the stage's")
+    parser.add_argument("--chain-limit", type=int,
+                        help="flops a chain may hold in place of the level's own limit; the late change's slice "
+                             "uses the 50 flops a chain that the frozen slice keeps free, up to the top's 500")
     arguments = parser.parse_args()
     layout = arguments.layout or os.path.join(arguments.build, arguments.level, arguments.stage, f"{arguments.level}.def")
     try:
-        lines, misses = check(arguments.level, arguments.build, layout, arguments.stage == "final")
+        lines, misses = check(arguments.level, arguments.build, layout, arguments.stage == "final", arguments.chain_limit)
     except (Miss, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan {arguments.level}: cannot run: {error}")
         return 1

@@ -25,6 +25,7 @@ threads=${THREADS:-4}
 record=${SIGNOFF_RECORD:-0}
 
 if [ "${SIGNOFF_FRESH:-1}" = 1 ]; then
+    # build/ may be a link: its contents go, not the link
     mkdir -p "$build"
     find "$build"/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 fi
@@ -36,9 +37,21 @@ echo "make signoff on commit $(git rev-parse --short HEAD 2>/dev/null || echo un
 status=0
 mk=(make --no-print-directory PNR_THREADS="$threads" SYNTH_THREADS="$threads" CHECK_THREADS="$threads")
 
+# SIGNOFF_SKIP lists steps (shell patterns) to leave out while working on
+# this script; each is written down as skipped, and the run then fails.
+skipped() {
+    local pattern
+    for pattern in ${SIGNOFF_SKIP:-}; do
+        # shellcheck disable=SC2254
+        case $1 in $pattern) echo "skipped $1 (SIGNOFF_SKIP)" | tee -a "$log"; status=1; return 0 ;; esac
+    done
+    return 1
+}
+
 step() {
     local name=$1
     shift
+    skipped "$name" && return
     local start=$SECONDS result
     echo "== $name: $*" | tee -a "$log"
     if "$@" > "$out/$name.log" 2>&1; then
@@ -66,6 +79,7 @@ memory_peak() {
 
 signoff_step() {
     local config=$1 start=$SECONDS result verdict pid peak
+    skipped "signoff_$config" && return
     local args=(run "signoff/$config.toml" -j "$jobs" --out "$out/$config")
     [ "$record" = 1 ] && args+=(--record)
     echo "== signoff_$config: signoff ${args[*]}" | tee -a "$log"
@@ -126,7 +140,8 @@ step eco_fourstate env XCHECK_DIR="$build/checks/eco/xcheck" DESIGN_JSON="$build
     scripts/xcheck_reset.sh --run "+test=stream +case=small +cases=$build/eco/src/tests/cases"
 step eco_flat_timing "${mk[@]}" flat-timing CHECKS_BUILD="$build/checks/eco" \
     FLAT_TOP_NETLIST="$eco_top_v" FLAT_SLICE_NETLIST="$eco_slice_v" FLAT_SLICE_SPEF_SS="$eco_spef"
-step eco_floorplan_slice "${mk[@]}" routed-floorplan-prawn_slice DEF="$build/prawn_slice_eco/final/prawn_slice.def"
+step eco_floorplan_slice "${mk[@]}" routed-floorplan-prawn_slice DEF="$build/prawn_slice_eco/final/prawn_slice.def" \
+    CHAIN_LIMIT=500
 step eco_floorplan_top "${mk[@]}" routed-floorplan-prawn_mla DEF="$build/prawn_mla_eco/final/prawn_mla.def"
 step eco_slvt_slice "${mk[@]}" slvt-share LEVEL=prawn_slice NETLIST="$eco_slice_v"
 step eco_slvt_engine "${mk[@]}" engine-slvt ENGINE_TOP_NETLIST="$eco_top_v" ENGINE_SLICE_NETLIST="$eco_slice_v"
@@ -138,5 +153,5 @@ step eco_clock_top "${mk[@]}" clock-skew-prawn_mla CHECKS_BUILD="$build/checks/e
 # hand-off of both builds, from the layouts above
 step handoff "${mk[@]}" handoff
 
-echo "make signoff: $(grep -c '^pass ' "$log") steps passed, $(grep -c '^fail ' "$log") failed, $(grep -c '^open ' "$log") open (listed in signoff/pending)" | tee -a "$log"
+echo "make signoff: $(grep -c '^pass ' "$log") steps passed, $(grep -c '^fail ' "$log") failed, $(grep -c '^open ' "$log") open (listed in signoff/pending), $(grep -c '^skipped ' "$log") skipped" | tee -a "$log"
 exit $status

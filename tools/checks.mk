@@ -51,7 +51,8 @@ slvt-share-%:
 
 # floorplan, scan and layer rules on the routed layout (DEF replaces it)
 routed-floorplan-%:
-	python3 $(ROOT)/scripts/check_floorplan.py $* --build $(BUILD) --stage final $(if $(DEF),--def $(DEF))
+	python3 $(ROOT)/scripts/check_floorplan.py $* --build $(BUILD) --stage final $(if $(DEF),--def $(DEF)) \
+		$(if $(CHAIN_LIMIT),--chain-limit $(CHAIN_LIMIT))
 
 # whole engine from the final layouts: the top's own cells and each slice
 # instance's, with activity from one run of the top's netlist and all four
