@@ -53,7 +53,8 @@ lib = { slow = "build/prawn_slice_eco/views/prawn_slice_slow.lib", typical = "bu
 
 # full-load window of the sustained workload
 [power]
-workload = "test=workload"
+# the patched bench reads the patched cases, so its runs carry +cases=
+workload = "+test=workload +cases=build/eco/src/tests/cases"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 

@@ -1112,7 +1112,8 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # full-load window of the sustained workload
 [power]
-workload = "test=workload"
+# the patched bench reads the patched cases, so its runs carry +cases=
+workload = "+test=workload +cases=build/eco/src/tests/cases"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
