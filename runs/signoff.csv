@@ -39,3 +39,21 @@ prawn_slice,setup_slack_ns,0.002915
 prawn_slice,synth_cells,103408
 prawn_slice,timed_endpoints,119910
 prawn_slice,wire_length_um,1.01598e+06
+prawn_slice_eco,bench_cycles,48229
+prawn_slice_eco,bench_idle_end_ns,43454.5
+prawn_slice_eco,bench_idle_start_ns,41310.4
+prawn_slice_eco,bench_lanes,64
+prawn_slice_eco,bench_load_end_ns,32722.1
+prawn_slice_eco,bench_load_start_ns,7811.22
+prawn_slice_eco,bench_token_cycles,36
+prawn_slice_eco,cell_area_um2,20994.3
+prawn_slice_eco,core_area_um2,43677
+prawn_slice_eco,die_area_um2,44603.1
+prawn_slice_eco,excepted_endpoints,0
+prawn_slice_eco,exceptions,2
+prawn_slice_eco,hold_slack_ns,0.004822
+prawn_slice_eco,period_ns,0.901
+prawn_slice_eco,setup_slack_ns,0.002963
+prawn_slice_eco,synth_cells,104109
+prawn_slice_eco,timed_endpoints,120504
+prawn_slice_eco,wire_length_um,1.05681e+06

@@ -215,3 +215,54 @@ need three edges low) the run was still searching at 420 s of its 3,600 s
 budget when it was stopped to leave the machine to the top's whole run, so
 no setup has decided the frozen netlist yet. The row ``slice_equiv`` stays
 open; sign-off's own equiv and rtl checks pass on this netlist (slice_rec).
+
+Late change's slice, whole run slice_eco_rec
+--------------------------------------------
+
+``signoff run signoff/prawn_slice_eco.toml -j 4 --record`` on the ECO slice
+of ``runs/slice_eco_stage.rst`` (built on the closed slice of slice_rec), with
+the patched copy's design description: 70 minutes, peak memory in use
+32.2 GB.
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 337 s
+           note: placement: frozen.except allows 1029 changes
+   ERROR power        0 of 1 items passed, 396 s
+           error run: power.workload is plusargs, or one of the bench's runs: test=workload,cases=cases, ...
+   ERROR ir           0 of 1 items passed, 396 s
+   PASS  bench        15 of 15 items passed, 615 s
+   PASS  slack        36 of 36 items passed, 643 s
+   PASS  rtl          7 of 7 items passed, 1582 s
+   FAIL  clocks       8 of 10 items passed, 2007 s
+           fail slew/func/TT: 90.493 ps (at most 60), u_attend.u_softmax.sink_register[2][3]$_DFFE_PP_/CLK; 91 of 27738 pins over
+           fail slew/shift/TT: 90.493 ps (at most 60), u_attend.u_softmax.sink_register[2][3]$_DFFE_PP_/CLK; 91 of 27738 pins over
+   PASS  gatesim      24 of 24 items passed, 3708 s
+   PASS  drc          3 of 3 items passed, 3820 s
+   PASS  mutants      2 of 2 items passed, 4183 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=1.0411e+05 die_area_um2=44603 core_area_um2=43677 cell_area_um2=20994 wire_length_um=1.0568e+06 period_ns=0.901 setup_slack_ns=0.002963 hold_slack_ns=0.004822 timed_endpoints=1.205e+05 exceptions=2 excepted_endpoints=0
+   SIGNOFF FAIL prawn_slice_eco (not signed off): 26 passed; failed: power, ir, clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO netlist is judged against the patched RTL for the first time: the
+equiv, rtl, bench (15 of 15, the sink run as an extra bench), coverage,
+gate simulation and mutant checks pass, as do frozen (outline, pins, pin
+order, ports and the unchanged cells' placement, 12 of 12), LVS, DRC,
+routing, electrical and slack (setup +3.0 ps, hold +4.8 ps).
+
+Two things fail:
+
+* Clock slew at TT, 90.5 ps against 60 ps on 91 clock pins, all at the new
+  registers behind the 80 clock gates that the ECO stage adds. The stage
+  taps up to six ICGx5 gates on one leaf net of the tree, and the closure
+  repair that follows mends data slew alone. Row ``prawn_slice_eco:clocks``.
+* Power and static drop ended with an error: the configuration named the
+  workload run ``test=workload``, while every run of the patched bench carries
+  ``+cases=`` for the patched cases. Commit 169d318 names the run by its
+  plusargs. A partial run of power and ir on it (so_eco_pwr) was started
+  after the whole run and had not ended when this record was written; the
+  rows ``prawn_slice_eco:power`` and ``prawn_slice_eco:ir`` hold both checks.
+
+The 18 recorded figures (no power figure) are the rows of
+``runs/signoff.csv`` for ``prawn_slice_eco``.
