@@ -278,15 +278,15 @@ def slice_lumped_nodes(network, table, master):
 
 
 def drop_straps(network, keep, item, step):
-    """Removes every step-th M7 strap of the net over one slice."""
+    """Removes every step-th M7 strap of the net that crosses one slice's pin stripes."""
     x_min, y_min, x_max, y_max = item["outline"]
     first, second = network.first, network.second
     layer, x, y = network.layer, network.x, network.y
     inside = (x > x_min) & (x < x_max) & (y > y_min) & (y < y_max)
-    segment = (layer[first] == "M7") & (layer[second] == "M7") & (x[first] == x[second])
-    strap_x = np.unique(x[first[segment & (inside[first] | inside[second])]])
+    via = ((layer[first] == "M6") & (layer[second] == "M7")) | ((layer[first] == "M7") & (layer[second] == "M6"))
+    strap_x = np.unique(x[first[via & inside[first]]])
     if len(strap_x) < 2:
-        raise InputError(f"{item['name']}: fewer than two M7 straps over the slice")
+        raise InputError(f"{item['name']}: fewer than two M7 straps cross the slice")
     dropped = strap_x[1::step] if step > 1 else strap_x
     on_strap = (layer == "M7") & np.isin(x, dropped) & inside
     cut = on_strap[first] | on_strap[second]
@@ -347,27 +347,92 @@ def place(points, item):
 
 
 def map_weights(network, nodes, vias, item):
+    """Shares of the slice's current at its crossings.
+
+    A via's current is split between the two crossings beside it on its
+    stripe by the lever rule, as along a uniform stripe held at both ends.
+    """
     via_x, via_y = place(vias, item)
     x_min, y_min, x_max, y_max = item["outline"]
     if via_x.min() < x_min or via_x.max() > x_max or via_y.min() < y_min or via_y.max() > y_max:
         raise InputError(f"{item['name']}: the current map does not fit the outline")
-    cross_x = network.x[nodes]
-    cross_y = network.y[nodes]
+    nodes = np.asarray(nodes)
     weights = np.zeros(len(nodes))
     stripes = {}
-    for position, value in enumerate(cross_y):
-        stripes.setdefault(int(value), []).append(position)
+    for position in np.argsort(network.x[nodes], kind="stable"):
+        stripes.setdefault(int(network.y[nodes[position]]), []).append(position)
+    # A via node need not sit on the stripe's centre line, so it goes to the
+    # nearest stripe within half a stripe pitch.
+    stripe_y = np.array(sorted(stripes))
+    reach = np.diff(stripe_y).min() / 2 if len(stripe_y) > 1 else np.inf
     for x, y, amps in zip(via_x, via_y, vias[:, 2]):
-        row = stripes.get(int(y))
-        if row is None:
-            row = range(len(nodes))
-            distance = np.hypot(cross_x[row] - x, cross_y[row] - y)
-        else:
-            distance = np.abs(cross_x[row] - x)
-        weights[list(row)[int(np.argmin(distance))]] += amps
+        nearest = stripe_y[int(np.argmin(np.abs(stripe_y - y)))]
+        if abs(nearest - y) >= reach:
+            raise InputError(f"{item['name']}: a via of the current map at ({x}, {y}) lies on no stripe "
+                             "with a crossing")
+        row = stripes[int(nearest)]
+        row_x = network.x[nodes[row]]
+        right = int(np.searchsorted(row_x, x))
+        if right == 0 or right == len(row):
+            weights[row[min(right, len(row) - 1)]] += amps
+            continue
+        left_x, right_x = row_x[right - 1], row_x[right]
+        share = (x - left_x) / (right_x - left_x)
+        weights[row[right - 1]] += amps * (1 - share)
+        weights[row[right]] += amps * share
     if weights.sum() <= 0:
         raise InputError(f"{item['name']}: the current map carries no current")
     return weights / weights.sum()
+
+
+def stripe_run(network, keep, item, nodes, vias):
+    """Worst drop along the pin stripes from a crossing to the slice's vias.
+
+    Neither the top's grid nor the slice's own run holds this part: the top
+    feeds the stripes at the crossings alone, and the slice's run holds the
+    whole stripe at the supply. Each span between two crossings is a uniform
+    line held at both ends, and a stripe end beyond its last crossing is fed
+    from that crossing alone.
+    """
+    x_min, y_min, x_max, y_max = item["outline"]
+    first, second = network.first[keep], network.second[keep]
+    layer, x, y = network.layer, network.x, network.y
+    nodes = np.asarray(nodes)
+    stripe_y = np.unique(y[nodes])
+    segment = ((layer[first] == "M6") & (layer[second] == "M6") & (y[first] == y[second])
+               & np.isin(y[first], stripe_y) & (x[first] > x_min) & (x[first] < x_max)
+               & (x[second] > x_min) & (x[second] < x_max) & (x[first] != x[second]))
+    if not segment.any():
+        raise InputError(f"{item['name']}: no M6 stripe segment over the slice")
+    per_unit = float(np.median(network.ohms[keep][segment] / np.abs(x[first[segment]] - x[second[segment]])))
+
+    via_x, via_y = place(vias, item)
+    amps = vias[:, 2] * abs(item["amps"]) / vias[:, 2].sum()
+    reach = np.diff(stripe_y).min() / 2 if len(stripe_y) > 1 else np.inf
+    nearest = stripe_y[np.argmin(np.abs(via_y[:, None] - stripe_y[None, :]), axis=1)]
+    worst_volts, where = 0.0, None
+    for row in stripe_y:
+        on_row = (nearest == row) & (np.abs(via_y - row) < reach)
+        if not on_row.any():
+            continue
+        load_x, load_amps = via_x[on_row].astype(float), amps[on_row]
+        ends = np.sort(x[nodes[y[nodes] == row]]).astype(float)
+        drop = np.zeros(len(load_x))
+        for left, right in zip(ends, ends[1:]):
+            inside = (load_x > left) & (load_x < right)
+            if inside.sum() == 0:
+                continue
+            at, source = load_x[inside][:, None], load_x[inside][None, :]
+            green = (np.minimum(at, source) - left) * (right - np.maximum(at, source)) / (right - left)
+            drop[inside] = per_unit * green @ load_amps[inside]
+        for end, beyond in ((ends[0], load_x < ends[0]), (ends[-1], load_x > ends[-1])):
+            if beyond.any():
+                distance = np.abs(load_x[beyond] - end)
+                drop[beyond] = per_unit * np.minimum(distance[:, None], distance[None, :]) @ load_amps[beyond]
+        if drop.max() > worst_volts:
+            worst_volts = float(drop.max())
+            where = (int(load_x[int(np.argmax(drop))]), int(row))
+    return worst_volts, where, per_unit
 
 
 def worst(network, voltage, nodes, supply_volts):
@@ -461,13 +526,19 @@ def run_net(arguments, net, log):
         log(f"{net}: {name}: straps at x = {dropped[name][0]} removed ({dropped[name][1]} resistors)")
 
     crossing_nodes = {}
+    if arguments.load == "map":
+        vias = read_current_map(Path(arguments.current_map) / f"{net}.current.csv", table["units"])
     for item in slices:
         nodes, off = crossings(network, keep, item, item["stripe_y"])
         if not nodes:
             raise InputError(f"{item['name']}: no M7 to M6 via over the slice")
         if arguments.load == "map":
-            vias = read_current_map(Path(arguments.current_map) / f"{net}.current.csv", table["units"])
             weights = map_weights(network, nodes, vias, item)
+            run_volts, run_at, per_unit = stripe_run(network, keep, item, nodes, vias)
+            item["stripe_run"] = {"pct": round(100 * run_volts / supply, 4), "at": run_at,
+                                  "ohms_per_um": per_unit * table["units"]}
+            log(f"{net}: {item['name']}: stripe run {100 * run_volts / supply:.3f}% at {run_at} "
+                f"({per_unit * table['units']:.4f} Ohm/um), not in the solve")
         else:
             weights = np.full(len(nodes), 1.0 / len(nodes))
         for node, weight in zip(nodes, weights):
@@ -477,6 +548,8 @@ def run_net(arguments, net, log):
         straps = len(set(int(network.x[node]) for node in nodes))
         item["crossings"] = {"nodes": len(nodes), "stripes": stripes, "straps": straps, "off_stripes": off,
                              "largest_share": float(weights.max()), "smallest_share": float(weights.min())}
+        if "stripe_run" in item:
+            item["crossings"]["stripe_run"] = item["stripe_run"]
         log(f"{net}: {item['name']} ({item['orient']}): {len(nodes)} crossings on {stripes} stripes and "
             f"{straps} straps, shares {weights.min():.2e} to {weights.max():.2e}"
             + (f", {off} vias off its pin stripes" if off else ""))

@@ -200,3 +200,27 @@ def test_missing_current_map_is_an_error(tmp_path):
     write_case(tmp_path)
     status, _ = run(tmp_path, "--load", "map", "--current-map", str(tmp_path / "none"))
     assert status == 2
+
+
+def test_stripe_run_of_a_via_between_two_crossings(tmp_path):
+    # the slice's whole current at one via midway between straps 1000 and 3000
+    write_case(tmp_path)
+    (tmp_path / "map").mkdir()
+    (tmp_path / "map" / "VDD.current.csv").write_text(
+        "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current\n"
+        "M5,2.0000,1.0000,M6,2.0000,1.0000,1.000e-03\n")
+    status, result = run(tmp_path, "--load", "map", "--current-map", str(tmp_path / "map"))
+    run_figure = result["nets"][0]["judged"]["crossings"]["u_slice"]["stripe_run"]
+    ohms_per_dbu = 0.2 / 1000
+    expected = 100 * ohms_per_dbu * (SLICE_WATTS / VOLTS) * 2000 / 4 / VOLTS
+    assert run_figure["pct"] == pytest.approx(expected, rel=1e-3)
+    assert run_figure["at"] == [2000, 3000]
+    assert status in (0, 1)
+
+
+def test_ground_net_reads_as_the_power_net(tmp_path):
+    expected = write_case(tmp_path)
+    table = tmp_path / "VDD.instances"
+    table.write_text(table.read_text().replace("kind POWER", "kind GROUND"))
+    _, result = run(tmp_path, "--load", "lumped")
+    assert result["nets"][0]["lumped"]["worst_pct"] == pytest.approx(expected, abs=1e-3)
