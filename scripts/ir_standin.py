@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Static drop of the top with each slice fed at its own strap crossings.
-
-Solves the power-grid netlist of flow/prawn_mla/ir_netlist.tcl once with the
-sign-off check's lumped slice load, which must give back that check's figure,
-and once with each slice's current moved onto the crossings of the top's M7
-straps with the slice's M6 pin stripes.
-Exit status: 0 within the limit on every net, 1 over it, 2 on any input or
-solver fault.
-"""
+"""Static drop of the top with each slice fed at its own strap crossings."""
 
 import argparse
 import json
@@ -231,8 +223,6 @@ def solve(network, keep, loads):
     fixed = np.zeros(count, dtype=bool)
     fixed[list(network.sources)] = True
     free = np.flatnonzero(fed & ~fixed)
-    position = np.full(count, -1, dtype=np.int64)
-    position[free] = np.arange(len(free))
 
     voltage = np.full(count, np.nan)
     for node, volts in network.sources.items():
@@ -556,6 +546,7 @@ def run_net(arguments, net, log):
     start = time.time()
     voltage, residual = solve(network, keep, loads)
     result["judged"] = {"residual": residual, "seconds": round(time.time() - start, 1),
+                        "removed_resistors": int((~keep).sum()),
                         "crossings": {item["name"]: item["crossings"] for item in slices},
                         "dropped_straps": {name: value[0] for name, value in dropped.items()}}
     result["judged"].update(figures(network, voltage, source_volts, supply, spine_nodes, owner, crossing_nodes))

@@ -134,6 +134,7 @@ def test_lumped_load_matches_an_independent_solution(tmp_path):
     lumped = result["nets"][0]["lumped"]
     assert lumped["worst_pct"] == pytest.approx(expected, abs=1e-3)
     assert lumped["worst_node"] == f"ITermNode_M1_{LUMPED_X}_5000"
+    assert lumped["spine_instance"] == "cell_1"
     assert status == (1 if expected > 1.5 else 0)
 
 
@@ -151,6 +152,7 @@ def test_crossings_lower_the_peak(tmp_path):
     net = result["nets"][0]
     crossings = net["judged"]["crossings"]["u_slice"]
     assert crossings["nodes"] == len(STRIPES) * len(STRAPS)
+    assert net["judged"]["removed_resistors"] == len(STRIPES)
     assert net["judged"]["slice_pct"] < net["lumped"]["slice_pct"]
     assert net["judged"]["worst_pct"] < net["lumped"]["worst_pct"]
     assert status in (0, 1)
@@ -215,6 +217,7 @@ def test_stripe_run_of_a_via_between_two_crossings(tmp_path):
     expected = 100 * ohms_per_dbu * (SLICE_WATTS / VOLTS) * 2000 / 4 / VOLTS
     assert run_figure["pct"] == pytest.approx(expected, rel=1e-3)
     assert run_figure["at"] == [2000, 3000]
+    assert result["nets"][0]["judged"]["crossings"]["u_slice"]["largest_share"] == pytest.approx(0.5)
     assert status in (0, 1)
 
 
@@ -222,5 +225,24 @@ def test_ground_net_reads_as_the_power_net(tmp_path):
     expected = write_case(tmp_path)
     table = tmp_path / "VDD.instances"
     table.write_text(table.read_text().replace("kind POWER", "kind GROUND"))
+    _, result = run(tmp_path, "--load", "lumped")
+    assert result["nets"][0]["lumped"]["worst_pct"] == pytest.approx(expected, abs=1e-3)
+
+
+def test_netlist_with_its_own_loads_and_sources(tmp_path):
+    # a writer that finishes gives I and V lines; the table's rules then stay unused
+    resistors, sources = grid()
+    expected = write_case(tmp_path)
+    lines = [f"I0 ITermNode_M1_{LUMPED_X}_5000 0 {SLICE_WATTS / VOLTS:.6e}"]
+    lines += [f"I{number + 1} ITermNode_M1_{SPINE_STRAP}_{y} 0 {CELL_WATTS / VOLTS:.6e}"
+              for number, y in enumerate(CELLS)]
+    names = {name for first, second, _ in resistors for name in (first, second)}
+    held = sorted(name for name in names if name.split("_")[0] in ("Node", "BPinNode")
+                  and any(name.split("_")[1] == layer and x0 <= int(name.split("_")[2]) <= x1
+                          and y0 <= int(name.split("_")[3]) <= y1 for layer, x0, y0, x1, y1 in sources))
+    lines += ["", "* Sources"] + [f"V{number} {name} 0 {VOLTS}" for number, name in enumerate(held)]
+    write_netlist(tmp_path / "VDD.sp", resistors, "\n".join(lines) + "\n.end\n")
+    table = tmp_path / "VDD.instances"
+    table.write_text(table.read_text().replace(f" {SLICE_WATTS}\n", " 0\n"))
     _, result = run(tmp_path, "--load", "lumped")
     assert result["nets"][0]["lumped"]["worst_pct"] == pytest.approx(expected, abs=1e-3)
