@@ -66,18 +66,18 @@ slice_rec::
 The netlists were written once per net (VDD 77 s, 3.3 GB; VSS 71 s,
 3.3 GB, ``-threads 4``) and reused by every run. Each run solves both nets
 twice (lumped, then distributed), each solve 3 to 5 s after some 11 s of
-reading, in 33 to 52 s wall and 1.6 GB peak.
+reading, in 30 to 45 s wall and 1.6 GB peak.
 
 ==============================  ======  ======  ======  ======  ======  ======  ======  ====  =====  =======
 run                             VDD     VDD     VDD     VSS     VSS     VSS     result  exit  wall   memory
                                 worst   spine   slices  worst   spine   slices
 ==============================  ======  ======  ======  ======  ======  ======  ======  ====  =====  =======
 the check (top_rec)             3.99%   --      3.99%   2.80%   --      2.80%   FAIL    --    --     --
-(a) lumped                      3.990%  1.355%  3.990%  2.804%  1.356%  2.804%  FAIL    1     33 s   1.6 GB
-(b) even                        1.386%  1.386%  0.906%  1.372%  1.372%  0.929%  PASS    0     39 s   1.6 GB
-(c) current map                 2.005%  1.418%  2.005%  2.636%  1.397%  2.636%  FAIL    1     44 s   1.6 GB
-(d) even, u_slice_1:2           1.387%  1.387%  0.906%  1.372%  1.372%  0.929%  PASS    0     52 s   1.6 GB
-(d) current map, u_slice_1:2    2.146%  1.419%  2.146%  2.731%  1.398%  2.731%  FAIL    1     51 s   1.6 GB
+(a) lumped                      3.990%  1.355%  3.990%  2.804%  1.356%  2.804%  FAIL    1     30 s   1.6 GB
+(b) even                        1.386%  1.386%  0.906%  1.372%  1.372%  0.929%  PASS    0     37 s   1.6 GB
+(c) current map                 2.005%  1.418%  2.005%  2.636%  1.397%  2.636%  FAIL    1     41 s   1.6 GB
+(d) even, u_slice_1:2           1.387%  1.387%  0.906%  1.372%  1.372%  0.929%  PASS    0     40 s   1.6 GB
+(d) current map, u_slice_1:2    2.146%  1.419%  2.146%  2.731%  1.398%  2.731%  FAIL    1     45 s   1.6 GB
 ==============================  ======  ======  ======  ======  ======  ======  ======  ====  =====  =======
 
 The worst spine cell is ``clkbuf_0__10486_`` on VDD and ``clkbuf_leaf_0_clk``
@@ -104,13 +104,14 @@ and the spine's cells, not the slices, set the worst node.
 
 (c) The slice's own map is far from even. The eight attention bank macros
 and their logic lie along the slice's inner edge (y above 228 um in R0), and
-the six pin stripes there carry 48% of the slice's current (about 8% each,
-against 1.5% or less on most others). Placed four times, those bands meet at the die's
-horizontal centre, and the drop there is 2.01% on VDD and 2.64% on VSS. The
-map assumes the slice's split of its own run, where every stripe is held at
-the supply. A real slice shifts some current to its other stripes, which the
-top holds better, so the map's figure is pessimistic, and the even figure is
-optimistic where the slice's current is concentrated.
+the six pin stripes there carry 45% (VDD) and 48% (VSS) of the slice's
+current, about 8% each against 1.5% or less on most others. Placed four
+times, those bands meet at the die's horizontal centre, and the drop there
+is 2.01% on VDD and 2.64% on VSS. The map assumes the slice's split of its
+own run, where every stripe is held at the supply. A real slice shifts some
+current to its other stripes, which the top holds better, so the map's
+figure is pessimistic, and the even figure is optimistic where the slice's
+current is concentrated.
 
 (d) With every second strap crossing u_slice_1 removed (8 of 16 VDD straps,
 7 of 15 VSS straps), the current map makes u_slice_1 worse (VDD 1.928% to
@@ -122,7 +123,7 @@ even load, the default, does not catch half of a slice's straps missing.
 
 Two bad inputs on the real netlists end with exit status 2: the slice's own
 check log as reference (1.39% against the lumped 3.990%) and a current map
-folder without ``VDD.current.csv``. ``scripts/test_ir_standin.py`` (10 tests,
+folder without ``VDD.current.csv``. ``scripts/test_ir_standin.py`` (11 tests,
 6 s) holds the same cases on a synthetic grid: the lumped solve against a
 dense independent solution, the crossings lowering the peak, half the
 straps raising it, the map's orientation, the stripe run of one via between
