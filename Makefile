@@ -24,6 +24,7 @@ include $(ROOT)/flow/handoff.mk
 include $(ROOT)/tools/equiv.mk
 # own checks beside sign-off
 include $(ROOT)/tools/checks.mk
+include $(ROOT)/flow/prawn_mla/ir_standin.mk
 
 # Both builds (frozen and late change) from RTL to GDS, the sign-off command on
 # all four configurations, the own checks on both builds' final layouts and

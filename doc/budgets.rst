@@ -180,3 +180,72 @@ pairs whose pin edges face a shared channel of 11.1 um, since a
 fakeregfile_128x64 has all 212 pins on one side and is never turned. The
 softmax unit has an exclusive fence under the bank row, sized so that its
 cells fill it to 60%.
+
+Static drop
+-----------
+
+The engine's static drop limit of 3% of 0.7 V is shared evenly, 1.5% for
+the slice and 1.5% for the top. A slice cell's supply passes three parts in
+series:
+
+* the top's grid from the bumps to a crossing of a top M7 strap with one of
+  the slice's M6 pin stripes, which the top's stand-in solves;
+* the pin stripe from that crossing to the slice's M5 to M6 vias, which
+  neither level counts, since the top feeds the stripes at the crossings
+  alone and the slice's own check holds each whole stripe at the supply;
+* the slice's grid from its stripes to its cells, which the slice's own check
+  solves (1.39% on VDD and 1.30% on VSS, slice_rec).
+
+The stripes are 0.288 um wide, and the check's M6 sheet resistance of
+0.38 Ohm/sq gives r = 1.319 Ohm/um. The top's straps of one net cross them
+every p = 10.8 um. A span between two crossings that draws a uniform
+current density j sags most at its middle, by j r p^2 / 8
+(19.24 Ohm um times j):
+
+=============================================  ============  ============
+current density along a stripe                 j             stripe run
+=============================================  ============  ============
+slice average, 250 mA on 48 stripes of         30.5 uA/um    0.08%
+170.6 um
+the six stripes at the slice's inner edge,     117 uA/um     0.32%
+about 8% of the slice's current each
+=============================================  ============  ============
+
+The inner edge holds the eight attention bank macros, and the slice's own
+run draws 45% (VDD) and 48% (VSS) of its current through those six stripes.
+Taken as point loads at the slice's M5 to M6 vias, with each span held at
+both ends and each stripe end fed from its last crossing, the same run gives
+0.75% on VDD and 0.83% on VSS in every placement (``make ir-standin
+IR_LOAD=map``, 0.7495% in R0 and MX against 0.7484% in MY and R180 on VDD,
+0.8283% against 0.8272% on VSS). The slice's M5 straps join the stripes at
+the same x, so a sagging stripe in the band can draw from its cooler
+neighbours, and the point-load figure is the upper end.
+
+The total adds the worst figure of each part, which lie at different places
+in the slice, so it is conservative. The top's figure is the stand-in with
+the slice's current spread evenly over its crossings (the default):
+
+===========  ======  ====  ======  =========  ========  ======  ===========  ======
+slice        orient  net   slice   top,       stripe,   total   stripe,      total
+                           own     even       band              point loads
+===========  ======  ====  ======  =========  ========  ======  ===========  ======
+u_slice_0    R0      VDD   1.39%   0.71%      0.32%     2.42%   0.75%        2.85%
+u_slice_1    MY      VDD   1.39%   0.86%      0.32%     2.58%   0.75%        3.00%
+u_slice_2    MX      VDD   1.39%   0.77%      0.32%     2.48%   0.75%        2.91%
+u_slice_3    R180    VDD   1.39%   0.91%      0.32%     2.62%   0.75%        3.04%
+u_slice_0    R0      VSS   1.30%   0.93%      0.32%     2.55%   0.83%        3.06%
+u_slice_1    MY      VSS   1.30%   0.76%      0.32%     2.38%   0.83%        2.88%
+u_slice_2    MX      VSS   1.30%   0.87%      0.32%     2.50%   0.83%        3.00%
+u_slice_3    R180    VSS   1.30%   0.76%      0.32%     2.38%   0.83%        2.88%
+===========  ======  ====  ======  =========  ========  ======  ===========  ======
+
+With the band's uniform density every slice in both orientations stays
+within 3%, the largest total being 2.62% (u_slice_3, VDD). With the point
+loads u_slice_3 on VDD (3.04%) and u_slice_0 on VSS (3.06%) exceed 3%, and
+u_slice_1 on VDD and u_slice_2 on VSS reach it (3.001% and 3.002% before
+rounding). With the slice's current
+placed by its own map in the top as well, the top alone reads 1.92% to
+2.01% at the slices on VDD and 2.35% to 2.64% on VSS (Top static drop
+stand-in, Runs), over its 1.5% and over 3% in every total. These totals are
+estimates: the slice's map comes from a run with its stripes at the supply,
+and the stand-in does not hold the slice's own grid.

@@ -121,6 +121,22 @@ the bad input passes 1.5%: u_slice_1 reads 0.832% on VDD (0.863% intact, its
 worst crossing lay on a removed strap) and 0.807% on VSS (0.755% intact). The
 even load, the default, does not catch half of a slice's straps missing.
 
+A harsher bad input does fail under the even load. With only every 16th
+strap over u_slice_1 kept (``IR_KEEP_STRAPS=u_slice_1:16``, one VDD strap and
+one VSS strap over the slice), the check reads 3.787% on VDD and 3.002% on
+VSS at u_slice_1's crossings and ends with FAIL (exit 1). Keeping every
+fourth strap (``u_slice_1:4``, 4 straps) still passes at 0.984% and 1.057%
+on the slice, with the spine's 1.390% and 1.375% the worst nodes, so the
+even load catches a slice whose straps are nearly all gone and no less.
+
+=================================  ======  ======  ======  ======  ======
+run (even load)                    VDD     VDD     VSS     VSS     result
+                                   worst   slices  worst   slices
+=================================  ======  ======  ======  ======  ======
+u_slice_1, every fourth kept       1.390%  0.984%  1.375%  1.057%  PASS
+u_slice_1, every sixteenth kept    3.787%  3.787%  3.002%  3.002%  FAIL
+=================================  ======  ======  ======  ======  ======
+
 Two bad inputs on the real netlists end with exit status 2: the slice's own
 check log as reference (1.39% against the lumped 3.990%) and a current map
 folder without ``VDD.current.csv``. ``scripts/test_ir_standin.py`` (11 tests,
@@ -144,5 +160,5 @@ Not done
 * No run of the stand-in on another layout; the exit status of ``make`` is 2
   for both FAIL and ERROR, and the script's own status is in ``NAME.log``
   and the JSON.
-* ``scripts/test_ir_standin.py`` needs scipy, which CI does not install yet,
-  and ``scripts/ci.sh`` does not run it.
+* ``scripts/test_ir_standin.py`` runs in CI (``scripts/ci.sh``, step
+  scripts), which installs scipy.

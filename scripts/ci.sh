@@ -32,6 +32,7 @@ signoff_step() {
 # function on the RTL, beside the flow
 function_checks() {
     step model python3 -m pytest model -q
+    step scripts python3 -m pytest scripts -q
     step xcheck scripts/xcheck_reset.sh
     signoff_step slice_function signoff/prawn_slice.toml --only lock,design,bench,coverage,mutants
     signoff_step top_function signoff/prawn_mla.toml --only lock,design,bench,coverage,mutants

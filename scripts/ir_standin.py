@@ -267,8 +267,9 @@ def slice_lumped_nodes(network, table, master):
     return slices
 
 
-def drop_straps(network, keep, item, step):
-    """Removes every step-th M7 strap of the net that crosses one slice's pin stripes."""
+def drop_straps(network, keep, item, step, only=False):
+    """Removes every step-th M7 strap of the net that crosses one slice's pin
+    stripes, or with only set every strap but each step-th."""
     x_min, y_min, x_max, y_max = item["outline"]
     first, second = network.first, network.second
     layer, x, y = network.layer, network.x, network.y
@@ -277,7 +278,10 @@ def drop_straps(network, keep, item, step):
     strap_x = np.unique(x[first[via & inside[first]]])
     if len(strap_x) < 2:
         raise InputError(f"{item['name']}: fewer than two M7 straps cross the slice")
-    dropped = strap_x[1::step] if step > 1 else strap_x
+    if only:
+        dropped = np.delete(strap_x, np.arange(0, len(strap_x), step))
+    else:
+        dropped = strap_x[1::step] if step > 1 else strap_x
     on_strap = (layer == "M7") & np.isin(x, dropped) & inside
     cut = on_strap[first] | on_strap[second]
     keep &= ~cut
@@ -507,12 +511,12 @@ def run_net(arguments, net, log):
         item["amps"] = loads.pop(lumped, 0.0)
         if item["amps"] == 0.0:
             raise InputError(f"{item['name']}: no load on its lumped node")
-    for spec in arguments.drop_straps:
+    for spec, only in [(spec, False) for spec in arguments.drop_straps] + [(spec, True) for spec in arguments.keep_straps]:
         name, _, step = spec.partition(":")
         target = [item for item in slices if item["name"] == name]
-        if not target or not step.isdigit() or int(step) < 1:
-            raise InputError(f"--drop-straps {spec}: give a slice instance and a step")
-        dropped[name] = drop_straps(network, keep, target[0], int(step))
+        if not target or not step.isdigit() or int(step) < 1 + only:
+            raise InputError(f"straps {spec}: give a slice instance and a step")
+        dropped[name] = drop_straps(network, keep, target[0], int(step), only)
         log(f"{net}: {name}: straps at x = {dropped[name][0]} removed ({dropped[name][1]} resistors)")
 
     crossing_nodes = {}
@@ -586,6 +590,8 @@ def write_report(arguments, results, limit, verdict, lines):
     text.append(f"static drop stand-in, slice load {method}")
     if arguments.drop_straps:
         text.append(f"straps removed: {', '.join(arguments.drop_straps)}")
+    if arguments.keep_straps:
+        text.append(f"straps kept, every other removed: {', '.join(arguments.keep_straps)}")
     text.append(f"limit {limit}% of {results[0]['supply_v']} V")
     text.append("")
     text.append(f"{'net':<5}{'check':>8}{'lumped':>9}{'worst':>9}{'spine':>9}{'slices':>9}  worst slice node")
@@ -618,6 +624,7 @@ def main():
     parser.add_argument("--load", choices=["lumped", "even", "map"], default="even")
     parser.add_argument("--current-map", help="the slice run's folder with NET.current.csv")
     parser.add_argument("--drop-straps", action="append", default=[], metavar="INSTANCE:STEP")
+    parser.add_argument("--keep-straps", action="append", default=[], metavar="INSTANCE:STEP")
     parser.add_argument("--report", required=True)
     parser.add_argument("--json", required=True)
     arguments = parser.parse_args()
@@ -632,7 +639,7 @@ def main():
     try:
         if arguments.load == "map" and not arguments.current_map:
             raise InputError("--load map needs --current-map")
-        if arguments.drop_straps and arguments.load == "lumped":
+        if (arguments.drop_straps or arguments.keep_straps) and arguments.load == "lumped":
             raise InputError("--drop-straps needs a distributed load")
         limit = limit_from(arguments.limits)
         for net in arguments.nets:
@@ -658,7 +665,7 @@ def main():
             f"({judged['slice_instance']}), limit {limit}%")
     log(f"result: {verdict}" + (f" ({', '.join(over)} over {limit}%)" if over else ""))
     summary = {"result": verdict, "load": arguments.load, "current_map": arguments.current_map,
-               "drop_straps": arguments.drop_straps, "limit_pct": limit, "nets": results}
+               "drop_straps": arguments.drop_straps, "keep_straps": arguments.keep_straps, "limit_pct": limit, "nets": results}
     Path(arguments.json).write_text(json.dumps(summary, indent=1) + "\n")
     write_report(arguments, results, limit, verdict, lines[:-1 - len(results)])
     return 1 if over else 0

@@ -1,16 +1,19 @@
 # static drop of the top with each slice fed at its strap crossings, on the
 # netlist of a sign-off run's drop check
 # make ir-standin [LEVEL_OUT=build/signoff/prawn_mla] [NAME=prawn_mla]
-#      [IR_LOAD=even|map|lumped] [IR_DROP_STRAPS=u_slice_1:2] [IR_CASE=name]
+#      [IR_LOAD=even|map|lumped] [IR_DROP_STRAPS=u_slice_1:2]
+#      [IR_KEEP_STRAPS=u_slice_1:4] [IR_CASE=name]
 # IR_LOAD=map weights each slice by the current map of the slice's own run
 # (IR_SLICE_OUT/ir). The netlists are written once per net and reused.
 
 NAME ?= prawn_mla
 LEVEL_OUT ?= $(BUILD)/signoff/$(NAME)
 IR_SLICE_OUT ?= $(BUILD)/signoff/prawn_slice
+IR_LIMITS ?= $(ROOT)/signoff/prawn_mla.limits.toml
 IR_LOAD ?= even
 IR_DROP_STRAPS ?=
-IR_CASE ?= $(IR_LOAD)$(if $(IR_DROP_STRAPS),_drop)
+IR_KEEP_STRAPS ?=
+IR_CASE ?= $(IR_LOAD)$(if $(IR_DROP_STRAPS),_drop)$(if $(IR_KEEP_STRAPS),_keep)
 IR_NETS ?= VDD VSS
 IR_OPENROAD ?= openroad
 THREADS ?= 4
@@ -29,8 +32,8 @@ ir-standin: $(foreach net,$(IR_NETS),$(IR_OUT)/$(net).sp)
 	cd $(IR_OUT) && OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) \
 		/usr/bin/time -v -o $(IR_CASE).time python3 $(ROOT)/scripts/ir_standin.py \
 		--input . --reference $(abspath $(LEVEL_OUT))/ir --nets $(IR_NETS) \
-		--limits $(ROOT)/signoff/$(NAME).limits.toml --load $(IR_LOAD) \
+		--limits $(IR_LIMITS) --load $(IR_LOAD) \
 		$(if $(filter map,$(IR_LOAD)),--current-map $(abspath $(IR_SLICE_OUT))/ir) \
-		$(foreach spec,$(IR_DROP_STRAPS),--drop-straps $(spec)) \
+		$(foreach spec,$(IR_DROP_STRAPS),--drop-straps $(spec)) $(foreach spec,$(IR_KEEP_STRAPS),--keep-straps $(spec)) \
 		--report $(IR_CASE).txt --json $(IR_CASE).json > $(IR_CASE).log 2>&1; \
 		status=$$?; cat $(IR_CASE).log; exit $$status
