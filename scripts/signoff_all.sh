@@ -7,15 +7,26 @@
 #   late change    the patched copy, the ECO stage on the frozen routed slice,
 #                  the top with the ECO slice (prawn_slice_eco, prawn_mla_eco)
 #
-# build/ is emptied first (SIGNOFF_FRESH=0 keeps it), so that nothing that an
-# earlier run left there counts. Each step runs even when one before it fails;
-# the script fails if any did. build/signoff/steps.log lists every step with
-# its result, time and, for the sign-off runs, the verdict line and the peak
-# memory in use on the machine while it ran. The sign-off runs go one after
-# the other with nothing beside them: a whole run of the slice comes near the
-# build machine's memory. Thread counts are pinned (SIGNOFF_JOBS for the
-# sign-off command, THREADS for layout, synthesis and the own checks), so that
-# runs repeat. SIGNOFF_RECORD=1 adds --record to the four sign-off runs.
+# The run takes longer than one working session, so it resumes.
+# build/signoff/steps.log names the commit on its first line and every
+# finished step with its result and time. Started again on the same commit
+# (and the same uncommitted changes, if any), the run keeps each finished
+# step and continues from the first unfinished one; a step that was in
+# flight is run again whole. On another commit, or with no log, build/ is
+# emptied and the run starts over (SIGNOFF_FRESH=1 forces that, and
+# SIGNOFF_FRESH=0 never empties build/, for work on this script).
+#
+# A step starts only if its usual time ends before SIGNOFF_UNTIL (seconds
+# since the epoch), and none starts once build/signoff/stop exists; the run
+# then ends with exit status 3 between steps, to be continued later.
+#
+# Each step runs even when one before it fails; the run fails if any did.
+# The sign-off runs go one after the other with nothing beside them, since a
+# whole run of the slice comes near the build machine's memory, and their
+# lines give the verdict and the peak memory in use on the machine. Thread
+# counts are pinned (SIGNOFF_JOBS for the sign-off command, THREADS for
+# layout, synthesis and the own checks), so that runs repeat.
+# SIGNOFF_RECORD=1 adds --record to the four sign-off runs.
 set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
@@ -24,24 +35,63 @@ jobs=${SIGNOFF_JOBS:-4}
 threads=${THREADS:-4}
 record=${SIGNOFF_RECORD:-0}
 
-if [ "${SIGNOFF_FRESH:-1}" = 1 ]; then
+out=$build/signoff
+log=$out/steps.log
+commit=$(git rev-parse HEAD 2> /dev/null || echo unknown)
+if ! git diff --quiet HEAD 2> /dev/null; then
+    commit="$commit with uncommitted changes $(git diff HEAD | sha1sum | cut -c1-12)"
+fi
+header="make signoff on commit $commit"
+
+fresh=${SIGNOFF_FRESH:-auto}
+if [ "$fresh" = auto ]; then
+    if [ -f "$log" ] && [ "$(head -n 1 "$log")" = "$header" ]; then fresh=0; else fresh=1; fi
+fi
+if [ "$fresh" = 1 ]; then
     # build/ may be a link: its contents go, not the link
     mkdir -p "$build"
     find "$build"/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 fi
-out=$build/signoff
 mkdir -p "$out"
-log=$out/steps.log
-: > "$log"
-echo "make signoff on commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)$(git diff --quiet HEAD 2>/dev/null || echo ' with uncommitted changes'), $(date -u '+%Y-%m-%d %H:%M UTC')" >> "$log"
+rm -f "$out/stop"
+if [ -f "$log" ] && [ "$(head -n 1 "$log")" = "$header" ]; then
+    echo "resumed $(date -u '+%Y-%m-%d %H:%M UTC')" >> "$log"
+else
+    echo "$header" > "$log"
+    echo "started $(date -u '+%Y-%m-%d %H:%M UTC')" >> "$log"
+fi
 status=0
 mk=(make --no-print-directory PNR_THREADS="$threads" SYNTH_THREADS="$threads" CHECK_THREADS="$threads")
 
+# usual minutes of each step on the build machine, for SIGNOFF_UNTIL
+declare -A minutes=(
+    [slice_final]=25 [slice_views]=5 [slice_equiv]=65 [top_final]=12
+    [eco_designs]=3 [eco_slice_final]=30 [eco_slice_views]=5 [eco_slice_equiv]=5 [eco_top_final]=12
+    [signoff_prawn_slice]=85 [signoff_prawn_mla]=140 [signoff_prawn_slice_eco]=80 [signoff_prawn_mla_eco]=140
+    [frozen_idle_power]=25 [eco_idle_power]=25 [frozen_ir_standin]=10 [eco_ir_standin]=10
+)
+
+# A step that the log shows finished keeps its result. Otherwise it may not
+# start after a stop request or too close to SIGNOFF_UNTIL; the run then ends.
 # SIGNOFF_SKIP lists steps (shell patterns) to leave out while working on
 # this script; each is written down as skipped, and the run then fails.
 skipped() {
     local pattern
-    for pattern in ${SIGNOFF_SKIP:-}; do
+    if grep -Eq "^(pass|fail|open) $1 in " "$log"; then
+        echo "kept $(grep -E "^(pass|fail|open) $1 in " "$log" | tail -n 1)"
+        return 0
+    fi
+    if [ -e "$out/stop" ]; then
+        echo "stopped before $1: build/signoff/stop exists, $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a "$log"
+        exit 3
+    fi
+    if [ -n "${SIGNOFF_UNTIL:-}" ] && [ $(($(date +%s) + ${minutes[$1]:-10} * 60)) -gt "$SIGNOFF_UNTIL" ]; then
+        echo "stopped before $1: its ${minutes[$1]:-10} minutes would pass SIGNOFF_UNTIL, $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a "$log"
+        exit 3
+    fi
+    local -a patterns
+    read -ra patterns <<< "${SIGNOFF_SKIP:-}"
+    for pattern in "${patterns[@]}"; do
         # shellcheck disable=SC2254
         case $1 in $pattern) echo "skipped $1 (SIGNOFF_SKIP)" | tee -a "$log"; status=1; return 0 ;; esac
     done
@@ -101,7 +151,9 @@ eco_spef=$build/prawn_slice_eco/pnr/results/asap7/prawn_slice/base/6_final.spef
 # frozen build: slice to its closure ECO, its views from the closed layout, top
 step slice_final "${mk[@]}" prawn_slice-final
 step slice_views "${mk[@]}" prawn_slice-views SLICE_VIEW_DB=../eco/6_final.odb SLICE_VIEW_SPEF=../eco/6_final.spef
-step slice_equiv "${mk[@]}" equiv LEVEL=prawn_slice EQUIV_NETLIST_prawn_slice="$slice_v"
+# the final netlist from the reset, within the checker's hour
+step slice_equiv "${mk[@]}" equiv LEVEL=prawn_slice EQUIV_NETLIST_prawn_slice="$slice_v" \
+    EQUIV_RESET=rst_n=0 EQUIV_RESET_CYCLES=8 EQUIV_WALL_S=3600
 step top_final "${mk[@]}" prawn_mla-final
 
 # late change: the patched copy, the ECO slice and its views, the top on them
@@ -116,6 +168,13 @@ step eco_top_final "${mk[@]}" prawn_mla_eco-final
 for config in prawn_slice prawn_mla prawn_slice_eco prawn_mla_eco; do
     signoff_step "$config"
 done
+
+# the top's static drop with each slice's current at its grid crossings,
+# evenly and by the slice run's own current map
+step frozen_ir_standin "${mk[@]}" ir-standin NAME=prawn_mla
+step eco_ir_standin "${mk[@]}" ir-standin NAME=prawn_mla_eco
+step frozen_ir_standin_map "${mk[@]}" ir-standin NAME=prawn_mla IR_LOAD=map
+step eco_ir_standin_map "${mk[@]}" ir-standin NAME=prawn_mla_eco IR_LOAD=map IR_SLICE_OUT="$out/prawn_slice_eco"
 
 # own checks on the frozen build
 step frozen_scan_shift_slice "${mk[@]}" scan-shift LEVEL=prawn_slice NETLIST="$slice_v"
@@ -145,6 +204,10 @@ step eco_floorplan_slice "${mk[@]}" routed-floorplan-prawn_slice DEF="$build/pra
 step eco_floorplan_top "${mk[@]}" routed-floorplan-prawn_mla DEF="$build/prawn_mla_eco/final/prawn_mla.def"
 step eco_slvt_slice "${mk[@]}" slvt-share LEVEL=prawn_slice NETLIST="$eco_slice_v"
 step eco_slvt_engine "${mk[@]}" engine-slvt ENGINE_TOP_NETLIST="$eco_top_v" ENGINE_SLICE_NETLIST="$eco_slice_v"
+step eco_idle_power "${mk[@]}" engine-power CHECKS_BUILD="$build/checks/eco" \
+    ENGINE_TOP_DEF="$build/prawn_mla_eco/final/prawn_mla.def" ENGINE_TOP_NETLIST="$eco_top_v" \
+    ENGINE_TOP_SPEF="$out/prawn_mla_eco/parasitics/TT.spef" ENGINE_SLICE_DEF="$build/prawn_slice_eco/final/prawn_slice.def" \
+    ENGINE_SLICE_NETLIST="$eco_slice_v" ENGINE_SLICE_SPEF="$out/prawn_slice_eco/parasitics/TT.spef"
 step eco_clock_slice "${mk[@]}" clock-skew-prawn_slice CHECKS_BUILD="$build/checks/eco" \
     NETLIST="$eco_slice_v" PARASITICS="$out/prawn_slice_eco/parasitics"
 step eco_clock_top "${mk[@]}" clock-skew-prawn_mla CHECKS_BUILD="$build/checks/eco" \
@@ -153,5 +216,7 @@ step eco_clock_top "${mk[@]}" clock-skew-prawn_mla CHECKS_BUILD="$build/checks/e
 # hand-off of both builds, from the layouts above
 step handoff "${mk[@]}" handoff
 
+# results of every session of this run
+grep -Eq '^(fail|skipped) ' "$log" && status=1
 echo "make signoff: $(grep -c '^pass ' "$log") steps passed, $(grep -c '^fail ' "$log") failed, $(grep -c '^open ' "$log") open (listed in signoff/pending), $(grep -c '^skipped ' "$log") skipped" | tee -a "$log"
 exit $status
