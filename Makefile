@@ -28,7 +28,8 @@ include $(ROOT)/flow/prawn_mla/ir_standin.mk
 
 # Both builds (frozen and late change) from RTL to GDS, the sign-off command on
 # all four configurations, the own checks on both builds' final layouts and
-# the hand-off (scripts/signoff_all.sh). It empties build/ first.
+# the hand-off (scripts/signoff_all.sh). It empties build/ first, unless
+# build/signoff/steps.log shows a run of the same commit, which it continues.
 SIGNOFF_JOBS ?= 4
 THREADS ?= 4
 SIGNOFF_RECORD ?= 0
