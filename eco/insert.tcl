@@ -118,10 +118,11 @@ global_route -start_incremental
 set new_nets [dict create]
 set touched [dict create]
 proc resolve {reference} {
-  global new_nets block
+  global new_nets block gate_alias
   lassign $reference kind first second
   switch $kind {
     net {
+      if {[dict exists $gate_alias $first]} { set first [dict get $gate_alias $first] }
       if {![dict exists $new_nets $first]} {
         if {[$block findNet $first] ne "NULL"} { utl::error FLW 635 "net $first exists already" }
         dict set new_nets $first [odb::dbNet_create $block $first]
@@ -141,6 +142,37 @@ proc resolve {reference} {
   }
   return ""
 }
+
+# Synthesis splits the registers of one enable over gates of six or seven,
+# which costs more clock power than the gating saves. Gates with the same
+# enable, clock and test enable become one, and each drives its registers
+# through a buffered tree of its own.
+set gate_alias [dict create]
+set gate_keys [dict create]
+set kept_cells {}
+foreach cell $eco_cells {
+  lassign $cell kind name master_name connections
+  if {$kind eq "gate"} {
+    set key {}
+    set output ""
+    foreach connection $connections {
+      if {[lindex $connection 0] eq "GCLK"} {
+        set output [lindex $connection 1 1]
+      } else {
+        lappend key $connection
+      }
+    }
+    set key [lsort $key]
+    if {[dict exists $gate_keys $key]} {
+      dict set gate_alias $output [dict get $gate_keys $key]
+      continue
+    }
+    dict set gate_keys $key $output
+  }
+  lappend kept_cells $cell
+}
+set eco_cells $kept_cells
+utl::info FLW 652 "clock gates: [expr {[dict size $gate_keys] + [dict size $gate_alias]}] from synthesis merged into [dict size $gate_keys], one for each enable"
 
 # Registers are built as the scan flops that the floorplan swaps in, so
 # they match the rest; clock, scan enable and scan input wait for the place.
@@ -366,6 +398,77 @@ foreach inst $new_insts {
   dict set places $inst [list $x $y]
 }
 
+# Each gated net is cut into groups of nearby registers, each behind a clock
+# buffer at its centre, and the gate goes to the centre of its buffers.
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} { return [list $loads] }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]
+}
+proc place_at {inst x y} {
+  global region_box margin
+  set master [$inst getMaster]
+  set x [clamp [expr {$x - [$master getWidth] / 2}] [expr {[$region_box xMin] + $margin}] [expr {[$region_box xMax] - $margin - [$master getWidth]}]]
+  set y [clamp [expr {$y - [$master getHeight] / 2}] [expr {[$region_box yMin] + $margin}] [expr {[$region_box yMax] - $margin - [$master getHeight]}]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [list $x $y]
+}
+set buffer_master [$db findMaster $::env(ECO_CLOCK_BUFFER)]
+if {$buffer_master eq "NULL"} { utl::error FLW 632 "no master $::env(ECO_CLOCK_BUFFER)" }
+set clock_insts {}
+set clock_nets {}
+set buffer_count 0
+foreach inst $new_insts {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend loads [concat [centre [$iterm getInst]] [list $iterm]] }
+  }
+  set prefix [regsub {[^.]*$} [$inst getName] ""]
+  set buffers {}
+  foreach members [split_loads $loads $::env(ECO_GATE_GROUP)] {
+    incr buffer_count
+    set buffer [odb::dbInst_create $block $buffer_master "${prefix}eco_clkbuf_$buffer_count"]
+    set leaf [odb::dbNet_create $block "${prefix}eco_clknet_$buffer_count"]
+    $leaf setSigType CLOCK
+    $group addInst $buffer
+    set sum_x 0
+    set sum_y 0
+    foreach load $members {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $leaf
+    dict set places $buffer [place_at $buffer [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    lappend buffers $buffer
+    lappend new_insts $buffer
+    lappend clock_insts $buffer
+    lappend clock_nets $leaf
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach buffer $buffers {
+    lassign [centre $buffer] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  dict set places $inst [place_at $inst [expr {$sum_x / [llength $buffers]}] [expr {$sum_y / [llength $buffers]}]]
+  lappend clock_insts $inst
+  lappend clock_nets $gated
+  utl::info FLW 653 "[$inst getName]: [llength $loads] registers behind [llength $buffers] clock buffers"
+}
+
 # The new nets are buffered and sized before they are legalized, with the
 # flow's slew margin, since the later repair judges them on estimates alone
 # and let a select with 32 loads through (355 ps of slew, 60 ps of setup
@@ -493,21 +596,77 @@ foreach inst $new_insts {
 utl::info FLW 649 "$retapped inputs of new cells moved to the nearest net of their signal's buffer tree"
 
 # clock and scan enable from the nearest leaf of the unit
+proc parent_entries {entries} {
+  set parents {}
+  foreach entry $entries {
+    lassign $entry x y net unit_gate
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      set parent [[$driver findITerm A] getNet]
+      if {$parent ne "NULL" && [driver_of $parent] ne ""} {
+        lappend parents [concat [centre $driver] [list $parent $unit_gate]]
+        continue
+      }
+    }
+    lappend parents $entry
+  }
+  return $parents
+}
 set clock_branches_used [dict create]
 set tap_loads [dict create]
+# New registers clocked straight from the tree get leaf buffers of their own,
+# one for each group, which tap the tree as the new gates do.
+set direct [dict create]
+set remaining {}
+foreach item $deferred {
+  lassign $item iterm reference
+  if {[lindex $reference 0] eq "clock" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    dict lappend direct [lindex $reference 1] [concat [centre [$iterm getInst]] [list $iterm]]
+  } else {
+    lappend remaining $item
+  }
+}
+set leaf_buffers 0
+dict for {clock loads} $direct {
+  foreach members [split_loads $loads $::env(ECO_GATE_GROUP)] {
+    incr buffer_count
+    set prefix [regsub {[^.]*$} [[[lindex $members 0 2] getInst] getName] ""]
+    set buffer [odb::dbInst_create $block $buffer_master "${prefix}eco_clkbuf_$buffer_count"]
+    set leaf [odb::dbNet_create $block "${prefix}eco_clknet_$buffer_count"]
+    $leaf setSigType CLOCK
+    $group addInst $buffer
+    set sum_x 0
+    set sum_y 0
+    foreach load $members {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+      [lindex $load 2] connect $leaf
+    }
+    [$buffer findITerm Y] connect $leaf
+    dict set places $buffer [place_at $buffer [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    lappend new_insts $buffer
+    lappend clock_insts $buffer
+    lappend remaining [list [$buffer findITerm A] [list clock $clock]]
+    dict set touched $leaf 1
+    incr leaf_buffers
+  }
+}
+set deferred $remaining
+utl::info FLW 656 "[dict size $direct] clock branches of new registers without a gate take $leaf_buffers leaf buffers"
+
 foreach item $deferred {
   lassign $item iterm reference
   lassign [centre [$iterm getInst]] x y
   if {[lindex $reference 0] eq "clock"} {
-    # A new clock gate taps the tree where the gates of the unit do, ahead
-    # of the buffers that balance their flops, so its own flops are not late.
-    # Each tapped net takes a few new gates at most, since the leaf buffers
-    # were sized for their own loads.
+    # A new clock gate or leaf buffer taps the net above a leaf where the
+    # gates of the unit sit, since the buffers behind it stand in for that
+    # leaf's buffer, so its registers see the arrival of their neighbours.
+    # Each tapped net takes a few of them at most.
     set entries [dict get $branches [lindex $reference 1]]
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    if {[lsearch -exact $clock_insts [$iterm getInst]] >= 0} {
       set gates {}
       set open {}
-      foreach entry $entries {
+      foreach entry [parent_entries $entries] {
         set taken [expr {[dict exists $tap_loads [lindex $entry 2]] ? [dict get $tap_loads [lindex $entry 2]] : 0}]
         if {$taken >= $::env(ECO_TAP_LOADS)} continue
         lappend open $entry
@@ -529,6 +688,52 @@ foreach item $deferred {
   if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
   $iterm connect $net
   dict set touched $net 1
+}
+
+# The new gates and clock buffers are sized up until the slew at their loads
+# is within ECO_CLOCK_SLEW at the slow corner on the placement's estimate,
+# since neither repair here judges clock nets.
+proc worst_load_slew {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set worst 0.0
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set resized 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach inst $clock_insts {
+    if {[worst_load_slew $inst] <= $::env(ECO_CLOCK_SLEW)} continue
+    set sizes [expr {[string match ICG* [[$inst getMaster] getName]] ? $::env(ECO_CLOCK_GATE_SIZES) : $::env(ECO_CLOCK_BUFFER_SIZES)}]
+    set next [lindex $sizes [expr {[lsearch -exact $sizes [[$inst getMaster] getName]] + 1}]]
+    if {$next eq ""} continue
+    $inst swapMaster [$db findMaster $next]
+    incr changed
+  }
+  if {!$changed} break
+  incr resized $changed
+  estimate_parasitics -placement
+}
+set worst_clock 0.0
+foreach inst $clock_insts {
+  set slew [worst_load_slew $inst]
+  set worst_clock [expr {max($worst_clock, $slew)}]
+  if {$slew > $::env(ECO_CLOCK_SLEW)} {
+    utl::warn FLW 654 [format "%s (%s) keeps %.1f ps of slew at its loads" [$inst getName] [[$inst getMaster] getName] $slew]
+  }
+}
+utl::info FLW 655 [format "new clock cells: %d, %d resized, worst slew at their loads %.1f ps (slow corner, placement estimate)" \
+  [llength $clock_insts] $resized $worst_clock]
+if {$resized || $leaf_buffers} {
+  foreach inst $locked { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
 # New flops that share a clock net go into a chain together, as the stitch
@@ -633,6 +838,9 @@ foreach net [dict keys $touched] {
     incr rerouted
   }
 }
+# the closure repair keeps the new clock cells as sized here
+foreach inst $clock_insts { $inst setDoNotTouch 1 }
+
 set stream [open $::env(ECO_TOUCHED) w]
 foreach net [dict keys $touched] {
   if {![catch {$net getName} name]} { puts $stream $name }

@@ -16,7 +16,7 @@ start = "build/prawn_slice_eco/frozen/prawn_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the sink logit is an ECO of the softmax unit on the closed slice, whose outline, pins and unchanged cells stay as they are"
-# written by eco/frozen_except.py: 956 cells removed and 73 moved; 2608 added and 104 resized in place are not listed
+# written by eco/frozen_except.py: 956 cells removed and 66 moved; 2565 added and 149 resized in place are not listed
 except = [
   # removed
   "hold23551",
@@ -976,79 +976,72 @@ except = [
   "u_attend.u_softmax.clockgate$_98",
   "u_attend.u_softmax.clockgate$_99",
   # moved
-  "rebuffer14436",
-  "rebuffer20658",
-  "rebuffer20801",
+  "rebuffer30047",
   "rebuffer30585",
-  "rebuffer4980",
   "rebuffer5033",
   "rebuffer5055",
-  "rebuffer5084",
+  "remap18134",
   "u_attend.u_banks._0752_",
+  "u_attend.u_merge.g_add[0].u_add._1888_",
   "u_attend.u_merge.g_add[1].u_add._1455_",
-  "u_attend.u_merge.g_add[1].u_add._1618_",
   "u_attend.u_merge.g_add[1].u_add._2070_",
   "u_attend.u_merge.g_add[1].u_add._2076_",
   "u_attend.u_merge.g_add[1].u_add._2079_",
-  "u_attend.u_merge.g_add[1].u_add._2082_",
-  "u_attend.u_merge.g_add[1].u_add._2269_",
-  "u_attend.u_merge.g_add[1].u_add._2272_",
   "u_attend.u_merge.g_add[2].u_add._1643_",
+  "u_attend.u_merge.g_add[2].u_add._1965_",
   "u_attend.u_merge.g_add[2].u_add._1967_",
   "u_attend.u_merge.g_add[2].u_add._2052_",
   "u_attend.u_merge.g_add[2].u_add._2098_",
-  "u_attend.u_merge.g_add[2].u_add._2109_",
+  "u_attend.u_merge.g_add[2].u_add._2126_",
   "u_attend.u_merge.g_add[2].u_add._2139_",
+  "u_attend.u_merge.g_add[2].u_add._2237_",
+  "u_attend.u_merge.g_add[2].u_add._2238_",
+  "u_attend.u_merge.g_add[2].u_add._2356_",
   "u_attend.u_merge.g_add[2].u_add._2358_",
-  "u_attend.u_merge.g_term[2].u_term.pipe[1][22]$_DFF_P_",
-  "u_attend.u_softmax._27377_",
+  "u_attend.u_merge.g_add[3].u_add._1836_",
+  "u_attend.u_merge.g_add[3].u_add._2068_",
+  "u_attend.u_merge.g_add[3].u_add._2084_",
+  "u_attend.u_merge.g_add[3].u_add._2150_",
+  "u_attend.u_merge.g_add[3].u_add._2159_",
+  "u_attend.u_merge.g_add[3].u_add._2161_",
+  "u_attend.u_merge.g_add[3].u_add._2199_",
+  "u_attend.u_merge.g_add[3].u_add._2224_",
+  "u_attend.u_merge.g_add[3].u_add._2236_",
+  "u_attend.u_merge.g_add[3].u_add._2247_",
+  "u_attend.u_softmax._27376_",
   "u_attend.u_softmax._28295_",
-  "u_attend.u_softmax._28468_",
   "u_attend.u_softmax._28474_",
-  "u_attend.u_softmax._28479_",
-  "u_attend.u_softmax._28480_",
-  "u_attend.u_softmax._28484_",
-  "u_attend.u_softmax.l[1][20]$_DFFE_PP_",
-  "u_attend.u_softmax.l[2][0]$_DFFE_PP_",
-  "u_attend.u_softmax.l[2][20]$_DFFE_PP_",
+  "u_attend.u_softmax.l[2][22]$_DFFE_PP_",
   "u_attend.u_softmax.l[2][5]$_DFFE_PP_",
   "u_attend.u_softmax.l[3][23]$_DFFE_PP_",
-  "u_attend.u_softmax.l_new[0][20]$_DFFE_PP_",
+  "u_attend.u_softmax.l[3][24]$_DFFE_PP_",
+  "u_attend.u_softmax.l_new[0][0]$_DFFE_PP_",
   "u_attend.u_softmax.l_new[0][21]$_DFFE_PP_",
-  "u_attend.u_softmax.l_new[0][23]$_DFFE_PP_",
+  "u_attend.u_softmax.l_new[0][3]$_DFFE_PP_",
   "u_attend.u_softmax.l_new[0][4]$_DFFE_PP_",
   "u_attend.u_softmax.l_new[1][21]$_DFFE_PP_",
-  "u_attend.u_softmax.l_new[1][22]$_DFFE_PP_",
   "u_attend.u_softmax.l_new[1][23]$_DFFE_PP_",
+  "u_attend.u_softmax.l_new[1][3]$_DFFE_PP_",
   "u_attend.u_softmax.l_new[2][3]$_DFFE_PP_",
-  "u_attend.u_softmax.l_new[3][22]$_DFFE_PP_",
-  "u_attend.u_softmax.l_new[3][23]$_DFFE_PP_",
-  "u_attend.u_softmax.l_new[3][3]$_DFFE_PP_",
+  "u_attend.u_softmax.l_new[3][21]$_DFFE_PP_",
+  "u_attend.u_softmax.l_new[3][5]$_DFFE_PP_",
   "u_attend.u_softmax.m[1][4]$_DFFE_PP_",
-  "u_attend.u_softmax.m[1][5]$_DFFE_PP_",
   "u_attend.u_softmax.m_new[1][4]$_DFFE_PP_",
-  "u_attend.u_softmax.m_new[1][7]$_DFFE_PP_",
+  "u_attend.u_softmax.m_new[1][6]$_DFFE_PP_",
   "u_attend.u_softmax.m_new[1][9]$_DFFE_PP_",
   "u_attend.u_softmax.operand_a[10]$_DFF_P_",
   "u_attend.u_softmax.operand_a[12]$_DFF_P_",
-  "u_attend.u_softmax.operand_a[13]$_DFF_P_",
   "u_attend.u_softmax.operand_a[14]$_DFF_P_",
-  "u_attend.u_softmax.operand_a[20]$_DFF_P_",
-  "u_attend.u_softmax.operand_a[4]$_DFF_P_",
-  "u_attend.u_softmax.operand_a[5]$_DFF_P_",
-  "u_attend.u_softmax.operand_a[7]$_DFF_P_",
-  "u_attend.u_softmax.operand_a[9]$_DFF_P_",
+  "u_attend.u_softmax.operand_a[16]$_DFF_P_",
+  "u_attend.u_softmax.operand_a[17]$_DFF_P_",
   "u_attend.u_softmax.operand_b[11]$_DFF_P_",
-  "u_attend.u_softmax.operand_b[5]$_DFF_P_",
-  "u_attend.u_softmax.u_add._1337_",
-  "u_attend.u_softmax.u_add._1346_",
-  "u_attend.u_softmax.u_add._1350_",
-  "u_attend.u_softmax.u_add._1371_",
-  "u_attend.u_softmax.u_add._1372_",
-  "u_attend.u_softmax.u_add._1376_",
-  "u_attend.u_softmax.u_add._1389_",
-  "u_attend.u_softmax.u_add._1687_",
+  "u_attend.u_softmax.operand_b[13]$_DFF_P_",
+  "u_attend.u_softmax.u_add._1320_",
+  "u_attend.u_softmax.u_add._1349_",
+  "u_attend.u_softmax.u_add._1378_",
   "u_attend.u_softmax.u_add._1984_",
+  "u_attend.u_softmax.u_add._2210_",
+  "u_score._08965_",
 ]
 
 # slice port budgets, derived in the budgets document: every port is

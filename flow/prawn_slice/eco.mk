@@ -20,10 +20,17 @@ ECO_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7s
 ECO_CHAIN_LIMIT ?= 500
 # new flops a chain may take, the room that the slice keeps on each
 ECO_CHAIN_ADD ?= 50
-# new clock gates: a strong one with the clock pin load of the smallest, and
-# at most this many of them on one net of the tree
+# new clock gates: one for each enable, with the clock pin load of the
+# smallest, at most two on one net of the tree, and a clock buffer for each
+# group of up to eight registers behind it
 ECO_CLOCK_GATE ?= ICGx5_ASAP7_75t_L
-ECO_TAP_LOADS ?= 6
+ECO_TAP_LOADS ?= 2
+ECO_CLOCK_BUFFER ?= BUFx4f_ASAP7_75t_R
+ECO_GATE_GROUP ?= 8
+# sizes to grow through where the slew at the slow corner passes the limit (ps)
+ECO_CLOCK_SLEW ?= 60
+ECO_CLOCK_GATE_SIZES ?= ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+ECO_CLOCK_BUFFER_SIZES ?= BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 
 .PHONY: prawn_slice_eco-rtl prawn_slice_eco-synth prawn_slice_eco-route prawn_slice_eco-final prawn_slice_eco-views prawn_slice_eco-equiv
 
@@ -67,7 +74,9 @@ $(ECO_RESULTS)/5_2_route.odb: $(ECO_BUILD)/cones/change.tcl $(ROOT)/eco/insert.t
 	cp $(SLICE_ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
 	cd $(ECO_RESULTS) && DB_IN=$(ECO_FROZEN_DB) DB_OUT=5_2_netlist.odb ECO_CHANGE=$< \
 		ECO_REGION=softmax ECO_UNIT_PATTERN='u_attend?u_softmax?*' ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) ECO_CHAIN_ADD=$(ECO_CHAIN_ADD) ECO_TOUCHED=touched.txt \
-		ECO_CLOCK_GATE=$(ECO_CLOCK_GATE) ECO_TAP_LOADS=$(ECO_TAP_LOADS) \
+		ECO_CLOCK_GATE=$(ECO_CLOCK_GATE) ECO_TAP_LOADS=$(ECO_TAP_LOADS) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
+		ECO_GATE_GROUP=$(ECO_GATE_GROUP) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+		ECO_CLOCK_GATE_SIZES='$(ECO_CLOCK_GATE_SIZES)' ECO_CLOCK_BUFFER_SIZES='$(ECO_CLOCK_BUFFER_SIZES)' \
 		SCAN_EN_FREE=1 ECO_SDC=$(SLICE_SDC) ECO_LIBS='$(SS_LIBS) $(SLICE_MACRO_LIBS)' ECO_DONT_USE='$(PNR_DONT_USE)' \
 		SLEW_MARGIN=$(call slice_setting,SLEW_MARGIN) ECO_SETUP_MARGIN=10 \
 		ECO_DRC=$(ECO_REPORTS)/5_netlist_drc.rpt ECO_DRC_BEFORE=$(SLICE_ECO_RESULTS)/5_route_drc.rpt \
