@@ -131,23 +131,35 @@ its net under its pad (``flow/prawn_mla/power_sources.toml``, 996 VDD and
 
 The 3% static drop is shared evenly between the levels:
 
-=====  =====  ====================================================================
-level  share  figure
-=====  =====  ====================================================================
-slice  1.5%   VDD 1.39%, VSS 1.30% at clock leaf buffers mid-slice (slice_rec)
-top    1.5%   VDD 3.99%, VSS 2.80% at the slices (top_rec), in the
-              command's model of a block; the spine's cells 1.36%
-sum    3.0%   VDD 5.38%, VSS 4.10% as the command reads them
-=====  =====  ====================================================================
+==========================  =====  ===========================================================
+part                        share  figure
+==========================  =====  ===========================================================
+slice                       1.5%   VDD 1.39%, VSS 1.30% at clock leaf buffers mid-slice
+                                   (slice_rec)
+top, sign-off command       1.5%   VDD 3.99%, VSS 2.80% at the slices (top_rec), with each
+                                   slice's current at one node per pin stripe
+top, stand-in, even         1.5%   VDD 1.386%, VSS 1.372% at spine cells, slices 0.91% and
+                                   0.93% (make ir-standin on top_rec)
+top, stand-in, current map  --     VDD 2.005%, VSS 2.636% where the slices' bank rows meet
+pin stripe between          --     0.32% at the bank rows' density, 0.75% (VDD) and 0.83%
+crossings                          (VSS) with the slice's vias as point loads
+sum, even                   3.0%   2.38% to 2.62% for every slice and orientation
+==========================  =====  ===========================================================
 
-The top's figure rests on the command's model of a hardened block, which
-takes a slice's whole current at one node on each of its M6 pin stripes, at
-the instance's centre x (row ``prawn_mla:ir`` of ``signoff/pending`` and
-the record Whole sign-off runs with --record, section Top static drop). A
-chip-level analysis should feed the slice at its M7 vias, or from its own
-grid.
+The sign-off command's top figure rests on its model of a hardened block,
+which takes a slice's whole current at one node on each of its M6 pin
+stripes, at the instance's centre x (row ``prawn_mla:ir`` of
+``signoff/pending``). The stand-in (``make ir-standin``, report in
+``build/checks/prawn_mla/ir_standin``) solves the same grid with each
+slice's current at the crossings of the top's M7 straps with its pin
+stripes, evenly or weighted by the slice's own current map; the record Top
+static drop stand-in gives its method and runs, and Slice budgets and
+outline, section Static drop, the sums. The map's figure is over the top's
+share and stays open: the slice draws 45% to 48% of its current through the
+six stripes at its inner edge, and the four slices' bank rows meet at the
+die's centre. A chip-level analysis should feed the slice from its own grid.
 
-Both figures are estimates: the SRAM and register-file models are typical
+These figures are estimates: the SRAM and register-file models are typical
 only, and the bumps are the modelled checkerboard above. The same runs gave
 a power of 175.2 mW for the slice and 805.6 mW for the engine at TT over the
 workload window, each slice counted with its own run's power and the SRAMs'
