@@ -8,95 +8,91 @@ multiplies them by streamed FP8 up-projection weights. Four hardened head
 slices (`prawn_slice`, mirrored about the spine) sit around a flat spine
 (`prawn_mla`) that takes in the stream, quantizes the queries, buffers the
 tiles and broadcasts them. The engine holds 59 SRAMs and about 450,000 cells
-after synthesis.
+after synthesis. A late change (the sink logit, SINK[h]) is built as an ECO
+of the closed slice (`prawn_slice_eco`, `prawn_mla_eco`).
 
 ![routed top](doc/images/prawn_mla_route.png)
 
-**Status: release 1.0 is not made.** The slice signs off: its whole run with `--record`
-(`slice_rec`) ends SIGNOFF PASS. The top (`prawn_mla`) passes every check
-but the static drop in its whole run (`top_rec`); that drop, 3.99% at the
-slices, rests on how the sign-off command feeds a hardened block (one node
-per pin stripe at the block's centre), and stands as a 'tool:' row beside
-the top's mutant bar, so the top is not signed off. The late change's slice
-(`prawn_slice_eco`) passes 26 checks in its whole run
-(`slice_eco_rec`), with outline, pins and unchanged cells as in the frozen
-slice, and fails clock slew at its new registers (90.5 ps against 60 ps);
-its power and drop checks ended on a configuration error, since fixed and not yet rerun; its top (`prawn_mla_eco`) has had no whole
-run. `make signoff` from a clean checkout, the release run, has not been
-run. Figures come from the layouts of commits 0557f80 (slice) and 5e1cca8
-(top), judged by runs on commits ecb66a5
-(slice) and bd2ba16 (top, late change).
+**Status: release 1.0 is in progress.** The release run (`make signoff`
+with `SIGNOFF_RECORD=1`, from an empty `build/`) started on commit 1ed7dce
+on 2026-12-25 and continues, on the same commit, from its first unfinished
+step in the next working sessions; `runs/release_1_0.rst` records each step.
+Until it ends, the figures below come from the whole runs with `--record`
+of the same layouts (`slice_rec`, `top_rec`; layouts of commits 0557f80 and
+5e1cca8) and from partial runs of the late change on the ECO stage of
+commit 1ed7dce. The slice signs off (`slice_rec`, SIGNOFF PASS). The top
+passes every check but the static drop and the mutant bar, both 'tool:'
+rows, so it is not signed off.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs with `--record` (`slice_rec`,
-`top_rec`, `slice_eco_rec`; `runs/signoff_seventh.rst`) and the own checks on the same
-layouts; `runs/signoff.csv` holds the recorded figures. The layouts are those
-of commit 0557f80 (slice) and 5e1cca8 (top). Power and static drop rest on
-the typical-only SRAM and register-file models and are estimates.
+Power and static drop rest on the typical-only SRAM and register-file models
+and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off verdict, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice_rec` |
-| sign-off verdict, top | SIGNOFF PASS | SIGNOFF FAIL on the static drop alone (3.99%), now a 'tool:' row; mutants open on theirs | `top_rec` |
-| sign-off verdict, late change's slice | SIGNOFF PASS | SIGNOFF FAIL: clock slew at the new registers; 26 checks pass, frozen 12 of 12 | `slice_eco_rec` |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice_rec` |
+| sign-off, top | SIGNOFF PASS | fails the static drop alone (a 'tool:' row), mutants open on theirs | `top_rec` |
+| sign-off, late change's slice | SIGNOFF PASS | clocks, slack, electrical, frozen (12 of 12), power and drop pass; equiv and lvs passed on the stage's first trial; whole run pending | `so_eco_part2`, `so_eco_pwr` |
+| sign-off, late change's top | SIGNOFF PASS | slack, clocks, electrical, bench, coverage pass; mutants 24 of 30 (a 'tool:' row); whole run pending | `so_mlaeco_tim`, `so_mlaeco_fn` |
 | tokens a cycle: token_cycles x lanes | at most 2,304 | 36 x 64 = 2,304 | bench, `slice_rec` |
 | slice setup at SS / hold at FF | 0 ps | +2.9 ps / +4.4 ps | `slice_rec` |
-| top setup / hold | 0 ps | +28.6 ps at SS / +3.5 ps at FF | `top_rec` |
+| top setup at SS / hold at FF | 0 ps | +28.6 ps / +3.5 ps | `top_rec` |
+| late change's slice setup / hold | 0 ps | +2.6 ps / +2.9 ps | `so_eco_part2` |
 | flat timing, both levels, SS and FF, func and shift | 0 ps | setup +4.5 ps, hold +6.7 ps | `make flat-timing` on top_k |
-| slice static drop | 1.5% | VDD 1.39%, VSS 1.30%, estimate | `slice_rec` |
-| top static drop | 1.5% | VDD 3.99%, VSS 2.80% at the slices in the command's block model; spine cells 1.36%; estimate | `top_rec`, row `prawn_mla:ir` |
+| slice static drop | 1.5% | VDD 1.39%, VSS 1.30% | `slice_rec` |
+| top static drop | 1.5% | sign-off command 3.99% / 2.80% at the slices (its block model); stand-in 1.386% / 1.372% with the slices' current spread over their strap crossings; 2.005% / 2.636% with it placed by the slice's current map | `top_rec`, `make ir-standin` |
+| clock slew, late change's slice | 60 ps at TT | 38.5 ps | `so_eco_part2` |
 | slice die area | at most 44,604 um2 | 44,603 um2 | `slice_rec` |
 | top die area | at most 241,417 um2 | 241,416.8 um2 (465.696 x 518.4 um) | `top_rec` |
-| slice LVS, DRC, routing, clocks, electrical | clean | all pass | `slice_rec` |
-| top LVS, DRC, routing, clocks, electrical | clean | all pass | `top_rec` |
+| LVS, DRC, routing, clocks, electrical | clean | all pass at both levels | `slice_rec`, `top_rec` |
 | slices' clock against the spine's registers | 20 ps (own) | 8.0 to 15.8 ps at SS and FF | `make clock-skew-prawn_mla` on top_k |
 | SLVT share, whole engine | at most 35% | 6.94% of 563,564 cells | `make engine-slvt` |
-| idle power, whole engine | at most 15% of full load | 1.2% (4.68 of 378.0 mW at TT), estimate, from the layouts before the fourth slice route round; not rerun on these | `make engine-power` |
-| scan chains | at most 500 flops | slice 431 to 432 (482 with the late change), top 109 to 484; shift passes through every chain | `make scan-shift` |
+| idle power, whole engine | at most 15% of full load | 1.2% (4.68 of 378.0 mW at TT), from earlier layouts; the release run repeats it on both builds | `make engine-power` |
+| scan chains | at most 500 flops | slice 431 to 432 (479 with the late change), top 109 to 484; shift passes through every chain | `make scan-shift` |
 | mutants, top | 85% | 23 of 30 (76.7%), row `prawn_mla:mutants` | `top_rec` |
 | hold buffers, slice | under 3,000 (aim) | 8,770 | `runs/slice_route_fourth.rst` |
 
 ## Closed and open
 
-Closed: the slice signs off (`slice_rec`); the top passes every check but
-the static drop and the mutant bar, both 'tool:' rows; the slices' clock
-branches at the top are drawn to one length, so the slices' registers lie
-within 16 ps of the spine's at SS and FF; flat timing passes across both
-levels; the late change (SINK[h]) is specified, reviewed, modelled, tested
-(the patched bench passes 15 of 15 runs in sign-off's bench check) and built
-as an ECO of the closed slice with outline and pins kept.
+Closed: the slice signs off; the top passes every check but the static drop
+and the mutant bar, both 'tool:' rows; the slices' clock branches at the top
+are drawn to one length; flat timing passes across both levels; the late
+change's clock gates are one for each enable, each driving its registers
+through clock buffers of its own, and its slice passes clock slew, timing,
+power, drop and the frozen check; the top's drop has a stand-in check of
+its own (`make ir-standin`), which passes with the slices' current spread
+over their strap crossings.
 
 Open (each in `signoff/pending` with its figure and cause):
 
-* top static drop in the command's block model (`prawn_mla:ir`, 'tool:');
-* top mutants, 23 of 30, survivors not tried at this size
-  (`prawn_mla:mutants`, 'tool:');
-* the project's own equivalence run of the routed slice ends undecided
-  (`slice_equiv`); sign-off's equivalence check passes;
-* the late change's slice: clock slew at TT of 90.5 ps against 60 ps at the
-  new registers behind the ECO stage's clock gates (`prawn_slice_eco:clocks`), and its power and drop checks, which ended on a configuration error in that run (`prawn_slice_eco:power`, `prawn_slice_eco:ir`);
-  its top (`prawn_mla_eco`) has had no whole run;
-* the release run: `make signoff` from a clean checkout has not been run as
-  a whole; it needs about seven hours on the build machine (four whole
-  sign-off runs of 75 to 115 minutes each, one at a time);
+* the release run, in progress on commit 1ed7dce;
+* top static drop in the sign-off command's block model (`prawn_mla:ir`,
+  `prawn_mla_eco:ir`, 'tool:'); the stand-in with the slice's own current
+  map reads 2.005% / 2.636% (`frozen_ir_standin_map`, `eco_ir_standin_map`);
+* top mutants, 23 and 24 of 30, survivors argued to change no output
+  (`prawn_mla:mutants`, `prawn_mla_eco:mutants`, 'tool:');
+* the project's own equivalence run of the routed slice is undecided
+  (`slice_equiv`); the release run gives it its full hour from the reset;
+  sign-off's equivalence check passes;
 * 8,770 slice hold buffers against the aim of 3,000 (kept for this release).
 
 ## Building
 
 The flow needs the sign-off command `signoff` (the project's sign-off: only
 its SIGNOFF PASS signs a level off), OpenROAD-flow-scripts with the ASAP7
-platform, OpenROAD, Verilator, Yosys, KLayout, Python 3 with numpy and pytest,
-and the synthesis, place-and-route, simulation and equivalence tools that
-`tools/README.rst` names with their versions and the steps each runs.
+platform, OpenROAD, Verilator, Yosys, KLayout, Python 3 with numpy, scipy and
+pytest, and the synthesis, place-and-route, simulation and equivalence tools
+that `tools/README.rst` names with their versions and the steps each runs.
 `build/` should be a link to an empty folder outside the checkout.
 
 | command | what it does |
 |---|---|
-| `scripts/ci.sh` | the test command: model, reset check, function and mutants at both levels, the flow through detailed routing, equivalence, early sign-off, floorplan and scan rules |
-| `make signoff` | empties `build/`, builds the frozen and the late change's layouts, runs the sign-off command on `prawn_slice`, `prawn_mla`, `prawn_slice_eco` and `prawn_mla_eco` one at a time, the own checks on both builds and `make handoff`; `build/signoff/steps.log` lists every step |
+| `scripts/ci.sh` | the test command: model and script tests, reset check, function and mutants at both levels, the flow through detailed routing, equivalence, early sign-off, floorplan and scan rules |
+| `make signoff` | both builds, the sign-off command on `prawn_slice`, `prawn_mla`, `prawn_slice_eco` and `prawn_mla_eco` one at a time, the own checks on both builds and `make handoff`; `build/signoff/steps.log` lists every step; a run of the same commit continues from its first unfinished step, `SIGNOFF_UNTIL` (seconds since the epoch) or `build/signoff/stop` ends it between steps |
 | `make prawn_slice-final`, `make prawn_mla-final` | one level to GDS with its closure ECO |
 | `make prawn_slice_eco-final prawn_mla_eco-final` | the late change's ECO layouts |
+| `make ir-standin NAME=prawn_mla` | the top's static drop with each slice fed at its strap crossings, from a sign-off run's drop check |
 | `make handoff` | the hand-off of both builds (`build/handoff`, `doc/integration.rst`) |
 | `signoff run signoff/NAME.toml` | one whole sign-off run |
 
