@@ -249,6 +249,14 @@ configurations ``prawn_slice_eco`` and ``prawn_mla_eco`` sign off the result
 under the same limits, and one ECO database serves all four instances. The
 top's RTL and its own cells do not change.
 
+The new and changed registers are clock-gated as the frozen slice's are, but
+with one gate for each enable, since synthesis splits an enable over gates
+of six or seven registers. Each gate drives groups of at most eight registers
+through clock buffers placed at their centres, taps the tree one level above
+a leaf where the unit's own gates sit, and is sized until its loads' slew is
+within 60 ps at SS; new registers without a gate get leaf buffers of their
+own in the same way (``runs/slice_eco_clock_gates.rst``).
+
 The four sink registers sit on the free-running branch beside SCALE and are
 written from window words 4 to 7. At the pass start the unit copies them
 into its tile-maximum registers (``tile_max``), which the p engine rewrites
