@@ -188,3 +188,9 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
   (slice_rec), the top with equal-length clock branches to the slices
   (top_k) passes all but the static drop, which the command's model of a
   hardened block puts at 3.99% (top_rec), and the late change's runs.
+* ir_standin.rst: the top's static drop stand-in, which solves the drop
+  check's own grid with each slice fed at its strap crossings, its runs on
+  top_rec and its bad inputs.
+* slice_eco_clock_gates.rst: one clock gate for each enable of the late
+  change, with clock buffers behind it, and the partial runs that judged it.
+* release_1_0.rst: the release run of make signoff, step by step.
