@@ -22,7 +22,8 @@ of the same layouts (`slice_rec`, `top_rec`; layouts of commits 0557f80 and
 5e1cca8) and from partial runs of the late change on the ECO stage of
 commit 1ed7dce. The slice signs off (`slice_rec`, SIGNOFF PASS). The top
 passes every check but the static drop and the mutant bar, both 'tool:'
-rows, so it is not signed off.
+rows, so it is not signed off: its verdict stays SIGNOFF OPEN on the drop
+row although the project's stand-in for that check passes.
 
 ## Targets and results
 
