@@ -137,6 +137,24 @@ u_slice_1, every fourth kept       1.390%  0.984%  1.375%  1.057%  PASS
 u_slice_1, every sixteenth kept    3.787%  3.787%  3.002%  3.002%  FAIL
 =================================  ======  ======  ======  ======  ======
 
+Where the current map's drop arises was read from the solved voltages near
+each net's worst crossing (within 8 um), by layer:
+
+=====  ==========  ===========  ===========  ===========  ===========
+net    crossing    M7 (mean)    M8 (mean)    M9 (mean)    M9, die
+=====  ==========  ===========  ===========  ===========  ===========
+VDD    2.005%      1.840%       1.720%       1.703%       1.848%
+VSS    2.636%      2.364%       2.241%       2.228%       2.292%
+=====  ==========  ===========  ===========  ===========  ===========
+
+Most of the drop is already in the M8 and M9 mesh between the bumps, which
+carries the bank rows' current of all four slices to the bumps nearest the
+die's centre; the vias and straps from M9 down to the crossing add 0.3 to
+0.4 points. More M7 straps over the bank rows would not bring the map's
+figure under 1.5%; more supply bumps or wider M8 and M9 straps over the
+die's centre band would. Neither was tried, since both change the top's
+layout after the release commit.
+
 Two bad inputs on the real netlists end with exit status 2: the slice's own
 check log as reference (1.39% against the lumped 3.990%) and a current map
 folder without ``VDD.current.csv``. ``scripts/test_ir_standin.py`` (11 tests,
