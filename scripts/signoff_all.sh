@@ -37,9 +37,10 @@ record=${SIGNOFF_RECORD:-0}
 
 out=$build/signoff
 log=$out/steps.log
+# runs/signoff.csv is left out, since --record writes it during the run
 commit=$(git rev-parse HEAD 2> /dev/null || echo unknown)
-if ! git diff --quiet HEAD 2> /dev/null; then
-    commit="$commit with uncommitted changes $(git diff HEAD | sha1sum | cut -c1-12)"
+if ! git diff --quiet HEAD -- . ':(exclude)runs/signoff.csv' 2> /dev/null; then
+    commit="$commit with uncommitted changes $(git diff HEAD -- . ':(exclude)runs/signoff.csv' | sha1sum | cut -c1-12)"
 fi
 header="make signoff on commit $commit"
 
