@@ -15,22 +15,49 @@ next session on the same commit from its first unfinished step
 Sessions
 --------
 
-=============  ===========================  ====================================
-session        started, ended               steps
-=============  ===========================  ====================================
-1              2026-12-25 16:35 UTC, open   slice_final onward (in progress)
-=============  ===========================  ====================================
+=============  ===================================  ==========================================
+session        started, stopped                     steps
+=============  ===================================  ==========================================
+1              2026-12-25 16:35 UTC, 18:52 UTC      slice_final to signoff_prawn_slice; stopped
+                                                    before signoff_prawn_mla, whose 140 minutes
+                                                    would have passed the landing time
+=============  ===================================  ==========================================
 
 Steps
 -----
 
-The table is filled in from ``build/signoff/steps.log`` as the steps end.
+Times are wall times from ``build/signoff/steps.log``. Peak memory is the
+machine's memory in use while the step ran.
 
 =========================  ======  ==========  ==========================================
 step                       result  time        notes
 =========================  ======  ==========  ==========================================
-slice_final                --      --          in progress at the end of session 1
+slice_final                pass    617 s       frozen slice, RTL to GDS, closure ECO
+slice_views                pass    30 s        three corners, one session each
+slice_equiv                open    2,398 s     INCONCLUSIVE (exit 2) from the reset, the
+                                               relation search's share of the hour used
+                                               up at 2,393 s, 5.1 GB (row slice_equiv)
+top_final                  pass    280 s       frozen top, RTL to GDS, closure ECO
+eco_designs                pass    2 s         design files of the patched copy
+eco_slice_final            pass    261 s       ECO stage on the closed frozen slice
+eco_slice_views            pass    23 s
+eco_slice_equiv            pass    50 s        ECO netlist proved against the patched RTL
+eco_top_final              pass    37 s        frozen top with the ECO slice merged
+signoff_prawn_slice        pass    4,480 s     SIGNOFF PASS prawn_slice: 28 passed; not
+                                               applicable: frozen, antenna, rebuilt,
+                                               levels, faults, record; peak 30.9 GB
 =========================  ======  ==========  ==========================================
+
+The rebuilt frozen slice is the slice of slice_rec: the components and nets
+of its final DEF equal those of the scratch build behind slice_rec, and the
+whole run gives the same figures (setup +2.915 ps at SS, hold +4.374 ps at
+FF, 175.16 mW, drop 1.393% and 1.302%, clock slew 27.0 ps at TT).
+
+``--record`` rewrote ``runs/signoff.csv`` in the clone with the same rows
+and other line ends, so the checkout no longer matched its commit, and the
+next start would have emptied ``build/``. The file was saved beside the
+clone and restored before the run continued. From the next commit on, the
+run's identity leaves that file out.
 
 Partial runs before the release
 -------------------------------

@@ -17,10 +17,12 @@ of the closed slice (`prawn_slice_eco`, `prawn_mla_eco`).
 with `SIGNOFF_RECORD=1`, from an empty `build/`) started on commit 1ed7dce
 on 2026-12-25 and continues, on the same commit, from its first unfinished
 step in the next working sessions; `runs/release_1_0.rst` records each step.
-Until it ends, the figures below come from the whole runs with `--record`
-of the same layouts (`slice_rec`, `top_rec`; layouts of commits 0557f80 and
+Its first session built both builds and signed off the slice again:
+SIGNOFF PASS for `prawn_slice`, with the figures of `slice_rec`. Until it
+ends, the other figures below come from the whole runs with `--record` of
+the same layouts (`slice_rec`, `top_rec`; layouts of commits 0557f80 and
 5e1cca8) and from partial runs of the late change on the ECO stage of
-commit 1ed7dce. The slice signs off (`slice_rec`, SIGNOFF PASS). The top
+commit 1ed7dce. The top
 passes every check but the static drop and the mutant bar, both 'tool:'
 rows, so it is not signed off: its verdict stays SIGNOFF OPEN on the drop
 row although the project's stand-in for that check passes.
@@ -32,7 +34,7 @@ and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice_rec` |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release run (1ed7dce), `slice_rec` |
 | sign-off, top | SIGNOFF PASS | fails the static drop alone (a 'tool:' row), mutants open on theirs | `top_rec` |
 | sign-off, late change's slice | SIGNOFF PASS | clocks, slack, electrical, frozen (12 of 12), power and drop pass; equiv and lvs passed on the stage's first trial; whole run pending | `so_eco_part2`, `so_eco_pwr` |
 | sign-off, late change's top | SIGNOFF PASS | slack, clocks, electrical, bench, coverage pass; mutants 24 of 30 (a 'tool:' row); whole run pending | `so_mlaeco_tim`, `so_mlaeco_fn` |
