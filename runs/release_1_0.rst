@@ -63,7 +63,9 @@ Partial runs before the release
 -------------------------------
 
 These partial sign-off runs judged the fixes that the release commit holds,
-on a scratch build of the same layouts (``runs/slice_eco_clock_gates.rst``):
+on a scratch build of the same layouts (``runs/slice_eco_clock_gates.rst``).
+The last two ran beside the release run's build steps and in its idle time
+after it stopped, never beside one of its sign-off runs:
 
 =================  ==============================  ==========================================================
 out folder         configuration, checks           result
@@ -78,4 +80,10 @@ so_mlaeco_fn       prawn_mla_eco, design bench     design, bench, coverage pass;
                    coverage mutants                row prawn_mla_eco:mutants
 so_mlaeco_tim      prawn_mla_eco, slack clocks     all pass: setup +28.6 ps, hold +3.5 ps
                    electrical
+so_eco_rest        prawn_slice_eco, placement      placement, structure, rtl and routing pass; stopped before
+                   structure routing rtl gatesim   gatesim and drc ended, when the release reached its first
+                   drc                             whole sign-off run
+so_eco_rest2       prawn_slice_eco, the rest but   15 checks pass, gatesim, drc and mutants among them; goals
+                   lock and those above            errs only on the die area, which placement measures and
+                                                   this partial run left out
 =================  ==============================  ==========================================================

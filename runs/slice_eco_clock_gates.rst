@@ -97,7 +97,13 @@ tapped onto. Trial 2 gives those registers leaf buffers of their own.
 What went unchecked
 -------------------
 
-Only frozen, clocks, slack, electrical (both trials), equiv and lvs
-(trial 1) and power and ir (trial 2) ran on the new stage; the whole run of
-the release covers the rest. The slew limit of the sizing loop is judged on placement estimates at
-SS, not on the routed extraction.
+Across the partial runs every check of the configuration but lock and
+levels ran on trial 2's layout or, for equiv and lvs, on trial 1's: frozen,
+clocks, slack, electrical (so_eco_part2), power and ir (so_eco_pwr),
+placement, structure, rtl and routing (so_eco_rest), and design, bench,
+coverage, mutants, gatesim, size, crossings, macros, grid, corners,
+parasitics, sdc, constrained, exceptions and drc (so_eco_rest2), all
+passing; goals erred there only for want of the die area, which placement
+measures. The release run's own whole run of the configuration is the one
+that counts. The slew limit of the sizing loop is judged on placement
+estimates at SS, not on the routed extraction.

@@ -36,7 +36,7 @@ and are estimates.
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release run (1ed7dce), `slice_rec` |
 | sign-off, top | SIGNOFF PASS | fails the static drop alone (a 'tool:' row), mutants open on theirs | `top_rec` |
-| sign-off, late change's slice | SIGNOFF PASS | clocks, slack, electrical, frozen (12 of 12), power and drop pass; equiv and lvs passed on the stage's first trial; whole run pending | `so_eco_part2`, `so_eco_pwr` |
+| sign-off, late change's slice | SIGNOFF PASS | every check but lock and levels passes across partial runs on the fixed ECO stage (frozen 12 of 12); the release run's whole run is pending | `so_eco_part2`, `so_eco_pwr`, `so_eco_rest`, `so_eco_rest2` |
 | sign-off, late change's top | SIGNOFF PASS | slack, clocks, electrical, bench, coverage pass; mutants 24 of 30 (a 'tool:' row); whole run pending | `so_mlaeco_tim`, `so_mlaeco_fn` |
 | tokens a cycle: token_cycles x lanes | at most 2,304 | 36 x 64 = 2,304 | bench, `slice_rec` |
 | slice setup at SS / hold at FF | 0 ps | +2.9 ps / +4.4 ps | `slice_rec` |
