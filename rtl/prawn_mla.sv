@@ -175,6 +175,7 @@ module prawn_mla
   logic key_idle;
   logic w_done;
   logic row_consume;
+  logic rows_idle;
   logic pass_start;
   logic [3:0] pass_rows;
   logic pass_room;
@@ -222,6 +223,7 @@ module prawn_mla
     .key_idle(key_idle),
     .w_done(w_done),
     .row_consume(row_consume),
+    .rows_idle(rows_idle),
     .pass_start(pass_start),
     .pass_rows(pass_rows),
     .pass_room(pass_room),
@@ -331,6 +333,7 @@ module prawn_mla
     .tile_alloc(tile_alloc),
     .tile_free(tile_free),
     .start_sent(quant_ql_valid && quant_ql_kind),
+    .rows_idle(rows_idle),
     .value_ready(value_ready),
     .key_select(key_select),
     .key_addr(key_addr),

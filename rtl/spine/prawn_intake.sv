@@ -45,6 +45,7 @@ module prawn_intake
   input key_idle,
   output logic w_done,
   input row_consume,
+  output rows_idle,
 
   output logic pass_start,
   output logic [3:0] pass_rows,
@@ -428,6 +429,10 @@ module prawn_intake
   end
 
   assign w_done = pop_w && w_end;
+
+  // no weight row outstanding: every row begun has been consumed at the
+  // output, and the weight register is empty
+  assign rows_idle = (rows_out == 3'd0) && !w_valid;
 
   // pass and row accounting on the free-running clock
   always_ff @(posedge clk) begin

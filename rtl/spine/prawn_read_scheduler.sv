@@ -14,6 +14,7 @@ module prawn_read_scheduler
   input tile_alloc,
   output tile_free,
   input start_sent,
+  input rows_idle,
   input [3:0] value_ready,
 
   output logic [10:0] key_select,
@@ -104,7 +105,10 @@ module prawn_read_scheduler
   assign k_block_last = (k_pair == 3'd7) && (k_step == 6'd35);
   assign k_tile_end = k_active && k_block_last && k_advance;
   assign k_start_tile = k_active ? k_tile + 2'd1 : k_tile;
-  assign k_start = (!k_active || k_tile_end) && (closed_pending != 3'd0) && (!desc_first[k_start_tile] || (starts_pending != 2'd0));
+  // A pass's first tile waits for its pass start and for the score arrays to
+  // finish every weight row before it, since a slice's accumulator takes a
+  // key block before a row value that arrives in the same cycle.
+  assign k_start = (!k_active || k_tile_end) && (closed_pending != 3'd0) && (!desc_first[k_start_tile] || ((starts_pending != 2'd0) && rows_idle));
 
   logic k_active_next;
   logic [1:0] k_tile_next;
