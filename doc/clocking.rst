@@ -75,9 +75,15 @@ A register access crosses in four steps.
    the transfer with OKAY.
 
 A window access is answered five cycles after the bank's ``win_valid``: one
-spine register out, three slice cycles, one spine register back. In the
-unit bench a read through the window took 12 hclk cycles from address phase
-to response and a local read 7 or 8.
+spine register out, three slice cycles, one spine register back. With both
+synchronizers at three edges, the acknowledge toggles at most 12 T after the
+request, so a window access ends 14 H after its address phase (a local
+register 10 H). An access cut by rst_n takes one cycle more for the ERROR
+response, and an access held after hresetn starts one cycle after the
+slave's reset releases, which gives the bound of 16 H in PRAWN-MLA
+interface, section Registers. It holds while the two crossing wires together
+stay below 9 H - 12 T (438 ps). In the unit bench a read through the window
+took 12 hclk cycles from address phase to response and a local read 7 or 8.
 
 The held address and data are sampled only when the toggle that follows
 them has arrived, and they stay unchanged until the response has been taken,
@@ -144,8 +150,8 @@ restarts with a Q segment. Configuration returns to its reset values.
 
 While ``hresetn`` is low by itself the AHB slave and both bridge halves are
 reset. Configuration, status, the streams and any pass in progress are not
-affected. During the reset ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
-The address-phase flops of the slave are not held by its reset, so an
+affected. The ports' levels during the reset are given in PRAWN-MLA
+interface, section Resets. The address-phase flops of the slave are not held by its reset, so an
 address phase that is sampled after ``hresetn`` rises, while the slave's
 synchronized reset is still active, is kept there with ``ahb_hreadyout`` low
 and started on the first cycle after the reset releases. This relies on

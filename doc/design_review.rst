@@ -88,15 +88,16 @@ Serious findings
    * - R9
      - in_ready stayed high while the intake reset, so a beat was accepted
        as its logic reset.
-     - Ports close from the first synchronized reset stage. The logic
-       resets one stage later.
+     - Ports close one clk edge after the first synchronized reset stage,
+       and the logic resets one edge after that.
      - ``test=reset_stream`` checks that no beat is accepted while rst_n or
        its stages are active.
    * - C2
      - A third Q segment, which the plan let wait for a query slot, blocked
        the T segment that would free the slot, and the engine hung.
      - Only the next pass's Q may run ahead. Any other segment out of turn
-       is taken at full rate, discarded and reported in ERROR.SEQ.
+       is discarded and reported in ERROR.SEQ (PRAWN-MLA interface, section
+       Segment order).
      - ``test=stream +case=sequence``.
    * - C3
      - An AHB access just after hresetn rose was accepted while the slave's

@@ -198,9 +198,9 @@ Names are relative to ``u_control`` (``prawn_control``). Both resets must be
 held low for at least 16 ``clk`` cycles and 8 ``hclk`` cycles, with both
 clocks running. The chains need 6.65 ns (Clocks, resets and the register
 bridge, section Minimum reset length). While ``hresetn`` is low the AHB bus
-must be IDLE with ``ahb_hready`` high, and the slave drives
-``ahb_hreadyout`` high and ``ahb_hresp`` low. ``in_ready`` and ``out_valid``
-stay low until every reset stage, the slices' included, has released.
+must be IDLE with ``ahb_hready`` high. The levels of ``ahb_hreadyout``,
+``ahb_hresp``, ``in_ready`` and ``out_valid`` during either reset are given
+in PRAWN-MLA interface, section Resets.
 
 Scan
 ----

@@ -85,11 +85,12 @@ T1 ....
 
 The intake tracks the expected kinds. A segment whose first beat has a kind
 that is not expected (a third Q, a T or W out of turn, or kind 3) is
-accepted at full rate and discarded up to and including its ``in_last``
-beat, and ERROR.SEQ is set. Only the first beat's ``in_kind`` is read; later
-beats of a segment may carry any kind. This avoids the
-deadlock in which a third Q would wait for a query slot that only the T
-segment behind it can free.
+discarded up to and including its ``in_last`` beat, and ERROR.SEQ is set.
+Its first three beats may wait behind the segment before it; from its fourth
+beat on it is accepted at full rate. Only the first beat's ``in_kind`` is
+read; later beats of a segment may carry any kind. This avoids the deadlock
+in which a third Q would wait for a query slot that only the T segment
+behind it can free.
 
 The lengths of Q and W are fixed. If ``in_last`` is missing on the expected
 last beat, or present on another beat, the count governs and ERROR.FORMAT is
@@ -98,6 +99,9 @@ the incomplete last token is dropped and ERROR.FORMAT is set. A T segment
 shorter than 11 beats (N = 0) sets ERROR.FORMAT and the pass returns its
 16 x D results with unspecified values. A malformed segment never stops the
 stream.
+
+ERROR.SEQ and ERROR.FORMAT are set when the intake takes in the beat that
+shows the error, at the latest when the fourth beat after it is accepted.
 
 Pass start
 ~~~~~~~~~~
@@ -383,7 +387,7 @@ address   name         access  reset       function
   accepted, so Q_AHEAD can fall before that pass's output is sent.
 * STATUS[16+h] holds the invalid flag of head h for the last completed
   pass, updated with the pass's last output beat. TOKEN_COUNT is updated when
-  an accepted T segment ends.
+  the T segment of a pass ends. A discarded segment leaves it unchanged.
 * Writes to read-only registers end with OKAY and have no effect.
 * An overflow inside a W row gives 0x7FC0 for that row and does not set the
   head's invalid flag.
@@ -406,7 +410,9 @@ address   name         access  reset       function
 * Register accesses are performed in the main domain. A write is performed
   before its OKAY response; a read returns the value at one clk edge between
   the address phase and the response. An access and a stream beat that meet
-  on a register in one cycle are ordered with the access first.
+  on a register in one cycle are ordered with the access first. A register
+  access ends within 16 hclk cycles of its address phase, or of the release
+  of the slave's synchronized reset when it is held after hresetn.
 * Accesses are performed one at a time in bus order. A SCALE or SINK access
   is answered only after every slice that it addresses has answered, so two
   back-to-back writes (SCALE and then SINK[h], say) reach the slices in that
@@ -426,16 +432,17 @@ chains, the port and slice reset stages, the clock-gate latch and two edges
 at every flop.
 
 * rst_n resets the whole engine, the configuration registers included, and
-  both halves of the register bridge. While any stage of its chain is active,
-  up to the slices' own reset registers, ``in_ready`` and ``out_valid`` are 0
-  and register accesses end with ERROR. They open only after every stage has
-  released. The AHB side learns this through a synchronizer, so an access
-  whose address phase comes 3 or more hclk cycles after ``in_ready`` may
-  first be high is performed, and an earlier one may still end with ERROR.
+  both halves of the register bridge. ``in_ready`` and ``out_valid`` are 0
+  from one clk edge after the first stage asserts, at most four edges after
+  rst_n falls, until one edge after the last stage has released, at most nine
+  edges after rst_n rises, and register accesses end with ERROR meanwhile.
+  The AHB side learns this through a synchronizer, so an access whose
+  address phase comes 3 or more hclk cycles after ``in_ready`` may first be
+  high is performed, and an earlier one may still end with ERROR.
 * hresetn resets the AHB slave and both halves of the bridge. Configuration,
   status, the streams and any pass in progress are not affected. An access
-  whose address phase comes 3 or more hclk cycles after hresetn rises is
-  performed as usual.
+  whose address phase is sampled at the fifth or a later hclk edge after
+  hresetn rises is performed as usual.
 * An access cut by either reset ends with ERROR (unless hresetn itself holds
   the slave in reset) and is never performed later. A write cut by hresetn
   may already have been performed, so the register holds its old or its new
@@ -447,7 +454,8 @@ at every flop.
   hresetn rises, while the slave's synchronized reset is still active, is
   held with ``ahb_hreadyout`` low and performed once the reset has released.
 
-During reset ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0. As on any
+From at most four hclk edges after hresetn falls until it rises,
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0. As on any
 AHB-Lite interconnect, ``ahb_hready`` must be 1 and ``ahb_htrans`` IDLE while
 hresetn is low, because the held address phase is sampled without reset.
 
