@@ -335,7 +335,44 @@ def sequence():
     return case
 
 
-CASES = (workload, small, passes, overlap, special, sequence)
+def short_case(name, description, t1_beats):
+    case = Case(name, description)
+    setup(case)
+    data = [st.random_pass(7000 + n, count) for n, count in enumerate((9, 1, 5))]
+    beats = [pass_beats(d) for d in data]
+    case.note("pass 0 Q segment")
+    case.segment(pm.KIND_Q, beats[0][0])
+    case.note("pass 1 Q segment")
+    case.segment(pm.KIND_Q, beats[1][0])
+    case.note("pass 0 T segment")
+    case.segment(pm.KIND_T, beats[0][1])
+    case.note("pass 0 W segment")
+    case.segment(pm.KIND_W, beats[0][2])
+    case.note("pass 1 T segment, %d beats" % t1_beats)
+    case.segment(pm.KIND_T, beats[1][1][:t1_beats])
+    case.note("pass 1 W segment")
+    case.segment(pm.KIND_W, beats[1][2])
+    case.note("pass 2")
+    add_pass(case, data[2])
+    case.expect_clean((0, data[0]))
+    if t1_beats % pm.TOKEN_BEATS == 0:
+        case.expect_clean((1, data[1]))
+    case.expect_clean((2, data[2]))
+    return case
+
+
+def short_pass():
+    return short_case("short_pass", "Three passes in the order Q0 Q1 T0 W0 T1 W1 Q2 T2 W2 with N of 9, 1 and 5 and "
+                      "OUT_ROWS 1. The testbench holds the first beat of T1 so that it is accepted a set number "
+                      "of cycles after the last beat of W0.", pm.TOKEN_BEATS)
+
+
+def short_malformed():
+    return short_case("short_malformed", "The passes of short_pass, but T1 has only its first three beats "
+                      "(N = 0), so pass 1 returns 16 beats with unspecified values and sets ERROR.FORMAT.", 3)
+
+
+CASES = (workload, small, passes, overlap, special, sequence, short_pass, short_malformed)
 
 
 def main(out=HERE):
