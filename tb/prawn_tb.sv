@@ -29,6 +29,7 @@ module prawn_tb;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
   localparam logic [1:0] TRANS_SEQ = 2'b11;
   localparam logic [7:0] OUT_ROWS_RESET = 8'd8;
+  localparam logic [31:0] ERROR_NAN = 32'h4;
 
   // clocks
   real clk_period = 0.901;
@@ -173,6 +174,8 @@ module prawn_tb;
   int pass_total = 0;
   // output beats whose data the bench cannot predict, checked for NaN lanes only
   bit loose_beat [int];
+  // output beats of passes with N = 0, whose data is unspecified
+  bit open_beat [int];
 
   function automatic bit file_exists(string path);
     int fd;
@@ -186,6 +189,7 @@ module prawn_tb;
   task automatic load_case(string name);
     string dir;
     int segment_start;
+    int pass_index;
     case_name = name;
     dir = {cases_root, "/", name};
     foreach (in_mem[i])
@@ -199,6 +203,7 @@ module prawn_tb;
     foreach (nan_mem[i])
       nan_mem[i] = '0;
     loose_beat.delete();
+    open_beat.delete();
     in_count = -1;
     out_count = -1;
     reg_count = -1;
@@ -293,6 +298,13 @@ module prawn_tb;
     for (int i = 0; i < nan_count; i++)
       if ($isunknown(nan_mem[i]) || nan_mem[i][31:17] != '0)
         fail($sformatf("case %s: status.hex line %0d unreadable", name, i + 1));
+    pass_index = 0;
+    for (int i = 0; i < out_count && pass_index < nan_count; i++) begin
+      if (nan_mem[pass_index][16])
+        open_beat[i] = 1'b1;
+      if (out_mem[i][256])
+        pass_index++;
+    end
     $display("case %s: %0d input beats, %0d output beats, %0d passes, %0d writes, %0d reads",
              name, in_count, out_count, pass_total, reg_count, expect_count);
   endtask
@@ -425,12 +437,26 @@ module prawn_tb;
 
   // input stream source
   int gap_run = 0;
+  // Beat pause_index is presented so that it is accepted exactly pause_cycles
+  // clk cycles after the beat before it, and a different spacing is a failure.
+  int pause_index = -1;
+  int pause_cycles = 1;
+  longint pause_mark = 0;
+  int pause_seen = -1;
   always @(posedge clk) begin : source
     bit held;
     bit gap;
     cycle++;
     held = in_valid && !in_ready;
     if (source_on && in_valid && in_ready === 1'b1) begin
+      if (in_index == pause_index - 1)
+        pause_mark = cycle;
+      if (in_index == pause_index) begin
+        pause_seen = int'(cycle - pause_mark);
+        if (pause_seen != pause_cycles)
+          fail($sformatf("case %s: input beat %0d accepted %0d clk cycles after beat %0d, %0d intended",
+                         case_name, pause_index, pause_seen, pause_index - 1, pause_cycles));
+      end
       track_beat(in_mem[in_index]);
       if (in_index == 0)
         first_accept_ns = now_ns();
@@ -454,6 +480,8 @@ module prawn_tb;
       if ($urandom_range(199) == 0)
         gap_run = $urandom_range(120, 20);
     end
+    if (in_index == pause_index && cycle < pause_mark + longint'(pause_cycles) - 1)
+      gap = 1'b1;
     if (!source_on) begin
       in_valid <= 1'b0;
     end else if (!held) begin
@@ -485,6 +513,10 @@ module prawn_tb;
       if (out_index >= out_count) begin
         fail($sformatf("case %s: extra output beat %0d, out_data %h out_last %b",
                        case_name, out_index, out_data, out_last));
+      end else if (open_beat.exists(out_index)) begin
+        if (out_last !== out_mem[out_index][256])
+          fail($sformatf("case %s: output beat %0d of a pass with N = 0 has out_last %b, expected %b",
+                         case_name, out_index, out_last, out_mem[out_index][256]));
       end else if (loose_beat.exists(out_index)) begin
         int nan_lanes;
         nan_lanes = 0;
@@ -856,9 +888,17 @@ module prawn_tb;
     wait_clk(64);
   endtask
 
+  // A pass with N = 0 may send NaN results, so ERROR.NAN is left open in a case that holds one.
   task automatic check_expect();
-    for (int i = 0; i < expect_count; i++)
-      reg_check(expect_mem[2 * i][11:0], expect_mem[2 * i + 1], $sformatf("case %s: expect.hex read %0d", case_name, i));
+    logic [31:0] data;
+    logic [31:0] mask;
+    for (int i = 0; i < expect_count; i++) begin
+      mask = expect_mem[2 * i][11:0] == ADDR_ERROR && open_beat.size() > 0 ? ~ERROR_NAN : '1;
+      reg_read(expect_mem[2 * i][11:0], data);
+      if ((data & mask) !== (expect_mem[2 * i + 1] & mask))
+        fail($sformatf("case %s: expect.hex read %0d: 0x%03h reads %h, expected %h under mask %h", case_name, i,
+                       expect_mem[2 * i][11:0], data, expect_mem[2 * i + 1], mask));
+    end
   endtask
 
   task automatic run_case(string name);
@@ -1573,6 +1613,104 @@ module prawn_tb;
     end
   endtask
 
+  // T1 accepted a set number of cycles after W0's last beat, at OUT_ROWS 1
+  localparam int SHORT_STALL_LIMIT = 4000;
+
+  // the start of the first T segment behind the first W segment
+  function automatic int second_t_start();
+    for (int i = first_w + 1; i < in_count; i++)
+      if (in_mem[i - 1][258] && in_mem[i - 1][257:256] != KIND_T && in_mem[i][257:256] == KIND_T)
+        return i;
+    return -1;
+  endfunction
+
+  // A stream that stops is reported here and cut by the next reset, ahead of the
+  // watchdog, which the register polls would keep from firing.
+  task automatic wait_stream(output bit done);
+    int last;
+    int still;
+    last = -1;
+    still = 0;
+    while (!stream_done() && still < SHORT_STALL_LIMIT) begin
+      @(posedge clk);
+      if (in_index + out_index != last) begin
+        last = in_index + out_index;
+        still = 0;
+      end else begin
+        still++;
+      end
+    end
+    done = stream_done();
+    if (done)
+      wait_clk(64);
+  endtask
+
+  task automatic test_short_pass();
+    string names [2] = '{"short_pass", "short_malformed"};
+    int longest [2] = '{3, 7};
+    string only;
+    int only_delay;
+    int runs;
+    int errors_before;
+    int t_start;
+    bit done;
+    string what;
+
+    if (!$value$plusargs("case=%s", only))
+      only = "";
+    if (!$value$plusargs("delay=%d", only_delay))
+      only_delay = 0;
+    runs = 0;
+    gap_percent = 0;
+    stall_percent = 0;
+    foreach (names[c]) begin
+      if (only != "" && only != names[c])
+        continue;
+      load_case(names[c]);
+      t_start = second_t_start();
+      if (first_w < 0 || t_start < 0) begin
+        fail($sformatf("case %s: no T segment right behind the first W segment", names[c]));
+        finish_run();
+      end
+      for (int delay = 1; delay <= longest[c]; delay++) begin
+        if (only_delay > 0 && delay != only_delay)
+          continue;
+        what = $sformatf("case %s, T1 %0d clk cycles after W0", names[c], delay);
+        if (runs > 0) begin
+          reset_main(min_reset * 1.5, 1'b0, 1'b0);
+          first_access_after_rst(what);
+        end
+        errors_before = errors;
+        pause_index = t_start;
+        pause_cycles = delay;
+        pause_seen = -1;
+        stream_start();
+        polling = 1'b1;
+        fork
+          poll_status(8);
+          begin
+            wait_stream(done);
+            polling = 1'b0;
+          end
+        join
+        if (!done) begin
+          fail($sformatf("%s: the stream stopped, in %0d/%0d, out %0d/%0d, no beat in %0d clk cycles", what,
+                         in_index, in_count, out_index, out_count, SHORT_STALL_LIMIT));
+        end else begin
+          if (pause_seen != delay)
+            fail($sformatf("%s: T1 accepted %0d clk cycles after W0", what, pause_seen));
+          check_expect();
+          reg_check(ADDR_PASS_COUNT, pass_total, $sformatf("%s: PASS_COUNT", what));
+        end
+        $display("%s: %s, %0d output beats", what, errors == errors_before ? "pass" : "FAIL", out_index);
+        runs++;
+      end
+    end
+    pause_index = -1;
+    if (runs == 0)
+      fail($sformatf("no run of short_pass matches +case=%s +delay=%0d", only, only_delay));
+  endtask
+
   initial begin : main
     string test;
     string name;
@@ -1611,6 +1749,7 @@ module prawn_tb;
       "reset_ahb": test_reset_ahb();
       "reset_sweep": test_reset_sweep();
       "reset_min": test_reset_min();
+      "short_pass": test_short_pass();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
