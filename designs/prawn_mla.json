@@ -93,7 +93,9 @@
       "+test=reset_stream +seed=1",
       "+test=reset_ahb +seed=1",
       "+test=reset_sweep",
-      "+test=reset_min +seed=1"
+      "+test=reset_min +seed=1",
+      "+test=short_pass +case=short_pass",
+      "+test=short_pass +case=short_malformed"
     ],
     "timescale": "1ns/1ps"
   },
