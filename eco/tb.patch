@@ -1,5 +1,5 @@
 diff --git a/tb/prawn_tb.sv b/tb/prawn_tb.sv
-index 28c69cf..dc1fe1d 100644
+index 967af6d..f572773 100644
 --- a/tb/prawn_tb.sv
 +++ b/tb/prawn_tb.sv
 @@ -29,6 +29,7 @@ module prawn_tb;
@@ -7,10 +7,10 @@ index 28c69cf..dc1fe1d 100644
    localparam logic [1:0] TRANS_SEQ = 2'b11;
    localparam logic [7:0] OUT_ROWS_RESET = 8'd8;
 +  localparam logic [31:0] SINK_NONE = 32'hFF80_0000;
+   localparam logic [31:0] ERROR_NAN = 32'h4;
  
    // clocks
-   real clk_period = 0.901;
-@@ -300,10 +301,13 @@ module prawn_tb;
+@@ -312,10 +313,13 @@ module prawn_tb;
    // register shadows for the checks
    logic [31:0] shadow_out_rows = 32'd8;
    logic [31:0] shadow_scale = SCALE_RESET;
@@ -24,7 +24,7 @@ index 28c69cf..dc1fe1d 100644
    endtask
  
    function automatic void shadow_write(logic [11:0] address, logic [31:0] data);
-@@ -311,6 +315,10 @@ module prawn_tb;
+@@ -323,6 +327,10 @@ module prawn_tb;
        shadow_out_rows = {28'd0, data[3:0]};
      if (address == ADDR_SCALE)
        shadow_scale = data;
@@ -35,7 +35,7 @@ index 28c69cf..dc1fe1d 100644
    endfunction
  
    // run control
-@@ -774,18 +782,29 @@ module prawn_tb;
+@@ -806,18 +814,29 @@ module prawn_tb;
            in_index >= int'(reg_mem[3 * reg_next])) begin
          int epoch;
          int slot;
@@ -73,7 +73,7 @@ index 28c69cf..dc1fe1d 100644
              reg_next++;
            end
          end
-@@ -1143,7 +1162,7 @@ module prawn_tb;
+@@ -1183,7 +1202,7 @@ module prawn_tb;
      for (int i = 0; i < 7; i++)
        reg_check(readable[i], reset_value[i], "reset value");
      for (int h = 0; h < 16; h++)
@@ -82,7 +82,7 @@ index 28c69cf..dc1fe1d 100644
  
      // read-only registers ignore writes
      reg_write(ADDR_ID, 32'hFFFFFFFF);
-@@ -1155,7 +1174,9 @@ module prawn_tb;
+@@ -1195,7 +1214,9 @@ module prawn_tb;
      for (int i = 0; i < 7; i++)
        reg_check(readable[i], reset_value[i], "after writes to read-only registers");
      for (int h = 0; h < 16; h++)
@@ -93,7 +93,7 @@ index 28c69cf..dc1fe1d 100644
  
      // OUT_ROWS
      for (int value = 1; value <= 8; value++) begin
-@@ -1228,9 +1249,13 @@ module prawn_tb;
+@@ -1268,9 +1289,13 @@ module prawn_tb;
          if (seq_status[i] != RESP_OKAY)
            fail($sformatf("SINK[%0d] sequence: transfer %0d to 0x%03h ended with %s", h, i, seq_addr[i],
                           resp_name(seq_status[i])));
@@ -110,7 +110,7 @@ index 28c69cf..dc1fe1d 100644
      end
      reg_write(ADDR_SCALE, 32'h5A5A_A5A5);
  
-@@ -1354,7 +1379,7 @@ module prawn_tb;
+@@ -1394,7 +1419,7 @@ module prawn_tb;
          3: if (reg_next >= reg_count) reg_check(ADDR_SCALE, shadow_scale, "SCALE during traffic");
          4: bad_access($urandom_range(1), 12'h0F0, SIZE_WORD, "unlisted during traffic");
          5: reg_write(ADDR_ERROR, 32'd0);
@@ -119,7 +119,7 @@ index 28c69cf..dc1fe1d 100644
          default: if (reg_next >= reg_count) reg_write(ADDR_SCALE, shadow_scale);
        endcase
        wait_hclk($urandom_range(6));
-@@ -1573,6 +1598,128 @@ module prawn_tb;
+@@ -1613,6 +1638,128 @@ module prawn_tb;
      end
    endtask
  
@@ -245,17 +245,17 @@ index 28c69cf..dc1fe1d 100644
 +    check_sinks_reset("after the case and rst_n");
 +  endtask
 +
-   initial begin : main
-     string test;
-     string name;
-@@ -1611,6 +1758,7 @@ module prawn_tb;
+   // T1 accepted a set number of cycles after W0's last beat, at OUT_ROWS 1
+   localparam int SHORT_STALL_LIMIT = 4000;
+ 
+@@ -1749,6 +1896,7 @@ module prawn_tb;
        "reset_ahb": test_reset_ahb();
        "reset_sweep": test_reset_sweep();
        "reset_min": test_reset_min();
 +      "sink": test_sink();
+       "short_pass": test_short_pass();
        default: fail($sformatf("unknown test %s", test));
      endcase
-     finish_run();
 diff --git a/tb/unit/prawn_attend_tb.sv b/tb/unit/prawn_attend_tb.sv
 index 79830cb..77f284b 100644
 --- a/tb/unit/prawn_attend_tb.sv
@@ -298,7 +298,7 @@ index 9285aa5..19f1ada 100644
      end
      expect_true(gclk_edges == 0, "window accesses ran the gated clock");
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 92c82b7..b1683a1 100644
+index 8c24295..1c6fc2c 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -18,13 +18,16 @@ in.hex         one input beat a line, 65 hex digits: bit 259 end marker, bit 258
@@ -319,13 +319,13 @@ index 92c82b7..b1683a1 100644
  info.txt       description, N, OUT_ROWS, SCALE and T start beat of each pass, beat counts, the
                 beat indices of the events in the case, and the expected register values
  =============  ==================================================================================
-@@ -47,7 +50,12 @@ special     stale slots, accumulator overflow, negligible weights at a larger sc
-             SCALE at -1.0, 2^120 and infinity, one slice normalizing ahead of the others
-             with a quantizer tie broken by bit 2 alone, and invalid tokens among valid ones
- sequence    discarded segments, malformed lengths, writes during passes, a refused write
-+sink        every outcome of the sink logit in heads of all four slices, sink writes during
-+            passes and in pipelined pairs with SCALE, per-pass ERROR
- ==========  ==========================================================================
+@@ -50,7 +53,12 @@ sequence         discarded segments, malformed lengths, writes during passes, a
+ short_pass       Q0 Q1 T0 W0 T1 W1 and a third pass, with N of 9, 1 and 5 at OUT_ROWS 1,
+                  so that the testbench can hold T1 a set number of cycles behind W0
+ short_malformed  the passes of ``short_pass`` with a T1 of three beats (N = 0)
++sink             every outcome of the sink logit in heads of all four slices, sink writes during
++                 passes and in pipelined pairs with SCALE, per-pass ERROR
+ ===============  ==========================================================================
  
 +The ``sink`` case is not kept in this folder. ``python3 tests/cases/gen_cases.py DIR sink``
 +writes it (and any named case) below DIR.
@@ -333,7 +333,7 @@ index 92c82b7..b1683a1 100644
  A pass needs at least 4,939 input beats at OUT_ROWS 1 (576 Q beats and 4,352
  W beats), so the cases with several passes are longer than one pass.
 diff --git a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
-index 34b3e46..7e6458a 100644
+index 5cb50ef..cea2094 100644
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
 @@ -22,6 +22,9 @@ SCALE_TENTH = nm.rne(Fraction(1, 10))[0]
@@ -430,11 +430,11 @@ index 34b3e46..7e6458a 100644
      for address, value in reads:
          lines.append("%-12s 0x%03X  %08X" % (names[address], address, value))
      (folder / "info.txt").write_text("\n".join(lines) + "\n")
-@@ -335,13 +354,149 @@ def sequence():
-     return case
+@@ -372,13 +391,149 @@ def short_malformed():
+                       "(N = 0), so pass 1 returns 16 beats with unspecified values and sets ERROR.FORMAT.", 3)
  
  
--CASES = (workload, small, passes, overlap, special, sequence)
+-CASES = (workload, small, passes, overlap, special, sequence, short_pass, short_malformed)
 +SINK_FIXED = {"none": nm.FP32_NEG_INF, "inf": 0x7F800000, "nan": 0x7FC00000, "nan_low": 0xFF800001,
 +              "nan_high": 0x7F800001, "nan_ones": 0xFFFFFFFF, "zero": 0x00000000, "minus_zero": 0x80000000,
 +              "subnormal": 0x00000001, "minus_subnormal": 0x807FFFFF}
@@ -569,7 +569,7 @@ index 34b3e46..7e6458a 100644
 +    return case
 +
 +
-+CASES = (workload, small, passes, overlap, special, sequence, sink)
++CASES = (workload, small, passes, overlap, special, sequence, short_pass, short_malformed, sink)
  
  
 -def main(out=HERE):
@@ -583,7 +583,7 @@ index 34b3e46..7e6458a 100644
          case = build()
          engine, inputs = save(case, Path(out))
          total += len(inputs)
-@@ -352,4 +507,4 @@ def main(out=HERE):
+@@ -389,4 +544,4 @@ def main(out=HERE):
  
  
  if __name__ == "__main__":
@@ -660,6 +660,56 @@ index 817f6b9..80f1f1f 100644
  PASS_COUNT   0x010  00000003
  TOKEN_COUNT  0x014  00000002
  SCALE        0x100  3DCCCCCD
+-SINK[0]      0x140  00000000
+-SINK[15]     0x17C  00000000
++SINK[0]      0x140  FF800000
++SINK[15]     0x17C  FF800000
+diff --git a/tests/cases/short_malformed/expect.hex b/tests/cases/short_malformed/expect.hex
+index a879ad0..af2350c 100644
+--- a/tests/cases/short_malformed/expect.hex
++++ b/tests/cases/short_malformed/expect.hex
+@@ -5,6 +5,6 @@
+ 00000010 00000003
+ 00000014 00000005
+ 00000100 3D76384F
+-00000140 00000000
+-0000017C 00000000
++00000140 FF800000
++0000017C FF800000
+ FFFFFFFF 00000000
+diff --git a/tests/cases/short_malformed/info.txt b/tests/cases/short_malformed/info.txt
+index 50d30d6..0f8ad79 100644
+--- a/tests/cases/short_malformed/info.txt
++++ b/tests/cases/short_malformed/info.txt
+@@ -27,5 +27,5 @@ OUT_ROWS     0x00C  00000001
+ PASS_COUNT   0x010  00000003
+ TOKEN_COUNT  0x014  00000005
+ SCALE        0x100  3D76384F
+-SINK[0]      0x140  00000000
+-SINK[15]     0x17C  00000000
++SINK[0]      0x140  FF800000
++SINK[15]     0x17C  FF800000
+diff --git a/tests/cases/short_pass/expect.hex b/tests/cases/short_pass/expect.hex
+index 237511e..d9cdd69 100644
+--- a/tests/cases/short_pass/expect.hex
++++ b/tests/cases/short_pass/expect.hex
+@@ -5,6 +5,6 @@
+ 00000010 00000003
+ 00000014 00000005
+ 00000100 3D76384F
+-00000140 00000000
+-0000017C 00000000
++00000140 FF800000
++0000017C FF800000
+ FFFFFFFF 00000000
+diff --git a/tests/cases/short_pass/info.txt b/tests/cases/short_pass/info.txt
+index 260462b..44e8f38 100644
+--- a/tests/cases/short_pass/info.txt
++++ b/tests/cases/short_pass/info.txt
+@@ -27,5 +27,5 @@ OUT_ROWS     0x00C  00000001
+ PASS_COUNT   0x010  00000003
+ TOKEN_COUNT  0x014  00000005
+ SCALE        0x100  3D76384F
 -SINK[0]      0x140  00000000
 -SINK[15]     0x17C  00000000
 +SINK[0]      0x140  FF800000
