@@ -1713,8 +1713,10 @@ module prawn_tb;
 
   initial begin : main
     string test;
+    string tests [$];
     string name;
     int seed;
+    int start;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if ($value$plusargs("seed=%d", seed))
@@ -1728,30 +1730,45 @@ module prawn_tb;
     min_reset = min_reset + 0.002;
     $display("test %s, clk %0.3f ns, hclk %0.3f ns, minimum reset %0.3f ns", test, clk_period, hclk_period, min_reset);
     power_up();
-    case (test)
-      "workload": test_workload();
-      "stream": begin
-        if (!$value$plusargs("case=%s", name))
-          name = "passes";
-        test_stream(name);
+
+    // Tests joined by commas run in order in one run, each after both resets but the
+    // first, because sign-off allows twelve runs.
+    start = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        tests.push_back(test.substr(start, i - 1));
+        start = i + 1;
       end
-      "backpressure": begin
-        if (!$value$plusargs("case=%s", name))
-          name = "passes";
-        if (!$test$plusargs("gaps="))
-          gap_percent = 30;
-        if (!$test$plusargs("stall="))
-          stall_percent = 40;
-        test_stream(name);
+    foreach (tests[k]) begin
+      if (k > 0) begin
+        reset_main(min_reset * 1.5, 1'b1, 1'b0);
+        first_access_after_rst(tests[k]);
       end
-      "registers": test_registers();
-      "reset_stream": test_reset_stream();
-      "reset_ahb": test_reset_ahb();
-      "reset_sweep": test_reset_sweep();
-      "reset_min": test_reset_min();
-      "short_pass": test_short_pass();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+      case (tests[k])
+        "workload": test_workload();
+        "stream": begin
+          if (!$value$plusargs("case=%s", name))
+            name = "passes";
+          test_stream(name);
+        end
+        "backpressure": begin
+          if (!$value$plusargs("case=%s", name))
+            name = "passes";
+          if (!$test$plusargs("gaps="))
+            gap_percent = 30;
+          if (!$test$plusargs("stall="))
+            stall_percent = 40;
+          test_stream(name);
+        end
+        "registers": test_registers();
+        "reset_stream": test_reset_stream();
+        "reset_ahb": test_reset_ahb();
+        "reset_sweep": test_reset_sweep();
+        "reset_min": test_reset_min();
+        "short_pass": test_short_pass();
+        default: fail($sformatf("unknown test %s", tests[k]));
+      endcase
+    end
     finish_run();
   end
 
