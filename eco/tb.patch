@@ -1,5 +1,5 @@
 diff --git a/tb/prawn_tb.sv b/tb/prawn_tb.sv
-index 967af6d..f572773 100644
+index cd56cb5..b3332b2 100644
 --- a/tb/prawn_tb.sv
 +++ b/tb/prawn_tb.sv
 @@ -29,6 +29,7 @@ module prawn_tb;
@@ -248,14 +248,14 @@ index 967af6d..f572773 100644
    // T1 accepted a set number of cycles after W0's last beat, at OUT_ROWS 1
    localparam int SHORT_STALL_LIMIT = 4000;
  
-@@ -1749,6 +1896,7 @@ module prawn_tb;
-       "reset_ahb": test_reset_ahb();
-       "reset_sweep": test_reset_sweep();
-       "reset_min": test_reset_min();
-+      "sink": test_sink();
-       "short_pass": test_short_pass();
-       default: fail($sformatf("unknown test %s", test));
-     endcase
+@@ -1766,6 +1913,7 @@ module prawn_tb;
+         "reset_sweep": test_reset_sweep();
+         "reset_min": test_reset_min();
+         "short_pass": test_short_pass();
++        "sink": test_sink();
+         default: fail($sformatf("unknown test %s", tests[k]));
+       endcase
+     end
 diff --git a/tb/unit/prawn_attend_tb.sv b/tb/unit/prawn_attend_tb.sv
 index 79830cb..77f284b 100644
 --- a/tb/unit/prawn_attend_tb.sv
