@@ -194,3 +194,6 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
 * slice_eco_clock_gates.rst: one clock gate for each enable of the late
   change, with clock buffers behind it, and the partial runs that judged it.
 * release_1_0.rst: the release run of make signoff, step by step.
+* short_pass_bench.rst: the bench test that holds a short T segment an exact
+  number of cycles behind the last W beat, failing in all ten sub-runs on
+  62f1d62 and passing on the fix db569e3.
