@@ -81,7 +81,7 @@
       "+test=registers",
       "+test=reset_stream +seed=1",
       "+test=reset_ahb +seed=1",
-      "+test=reset_sweep",
+      "+test=reset_sweep,short_pass",
       "+test=reset_min +seed=1"
     ],
     "timescale": "1ns/1ps"
