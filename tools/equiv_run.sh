@@ -43,7 +43,8 @@ gatesyn ref --top "$top" "${lib_options[@]}" "${remove_options[@]}" --threads "$
   -o in/ref.v --findings in/findings.txt "${files[@]}" > out/ref.log 2>&1 || {
   tail -n 20 out/ref.log
   echo "equiv: $top: the reference could not be written"
-  exit 1
+  echo "outcome: failed"
+  exit 5
 }
 grep -E "^(x|z|undriven|latch|full_case|parallel_case|stop)[[:space:]]" in/findings.txt || true
 
@@ -101,10 +102,21 @@ status=0
 grep -h "Verdict\|PASS\|pass" out/eqcheck.txt | tail -n 5 || true
 grep -h "Elapsed\|Maximum resident" out/time.txt | sed 's/^[[:space:]]*//'
 
-# only a proof passes: 1 is a difference, 2 no answer, 3 to 5 a refused input or a failed run
+# The outcome line carries the checker's answer through make, whose own
+# status is 2 for every failure. An exit of 2 counts as undecided only with
+# the checker's INCONCLUSIVE verdict beside it.
+case $status in
+  0) outcome=proved ;;
+  1) outcome=different ;;
+  2) if grep -q "Verdict: INCONCLUSIVE" out/eqcheck.txt; then outcome=undecided; else outcome=failed; fi ;;
+  3 | 4) outcome=refused ;;
+  *) outcome=failed ;;
+esac
 if [ "$status" -ne 0 ]; then
   grep -h "diagnosis" out/eqcheck.txt | head -n 20 || true
   echo "equiv: $top: FAIL (exit $status, $work/out)"
-  exit 1
+else
+  echo "equiv: $top: PASS ($netlist)"
 fi
-echo "equiv: $top: PASS ($netlist)"
+echo "outcome: $outcome"
+exit "$status"
