@@ -8,14 +8,15 @@ out=build/ci
 mkdir -p "$out"
 rm -f "$out"/*.result
 
-# A failing step whose name starts a row of signoff/pending is open, not failed.
+# A failing step is open, not failed, when a row of signoff/pending covers it
+# (scripts/pending.py).
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" >"$out/$name.log" 2>&1; then
         echo pass >"$out/$name.result"
-    elif grep -q "^$name " signoff/pending 2>/dev/null; then
+    elif python3 scripts/pending.py "$name" "$out/$name.log"; then
         echo open >"$out/$name.result"
     else
         echo fail >"$out/$name.result"

@@ -107,8 +107,8 @@ step() {
     echo "== $name: $*" | tee -a "$log"
     if "$@" > "$out/$name.log" 2>&1; then
         result=pass
-    elif grep -q "^$name " signoff/pending; then
-        # a step that a row of signoff/pending names is open, not failed
+    elif python3 scripts/pending.py "$name" "$out/$name.log"; then
+        # a step that a row of signoff/pending covers is open, not failed
         result=open
     else
         result=fail
