@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/flow/route_timing.mk
 include $(ROOT)/flow/prawn_slice/level.mk
 -include $(ROOT)/flow/prawn_mla/level.mk
 

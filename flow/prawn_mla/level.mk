@@ -22,7 +22,7 @@ else
 TOP_FILES := rtl/prawn_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/spine/*.sv) rtl/prawn_mla.sv
 endif
 
-.PHONY: prawn_mla-synth prawn_mla-floorplan prawn_mla-place prawn_mla-cts prawn_mla-route prawn_mla-route-check prawn_mla-final prawn_mla-image prawn_mla-report prawn_mla-ir prawn_mla-sources
+.PHONY: prawn_mla-synth prawn_mla-floorplan prawn_mla-place prawn_mla-cts prawn_mla-route prawn_mla-route-check prawn_mla-route-timing prawn_mla-final prawn_mla-image prawn_mla-report prawn_mla-ir prawn_mla-sources
 
 prawn_mla-synth: $(TOP_BUILD)/synth/prawn_mla.v
 
@@ -71,6 +71,13 @@ prawn_mla-route: prawn_mla-cts
 # the router's own count of violations, which must be zero
 prawn_mla-route-check:
 	python3 $(ROOT)/scripts/route_check.py $(TOP_WORK)/reports/asap7/prawn_mla/base/5_route_drc.rpt $(TOP_WORK)/logs/asap7/prawn_mla/base/5_2_route.log
+
+# setup at SS and hold at FF on the routed database, with the slice's views;
+# TOP_TIMING_SDC can name another copy of the constraints
+TOP_TIMING_DB ?= $(TOP_RESULTS)/5_route.odb
+TOP_TIMING_SDC ?= $(TOP_SDC)
+prawn_mla-route-timing:
+	$(call route_timing,$(TOP_RESULTS),$(TOP_TIMING_DB),$(TOP_TIMING_SDC),$(SS_LIBS) $(ASAP7_LIB)/fakeram7_64x256.lib $(SLICE_LIB_SS),$(FF_LIBS) $(ASAP7_LIB)/fakeram7_64x256.lib $(SLICE_LIB_FF),$(TOP_BUILD)/route/timing)
 
 # the closure ECO on the routed database (prawn_mla-eco), then fill, the final
 # report and the GDS with the slice's own merged in, which sign-off reads

@@ -16,7 +16,7 @@ else
 SLICE_FILES := rtl/prawn_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
 endif
 
-.PHONY: prawn_slice-synth prawn_slice-floorplan prawn_slice-place prawn_slice-cts prawn_slice-grt prawn_slice-route prawn_slice-route-check prawn_slice-final prawn_slice-check prawn_slice-report prawn_slice-image prawn_slice-views
+.PHONY: prawn_slice-synth prawn_slice-floorplan prawn_slice-place prawn_slice-cts prawn_slice-grt prawn_slice-route prawn_slice-route-check prawn_slice-route-timing prawn_slice-final prawn_slice-check prawn_slice-report prawn_slice-image prawn_slice-views
 
 prawn_slice-synth: $(SLICE_BUILD)/synth/prawn_slice.v
 
@@ -61,6 +61,13 @@ prawn_slice-route: prawn_slice-grt
 # the router's own count of violations, which must be zero
 prawn_slice-route-check:
 	python3 $(ROOT)/scripts/route_check.py $(SLICE_WORK)/reports/asap7/prawn_slice/base/5_route_drc.rpt $(SLICE_WORK)/logs/asap7/prawn_slice/base/5_2_route.log
+
+# setup at SS and hold at FF on the routed database; SLICE_TIMING_SDC can name
+# another copy of the constraints
+SLICE_TIMING_DB ?= $(SLICE_RESULTS)/5_route.odb
+SLICE_TIMING_SDC ?= $(SLICE_SDC)
+prawn_slice-route-timing:
+	$(call route_timing,$(SLICE_RESULTS),$(SLICE_TIMING_DB),$(SLICE_TIMING_SDC),$(SS_LIBS) $(SLICE_MACRO_LIBS),$(FF_LIBS) $(SLICE_MACRO_LIBS),$(SLICE_BUILD)/route/timing)
 
 # the closure ECO on the routed database (prawn_slice-eco), then fill, the
 # final report and the GDS, which sign-off reads
