@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # landing checks: model, function at both levels, the flow through detailed
-# routing, equivalence, early sign-off and floorplan rules
+# routing and the slice's closure ECO, routed timing, equivalence, early
+# sign-off and floorplan rules
 set -u
 cd "$(dirname "$0")/.."
 
@@ -39,10 +40,17 @@ function_checks() {
     signoff_step top_function signoff/prawn_mla.toml --only lock,design,bench,coverage,mutants
 }
 
-# the slice from its placement to detailed routing, beside the top
+# The slice from its placement to detailed routing and its closure ECO,
+# beside the top. Its routed database misses setup at SS until the ECO
+# repairs it (runs/ci_route_checks.rst), so the ECO's layout is the one that
+# is timed.
+slice_eco=$PWD/build/prawn_slice/pnr/results/asap7/prawn_slice/eco
 slice_route() {
     step slice_route make prawn_slice-route PNR_THREADS=6
     step slice_route_check make prawn_slice-route-check
+    step slice_eco make prawn_slice-eco PNR_THREADS=6
+    step slice_eco_route_check python3 scripts/route_check.py "$slice_eco/5_route_drc.rpt" "$slice_eco/eco.log"
+    step slice_route_timing make prawn_slice-route-timing SLICE_TIMING_DB="$slice_eco/6_final.odb"
     step slice_equiv make equiv LEVEL=prawn_slice EQUIV_NETLIST_prawn_slice=build/prawn_slice/route/prawn_slice.v
 }
 
@@ -66,6 +74,7 @@ step top_floorplan python3 scripts/check_floorplan.py prawn_mla
 step top_scan_shift make scan-shift LEVEL=prawn_mla
 step top_route make prawn_mla-route PNR_THREADS=3
 step top_route_check make prawn_mla-route-check
+step top_route_timing make prawn_mla-route-timing
 step top_equiv make equiv LEVEL=prawn_mla EQUIV_NETLIST_prawn_mla=build/prawn_mla/route/prawn_mla.v
 
 wait $route_job $function_job

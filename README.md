@@ -91,7 +91,7 @@ that `tools/README.rst` names with their versions and the steps each runs.
 
 | command | what it does |
 |---|---|
-| `scripts/ci.sh` | the test command: model and script tests, reset check, function and mutants at both levels, the flow through detailed routing, equivalence, early sign-off, floorplan and scan rules |
+| `scripts/ci.sh` | the test command: model and script tests, reset check, function and mutants at both levels, the flow through detailed routing and the slice's closure ECO, setup at SS and hold at FF on the slice's ECO layout and the top's routed layout, equivalence, early sign-off, floorplan and scan rules |
 | `make signoff` | both builds, the sign-off command on `prawn_slice`, `prawn_mla`, `prawn_slice_eco` and `prawn_mla_eco` one at a time, the own checks on both builds and `make handoff`; `build/signoff/steps.log` lists every step; a run of the same commit continues from its first unfinished step, `SIGNOFF_UNTIL` (seconds since the epoch) or `build/signoff/stop` ends it between steps |
 | `make prawn_slice-final`, `make prawn_mla-final` | one level to GDS with its closure ECO |
 | `make prawn_slice_eco-final prawn_mla_eco-final` | the late change's ECO layouts |
