@@ -62,8 +62,9 @@ prawn_slice-route: prawn_slice-grt
 prawn_slice-route-check:
 	python3 $(ROOT)/scripts/route_check.py $(SLICE_WORK)/reports/asap7/prawn_slice/base/5_route_drc.rpt $(SLICE_WORK)/logs/asap7/prawn_slice/base/5_2_route.log
 
-# setup at SS and hold at FF on the routed database; SLICE_TIMING_SDC can name
-# another copy of the constraints
+# setup at SS and hold at FF on the routed database; SLICE_TIMING_DB can name
+# a later one (CI times the closure ECO's) and SLICE_TIMING_SDC another copy
+# of the constraints
 SLICE_TIMING_DB ?= $(SLICE_RESULTS)/5_route.odb
 SLICE_TIMING_SDC ?= $(SLICE_SDC)
 prawn_slice-route-timing:
