@@ -194,3 +194,6 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
 * slice_eco_clock_gates.rst: one clock gate for each enable of the late
   change, with clock buffers behind it, and the partial runs that judged it.
 * release_1_0.rst: the release run of make signoff, step by step.
+* ci_route_checks.rst: the routed timing steps of CI (the slice after its
+  closure ECO, the top after its route), the slice's equivalence step, which
+  now fails on a difference, and the bad inputs of both.
