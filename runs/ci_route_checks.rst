@@ -43,10 +43,10 @@ an adder's alignment register::
   Endpoint: u_score.g_sum[1].u_accumulate.u_add.s_aligned[0]$_DFF_P_
                                -71.8   slack (VIOLATED)
 
-The closure ECO's own reading of the same layout is close to it
-(``RCX-0910 Routed: setup slack -71.539, total -5274.539, hold slack 7.245``).
-It loads both corners in one session and reads the constraints before the
-extraction, which moves the port budgets' reference.
+The closure ECO's own reading of the same layout is close to it: setup
+-71.5 ps with a TNS of -5,274.5 ps, and hold +7.2 ps (Log excerpts, CI route
+checks). It loads both corners in one session and reads the constraints
+before the extraction, which moves the port budgets' reference.
 
 The routed slice misses setup at SS until its closure ECO runs, so the miss
 was not written into ``signoff/pending``. A row there would have made any
@@ -96,9 +96,9 @@ to fail. The slice's log and the runner's line::
   make: *** [/work/h2/flow/prawn_slice/level.mk:70: prawn_slice-route-timing] Error 1
   == slice_route_timing: fail in 23 s
 
-and the one with no constraints::
+and the one with no constraints, after the timer's error (Log excerpts, CI
+route checks)::
 
-  [ERROR STA-0340] /var/cache/h2/none.sdc can't be opened.
   outcome: failed
 
 No bad input was tried for hold alone.
@@ -128,10 +128,10 @@ synthesized, a cell that no library holds       REJECTED         0:01      fail
                                                 (exit 3)
 ==============================================  ===============  ========  ======
 
-The routed copy's log in CI's runner::
+The checker's verdicts stand in the tools' Log excerpts (CI route checks).
+It found the routed copy's difference at ``cfg_rdata[8]``, and that copy's
+log in CI's runner ends::
 
-  Found difference for PO: cfg_rdata[8] (index 0)
-  Verdict: NOT-EQUIVALENT (exit 1)
   equiv: prawn_slice: FAIL (exit 1, /var/cache/h2/build_mutant/prawn_slice/equiv/out)
   outcome: different
   == slice_equiv: fail in 350 s
