@@ -197,3 +197,6 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
 * short_pass_bench.rst: the bench test that holds a short T segment an exact
   number of cycles behind the last W beat, failing in all ten sub-runs on
   62f1d62 and passing on the fix db569e3.
+* ci_route_checks.rst: the routed timing steps of CI (the slice after its
+  closure ECO, the top after its route), the slice's equivalence step, which
+  now fails on a difference, and the bad inputs of both.
