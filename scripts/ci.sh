@@ -51,7 +51,7 @@ slice_route() {
     step slice_eco make prawn_slice-eco PNR_THREADS=6
     step slice_eco_route_check python3 scripts/route_check.py "$slice_eco/5_route_drc.rpt" "$slice_eco/eco.log"
     step slice_route_timing make prawn_slice-route-timing SLICE_TIMING_DB="$slice_eco/6_final.odb"
-    step slice_equiv make equiv LEVEL=prawn_slice EQUIV_NETLIST_prawn_slice=build/prawn_slice/route/prawn_slice.v
+    step slice_equiv make equiv LEVEL=prawn_slice EQUIV_NETLIST_prawn_slice=build/prawn_slice/final/prawn_slice.v
 }
 
 function_checks &
