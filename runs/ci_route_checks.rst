@@ -162,9 +162,11 @@ Not run
 
 * The whole of ``scripts/ci.sh`` and ``make signoff``. The new steps ran
   alone, at 4 threads where CI gives the slice 6 and the top 3.
-* ``slice_equiv`` and ``top_equiv`` on the unchanged routed netlists. CI
-  still proves the slice's routed netlist, not the closure ECO's netlist
-  whose timing it now judges.
+* ``slice_equiv`` and ``top_equiv`` on the unchanged netlists. After these
+  runs CI's ``slice_equiv`` was pointed at the closure ECO's netlist
+  (``build/prawn_slice/final/prawn_slice.v``), whose timing it judges, in
+  place of the routed netlist before the ECO; that step has not been run
+  on it outside CI.
 * A bad input for hold alone, and for ``slice_eco_route_check``, which runs
   ``scripts/route_check.py`` on the ECO's report and log.
 * The refused outcome through the runner of ``make signoff``, where only the
