@@ -87,3 +87,14 @@ so_eco_rest2       prawn_slice_eco, the rest but   15 checks pass, gatesim, drc 
                    lock and those above            errs only on the die area, which placement measures and
                                                    this partial run left out
 =================  ==============================  ==========================================================
+
+End of this run
+---------------
+
+The run did not continue after its first session. Its clone and ``build/``
+under ``/var/cache`` were gone when the next session started, and commit
+db569e3 then changed the spine (a pass's first key tile waits until no
+weight row of the passes before it is outstanding), so commit 1ed7dce is no
+longer the design to release. The slice's result above stands for the
+record only. The whole sign-off runs on the layouts with that change are in
+``runs/signoff_eighth.rst``.
