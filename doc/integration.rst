@@ -135,12 +135,13 @@ The 3% static drop is shared evenly between the levels:
 part                        share  figure
 ==========================  =====  ===========================================================
 slice                       1.5%   VDD 1.39%, VSS 1.30% at clock leaf buffers mid-slice
-                                   (slice_rec)
-top, sign-off command       1.5%   VDD 3.99%, VSS 2.80% at the slices (top_rec), with each
+                                   (slice_fix)
+top, sign-off command       1.5%   VDD 3.99%, VSS 2.80% at the slices (top_fix), with each
                                    slice's current at one node per pin stripe
-top, stand-in, even         1.5%   VDD 1.386%, VSS 1.372% at spine cells, slices 0.91% and
-                                   0.93% (make ir-standin on top_rec)
-top, stand-in, current map  --     VDD 2.005%, VSS 2.636% where the slices' bank rows meet
+top, stand-in, even         1.5%   VDD 1.231%, VSS 1.592% at the spine's clock buffer
+                                   ``clkbuf_2_1_0_clk`` at the die's centre, slices 0.91% and
+                                   0.93% (make ir-standin on top_fix); VSS is over
+top, stand-in, current map  --     VDD 2.006%, VSS 2.636% where the slices' bank rows meet
 pin stripe between          --     0.32% at the bank rows' density, 0.75% (VDD) and 0.83%
 crossings                          (VSS) with the slice's vias as point loads
 sum, even                   3.0%   2.38% to 2.62% for every slice and orientation
@@ -157,7 +158,8 @@ static drop stand-in gives its method and runs, and Slice budgets and
 outline, section Static drop, the sums. The map's figure is over the top's
 share and stays open: the slice draws 45% to 48% of its current through the
 six stripes at its inner edge, and the four slices' bank rows meet at the
-die's centre. A chip-level analysis should feed the slice from its own grid.
+die's centre. The even figure is over on VSS at one large clock buffer of
+the spine placed at the same centre (row ``frozen_ir_standin``). A chip-level analysis should feed the slice from its own grid.
 
 These figures are estimates: the SRAM and register-file models are typical
 only, and the bumps are the modelled checkerboard above. The same runs gave
