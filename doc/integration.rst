@@ -15,6 +15,8 @@ follows:
 =========================================  ====================================================
 runs                                       run record
 =========================================  ====================================================
+slice_fix, top_fix, own checks and flat    Whole sign-off runs after the spine fix
+timing on the layouts of 11a505c
 slice_rec, top_rec, top_k, flat timing     Whole sign-off runs with --record, and the top's
 and clock checks on top_k                  clock branches
 slice_eco6, slice_eco7                     Sign-off runs on the closed slice
@@ -175,9 +177,10 @@ Clocks and resets
 drives only the AHB-Lite slave and its half of the register bridge. The
 engine builds its own clock tree from each pin, with balanced branches to
 the four slices' clock pins, drawn to one length. The mean insertion delay
-from ``clk`` to the spine's registers is 800.9 ps at SS and 463.7 ps at FF,
-and the slices' registers lie 8.0 to 15.8 ps before that mean at both
-corners (top_k, on the flow's extraction). The chip's tree must allow for this delay at the ``clk`` pin,
+from ``clk`` to the spine's registers is 799.7 ps at SS and 459.4 ps at FF,
+and the slices' registers lie 0.4 to 5.7 ps before that mean at both
+corners (the top of 11a505c, with the sign-off run's extraction). The
+chip's tree must allow for this delay at the ``clk`` pin,
 because the port budgets above count from the registers, not from the pin.
 
 Every flop resets synchronously. Each raw reset enters a two-flop
@@ -292,9 +295,9 @@ Timing at hand-off
 =============================  ==============================  ============================  ====================================
 run                            setup                           hold                          also
 =============================  ==============================  ============================  ====================================
-slice_rec (whole, signed off)  +2.9 ps at SS                   +4.4 ps at FF                 static drop 1.39%, clocks pass
-top_rec (whole)                +28.6 ps at SS                  +3.5 ps at FF                 drop open (tool), mutants open   
-flat timing on top_k           +4.5 ps, every mode and corner  +6.7 ps at FF                 both levels in one session
+slice_fix (whole, signed off)  +2.9 ps at SS                   +4.4 ps at FF                 static drop 1.39%, clocks pass
+top_fix (whole)                +50.5 ps at SS                  +6.6 ps at FF                 drop open (tool), mutants open
+flat timing, 11a505c           +4.5 ps, every mode and corner  +8.2 ps at FF                 both levels in one session
 =============================  ==============================  ============================  ====================================
 
 Open for integration
