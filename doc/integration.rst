@@ -178,7 +178,7 @@ drives only the AHB-Lite slave and its half of the register bridge. The
 engine builds its own clock tree from each pin, with balanced branches to
 the four slices' clock pins, drawn to one length. The mean insertion delay
 from ``clk`` to the spine's registers is 799.7 ps at SS and 459.4 ps at FF,
-and the slices' registers lie 0.4 to 5.7 ps before that mean at both
+and the slices' registers lie within 5.7 ps of that mean at both
 corners (the top of 11a505c, with the sign-off run's extraction). The
 chip's tree must allow for this delay at the ``clk`` pin,
 because the port budgets above count from the registers, not from the pin.

@@ -13,19 +13,18 @@ of the closed slice (`prawn_slice_eco`, `prawn_mla_eco`).
 
 ![routed top](doc/images/prawn_mla_route.png)
 
-**Status: release 1.0 is in progress.** The release run (`make signoff`
-with `SIGNOFF_RECORD=1`, from an empty `build/`) started on commit 1ed7dce
-on 2026-12-25 and continues, on the same commit, from its first unfinished
-step in the next working sessions; `runs/release_1_0.rst` records each step.
-Its first session built both builds and signed off the slice again:
-SIGNOFF PASS for `prawn_slice`, with the figures of `slice_rec`. Until it
-ends, the other figures below come from the whole runs with `--record` of
-the same layouts (`slice_rec`, `top_rec`; layouts of commits 0557f80 and
-5e1cca8) and from partial runs of the late change on the ECO stage of
-commit 1ed7dce. The top
-passes every check but the static drop and the mutant bar, both 'tool:'
-rows, so it is not signed off: its verdict stays SIGNOFF OPEN on the drop
-row although the project's stand-in for that check passes.
+**Status: commit 11a505c is the design; release 1.0 is not made.** Commit
+db569e3 mended a stop of the engine when a short T segment followed the
+previous pass's W segment at once (a pass's first key tile now waits until
+no weight row of the passes before it is outstanding), so the top was laid
+out again; the slice did not change. On the layouts of commit 11a505c the
+slice signs off (SIGNOFF PASS) and the top is @TOP_VERDICT@ (whole runs
+`slice_fix` and `top_fix`, `runs/signoff_eighth.rst`). The late change's
+configurations have not had a whole run on these layouts: their figures
+below come from partial runs on the layouts of commit 1ed7dce, whose late
+change's slice is the same and whose top held the spine before the mend.
+The release run of commit 1ed7dce stopped after its first session
+(`runs/release_1_0.rst`).
 
 ## Targets and results
 
@@ -34,50 +33,54 @@ and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release run (1ed7dce), `slice_rec` |
-| sign-off, top | SIGNOFF PASS | fails the static drop alone (a 'tool:' row), mutants open on theirs | `top_rec` |
-| sign-off, late change's slice | SIGNOFF PASS | every check but lock and levels passes across partial runs on the fixed ECO stage (frozen 12 of 12); the release run's whole run is pending | `so_eco_part2`, `so_eco_pwr`, `so_eco_rest`, `so_eco_rest2` |
-| sign-off, late change's top | SIGNOFF PASS | slack, clocks, electrical, bench, coverage pass; mutants 24 of 30 (a 'tool:' row); whole run pending | `so_mlaeco_tim`, `so_mlaeco_fn` |
-| tokens a cycle: token_cycles x lanes | at most 2,304 | 36 x 64 = 2,304 | bench, `slice_rec` |
-| slice setup at SS / hold at FF | 0 ps | +2.9 ps / +4.4 ps | `slice_rec` |
-| top setup at SS / hold at FF | 0 ps | +28.6 ps / +3.5 ps | `top_rec` |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice_fix` |
+| sign-off, top | SIGNOFF PASS | @TOP_SIGNOFF@ | `top_fix` |
+| sign-off, late change's slice | SIGNOFF PASS | every check but lock and levels passes across partial runs on the same slice layout; no whole run yet | `so_eco_part2`, `so_eco_pwr`, `so_eco_rest`, `so_eco_rest2` (1ed7dce) |
+| sign-off, late change's top | SIGNOFF PASS | not run on the top of 11a505c; on the top before the mend slack, clocks, electrical, bench and coverage passed and mutants were 24 of 30 (a 'tool:' row) | `so_mlaeco_tim`, `so_mlaeco_fn` (1ed7dce) |
+| tokens a cycle: token_cycles x lanes | at most 2,304 | 36 x 64 = 2,304 | bench, `slice_fix` |
+| slice setup at SS / hold at FF | 0 ps | +2.9 ps / +4.4 ps | `slice_fix` |
+| top setup at SS / hold at FF | 0 ps | +50.5 ps / +6.6 ps | `top_fix` |
 | late change's slice setup / hold | 0 ps | +2.6 ps / +2.9 ps | `so_eco_part2` |
-| flat timing, both levels, SS and FF, func and shift | 0 ps | setup +4.5 ps, hold +6.7 ps | `make flat-timing` on top_k |
-| slice static drop | 1.5% | VDD 1.39%, VSS 1.30% | `slice_rec` |
-| top static drop | 1.5% | sign-off command 3.99% / 2.80% at the slices (its block model); stand-in 1.386% / 1.372% with the slices' current spread over their strap crossings; 2.005% / 2.636% with it placed by the slice's current map | `top_rec`, `make ir-standin` |
+| flat timing, both levels, SS and FF, func and shift | 0 ps | setup +4.5 ps, hold +8.2 ps (late change +4.7 ps, +5.2 ps) | `make flat-timing`, layouts of 11a505c |
+| slice static drop | 1.5% | VDD 1.39%, VSS 1.30% | `slice_fix` |
+| top static drop | 1.5% | sign-off command 3.99% / 2.80% at the slices (its block model); stand-in 1.231% / 1.592% with the slices' current spread over their strap crossings, VSS over at a spine clock buffer at the die's centre; 2.006% / 2.636% with it placed by the slice's current map | `top_fix`, `make ir-standin` on `top_fix` |
 | clock slew, late change's slice | 60 ps at TT | 38.5 ps | `so_eco_part2` |
-| slice die area | at most 44,604 um2 | 44,603 um2 | `slice_rec` |
-| top die area | at most 241,417 um2 | 241,416.8 um2 (465.696 x 518.4 um) | `top_rec` |
-| LVS, DRC, routing, clocks, electrical | clean | all pass at both levels | `slice_rec`, `top_rec` |
-| slices' clock against the spine's registers | 20 ps (own) | 8.0 to 15.8 ps at SS and FF | `make clock-skew-prawn_mla` on top_k |
-| SLVT share, whole engine | at most 35% | 6.94% of 563,564 cells | `make engine-slvt` |
-| idle power, whole engine | at most 15% of full load | 1.2% (4.68 of 378.0 mW at TT), from earlier layouts; the release run repeats it on both builds | `make engine-power` |
-| scan chains | at most 500 flops | slice 431 to 432 (479 with the late change), top 109 to 484; shift passes through every chain | `make scan-shift` |
-| mutants, top | 85% | 23 of 30 (76.7%), row `prawn_mla:mutants` | `top_rec` |
+| slice die area | at most 44,604 um2 | 44,603 um2 | `slice_fix` |
+| top die area | at most 241,417 um2 | 241,416.8 um2 (465.696 x 518.4 um) | `top_fix` |
+| LVS, DRC, routing, clocks, electrical | clean | @LVS@ | `slice_fix`, `top_fix` |
+| slices' clock against the spine's registers | 20 ps (own) | within 5.7 ps of the spine's mean at SS and FF | `make clock-skew-prawn_mla`, layouts of 11a505c |
+| SLVT share, whole engine | at most 35% | 7.07% of 563,561 cells (late change 7.12%) | `make engine-slvt`, layouts of 11a505c |
+| idle power, whole engine | at most 15% of full load | 1.4% (4.45 of 318.6 mW at TT, standard cells) | `make engine-power`, layouts of 11a505c |
+| scan chains | at most 500 flops | slice 431 to 432 (479 with the late change), top 109 to 484; shift passes through every chain | `make scan-shift`, layouts of 11a505c |
+| mutants, top | 85% | 23 of 30 (76.7%), row `prawn_mla:mutants` | `top_fix` |
 | hold buffers, slice | under 3,000 (aim) | 8,770 | `runs/slice_route_fourth.rst` |
 
 ## Closed and open
 
-Closed: the slice signs off; the top passes every check but the static drop
-and the mutant bar, both 'tool:' rows; the slices' clock branches at the top
-are drawn to one length; flat timing passes across both levels; the late
-change's clock gates are one for each enable, each driving its registers
-through clock buffers of its own, and its slice passes clock slew, timing,
-power, drop and the frozen check; the top's drop has a stand-in check of
-its own (`make ir-standin`), which passes with the slices' current spread
-over their strap crossings.
+Closed: the engine no longer stops when a short T segment follows the
+previous pass's W segment at once (bench test `short_pass`, which fails on
+the RTL before the mend); the slice signs off; @TOP_CLOSED@; flat timing
+passes across both levels; CI judges setup and hold on the routed layouts of
+both levels and fails the slice's equivalence step on a difference; the late
+change's clock gates are one for each enable, and its slice passes clock
+slew, timing, power, drop and the frozen check in partial runs; the top's
+drop has a stand-in check of its own (`make ir-standin`).
 
-Open (each in `signoff/pending` with its figure and cause):
+Open (each in `signoff/pending` with its figure and cause, but the first):
 
-* the release run, in progress on commit 1ed7dce;
+* whole sign-off runs of the late change's slice and top on the layouts of
+  commit 11a505c, and release 1.0;
 * top static drop in the sign-off command's block model (`prawn_mla:ir`,
   `prawn_mla_eco:ir`, 'tool:'); the stand-in with the slice's own current
-  map reads 2.005% / 2.636% (`frozen_ir_standin_map`, `eco_ir_standin_map`);
+  map reads 2.006% / 2.636% (`frozen_ir_standin_map`, `eco_ir_standin_map`),
+  and with it spread evenly 1.592% on VSS at the spine's clock buffer
+  `clkbuf_2_1_0_clk` at the die's centre (`frozen_ir_standin`,
+  `eco_ir_standin`), a miss of the design that needs a new top layout;
 * top mutants, 23 and 24 of 30, survivors argued to change no output
   (`prawn_mla:mutants`, `prawn_mla_eco:mutants`, 'tool:');
-* the project's own equivalence run of the routed slice is undecided
-  (`slice_equiv`); the release run gives it its full hour from the reset;
-  sign-off's equivalence check passes;
+* the project's own equivalence run of the closed slice ends undecided
+  (`slice_equiv`, INCONCLUSIVE after 42 minutes from the reset); sign-off's
+  equivalence check passes;
 * 8,770 slice hold buffers against the aim of 3,000 (kept for this release).
 
 ## Building
