@@ -200,3 +200,6 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
 * ci_route_checks.rst: the routed timing steps of CI (the slice after its
   closure ECO, the top after its route), the slice's equivalence step, which
   now fails on a difference, and the bad inputs of both.
+* signoff_eighth.rst: whole sign-off runs of the slice and the top after the
+  spine fix (slice_fix, top_fix), the own checks on both builds, the top's
+  drop stand-in and a CI run on a clean clone.
