@@ -141,3 +141,20 @@ model. It is listed as ``frozen_ir_standin`` (and ``eco_ir_standin`` for the
 late change's top, which keeps this layout). Keeping the tree's large
 buffers out of the centre band, or more vias and straps there, needs a new
 layout of the top and its whole run; neither was tried in this session.
+
+Late change's top, partial run
+------------------------------
+
+``signoff run signoff/prawn_mla_eco.toml --only slack,clocks,electrical -j 2``
+on the late change's top of 11a505c (the frozen top's layout with the ECO
+slice's views), beside the top's whole run: all three pass.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 442 s
+   PASS  slack        36 of 36 items passed, 443 s
+   PASS  clocks       16 of 16 items passed, 2146 s
+   figures: setup_slack_ns=0.050477 hold_slack_ns=0.006649 clock_slew_ps=43.687
+
+Setup and hold equal the frozen top's. No whole run of ``prawn_slice_eco``
+or ``prawn_mla_eco`` was made on these layouts in this session.
