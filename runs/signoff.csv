@@ -6,20 +6,20 @@ prawn_mla,bench_lanes,64
 prawn_mla,bench_load_end_ns,32722.1
 prawn_mla,bench_load_start_ns,7811.22
 prawn_mla,bench_token_cycles,36
-prawn_mla,cell_area_um2,10143.7
+prawn_mla,cell_area_um2,10119.4
 prawn_mla,core_area_um2,59629.2
 prawn_mla,die_area_um2,241417
 prawn_mla,excepted_endpoints,1591
 prawn_mla,exceptions,17
-prawn_mla,hold_slack_ns,0.003523
+prawn_mla,hold_slack_ns,0.006649
 prawn_mla,max_delays_ns,0.9
 prawn_mla,period_ns,0.901
-prawn_mla,power_mw,805.557
-prawn_mla,setup_slack_ns,0.028609
-prawn_mla,synth_cells,37029
+prawn_mla,power_mw,805.733
+prawn_mla,setup_slack_ns,0.050477
+prawn_mla,synth_cells,36993
 prawn_mla,timed_endpoints,83761
 prawn_mla,token_lane_cycles,2304
-prawn_mla,wire_length_um,1.58375e+06
+prawn_mla,wire_length_um,1.57537e+06
 prawn_slice,bench_cycles,48229
 prawn_slice,bench_idle_end_ns,43454.5
 prawn_slice,bench_idle_start_ns,41310.4

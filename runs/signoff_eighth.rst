@@ -65,6 +65,47 @@ undecided, as before, and the row ``slice_equiv`` covers that outcome:
    Maximum resident set size (kbytes): 5200672
    outcome: undecided
 
+Top, whole run top_fix
+----------------------
+
+``signoff run signoff/prawn_mla.toml -j 4 --record``, with slice_fix under
+``build/signoff/prawn_slice`` for the level check: 127 minutes, peak memory
+in use 35.5 GB (with the partial runs below beside it).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1178 s
+   PASS  lvs          7 of 7 items passed, 1665 s
+   PASS  clocks       16 of 16 items passed, 2321 s
+   PASS  routing      6 of 6 items passed, 2780 s
+   OPEN  ir           0 of 2 items passed, 2844 s
+           fail drop/VDD: 3.9901 % (at most 1.5), 27.9 mV at u_slice_1 (379.296, 128.877)
+           fail drop/VSS: 2.8043 % (at most 1.5), 19.6 mV at u_slice_2 (86.4, 389.883)
+   PASS  gatesim      24 of 24 items passed, 3593 s
+   OPEN  mutants      1 of 2 items passed, 4879 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 7626 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN prawn_mla (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +50.5 ps at SS (``out_ready`` into the output packer's clock gate)
+and hold +6.6 ps at FF (``u_quantizer.ql_data[36]`` to the broadcast
+register), against +28.6 ps and +3.5 ps on top_rec. The drop check reads
+what it read on top_rec, since its block model sets the figure at the
+slices (row ``prawn_mla:ir``). The mutants' survivors are the seven of
+top_rec (0, 11, 14, 15, 17, 19 and 28), each argued in
+``runs/top_mutants_third.rst`` to change no output; the draw now also holds
+one in ``rows_out`` of the intake (mutant 3), which the bench catches as a
+hang. The DRC check took most of the run: 489 windows, at first beside the
+gate-level simulations, which now include the joined run
+``+test=reset_sweep,short_pass``. Its 21 figures replace the top's rows of
+``runs/signoff.csv`` (cell area 10,119 um2, 36,993 cells after synthesis,
+805.7 mW with the slices' own runs, wire length 1.575 m).
+
+A partial run of the top's function checks (``--only
+lock,design,bench,coverage,mutants -j 2``) beside the slice's run had given
+the same result for bench, coverage and mutants.
+
 Own checks
 ----------
 
@@ -84,6 +125,10 @@ routed floorplan rules      pass    slice and top, both builds, 0 misses
 SLVT share                  pass    slice 7.08% of 123,162 cells; engine 7.07% of 563,561 cells (late
                                     change 7.12% of 569,997)
 slice clock skew            pass    port registers within +15.5 ps at SS and -17.8 ps at FF
+top clock skew              pass    slices' registers within 5.7 ps of the spine's mean (799.7 ps at
+                                    SS, 459.4 ps at FF), boundary registers within 23.9 ps
+idle power, whole engine    pass    4.445 mW idle against 318.6 mW full load at TT (1.4%), standard
+                                    cells, macros left out; estimate
 ==========================  ======  ==================================================================
 
 CI on a clean clone
@@ -158,3 +203,14 @@ slice's views), beside the top's whole run: all three pass.
 
 Setup and hold equal the frozen top's. No whole run of ``prawn_slice_eco``
 or ``prawn_mla_eco`` was made on these layouts in this session.
+
+Not run
+-------
+
+* Whole runs of ``prawn_slice_eco`` and ``prawn_mla_eco`` on these layouts,
+  and the own checks that read their extraction (the late change's clock
+  skew at both levels and its idle power).
+* ``make signoff`` as one run, and the hand-off. The steps above were run
+  one at a time with the same commands.
+* The stand-in on the late change's top, which keeps the frozen top's grid
+  and spine (rows ``eco_ir_standin``, ``eco_ir_standin_map``).

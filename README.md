@@ -17,14 +17,16 @@ of the closed slice (`prawn_slice_eco`, `prawn_mla_eco`).
 db569e3 mended a stop of the engine when a short T segment followed the
 previous pass's W segment at once (a pass's first key tile now waits until
 no weight row of the passes before it is outstanding), so the top was laid
-out again; the slice did not change. On the layouts of commit 11a505c the
-slice signs off (SIGNOFF PASS) and the top is @TOP_VERDICT@ (whole runs
-`slice_fix` and `top_fix`, `runs/signoff_eighth.rst`). The late change's
-configurations have not had a whole run on these layouts: their figures
-below come from partial runs on the layouts of commit 1ed7dce, whose late
-change's slice is the same and whose top held the spine before the mend.
-The release run of commit 1ed7dce stopped after its first session
-(`runs/release_1_0.rst`).
+out again. The slice did not change. On the layouts of commit 11a505c the
+slice signs off (SIGNOFF PASS). The top passes every check but the static
+drop and the mutant bar, both 'tool:' rows, so its verdict is SIGNOFF OPEN
+(whole runs `slice_fix` and `top_fix`, `runs/signoff_eighth.rst`). The late
+change's configurations have had no whole run on these layouts. Their
+figures below come from a partial run on the late change's top of 11a505c
+and from partial runs on the layouts of commit 1ed7dce, whose late change's
+slice was built by the same ECO stage on the same frozen slice (the same
+flow figures, setup +4.9 ps and hold +5.1 ps). The release run of commit
+1ed7dce stopped after its first session (`runs/release_1_0.rst`).
 
 ## Targets and results
 
@@ -34,7 +36,7 @@ and are estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice_fix` |
-| sign-off, top | SIGNOFF PASS | @TOP_SIGNOFF@ | `top_fix` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, DRC and the level check among them; open on the static drop and the mutants, both 'tool:' rows | `top_fix` |
 | sign-off, late change's slice | SIGNOFF PASS | every check but lock and levels passes across partial runs on the same slice layout; no whole run yet | `so_eco_part2`, `so_eco_pwr`, `so_eco_rest`, `so_eco_rest2` (1ed7dce) |
 | sign-off, late change's top | SIGNOFF PASS | no whole run yet; on the top of 11a505c slack (+50.5 ps / +6.6 ps), clocks (slew 43.7 ps) and electrical pass; on the top before the mend bench and coverage passed and mutants were 24 of 30 (a 'tool:' row) | partial runs, `runs/signoff_eighth.rst`; `so_mlaeco_fn` (1ed7dce) |
 | tokens a cycle: token_cycles x lanes | at most 2,304 | 36 x 64 = 2,304 | bench, `slice_fix` |
@@ -47,7 +49,7 @@ and are estimates.
 | clock slew, late change's slice | 60 ps at TT | 38.5 ps | `so_eco_part2` |
 | slice die area | at most 44,604 um2 | 44,603 um2 | `slice_fix` |
 | top die area | at most 241,417 um2 | 241,416.8 um2 (465.696 x 518.4 um) | `top_fix` |
-| LVS, DRC, routing, clocks, electrical | clean | @LVS@ | `slice_fix`, `top_fix` |
+| LVS, DRC, routing, clocks, electrical | clean | all pass at both levels | `slice_fix`, `top_fix` |
 | slices' clock against the spine's registers | 20 ps (own) | within 5.7 ps of the spine's mean at SS and FF | `make clock-skew-prawn_mla`, layouts of 11a505c |
 | SLVT share, whole engine | at most 35% | 7.07% of 563,561 cells (late change 7.12%) | `make engine-slvt`, layouts of 11a505c |
 | idle power, whole engine | at most 15% of full load | 1.4% (4.45 of 318.6 mW at TT, standard cells) | `make engine-power`, layouts of 11a505c |
@@ -59,12 +61,13 @@ and are estimates.
 
 Closed: the engine no longer stops when a short T segment follows the
 previous pass's W segment at once (bench test `short_pass`, which fails on
-the RTL before the mend); the slice signs off; @TOP_CLOSED@; flat timing
-passes across both levels; CI judges setup and hold on the routed layouts of
-both levels and fails the slice's equivalence step on a difference; the late
-change's clock gates are one for each enable, and its slice passes clock
-slew, timing, power, drop and the frozen check in partial runs; the top's
-drop has a stand-in check of its own (`make ir-standin`).
+the RTL before the mend); the slice signs off; the top passes every check
+but the static drop and the mutant bar, both 'tool:' rows; flat timing
+passes across both levels; CI judges setup and hold on the routed layouts
+of both levels and fails the slice's equivalence step on a difference; the
+late change's clock gates are one for each enable, and its slice passes
+clock slew, timing, power, drop and the frozen check in partial runs; the
+top's drop has a stand-in check of its own (`make ir-standin`).
 
 Open (each in `signoff/pending` with its figure and cause, but the first):
 
