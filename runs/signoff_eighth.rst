@@ -201,7 +201,10 @@ slice's views), beside the top's whole run: all three pass.
    PASS  clocks       16 of 16 items passed, 2146 s
    figures: setup_slack_ns=0.050477 hold_slack_ns=0.006649 clock_slew_ps=43.687
 
-Setup and hold equal the frozen top's. No whole run of ``prawn_slice_eco``
+Setup and hold equal the frozen top's. A second partial run (``--only
+lock,design,bench,coverage -j 2``) on the patched copy passed lock, design,
+bench (16 of 16 items, the joined run ``+test=reset_sweep,short_pass`` and
+the sink run among them) and coverage. No whole run of ``prawn_slice_eco``
 or ``prawn_mla_eco`` was made on these layouts in this session.
 
 Not run

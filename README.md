@@ -38,7 +38,7 @@ and are estimates.
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice_fix` |
 | sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, DRC and the level check among them; open on the static drop and the mutants, both 'tool:' rows | `top_fix` |
 | sign-off, late change's slice | SIGNOFF PASS | every check but lock and levels passes across partial runs on the same slice layout; no whole run yet | `so_eco_part2`, `so_eco_pwr`, `so_eco_rest`, `so_eco_rest2` (1ed7dce) |
-| sign-off, late change's top | SIGNOFF PASS | no whole run yet; on the top of 11a505c slack (+50.5 ps / +6.6 ps), clocks (slew 43.7 ps) and electrical pass; on the top before the mend bench and coverage passed and mutants were 24 of 30 (a 'tool:' row) | partial runs, `runs/signoff_eighth.rst`; `so_mlaeco_fn` (1ed7dce) |
+| sign-off, late change's top | SIGNOFF PASS | no whole run yet; on the top of 11a505c slack (+50.5 ps / +6.6 ps), clocks (slew 43.7 ps), electrical, bench and coverage pass; mutants were 24 of 30 on the top before the mend (a 'tool:' row) | partial runs, `runs/signoff_eighth.rst`; `so_mlaeco_fn` (1ed7dce) |
 | tokens a cycle: token_cycles x lanes | at most 2,304 | 36 x 64 = 2,304 | bench, `slice_fix` |
 | slice setup at SS / hold at FF | 0 ps | +2.9 ps / +4.4 ps | `slice_fix` |
 | top setup at SS / hold at FF | 0 ps | +50.5 ps / +6.6 ps | `top_fix` |
