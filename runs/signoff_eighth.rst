@@ -135,7 +135,8 @@ CI on a clean clone
 -------------------
 
 ``.ci/run`` with an empty HOME ran on a clone of commit 9ce2e95 with its own
-empty ``build/``, beside the top's whole run: 24 steps passed, none failed,
+empty ``build/``, beside the top's whole run, and again on commit 89bd1e3
+alone (34 minutes). Both times 24 steps passed, none failed,
 and ``slice_equiv`` was open under its row (INCONCLUSIVE after 16 minutes
 on the closure ECO's netlist, without the reset). The new steps gave:
 
