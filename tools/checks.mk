@@ -64,8 +64,12 @@ ENGINE_SLICE_DEF ?= $(BUILD)/prawn_slice/final/prawn_slice.def
 ENGINE_SLICE_NETLIST ?= $(BUILD)/prawn_slice/final/prawn_slice.v
 ENGINE_SLICE_SPEF ?= $(BUILD)/signoff/prawn_slice/parasitics/TT.spef
 ENGINE_SLICES := u_slice_0 u_slice_1 u_slice_2 u_slice_3
+# the design description and sign-off configuration whose bench and workload run
+ENGINE_DESIGN ?= designs/prawn_mla.json
+ENGINE_SIGNOFF ?= signoff/prawn_mla.toml
 .PHONY: engine-power engine-slvt
 engine-power:
+	POWER_DESIGN='$(ENGINE_DESIGN)' POWER_SIGNOFF='$(ENGINE_SIGNOFF)' \
 	POWER_LEFS='$(power_lefs_prawn_mla)' POWER_LIBS='$(power_libs_prawn_mla)' POWER_SPEF='$(ENGINE_TOP_SPEF)' \
 		POWER_PROPAGATED=1 POWER_THREADS=$(CHECK_THREADS) POWER_REUSE_ACTIVITY=$(REUSE_ACTIVITY) \
 		POWER_BLOCKS='$(ENGINE_SLICES)' POWER_BLOCK_MODULE=prawn_slice POWER_BLOCK_DEF='$(ENGINE_SLICE_DEF)' \

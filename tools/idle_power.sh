@@ -12,6 +12,9 @@
 # too, each with its own activity, on POWER_BLOCK_DEF and POWER_BLOCK_SPEF
 # (module POWER_BLOCK_MODULE, views POWER_BLOCK_LEFS and POWER_BLOCK_LIBS).
 # POWER_REUSE_ACTIVITY=1 keeps the SAIF files of an earlier run in OUT_DIR.
+# POWER_DESIGN and POWER_SIGNOFF name another design description and sign-off
+# configuration than designs/LEVEL.json and signoff/LEVEL.toml (the late
+# change's patched copy).
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -66,13 +69,15 @@ else
 fi
 
 # workload and windows from the sign-off configuration
-IFS=$'\t' read -r workload load_from load_to < <(python3 scripts/power_windows.py settings "signoff/$level.toml")
+design=${POWER_DESIGN:-designs/$level.json}
+signoff_config=${POWER_SIGNOFF:-signoff/$level.toml}
+IFS=$'\t' read -r workload load_from load_to < <(python3 scripts/power_windows.py settings "$signoff_config")
 idle_from=${IDLE_FROM:-idle_start_ns}
 idle_to=${IDLE_TO:-idle_end_ns}
-period=$(python3 -c "import json; print(json.load(open('designs/$level.json'))['clocks'][0]['period_ns'])")
+period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design")
 
 python3 scripts/asap7_models.py "$out/models" > /dev/null
-read -r config instance scope < <(python3 scripts/power_windows.py prepare --design "designs/$level.json" \
+read -r config instance scope < <(python3 scripts/power_windows.py prepare --design "$design" \
   --out "$out" --models "$out/models/models.f" "${netlists[@]}")
 
 simulate() {
