@@ -206,6 +206,7 @@ step eco_floorplan_top "${mk[@]}" routed-floorplan-prawn_mla DEF="$build/prawn_m
 step eco_slvt_slice "${mk[@]}" slvt-share LEVEL=prawn_slice NETLIST="$eco_slice_v"
 step eco_slvt_engine "${mk[@]}" engine-slvt ENGINE_TOP_NETLIST="$eco_top_v" ENGINE_SLICE_NETLIST="$eco_slice_v"
 step eco_idle_power "${mk[@]}" engine-power CHECKS_BUILD="$build/checks/eco" \
+    ENGINE_DESIGN="$build/eco/designs/prawn_mla_eco.json" ENGINE_SIGNOFF=signoff/prawn_mla_eco.toml \
     ENGINE_TOP_DEF="$build/prawn_mla_eco/final/prawn_mla.def" ENGINE_TOP_NETLIST="$eco_top_v" \
     ENGINE_TOP_SPEF="$out/prawn_mla_eco/parasitics/TT.spef" ENGINE_SLICE_DEF="$build/prawn_slice_eco/final/prawn_slice.def" \
     ENGINE_SLICE_NETLIST="$eco_slice_v" ENGINE_SLICE_SPEF="$out/prawn_slice_eco/parasitics/TT.spef"
