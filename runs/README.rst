@@ -203,3 +203,8 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
 * signoff_eighth.rst: whole sign-off runs of the slice and the top after the
   spine fix (slice_fix, top_fix), the own checks on both builds, the top's
   drop stand-in and a CI run on a clean clone.
+* signoff_ninth.rst: the top laid out with its large clock cells on the
+  grid's via columns (the drop stand-in's cause and mend), whole runs of the
+  late change's slice and both tops (slice_eco_fix, top_spread,
+  top_eco_spread), the own checks on both builds, the two clock-skew misses
+  and a trial of the mend for the top's.
