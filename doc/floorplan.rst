@@ -178,6 +178,16 @@ The pin slot is an obstruction on M5 and M7 over the spine's south edge,
 reaches the pins. It stops 1.08 um short of the first row so that the first
 rails keep their vias to M5.
 
+The spine's M1 and M2 rails reach M5, and through it the upper grid, only
+where an M5 stripe of their net crosses them, every 5.4 um. A large clock
+cell draws ten to forty times the current of a logic cell, so after the
+clock tree is built every buffer, inverter and clock gate of drive 5 or more
+on a clock net (495 cells) is set with its centre between a VDD and a VSS
+stripe of M5, with no other such cell on either of its rails in that column,
+at the free place nearest to where the tree builder put it
+(``flow/prawn_mla/clock_spread.tcl``); the other cells are then legalised
+around them.
+
 Supplies and static drop
 ------------------------
 

@@ -15,8 +15,9 @@ follows:
 =========================================  ====================================================
 runs                                       run record
 =========================================  ====================================================
-slice_fix, top_fix, own checks and flat    Whole sign-off runs after the spine fix
-timing on the layouts of 11a505c
+top_spread, slice_eco_fix,                 Top laid out with the large clock cells on the
+top_eco_spread, own checks on d50591b      grid's via columns
+slice_fix, top_fix                         Whole sign-off runs after the spine fix
 slice_rec, top_rec, top_k, flat timing     Whole sign-off runs with --record, and the top's
 and clock checks on top_k                  clock branches
 slice_eco6, slice_eco7                     Sign-off runs on the closed slice
@@ -138,11 +139,11 @@ part                        share  figure
 ==========================  =====  ===========================================================
 slice                       1.5%   VDD 1.39%, VSS 1.30% at clock leaf buffers mid-slice
                                    (slice_fix)
-top, sign-off command       1.5%   VDD 3.99%, VSS 2.80% at the slices (top_fix), with each
+top, sign-off command       1.5%   VDD 3.99%, VSS 2.80% at the slices (top_spread), with each
                                    slice's current at one node per pin stripe
-top, stand-in, even         1.5%   VDD 1.231%, VSS 1.592% at the spine's clock buffer
-                                   ``clkbuf_2_1_0_clk`` at the die's centre, slices 0.91% and
-                                   0.93% (make ir-standin on top_fix); VSS is over
+top, stand-in, even         1.5%   VDD 0.949% at a spine buffer at the die's centre, VSS
+                                   0.929% at a corner of u_slice_0 (spine 0.880%), (make
+                                   ir-standin on top_spread)
 top, stand-in, current map  --     VDD 2.006%, VSS 2.636% where the slices' bank rows meet
 pin stripe between          --     0.32% at the bank rows' density, 0.75% (VDD) and 0.83%
 crossings                          (VSS) with the slice's vias as point loads
@@ -160,8 +161,7 @@ static drop stand-in gives its method and runs, and Slice budgets and
 outline, section Static drop, the sums. The map's figure is over the top's
 share and stays open: the slice draws 45% to 48% of its current through the
 six stripes at its inner edge, and the four slices' bank rows meet at the
-die's centre. The even figure is over on VSS at one large clock buffer of
-the spine placed at the same centre (row ``frozen_ir_standin``). A chip-level analysis should feed the slice from its own grid.
+die's centre. A chip-level analysis should feed the slice from its own grid.
 
 These figures are estimates: the SRAM and register-file models are typical
 only, and the bumps are the modelled checkerboard above. The same runs gave
@@ -177,10 +177,12 @@ Clocks and resets
 drives only the AHB-Lite slave and its half of the register bridge. The
 engine builds its own clock tree from each pin, with balanced branches to
 the four slices' clock pins, drawn to one length. The mean insertion delay
-from ``clk`` to the spine's registers is 799.7 ps at SS and 459.4 ps at FF,
-and the slices' registers lie within 5.7 ps of that mean at both
-corners (the top of 11a505c, with the sign-off run's extraction). The
-chip's tree must allow for this delay at the ``clk`` pin,
+from ``clk`` to the spine's registers is 818.5 ps at SS and 474.2 ps at FF
+(the top of d50591b, with the sign-off run's extraction). The slices'
+registers lie from 15.2 to 24.7 ps before that mean at SS and from 10.0 to
+19.4 ps before it at FF, beyond the engine's own 20 ps budget at SS (row
+``engine_clock_skew`` of ``signoff/pending``); flat timing across both
+levels meets. The chip's tree must allow for this delay at the ``clk`` pin,
 because the port budgets above count from the registers, not from the pin.
 
 Every flop resets synchronously. Each raw reset enters a two-flop
@@ -296,8 +298,10 @@ Timing at hand-off
 run                            setup                           hold                          also
 =============================  ==============================  ============================  ====================================
 slice_fix (whole, signed off)  +2.9 ps at SS                   +4.4 ps at FF                 static drop 1.39%, clocks pass
-top_fix (whole)                +50.5 ps at SS                  +6.6 ps at FF                 drop open (tool), mutants open
-flat timing, 11a505c           +4.5 ps, every mode and corner  +8.2 ps at FF                 both levels in one session
+top_spread (whole)             +28.0 ps at SS                  +5.1 ps at FF                 drop open (tool), mutants open
+slice_eco_fix (whole, signed)  +2.6 ps at SS                   +2.9 ps at FF                 late change's slice
+top_eco_spread (whole)         +28.0 ps at SS                  +5.1 ps at FF                 drop open (tool), mutants open
+flat timing, d50591b           +4.5 ps, every mode and corner  +5.1 ps at FF                 both levels in one session
 =============================  ==============================  ============================  ====================================
 
 Open for integration

@@ -13,20 +13,16 @@ of the closed slice (`prawn_slice_eco`, `prawn_mla_eco`).
 
 ![routed top](doc/images/prawn_mla_route.png)
 
-**Status: commit 11a505c is the design; release 1.0 is not made.** Commit
-db569e3 mended a stop of the engine when a short T segment followed the
-previous pass's W segment at once (a pass's first key tile now waits until
-no weight row of the passes before it is outstanding), so the top was laid
-out again. The slice did not change. On the layouts of commit 11a505c the
-slice signs off (SIGNOFF PASS). The top passes every check but the static
-drop and the mutant bar, both 'tool:' rows, so its verdict is SIGNOFF OPEN
-(whole runs `slice_fix` and `top_fix`, `runs/signoff_eighth.rst`). The late
-change's configurations have had no whole run on these layouts. Their
-figures below come from a partial run on the late change's top of 11a505c
-and from partial runs on the layouts of commit 1ed7dce, whose late change's
-slice was built by the same ECO stage on the same frozen slice (the same
-flow figures, setup +4.9 ps and hold +5.1 ps). The release run of commit
-1ed7dce stopped after its first session (`runs/release_1_0.rst`).
+**Status: the layouts of commit d50591b are the design; release 1.0 is
+not made.** Every figure below comes from those layouts (records
+`runs/signoff_ninth.rst` and `runs/signoff_eighth.rst`). Both slices sign
+off: the frozen slice (`slice_fix`, on a layout whose DEF, GDS and netlist
+are byte for byte those of d50591b) and the late change's slice
+(`slice_eco_fix`). Both tops pass every check but the static drop and the
+mutant bar, both 'tool:' rows, so their verdict is SIGNOFF OPEN (`top_spread`,
+`top_eco_spread`). The project's own stand-in for the top's drop passes
+(0.949% on VDD, 0.929% on VSS). Two own checks of the clock tree miss their
+budgets and are listed (below).
 
 ## Targets and results
 
@@ -36,54 +32,58 @@ and are estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice_fix` |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, DRC and the level check among them; open on the static drop and the mutants, both 'tool:' rows | `top_fix` |
-| sign-off, late change's slice | SIGNOFF PASS | every check but lock and levels passes across partial runs on the same slice layout; no whole run yet | `so_eco_part2`, `so_eco_pwr`, `so_eco_rest`, `so_eco_rest2` (1ed7dce) |
-| sign-off, late change's top | SIGNOFF PASS | no whole run yet; on the top of 11a505c slack (+50.5 ps / +6.6 ps), clocks (slew 43.7 ps), electrical, bench and coverage pass; mutants were 24 of 30 on the top before the mend (a 'tool:' row) | partial runs, `runs/signoff_eighth.rst`; `so_mlaeco_fn` (1ed7dce) |
-| tokens a cycle: token_cycles x lanes | at most 2,304 | 36 x 64 = 2,304 | bench, `slice_fix` |
-| slice setup at SS / hold at FF | 0 ps | +2.9 ps / +4.4 ps | `slice_fix` |
-| top setup at SS / hold at FF | 0 ps | +50.5 ps / +6.6 ps | `top_fix` |
-| late change's slice setup / hold | 0 ps | +2.6 ps / +2.9 ps | `so_eco_part2` |
-| flat timing, both levels, SS and FF, func and shift | 0 ps | setup +4.5 ps, hold +8.2 ps (late change +4.7 ps, +5.2 ps) | `make flat-timing`, layouts of 11a505c |
-| slice static drop | 1.5% | VDD 1.39%, VSS 1.30% | `slice_fix` |
-| top static drop | 1.5% | sign-off command 3.99% / 2.80% at the slices (its block model); stand-in 1.231% / 1.592% with the slices' current spread over their strap crossings, VSS over at a spine clock buffer at the die's centre; 2.006% / 2.636% with it placed by the slice's current map | `top_fix`, `make ir-standin` on `top_fix` |
-| clock slew, late change's slice | 60 ps at TT | 38.5 ps | `so_eco_part2` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, DRC and the level check among them; open on the static drop and the mutants, both 'tool:' rows | `top_spread` |
+| sign-off, late change's slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `slice_eco_fix` |
+| sign-off, late change's top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the frozen check, DRC and the level check among them; open on the static drop and the mutants, both 'tool:' rows | `top_eco_spread` |
+| tokens a cycle: token_cycles x lanes | at most 2,304 | 36 x 64 = 2,304 | bench, `top_spread` |
+| slice setup at SS / hold at FF | 0 ps | +2.9 ps / +4.4 ps (late change +2.6 ps / +2.9 ps) | `slice_fix`, `slice_eco_fix` |
+| top setup at SS / hold at FF | 0 ps | +28.0 ps / +5.1 ps (late change the same) | `top_spread`, `top_eco_spread` |
+| flat timing, both levels, SS and FF, func and shift | 0 ps | setup +4.5 ps, hold +5.1 ps (late change +4.7 ps, +5.1 ps) | `make flat-timing` |
+| slice static drop | 1.5% | VDD 1.39%, VSS 1.30% (late change the same) | `slice_fix`, `slice_eco_fix` |
+| top static drop | 1.5% | stand-in 0.949% / 0.929% with the slices' current spread over their strap crossings (late change 0.949% / 0.931%); 2.006% / 2.636% with it placed by the slice's current map; the sign-off command reads 3.99% / 2.80% at the slices (its block model) | `make ir-standin` on `top_spread`, `top_eco_spread` |
+| clock slew, late change's slice | 60 ps at TT | 38.5 ps | `slice_eco_fix` |
 | slice die area | at most 44,604 um2 | 44,603 um2 | `slice_fix` |
-| top die area | at most 241,417 um2 | 241,416.8 um2 (465.696 x 518.4 um) | `top_fix` |
-| LVS, DRC, routing, clocks, electrical | clean | all pass at both levels | `slice_fix`, `top_fix` |
-| slices' clock against the spine's registers | 20 ps (own) | within 5.7 ps of the spine's mean at SS and FF | `make clock-skew-prawn_mla`, layouts of 11a505c |
-| SLVT share, whole engine | at most 35% | 7.07% of 563,561 cells (late change 7.12%) | `make engine-slvt`, layouts of 11a505c |
-| idle power, whole engine | at most 15% of full load | 1.4% (4.45 of 318.6 mW at TT, standard cells) | `make engine-power`, layouts of 11a505c |
-| scan chains | at most 500 flops | slice 431 to 432 (479 with the late change), top 109 to 484; shift passes through every chain | `make scan-shift`, layouts of 11a505c |
-| mutants, top | 85% | 23 of 30 (76.7%), row `prawn_mla:mutants` | `top_fix` |
+| top die area | at most 241,417 um2 | 241,416.8 um2 (465.696 x 518.4 um) | `top_spread` |
+| LVS, DRC, routing, clocks, electrical | clean | all pass at both levels, both builds | the four whole runs |
+| slices' clock against the spine's registers | 20 ps (own) | -24.7 ps at SS, -19.4 ps at FF (u_slice_3); late change -23.0 ps at SS, -18.6 ps at FF; listed | `make clock-skew-prawn_mla` |
+| slice port registers against the mean | 30 ps (own) | +15.5 ps / -17.8 ps; late change +34.9 ps at SS, listed | `make clock-skew-prawn_slice` |
+| SLVT share, whole engine | at most 35% | 7.03% of 563,508 cells (late change 7.08%) | `make engine-slvt` |
+| idle power, whole engine | at most 15% of full load | 1.4% (4.44 of 318.6 mW at TT, standard cells; late change 1.4%, 4.52 of 319.5 mW) | `make engine-power` |
+| scan chains | at most 500 flops | slice 431 to 432 (479 with the late change), top 109 to 484; shift passes through every chain | `make scan-shift` |
+| mutants, top | 85% | 23 of 30 (76.7%; late change 24 of 30), rows `prawn_mla:mutants`, `prawn_mla_eco:mutants` | `top_spread`, `top_eco_spread` |
 | hold buffers, slice | under 3,000 (aim) | 8,770 | `runs/slice_route_fourth.rst` |
 
 ## Closed and open
 
-Closed: the engine no longer stops when a short T segment follows the
-previous pass's W segment at once (bench test `short_pass`, which fails on
-the RTL before the mend); the slice signs off; the top passes every check
-but the static drop and the mutant bar, both 'tool:' rows; flat timing
-passes across both levels; CI judges setup and hold on the routed layouts
-of both levels and fails the slice's equivalence step on a difference; the
-late change's clock gates are one for each enable, and its slice passes
-clock slew, timing, power, drop and the frozen check in partial runs; the
-top's drop has a stand-in check of its own (`make ir-standin`).
+Closed: the slice signs off in both builds; both tops pass every check but
+the static drop and the mutant bar, both 'tool:' rows; the top's drop
+stand-in is within the top's 1.5% on both nets, with the spine's large
+clock cells set where their rails meet the M5 stripes
+(`flow/prawn_mla/clock_spread.tcl`); flat timing passes across both levels;
+the engine no longer stops when a short T segment follows the previous
+pass's W segment at once (bench test `short_pass`); CI judges setup and hold
+on the routed layouts of both levels and fails the slice's equivalence step
+on a difference.
 
-Open (each in `signoff/pending` with its figure and cause, but the first):
+Open (each in `signoff/pending` with its figure and cause):
 
-* whole sign-off runs of the late change's slice and top on the layouts of
-  commit 11a505c, and release 1.0;
 * top static drop in the sign-off command's block model (`prawn_mla:ir`,
   `prawn_mla_eco:ir`, 'tool:'); the stand-in with the slice's own current
-  map reads 2.006% / 2.636% (`frozen_ir_standin_map`, `eco_ir_standin_map`),
-  and with it spread evenly 1.592% on VSS at the spine's clock buffer
-  `clkbuf_2_1_0_clk` at the die's centre (`frozen_ir_standin`,
-  `eco_ir_standin`), a miss of the design that needs a new top layout;
+  map reads 2.006% / 2.636% where the slices' bank rows meet at the die's
+  centre (`frozen_ir_standin_map`, `eco_ir_standin_map`);
+* the slices' registers against the spine's: 24.7 ps early at SS against
+  the own 20 ps (`engine_clock_skew`, `eco_clock_top`), since the large clock cells are
+  set after the slice branches are balanced; a trial with the order turned
+  read 17.0 ps on the flow's extraction, but has no whole runs;
+* the late change's slice has a port register 34.9 ps after the mean at SS
+  against the own 30 ps (`eco_clock_slice`); sign-off's port-skew check
+  passes;
 * top mutants, 23 and 24 of 30, survivors argued to change no output
   (`prawn_mla:mutants`, `prawn_mla_eco:mutants`, 'tool:');
 * the project's own equivalence run of the closed slice ends undecided
   (`slice_equiv`, INCONCLUSIVE after 42 minutes from the reset); sign-off's
   equivalence check passes;
+* release 1.0 (`make signoff` as one run on one commit) is not made;
 * 8,770 slice hold buffers against the aim of 3,000 (kept for this release).
 
 ## Building
