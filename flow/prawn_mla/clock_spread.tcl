@@ -1,6 +1,8 @@
 # Large clock cells onto the supply grid's via columns, one to a rail segment.
 #
-# Sourced by the post-tree step after the slice branches and port buffers.
+# Sourced by the post-tree step first, ahead of the slice branches
+# (slice_clock.tcl), which are then balanced against the tree as this step
+# leaves it; the branches' own buffers come later and are not moved here.
 # The tree's large buffers and clock gates draw ten to forty times the current
 # of a logic cell. The tree builder sets them at the centroids of their sinks,
 # and the centroids of the spine's subtrees lie together near its axis, so that

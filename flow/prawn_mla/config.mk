@@ -70,11 +70,11 @@ export HARD_BLOCKS = prawn_slice
 # whose registers then saw 90 ps of clock slew: beyond 40 um a macro's clock
 # buffer gets a feed buffer beside the leaf's driver.
 export MACRO_CLOCK_REACH = 40
-# after the tree: a buffered branch to each slice's clock pin, balanced
-# against the register tree, a buffer at every port that lacks one, and the
-# large clock cells set where their rails meet the M5 stripes, one to a rail
-# segment (clock_spread.tcl)
-export LEVEL_POST_CTS_TCL = $(TOP_FLOW)/slice_clock.tcl $(PRAWN_ROOT)/flow/common/port_buffers.tcl $(TOP_FLOW)/clock_spread.tcl
+# after the tree: the large clock cells set where their rails meet the M5
+# stripes, one to a rail segment (clock_spread.tcl); then a buffered branch to
+# each slice's clock pin, balanced against the register tree as the move has
+# left it; then a buffer at every port that lacks one
+export LEVEL_POST_CTS_TCL = $(TOP_FLOW)/clock_spread.tcl $(TOP_FLOW)/slice_clock.tcl $(PRAWN_ROOT)/flow/common/port_buffers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder's copies of clock gates (-clone_clock_gates) met the
 # intake's enable path at a trial's global route, but the project's own
