@@ -11,11 +11,12 @@ TOP_ECO_SLICE_LEF := $(BUILD)/prawn_slice_eco/views/prawn_slice.lef
 prawn_mla_eco-final: $(TOP_ECO_BUILD)/final/prawn_mla.gds $(TOP_ECO_BUILD)/frozen/prawn_mla.def
 
 # the closed route before fill as DEF, which sign-off's [frozen] table starts from
-$(TOP_ECO_BUILD)/frozen/prawn_mla.def: | $(TOP_ECO_RESULTS)/6_final.odb
+$(TOP_ECO_BUILD)/frozen/prawn_mla.def: $(TOP_ECO_RESULTS)/6_final.odb
 	mkdir -p $(dir $@)
 	DB_IN=$(TOP_ECO_RESULTS)/5_2_route.odb DEF_OUT=$@ $(call pnr_script,$(ROOT)/flow/common/write_def.tcl) > $(dir $@)write_def.log 2>&1
 
-# the closed frozen top is built only where it is missing
+# the closed frozen top is built where it is missing; a newer one makes the
+# late change's copy again
 $(TOP_ECO_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory prawn_mla-final
 
@@ -25,7 +26,7 @@ $(TOP_ECO_SLICE_LEF): $(TOP_ECO_SLICE_GDS)
 # The route's report and log go along, so that the route check of the
 # hand-off reads the frozen top's own. The copies keep their times, since the
 # extraction must not look older than the database.
-$(TOP_ECO_BUILD)/final/prawn_mla.gds: $(TOP_ECO_SLICE_GDS) $(TOP_ECO_SLICE_LEF) | $(TOP_ECO_RESULTS)/6_final.odb
+$(TOP_ECO_BUILD)/final/prawn_mla.gds: $(TOP_ECO_SLICE_GDS) $(TOP_ECO_SLICE_LEF) $(TOP_ECO_RESULTS)/6_final.odb
 	rm -rf $(TOP_ECO_WORK) $(TOP_ECO_BUILD)/final
 	mkdir -p $(TOP_ECO_FINAL) $(TOP_ECO_WORK)/reports/asap7/prawn_mla/base $(TOP_ECO_WORK)/logs/asap7/prawn_mla/base
 	cp -p $(addprefix $(TOP_ECO_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) $(TOP_ECO_FINAL)/
