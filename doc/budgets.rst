@@ -117,20 +117,23 @@ difference                                     size                       figure
 =============================================  =========================  =========================================
 north slices snapped onto the top's M4 tracks  0.024 um lower             Top floorplan and power plan, Slices
 tile-buffer columns, 6 SRAMs west and 5 east   offset by 32.4 um          Top floorplan and power plan, Tile buffer
-clock arrival at the four slice clock pins     387 to 394 ps (SS),        top_k (Whole sign-off runs with
-                                               222 to 226 ps (FF)         --record), flow extraction
+clock arrival at the four slice clock pins     396 to 409 ps (SS),        top_order (Top with the slice branches
+                                               229 to 238 ps (FF)         balanced after the clock-cell move)
 worst boundary end at the top before the ECO   u_slice_1 (SE) outputs     top_whole_4, top_t2_check
 =============================================  =========================  =========================================
 
 The branches to the four clock pins are drawn to one length with one stage
-every 60 um, so their arrivals scale alike between the corners: 7 ps apart
-at SS and 4.5 ps at FF. The slices' registers then lie 8.0 to 15.0 ps (SS)
-and 11.3 to 15.8 ps (FF) before the mean of the spine's registers, within
+every 60 um, so their arrivals scale alike between the corners: 12.6 ps
+apart at SS and 8.5 ps at FF. They are built and balanced against the
+register tree after the tree's large cells have been set on the grid's via
+columns, so the balance is the one of the final tree. The slices' registers
+then lie from 2.3 ps after to 10.3 ps before the mean of the spine's
+registers at SS, and from 0.8 ps after to 7.7 ps before it at FF, within
 the 20 ps of skew between the levels that the minimum output delay allows
-(make clock-skew-prawn_mla on top_k). Before, with padded branches of
-unequal wire, they lay up to 22.0 ps off at FF, and flat timing at FF then
-still met hold (+7.6 ps); on top_k it meets hold by +6.7 ps at FF. The worst end of the top in
-top_whole_4 (setup -29.4 ps, ``u_slice_1/st_nan[0]``) and in top_t2_check
+(make clock-skew-prawn_mla on top_order, with sign-off's extraction; the
+late change's top, top_eco_order, +4.0 to -8.6 ps at SS). Flat timing
+across both levels meets hold by +8.4 ps at FF on that layout. The worst
+end of the top in top_whole_4 (setup -29.4 ps, ``u_slice_1/st_nan[0]``) and in top_t2_check
 (``u_slice_1/ho_data[11]``) lay behind 17 and 18 hold buffers that the fast
 corner asked for, not behind a longer wire. The records give no figure for
 the same ends of the other three instances, and no run has measured the

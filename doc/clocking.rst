@@ -82,8 +82,8 @@ register 10 H). An access cut by rst_n takes one cycle more for the ERROR
 response, and an access held after hresetn starts one cycle after the
 slave's reset releases, which gives the bound of 16 H in PRAWN-MLA
 interface, section Registers. It holds while the two crossing paths together
-stay below 9 H - 12 T (438 ps). On the routed top of commit d50591b they
-take 136 ps (request) and 131 ps (acknowledge) at SS, clock-to-output
+stay below 9 H - 12 T (438 ps). On the routed top of commit 365f11e (top_order)
+they take 146 ps (request) and 163 ps (acknowledge) at SS, clock-to-output
 included. In the unit bench a read through the window
 took 12 hclk cycles from address phase to response and a local read 7 or 8.
 

@@ -186,7 +186,10 @@ on a clock net (495 cells) is set with its centre between a VDD and a VSS
 stripe of M5, with no other such cell on either of its rails in that column,
 at the free place nearest to where the tree builder put it
 (``flow/prawn_mla/clock_spread.tcl``); the other cells are then legalised
-around them.
+around them. This comes first after the tree, so that the branches to the
+four slices' clock pins are built and balanced against the register tree as
+the move leaves it (``flow/prawn_mla/slice_clock.tcl``); the branches' own
+buffers are not moved.
 
 Supplies and static drop
 ------------------------

@@ -15,8 +15,10 @@ follows:
 =========================================  ====================================================
 runs                                       run record
 =========================================  ====================================================
-top_spread, slice_eco_fix,                 Top laid out with the large clock cells on the
-top_eco_spread, own checks on d50591b      grid's via columns
+top_order, top_eco_order, own checks on    Top with the slice branches balanced after the
+365f11e                                    clock-cell move
+slice_eco_fix, top_spread                  Top laid out with the large clock cells on the
+                                           grid's via columns
 slice_fix, top_fix                         Whole sign-off runs after the spine fix
 slice_rec, top_rec, top_k, flat timing     Whole sign-off runs with --record, and the top's
 and clock checks on top_k                  clock branches
@@ -139,11 +141,11 @@ part                        share  figure
 ==========================  =====  ===========================================================
 slice                       1.5%   VDD 1.39%, VSS 1.30% at clock leaf buffers mid-slice
                                    (slice_fix)
-top, sign-off command       1.5%   VDD 3.99%, VSS 2.80% at the slices (top_spread), with each
+top, sign-off command       1.5%   VDD 3.99%, VSS 2.80% at the slices (top_order), with each
                                    slice's current at one node per pin stripe
-top, stand-in, even         1.5%   VDD 0.949% at a spine buffer at the die's centre, VSS
-                                   0.929% at a corner of u_slice_0 (spine 0.880%), (make
-                                   ir-standin on top_spread)
+top, stand-in, even         1.5%   VDD 0.906% at a pin stripe of u_slice_3 (spine 0.872%), VSS
+                                   0.929% at a corner of u_slice_0 (spine 0.829%), (make
+                                   ir-standin on top_order)
 top, stand-in, current map  --     VDD 2.006%, VSS 2.636% where the slices' bank rows meet
 pin stripe between          --     0.32% at the bank rows' density, 0.75% (VDD) and 0.83%
 crossings                          (VSS) with the slice's vias as point loads
@@ -177,13 +179,13 @@ Clocks and resets
 drives only the AHB-Lite slave and its half of the register bridge. The
 engine builds its own clock tree from each pin, with balanced branches to
 the four slices' clock pins, drawn to one length. The mean insertion delay
-from ``clk`` to the spine's registers is 818.5 ps at SS and 474.2 ps at FF
-(the top of d50591b, with the sign-off run's extraction). The slices'
-registers lie from 15.2 to 24.7 ps before that mean at SS and from 10.0 to
-19.4 ps before it at FF, beyond the engine's own 20 ps budget at SS (row
-``engine_clock_skew`` of ``signoff/pending``); flat timing across both
-levels meets. The chip's tree must allow for this delay at the ``clk`` pin,
-because the port budgets above count from the registers, not from the pin.
+from ``clk`` to the spine's registers is 804.9 ps at SS and 463.3 ps at FF
+(top_order, with the sign-off run's extraction). The slices' registers lie
+from 2.3 ps after to 10.3 ps before that mean at SS and from 0.8 ps after to
+7.7 ps before it at FF, within the engine's own 20 ps budget (the late
+change's top, top_eco_order: +4.0 to -8.6 ps at SS, +1.6 to -6.9 ps at FF).
+The chip's tree must allow for this delay at the ``clk`` pin, because the
+port budgets above count from the registers, not from the pin.
 
 Every flop resets synchronously. Each raw reset enters a two-flop
 synchronizer (``prawn_sync2``) in its own domain and another in the other
@@ -298,10 +300,10 @@ Timing at hand-off
 run                            setup                           hold                          also
 =============================  ==============================  ============================  ====================================
 slice_fix (whole, signed off)  +2.9 ps at SS                   +4.4 ps at FF                 static drop 1.39%, clocks pass
-top_spread (whole)             +28.0 ps at SS                  +5.1 ps at FF                 drop open (tool), mutants open
+top_order (whole)              +20.4 ps at SS                  +7.8 ps at FF                 drop open (tool), mutants open
 slice_eco_fix (whole, signed)  +2.6 ps at SS                   +2.9 ps at FF                 late change's slice
-top_eco_spread (whole)         +28.0 ps at SS                  +5.1 ps at FF                 drop open (tool), mutants open
-flat timing, d50591b           +4.5 ps, every mode and corner  +5.1 ps at FF                 both levels in one session
+top_eco_order (whole)          +20.4 ps at SS                  +7.8 ps at FF                 drop open (tool), mutants open
+flat timing, 365f11e           +4.5 ps, every mode and corner  +8.4 ps at FF                 both levels in one session
 =============================  ==============================  ============================  ====================================
 
 Open for integration

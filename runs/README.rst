@@ -208,3 +208,6 @@ top, 95ad7e0, no RVT buffers    placement    +24.2 ps     --              36,931
   late change's slice and both tops (slice_eco_fix, top_spread,
   top_eco_spread), the own checks on both builds, the two clock-skew misses
   and a trial of the mend for the top's.
+* signoff_tenth.rst: the top with the slice branches balanced after the
+  clock-cell move (cause and mend of the top's clock-skew miss), whole runs
+  of both tops (top_order, top_eco_order) and the own checks on both builds.
