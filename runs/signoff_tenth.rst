@@ -256,4 +256,9 @@ Not run
 * ``make signoff`` as one run on one commit (release 1.0), and the
   hand-off. The steps above were run one at a time with the same commands.
 * The sign-off runs of both slices, whose inputs did not change (above).
-* CI on the final commit: see the rehearsal below.
+* CI proper, which runs when the work lands. ``.ci/run`` with an empty
+  HOME on a clean clone of commit 4217c5f (the records and documents of
+  this change) took 35 minutes: 24 steps passed, none failed, and
+  ``slice_equiv`` was open under its row (INCONCLUSIVE after 15 minutes);
+  its ``top_route_timing`` read setup +66.3 ps at SS and hold +0.1 ps at
+  FF, as the top steps above.
