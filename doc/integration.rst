@@ -17,7 +17,7 @@ runs                                       run record
 =========================================  ====================================================
 top_order, top_eco_order, own checks on    Top with the slice branches balanced after the
 365f11e                                    clock-cell move
-slice_eco_fix, top_spread                  Top laid out with the large clock cells on the
+slice_eco_fix                              Top laid out with the large clock cells on the
                                            grid's via columns
 slice_fix, top_fix                         Whole sign-off runs after the spine fix
 slice_rec, top_rec, top_k, flat timing     Whole sign-off runs with --record, and the top's
